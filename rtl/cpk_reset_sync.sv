@@ -1,12 +1,11 @@
 // ----------------------------------------------------------------------
 // cpk_reset_sync.sv
-// Reset synchronizer, asynchronous assertion and synchronous release
+// Reset synchronizer for one clock domain
 // ----------------------------------------------------------------------
 
 // The kit's scan flip-flops have no asynchronous reset, so the reset pin
-// is sampled as data: the output falls two edges after the pin does and
-// rises two edges after it is released. Minimum reset lengths in the
-// specification cover both edges.
+// is taken as data through two stages: the output follows the pin two
+// edges later in both directions. The minimum reset lengths cover this.
 module cpk_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -18,7 +17,7 @@ module cpk_reset_sync (
 
   always_ff @(posedge clk) begin
     stage1 <= rst_in_n;
-    stage2 <= stage1 & rst_in_n;
+    stage2 <= stage1;
   end
 
   assign rst_out_n = stage2;
