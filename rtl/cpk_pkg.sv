@@ -23,6 +23,10 @@ package cpk_pkg;
   localparam int RD_BANK_LATENCY  = 3;
   localparam int FLUSH_CYCLES_RESET = 512;
 
+  // Bank write-table depth, set once for every bank, the distributor's
+  // page credits and the map's in-flight lists
+  localparam int PENDING_FREE_ENTRIES = 32;
+
   // Map entry
   typedef struct packed {
     logic [OFFSET_BITS-1:0] tail_offset;
