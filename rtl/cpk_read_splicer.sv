@@ -8,6 +8,7 @@ module cpk_read_splicer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [1:0]             bank_id,
 
   // Reads from the map
@@ -151,10 +152,24 @@ module cpk_read_splicer
   logic                   page_issued;
   logic                   read_done;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      queue[write_pointer[2:0]] <= plan;
+  // One clock gate per queue entry
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
+    logic entry_clk;
+
+    cpk_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (in_valid && (write_pointer[2:0] == 3'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    read_t entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= plan;
     end
+
+    assign queue[slot] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -282,6 +297,7 @@ module cpk_read_splicer
   cpk_splice_align u_align (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .beat_valid     (mem_r_valid),
     .out_valid      (out_valid),
     .out_last       (out_last),

@@ -8,6 +8,7 @@ module cpk_splice_align
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Source beat and its decoded control
   input  logic                   beat_valid,
@@ -78,10 +79,17 @@ module cpk_splice_align
   // The R data bus is shared by all banks. Holding it between this bank's
   // beats keeps the rotators and later stages still. Beats past a page's
   // last data beat are not loaded, so its last output can leave later.
-  always_ff @(posedge clk) begin
-    if (beat_valid && load_data) begin
-      s1_data <= data;
-    end
+  logic                   data_clk;
+
+  cpk_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (beat_valid && load_data),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    s1_data <= data;
   end
 
   // ------------------------------------------------------------------
@@ -167,10 +175,17 @@ module cpk_splice_align
   end
 
   // Previous rotated tail beat
-  always_ff @(posedge clk) begin
-    if (s2_advance) begin
-      previous <= s2_rotated;
-    end
+  logic                   previous_clk;
+
+  cpk_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (s2_advance),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous <= s2_rotated;
   end
 
   // ------------------------------------------------------------------

@@ -44,6 +44,7 @@ module cpk_read_splicer_tb;
   cpk_read_splicer u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .bank_id        (BANK),
     .read_valid     (read_valid),
     .read_page      (read_page),

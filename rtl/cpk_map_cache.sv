@@ -1,0 +1,794 @@
+// ----------------------------------------------------------------------
+// cpk_map_cache.sv
+// Four-way page map cache with fill and write-back
+// ----------------------------------------------------------------------
+
+module cpk_map_cache
+  import cpk_pkg::*;
+#(
+  parameter int PENDING_FREE_ENTRIES = cpk_pkg::PENDING_FREE_ENTRIES
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_mode,
+  output logic                       init_done,
+
+  input  logic                       rq_valid,
+  input  logic [PAGE_BITS-1:0]       rq_page,
+  output logic                       rq_ready,
+
+  input  logic                       acc_valid,
+  input  logic [PAGE_BITS-1:0]       acc_page,
+
+  output logic                       stall_valid,
+  output logic [PAGE_BITS-1:0]       stall_page,
+
+  input  logic [3:0]                 cm_valid,
+  input  logic [3:0]                 cm_kind,
+  input  logic [3:0][PAGE_BITS-1:0]  cm_page,
+  input  map_entry_t [3:0]           cm_entry,
+
+  output logic [3:0]                 breq_valid,
+  output logic [1:0]                 breq_kind,
+  output logic [PAGE_BITS-1:0]       breq_page,
+  output map_entry_t                 breq_entry,
+
+  output logic                       ro_valid,
+  output logic [1:0]                 ro_bank,
+  input  logic                       ro_ready,
+
+  input  logic                       read_done,
+
+  output logic                       mw_aw_valid,
+  output logic [ADDR_BITS-1:0]       mw_aw_addr,
+  output logic [1:0]                 mw_aw_len,
+  input  logic                       mw_aw_ready,
+  output logic                       mw_w_valid,
+  output logic [DATA_BITS-1:0]       mw_w_data,
+  output logic [STRB_BITS-1:0]       mw_w_strb,
+  output logic                       mw_w_last,
+  input  logic                       mw_w_ready,
+  input  logic                       mw_b_valid,
+  input  logic [1:0]                 mw_b_resp,
+
+  output logic                       mr_ar_valid,
+  output logic [ADDR_BITS-1:0]       mr_ar_addr,
+  input  logic                       mr_ar_ready,
+  input  logic                       mr_r_valid,
+  input  logic [DATA_BITS-1:0]       mr_r_data,
+  input  logic [1:0]                 mr_r_resp,
+
+  output logic                       evt_retry,
+
+  input  logic                       bist_sel,
+  input  logic                       bist_ce,
+  input  logic                       bist_we,
+  input  logic [7:0]                 bist_addr,
+  input  logic [127:0]               bist_wdata,
+  output logic [511:0]               map_rdata
+);
+
+  localparam logic [1:0] OP_READ     = 2'd0;
+  localparam logic [1:0] OP_COMMIT   = 2'd1;
+  localparam logic [1:0] OP_ABORT    = 2'd2;
+  localparam logic [1:0] OP_PREFETCH = 2'd3;
+
+  typedef enum logic [2:0] {
+    ENGINE_IDLE,
+    ENGINE_EVICT,
+    ENGINE_SEARCH,
+    ENGINE_ADDRESS,
+    ENGINE_DATA,
+    ENGINE_INSTALL
+  } engine_state_t;
+
+  // ----------------------------------------------------------------
+  // Initialisation
+  // ----------------------------------------------------------------
+
+  logic                 init_sram_write;
+  logic [7:0]           init_sram_addr;
+  logic                 init_aw_valid;
+  logic [ADDR_BITS-1:0] init_aw_addr;
+  logic                 init_w_valid;
+  logic                 init_w_last;
+  logic                 init_retry;
+
+  cpk_map_init u_init (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sram_write (init_sram_write),
+    .sram_addr  (init_sram_addr),
+    .aw_valid   (init_aw_valid),
+    .aw_addr    (init_aw_addr),
+    .aw_ready   (mw_aw_ready & ~init_done),
+    .w_valid    (init_w_valid),
+    .w_last     (init_w_last),
+    .w_ready    (mw_w_ready & ~init_done),
+    .b_valid    (mw_b_valid & ~init_done),
+    .b_resp     (mw_b_resp),
+    .retry      (init_retry),
+    .done       (init_done)
+  );
+
+  // ----------------------------------------------------------------
+  // Request sources
+  // ----------------------------------------------------------------
+
+  // Commit and abort requests, one per bank
+  logic [3:0]           cm_held;
+  logic [3:0]           cm_held_kind;
+  logic [PAGE_BITS-1:0] cm_held_page  [4];
+  map_entry_t           cm_held_entry [4];
+  logic [3:0]           cm_retire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cm_held <= '0;
+    end else begin
+      cm_held <= (cm_held & ~cm_retire) | cm_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (cm_valid[bank]) begin
+        cm_held_kind[bank]  <= cm_kind[bank];
+        cm_held_page[bank]  <= cm_page[bank];
+        cm_held_entry[bank] <= cm_entry[bank];
+      end
+    end
+  end
+
+  // Page read
+  logic                 read_held;
+  logic [PAGE_BITS-1:0] read_page;
+  logic                 read_accept;
+  logic                 read_retire;
+  logic                 read_waited;
+
+  assign rq_ready    = init_done & ~read_held;
+  assign read_accept = rq_valid & rq_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_held <= 1'b0;
+    end else if (read_accept) begin
+      read_held <= 1'b1;
+    end else if (read_retire) begin
+      read_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_accept) begin
+      read_page <= rq_page;
+    end
+  end
+
+  // Acceptances are registered once, because the distributor drives them
+  // from its stream handshake late in the cycle
+  logic                 accepted_valid;
+  logic [PAGE_BITS-1:0] accepted_page;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_valid <= 1'b0;
+    end else begin
+      accepted_valid <= acc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (acc_valid) begin
+      accepted_page <= acc_page;
+    end
+  end
+
+  // Prefetch queue, full queue drops
+  logic [PAGE_BITS-1:0] prefetch_page [4];
+  logic [1:0]           prefetch_head;
+  logic [1:0]           prefetch_tail;
+  logic [2:0]           prefetch_count;
+  logic                 prefetch_push;
+  logic                 prefetch_pop;
+
+  assign prefetch_push = accepted_valid & ~prefetch_count[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_head  <= '0;
+      prefetch_tail  <= '0;
+      prefetch_count <= '0;
+    end else begin
+      if (prefetch_push) begin
+        prefetch_tail <= prefetch_tail + 1'b1;
+      end
+      if (prefetch_pop) begin
+        prefetch_head <= prefetch_head + 1'b1;
+      end
+      prefetch_count <= prefetch_count + {2'd0, prefetch_push} - {2'd0, prefetch_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_push) begin
+      prefetch_page[prefetch_tail] <= accepted_page;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Pipeline registers
+  // ----------------------------------------------------------------
+
+  logic                 s1_valid;
+  logic [1:0]           s1_op;
+  logic [1:0]           s1_source;
+  logic [PAGE_BITS-1:0] s1_page;
+
+  logic                 s2_valid;
+  logic [1:0]           s2_op;
+  logic [1:0]           s2_source;
+  logic [PAGE_BITS-1:0] s2_page;
+  logic [3:0]           s2_way_valid;
+  logic [3:0]           s2_way_dirty;
+  logic [5:0]           s2_way_tag   [4];
+  map_entry_t           s2_way_entry [4];
+
+  logic                 s3_valid;
+  logic [1:0]           s3_op;
+  logic [1:0]           s3_source;
+  logic [PAGE_BITS-1:0] s3_page;
+  logic                 s3_hit;
+  logic [3:0]           s3_hit_way;
+  map_entry_t           s3_entry;
+  logic [3:0]           s3_victim_way;
+  logic                 s3_victim_valid;
+  logic                 s3_victim_dirty;
+  logic [5:0]           s3_victim_tag;
+  map_entry_t           s3_victim_entry;
+
+  // In-flight writes
+  logic track_remove;
+  logic track_hit;
+
+  cpk_map_tracker #(
+    .DEPTH (PENDING_FREE_ENTRIES)
+  ) u_tracker (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .insert_valid (accepted_valid),
+    .insert_page  (accepted_page),
+    .remove_valid (track_remove),
+    .remove_bank  (s3_source),
+    .probe_load   (read_accept),
+    .probe_page   (rq_page),
+    .probe_hit    (track_hit)
+  );
+
+  // ----------------------------------------------------------------
+  // Issue
+  // ----------------------------------------------------------------
+
+  engine_state_t engine_state;
+  logic          replay_valid;
+  logic [1:0]    replay_op;
+  logic [1:0]    replay_source;
+  logic [3:0]    read_credits;
+
+  logic                 s2_go;
+  logic                 pipe_idle;
+  logic                 copies_only;
+  logic                 issue;
+  logic [1:0]           issue_op;
+  logic [1:0]           issue_source;
+  logic [PAGE_BITS-1:0] issue_page;
+  logic [1:0]           cm_first;
+
+  always_comb begin
+    cm_first = 2'd0;
+    for (int bank = 3; bank >= 0; bank--) begin
+      if (cm_held[bank]) begin
+        cm_first = 2'(bank);
+      end
+    end
+  end
+
+  assign pipe_idle = init_done & (engine_state == ENGINE_IDLE) & ~s1_valid & ~s2_valid & ~s3_valid;
+
+  // A read that waits for a write in flight is issued again every cycle,
+  // overlapping its own earlier copies, until one copy passes stage 2.
+  assign copies_only = init_done & (engine_state == ENGINE_IDLE) & ~s3_valid & ~s2_go &
+                       (~s1_valid | (s1_op == OP_READ)) &
+                       (~s2_valid | (s2_op == OP_READ));
+
+  // A waiting read takes turns with prefetches, so that a page accepted
+  // meanwhile is still looked up before its commit comes
+  logic prefetch_turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_turn <= 1'b0;
+    end else if (issue && issue_op == OP_PREFETCH) begin
+      prefetch_turn <= 1'b0;
+    end else if (issue && issue_op == OP_READ && read_waited && prefetch_count != 3'd0) begin
+      prefetch_turn <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    issue        = 1'b0;
+    issue_op     = OP_READ;
+    issue_source = 2'd0;
+    issue_page   = read_held ? read_page : rq_page;
+    if (replay_valid) begin
+      issue        = pipe_idle;
+      issue_op     = replay_op;
+      issue_source = replay_source;
+      if (replay_op != OP_READ) begin
+        issue_page = cm_held_page[replay_source];
+      end
+    end else if (|cm_held) begin
+      issue        = pipe_idle;
+      issue_op     = cm_held_kind[cm_first] ? OP_ABORT : OP_COMMIT;
+      issue_source = cm_first;
+      issue_page   = cm_held_page[cm_first];
+    end else if ((read_held || rq_valid) && !(prefetch_turn && read_waited && prefetch_count != 3'd0)) begin
+      issue        = pipe_idle | copies_only;
+      issue_op     = OP_READ;
+      issue_source = issue_page[1:0];
+    end else if (prefetch_count != 3'd0) begin
+      issue        = pipe_idle;
+      issue_op     = OP_PREFETCH;
+      issue_page   = prefetch_page[prefetch_head];
+      issue_source = issue_page[1:0];
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Map SRAMs
+  // ----------------------------------------------------------------
+
+  logic [127:0] way_rdata [4];
+  logic [3:0]   way_ce;
+  logic [3:0]   way_we;
+  logic [7:0]   sram_addr;
+  logic [127:0] sram_wdata;
+  logic         commit_write;
+  logic         install_write;
+
+  logic [PAGE_BITS-1:0] engine_page;
+  logic [3:0]           engine_way;
+  logic                 fill_dirty;
+  map_entry_t           fill_entry;
+
+  assign commit_write  = s3_valid & (s3_op == OP_COMMIT) & s3_hit;
+  assign install_write = (engine_state == ENGINE_INSTALL);
+
+  // Address and write data ignore the issue select, which comes late in
+  // the cycle. An issue never meets a write, and without one ce is low.
+  always_comb begin
+    if (init_sram_write) begin
+      sram_addr = init_sram_addr;
+    end else if (install_write) begin
+      sram_addr = engine_page[9:2];
+    end else if (commit_write) begin
+      sram_addr = s3_page[9:2];
+    end else begin
+      sram_addr = issue_page[9:2];
+    end
+  end
+
+  always_comb begin
+    if (init_sram_write) begin
+      sram_wdata = '0;
+    end else if (install_write) begin
+      sram_wdata = {1'b1, fill_dirty, engine_page[13:10], engine_page[1:0], 32'd0, fill_entry};
+    end else begin
+      sram_wdata = {1'b1, 1'b1, s3_page[13:10], s3_page[1:0], 32'd0, cm_held_entry[s3_source]};
+    end
+  end
+
+  for (genvar way = 0; way < 4; way++) begin : g_way
+    assign way_we[way] = init_sram_write |
+                         (install_write & engine_way[way]) |
+                         (commit_write & s3_hit_way[way]);
+    assign way_ce[way] = issue | way_we[way];
+
+    cpk_sram_256x128 u_sram (
+      .clk        (clk),
+      .test_mode  (test_mode),
+      .ce         (way_ce[way]),
+      .we         (way_we[way]),
+      .addr       (sram_addr),
+      .wdata      (sram_wdata),
+      .rdata      (way_rdata[way]),
+      .bist_sel   (bist_sel),
+      .bist_ce    (bist_ce),
+      .bist_we    (bist_we),
+      .bist_addr  (bist_addr),
+      .bist_wdata (bist_wdata)
+    );
+
+    assign map_rdata[128*way +: 128] = way_rdata[way];
+  end
+
+  // ----------------------------------------------------------------
+  // Stage 1 and read data register
+  // ----------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      s1_op     <= issue_op;
+      s1_source <= issue_source;
+      s1_page   <= issue_page;
+    end
+  end
+
+  // A copy behind a read that passes stage 2 is dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid & ~s2_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_op     <= s1_op;
+      s2_source <= s1_source;
+      s2_page   <= s1_page;
+      for (int way = 0; way < 4; way++) begin
+        s2_way_valid[way] <= way_rdata[way][127];
+        s2_way_dirty[way] <= way_rdata[way][126];
+        s2_way_tag[way]   <= way_rdata[way][125:120];
+        s2_way_entry[way] <= way_rdata[way][ENTRY_BITS-1:0];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Stage 2 compare
+  // ----------------------------------------------------------------
+
+  logic [3:0]  s2_hit_way;
+  map_entry_t  s2_hit_entry;
+  logic [1:0]  replace_next;
+  logic [3:0]  s2_victim_way;
+  logic        s2_read_clear;
+  logic        s2_advance;
+
+  always_comb begin
+    s2_hit_entry = '0;
+    for (int way = 0; way < 4; way++) begin
+      s2_hit_way[way] = s2_way_valid[way] & (s2_way_tag[way] == {s2_page[13:10], s2_page[1:0]});
+      if (s2_hit_way[way]) begin
+        s2_hit_entry = s2_hit_entry | s2_way_entry[way];
+      end
+    end
+  end
+
+  // Invalid way first, else round robin
+  always_comb begin
+    s2_victim_way = 4'b0001 << replace_next;
+    for (int way = 3; way >= 0; way--) begin
+      if (!s2_way_valid[way]) begin
+        s2_victim_way = 4'b0001 << way;
+      end
+    end
+  end
+
+  // Credits, read order space and no write in flight for the page
+  assign s2_read_clear = ~track_hit & (read_credits != 4'd0) & ro_ready & ~ro_valid;
+  assign s2_go         = s2_valid & (s2_op == OP_READ) & s2_read_clear;
+  assign s2_advance    = s2_valid & ((s2_op != OP_READ) | s2_read_clear);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_advance) begin
+      s3_op           <= s2_op;
+      s3_source       <= s2_source;
+      s3_page         <= s2_page;
+      s3_hit          <= |s2_hit_way;
+      s3_hit_way      <= s2_hit_way;
+      s3_entry        <= s2_hit_entry;
+      s3_victim_way   <= s2_victim_way;
+      s3_victim_valid <= 1'b0;
+      s3_victim_dirty <= 1'b0;
+      s3_victim_tag   <= '0;
+      s3_victim_entry <= '0;
+      for (int way = 0; way < 4; way++) begin
+        if (s2_victim_way[way]) begin
+          s3_victim_valid <= s2_way_valid[way];
+          s3_victim_dirty <= s2_way_dirty[way];
+          s3_victim_tag   <= s2_way_tag[way];
+          s3_victim_entry <= s2_way_entry[way];
+        end
+      end
+    end
+  end
+
+  // Wait state towards the distributor
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_waited <= 1'b0;
+    end else if (read_retire) begin
+      read_waited <= 1'b0;
+    end else if (s2_valid && s2_op == OP_READ && track_hit) begin
+      read_waited <= 1'b1;
+    end
+  end
+
+  assign stall_valid = read_waited;
+  assign stall_page  = read_page;
+
+  // ----------------------------------------------------------------
+  // Stage 3 execute
+  // ----------------------------------------------------------------
+
+  logic s3_miss;
+  logic dispatch;
+
+  assign s3_miss      = s3_valid & ~s3_hit & (s3_op != OP_ABORT);
+  assign read_retire  = s3_valid & (s3_op == OP_READ) & s3_hit;
+  assign track_remove = s3_valid & ((s3_op == OP_ABORT) | ((s3_op == OP_COMMIT) & s3_hit));
+  assign dispatch     = read_retire | track_remove;
+
+  always_comb begin
+    cm_retire = '0;
+    if (track_remove) begin
+      cm_retire[s3_source] = 1'b1;
+    end
+  end
+
+  // Bank requests
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      breq_valid <= '0;
+    end else begin
+      breq_valid <= dispatch ? (4'b0001 << s3_source) : 4'b0000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      breq_page <= s3_page;
+      case (s3_op)
+        OP_COMMIT: begin
+          breq_kind  <= BREQ_COMMIT_ACK;
+          breq_entry <= s3_entry;
+        end
+        OP_ABORT: begin
+          breq_kind  <= BREQ_ABORT_ACK;
+          breq_entry <= '0;
+        end
+        default: begin
+          breq_kind  <= BREQ_READ;
+          breq_entry <= s3_entry;
+        end
+      endcase
+    end
+  end
+
+  // Read order and credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ro_valid <= 1'b0;
+    end else if (read_retire) begin
+      ro_valid <= 1'b1;
+    end else if (ro_ready) begin
+      ro_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_retire) begin
+      ro_bank <= s3_source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_credits <= 4'(READ_OUTSTANDING);
+    end else begin
+      read_credits <= read_credits - {3'd0, read_retire} + {3'd0, read_done};
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Miss engine
+  // ----------------------------------------------------------------
+
+  logic [1:0]  engine_op;
+  logic [1:0]  engine_source;
+  logic        victim_valid;
+  logic        victim_dirty;
+  logic [5:0]  victim_tag;
+  map_entry_t  victim_entry;
+  logic        victims_free;
+  logic        victims_hit;
+  map_entry_t  victims_entry;
+  logic        evict;
+  logic        take;
+  logic        fill_error;
+  logic        fill_okay;
+
+  assign evict      = (engine_state == ENGINE_EVICT) & victim_valid & victim_dirty & victims_free;
+  assign take       = (engine_state == ENGINE_SEARCH) & victims_hit;
+  assign fill_error = (engine_state == ENGINE_DATA) & mr_r_valid & (mr_r_resp != RESP_OKAY);
+  assign fill_okay  = (engine_state == ENGINE_DATA) & mr_r_valid & (mr_r_resp == RESP_OKAY);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_state <= ENGINE_IDLE;
+      mr_ar_valid  <= 1'b0;
+      replay_valid <= 1'b0;
+      replace_next <= '0;
+    end else begin
+      if (issue) begin
+        replay_valid <= 1'b0;
+      end
+      case (engine_state)
+        ENGINE_IDLE: begin
+          if (s3_miss) begin
+            engine_state <= ENGINE_EVICT;
+          end
+        end
+        ENGINE_EVICT: begin
+          if (!(victim_valid && victim_dirty) || victims_free) begin
+            engine_state <= ENGINE_SEARCH;
+          end
+        end
+        ENGINE_SEARCH: begin
+          if (victims_hit) begin
+            engine_state <= ENGINE_INSTALL;
+          end else begin
+            engine_state <= ENGINE_ADDRESS;
+            mr_ar_valid  <= 1'b1;
+          end
+        end
+        ENGINE_ADDRESS: begin
+          if (mr_ar_ready) begin
+            engine_state <= ENGINE_DATA;
+            mr_ar_valid  <= 1'b0;
+          end
+        end
+        ENGINE_DATA: begin
+          if (fill_error) begin
+            engine_state <= ENGINE_ADDRESS;
+            mr_ar_valid  <= 1'b1;
+          end else if (fill_okay) begin
+            engine_state <= ENGINE_INSTALL;
+          end
+        end
+        ENGINE_INSTALL: begin
+          engine_state <= ENGINE_IDLE;
+          if (victim_valid) begin
+            replace_next <= replace_next + 1'b1;
+          end
+          if (engine_op != OP_PREFETCH) begin
+            replay_valid <= 1'b1;
+          end
+        end
+        default: begin
+          engine_state <= ENGINE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_state == ENGINE_IDLE && s3_miss) begin
+      engine_op     <= s3_op;
+      engine_source <= s3_source;
+      engine_page   <= s3_page;
+      engine_way    <= s3_victim_way;
+      victim_valid  <= s3_victim_valid;
+      victim_dirty  <= s3_victim_dirty;
+      victim_tag    <= s3_victim_tag;
+      victim_entry  <= s3_victim_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      fill_entry <= victims_entry;
+      fill_dirty <= 1'b1;
+    end else if (fill_okay) begin
+      fill_entry <= mr_r_data[128*engine_page[1:0] +: ENTRY_BITS];
+      fill_dirty <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_state == ENGINE_INSTALL) begin
+      replay_op     <= engine_op;
+      replay_source <= engine_source;
+    end
+  end
+
+  assign prefetch_pop = (s3_valid & (s3_op == OP_PREFETCH) & s3_hit) |
+                        (install_write & (engine_op == OP_PREFETCH));
+
+  assign mr_ar_addr = MAP_TABLE_BASE | {16'd0, engine_page[13:2], 6'd0};
+
+  // ----------------------------------------------------------------
+  // Victim buffer and write-back
+  // ----------------------------------------------------------------
+
+  logic                 victims_aw_valid;
+  logic [ADDR_BITS-1:0] victims_aw_addr;
+  logic                 victims_w_valid;
+  logic [DATA_BITS-1:0] victims_w_data;
+  logic [STRB_BITS-1:0] victims_w_strb;
+  logic                 victims_retry;
+
+  cpk_map_victims u_victims (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .insert_valid (evict),
+    .insert_page  ({victim_tag[5:2], engine_page[9:2], victim_tag[1:0]}),
+    .insert_entry (victim_entry),
+    .has_free     (victims_free),
+    .search_page  (engine_page),
+    .search_hit   (victims_hit),
+    .search_entry (victims_entry),
+    .take_valid   (take),
+    .aw_valid     (victims_aw_valid),
+    .aw_addr      (victims_aw_addr),
+    .aw_ready     (mw_aw_ready & init_done),
+    .w_valid      (victims_w_valid),
+    .w_data       (victims_w_data),
+    .w_strb       (victims_w_strb),
+    .w_ready      (mw_w_ready & init_done),
+    .b_valid      (mw_b_valid & init_done),
+    .b_resp       (mw_b_resp),
+    .retry        (victims_retry)
+  );
+
+  // Table clear until init_done, write-backs after
+  assign mw_aw_valid = init_done ? victims_aw_valid : init_aw_valid;
+  assign mw_aw_addr  = init_done ? victims_aw_addr  : init_aw_addr;
+  assign mw_aw_len   = init_done ? 2'd0 : 2'd3;
+  assign mw_w_valid  = init_done ? victims_w_valid  : init_w_valid;
+  assign mw_w_data   = init_done ? victims_w_data   : '0;
+  assign mw_w_strb   = init_done ? victims_w_strb   : '1;
+  assign mw_w_last   = init_done ? 1'b1 : init_w_last;
+
+  // ----------------------------------------------------------------
+  // Retry events
+  // ----------------------------------------------------------------
+
+  // Two sources can fail in one cycle, so one pulse is held over
+  logic [1:0] retry_owed;
+  logic [2:0] retry_sum;
+
+  assign retry_sum = {1'b0, retry_owed} + {2'd0, init_retry} + {2'd0, victims_retry} + {2'd0, fill_error};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_retry  <= 1'b0;
+      retry_owed <= '0;
+    end else begin
+      evt_retry  <= (retry_sum != 3'd0);
+      retry_owed <= (retry_sum != 3'd0) ? 2'(retry_sum - 3'd1) : 2'd0;
+    end
+  end
+
+endmodule
