@@ -8,6 +8,7 @@ module cpk_cfg_decode
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 init_done,
 
   input  logic                 req_valid,
@@ -87,11 +88,25 @@ module cpk_cfg_decode
   // 32-bit counter adders
   logic buffer_clear [2];
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      buffer[buffer_tail]       <= {req_data[63:56], req_data[31:0]};
-      buffer_clear[buffer_tail] <= (req_data[61:56] == REG_COUNTER_CLEAR);
+  for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
+    logic        slot_clk;
+    logic [39:0] slot_data;
+    logic        slot_clear;
+
+    cpk_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (accept && buffer_tail == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data  <= {req_data[63:56], req_data[31:0]};
+      slot_clear <= (req_data[61:56] == REG_COUNTER_CLEAR);
     end
+
+    assign buffer[slot]       = slot_data;
+    assign buffer_clear[slot] = slot_clear;
   end
 
   // Register read outstanding from acceptance until its response is taken
@@ -118,17 +133,38 @@ module cpk_cfg_decode
   assign write_strobe  = pop & (opcode == OPCODE_WRITE);
   assign register_read = pop & (opcode == OPCODE_REGISTER);
 
-  always_ff @(posedge clk) begin
+  // Reset is part of the gate enables, so both registers still take their
+  // reset values behind the gated clock
+  logic flush_clk;
+  logic scratch_clk;
+
+  cpk_clock_gate u_flush_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write_strobe && address == REG_FLUSH_CYCLES)),
+    .test_enable (scan_en),
+    .gated_clk   (flush_clk)
+  );
+
+  cpk_clock_gate u_scratch_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write_strobe && address == REG_SCRATCH)),
+    .test_enable (scan_en),
+    .gated_clk   (scratch_clk)
+  );
+
+  always_ff @(posedge flush_clk) begin
     if (!rst_n) begin
       flush_value <= 16'(FLUSH_CYCLES_RESET);
-      scratch     <= '0;
-    end else if (write_strobe) begin
-      if (address == REG_FLUSH_CYCLES) begin
-        flush_value <= write_data[15:0];
-      end
-      if (address == REG_SCRATCH) begin
-        scratch <= write_data;
-      end
+    end else begin
+      flush_value <= write_data[15:0];
+    end
+  end
+
+  always_ff @(posedge scratch_clk) begin
+    if (!rst_n) begin
+      scratch <= '0;
+    end else begin
+      scratch <= write_data;
     end
   end
 
@@ -217,11 +253,18 @@ module cpk_cfg_decode
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (register_read) begin
-      regrsp_addr <= address;
-      regrsp_data <= read_value;
-    end
+  logic response_clk;
+
+  cpk_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (register_read),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    regrsp_addr <= address;
+    regrsp_data <= read_value;
   end
 
 endmodule

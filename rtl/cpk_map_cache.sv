@@ -11,6 +11,7 @@ module cpk_map_cache
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       test_mode,
+  input  logic                       scan_en,
   output logic                       init_done,
 
   input  logic                       rq_valid,
@@ -97,6 +98,7 @@ module cpk_map_cache
   cpk_map_init u_init (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .sram_write (init_sram_write),
     .sram_addr  (init_sram_addr),
     .aw_valid   (init_aw_valid),
@@ -130,14 +132,28 @@ module cpk_map_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (cm_valid[bank]) begin
-        cm_held_kind[bank]  <= cm_kind[bank];
-        cm_held_page[bank]  <= cm_page[bank];
-        cm_held_entry[bank] <= cm_entry[bank];
-      end
+  for (genvar bank = 0; bank < 4; bank++) begin : g_commit
+    logic                 held_clk;
+    logic                 held_kind;
+    logic [PAGE_BITS-1:0] held_page;
+    map_entry_t           held_entry;
+
+    cpk_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (cm_valid[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_kind  <= cm_kind[bank];
+      held_page  <= cm_page[bank];
+      held_entry <= cm_entry[bank];
     end
+
+    assign cm_held_kind[bank]  = held_kind;
+    assign cm_held_page[bank]  = held_page;
+    assign cm_held_entry[bank] = held_entry;
   end
 
   // Page read
@@ -160,10 +176,17 @@ module cpk_map_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_accept) begin
-      read_page <= rq_page;
-    end
+  logic read_clk;
+
+  cpk_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_accept),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_page <= rq_page;
   end
 
   // Acceptances are registered once, because the distributor drives them
@@ -179,10 +202,17 @@ module cpk_map_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (acc_valid) begin
-      accepted_page <= acc_page;
-    end
+  logic accepted_clk;
+
+  cpk_clock_gate u_accepted_gate (
+    .clk         (clk),
+    .enable      (acc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (accepted_clk)
+  );
+
+  always_ff @(posedge accepted_clk) begin
+    accepted_page <= acc_page;
   end
 
   // Prefetch queue, full queue drops
@@ -211,10 +241,22 @@ module cpk_map_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prefetch_push) begin
-      prefetch_page[prefetch_tail] <= accepted_page;
+  for (genvar slot = 0; slot < 4; slot++) begin : g_prefetch
+    logic                 slot_clk;
+    logic [PAGE_BITS-1:0] slot_page;
+
+    cpk_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (prefetch_push && prefetch_tail == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_page <= accepted_page;
     end
+
+    assign prefetch_page[slot] = slot_page;
   end
 
   // ----------------------------------------------------------------
@@ -240,13 +282,11 @@ module cpk_map_cache
   logic [1:0]           s3_source;
   logic [PAGE_BITS-1:0] s3_page;
   logic                 s3_hit;
-  logic [3:0]           s3_hit_way;
+  logic [3:0]           s3_way;
+  logic                 s3_way_valid;
+  logic                 s3_way_dirty;
+  logic [5:0]           s3_way_tag;
   map_entry_t           s3_entry;
-  logic [3:0]           s3_victim_way;
-  logic                 s3_victim_valid;
-  logic                 s3_victim_dirty;
-  logic [5:0]           s3_victim_tag;
-  map_entry_t           s3_victim_entry;
 
   // In-flight writes
   logic track_remove;
@@ -257,12 +297,12 @@ module cpk_map_cache
   ) u_tracker (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .insert_valid (accepted_valid),
     .insert_page  (accepted_page),
     .remove_valid (track_remove),
     .remove_bank  (s3_source),
-    .probe_load   (read_accept),
-    .probe_page   (rq_page),
+    .probe_page   (read_page),
     .probe_hit    (track_hit)
   );
 
@@ -272,8 +312,6 @@ module cpk_map_cache
 
   engine_state_t engine_state;
   logic          replay_valid;
-  logic [1:0]    replay_op;
-  logic [1:0]    replay_source;
   logic [3:0]    read_credits;
 
   logic                 s2_go;
@@ -323,10 +361,10 @@ module cpk_map_cache
     issue_page   = read_held ? read_page : rq_page;
     if (replay_valid) begin
       issue        = pipe_idle;
-      issue_op     = replay_op;
-      issue_source = replay_source;
-      if (replay_op != OP_READ) begin
-        issue_page = cm_held_page[replay_source];
+      issue_op     = s3_op;
+      issue_source = s3_source;
+      if (s3_op != OP_READ) begin
+        issue_page = cm_held_page[s3_source];
       end
     end else if (|cm_held) begin
       issue        = pipe_idle;
@@ -357,8 +395,6 @@ module cpk_map_cache
   logic         commit_write;
   logic         install_write;
 
-  logic [PAGE_BITS-1:0] engine_page;
-  logic [3:0]           engine_way;
   logic                 fill_dirty;
   map_entry_t           fill_entry;
 
@@ -370,9 +406,7 @@ module cpk_map_cache
   always_comb begin
     if (init_sram_write) begin
       sram_addr = init_sram_addr;
-    end else if (install_write) begin
-      sram_addr = engine_page[9:2];
-    end else if (commit_write) begin
+    end else if (install_write || commit_write) begin
       sram_addr = s3_page[9:2];
     end else begin
       sram_addr = issue_page[9:2];
@@ -383,16 +417,14 @@ module cpk_map_cache
     if (init_sram_write) begin
       sram_wdata = '0;
     end else if (install_write) begin
-      sram_wdata = {1'b1, fill_dirty, engine_page[13:10], engine_page[1:0], 32'd0, fill_entry};
+      sram_wdata = {1'b1, fill_dirty, s3_page[13:10], s3_page[1:0], 32'd0, fill_entry};
     end else begin
       sram_wdata = {1'b1, 1'b1, s3_page[13:10], s3_page[1:0], 32'd0, cm_held_entry[s3_source]};
     end
   end
 
   for (genvar way = 0; way < 4; way++) begin : g_way
-    assign way_we[way] = init_sram_write |
-                         (install_write & engine_way[way]) |
-                         (commit_write & s3_hit_way[way]);
+    assign way_we[way] = init_sram_write | ((install_write | commit_write) & s3_way[way]);
     assign way_ce[way] = issue | way_we[way];
 
     cpk_sram_256x128 u_sram (
@@ -425,12 +457,19 @@ module cpk_map_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      s1_op     <= issue_op;
-      s1_source <= issue_source;
-      s1_page   <= issue_page;
-    end
+  logic s1_clk;
+
+  cpk_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_op     <= issue_op;
+    s1_source <= issue_source;
+    s1_page   <= issue_page;
   end
 
   // A copy behind a read that passes stage 2 is dropped
@@ -442,17 +481,24 @@ module cpk_map_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_op     <= s1_op;
-      s2_source <= s1_source;
-      s2_page   <= s1_page;
-      for (int way = 0; way < 4; way++) begin
-        s2_way_valid[way] <= way_rdata[way][127];
-        s2_way_dirty[way] <= way_rdata[way][126];
-        s2_way_tag[way]   <= way_rdata[way][125:120];
-        s2_way_entry[way] <= way_rdata[way][ENTRY_BITS-1:0];
-      end
+  logic s2_clk;
+
+  cpk_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_op     <= s1_op;
+    s2_source <= s1_source;
+    s2_page   <= s1_page;
+    for (int way = 0; way < 4; way++) begin
+      s2_way_valid[way] <= way_rdata[way][127];
+      s2_way_dirty[way] <= way_rdata[way][126];
+      s2_way_tag[way]   <= way_rdata[way][125:120];
+      s2_way_entry[way] <= way_rdata[way][ENTRY_BITS-1:0];
     end
   end
 
@@ -461,19 +507,19 @@ module cpk_map_cache
   // ----------------------------------------------------------------
 
   logic [3:0]  s2_hit_way;
-  map_entry_t  s2_hit_entry;
   logic [1:0]  replace_next;
   logic [3:0]  s2_victim_way;
+  logic [3:0]  s2_way;
+  logic        s2_select_valid;
+  logic        s2_select_dirty;
+  logic [5:0]  s2_select_tag;
+  map_entry_t  s2_select_entry;
   logic        s2_read_clear;
   logic        s2_advance;
 
   always_comb begin
-    s2_hit_entry = '0;
     for (int way = 0; way < 4; way++) begin
       s2_hit_way[way] = s2_way_valid[way] & (s2_way_tag[way] == {s2_page[13:10], s2_page[1:0]});
-      if (s2_hit_way[way]) begin
-        s2_hit_entry = s2_hit_entry | s2_way_entry[way];
-      end
     end
   end
 
@@ -483,6 +529,24 @@ module cpk_map_cache
     for (int way = 3; way >= 0; way--) begin
       if (!s2_way_valid[way]) begin
         s2_victim_way = 4'b0001 << way;
+      end
+    end
+  end
+
+  // The hit way on a hit, the victim way on a miss
+  assign s2_way = (|s2_hit_way) ? s2_hit_way : s2_victim_way;
+
+  always_comb begin
+    s2_select_valid = 1'b0;
+    s2_select_dirty = 1'b0;
+    s2_select_tag   = '0;
+    s2_select_entry = '0;
+    for (int way = 0; way < 4; way++) begin
+      if (s2_way[way]) begin
+        s2_select_valid = s2_select_valid | s2_way_valid[way];
+        s2_select_dirty = s2_select_dirty | s2_way_dirty[way];
+        s2_select_tag   = s2_select_tag | s2_way_tag[way];
+        s2_select_entry = s2_select_entry | s2_way_entry[way];
       end
     end
   end
@@ -500,28 +564,28 @@ module cpk_map_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_advance) begin
-      s3_op           <= s2_op;
-      s3_source       <= s2_source;
-      s3_page         <= s2_page;
-      s3_hit          <= |s2_hit_way;
-      s3_hit_way      <= s2_hit_way;
-      s3_entry        <= s2_hit_entry;
-      s3_victim_way   <= s2_victim_way;
-      s3_victim_valid <= 1'b0;
-      s3_victim_dirty <= 1'b0;
-      s3_victim_tag   <= '0;
-      s3_victim_entry <= '0;
-      for (int way = 0; way < 4; way++) begin
-        if (s2_victim_way[way]) begin
-          s3_victim_valid <= s2_way_valid[way];
-          s3_victim_dirty <= s2_way_dirty[way];
-          s3_victim_tag   <= s2_way_tag[way];
-          s3_victim_entry <= s2_way_entry[way];
-        end
-      end
-    end
+  // Stage 3 keeps a missing operation and its victim until the replay is
+  // issued, because nothing else is issued while the miss engine is busy.
+  // The miss engine and the replay use these registers directly.
+  logic s3_clk;
+
+  cpk_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_advance),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_op        <= s2_op;
+    s3_source    <= s2_source;
+    s3_page      <= s2_page;
+    s3_hit       <= |s2_hit_way;
+    s3_way       <= s2_way;
+    s3_way_valid <= s2_select_valid;
+    s3_way_dirty <= s2_select_dirty;
+    s3_way_tag   <= s2_select_tag;
+    s3_entry     <= s2_select_entry;
   end
 
   // Wait state towards the distributor
@@ -566,24 +630,31 @@ module cpk_map_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dispatch) begin
-      breq_page <= s3_page;
-      case (s3_op)
-        OP_COMMIT: begin
-          breq_kind  <= BREQ_COMMIT_ACK;
-          breq_entry <= s3_entry;
-        end
-        OP_ABORT: begin
-          breq_kind  <= BREQ_ABORT_ACK;
-          breq_entry <= '0;
-        end
-        default: begin
-          breq_kind  <= BREQ_READ;
-          breq_entry <= s3_entry;
-        end
-      endcase
-    end
+  logic breq_clk;
+
+  cpk_clock_gate u_breq_gate (
+    .clk         (clk),
+    .enable      (dispatch),
+    .test_enable (scan_en),
+    .gated_clk   (breq_clk)
+  );
+
+  always_ff @(posedge breq_clk) begin
+    breq_page <= s3_page;
+    case (s3_op)
+      OP_COMMIT: begin
+        breq_kind  <= BREQ_COMMIT_ACK;
+        breq_entry <= s3_entry;
+      end
+      OP_ABORT: begin
+        breq_kind  <= BREQ_ABORT_ACK;
+        breq_entry <= '0;
+      end
+      default: begin
+        breq_kind  <= BREQ_READ;
+        breq_entry <= s3_entry;
+      end
+    endcase
   end
 
   // Read order and credits
@@ -615,12 +686,6 @@ module cpk_map_cache
   // Miss engine
   // ----------------------------------------------------------------
 
-  logic [1:0]  engine_op;
-  logic [1:0]  engine_source;
-  logic        victim_valid;
-  logic        victim_dirty;
-  logic [5:0]  victim_tag;
-  map_entry_t  victim_entry;
   logic        victims_free;
   logic        victims_hit;
   map_entry_t  victims_entry;
@@ -629,7 +694,7 @@ module cpk_map_cache
   logic        fill_error;
   logic        fill_okay;
 
-  assign evict      = (engine_state == ENGINE_EVICT) & victim_valid & victim_dirty & victims_free;
+  assign evict      = (engine_state == ENGINE_EVICT) & s3_way_valid & s3_way_dirty & victims_free;
   assign take       = (engine_state == ENGINE_SEARCH) & victims_hit;
   assign fill_error = (engine_state == ENGINE_DATA) & mr_r_valid & (mr_r_resp != RESP_OKAY);
   assign fill_okay  = (engine_state == ENGINE_DATA) & mr_r_valid & (mr_r_resp == RESP_OKAY);
@@ -651,7 +716,7 @@ module cpk_map_cache
           end
         end
         ENGINE_EVICT: begin
-          if (!(victim_valid && victim_dirty) || victims_free) begin
+          if (!(s3_way_valid && s3_way_dirty) || victims_free) begin
             engine_state <= ENGINE_SEARCH;
           end
         end
@@ -679,10 +744,10 @@ module cpk_map_cache
         end
         ENGINE_INSTALL: begin
           engine_state <= ENGINE_IDLE;
-          if (victim_valid) begin
+          if (s3_way_valid) begin
             replace_next <= replace_next + 1'b1;
           end
-          if (engine_op != OP_PREFETCH) begin
+          if (s3_op != OP_PREFETCH) begin
             replay_valid <= 1'b1;
           end
         end
@@ -693,40 +758,25 @@ module cpk_map_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (engine_state == ENGINE_IDLE && s3_miss) begin
-      engine_op     <= s3_op;
-      engine_source <= s3_source;
-      engine_page   <= s3_page;
-      engine_way    <= s3_victim_way;
-      victim_valid  <= s3_victim_valid;
-      victim_dirty  <= s3_victim_dirty;
-      victim_tag    <= s3_victim_tag;
-      victim_entry  <= s3_victim_entry;
-    end
-  end
+  // Row to install
+  logic fill_clk;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      fill_entry <= victims_entry;
-      fill_dirty <= 1'b1;
-    end else if (fill_okay) begin
-      fill_entry <= mr_r_data[128*engine_page[1:0] +: ENTRY_BITS];
-      fill_dirty <= 1'b0;
-    end
-  end
+  cpk_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (take | fill_okay),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (engine_state == ENGINE_INSTALL) begin
-      replay_op     <= engine_op;
-      replay_source <= engine_source;
-    end
+  always_ff @(posedge fill_clk) begin
+    fill_entry <= take ? victims_entry : mr_r_data[128*s3_page[1:0] +: ENTRY_BITS];
+    fill_dirty <= take;
   end
 
   assign prefetch_pop = (s3_valid & (s3_op == OP_PREFETCH) & s3_hit) |
-                        (install_write & (engine_op == OP_PREFETCH));
+                        (install_write & (s3_op == OP_PREFETCH));
 
-  assign mr_ar_addr = MAP_TABLE_BASE | {16'd0, engine_page[13:2], 6'd0};
+  assign mr_ar_addr = MAP_TABLE_BASE | {16'd0, s3_page[13:2], 6'd0};
 
   // ----------------------------------------------------------------
   // Victim buffer and write-back
@@ -742,11 +792,12 @@ module cpk_map_cache
   cpk_map_victims u_victims (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .insert_valid (evict),
-    .insert_page  ({victim_tag[5:2], engine_page[9:2], victim_tag[1:0]}),
-    .insert_entry (victim_entry),
+    .insert_page  ({s3_way_tag[5:2], s3_page[9:2], s3_way_tag[1:0]}),
+    .insert_entry (s3_entry),
     .has_free     (victims_free),
-    .search_page  (engine_page),
+    .search_page  (s3_page),
     .search_hit   (victims_hit),
     .search_entry (victims_entry),
     .take_valid   (take),

@@ -8,6 +8,7 @@ module cpk_map_init
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   output logic                 sram_write,
   output logic [7:0]           sram_addr,
@@ -49,6 +50,8 @@ module cpk_map_init
   // An error response stops new bursts. Once every burst sent has its
   // response, sending restarts at the first failed burst, so the bursts
   // after it are written twice. Writing zero twice is harmless.
+  // next_burst advances when the address is taken, so it gives the address
+  // of the burst being sent.
   logic [10:0] next_burst;
   logic [10:0] next_response;
   logic [10:0] first_error;
@@ -65,7 +68,6 @@ module cpk_map_init
     if (!rst_n) begin
       next_burst    <= '0;
       next_response <= '0;
-      first_error   <= '0;
       error_seen    <= 1'b0;
       aw_valid      <= 1'b0;
       w_valid       <= 1'b0;
@@ -79,10 +81,10 @@ module cpk_map_init
         aw_valid   <= 1'b1;
         w_valid    <= 1'b1;
         beats_left <= 2'd3;
-        next_burst <= next_burst + 1'b1;
       end else begin
-        if (aw_ready) begin
-          aw_valid <= 1'b0;
+        if (aw_valid && aw_ready) begin
+          aw_valid   <= 1'b0;
+          next_burst <= next_burst + 1'b1;
         end
         if (w_valid && w_ready) begin
           beats_left <= beats_left - 1'b1;
@@ -96,11 +98,8 @@ module cpk_map_init
       if (b_valid) begin
         next_response <= next_response + 1'b1;
         if (b_resp != RESP_OKAY) begin
-          retry <= 1'b1;
-          if (!error_seen) begin
-            error_seen  <= 1'b1;
-            first_error <= next_response;
-          end
+          retry      <= 1'b1;
+          error_seen <= 1'b1;
         end
       end
 
@@ -113,10 +112,20 @@ module cpk_map_init
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      aw_addr <= MAP_TABLE_BASE | {16'd0, next_burst[9:0], 8'd0};
-    end
+  assign aw_addr = MAP_TABLE_BASE | {16'd0, next_burst[9:0], 8'd0};
+
+  // First failed burst, read only while error_seen is set
+  logic error_clk;
+
+  cpk_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (b_valid && b_resp != RESP_OKAY && !error_seen),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    first_error <= next_response;
   end
 
   // ----------------------------------------------------------------

@@ -8,6 +8,7 @@ module cpk_map_tracker #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        insert_valid,
   input  logic [13:0] insert_page,
@@ -15,7 +16,6 @@ module cpk_map_tracker #(
   input  logic        remove_valid,
   input  logic [1:0]  remove_bank,
 
-  input  logic        probe_load,
   input  logic [13:0] probe_page,
   output logic        probe_hit
 );
@@ -24,27 +24,11 @@ module cpk_map_tracker #(
 
   // Only page[13:2] is kept because the list of bank b holds pages of bank b
   logic [DEPTH-1:0]      entry_valid [4];
-  logic [11:0]           entry_page  [4][DEPTH];
   logic [INDEX_BITS-1:0] tail        [4];
   logic [INDEX_BITS-1:0] head        [4];
 
   logic [3:0] bank_hit;
   logic       insert_hit;
-
-  // The probe page is kept in eight copies, one per half list, because a
-  // single copy drives 128 comparators and misses the cycle.
-  logic [11:0] probe_copy [4][2];
-  logic [1:0]  probe_bank;
-
-  always_ff @(posedge clk) begin
-    if (probe_load) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        probe_copy[bank][0] <= probe_page[13:2];
-        probe_copy[bank][1] <= probe_page[13:2];
-      end
-      probe_bank <= probe_page[1:0];
-    end
-  end
 
   // List updates
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -71,29 +55,38 @@ module cpk_map_tracker #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (do_insert) begin
-        entry_page[bank][tail[bank]] <= insert_page[13:2];
+    // Entries and their match against the probe
+    logic [DEPTH-1:0] entry_hit;
+
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+      logic        entry_clk;
+      logic [11:0] entry_page;
+
+      cpk_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (do_insert && tail[bank] == INDEX_BITS'(index)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_page <= insert_page[13:2];
       end
+
+      assign entry_hit[index] = entry_valid[bank][index] & (entry_page == probe_page[13:2]);
     end
 
-    // Match against the probe
-    logic [DEPTH-1:0] entry_hit;
-    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-      localparam int HALF = (index < DEPTH / 2) ? 0 : 1;
-      assign entry_hit[index] = entry_valid[bank][index] & (entry_page[bank][index] == probe_copy[bank][HALF]);
-    end
     assign bank_hit[bank] = |entry_hit;
   end
 
   // An insert in this cycle counts at once so the probe never misses it
-  assign insert_hit = insert_valid & (insert_page == {probe_copy[0][0], probe_bank});
+  assign insert_hit = insert_valid & (insert_page == probe_page);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_hit <= 1'b0;
     end else begin
-      probe_hit <= bank_hit[probe_bank] | insert_hit;
+      probe_hit <= bank_hit[probe_page[1:0]] | insert_hit;
     end
   end
 

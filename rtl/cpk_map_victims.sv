@@ -8,6 +8,7 @@ module cpk_map_victims
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 insert_valid,
   input  logic [13:0]          insert_page,
@@ -113,21 +114,42 @@ module cpk_map_victims
   assign beat_busy = aw_valid | w_valid;
   assign issue     = (|live) & ~beat_busy & ~order_full;
 
-  // Beat build
-  logic [DATA_BITS-1:0] beat_data;
-  logic [STRB_BITS-1:0] beat_strb;
+  // Beat lanes
+  logic [3:0]            lanes;
+  logic [ENTRY_BITS-1:0] lane_entry [4];
 
   always_comb begin
-    beat_data = '0;
-    beat_strb = '0;
-    for (int i = 0; i < 4; i++) begin
-      for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lanes[lane]      = 1'b0;
+      lane_entry[lane] = '0;
+      for (int i = 0; i < 4; i++) begin
         if (line_mask[i] && page[i][1:0] == lane[1:0]) begin
-          beat_data[128*lane +: 128] = beat_data[128*lane +: 128] | {40'd0, entry[i]};
-          beat_strb[16*lane +: 16]   = 16'hFFFF;
+          lanes[lane]      = 1'b1;
+          lane_entry[lane] = lane_entry[lane] | entry[i];
         end
       end
     end
+  end
+
+  // Beat register
+  // Only the line, one strobe per lane and the entry bits of each lane are
+  // stored, because the other bits of the beat are constant.
+  logic                  beat_clk;
+  logic [11:0]           beat_line;
+  logic [3:0]            beat_lanes;
+  logic [ENTRY_BITS-1:0] beat_entry [4];
+
+  cpk_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_line  <= line;
+    beat_lanes <= lanes;
+    beat_entry <= lane_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -148,12 +170,11 @@ module cpk_map_victims
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      aw_addr <= MAP_TABLE_BASE | {16'd0, line, 6'd0};
-      w_data  <= beat_data;
-      w_strb  <= beat_strb;
-    end
+  assign aw_addr = MAP_TABLE_BASE | {16'd0, beat_line, 6'd0};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign w_data[128*lane +: 128] = {40'd0, beat_entry[lane]};
+    assign w_strb[16*lane +: 16]   = {16{beat_lanes[lane]}};
   end
 
   // ----------------------------------------------------------------
@@ -237,13 +258,25 @@ module cpk_map_victims
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (insert_one_hot[i]) begin
-        page[i]  <= insert_page;
-        entry[i] <= insert_entry;
-      end
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic        entry_clk;
+    logic [13:0] entry_page;
+    map_entry_t  entry_value;
+
+    cpk_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (insert_one_hot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_page  <= insert_page;
+      entry_value <= insert_entry;
     end
+
+    assign page[i]  = entry_page;
+    assign entry[i] = entry_value;
   end
 
 endmodule

@@ -38,6 +38,7 @@ module cpk_cfg_decode_tb;
   cpk_cfg_decode dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .init_done      (init_done),
     .req_valid      (req_valid),
     .req_data       (req_data),

@@ -60,6 +60,7 @@ module cpk_map_cache_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (1'b0),
+    .scan_en     (1'b0),
     .init_done   (init_done),
     .rq_valid    (rq_valid),
     .rq_page     (rq_page),
