@@ -25,7 +25,7 @@ package cpk_pkg;
 
   // Bank write-table depth, set once for every bank, the distributor's
   // page credits and the map's in-flight lists
-  localparam int PENDING_FREE_ENTRIES = 32;
+  localparam int PENDING_FREE_ENTRIES = 48;
 
   // Map entry
   typedef struct packed {
