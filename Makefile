@@ -1,0 +1,240 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Terek-CPK build from RTL to placed partitions and top
+# ----------------------------------------------------------------------
+
+SHELL   := /bin/bash
+THREADS ?= 8
+BUILD   := build/flow
+BANK    := $(BUILD)/cpk_bank
+TOP     := $(BUILD)/terek_cpk
+
+.DEFAULT_GOAL := all
+
+# A stage that fails leaves no output behind, so the next run retries it
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+-include mk/ci.mk
+-include tb/bench.mk
+-include model/murphi/model.mk
+
+.PHONY: all synth-bank floorplan-bank place-bank clock-bank views-bank \
+        synth-top floorplan-top place-top clock-top ci-flow check-floorplan check-floorplan-top \
+        check-floorplan-bad picture clean-flow FORCE
+
+all: place-top
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs changes, not their
+# dates. stamp(files, words) rewrites the target only if the hashes of
+# the files or the words differ from the last run.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_LIB    := $(sort $(wildcard flow/lib/*.tcl))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+SDC_BANK    ?= constraints/cpk_bank_func.sdc
+SDC_TOP     ?= constraints/terek_cpk_func.sdc
+
+# Bank parameter set at the first synthesis
+BANK_PARAMS ?=
+
+# Synthesis sources: the RTL of the file list, without simulation models
+$(BUILD)/rtl_files.f: tb/rtl_files.f FORCE
+	@mkdir -p $(@D)
+	@grep -E '^ *rtl/[A-Za-z0-9_]+\.sv *$$' tb/rtl_files.f | tr -d ' ' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------
+# Bank synthesis
+# ----------------------------------------------------------------------
+
+$(BANK)/synth.stamp: $(BUILD)/rtl_files.f FORCE
+	$(call stamp,$< $$(cat $<) tools/synth.tcl $(CONSTRAINTS) $(SDC_BANK),$(BANK_SYNTHESIS))
+
+BANK_SYNTHESIS = $(call synthesize,cpk_bank,$(BUILD)/rtl_files.f,$(SDC_BANK),$(BANK)/synth,\
+  $(if $(BANK_PARAMS),"params=$(BANK_PARAMS)"))
+
+$(BANK)/synth/synth.v: $(BANK)/synth.stamp
+	@mkdir -p $(BANK)/logs
+	$(BANK_SYNTHESIS) > $(BANK)/logs/synth.log 2>&1 || { tail -40 $(BANK)/logs/synth.log; exit 1; }
+	@grep -h -E '^(cells|registers|area|worst|total)' $(BANK)/synth/results.rpt
+
+synth-bank: $(BANK)/synth/synth.v
+
+# ----------------------------------------------------------------------
+# Bank layout
+# ----------------------------------------------------------------------
+
+BANK_ENV = FLOW_OUT=$(BANK) FLOW_SDC=$(SDC_BANK) FLOW_NETLIST=$(BANK)/synth/synth.v
+
+$(BANK)/2_1_floorplan.stamp: $(BANK)/synth/synth.v FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/cpk_bank/setup.tcl flow/cpk_bank/floorplan.tcl $(CONSTRAINTS),)
+
+$(BANK)/2_1_floorplan.odb: $(BANK)/2_1_floorplan.stamp
+	$(BANK_ENV) $(call layout,flow/cpk_bank/floorplan.tcl,$(BANK)/logs/2_1_floorplan.log)
+
+$(BANK)/2_2_pdn.stamp: $(BANK)/2_1_floorplan.odb FORCE
+	$(call stamp,$< flow/cpk_bank/pdn.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl,)
+
+$(BANK)/2_2_pdn.odb: $(BANK)/2_2_pdn.stamp
+	$(BANK_ENV) $(call layout,flow/cpk_bank/pdn.tcl,$(BANK)/logs/2_2_pdn.log)
+
+floorplan-bank: $(BANK)/2_2_pdn.odb
+
+$(BANK)/3_1_global.stamp: $(BANK)/2_2_pdn.odb FORCE
+	$(call stamp,$< flow/cpk_bank/place.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+
+$(BANK)/3_1_global.odb: $(BANK)/3_1_global.stamp
+	$(BANK_ENV) FLOW_STEP=global $(call layout,flow/cpk_bank/place.tcl,$(BANK)/logs/3_1_global.log)
+	@cat $(BANK)/reports/3_1_global.summary.rpt
+
+$(BANK)/3_2_place.stamp: $(BANK)/3_1_global.odb FORCE
+	$(call stamp,$< flow/cpk_bank/place.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+
+$(BANK)/3_2_place.odb: $(BANK)/3_2_place.stamp
+	$(BANK_ENV) FLOW_STEP=detail $(call layout,flow/cpk_bank/place.tcl,$(BANK)/logs/3_2_place.log)
+	@cat $(BANK)/reports/3_2_place.summary.rpt
+
+place-bank: $(BANK)/3_2_place.odb
+
+$(BANK)/4_clock.stamp: $(BANK)/3_2_place.odb FORCE
+	$(call stamp,$< flow/cpk_bank/clock.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+
+$(BANK)/4_clock.odb: $(BANK)/4_clock.stamp
+	$(BANK_ENV) $(call layout,flow/cpk_bank/clock.tcl,$(BANK)/logs/4_clock.log)
+	@cat $(BANK)/reports/4_clock.summary.rpt
+
+clock-bank: $(BANK)/4_clock.odb
+
+# ----------------------------------------------------------------------
+# Bank views for the top
+# ----------------------------------------------------------------------
+
+$(BANK)/views.stamp: $(BANK)/4_clock.odb FORCE
+	$(call stamp,$< flow/cpk_bank/views.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+
+$(BANK)/views/cpk_bank.lef: $(BANK)/views.stamp
+	$(BANK_ENV) $(call layout,flow/cpk_bank/views.tcl,$(BANK)/logs/views.log)
+
+views-bank: $(BANK)/views/cpk_bank.lef
+
+# ----------------------------------------------------------------------
+# Top synthesis
+# ----------------------------------------------------------------------
+
+$(TOP)/synth.stamp: $(BUILD)/rtl_files.f FORCE
+	$(call stamp,$< $$(cat $<) tools/synth.tcl $(CONSTRAINTS) $(SDC_TOP),$(TOP_SYNTHESIS))
+
+TOP_SYNTHESIS = $(call synthesize,terek_cpk,$(BUILD)/rtl_files.f,$(SDC_TOP),$(TOP)/synth,blackbox=cpk_bank)
+
+$(TOP)/synth/synth.v: $(TOP)/synth.stamp
+	@mkdir -p $(TOP)/logs
+	$(TOP_SYNTHESIS) > $(TOP)/logs/synth.log 2>&1 || { tail -40 $(TOP)/logs/synth.log; exit 1; }
+	@grep -h -E '^(cells|registers|area|worst|total)' $(TOP)/synth/results.rpt
+
+synth-top: $(TOP)/synth/synth.v
+
+# ----------------------------------------------------------------------
+# Top layout
+# ----------------------------------------------------------------------
+
+TOP_ENV = FLOW_OUT=$(TOP) FLOW_SDC=$(SDC_TOP) FLOW_NETLIST=$(TOP)/synth/synth.v \
+  FLOW_BANK_LEF=$(BANK)/views/cpk_bank.lef FLOW_BANK_LIB=$(BANK)/views/cpk_bank_ss.lib
+
+$(TOP)/2_1_floorplan.stamp: $(TOP)/synth/synth.v $(BANK)/views/cpk_bank.lef FORCE
+	$(call stamp,$< $(BANK)/views/cpk_bank.lef $(BANK)/views/cpk_bank_ss.lib $(FLOW_LIB) \
+	  flow/terek_cpk/setup.tcl flow/terek_cpk/floorplan.tcl $(CONSTRAINTS),)
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.stamp
+	$(TOP_ENV) $(call layout,flow/terek_cpk/floorplan.tcl,$(TOP)/logs/2_1_floorplan.log)
+
+$(TOP)/2_2_pdn.stamp: $(TOP)/2_1_floorplan.odb FORCE
+	$(call stamp,$< flow/terek_cpk/pdn.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl,)
+
+$(TOP)/2_2_pdn.odb: $(TOP)/2_2_pdn.stamp
+	$(TOP_ENV) $(call layout,flow/terek_cpk/pdn.tcl,$(TOP)/logs/2_2_pdn.log)
+
+floorplan-top: $(TOP)/2_2_pdn.odb
+
+$(TOP)/3_1_global.stamp: $(TOP)/2_2_pdn.odb FORCE
+	$(call stamp,$< flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+
+$(TOP)/3_1_global.odb: $(TOP)/3_1_global.stamp
+	$(TOP_ENV) FLOW_STEP=global $(call layout,flow/terek_cpk/place.tcl,$(TOP)/logs/3_1_global.log)
+	@cat $(TOP)/reports/3_1_global.summary.rpt
+
+$(TOP)/3_2_place.stamp: $(TOP)/3_1_global.odb FORCE
+	$(call stamp,$< flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+
+$(TOP)/3_2_place.odb: $(TOP)/3_2_place.stamp
+	$(TOP_ENV) FLOW_STEP=detail $(call layout,flow/terek_cpk/place.tcl,$(TOP)/logs/3_2_place.log)
+	@cat $(TOP)/reports/3_2_place.summary.rpt
+
+place-top: $(TOP)/3_2_place.odb
+
+$(TOP)/4_clock.stamp: $(TOP)/3_2_place.odb FORCE
+	$(call stamp,$< flow/terek_cpk/clock.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+
+$(TOP)/4_clock.odb: $(TOP)/4_clock.stamp
+	$(TOP_ENV) $(call layout,flow/terek_cpk/clock.tcl,$(TOP)/logs/4_clock.log)
+	@cat $(TOP)/reports/4_clock.summary.rpt
+
+clock-top: $(TOP)/4_clock.odb
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# CI: the bank through global placement, with the stage checks, and the
+# floorplan check on it
+ci-flow: check-floorplan
+
+CHECK_ENV = $(BANK_ENV) FLOW_LEVEL=cpk_bank FLOW_STAGE=3_1_global
+
+check-floorplan: $(BANK)/3_1_global.odb
+	$(CHECK_ENV) FLOW_CASE= $(call layout,scripts/check_floorplan.tcl,$(BANK)/logs/check_floorplan.log)
+	@grep -E '^FLOORPLAN' $(BANK)/logs/check_floorplan.log
+
+# The same check on a broken copy must fail, on each of the broken items
+check-floorplan-bad: $(BANK)/3_1_global.odb
+	@if $(CHECK_ENV) FLOW_CASE=tests/cases/floorplan_bad.tcl \
+	  $(call layout_status,scripts/check_floorplan.tcl,$(BANK)/logs/check_floorplan_bad.log); then \
+	  echo "check_floorplan passed a broken floorplan"; exit 1; \
+	fi
+	@for topic in macros pins scan; do \
+	  grep -q "^FLOORPLAN FAIL $$topic" $(BANK)/logs/check_floorplan_bad.log \
+	    || { echo "check_floorplan missed the broken $$topic"; exit 1; }; \
+	done
+	@grep '^FLOORPLAN FAIL' $(BANK)/logs/check_floorplan_bad.log
+	@echo "check_floorplan found every break in the broken copy"
+
+# The top's floorplan, pins, bump places, channels and chains
+check-floorplan-top: $(TOP)/3_1_global.odb
+	$(TOP_ENV) FLOW_LEVEL=terek_cpk FLOW_STAGE=3_1_global FLOW_CASE= \
+	  $(call layout,scripts/check_floorplan.tcl,$(TOP)/logs/check_floorplan.log)
+	@grep -E '^FLOORPLAN' $(TOP)/logs/check_floorplan.log
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+picture: doc/layout.png
+
+doc/layout.png: export FLOW_TOP  = $(TOP)
+doc/layout.png: export FLOW_BANK = $(BANK)
+doc/layout.png: $(TOP)/3_2_place.odb $(BANK)/3_2_place.odb scripts/layout_picture.tcl
+	$(call picture,scripts/layout_picture.tcl,$(BUILD)/picture.log,$(BUILD)/layout.png)
+	cp $(BUILD)/layout.png $@
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

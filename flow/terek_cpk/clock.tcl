@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------
+# clock.tcl
+# Top clock trees on the placed design
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+load_design 3_2_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Clock wires are estimated on M5, whose resistance is well under the
+# platform's clock default.
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M4
+
+# Trees, with the map SRAMs hung on them afterwards. The banks keep
+# their clock pins: their own trees count in their views' latency.
+set sram_clocks [detach_macro_clocks clk]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable
+attach_macro_clocks $sram_clocks clkbuf_leaf_*clk_core
+
+# Port delays count from the mean clock arrival at the registers once
+# the trees stand, so the constraints are read again.
+set clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -hold
+detailed_placement
+check_placement -verbose
+
+report_stage_timing 4_clock
+finish_checks
+save_stage 4_clock

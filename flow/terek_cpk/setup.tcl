@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------
+# setup.tcl
+# Top-level settings and design loading
+# ----------------------------------------------------------------------
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/common.tcl
+source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/pins.tcl
+source $flow_dir/lib/macros.tcl
+
+set design terek_cpk
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Bank columns and the spine between them, 336 um in all: seven bump
+# pitches, with the bump columns 24 um in from the die's edges. The banks
+# stand against the die's east and west edges, so the bump column in the
+# middle of the spine is their mirror axis whatever their width. The die
+# is 42 nm wider, which completes the last site of each row.
+set bump_pitch    48.0
+set bump_origin   24.0
+set bank_columns  336.0
+set row_pitch     192.0
+set site_width    0.054
+set die_width     [expr {ceil($bank_columns / $site_width) * $site_width}]
+
+# The bank's size is that of its abstract.
+set view [open $::env(FLOW_BANK_LEF)]
+regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $view] -> bank_width bank_height
+close $view
+set spine_width   [expr {$bank_columns - 2 * $bank_width}]
+set spine_least   67.5
+if {$spine_width < $spine_least} {
+  error [format "spine of %.3f um is under %.1f um: the banks are too wide" $spine_width $spine_least]
+}
+set die_height    [expr {3 * $row_pitch}]
+set spine_west    $bank_width
+set spine_east    [expr {$bank_width + $spine_width}]
+set notch_south   [expr {2 * $row_pitch}]
+set target_density 0.55
+
+# Bank origins by instance, with their orientation
+set bank_places [list \
+  0 [list 0           $notch_south R0] \
+  1 [list 0           $row_pitch   R0] \
+  2 [list $spine_east $row_pitch   MY] \
+  3 [list $spine_east 0            MY]]
+
+# ----------------------------------------------------------------------
+# Hub SRAMs
+# ----------------------------------------------------------------------
+
+# Map ways 0 and 1 face west, 2 and 3 east, back to back, clear of the
+# arbiter at the west edge and of the read merge at the south edge.
+set map_west_x     45.360
+set map_east_x     62.100
+set map_bottom     21.600
+set access_channel 5.400
+set axi_strip      20.0
+set macro_halo     0.540
+
+# ----------------------------------------------------------------------
+# Layers and pins
+# ----------------------------------------------------------------------
+
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+
+set west_groups    {m_axi_aw m_axi_w m_axi_b m_axi_ar m_axi_r}
+set south_groups   {m_axis_rd_ req_ clk_core rst_core_n clk_mem rst_mem_n
+                    scan_ test_mode tck tms tdi tdo trst_n}
+set notch_west_groups  {s_axis_cmp_tdata s_axis_cmp_tkeep}
+set notch_south_groups {s_axis_cmp_tvalid s_axis_cmp_tready s_axis_cmp_tlast s_axis_cmp_tuser}
+
+# Pin sides: prefixes, edge, coordinate of the edge, stretch along it
+set pin_rules [list \
+  [list $west_groups        west  0            0            $row_pitch] \
+  [list $south_groups       south 0            0            $spine_east] \
+  [list $notch_west_groups  east  $spine_east  $notch_south $die_height] \
+  [list $notch_south_groups north $notch_south $spine_east  $die_width]]
+
+# Macro orientations by master, instances in name order
+set macro_orientations {
+  cpk_bank        {R0 R0 MY MY}
+  fakeram_256x128 {R0 R0 MY MY}
+}
+
+set top_signal_layer M7
+set power_pin_layer  {}
+set channel_limit    12.0
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains      {clk_core {8} clk_mem {9}}
+set scan_excluded    {tck}
+set sync_first_stage {*stage1*}
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+proc read_bank_views {} {
+  read_lef     $::env(FLOW_BANK_LEF)
+  read_liberty $::env(FLOW_BANK_LIB)
+}
+
+proc load_netlist {} {
+  global design
+  read_kit_views
+  read_bank_views
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $design
+  read_constraints $::env(FLOW_SDC)
+  set_flow_dont_use
+}
+
+proc load_design {stage} {
+  read_kit_views
+  read_bank_views
+  load_stage $stage
+  read_constraints $::env(FLOW_SDC)
+  set_flow_dont_use
+}
