@@ -4,6 +4,9 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+
+# Port delays count from the mean clock arrival behind the tree
+set clock_tree_built 1
 load_design 4_clock
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

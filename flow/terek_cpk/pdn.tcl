@@ -31,17 +31,23 @@ add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.8 -
 
 # M7 and M8 straps are centred on multiples of 6 um, the nets taking
 # turns, so that the pattern is its own mirror image about the middle of
-# the bank columns (168 um) and the mirrored banks meet it as the others
-# do.
+# the bank columns, a multiple of 24 um, and the mirrored banks meet it
+# as the others do.
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 5.456 -pitch 12 -offset 6
 add_pdn_stripe -grid top_grid -layer M8 -width 1.2   -spacing 4.8   -pitch 12 -offset 6
 
-# M9 takes the bump columns, 48 um apart and one net each, VDD on the
-# outer ones; the offsets are strap centres.
-add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -pitch [expr {2 * $bump_pitch}] \
-  -offset $bump_origin -nets VDD
-add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -pitch [expr {2 * $bump_pitch}] \
-  -offset [expr {$bump_origin + $bump_pitch}] -nets VSS
+# M9 takes the bump columns, one net each, VDD on the outer ones; the
+# offsets are strap centres. A column on a die edge gets its strap just
+# inside the die, at the same distance on both sides.
+set strap_width 1.6
+set column 0
+for {set x $bump_origin} {$x <= $bank_columns + 0.001} {set x [expr {$x + $bump_pitch}]} {
+  set centre [expr {min(max($x, $strap_width), $bank_columns - $strap_width)}]
+  set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+  add_pdn_stripe -grid top_grid -layer M9 -width $strap_width -pitch [expr {2 * $bank_columns}] \
+    -offset $centre -nets $net -number_of_straps 1
+  incr column
+}
 
 # Cut pitches keep the via arrays above M6 within the deck's spacing.
 add_pdn_connect -grid top_grid -layers {M1 M2}

@@ -16,27 +16,28 @@ set design terek_cpk
 # Outline
 # ----------------------------------------------------------------------
 
-# Bank columns and the spine between them, 336 um in all: seven bump
-# pitches, with the bump columns 24 um in from the die's edges. The banks
-# stand against the die's east and west edges, so the bump column in the
-# middle of the spine is their mirror axis whatever their width. The die
-# is 42 nm wider, which completes the last site of each row.
+# The banks stand against the die's east and west edges, mirrored about
+# the middle of the spine, which must therefore lie on a bump column: the
+# span of the bank columns is a whole number of 48 um bump pitches, with
+# the bump columns on the die edges for an even number and 24 um in from
+# them for an odd one. The span is the least that leaves the spine its
+# 67.5 um (2,600 wires at 60% of the vertical tracks of M3, M5 and M7).
+# The die is a few nm wider, which completes the last site of each row.
 set bump_pitch    48.0
-set bump_origin   24.0
-set bank_columns  336.0
 set row_pitch     192.0
 set site_width    0.054
-set die_width     [expr {ceil($bank_columns / $site_width) * $site_width}]
+set spine_least   67.5
 
 # The bank's size is that of its abstract.
 set view [open $::env(FLOW_BANK_LEF)]
 regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $view] -> bank_width bank_height
 close $view
+
+set pitches       [expr {int(ceil((2 * $bank_width + $spine_least) / $bump_pitch))}]
+set bank_columns  [expr {$pitches * $bump_pitch}]
+set bump_origin   [expr {$pitches % 2 == 1 ? $bump_pitch / 2 : 0.0}]
 set spine_width   [expr {$bank_columns - 2 * $bank_width}]
-set spine_least   67.5
-if {$spine_width < $spine_least} {
-  error [format "spine of %.3f um is under %.1f um: the banks are too wide" $spine_width $spine_least]
-}
+set die_width     [expr {ceil($bank_columns / $site_width) * $site_width}]
 set die_height    [expr {3 * $row_pitch}]
 set spine_west    $bank_width
 set spine_east    [expr {$bank_width + $spine_width}]
