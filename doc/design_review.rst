@@ -1,0 +1,272 @@
+===========================
+Terek-CPK design review
+===========================
+
+.. sectnum::
+   :suffix: .
+
+Plan review
+===========
+
+The plan was reviewed against the requirements before design work started.
+Each finding below is a case worked through the plan that failed, with its
+severity, the change made and the run that covers it. Bench runs are those of
+the top-level testbench, and model runs are those of ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pages A and B have tails in one tail slot. Overwriting A frees the slot
+       with A's old slots, it becomes another page's body slot, and a read of B
+       returns that page's bytes. Keeping the slot forever leaks class 0.
+     - high
+     - Live count per tail slot, kept in DRAM and cached per bank. The slot is
+       freed at count zero once it is closed.
+     - bench hazards (R1 case); model lifecycle, bad-r1
+   * - R2
+     - Two versions of one page in flight. Both take the previous version from
+       the map, so it is freed twice and the first new version never.
+     - high
+     - Write table per bank in acceptance order, one AWID per bank, previous
+       version returned by the map at commit.
+     - bench hazards (R2 case, slot audit); model lifecycle, bad-r2
+   * - R3
+     - A read looks up version 0 and waits under read-stream back-pressure.
+       Version 1 commits, version 0's slots are reused, and the read returns
+       another page. AXI does not order an AR against a later AW.
+     - high
+     - A pending-free entry is released only after every read looked up before
+       its commit has its last DRAM beat.
+     - bench basic (read held during an overwrite); model lifecycle, bad-r3
+   * - R4
+     - A dirty map entry is evicted and its write-back waits for arbitration.
+       A miss on the page reads the stale entry from DRAM.
+     - high
+     - Victim buffer until the write-back's OKAY, searched by every miss.
+     - bench hazards (R4 case); model mapcache, bad-r4
+   * - R5
+     - Tail partial beats and a map write-back per page take a 1,800 B page to
+       30.1 W beats for 28.1 beats of data, 51.4 GB/s on W.
+     - high
+     - Tail image written once per slot, write-backs merged by DRAM line, W
+       budget derived per page for a stated page mix.
+     - bench workload (FIGURE write_gbps, FIGURE w_use_pct)
+   * - R6
+     - A clk_core reset alone empties the memory side in mid-burst, so WVALID
+       falls before WREADY or the next burst completes the old one.
+     - high
+     - Memory side keeps running, sends AW only with the whole burst in its
+       FIFO, drains and discards responses. The core leaves reset only then.
+     - bench resets
+   * - R7
+     - A clk_mem reset alone loses queued writes, their commits never come and
+       the table fills. An SLVERR on B commits bad data.
+     - high
+     - Every write completes with a status. An error, or a memory reset, aborts
+       the page and keeps the previous version.
+     - bench errors (memory reset included); model lifecycle, bad-r7
+   * - R8
+     - With tck stopped and trst_n low a synchronous TAP keeps a random MBIST
+       request. A request held across a core reset restarts BIST in traffic.
+     - medium
+     - TAP on asynchronously reset flip-flops, BIST multiplexers only in
+       test mode, a controller starts only after seeing its request low.
+     - bench jtag
+   * - R9
+     - After a core reset a mid-page beat is taken as a first beat and its
+       remaining beats overwrite a live entry. A read packet stops without
+       tlast.
+     - medium
+     - Beats are discarded until a marked first beat, and a page whose beat
+       count does not match its length is dropped. A cut packet ends without
+       tlast, as specified.
+     - bench resets
+   * - R10
+     - About 2,600 wires cross the spine below bank 0. A 30 um spine has 1,926
+       vertical tracks, and M7 over a bank is reachable only through 12 um
+       channels.
+     - high
+     - Spine at least 67.5 um from 64.2 tracks per um at 60% use, 105.3 um as
+       built.
+     - top global route (overflow, spine track use)
+   * - R11
+     - About 2,670 pins on a 132 um edge need 2,406 pin slots on M4 and M6 at
+       two tracks a pin.
+     - medium
+     - Port edge is the bank's long side, 183.6 um, 3,329 slots for 2,612
+       pins.
+     - bank pin placement and the floorplan check (pin pitch and side)
+   * - R12
+     - All SRAM pins lie on one edge, so abutted columns leave inner macros'
+       pins without access, and two staging SRAMs stacked are 168 um.
+     - medium
+     - Columns back to back with pin edges outwards and an access channel at
+       each, bank rows 192 um apart.
+     - bank global route, no overflow at the macro pin edges
+   * - R13
+     - 32 pending-free entries cover 1,024 cycles. The block's own commit path
+       adds 20 to 320 cycles and needs up to 41 entries for one eviction per
+       32 cycles.
+     - medium
+     - Depth derived in the specification. It must be at least 43 at the
+       testbench's 1,250-cycle write latency, and it is set to 48.
+     - bench evict_rate (fails on any held stream cycle)
+
+Second review
+=============
+
+A second review of the plan worked six more cases through it. Each was fixed
+in the plan by the rule named, which the specification states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Version 1 of a page has a 100 B tail waiting in the open tail slot, and
+       version 2 (2,048 B, no tail) gets its write response first. Committing
+       in response order lets version 1 replace version 2 and point at freed
+       slots.
+     - high
+     - Commit only from the oldest entry in flight, once all of its body and
+       tail writes have responded.
+     - bench hazards (case 1); model lifecycle, bad-order
+   * - S2
+     - A read looks up the old slots in the hub, the newer version commits,
+       and the read reaches the bank after the commit and reads the old
+       version. An earlier read that waits at the bank still carries the old
+       slots.
+     - high
+     - In-flight page lists at the map, checked at the lookup. A matching read
+       waits at the map and is looked up again after the commit.
+     - bench hazards (case 2); model lifecycle, bad-lookup
+   * - S3
+     - Versions 2 and 3 of a page are accepted back to back. Version 2 aborts,
+       its slots are freed, and version 3's commit frees them again, while
+       version 1's slots are never freed.
+     - high
+     - Previous version taken from the map at commit, so an aborted version is
+       skipped and version 3 releases version 1.
+     - bench errors (case 3, slot audit); model lifecycle, bad-abort
+   * - S4
+     - A core reset loses the dirty map entries, free lists and live counts,
+       and a read after it returns another page's bytes from a stale DRAM map.
+     - high
+     - A core reset discards every stored page. The map table is cleared
+       before any port accepts, and nothing else in DRAM is read before it is
+       rewritten.
+     - bench resets (every earlier page unmapped after the reset)
+   * - S5
+     - A map write-back fails (or a memory reset answers it with an error),
+       the victim entry is dropped, and DRAM maps the page to reused slots.
+     - high
+     - Map, live-count and free-list accesses are repeated on error and their
+       on-chip copy is released only after OKAY. ``META_RETRIES`` counts the
+       repeats.
+     - bench errors (case 5), evict_rate; model mapcache, bad-victim
+   * - S6
+     - After a core reset the compressor sends a whole, correct page, and the
+       rule "drop up to the next tlast" discards it without an error.
+     - medium
+     - First beats carry a marker in tuser. After a reset, beats are discarded
+       only until a marked beat, and the page starting there is stored.
+     - bench resets (case 6)
+
+Model checking
+==============
+
+The protocol models found the cases below while they were built. Each is
+resolved in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A live-count entry is dropped at count zero in the cycle its write-back
+       gets an error response. The write-back is repeated with count 0 after
+       the slot's next owner has written its count, and the slot is later
+       freed early or never.
+     - high
+     - A write-back of a dropped entry is never repeated.
+     - model pipeline, bad-retry; live-count unit testbench with
+       ``+seed=4`` or ``+errors=30``
+   * - M2
+     - A dropped page appends its tail and aborts while its slot is open. The
+       slot reaches count zero while open and is not freed when it closes.
+     - medium
+     - A dropped page appends no tail and changes no live count.
+     - model lifecycle, bad-drop; bench basic (badly framed pages in random
+       traffic, slot audit)
+
+Later decisions
+===============
+
+The decisions below changed the plan after the reviews. Each was checked in
+the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Case
+     - Severity
+     - Decision
+     - Covered by
+   * - D1
+     - With an 8-entry W FIFO, 4-beat bursts and AW sent only when the whole
+       burst is in the FIFO, W idles about a fifth of the time, short of
+       51.2 GB/s.
+     - high
+     - W FIFO of 16 entries.
+     - arbiter unit testbench (W use 100% up to a grant-to-beat lag of 7);
+       bench workload
+   * - D2
+     - Taking the previous version at acceptance needs the newest in-flight
+       version and fails on aborts (S3).
+     - high
+     - The map returns the previous version at commit, and the pending-free
+       entry is reserved at acceptance and filled at the acknowledge.
+     - model lifecycle, bad-r2, bad-abort
+   * - D3
+     - A bank-side in-flight check misses commits that pass the read in the
+       spine (S2).
+     - high
+     - In-flight check at the map cache.
+     - model lifecycle, bad-lookup
+   * - D4
+     - Ordering a register read response behind earlier page reads would hold
+       the request port for whole packets.
+     - low
+     - Register responses go out at the next packet boundary. Their order
+       against earlier page reads is free.
+     - bench basic (register reads mixed with page reads)
+   * - D5
+     - A 512 B slot written as one 8-beat burst crosses a 256 B boundary.
+     - low
+     - DRAM bursts are at most 4 beats, and a 512 B slot is two bursts.
+     - bench (the DRAM model fails any burst crossing 256 B)
+   * - D6
+     - Map set ``page[9:2]`` with tag ``page[13:10]`` makes the four pages of
+       one map-table line one cache key.
+     - high
+     - ``page[1:0]`` is stored with the tag and compared in the hit test.
+     - bench workload (the four pages of each line cached together)

@@ -1,0 +1,839 @@
+=========================
+Terek-CPK specification
+=========================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Terek-CPK is the compressed-page packer of a CXL memory expander. Compressed
+4 KB pages arrive on a 512-bit stream and are packed into DRAM slots of four
+size classes (512 B, 1 KB, 2 KB and 4 KB). The whole 512 B units of a page
+(its body) fill slots of the largest classes that fit, and the rest (its tail,
+0 to 511 bytes) is appended at a byte offset in a 512 B tail slot shared with
+the tails of other pages. A read request names a page, and the block returns
+the page's compressed bytes on a second 512-bit stream.
+
+The design is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C). The top level ``terek_cpk`` holds four identical hardened partitions
+``cpk_bank`` and the shared units. Page ``p`` belongs to bank ``p[1:0]``.
+
+The main figures are listed below.
+
+=============================  =========================================
+Item                           Value
+=============================  =========================================
+Pages                          16,384 (14-bit page number)
+Compressed length              1 to 4,096 bytes
+Slots per class and bank       8,192
+Write throughput               48 GB/s sustained (0.75 beat a cycle)
+DRAM port                      AXI4, 512-bit data, 800 MHz, 51.2 GB/s
+Map cache                      4 ways x 256 sets, 1,024 entries
+SRAM macros                    36 (8 per bank, 4 at the top)
+Cells, plan                    about 121,000 placed
+Cells, first synthesis         about 44,000 a bank, 78,000 at the top
+=============================  =========================================
+
+Each bank contains the units below.
+
+=====================  ======================================================
+Unit                   Function
+=====================  ======================================================
+``cpk_writer``         staging ring, body bursts, tail fold and image close
+``cpk_staging``        four 256x128 SRAMs, one 512-bit row a cycle
+``cpk_allocator``      class pick and head pop, spare tail slot, spill, fill
+``cpk_freelist``       one class: SRAM list, prefetch buffer, head, bump
+``cpk_livecount``      16-entry cache of tail-slot live counts
+``cpk_pending_free``   write table, read waits, release and free job
+``cpk_inflight``       write progress, commit and abort requests
+``cpk_bank_memreq``    burst requests, response records, W streamer
+``cpk_read_splicer``   read bursts and tail alignment by the second rotator
+``cpk_bank_mbist``     March C- on the bank's eight SRAMs
+=====================  ======================================================
+
+The top contains the units below.
+
+=====================  ======================================================
+Unit                   Function
+=====================  ======================================================
+``cpk_distributor``    stream framing, bank credits, first-beat acceptance
+``cpk_cfg_decode``     request-port packets, registers, event counters
+``cpk_map_cache``      page map cache, in-flight lists, victim buffer, init
+``cpk_mem_arbiter``    write grants, read order, crossing FIFOs, AXI master
+``cpk_read_merge``     read-stream queue, register responses
+``cpk_spine_*``        register stages between the banks and the hub
+``cpk_tap``            IEEE 1149.1 TAP
+``cpk_mbist``          March C- on the four map SRAMs
+=====================  ======================================================
+
+Ports, packet formats, registers and the outcome of colliding requests are
+specified in the interface document.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+The block has three clocks. ``clk_mem`` is asynchronous to ``clk_core``, and
+the DRAM port crosses between them in Gray-pointer FIFOs (W 16 entries, AW, AR,
+B and R 8 entries).
+
+==========  ========================  ========================================
+Clock       Period                    Domain
+==========  ========================  ========================================
+clk_core    1.000 ns (10 ns shift)    every unit but the DRAM side of the port
+clk_mem     1.250 ns (10 ns shift)    AXI master and the far side of the FIFOs
+tck         20 ns                     TAP
+==========  ========================  ========================================
+
+The W FIFO has 16 entries rather than 8 because a burst's AW is sent only when
+all of its beats are in the FIFO. With 8 entries and 4-beat bursts the pointer
+round trip through the synchronizers leaves W idle about a fifth of the time.
+
+Modes
+-----
+
+The three timing modes are listed below. The BIST multiplexers in front of the
+SRAMs switch only while ``test_mode`` is 1. Capture uses the functional clocks.
+
+=======  =========  ========  ===================================================
+Mode     test_mode  scan_en   Use
+=======  =========  ========  ===================================================
+func     0          0         functional operation
+shift    1          1         scan shift at 100 MHz on clk_core and clk_mem
+mbist    1          0         memory BIST at clk_core speed, started from the TAP
+=======  =========  ========  ===================================================
+
+Resets
+------
+
+Each clock has an active-low reset input. ``rst_core_n`` and ``rst_mem_n`` are
+synchronized in their own domain by two flip-flops, and all logic resets
+synchronously. The TAP is reset asynchronously by ``trst_n``.
+
+No port accepts a transfer while the logic behind it is in reset. The pin is
+sampled at the first rising edge, the synchronized reset is low after the
+second and the logic resets at the third. ``s_axis_cmp_tready``, ``req_ready``
+and ``m_axis_rd_tvalid`` are therefore 0 after the third rising edge of
+``clk_core`` with ``rst_core_n`` low, and ``m_axi_awvalid``, ``m_axi_wvalid``
+and ``m_axi_arvalid`` are 0 after the third rising edge of ``clk_mem`` with
+``rst_mem_n`` low. A transfer that completes at an edge where the pin is
+already low is not accepted.
+
+The two sides of the DRAM port run a four-flag handshake across the crossing
+(``core_down``, ``core_ack``, ``mem_down``, ``mem_ack``). Once a reset has been
+sampled, the handshake completes by itself, whatever the length of the pin
+pulse. The internal ``clk_core`` reset (``core_rst_n``) is released only when
+both sides are idle, and each bank leaves reset one cycle after the top units.
+
+Reset of clk_core alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory side keeps running. It completes the W beats of every AW it has
+issued, issues no new AW or AR, accepts and discards every B and R, and counts
+the outstanding writes and reads down to zero. It then clears its FIFO
+pointers and acknowledges, and ``core_rst_n`` rises. With nothing outstanding
+this takes about 7 ``clk_core`` and 6 ``clk_mem`` cycles after the pin is
+released, and outstanding responses add their return time.
+
+After the reset the map cache initialises itself. It invalidates its 1,024 rows
+(256 cycles) and writes zero to the whole map table (1,024 four-beat bursts),
+repeating any burst that gets an error response. ``STATUS[0]`` then rises,
+and the compressor stream and the request port start accepting. A core reset
+therefore discards every stored page, and after it every page reads as
+unmapped. Free lists restart from empty with the bump counters at 0, and no
+live count is read from DRAM for a newly opened tail slot, so nothing else in
+DRAM needs to be rebuilt.
+
+Traffic in flight is handled as follows. A page cut on the compressor stream
+is not stored, and its remaining beats are discarded up to the next beat with
+the first-beat marker. A read packet cut on the read stream ends without
+``tlast`` (the decompressor is reset with the block). A register read waiting
+for its response is lost.
+
+Reset of clk_mem alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI valids and readies are 0 after the third ``clk_mem`` edge with the pin
+low, and the outstanding counts are cleared. The core side
+answers every outstanding and queued write with one B of SLVERR, and every
+outstanding and queued read with its number of R beats of SLVERR. A bank burst
+that is streaming is consumed and answered too. Credits to the banks are held
+back until the memory side is out of reset, and answers still owed are given
+before any later response of the same requester.
+
+The core logic treats these answers as error responses (section on error
+handling). Page writes abort and keep the previous version (``WRITE_ABORTS``),
+map, live-count and free-list accesses are repeated (``META_RETRIES``), and page
+reads are marked with kind 1 (``READ_ERRORS``). Stored pages survive a memory
+reset. The DRAM controller must be reset by the same ``rst_mem_n``, so no
+response to a transaction from before the reset arrives after it.
+
+Both resets
+~~~~~~~~~~~
+
+The two sequences compose. The core side stays in reset until the memory side
+has left its own reset and drained, so ``core_rst_n`` rises only after both.
+A reset that arrives while one side waits for the other to lower an
+acknowledge is held until that acknowledge is low and then restarts the
+handshake.
+
+TAP reset
+~~~~~~~~~
+
+``trst_n`` resets the TAP asynchronously, also with ``tck`` stopped. It
+selects IDCODE and clears the MBIST run request. A BIST controller starts only
+on a run request that it has seen low since its own reset, so a request left
+high across a core reset does not start a run in traffic.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The minimum lengths below are the specification's and are what the testbench
+applies. The logic itself needs each reset low across two rising edges of its
+own clock, because the handshake holds the internal reset until the crossing
+is clear. The 16-cycle figures add margin for the second synchronizer stage,
+the bank's reset register and the drain of the spine stages.
+
+=========== ===================================== ====================================
+Reset       Minimum low time                      Clears
+=========== ===================================== ====================================
+rst_core_n  16 clk_core cycles and 16 clk_mem     core logic, core FIFO pointers, banks
+rst_mem_n   16 clk_mem cycles and 16 clk_core     AXI master, memory FIFO pointers
+trst_n      1 tck period, or asynchronous alone   TAP, IR, MBIST run request
+=========== ===================================== ====================================
+
+Operation
+=========
+
+Page write
+----------
+
+A page starts with a beat whose ``tuser[31]`` is 1, which carries the length
+and the page number. The distributor forwards it to bank ``page[1:0]`` when
+that bank has row credits for all ``ceil(len/64)`` beats and a page credit, and
+when no read of the same page is held at the map. Otherwise the stream waits.
+The map records the page in the bank's in-flight list and queues a prefetch
+of its map entry.
+
+The bank writes every incoming beat to its staging ring (240 rows), allocates
+the body slots in one cycle per class, highest class first, and writes the
+body as 4-beat bursts straight from the ring. The tail is read from the ring,
+rotated to its offset by the 256-bit byte rotator and folded into the open
+tail image (rows 240 to 255, images A and B). The image is written to DRAM as
+two 4-beat bursts when the slot closes. A slot closes when a tail does not fit,
+when it reaches 512 bytes, or when ``FLUSH_CYCLES`` have passed since its first
+tail.
+
+When every body burst and the tail slot's image write of the oldest page in
+flight have an OKAY response, the bank sends a commit request with the new map
+entry. The map writes the entry and returns the previous one, which the bank
+keeps in the page's write-table entry until it can be released.
+
+Page read
+---------
+
+The map cache looks up the page (filling a miss from the map table), checks
+the bank's in-flight list, and sends the entry to the bank over ``breq``. The
+bank requests the body slots in descending class order and then the whole tail
+slot, each in 4-beat bursts. Body beats pass through, and tail beats are
+aligned by the second rotator. The read merge forwards the packet to the read
+stream. Page reads return whole packets in the order their requests were
+accepted, because every page read uses ARID 0 and a read-order FIFO says
+which bank may issue next.
+
+Pipelines and fixed latencies
+-----------------------------
+
+The fixed latencies below hold without contention. The testbench asserts
+each of them.
+
+=========================================  ===============================
+Path                                       Latency (clk_core cycles)
+=========================================  ===============================
+Class pick to next pick of the same page   1 (head register reloaded)
+Request accepted to bank ``breq`` (hit)    at most 6 (decode 1, map 4,
+                                           spine 1)
+``mem_r_valid`` at a bank to rd output     exactly 3 (RD_BANK_LATENCY)
+Bank to read merge, bank to arbiter        2 merge stages, equal per bank
+Top to bank (wr, breq, mem_r, pulses)      1 stage, equal per bank
+=========================================  ===============================
+
+Every bank has the same latency on every spine path, so the merged write and
+read-out buses stay collision free and in order. The map cache handles one
+operation every 4 cycles, against about 0.1 operation a cycle at 48 GB/s.
+
+Slot lifecycle
+==============
+
+Versions and the write table
+----------------------------
+
+Each accepted page is a new version of that page. A bank keeps one write-table
+entry per accepted page, in acceptance order, ``PENDING_FREE_ENTRIES`` deep
+(legal 16 to 48). The distributor holds one page credit per entry. An entry is
+in flight from acceptance to its commit or abort acknowledge, then pending
+free, then released in order. The map also keeps a per-bank list of the page
+numbers in flight, filled at acceptance and emptied in order by commit and
+abort requests.
+
+The rules below keep every slot owned by at most one live version and make
+every read return the newest version of its page.
+
+#. Commit and abort are made strictly in acceptance order, only from the oldest
+   entry in flight, and only when all of that page's body bursts and its tail
+   slot's image write have responded. A bank has one commit or abort request
+   outstanding at a time.
+#. The previous version of a page is the one the map holds when the commit is
+   applied. Because commits of one bank are applied in acceptance order, this
+   is exactly the version that the new one replaces. An aborted version never
+   reaches the map, so the next version's commit releases the version before
+   it.
+#. A read is checked against the map's in-flight list in the cycle of its
+   lookup. A read of a page in flight is held at the map and looked up again
+   until no entry matches, and while it is held the distributor accepts no new
+   version of that page.
+#. A pending-free entry is released only after every read that was looked up
+   before its commit acknowledge has received its last DRAM beat. The entry
+   stores the number of reads outstanding at the acknowledge and counts it down
+   on each finished read (reads finish in dispatch order).
+#. A tail slot is freed only when its live count is zero and it is no longer
+   the open slot.
+#. An evicted dirty map entry stays in the victim buffer until its write-back
+   has an OKAY response, and a miss searches the victim buffer before it reads
+   DRAM.
+
+Release
+-------
+
+Release is in table order. An aborted entry is released at once. A committed
+entry whose previous version was mapped runs a free job first, which frees the
+previous version's body slots and decrements the live count of its tail slot.
+The page credit returns one cycle after the release.
+
+Tail slots and live counts
+--------------------------
+
+A tail slot is drawn from class 0 through the allocator's spare register and
+opened with a live count of 0. Each appended tail adds 1. A release of a
+version whose tail is in the slot, or an abort of such a version, subtracts 1.
+A slot whose count is 0 and that is closed is freed to class 0.
+
+A dropped page (bad framing) allocates its body slots but is never folded, so
+it appends no tail and changes no live count. Its body slots are freed by the
+abort. This keeps the count of an open slot above zero, because every other
+tail in an open slot belongs to a page that cannot commit or abort before the
+slot is closed and written.
+
+Counts are held in DRAM (16 bits per tail slot) and cached in a 16-entry fully
+associative cache per bank. An entry being written back is held until its
+response, so at about one new tail slot and one release miss per page and a
+DRAM round trip near 1,000 cycles, 16 entries are needed to keep the writer
+from stalling. The cache follows the rules below.
+
+* The open slot's entry is created with count 0, dirty and pinned, without a
+  fill, because a slot taken from the free list has no valid DRAM count.
+* A decrement that misses allocates an entry at once with count -1 and issues
+  the line fill. Later decrements add to it, and the DRAM value is added when
+  the fill returns.
+* Entries are evicted ahead of need. Whenever fewer than 4 entries are free or
+  on their way out, or an operation needs an entry and none is free, one entry
+  that is not open, not filling, not being written back and not at count 0 is
+  evicted a cycle. A clean entry is dropped. A dirty entry is written back and
+  stays valid and hittable until its OKAY. A hit in that time makes it dirty
+  again, and it then stays.
+* An entry whose count is 0, that is not open and not filling, is freed to
+  class 0 and dropped without a write-back. A write-back not yet sent is
+  cancelled.
+* A write-back of an entry that has been dropped is never repeated. An error
+  response to it only ends the write-back. Repeating it would write a stale
+  count after the write-back of the slot's next owner (both use the bank's
+  AWID, so the repeat lands later), and the slot would then be freed early or
+  never.
+* A failed fill or write-back of a live entry is repeated.
+
+Map cache entries
+-----------------
+
+The map cache's set is ``page[9:2]`` and its tag holds ``page[13:10]`` and
+``page[1:0]``, so the four pages of one map-table line share a set and are
+told apart by the tag. Replacement takes the lowest invalid way, else a
+round-robin counter shared by all sets.
+
+A miss evicts a victim. A dirty victim goes to the 4-entry victim buffer, and
+a clean one is dropped. Victim entries of one DRAM line are written back in one
+beat with a 16-byte strobe lane per page. A miss that finds its page in the
+victim buffer takes the entry back into the cache as dirty. If that entry's
+write-back is already out, the entry is kept, marked superseded, until the
+response and is then dropped whatever the response, because the cache now
+holds the value. Searches ignore superseded entries.
+
+Error handling
+--------------
+
+Error responses are handled as shown below. Every repeated access pulses the
+bank's or the map's retry event, which ``META_RETRIES`` counts.
+
+===================================  ==========================================
+Event                                Action
+===================================  ==========================================
+Body burst B not OKAY                page aborts after all its responses
+Tail image burst B not OKAY          every page with a tail in that image aborts
+Abort                                new body slots freed, tail count -1,
+                                     map unchanged, ``WRITE_ABORTS`` + 1
+Dropped page                         aborted without a DRAM write, not counted
+                                     in ``WRITE_ABORTS``
+Map fill or write-back error         repeated
+Live-count fill or write-back error  repeated (not for a dropped entry)
+Free-list spill or fill error        repeated; a spill leaves the SRAM only
+                                     after OKAY, a fill is used only after OKAY
+Map-table initialisation error       the failed burst and those after it are
+                                     sent again
+Page read beat not OKAY              packet marked kind 1 from that beat on,
+                                     ``READ_ERRORS`` + 1 per packet
+===================================  ==========================================
+
+Budgets
+=======
+
+Write channel per page
+----------------------
+
+The compressor stream delivers 48 GB/s, or 0.75 beat per ``clk_core`` cycle.
+The DRAM W channel carries 51.2 GB/s, or 0.8 beat per ``clk_core`` cycle, so
+the W beats of a page may exceed its input beats by at most
+0.8 / 0.75 - 1 = 6.7%. A page of length ``L`` arrives as
+``n = ceil(L/64)`` beats. Its W beats are the items below.
+
+==========================  ==========================================  =================
+Item                        W beats per page                            Bound
+==========================  ==========================================  =================
+Body                        8U                                          exact
+Tail image                  8 per closed slot, shared by its tails      8 T / (512 f)
+Map write-back              one per evicted dirty entry, merged by      0 to 1
+                            line
+Live-count write-back       one per evicted dirty count entry           about 2 per slot
+Free-list spill             one per 16 slots above 224 in a list        0 in steady state
+==========================  ==========================================  =================
+
+Here ``f`` is the mean fill of a closed tail slot. Because a tail's last input
+beat is usually partial and the image packs tails at byte offsets, the tail
+image costs about as many W beats as the tail's input beats. The fixed
+overhead ``h`` of a page must stay below ``n / 15``. At ``h = 2`` this holds
+for pages of 1,920 bytes and more, so smaller pages can't sustain 48 GB/s and
+the throughput is stated for the mix below.
+
+The sustained workload of the testbench writes pages of 3,500 to 4,095 bytes
+(uniform, no multiple of 512), in bank order 0, 1, 2, 3, over 32 pages per bank
+(page ``4 s + b``), each bank's order shuffled every round, so every write
+after the first round overwrites a page. Reads run beside it, at most two
+waiting and 24 outstanding, and every 16th read is of the page being written.
+Its figures, from the length distribution and in-order packing of tails, are
+estimates below.
+
+=========================================  ===========
+Figure (per page, mean)                    Value
+=========================================  ===========
+Length                                     3,798 B
+Input beats                                59.8
+Body W beats                               54.9
+Tail image W beats (1.36 tails per slot)   5.9
+Live-count write-backs (two per slot)      1.5
+Map write-backs (128 pages fit the cache)  0
+W beats, total                             62.3
+W beats per input beat                     1.040
+W use at 48 GB/s                           97.5%
+=========================================  ===========
+
+A worst-case page order that evicts one dirty map entry per page adds one beat
+and brings W use to 99%. The run prints ``FIGURE write_gbps`` and
+``FIGURE w_use_pct`` for the measured window.
+
+Pending-free depth
+------------------
+
+Each bank must take one overwrite every 32 cycles without stalling the stream.
+A write-table entry is held from acceptance to release, so the depth must
+cover that time: ``N >= ceil(t_hold / 32)``. The holding time is the DRAM write
+latency plus the block's own commit path. The own path is estimated below for
+the eviction-rate run (256 B pages, one page per bank every 32 cycles).
+
+==============================================  ====================
+Step                                            clk_core cycles
+==============================================  ====================
+Wait for the slot's second tail (two per slot)  32
+Tail fold (8 units of 32 B)                     12
+Image bursts: request, grant, 8 beats           20
+W FIFO crossing and AW issue                    10
+B crossing and routing back to the bank         10
+Commit check, map request, map, acknowledge     8
+Free job, release and page credit               8
+Own path, total                                 about 100
+==============================================  ====================
+
+With a commit latency of 1,000 ``clk_core`` cycles the holding time is about
+1,100 cycles and ``N >= 35``. The testbench answers writes after 1,000
+``clk_mem`` cycles (1,250 ``clk_core`` cycles), which gives about 1,350 cycles
+and ``N >= 43``. ``PENDING_FREE_ENTRIES`` must therefore be at least 43, and
+a depth of 32 would cover only 1,024 cycles. The depth is set to 48, the upper
+end of the accepted range, which covers 1,536 cycles, 14% above the estimate.
+Each entry costs about 440 cells per bank. The eviction-rate run measures the
+holding time and fails on any cycle in which the stream is held.
+
+Floorplan
+=========
+
+The die is an L around the compressor, which sits in the northeast notch. It
+is three bank rows high on the west and two on the east. Banks 0 and 1 are
+placed R0 in the west column and banks 2 and 3 MY in the east column, so every
+bank's port edge faces the spine between the columns. The hub holds the
+arbiter, crossing FIFOs and AXI registers against the west edge, and the map
+cache, decoder, read merge and TAP against the south edge.
+
+The figures below are those of the current floorplan, with
+``PENDING_FREE_ENTRIES`` at 48. The flow recomputes the bank width from the
+synthesized area on every run, so the width moves with the RTL, and the die
+width follows from it by the bump alignment rule.
+
+Bank outline
+------------
+
+The bank's height comes from the bank row pitch and its width from the
+standard-cell area at the start utilization. The derivation is shown below.
+
+=================================  =========================================
+Item                               Value
+=================================  =========================================
+Row pitch of the bank rows         192 um (four bump pitches)
+Height H                           183.60 um (680 rows of 0.27 um)
+Channel between bank rows          192 - 183.6 = 8.4 um (limit 12)
+Macro columns                      168 um (two 84 um or four 42 um macros)
+Blocked row area B                 9,810 um2 (columns, halos, channels)
+Standard-cell area A (48 entries)  8,235.7 um2
+Start utilization                  53.0%
+Core width                         (A / 0.53 + B) / H = 138.07 um, rounded
+                                   up to sites: 138.078 um
+Margins                            0.216 um west, 1.080 um east
+Width W                            139.374 um
+=================================  =========================================
+
+The port edge carries the 2,612 pins of the bank's port list. Pins go on M4
+and M6 at every second track (0.096 um and 0.128 um), which is
+18.2 pins per um, so the ports need at least 143 um of edge. The 183.6 um edge
+offers 3,329 pin slots, of which 78.5% are used. Pins run from the south in
+the order ``mem_r_``, ``rd_``, ``mem_w_``, ``mem_b_``, ``mem_aw_``, ``mem_ar_``,
+``mem_cr_``, reset, ``cfg_``, ``bist_``, ``breq_``, ``map_``, ``wr_``, so the
+hub's buses enter low and the distributor's bus high. The clock pin is at the
+middle of the edge, with each scan chain's pins beside it, one chain below and
+one above, because each chain covers one half of the bank.
+
+Every signal pin of both SRAM macros lies on the macro's west edge on M4,
+which is its long edge (84 um and 42 um). The macros therefore stand in
+columns with their pin edges facing outwards, each with an access channel that
+is closed to placement.
+
+==========================  =================  ======  =========================
+Column                      x (lower left)     Orient  Pin edge, access channel
+==========================  =================  ======  =========================
+Staging 0, 1                5.616              R0      west, 0.216 to 5.616
+Staging 2, 3                22.356             MY      east, 39.076 to 44.496
+Free list 0 to 3            44.496             MY      east, 52.856 to 58.256
+==========================  =================  ======  =========================
+
+The columns span y = 6.48 to 174.48 um. The base 6.48 um is three times
+2.16 um, a multiple of both the row height and the M4 pitch, so the macro pins
+sit on M4 tracks. The staging SRAMs are nearest the writer and splicer, and
+the free-list SRAMs face the allocator.
+
+Spine
+-----
+
+At its busiest cross-section the spine carries about 2,600 vertical wires:
+the write and read broadcast buses, the merged write and read-out buses, and
+the request and map ports. Long top-level runs are vertical on M3, M5 and M7,
+which give 27.8, 20.8 and 15.6 tracks per um, 64.2 in all. At 60% track use
+the spine must be at least 2,600 / (64.2 x 0.6) = 67.5 um wide.
+
+Die, notch and bump alignment
+-----------------------------
+
+The package bumps form a 48 um array. VDD and VSS alternate by column, so a
+vertical shift by any pitch keeps the pattern. A mirrored bank sees the same
+bumps in its own frame as an R0 bank when the mirror axis lies on a bump
+column, because mirroring about column k maps column k - i to k + i, which has
+the same polarity. The banks are flush with the die's west and east edges, so
+the axis lies at ``D / 2``, where ``D = 2W + S`` is the width of the bank
+columns. With bump columns on the die edges the axis is a column when ``D`` is
+a multiple of 96 um, and with the array set 24 um in from the edges when ``D``
+is 48 modulo 96. The flow takes the least multiple of 48 um that leaves the
+spine at least 67.5 um wide and sets the array accordingly.
+
+With W = 139.374 um, ``2W + 67.5 = 346.2`` um, so ``D = 384`` um (eight
+pitches, a multiple of 96). The bump columns then lie at x = 48k (k = 0 to 8)
+on the die edges, the axis is column 4 (x = 192), and the spine is
+384 - 2 x 139.374 = 105.3 um wide. Bank rows start at y = 0, 192 and 384,
+whole multiples of the bump pitch.
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+Die                         384.048 x 576 um (7,112 sites wide,
+                            three bank rows of 192 um)
+Notch                       x 244.626 to 384.048, y 384 to 576
+                            (139.4 x 192 um)
+Die area                    194,443 um2
+Bank 0                      (0, 384) R0
+Bank 1                      (0, 192) R0
+Bank 2                      (244.626, 192) MY
+Bank 3                      (244.626, 0) MY
+Hub                         x 0 to 139.374, y 0 to 192
+Channels                    8.4 um between bank rows, 8.4 um strip
+                            between bank 2 and the notch
+Map SRAMs                   ways 0, 1 at x 45.36 R0, ways 2, 3 at
+                            x 62.10 MY, y 21.6 to 189.6
+AXI registers               kept within x 0 to 20 um of the west edge
+==========================  ==========================================
+
+The top's pins are placed by interface. The DRAM port (1,214 pins) uses the
+west edge of the hub on M4 and M6. The read stream, request port, clocks,
+resets, scan and JTAG (708 pins) use the south edge on M5 and M7. The
+compressor's ``tdata`` and ``tkeep`` (576 pins) use the notch's west inner edge
+on M4 and M6, and its ``tvalid``, ``tready``, ``tlast`` and ``tuser`` (35 pins)
+use the notch's south inner edge on M5 and M7.
+
+Power grid and IR drop
+======================
+
+Power comes only from the package's VDD and VSS bumps. The static drop limit
+is 3% per rail at 1.25 times peak power. The drop is linear in current, so
+this is 2.4% at peak power, which is what sign-off measures. It is shared
+between the levels, because their drops add.
+
+==============================  ===========  ==============
+Level                           Share        At 0.63 V
+==============================  ===========  ==============
+Top (bumps to bank pins)        1.8%         11.3 mV
+Bank (bank pins to cells)       0.6%         3.8 mV
+Total at peak power             2.4%         15.1 mV
+Total at 1.25 x peak power      3.0%         18.9 mV
+==============================  ===========  ==============
+
+Peak power is all four banks writing at line rate with a tail on every page,
+reads splicing, and every map way read each cycle. The sustained workload
+provides this activity. Each 256x128 macro counts 2.0 mW and each 256x32
+macro 0.7 mW, 51.2 mW for all 36. The plan expects about 0.25 W in all, or
+about 0.4 A per rail.
+
+The grid layers are shown below. Straps of one net alternate so that VDD and
+VSS pairs repeat at the stated pitch.
+
+=========  ======================  ==================================================
+Layer      Level                   Shapes
+=========  ======================  ==================================================
+M1, M2     bank and top            rails 0.018 um, pitch 0.54 um, along the rows
+M5         bank and top            straps 0.12 um, pair pitch 2.7 um
+M6         bank and top            straps 0.288 um, pair pitch 4.8 um (bank supply
+                                   pins)
+M7         top                     straps 0.544 um on every multiple of 6 um, joined
+                                   to the bank's M6 pins
+M8         top                     straps 1.2 um on the same 6 um pattern
+M9         top                     straps 1.6 um on the bump columns (the edge
+                                   columns' straps 1.6 um inside the die)
+=========  ======================  ==================================================
+
+The M6 pitch of 4.8 um divides 192 um, and the M7 and M8 pattern is its own
+mirror image about x = 192 and repeats every 12 um, so all four banks see the
+same grid in their own frames. The SRAMs' M4 supply bars are joined from the
+M5 straps. The M8 and M9 via stacks sit on fixed columns, which the spine's
+track budget counts.
+
+Test
+====
+
+Every flip-flop on ``clk_core`` and ``clk_mem`` is on a scan chain. Chains do
+not mix clocks and none ends on a synchronizer's first stage. Bank ``b`` owns
+chains ``2b`` and ``2b + 1``, chain 8 is the top's ``clk_core`` logic and
+chain 9 the top's ``clk_mem`` logic. Clock gates are ICG cells with the test
+enable on ``scan_en``. The TAP's flip-flops stay off the chains.
+
+MBIST runs March C- (six elements) twice, with a solid and a checkerboard
+background, on all 36 macros at ``clk_core`` speed, one controller per bank
+and one at the top. A run takes 5,124 cycles. It starts on a rising
+``bist_run`` while ``test_mode`` is 1 and runs only in the ``mbist`` mode.
+After a run the SRAMs hold the checkerboard, so a core reset must come before
+functional use. The TAP has a 4-bit IR with IDCODE (0x1), MBIST_CTRL (0x8),
+MBIST_STATUS (0x9) and BYPASS (0xF and every unused code).
+
+Model checking
+==============
+
+The slot lifecycle was model-checked with two Murphi models in
+``model/murphi``. ``make model`` generates, compiles and runs them with two
+threads and a limit of five minutes a run, and prints each run's states and
+time. It also runs fourteen known-bad variants, each of which must stop on its
+own error, to show that every check can fail.
+
+The message model (``cpk_messages.m``) holds one bank, the map, the
+distributor and the memory port as message exchanges. Any message a state
+does not expect is an error. It checks slot ownership (no slot held by two
+live versions or freed twice, live counts equal to the tails they count),
+data (a read is looked up at the newest committed version with no newer one in
+flight, and its slots hold that version when DRAM returns them), order (commits
+and aborts in acceptance order) and deadlock. Every DRAM access may return an
+error, which also covers a memory reset. The model runs in two
+configurations. The pipeline model (``cpk_bank_pipeline.m``) is the live-count
+cache and the tail slot free path cycle by cycle, with its registered
+responses, decrement register, eviction ahead of need and drop as the bank has
+them (2 entries keeping 1 spare, where the bank has 16 keeping 4),
+and free writer, free engine and memory inputs in every cycle. In its second
+configuration it also holds the class 0 free list cycle by cycle (SRAM ring,
+prefetch buffer, head register, bump counter, spare tail slot and the shared
+push port), which the allocator pops for bodies and tail slots in the same
+cycles as the cache frees slots into it. It checks that every slot is in
+exactly one place at all times.
+
+The runs and their sizes are listed below. The whole target, with the
+known-bad variants, takes about 10 minutes on two threads.
+
+=========== ============================================== =========== =======
+Run         Configuration                                  States      Time
+=========== ============================================== =========== =======
+lifecycle   2 pages, 4 slots, 2 tail positions, 2 table    1,968,898   79 s
+            entries, 1 read, exact map, all page shapes,
+            drops, errors
+mapcache    as lifecycle with a 1-line map cache, 1 victim 2,248,895   110 s
+            entry, body-only pages, 2 reads
+pipeline    2 cache entries, 3 class-0 slots, counts to 1, 106,124     32 s
+            2 write-backs and 1 fill outstanding
+counts      as pipeline with 2 slots, counts to 2 and 2    33,482      5 s
+            fills outstanding
+allocator   as pipeline with the class 0 free list and 1   570,448     183 s
+            write-back outstanding
+=========== ============================================== =========== =======
+
+The known-bad variants and the check that stops each are listed below.
+
+=================  ===========================================  ============================
+Variant            Rule broken                                  Stops on
+=================  ===========================================  ============================
+bad-r1             tail slot freed with the old slots           free slot still held
+bad-r2             previous version taken at acceptance         body slot held twice
+bad-r3             release before earlier reads finish          read's version released
+bad-r4             miss ignores the victim buffer               map not newest
+bad-r7             error response commits                       read finds slot unwritten
+bad-order          commit from any finished entry               commit out of order
+bad-lookup         no in-flight check at the map                read of an in-flight page
+bad-abort          previous version = newest accepted           free slot still held
+bad-victim         victim dropped on a write-back error         map not newest
+bad-drop           dropped page appends its tail                closed empty slot not freed
+bad-retry          dropped entry's write-back repeated          count differs from tails
+bad-miss           decrement miss starts at 0                   count differs from tails
+bad-dirty          entry dirtied during write-back dropped      count differs from tails
+bad-spare          spare register filled in a pick cycle        slot in two places
+=================  ===========================================  ============================
+
+The models found two faults while they were built, both resolved in this
+specification. A dropped page that appended its tail could leave an open slot
+at count zero that nothing freed on close, so a dropped page appends no tail.
+A failed write-back of a live-count entry that had been dropped was repeated
+with a stale count and could land after the next owner's write-back, so such a
+write-back is never repeated (the ``bad-retry`` variant is the bank as first
+written). The commit-order rule was confirmed by the ``bad-order`` variant,
+which reproduces the deferred-tail case.
+
+The models leave the following out. The message model has one bank, so read
+order across banks is left to the testbench. In the message model classes are
+one pool of slots. The pipeline model has class 0 only, and spill and fill of
+the free list are not modelled. The write table's free job is atomic in the
+message model and absent from the pipeline model, whose free engine issues
+decrements and body frees directly. The pipeline model's cache has 2 entries,
+and counts above 1 are explored only with 2 slots, because eviction ahead of
+need with 3 slots and counts to 2 ran past five minutes. Slot exhaustion is not explored, because a page is accepted only
+when free slots exist for it. Acceptance and entry into the map's in-flight
+list are one step, so the map's two-cycle window in which a just-accepted page
+is not yet seen is not modelled (the order in that window is free, and the
+read-wait rule keeps its slots). Map write-backs are not merged by line, there
+is no prefetch, and live counts are exact in the message model. Liveness is
+checked only as the absence of deadlock.
+
+Verification plan
+=================
+
+The self-checking top-level testbench is written from this specification and
+the interface document. It drives the design only through its ports and
+compares every read with a reference model of the page versions. Each run ends
+with BENCH PASS or BENCH FAIL. The runs below make up the plan, and the last
+column names the review findings each covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Run
+     - Content
+     - Covers
+   * - basic
+     - register reset values, unused addresses, reserved packets, unmapped
+       reads, random traffic over 48 pages of 1 to 4,096 bytes with
+       overwrites, reads of written, in-flight and unwritten pages, badly
+       framed pages of each kind, register writes during traffic, 25%
+       back-pressure on the read stream and every AXI channel, slot audit,
+       map lookup latency, COUNTER_CLEAR, a read held by back-pressure during
+       an overwrite
+     - R3, M2, D4
+   * - workload
+     - sustained workload (section on the write channel), ``FIGURE
+       write_gbps`` and ``FIGURE w_use_pct``
+     - R5, throughput, peak-power activity
+   * - hazards
+     - two pages sharing a tail slot with one overwritten, three back-to-back
+       versions of pages and an audit, a version with a tail followed by one
+       without (flush time 4,000 cycles), reads accepted while a newer version
+       is in flight, seven pages of one map set with evictions under AW and W
+       back-pressure
+     - R1, R2, R4, S1, S2
+   * - errors
+     - SLVERR and DECERR on body bursts, tail images and read beats, an
+       aborted version followed by a newer one, errors on map write-backs and
+       fills, random errors on every region, memory reset alone in
+       mid-traffic and while a map write-back is out
+     - R7, S3, S5
+   * - resets
+     - memory reset alone at the minimum length in each of the first six
+       clk_mem cycles of a write and of a read burst, core reset alone with a
+       page cut on the compressor stream, a packet cut on the read stream and
+       a read burst out, core reset in each of the first six cycles of a map
+       initialisation burst, both resets together, first transfer in the first
+       cycle after each reset
+     - R6, R9, S4, S6, resets
+   * - evict_rate
+     - commit latency of a lone page, then 256 B overwrites paced at one every
+       8 cycles in bank order against a 1,000 clk_mem write latency, failing
+       on any held stream cycle, and free-list spill and fill with errors
+     - R13, S5
+   * - jtag
+     - power-up with tck stopped and trst_n low, IDCODE, BYPASS, unused
+       codes, core reset during MBIST with the run bit high, MBIST of all
+       macros, trst_n again
+     - R8, TAP, MBIST
+
+The DRAM model of the testbench answers writes 1,000 ``clk_mem`` cycles after
+the last W beat and stores the data only with an OKAY response. It returns
+read data 40 ``clk_mem`` cycles after the AR, and checks every AXI rule of the
+port (stable payload, burst size and length, no 256 B crossing, ``wlast``, IDs
+and regions, no valid in reset). A read accepted in cycle ``r`` may return the
+newest version accepted before ``r``, or a version accepted from ``r`` until
+its first beat, and the scoreboard allows exactly that range.
+
+Unit testbenches cover each unit alone (allocator, writer, bank, read
+splicer, map cache, distributor, decoder, read merge, arbiter, spine, MBIST and
+TAP), and a unit testbench of the live-count cache checks it against a
+reference model with slot reuse and write-back and fill errors. Each ends with
+UNIT PASS or UNIT FAIL. The models' counterexamples are directed cases of the
+hazards and errors runs. The live-count write-back repeated after a drop needs
+a full count cache and fast slot reuse, so it is a case of the live-count unit
+testbench. With the rule taken out that testbench fails with ``+seed=4`` and
+with ``+errors=30``, and passes with its default arguments.
