@@ -7,9 +7,9 @@ include = "signoff/cpk_bank.limits.toml"
 design  = "designs/cpk_bank.json"
 
 [files]
-synth = "build/cpk_bank/synth/cpk_bank.v"
-def   = "build/cpk_bank/final/cpk_bank.def"
-gds   = "build/cpk_bank/final/cpk_bank.gds"
+synth = "build/flow/cpk_bank/synth/synth.v"
+def   = "build/flow/cpk_bank/final/cpk_bank.def"
+gds   = "build/flow/cpk_bank/final/cpk_bank.gds"
 
 # ----------------------------------------------------------------------
 # Modes

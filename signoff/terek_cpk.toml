@@ -7,9 +7,9 @@ include = "signoff/terek_cpk.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/terek_cpk/synth/terek_cpk.v"
-def   = "build/terek_cpk/final/terek_cpk.def"
-gds   = "build/terek_cpk/final/terek_cpk.gds"
+synth = "build/flow/terek_cpk/synth/synth.v"
+def   = "build/flow/terek_cpk/final/terek_cpk.def"
+gds   = "build/flow/terek_cpk/final/terek_cpk.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -41,6 +41,6 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "cpk_bank"
-lef  = "build/cpk_bank/views/cpk_bank.lef"
-gds  = "build/cpk_bank/final/cpk_bank.gds"
-lib  = { slow = "build/cpk_bank/views/cpk_bank_slow.lib", typical = "build/cpk_bank/views/cpk_bank_typical.lib", fast = "build/cpk_bank/views/cpk_bank_fast.lib" }
+lef  = "build/flow/cpk_bank/views/cpk_bank.lef"
+gds  = "build/flow/cpk_bank/final/cpk_bank.gds"
+lib  = { slow = "build/flow/cpk_bank/views/cpk_bank_ss.lib", typical = "build/flow/cpk_bank/views/cpk_bank_tt.lib", fast = "build/flow/cpk_bank/views/cpk_bank_ff.lib" }
