@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------
+# bench.mk
+# Build and run the top-level testbench
+# ----------------------------------------------------------------------
+
+BENCH_DIR     ?= build/bench
+BENCH_THREADS ?= 2
+BENCH_PERIOD  ?= 1.0
+BENCH_RTL     ?= $(firstword $(wildcard tb/rtl_files.f) $(BENCH_DIR)/rtl_files.f)
+BENCH_BIN     := $(BENCH_DIR)/obj/Vtb_terek_cpk
+
+BENCH_FILES := \
+  model/cpk_ref_model.sv \
+  tb/cpk_tb_dram.sv \
+  tb/cpk_tb_stream_driver.sv \
+  tb/cpk_tb_read_monitor.sv \
+  tb/cpk_tb_request_driver.sv \
+  tb/cpk_tb_jtag.sv \
+  tb/cpk_tb_scoreboard.sv \
+  tb/tb_terek_cpk.sv
+
+BENCH_RUNS := \
+  "+test=basic +seed=1" \
+  "+test=workload +seed=2" \
+  "+test=errors +seed=3" \
+  "+test=evict_rate +seed=4"
+
+# Longer runs for regressions outside sign-off, where the run time limit
+# does not apply
+BENCH_LONG_RUNS := \
+  "+test=basic +seed=11 +long" \
+  "+test=workload +seed=12 +long" \
+  "+test=hazards +seed=13 +long" \
+  "+test=errors +seed=14 +long" \
+  "+test=resets +seed=15 +long" \
+  "+test=evict_rate +seed=16 +long" \
+  "+test=spill +seed=17" \
+  "+test=jtag +seed=18"
+
+# ----------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------
+
+.PHONY: bench-build bench-run bench-all bench-long
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL) $(shell grep -v '^//' $(BENCH_RTL) 2>/dev/null) $(wildcard rtl/models/*.sv)
+	verilator --binary --timing -Wno-fatal -j $(BENCH_THREADS) --timescale 1ns/1ps \
+	  --top-module tb_terek_cpk --Mdir $(BENCH_DIR)/obj -o Vtb_terek_cpk \
+	  -f $(BENCH_RTL) tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard rtl/models/*.sv) $(BENCH_FILES)
+
+# ----------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------
+
+bench-run: bench-build
+	$(BENCH_BIN) $(RUN) +period_ns=$(BENCH_PERIOD)
+
+bench-all: bench-build
+	@for run in $(BENCH_RUNS); do \
+	  echo "== $$run"; \
+	  $(BENCH_BIN) $$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/last.log 2>&1; \
+	  grep -E "FIGURE|CHECK FAILED" $(BENCH_DIR)/last.log | head -20; \
+	  tail -n 3 $(BENCH_DIR)/last.log | grep -E "^BENCH (PASS|FAIL)" || echo "BENCH FAIL: no verdict"; \
+	done
+
+bench-long: bench-build
+	@for run in $(BENCH_LONG_RUNS); do \
+	  echo "== $$run"; \
+	  $(BENCH_BIN) $$run +watchdog_ns=2000000 +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/last.log 2>&1; \
+	  grep -E "FIGURE|CHECK FAILED" $(BENCH_DIR)/last.log | head -20; \
+	  tail -n 3 $(BENCH_DIR)/last.log | grep -E "^BENCH (PASS|FAIL)" || echo "BENCH FAIL: no verdict"; \
+	done

@@ -1,0 +1,1652 @@
+// ----------------------------------------------------------------------
+// tb_terek_cpk.sv
+// Self-checking top-level testbench of terek_cpk
+// ----------------------------------------------------------------------
+
+module tb_terek_cpk;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import cpk_ref_model::*;
+
+  // ====================================================================
+  // Clocks
+  // ====================================================================
+
+  real core_period = 1.0;
+  real mem_period  = 1.25;
+  real tck_period  = 20.0;
+
+  logic clk_core    = 1'b0;
+  logic clk_mem     = 1'b0;
+  logic tck         = 1'b0;
+  bit   tck_running = 1'b0;
+  bit   clocks_on   = 1'b0;
+  real  mem_phase   = 0.0;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(mem_phase);
+    forever begin
+      #(mem_period / 2.0);
+      clk_mem = ~clk_mem;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(tck_period / 2.0);
+      tck = tck_running ? ~tck : 1'b0;
+    end
+  end
+
+  longint core_cycle = 0;
+  longint mem_cycle  = 0;
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+  always @(posedge clk_mem)  mem_cycle  <= mem_cycle + 1;
+
+  // ====================================================================
+  // Design
+  // ====================================================================
+
+  logic         rst_core_n = 1'b0;
+  logic         rst_mem_n  = 1'b0;
+  logic         trst_n     = 1'b0;
+
+  logic [511:0] s_axis_cmp_tdata;
+  logic [63:0]  s_axis_cmp_tkeep;
+  logic         s_axis_cmp_tlast;
+  logic [31:0]  s_axis_cmp_tuser;
+  logic         s_axis_cmp_tvalid;
+  logic         s_axis_cmp_tready;
+
+  logic [511:0] m_axis_rd_tdata;
+  logic [63:0]  m_axis_rd_tkeep;
+  logic         m_axis_rd_tlast;
+  logic [31:0]  m_axis_rd_tuser;
+  logic         m_axis_rd_tvalid;
+  logic         m_axis_rd_tready;
+
+  logic         req_valid;
+  logic [63:0]  req_data;
+  logic         req_ready;
+
+  logic [3:0]   m_axi_awid;
+  logic [33:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [511:0] m_axi_wdata;
+  logic [63:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_arid;
+  logic [33:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_rid;
+  logic [511:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [9:0]   scan_in   = '0;
+  logic [9:0]   scan_out;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+
+  terek_cpk dut (
+    .clk_core          (clk_core),
+    .clk_mem           (clk_mem),
+    .tck               (tck),
+    .rst_core_n        (rst_core_n),
+    .rst_mem_n         (rst_mem_n),
+    .trst_n            (trst_n),
+    .s_axis_cmp_tdata  (s_axis_cmp_tdata),
+    .s_axis_cmp_tkeep  (s_axis_cmp_tkeep),
+    .s_axis_cmp_tlast  (s_axis_cmp_tlast),
+    .s_axis_cmp_tuser  (s_axis_cmp_tuser),
+    .s_axis_cmp_tvalid (s_axis_cmp_tvalid),
+    .s_axis_cmp_tready (s_axis_cmp_tready),
+    .m_axis_rd_tdata   (m_axis_rd_tdata),
+    .m_axis_rd_tkeep   (m_axis_rd_tkeep),
+    .m_axis_rd_tlast   (m_axis_rd_tlast),
+    .m_axis_rd_tuser   (m_axis_rd_tuser),
+    .m_axis_rd_tvalid  (m_axis_rd_tvalid),
+    .m_axis_rd_tready  (m_axis_rd_tready),
+    .req_valid         (req_valid),
+    .req_data          (req_data),
+    .req_ready         (req_ready),
+    .m_axi_awid        (m_axi_awid),
+    .m_axi_awaddr      (m_axi_awaddr),
+    .m_axi_awlen       (m_axi_awlen),
+    .m_axi_awsize      (m_axi_awsize),
+    .m_axi_awburst     (m_axi_awburst),
+    .m_axi_awvalid     (m_axi_awvalid),
+    .m_axi_awready     (m_axi_awready),
+    .m_axi_wdata       (m_axi_wdata),
+    .m_axi_wstrb       (m_axi_wstrb),
+    .m_axi_wlast       (m_axi_wlast),
+    .m_axi_wvalid      (m_axi_wvalid),
+    .m_axi_wready      (m_axi_wready),
+    .m_axi_bid         (m_axi_bid),
+    .m_axi_bresp       (m_axi_bresp),
+    .m_axi_bvalid      (m_axi_bvalid),
+    .m_axi_bready      (m_axi_bready),
+    .m_axi_arid        (m_axi_arid),
+    .m_axi_araddr      (m_axi_araddr),
+    .m_axi_arlen       (m_axi_arlen),
+    .m_axi_arsize      (m_axi_arsize),
+    .m_axi_arburst     (m_axi_arburst),
+    .m_axi_arvalid     (m_axi_arvalid),
+    .m_axi_arready     (m_axi_arready),
+    .m_axi_rid         (m_axi_rid),
+    .m_axi_rdata       (m_axi_rdata),
+    .m_axi_rresp       (m_axi_rresp),
+    .m_axi_rlast       (m_axi_rlast),
+    .m_axi_rvalid      (m_axi_rvalid),
+    .m_axi_rready      (m_axi_rready),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .tms               (tms),
+    .tdi               (tdi),
+    .tdo               (tdo)
+  );
+
+  // ====================================================================
+  // Bench components
+  // ====================================================================
+
+  cpk_tb_dram u_dram (
+    .clk     (clk_mem),
+    .rst_n   (rst_mem_n),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awsize  (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready)
+  );
+
+  cpk_tb_stream_driver u_stream (
+    .clk    (clk_core),
+    .rst_n  (rst_core_n),
+    .cycle  (core_cycle),
+    .tdata  (s_axis_cmp_tdata),
+    .tkeep  (s_axis_cmp_tkeep),
+    .tlast  (s_axis_cmp_tlast),
+    .tuser  (s_axis_cmp_tuser),
+    .tvalid (s_axis_cmp_tvalid),
+    .tready (s_axis_cmp_tready)
+  );
+
+  cpk_tb_read_monitor u_monitor (
+    .clk    (clk_core),
+    .rst_n  (rst_core_n),
+    .cycle  (core_cycle),
+    .tdata  (m_axis_rd_tdata),
+    .tkeep  (m_axis_rd_tkeep),
+    .tlast  (m_axis_rd_tlast),
+    .tuser  (m_axis_rd_tuser),
+    .tvalid (m_axis_rd_tvalid),
+    .tready (m_axis_rd_tready)
+  );
+
+  cpk_tb_request_driver u_request (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .cycle     (core_cycle),
+    .req_valid (req_valid),
+    .req_data  (req_data),
+    .req_ready (req_ready)
+  );
+
+  cpk_tb_jtag u_jtag (
+    .tck (tck),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo)
+  );
+
+  cpk_tb_scoreboard u_scoreboard ();
+
+  reference_model model;
+
+  // ====================================================================
+  // Run control
+  // ====================================================================
+
+  string  test_name;
+  bit     random_errors_on = 0;
+  bit     long_run         = 0;
+  int     seed;
+  longint failures = 0;
+  real    watchdog_ns;
+  bit     started  = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("%0.1f ns CHECK FAILED %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic longint all_failures();
+    return failures + u_dram.failures + u_stream.failures + u_monitor.failures +
+           u_request.failures + u_scoreboard.failures;
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.1f ns %s: %s", $realtime, test_name, message);
+  endfunction
+
+  task automatic finish_run();
+    note($sformatf("pages accepted %0d, read packets %0d page / %0d unmapped / %0d error / %0d register",
+                   u_stream.accepted_pages, u_scoreboard.page_packets, u_scoreboard.unmapped_packets,
+                   u_scoreboard.error_packets, u_scoreboard.register_packets));
+    $display("FIGURE cycles %0d", core_cycle);
+    if (all_failures() != 0) begin
+      $display("BENCH FAIL: %0d failed checks", all_failures());
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Stop early once the failures pile up
+  int failure_limit = 20;
+
+  always @(posedge clk_core) begin
+    if (all_failures() >= failure_limit) begin
+      $display("BENCH FAIL: stopped after %0d failed checks", all_failures());
+      $finish;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(watchdog_ns);
+    $display("BENCH FAIL: watchdog expired at %0.1f ns in test %s", $realtime, test_name);
+    $finish;
+  end
+
+  // Discard the model's pages at every core reset, and allow for aborts
+  // and error packets after every memory reset
+  always @(negedge rst_core_n) begin
+    if (started) begin
+      model.meta_errors_total = meta_errors_now();
+      model.core_reset();
+      u_scoreboard.core_reset();
+    end
+  end
+
+  // Pages accepted from a memory reset until its end has crossed back to
+  // clk_core may be aborted by it too
+  int mem_reset_window = 0;
+
+  always @(negedge rst_mem_n) begin
+    if (started) begin
+      model.pending_may_abort();
+      model.meta_retries_lenient   = 1;
+      model.new_versions_uncertain = 1;
+      u_scoreboard.errors_possible = 1;
+      mem_reset_window             = 64;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_mem_n && mem_reset_window > 0) begin
+      mem_reset_window--;
+      if (mem_reset_window == 0) begin
+        model.new_versions_uncertain = random_errors_on;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Common steps
+  // ====================================================================
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic real minimum_reset_ns();
+    return (16.0 * core_period > 16.0 * mem_period) ? 16.0 * core_period : 16.0 * mem_period;
+  endfunction
+
+  // Resets are asserted at an arbitrary point of both clocks' periods
+  task automatic pulse_reset(bit core, bit mem, real length_ns);
+    #(core_period * $urandom_range(999) / 1000.0);
+    if (core) rst_core_n = 1'b0;
+    if (mem)  rst_mem_n  = 1'b0;
+    #(length_ns);
+    if (core) rst_core_n = 1'b1;
+    if (mem)  rst_mem_n  = 1'b1;
+  endtask
+
+  // The request port opens once the map is initialised; STATUS must say so
+  task automatic wait_ready(string where);
+    longint      start;
+    logic [31:0] value;
+    start = core_cycle;
+    while (!(req_ready && rst_core_n)) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 20000) begin
+        fail($sformatf("%s: request port not ready %0d cycles after reset", where, core_cycle - start));
+        finish_run();
+      end
+    end
+    note($sformatf("%s: request port ready %0d cycles after reset", where, core_cycle - start));
+    read_register(REG_STATUS, value);
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("%s: STATUS %h once the request port is ready", where, value));
+    end
+  endtask
+
+  // Both queues empty and every read answered
+  task automatic drain(string where);
+    longint start;
+    start = core_cycle;
+    while (!(u_stream.idle() && u_request.idle() && u_scoreboard.outstanding() == 0)) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 40000) begin
+        fail($sformatf("%s: traffic not drained, %0d stream items, %0d requests, %0d reads outstanding",
+                       where, u_stream.queued(), u_request.pending.size(), u_scoreboard.outstanding()));
+        foreach (u_scoreboard.reads[index]) begin
+          note($sformatf("read of page %0d accepted at cycle %0d still open", u_scoreboard.reads[index].page,
+                         u_scoreboard.reads[index].request_cycle));
+        end
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic read_register(logic [5:0] address, output logic [31:0] value);
+    u_request.read_register(address, value);
+  endtask
+
+  task automatic write_register(logic [5:0] address, logic [31:0] value);
+    u_request.write_register(address, value);
+  endtask
+
+  task automatic expect_register(logic [5:0] address, logic [31:0] expected, string where);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register %h read %h, expected %h", where, address, value, expected));
+    end
+  endtask
+
+  // Quiet point: every accepted page has committed or aborted. The counters
+  // are then checked against the model.
+  task automatic quiesce(string where);
+    logic [31:0] committed;
+    logic [31:0] aborts;
+    logic [31:0] dropped;
+    logic [31:0] read_errors;
+    logic [31:0] retries;
+    longint      start;
+    drain(where);
+    start = core_cycle;
+    forever begin
+      model.meta_errors_total = meta_errors_now();
+      read_register(REG_PAGES_COMMITTED, committed);
+      read_register(REG_WRITE_ABORTS, aborts);
+      if (longint'(committed) + longint'(aborts) == model.good_accepted) begin
+        break;
+      end
+      if (longint'(committed) + longint'(aborts) > model.good_accepted) begin
+        fail($sformatf("%s: %0d commits and %0d aborts for %0d pages accepted", where, committed, aborts,
+                       model.good_accepted));
+        break;
+      end
+      if (core_cycle - start > 30000) begin
+        fail($sformatf("%s: %0d commits and %0d aborts of %0d pages after %0d cycles", where, committed,
+                       aborts, model.good_accepted, core_cycle - start));
+        finish_run();
+      end
+      core_cycles(400);
+    end
+
+    // Aborts beyond the known ones come from versions whose fate is open
+    if (aborts < model.known_aborts || aborts > model.known_aborts + model.uncertain_versions) begin
+      fail($sformatf("%s: %0d write aborts, expected %0d to %0d", where, aborts, model.known_aborts,
+                     model.known_aborts + model.uncertain_versions));
+    end else if (model.uncertain_versions > 0) begin
+      if (aborts == model.known_aborts) begin
+        model.resolve_uncertain(0);
+      end else if (aborts == model.known_aborts + model.uncertain_versions) begin
+        model.resolve_uncertain(1);
+      end
+    end
+    model.settle();
+
+    read_register(REG_PAGES_DROPPED, dropped);
+    if (dropped < model.dropped_min || dropped > model.dropped_max) begin
+      fail($sformatf("%s: %0d pages dropped, expected %0d to %0d", where, dropped, model.dropped_min,
+                     model.dropped_max));
+    end
+    read_register(REG_READ_ERRORS, read_errors);
+    if (read_errors != model.read_error_packets) begin
+      fail($sformatf("%s: READ_ERRORS %0d, %0d error packets seen", where, read_errors, model.read_error_packets));
+    end
+    read_register(REG_META_RETRIES, retries);
+    update_meta_expectation();
+    if (model.meta_retries_lenient ? (retries < model.meta_errors_injected)
+                                   : (retries != model.meta_errors_injected)) begin
+      fail($sformatf("%s: META_RETRIES %0d, %0d metadata errors injected", where, retries,
+                     model.meta_errors_injected));
+    end
+    note($sformatf("%s: quiet after %0d cycles, committed %0d aborted %0d dropped %0d read errors %0d retries %0d",
+                   where, core_cycle - start, committed, aborts, dropped, read_errors, retries));
+  endtask
+
+  // Every page the model holds is read back, with some never written
+  task automatic audit(string where, int unmapped_reads = 4, int limit = 100000);
+    int pages[$];
+    foreach (model.versions[page]) begin
+      pages.push_back(page);
+    end
+    pages.shuffle();
+    while (pages.size() > limit) begin
+      void'(pages.pop_back());
+    end
+    repeat (unmapped_reads) begin
+      pages.push_back($urandom_range(PAGES - 1));
+    end
+    foreach (pages[index]) begin
+      while (u_scoreboard.outstanding() > 24 || u_request.pending.size() > 2) begin
+        @(posedge clk_core);
+      end
+      u_request.read_page(pages[index]);
+    end
+    drain(where);
+    note($sformatf("%s: audit read %0d pages", where, pages.size()));
+  endtask
+
+  function automatic longint meta_errors_now();
+    return u_dram.b_errors[0] + u_dram.b_errors[1] + u_dram.b_errors[2] +
+           u_dram.r_error_bursts[0] + u_dram.r_error_bursts[1] + u_dram.r_error_bursts[2];
+  endfunction
+
+  // ====================================================================
+  // Stimulus helpers
+  // ====================================================================
+
+  // Sizes that sit on class and beat boundaries come up often
+  function automatic int random_length();
+    int corner[$] = '{1, 2, 63, 64, 65, 127, 128, 511, 512, 513, 1023, 1024, 1025, 1536, 2047, 2048,
+                      2049, 2148, 3071, 3072, 3584, 4031, 4032, 4095, 4096};
+    if ($urandom_range(3) == 0) begin
+      return corner[$urandom_range(corner.size() - 1)];
+    end
+    return 1 + $urandom_range(MAX_LEN - 1);
+  endfunction
+
+  function automatic page_version write_page(int page, int len, framing_t framing = FRAME_GOOD);
+    page_version version;
+    version = model.new_version(page, len, framing);
+    u_stream.send(version);
+    return version;
+  endfunction
+
+  task automatic wait_stream_room(int depth);
+    while (u_stream.queued() > depth) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_request_room(int depth);
+    while (u_request.pending.size() > depth || u_scoreboard.outstanding() > 32) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Page with its first beat accepted
+  task automatic wait_accepted(page_version version);
+    while (!version.accepted) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Random mixed traffic over a set of pages
+  task automatic random_traffic(int writes, int page_set[$], int read_pct, int bad_pct, int register_pct);
+    for (int count = 0; count < writes; count++) begin
+      int page;
+      page = page_set[$urandom_range(page_set.size() - 1)];
+      wait_stream_room(3);
+
+      // Page, sometimes badly framed
+      if (bad_pct != 0 && $urandom_range(99) < bad_pct) begin
+        int       len;
+        framing_t framing;
+        len = 130 + $urandom_range(3000);
+        case ($urandom_range(3))
+          0:       framing = FRAME_EARLY_LAST;
+          1:       framing = FRAME_LATE_LAST;
+          2:       framing = FRAME_BAD_LEN;
+          default: framing = FRAME_CUT_BY_MARKER;
+        endcase
+        void'(write_page(page, len, framing));
+        if (framing == FRAME_CUT_BY_MARKER) begin
+          void'(write_page(page_set[$urandom_range(page_set.size() - 1)], random_length()));
+        end
+      end else begin
+        void'(write_page(page, random_length()));
+      end
+
+      // Reads of written, in-flight and never written pages
+      while ($urandom_range(99) < read_pct) begin
+        wait_request_room(3);
+        if ($urandom_range(9) == 0) begin
+          u_request.read_page($urandom_range(PAGES - 1));
+        end else begin
+          u_request.read_page(page_set[$urandom_range(page_set.size() - 1)]);
+        end
+        if (read_pct < 100 && $urandom_range(99) >= read_pct) break;
+      end
+
+      // Register traffic and flush timer changes
+      if (register_pct != 0 && $urandom_range(99) < register_pct) begin
+        logic [31:0] value;
+        case ($urandom_range(5))
+          0: write_register(REG_SCRATCH, $urandom);
+          1: expect_register(REG_SCRATCH, model.scratch, "scratch");
+          2: write_register(REG_FLUSH_CYCLES, {$urandom, 16'($urandom_range(1500))});
+          3: expect_register(REG_FLUSH_CYCLES, {16'd0, model.flush_cycles}, "flush cycles");
+          4: read_register(REG_PAGES_COMMITTED, value);
+          default: u_request.send({2'd3, 62'($urandom)});
+        endcase
+      end
+    end
+  endtask
+
+  function automatic void set_back_pressure(int percent);
+    u_dram.aw_stall_pct    = percent;
+    u_dram.w_stall_pct     = percent;
+    u_dram.ar_stall_pct    = percent;
+    u_dram.b_gap_pct       = percent;
+    u_dram.r_gap_pct       = percent;
+    u_dram.interleave_ids  = percent != 0;
+    u_monitor.stall_pct    = percent;
+    u_stream.gap_pct       = percent / 2;
+    u_request.gap_pct      = percent / 2;
+  endfunction
+
+  function automatic void build_page_set(ref int page_set[$], input int count);
+    page_set.delete();
+    for (int index = 0; index < count; index++) begin
+      page_set.push_back($urandom_range(PAGES - 1));
+    end
+  endfunction
+
+  // Pages of one map set: set = page[9:2], the tag above it and bank below
+  function automatic int page_in_set(int set, int tag, int bank);
+    return (tag << 10) | (set << 2) | bank;
+  endfunction
+
+  // ====================================================================
+  // Power-up
+  // ====================================================================
+
+  task automatic power_up(bit tap_reset = 1);
+    rst_core_n  = 1'b0;
+    rst_mem_n   = 1'b0;
+    trst_n      = 1'b0;
+    clocks_on   = 1'b1;
+    #(minimum_reset_ns() * 2.0);
+    if (tap_reset) begin
+      tck_running = 1'b1;
+      #(tck_period * 2.0);
+      trst_n = 1'b1;
+    end
+    rst_mem_n = 1'b1;
+    #(mem_period * 3.0);
+    rst_core_n = 1'b1;
+    wait_ready("power-up");
+  endtask
+
+  // ====================================================================
+  // Tests
+  // ====================================================================
+
+  // ====================================================================
+  // Shared test steps
+  // ====================================================================
+
+  // Metadata errors injected since the last core reset or clear
+  function automatic void update_meta_expectation();
+    model.meta_errors_total    = meta_errors_now();
+    model.meta_errors_injected = model.meta_errors_total - model.meta_baseline;
+  endfunction
+
+  // Pages of one bank with sizes that reuse freed slots of every class
+  task automatic churn(int bank, int count, ref int churn_pages[$]);
+    for (int index = 0; index < count; index++) begin
+      int page;
+      int len;
+      page = ($urandom_range(PAGES / 4 - 1) << 2) | bank;
+      case ($urandom_range(3))
+        0:       len = 1 + $urandom_range(511);
+        1:       len = 512 * (1 + $urandom_range(6)) + $urandom_range(511);
+        2:       len = 512 * (1 + $urandom_range(7));
+        default: len = random_length();
+      endcase
+      wait_stream_room(3);
+      void'(write_page(page, len));
+      churn_pages.push_back(page);
+    end
+  endtask
+
+  // Read of one page with the block idle; a version accepted later than a
+  // few cycles after the request is not a legal answer then
+  task automatic idle_read(int page, string where);
+    drain(where);
+    u_scoreboard.strict_window = 12;
+    u_request.read_page(page);
+    drain(where);
+    u_scoreboard.strict_window = 0;
+  endtask
+
+  task automatic expect_read(int page, page_version expected, string where);
+    idle_read(page, where);
+    if (u_scoreboard.last_page != page) begin
+      fail($sformatf("%s: no packet for page %0d", where, page));
+    end else if (expected == null && u_scoreboard.last_version != null) begin
+      fail($sformatf("%s: page %0d returned data, expected unmapped", where, page));
+    end else if (expected != null && u_scoreboard.last_version != expected) begin
+      fail($sformatf("%s: page %0d did not return %s", where, page, expected.describe()));
+    end
+  endtask
+
+  function automatic int random_page_of_bank(int bank);
+    return ($urandom_range(PAGES / 4 - 1) << 2) | bank;
+  endfunction
+
+  // Registers right after reset, before any page is accepted
+  task automatic check_reset_registers(string where);
+    expect_register(REG_ID, ID_VALUE, where);
+    expect_register(REG_FLUSH_CYCLES, 32'd512, where);
+    expect_register(REG_SCRATCH, 32'd0, where);
+    expect_register(REG_STATUS, 32'd1, where);
+    for (int address = REG_PAGES_COMMITTED; address <= REG_META_RETRIES; address++) begin
+      expect_register(6'(address), 32'd0, where);
+    end
+  endtask
+
+  // ====================================================================
+  // basic: registers, unmapped reads and random traffic under back-pressure
+  // ====================================================================
+
+  task automatic test_basic();
+    int          page_set[$];
+    int          writes;
+    logic [31:0] value;
+    page_version version;
+    real         bound_ns;
+    real         latency_ns;
+
+    if (!$value$plusargs("writes=%d", writes)) writes = long_run ? 300 : 20;
+    power_up();
+
+    // Registers
+    check_reset_registers("reset values");
+    for (int address = 0; address < 64; address++) begin
+      if (address <= 2 || (address >= 8 && address <= 13) || address == 15) continue;
+      write_register(6'(address), $urandom);
+      expect_register(6'(address), 32'd0, "unused address");
+    end
+    write_register(REG_ID, 32'h1234_5678);
+    write_register(REG_STATUS, 32'h0);
+    write_register(REG_FLUSH_CYCLES, 32'hABCD_0200);
+    expect_register(REG_ID, ID_VALUE, "read-only ID");
+    expect_register(REG_STATUS, 32'd1, "read-only STATUS");
+    expect_register(REG_FLUSH_CYCLES, 32'h0000_0200, "FLUSH_CYCLES width");
+    write_register(REG_SCRATCH, 32'hA5A5_5A5A);
+    expect_register(REG_SCRATCH, 32'hA5A5_5A5A, "scratch");
+    u_request.send({2'd3, 62'h0ABC_DEF0_1234_5678});
+    u_request.send({2'd3, 62'h0});
+    expect_register(REG_SCRATCH, 32'hA5A5_5A5A, "after reserved packets");
+
+    // Reads before any write
+    repeat (6) begin
+      u_request.read_page($urandom_range(PAGES - 1));
+    end
+    drain("unmapped reads");
+
+    // Random traffic with back-pressure on every channel
+    build_page_set(page_set, 48);
+    set_back_pressure(25);
+    random_traffic(writes, page_set, 50, 4, 8);
+    quiesce("random traffic");
+    audit("random traffic", 4, long_run ? 100 : 16);
+    set_back_pressure(0);
+
+    // Counter clears at a quiet point, one counter and then all of them
+    read_register(REG_PAGES_COMMITTED, value);
+    write_register(REG_COUNTER_CLEAR, 32'h0000_0004);
+    expect_register(REG_PAGES_DROPPED, 32'd0, "PAGES_DROPPED cleared alone");
+    expect_register(REG_PAGES_COMMITTED, value, "PAGES_COMMITTED kept");
+    write_register(REG_COUNTER_CLEAR, 32'h0000_001F);
+    for (int address = REG_PAGES_COMMITTED; address <= REG_META_RETRIES; address++) begin
+      expect_register(6'(address), 32'd0, "after clear");
+    end
+
+    // R3, then the map lookup latency of its page, mapped and in the map
+    // cache, with the block idle
+    read_hold_overwrite(version);
+    core_cycles(200);
+    expect_read(version.page, version, "latency");
+    latency_ns = u_scoreboard.last_latency * core_period;
+    bound_ns   = 32.0 * core_period + (u_dram.r_latency + 6) * mem_period;
+    note($sformatf("read latency %0d cycles, bound %0.1f ns", u_scoreboard.last_latency, bound_ns));
+    if (latency_ns > bound_ns) begin
+      fail($sformatf("first read beat %0.1f ns after the request, bound %0.1f ns", latency_ns, bound_ns));
+    end
+
+    hazards();
+  endtask
+
+  // R3: a read held by read-stream back-pressure while its page is
+  // overwritten and the old slots are wanted again
+  task automatic read_hold_overwrite(output page_version result);
+    page_version old_version;
+    page_version new_version;
+    int          page;
+    int          churn_pages[$];
+    logic [31:0] value;
+
+    page        = random_page_of_bank(1);
+    old_version = write_page(page, 2600);
+    quiesce("hold set-up");
+    u_monitor.hold = 1;
+    u_scoreboard.strict_window = 12;
+    u_request.read_page(page);
+    core_cycles(50);
+    u_scoreboard.strict_window = 0;
+    new_version = write_page(page, 1900);
+    churn(1, 8, churn_pages);
+    u_stream.wait_idle();
+    core_cycles(2500);
+    u_monitor.hold = 0;
+    drain("held read");
+    if (u_scoreboard.last_version != old_version) begin
+      fail("held read did not return the version it looked up");
+    end
+    expect_read(page, new_version, "after held read");
+    quiesce("held read");
+    audit("held read", 2, 8);
+    result = new_version;
+  endtask
+
+  // ====================================================================
+  // hazards: shared tail slots, repeated writes, commit order, reads of
+  // pages in flight and map evictions under contention
+  // ====================================================================
+
+  task automatic test_hazards();
+    power_up();
+    hazards();
+  endtask
+
+  task automatic hazards();
+    int          churn_pages[$];
+    int          rounds;
+    page_version versions[$];
+
+    rounds = long_run ? 4 : 1;
+    write_register(REG_FLUSH_CYCLES, 32'd200);
+
+    // R1: two pages with tails in one tail slot, one of them overwritten
+    for (int round = 0; round < rounds; round++) begin
+      int          bank;
+      int          page_a;
+      int          page_b;
+      page_version version_b;
+      page_version version_c;
+      bank      = $urandom_range(3);
+      page_a    = random_page_of_bank(bank);
+      page_b    = page_a ^ 32'h40;
+      void'(write_page(page_a, 512 * (1 + $urandom_range(2)) + 60 + $urandom_range(100)));
+      version_b = write_page(page_b, 512 * $urandom_range(2) + 60 + $urandom_range(100));
+      if (long_run) quiesce("shared tail set-up");
+      version_c = write_page(page_a, (round % 2 == 0) ? 1024 : 1500);
+      churn(bank, long_run ? 40 : 8, churn_pages);
+      quiesce("shared tail overwrite");
+      expect_read(page_b, version_b, "shared tail survivor");
+      expect_read(page_a, version_c, "shared tail overwritten page");
+    end
+
+    // R2: back-to-back versions of one page, then a free-list audit
+    for (int round = 0; round < rounds + 1; round++) begin
+      int page;
+      page = random_page_of_bank(round % 4);
+      repeat (3) begin
+        void'(write_page(page, random_length()));
+      end
+      churn(round % 4, 3, churn_pages);
+    end
+    quiesce("back-to-back versions");
+    audit("back-to-back versions", 2, long_run ? 100 : 24);
+
+    // Case 1: a version with a tail, then a newer one without, while the
+    // tail waits far longer than the body's write response
+    write_register(REG_FLUSH_CYCLES, 32'd2500);
+    for (int round = 0; round < rounds; round++) begin
+      int          page;
+      page_version newer;
+      page = random_page_of_bank($urandom_range(3));
+      void'(write_page(page, 2148));
+      newer = write_page(page, 2048);
+      quiesce("tail then no tail");
+      expect_read(page, newer, "tail then no tail");
+    end
+    write_register(REG_FLUSH_CYCLES, 32'd200);
+
+    // Case 2: a read accepted while the page's newer version is in flight
+    versions.delete();
+    for (int round = 0; round < rounds + 1; round++) begin
+      versions.push_back(write_page(random_page_of_bank(round % 4), 1000 + $urandom_range(3000)));
+    end
+    if (long_run) quiesce("in-flight read set-up");
+    foreach (versions[round]) begin
+      page_version newer;
+      newer = write_page(versions[round].page, 500 + $urandom_range(3500));
+      wait_accepted(newer);
+      core_cycles(round * 7);
+      u_request.read_page(newer.page);
+      drain("in-flight read");
+      if (u_scoreboard.last_version != newer) begin
+        fail($sformatf("read of page %0d accepted after its new version returned another", newer.page));
+      end
+    end
+
+    // R4: evictions from one map set and re-reads under memory-port contention
+    u_dram.aw_stall_pct = 40;
+    u_dram.w_stall_pct  = 40;
+    u_dram.b_gap_pct    = 30;
+    for (int round = 0; round < rounds; round++) begin
+      int set;
+      int pages[$];
+      set = $urandom_range(255);
+      for (int tag = 0; tag < 7; tag++) begin
+        pages.push_back(page_in_set(set, (tag + round * 4) % 16, tag % 4));
+      end
+      foreach (pages[index]) begin
+        page_version version;
+        version = write_page(pages[index], 64 + $urandom_range(4000));
+        void'(write_page(random_page_of_bank((index + 1) % 4), long_run ? 4000 : 2000));
+        wait_accepted(version);
+        if (index >= 4) begin
+          u_request.read_page(pages[index - 4]);
+        end
+      end
+      foreach (pages[index]) begin
+        u_request.read_page(pages[index]);
+      end
+      drain("evictions");
+    end
+    set_back_pressure(0);
+    quiesce("evictions");
+    audit("evictions", 2, long_run ? 100 : 24);
+  endtask
+
+  // ====================================================================
+  // errors: DRAM error responses on B and R
+  // ====================================================================
+
+  task automatic test_errors();
+    int          page;
+    int          churn_pages[$];
+    int          set;
+    int          pages[$];
+    page_version base;
+    page_version aborted;
+    page_version newer;
+    page_version version;
+    longint      error_packets;
+    int          random_writes;
+
+    if (!$value$plusargs("writes=%d", random_writes)) random_writes = long_run ? 160 : 8;
+    power_up();
+    write_register(REG_FLUSH_CYCLES, 32'd200);
+    page = random_page_of_bank(0);
+    base = write_page(page, 2500);
+    quiesce("error set-up");
+
+    // SLVERR on a body burst aborts the page and keeps the old version
+    u_dram.arm_b_error(u_dram.REGION_POOL, u_dram.SLVERR);
+    aborted = write_page(page, 1024);
+    model.mark_aborted(aborted);
+    quiesce("body write error");
+    expect_read(page, base, "body write error");
+
+    // DECERR on a tail slot image
+    u_dram.arm_b_error(u_dram.REGION_POOL, u_dram.DECERR);
+    aborted = write_page(page, 300);
+    model.mark_aborted(aborted);
+    quiesce("tail write error");
+    expect_read(page, base, "tail write error");
+
+    // Case 3: an aborted version followed by a newer one, then an audit
+    u_dram.arm_b_error(u_dram.REGION_POOL, u_dram.SLVERR);
+    aborted = write_page(page, 1024);
+    newer   = write_page(page, 1536);
+    model.mark_aborted(aborted);
+    quiesce("abort then newer version");
+    expect_read(page, newer, "abort then newer version");
+    churn(0, long_run ? 60 : 8, churn_pages);
+    quiesce("abort churn");
+    audit("abort then newer version", 2, long_run ? 100 : 16);
+
+    // Read errors mark the packet with kind 1 from the failing beat on
+    u_scoreboard.errors_possible = 1;
+    error_packets = u_scoreboard.error_packets;
+    u_dram.arm_r_error(u_dram.REGION_POOL, u_dram.SLVERR, 1, 0, 0);
+    idle_read(page, "read error first beat");
+    u_dram.arm_r_error(u_dram.REGION_POOL, u_dram.DECERR, 1, 5, 3);
+    idle_read(page, "read error late beat");
+    if (u_scoreboard.error_packets != error_packets + 2) begin
+      fail($sformatf("%0d packets marked with a read error, expected 2", u_scoreboard.error_packets - error_packets));
+    end
+    expect_read(page, newer, "read after read errors");
+
+    // Case 5: failed map write-backs and fills are repeated
+    write_register(REG_COUNTER_CLEAR, 32'h0000_0010);
+    u_dram.arm_b_error(u_dram.REGION_MAP, u_dram.SLVERR, 2);
+    u_dram.arm_r_error(u_dram.REGION_MAP, u_dram.DECERR, 2);
+    set = $urandom_range(255);
+    for (int tag = 0; tag < 10; tag++) begin
+      pages.push_back(page_in_set(set, tag, tag % 4));
+      void'(write_page(pages[tag], 200 + $urandom_range(2000)));
+    end
+    quiesce("map errors");
+    foreach (pages[index]) begin
+      u_request.read_page(pages[index]);
+    end
+    drain("map errors");
+    update_meta_expectation();
+    quiesce("map errors re-read");
+    if (u_dram.b_errors[u_dram.REGION_MAP] == 0 || u_dram.r_error_bursts[u_dram.REGION_MAP] == 0) begin
+      fail("map write-back or fill errors were armed but no map access took them");
+    end
+
+    // Random errors on every region during traffic
+    build_page_set(pages, 48);
+    model.new_versions_uncertain = 1;
+    random_errors_on = 1;
+    for (int region = 0; region < 4; region++) begin
+      u_dram.b_error_pct[region] = 3;
+      u_dram.r_error_pct[region] = 3;
+    end
+    set_back_pressure(15);
+    random_traffic(random_writes, pages, 40, 0, 0);
+    drain("random errors");
+    u_dram.disarm();
+    model.new_versions_uncertain = 0;
+    random_errors_on = 0;
+    update_meta_expectation();
+    quiesce("random errors");
+    audit("random errors", 2, long_run ? 100 : 16);
+    set_back_pressure(0);
+    update_meta_expectation();
+    quiesce("after random errors");
+
+    memory_reset_cases();
+    if (!long_run) begin
+      resets();
+    end
+  endtask
+
+  // ====================================================================
+  // Background traffic for the reset tests
+  // ====================================================================
+
+  bit traffic_stop;
+  bit traffic_running;
+
+  task automatic background_traffic(int page_set[$], int read_pct);
+    traffic_stop    = 0;
+    traffic_running = 1;
+    while (!traffic_stop) begin
+      if (u_stream.queued() <= 2) begin
+        void'(write_page(page_set[$urandom_range(page_set.size() - 1)], random_length()));
+      end
+      if (u_request.pending.size() == 0 && u_scoreboard.outstanding() < 12 && $urandom_range(99) < read_pct) begin
+        u_request.read_page(page_set[$urandom_range(page_set.size() - 1)]);
+      end
+      @(posedge clk_core);
+    end
+    traffic_running = 0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1;
+    while (traffic_running) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Pages stored before a core reset must all read as unmapped after it
+  task automatic check_all_unmapped(int pages[$], string where);
+    foreach (pages[index]) begin
+      if (model.is_mapped(pages[index])) continue;
+      while (u_scoreboard.outstanding() > 16) @(posedge clk_core);
+      u_request.read_page(pages[index]);
+    end
+    drain(where);
+  endtask
+
+  // ====================================================================
+  // Memory reset during a map write-back
+  // ====================================================================
+
+  task automatic memory_reset_cases();
+    int          page_set[$];
+    int          pages[$];
+    int          set;
+    page_version kept;
+    longint      wait_start;
+
+    // Case 5: the reset lands while a dirty map entry's write-back is out
+    set  = $urandom_range(255);
+    kept = write_page(page_in_set(set, 0, 0), 1000 + $urandom_range(2000));
+    quiesce("write-back set-up");
+    pages.delete();
+    for (int tag = 1; tag < 8; tag++) begin
+      pages.push_back(page_in_set(set, tag, tag % 4));
+      void'(write_page(pages[$], 100 + $urandom_range(1000)));
+    end
+    wait_start = core_cycle;
+    @(posedge clk_mem);
+    while (!(m_axi_awvalid && m_axi_awready && m_axi_awid == 4'd4) && core_cycle - wait_start < 20000) begin
+      @(posedge clk_mem);
+    end
+    if (core_cycle - wait_start >= 20000) begin
+      fail("no map write-back seen after filling one map set");
+    end
+    repeat ($urandom_range(200)) @(posedge clk_mem);
+    pulse_reset(0, 1, minimum_reset_ns());
+    quiesce("write-back reset");
+    expect_read(page_in_set(set, 0, 0), kept, "page after failed write-back");
+    audit("write-back reset", 2, 12);
+  endtask
+
+  // ====================================================================
+  // resets: each reset alone in mid-traffic, at its minimum length,
+  // swept over the cycles of bursts, and both together
+  // ====================================================================
+
+  // After a reset: one page written and read back at once, so the read
+  // waits at the map for the page's commit
+  task automatic recover(string where);
+    page_version version;
+    int          page;
+    page    = $urandom_range(PAGES - 1);
+    version = write_page(page, 100 + $urandom_range(3900));
+    wait_accepted(version);
+    u_request.read_page(page);
+    drain(where);
+    if (u_scoreboard.last_version != version) begin
+      fail($sformatf("%s: page %0d written after the reset did not read back", where, page));
+    end
+  endtask
+
+  // Waits for a transfer of one burst on the DRAM port
+  task automatic wait_burst(bit write_burst, logic [3:0] id, string where);
+    longint wait_start;
+    wait_start = core_cycle;
+    @(posedge clk_mem);
+    while (core_cycle - wait_start < 20000) begin
+      if (write_burst && m_axi_awvalid && m_axi_awready && m_axi_awid == id) break;
+      if (!write_burst && m_axi_rvalid && m_axi_rready && m_axi_rid == id) break;
+      @(posedge clk_mem);
+    end
+    if (core_cycle - wait_start >= 20000) begin
+      fail($sformatf("%s: no %s burst with id %0d", where, write_burst ? "write" : "read", id));
+    end
+  endtask
+
+  task automatic test_resets();
+    power_up();
+    resets();
+  endtask
+
+  task automatic resets();
+    int          page_set[$];
+    int          written[$];
+    int          sweep;
+    real         length_ns;
+    page_version first_page;
+    longint      wait_start;
+
+    if (!$value$plusargs("sweep=%d", sweep)) sweep = long_run ? 8 : 4;
+    write_register(REG_FLUSH_CYCLES, 32'd200);
+    build_page_set(page_set, 32);
+    length_ns = minimum_reset_ns();
+    note($sformatf("minimum reset length %0.2f ns", length_ns));
+
+    // Memory reset alone in each cycle of a write burst and of a read
+    // burst, traffic going on throughout
+    fork
+      background_traffic(page_set, 60);
+    join_none
+    core_cycles(1000);
+    for (int offset = 0; offset < sweep; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        wait_burst(kind == 0, kind == 0 ? 4'($urandom_range(3)) : 4'd0, "memory reset sweep");
+        repeat (offset) @(posedge clk_mem);
+        rst_mem_n = 1'b0;
+        #(length_ns);
+        rst_mem_n = 1'b1;
+        core_cycles(100 + $urandom_range(200));
+      end
+    end
+    stop_traffic();
+    quiesce("memory reset sweep");
+    audit("memory reset sweep", 2, 12);
+
+    // R9: core reset alone with a page cut on the compressor stream, a
+    // packet cut on the read stream and a read burst on the DRAM port.
+    // The compressor sends the rest of its page after the reset.
+    write_register(REG_SCRATCH, 32'h1357_9BDF);
+    write_register(REG_FLUSH_CYCLES, 32'd300);
+    set_back_pressure(20);
+    fork
+      background_traffic(page_set, 60);
+    join_none
+    core_cycles(800 + $urandom_range(800));
+    void'(write_page(page_set[0], 4000));
+    u_request.read_page(page_set[1]);
+    wait_start = core_cycle;
+    while (!(u_stream.beat_index > 2 && u_stream.current != null && u_monitor.packet_data.size() > 0 &&
+             m_axi_rvalid && m_axi_rid == 4'd0) && core_cycle - wait_start < 20000) begin
+      @(posedge clk_core);
+    end
+    if (core_cycle - wait_start >= 20000) begin
+      note("no cycle found with both streams in mid-packet and a read burst on the DRAM port");
+    end
+    foreach (model.versions[page]) written.push_back(page);
+    u_stream.continue_after_reset = 1;
+    rst_core_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    stop_traffic();
+    set_back_pressure(0);
+
+    // Core reset again in each cycle of a map initialisation burst, the
+    // last one together with a memory reset
+    for (int offset = 0; offset < sweep; offset++) begin
+      wait_burst(1, 4'd4, "core reset sweep");
+      repeat (offset) @(posedge clk_mem);
+      rst_core_n = 1'b0;
+      if (offset == sweep - 1) rst_mem_n = 1'b0;
+      #(length_ns);
+      rst_core_n = 1'b1;
+      rst_mem_n  = 1'b1;
+    end
+
+    // First cycle after the reset: the rest of the cut page, whole pages
+    // and a read are waiting
+    first_page = write_page(page_set[2], 100 + $urandom_range(3900));
+    u_request.read_page(page_set[3]);
+    wait_ready("core reset");
+    check_reset_registers("core reset");
+    u_stream.wait_idle();
+    drain("core reset");
+    u_stream.continue_after_reset = 0;
+
+    // Case 4: every page stored before reads as unmapped; R9: the first
+    // page after the reset is stored
+    check_all_unmapped(written, "pages after core reset");
+    expect_read(page_set[2], first_page, "first page after core reset");
+    recover("core reset");
+    quiesce("core reset");
+  endtask
+
+  // ====================================================================
+  // evict_rate: one overwrite per 32 cycles per bank
+  // ====================================================================
+
+  task automatic test_evict_rate();
+    int          evictions;
+    int          page_count;
+    longint      start;
+    longint      sent_at;
+    logic [31:0] committed_before;
+    logic [31:0] committed_after;
+    page_version version;
+
+    if (!$value$plusargs("evictions=%d", evictions)) evictions = long_run ? 1000 : 250;
+    page_count = long_run ? 256 : 64;
+
+    // R8: tck stopped and trst_n low from power-up through this traffic
+    power_up(0);
+
+    // Commit latency of one 512 B page, from its last beat to the counter
+    version = write_page(PAGES - 1, 512);
+    read_register(REG_PAGES_COMMITTED, committed_before);
+    u_stream.wait_idle();
+    sent_at = core_cycle;
+    do begin
+      read_register(REG_PAGES_COMMITTED, committed_after);
+    end while (committed_after == committed_before && core_cycle - sent_at < 20000);
+    note($sformatf("commit of a lone 512 B page seen %0d cycles after its last beat", core_cycle - sent_at));
+
+    // Pages 0..page_count-1, every bank in turn, 256 B each (a tail and no body)
+    for (int page = 0; page < page_count; page++) begin
+      wait_stream_room(4);
+      void'(write_page(page, 256));
+    end
+    quiesce("eviction set-up");
+
+    // Overwrites paced at one page every 8 cycles, so each bank sees one
+    // every 32; the stream must never be held for lack of page credits
+    u_stream.held_cycles = 0;
+    u_stream.count_held  = 1;
+    @(posedge clk_core);
+    start = core_cycle;
+    for (int count = 0; count < evictions; count++) begin
+      while (core_cycle < start + 8 * count) begin
+        @(posedge clk_core);
+      end
+      void'(write_page(count % page_count, 256));
+    end
+    u_stream.wait_idle();
+    u_stream.count_held = 0;
+    note($sformatf("%0d overwrites in %0d cycles, compressor stream held %0d cycles",
+                   evictions, core_cycle - start, u_stream.held_cycles));
+    $display("FIGURE evict_held_cycles %0d", u_stream.held_cycles);
+    if (u_stream.held_cycles != 0) begin
+      fail($sformatf("allocation stall: compressor stream held %0d cycles at one eviction per 32 cycles per bank",
+                     u_stream.held_cycles));
+    end
+    quiesce("evictions");
+    audit("evictions", 2, 8);
+
+    tap_and_mbist();
+  endtask
+
+  // ====================================================================
+  // jtag: power-up with tck stopped, TAP registers, MBIST
+  // ====================================================================
+
+  task automatic read_mbist_status(output logic [4:0] done, output logic [4:0] failed);
+    logic [63:0] data;
+    u_jtag.shift_ir(4'h9);
+    u_jtag.shift_dr(10, 64'd0, data);
+    done   = data[4:0];
+    failed = data[9:5];
+  endtask
+
+  task automatic set_mbist_run(logic run);
+    logic [63:0] data;
+    u_jtag.shift_ir(4'h8);
+    u_jtag.shift_dr(1, {63'd0, run}, data);
+  endtask
+
+  // Polls until every controller is done; returns the time taken
+  task automatic wait_mbist(string where, output longint cycles);
+    logic [4:0] done;
+    logic [4:0] failed;
+    longint     start;
+    start = core_cycle;
+    do begin
+      u_jtag.idle(50);
+      read_mbist_status(done, failed);
+    end while (done != 5'h1F && core_cycle - start < 400000);
+    cycles = core_cycle - start;
+    if (done != 5'h1F) fail($sformatf("%s: MBIST done %b after %0d cycles", where, done, cycles));
+    if (failed != 5'h00) fail($sformatf("%s: MBIST fail %b", where, failed));
+    note($sformatf("%s: MBIST done %b fail %b within %0d cycles", where, done, failed, cycles));
+  endtask
+
+  task automatic test_jtag();
+    power_up(0);
+    tap_and_mbist();
+  endtask
+
+  // TAP registers and MBIST. The TAP has been held in reset with tck stopped
+  // since power-up.
+  task automatic tap_and_mbist();
+    logic [63:0] data;
+    logic [4:0]  done;
+    logic [4:0]  failed;
+    longint      bist_cycles;
+    page_version first_page;
+
+    // trst_n alone resets the TAP with tck still stopped, and IDCODE is
+    // selected after the TAP reset
+    trst_n = 1'b1;
+    #(tck_period * 3.0);
+    tck_running = 1;
+    u_jtag.clock_tms(1'b0);
+    u_jtag.shift_dr(32, 64'd0, data);
+    if (data[31:0] != 32'h0C9A_0001) fail($sformatf("IDCODE after trst_n %h", data[31:0]));
+    u_jtag.shift_ir(4'h1);
+    u_jtag.shift_dr(32, 64'd0, data);
+    if (data[31:0] != 32'h0C9A_0001) fail($sformatf("IDCODE %h", data[31:0]));
+
+    // BYPASS and an unused code delay TDI by one bit
+    for (int index = 0; index < 2; index++) begin
+      logic [3:0] code;
+      code = (index == 0) ? 4'hF : 4'h5;
+      u_jtag.shift_ir(code);
+      u_jtag.shift_dr(16, 64'h0000_0000_0000_B3C5, data);
+      if (data[15:0] != 16'h678A) fail($sformatf("bypass with IR %h shifted out %h", code, data[15:0]));
+    end
+    read_mbist_status(done, failed);
+    if (done != 5'h00 || failed != 5'h00) fail($sformatf("MBIST status %b %b before any run", done, failed));
+
+    // MBIST of all 36 macros
+    test_mode = 1'b1;
+    set_mbist_run(1'b1);
+    wait_mbist("MBIST", bist_cycles);
+    set_mbist_run(1'b0);
+
+    // Core reset during BIST, the run request left high across it. The wait
+    // covers the map initialisation and a whole BIST run.
+    set_mbist_run(1'b1);
+    core_cycles(bist_cycles / 3);
+    pulse_reset(1, 0, minimum_reset_ns());
+    core_cycles(bist_cycles + 1500);
+    read_mbist_status(done, failed);
+    if (done != 5'h00) fail($sformatf("MBIST restarted after a core reset with the run request high: done %b", done));
+    set_mbist_run(1'b0);
+    test_mode = 1'b0;
+
+    // Case 6: the compressor was idle at that reset; its first whole page
+    // after it is stored
+    wait_ready("after MBIST");
+    check_reset_registers("after MBIST");
+    first_page = write_page($urandom_range(PAGES - 1), 100 + $urandom_range(3900));
+    wait_accepted(first_page);
+    u_request.read_page(first_page.page);
+    drain("after MBIST");
+    if (u_scoreboard.last_version != first_page) begin
+      fail("first page after the core reset was not stored");
+    end
+    quiesce("after MBIST");
+
+    // trst_n with tck stopped again
+    tck_running = 0;
+    #(tck_period * 2.0);
+    trst_n = 1'b0;
+    #(tck_period);
+    trst_n = 1'b1;
+    tck_running = 1;
+    u_jtag.clock_tms(1'b0);
+    u_jtag.shift_dr(32, 64'd0, data);
+    if (data[31:0] != 32'h0C9A_0001) fail($sformatf("IDCODE after second trst_n %h", data[31:0]));
+  endtask
+
+  // ====================================================================
+  // spill: free-list spill and fill, an extended run outside the sign-off
+  // list because of its length
+  // ====================================================================
+
+  task automatic test_spill();
+    int pages[$];
+    power_up();
+    write_register(REG_FLUSH_CYCLES, 32'd200);
+    // Free-list spill and fill in bank 3, with errors on both and on
+    // live-count traffic
+    u_dram.arm_b_error(u_dram.REGION_SPILL, u_dram.SLVERR, 1);
+    u_dram.arm_r_error(u_dram.REGION_SPILL, u_dram.SLVERR, 1);
+    u_dram.arm_b_error(u_dram.REGION_COUNT, u_dram.DECERR, 1);
+    u_dram.arm_r_error(u_dram.REGION_COUNT, u_dram.SLVERR, 1);
+    for (int index = 0; index < 250; index++) begin
+      pages.push_back((index << 2) | 3);
+      wait_stream_room(3);
+      void'(write_page(pages[index], 512));
+    end
+
+    // Tiny tails with a long flush timer take only a few tail slots, so
+    // nearly every freed body slot stays on the free list
+    quiesce("spill set-up");
+    write_register(REG_FLUSH_CYCLES, 32'd2000);
+    foreach (pages[index]) begin
+      wait_stream_room(3);
+      void'(write_page(pages[index], 1 + $urandom_range(7)));
+    end
+    quiesce("spill");
+    write_register(REG_FLUSH_CYCLES, 32'd200);
+    for (int index = 0; index < 230; index++) begin
+      wait_stream_room(3);
+      void'(write_page(pages[index], 512));
+    end
+    quiesce("fill");
+    note($sformatf("armed control errors left: %0d write, %0d read", u_dram.b_rules.size(), u_dram.r_rules.size()));
+    u_dram.disarm();
+    note($sformatf("control writes: %0d live-count, %0d spill; control reads: %0d live-count, %0d spill",
+                   u_dram.aw_by_region[1], u_dram.aw_by_region[2], u_dram.ar_by_region[1], u_dram.ar_by_region[2]));
+    if (u_dram.aw_by_region[u_dram.REGION_SPILL] == 0 || u_dram.ar_by_region[u_dram.REGION_SPILL] == 0) begin
+      fail("250 freed 512 B slots in one bank caused no free-list spill and fill");
+    end
+    audit("spill and fill", 2, 24);
+
+  endtask
+
+
+
+  // ====================================================================
+  // workload: sustained writes with a tail on every page, reads splicing
+  // ====================================================================
+
+  bit workload_stop;
+
+  // Banks in turn, each over its own share of the working set
+  task automatic workload_writer(int per_bank);
+    int order[4][$];
+    int bank;
+    for (int index = 0; index < 4; index++) begin
+      for (int slot = 0; slot < per_bank; slot++) begin
+        order[index].push_back(slot);
+      end
+    end
+    bank = 0;
+    while (!workload_stop) begin
+      int len;
+      if (u_stream.queued() < 3) begin
+        if (order[bank].size() == per_bank) begin
+          order[bank].shuffle();
+        end
+        do begin
+          len = 3500 + $urandom_range(595);
+        end while (len % 512 == 0);
+        void'(write_page((order[bank][0] << 2) | bank, len));
+        order[bank].push_back(order[bank].pop_front());
+        bank = (bank + 1) % 4;
+      end else begin
+        @(posedge clk_core);
+      end
+    end
+  endtask
+
+  // Every 16th read is of the page written last, so one read is often
+  // waiting at the map for a write in flight
+  task automatic workload_reader(int per_bank);
+    int count;
+    count = 0;
+    while (!workload_stop) begin
+      if (u_request.pending.size() < 2 && u_scoreboard.outstanding() < 24 && u_stream.accepted_pages > 16) begin
+        int page;
+        if (count % 16 == 15 && u_stream.current != null) begin
+          page = u_stream.current.page;
+        end else begin
+          page = ($urandom_range(per_bank - 1) << 2) | $urandom_range(3);
+        end
+        u_request.read_page(page);
+        count++;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_stream_held();
+    longint start;
+    start = core_cycle;
+    do begin
+      @(posedge clk_core);
+    end while (!(s_axis_cmp_tvalid && !s_axis_cmp_tready) && core_cycle - start < 1000);
+  endtask
+
+  task automatic test_workload();
+    int     per_bank;
+    real    warm_ns;
+    real    window_ns;
+    real    start_ns;
+    real    end_ns;
+    longint bytes_start;
+    longint bytes_end;
+    longint w_start;
+    longint w_end;
+    longint mem_start;
+    longint mem_end;
+    real    gbps;
+    real    w_use;
+
+    if (!$value$plusargs("per_bank=%d", per_bank)) per_bank = 32;
+    // The warm-up fills the staging rings and the page credits, about 60 KB
+    // at the 13 GB/s by which the stream outruns the W channel
+    if (!$value$plusargs("warm_ns=%f", warm_ns)) warm_ns = 6000.0 * core_period;
+    if (!$value$plusargs("window_ns=%f", window_ns)) window_ns = (long_run ? 20000.0 : 8000.0) * core_period;
+    power_up();
+    workload_stop = 0;
+    // +no_reads leaves the read side idle, to separate its effect on throughput
+    fork
+      workload_writer(per_bank);
+    join_none
+    if (!$test$plusargs("no_reads")) begin
+      fork
+        workload_reader(per_bank);
+      join_none
+    end
+
+    // Measured window after the warm-up. Both ends are placed in a cycle
+    // where the block holds the stream, so its buffers are full at both
+    // ends and the window does not count buffering as throughput.
+    #(warm_ns);
+    wait_stream_held();
+    start_ns    = $realtime;
+    bytes_start = u_stream.accepted_bytes;
+    w_start     = u_dram.w_beats;
+    mem_start   = mem_cycle;
+    #(window_ns);
+    wait_stream_held();
+    end_ns    = $realtime;
+    bytes_end = u_stream.accepted_bytes;
+    w_end     = u_dram.w_beats;
+    mem_end   = mem_cycle;
+    workload_stop = 1;
+
+    gbps  = (bytes_end - bytes_start) / (end_ns - start_ns);
+    w_use = 100.0 * (w_end - w_start) / (mem_end - mem_start);
+    note($sformatf("window %0.0f ns: %0d bytes accepted, %0d W beats in %0d clk_mem cycles",
+                   end_ns - start_ns, bytes_end - bytes_start, w_end - w_start, mem_end - mem_start));
+    $display("FIGURE write_gbps %0.2f", gbps);
+    $display("FIGURE w_use_pct %0.1f", w_use);
+    core_cycles(2);
+    quiesce("workload");
+    audit("workload", 2, 8);
+  endtask
+
+  initial begin
+    logic [31:0] value;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    if (!$value$plusargs("mem_period_ns=%f", mem_period)) mem_period = core_period * 1.25;
+    if (!$value$plusargs("tck_period_ns=%f", tck_period)) tck_period = core_period * 20.0;
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) watchdog_ns = 2.0e5 * core_period;
+    if ($test$plusargs("keep_going")) failure_limit = 1000000;
+    long_run = $test$plusargs("long");
+    void'($urandom(seed));
+    mem_phase = mem_period * $urandom_range(999) / 1000.0;
+
+    model = new($urandom);
+    u_stream.model     = model;
+    u_request.model    = model;
+    u_scoreboard.model = model;
+    started = 1;
+
+    // Distinct versions must carry distinct data, or aliasing goes unseen
+    begin
+      page_version first;
+      page_version second;
+      first  = new(0, 64, 32'h1, 0, FRAME_GOOD);
+      second = new(0, 64, 32'h2, 0, FRAME_GOOD);
+      if (first.beat(0) == second.beat(0) || first.beat(0) == first.beat(1)) begin
+        fail("page data generator gives equal beats for different seeds or beats");
+      end
+    end
+
+    note($sformatf("seed %0d, clk_core %0.3f ns, clk_mem %0.3f ns, tck %0.3f ns",
+                   seed, core_period, mem_period, tck_period));
+
+    case (test_name)
+      "basic":       test_basic();
+      "workload":    test_workload();
+      "hazards":     test_hazards();
+      "errors":      test_errors();
+      "resets":      test_resets();
+      "evict_rate":  test_evict_rate();
+      "spill":       test_spill();
+      "jtag":        test_jtag();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
