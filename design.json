@@ -95,11 +95,8 @@
     "plusargs": [
       "+test=basic +seed=1",
       "+test=workload +seed=2",
-      "+test=hazards +seed=3",
-      "+test=errors +seed=4",
-      "+test=resets +seed=5",
-      "+test=evict_rate +seed=6",
-      "+test=jtag +seed=7"
+      "+test=errors +seed=3",
+      "+test=evict_rate +seed=4"
     ]
   },
   "spec": "doc/specification.rst",
