@@ -4,9 +4,11 @@
 # ----------------------------------------------------------------------
 
 # Called as: tclsh tools/equiv_job.tcl key=value ..
-# Keys: dir, top, netlist, findings, libs, clocks, constants, removed, hints, wall, threads
+# Keys: dir, top, netlist, findings, libs, clocks, constants, removed, hints,
+# reset, reset_cycles, golden_x, wall, threads
 
-set options [dict create clocks {} constants {} removed {} hints {} wall 1800 threads 4]
+set options [dict create clocks {} constants {} removed {} hints {} reset {} reset_cycles 2 \
+  golden_x free wall 1800 threads 4]
 foreach word $argv {
   set split [string first = $word]
   dict set options [string range $word 0 [expr {$split - 1}]] [string range $word [expr {$split + 1}] end]
@@ -68,21 +70,22 @@ proc quoted {items} {
   return "\[[join $words {, }]\]"
 }
 
-# An x, an open input or a unique case in the RTL leaves the value free,
-# so the netlist may take any value there.
-set golden_x free
+# The x sources of the RTL are listed, since a pass under golden_x
+# dont_care says nothing about the netlist where they are reached
 set channel [open [dict get $options findings]]
 foreach line [split [read $channel] "\n"] {
   if {[regexp {^(\S+)} $line -> kind] && $kind in {x z undriven full_case parallel_case}} {
-    puts "equiv_job: any value serves where the RTL has $line"
-    set golden_x dont_care
+    puts "equiv_job: the RTL has $line"
   }
 }
 close $channel
 
-set constants {}
-foreach {name value} [dict get $options constants] {
-  lappend constants "$name: $value"
+proc pairs {items} {
+  set words {}
+  foreach {name value} $items {
+    lappend words "$name: $value"
+  }
+  return "{[join $words {, }]}"
 }
 
 set channel [open $dir/job.yaml w]
@@ -93,11 +96,15 @@ puts $channel "verilog_design1_top: '$top'"
 puts $channel "verilog_design2_top: '$top'"
 puts $channel "liberty_files: [quoted [dict get $options libs]]"
 puts $channel "mode: replace"
-puts $channel "golden_x: $golden_x"
+if {[llength [dict get $options reset]] > 0} {
+  puts $channel "reset: [pairs [dict get $options reset]]"
+  puts $channel "reset_cycles: [dict get $options reset_cycles]"
+}
+puts $channel "golden_x: [dict get $options golden_x]"
 puts $channel "coarse_cells: true"
 puts $channel "clock: [quoted [dict get $options clocks]]"
-if {[llength $constants] > 0} {
-  puts $channel "constants: {[join $constants {, }]}"
+if {[llength [dict get $options constants]] > 0} {
+  puts $channel "constants: [pairs [dict get $options constants]]"
 }
 if {[dict get $options hints] ne ""} {
   puts $channel "hints: [quoted [dict get $options hints]]"
@@ -105,5 +112,6 @@ if {[dict get $options hints] ne ""} {
 puts $channel "budget_wall_s: [dict get $options wall]"
 puts $channel "threads: [dict get $options threads]"
 puts $channel "report_json: 'report.json'"
+puts $channel "trace_vcd: 'trace.vcd'"
 puts $channel "log_file: 'eqcheck.log'"
 close $channel
