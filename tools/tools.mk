@@ -38,6 +38,21 @@ layout = $(layout_status) || { tail -40 $(2); exit 1; }
 LAYOUT_VERSION := laypnr -version
 
 # ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# stream_gds(def, gds, log): KLayout's LEF/DEF reader, with the kit's
+# cell layouts in place of their LEF views
+GDS_LEFS  := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_256x32.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+stream_gds = klayout -zz -rd def_file=$(1) -rd gds_file=$(2) \
+  -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  "-rd" "lef_files=$(GDS_LEFS)" "-rd" "cell_gds_files=$(GDS_CELLS)" \
+  -r scripts/def_to_gds.py > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+# ----------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------
 
