@@ -16,10 +16,12 @@ TOP     := $(BUILD)/terek_cpk
 
 include tools/tools.mk
 -include mk/ci.mk
+-include mk/dft.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
 
 .PHONY: all synth-bank floorplan-bank place-bank clock-bank views-bank \
+        route-bank-global route-bank gds-bank \
         synth-top floorplan-top place-top clock-top ci-flow check-floorplan check-floorplan-top \
         check-floorplan-bad picture clean-flow FORCE
 
@@ -114,12 +116,36 @@ $(BANK)/4_clock.odb: $(BANK)/4_clock.stamp
 
 clock-bank: $(BANK)/4_clock.odb
 
+$(BANK)/5_1_grt.stamp: $(BANK)/4_clock.odb FORCE
+	$(call stamp,$< flow/cpk_bank/route.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+
+$(BANK)/5_1_grt.odb: $(BANK)/5_1_grt.stamp
+	$(BANK_ENV) FLOW_STEP=global $(call layout,flow/cpk_bank/route.tcl,$(BANK)/logs/5_1_grt.log)
+	@cat $(BANK)/reports/5_1_grt.regions.rpt $(BANK)/reports/5_1_grt.summary.rpt
+
+route-bank-global: $(BANK)/5_1_grt.odb
+
+$(BANK)/final.stamp: $(BANK)/5_1_grt.odb FORCE
+	$(call stamp,$< flow/cpk_bank/route.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+
+$(BANK)/final/cpk_bank.def: $(BANK)/final.stamp
+	$(BANK_ENV) FLOW_STEP=detail $(call layout,flow/cpk_bank/route.tcl,$(BANK)/logs/5_2_route.log)
+	@cat $(BANK)/reports/6_final.summary.rpt
+
+route-bank: $(BANK)/final/cpk_bank.def
+
+$(BANK)/final/cpk_bank.gds: $(BANK)/final/cpk_bank.def scripts/def_to_gds.py
+	$(call stream_gds,$<,$@,$(BANK)/logs/gds.log)
+	@tail -3 $(BANK)/logs/gds.log
+
+gds-bank: $(BANK)/final/cpk_bank.gds
+
 # ----------------------------------------------------------------------
 # Bank views for the top
 # ----------------------------------------------------------------------
 
-$(BANK)/views.stamp: $(BANK)/4_clock.odb FORCE
-	$(call stamp,$< flow/cpk_bank/views.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+$(BANK)/views.stamp: $(BANK)/final/cpk_bank.def FORCE
+	$(call stamp,$< $(BANK)/final/cpk_bank.spef flow/cpk_bank/views.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
 
 $(BANK)/views/cpk_bank.lef: $(BANK)/views.stamp
 	$(BANK_ENV) $(call layout,flow/cpk_bank/views.tcl,$(BANK)/logs/views.log)
@@ -164,15 +190,16 @@ $(TOP)/2_2_pdn.odb: $(TOP)/2_2_pdn.stamp
 
 floorplan-top: $(TOP)/2_2_pdn.odb
 
+# The stages that time the top read the banks' timing view as well
 $(TOP)/3_1_global.stamp: $(TOP)/2_2_pdn.odb FORCE
-	$(call stamp,$< flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
 
 $(TOP)/3_1_global.odb: $(TOP)/3_1_global.stamp
 	$(TOP_ENV) FLOW_STEP=global $(call layout,flow/terek_cpk/place.tcl,$(TOP)/logs/3_1_global.log)
 	@cat $(TOP)/reports/3_1_global.summary.rpt
 
 $(TOP)/3_2_place.stamp: $(TOP)/3_1_global.odb FORCE
-	$(call stamp,$< flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
 
 $(TOP)/3_2_place.odb: $(TOP)/3_2_place.stamp
 	$(TOP_ENV) FLOW_STEP=detail $(call layout,flow/terek_cpk/place.tcl,$(TOP)/logs/3_2_place.log)
@@ -181,7 +208,7 @@ $(TOP)/3_2_place.odb: $(TOP)/3_2_place.stamp
 place-top: $(TOP)/3_2_place.odb
 
 $(TOP)/4_clock.stamp: $(TOP)/3_2_place.odb FORCE
-	$(call stamp,$< flow/terek_cpk/clock.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib flow/terek_cpk/clock.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
 
 $(TOP)/4_clock.odb: $(TOP)/4_clock.stamp
 	$(TOP_ENV) $(call layout,flow/terek_cpk/clock.tcl,$(TOP)/logs/4_clock.log)

@@ -22,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Row area that the SRAM columns, their halos and the access channels
 # take, row by row; it lies west of the logic, so it does not depend on
 # the width.
-set column_top [expr {$column_bottom + 168.0}]
+set column_top [expr {$column_bottom + 168.0 + 3 * $macro_gap}]
 set staging_east   [expr {$staging_east_x + 16.72}]
 set free_list_east [expr {$free_list_x + 8.36}]
 set blocked_boxes [list \
@@ -94,9 +94,9 @@ set free_list [insts_of_master fakeram7_256x32]
 if {[llength $staging] != 4 || [llength $free_list] != 4} {
   error "expected four staging and four free-list SRAMs"
 }
-place_column [lrange $staging 0 1] $staging_west_x $column_bottom R0
-place_column [lrange $staging 2 3] $staging_east_x $column_bottom MY
-place_column $free_list $free_list_x $column_bottom MY
+place_column [lrange $staging 0 1] $staging_west_x $column_bottom R0 $macro_gap
+place_column [lrange $staging 2 3] $staging_east_x $column_bottom MY $macro_gap
+place_column $free_list $free_list_x $column_bottom MY $macro_gap
 
 # Access channels at the three pin edges
 add_blockage $rail_margin $column_bottom $staging_west_x $column_top 1

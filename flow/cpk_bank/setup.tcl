@@ -34,11 +34,15 @@ set target_density   0.60
 
 # West to east: access channel, staging pair back to back, access
 # channel, free-list column facing the allocator, access channel.
+# Stacked SRAMs stand three M4 tracks apart and the back-to-back pair
+# one site apart, because abutting macros leave the M4 pins at their
+# corners, and the two obstructions, closer than the M4 corner spacing.
 set access_channel   5.400
 set column_bottom    6.480
 set staging_west_x   5.616
-set staging_east_x   22.356
-set free_list_x      44.496
+set staging_east_x   22.410
+set free_list_x      44.550
+set macro_gap        0.144
 set macro_halo       0.540
 
 # ----------------------------------------------------------------------

@@ -18,7 +18,10 @@ set lef_dir  $platform_dir/lef
 set vt_tags  {R L SL}
 set vt_names {RVT LVT SLVT}
 
-proc read_kit_views {} {
+# The slow corner alone by default. Given corners as {name process ...},
+# each corner reads the cells of its own process corner (SS, FF); the
+# SRAMs have one view for all.
+proc read_kit_views {{corners {}}} {
   global lib_dir lef_dir vt_tags vt_names
   read_lef $lef_dir/asap7_tech_1x_201209.lef
   foreach tag $vt_tags {
@@ -27,14 +30,26 @@ proc read_kit_views {} {
   read_lef $lef_dir/fakeram_256x128.lef
   read_lef $lef_dir/fakeram7_256x32.lef
 
-  foreach vt $vt_names {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  set options {}
+  if {[llength $corners] == 0} {
+    set corners {{} SS}
+  } else {
+    define_corners {*}[dict keys $corners]
   }
-  read_liberty $lib_dir/fakeram_256x128.lib
-  read_liberty $lib_dir/fakeram7_256x32.lib
+  foreach {corner process} $corners {
+    if {$corner ne ""} {
+      set options [list -corner $corner]
+    }
+    foreach vt $vt_names {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty {*}$options \
+          [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz] 0]
+      }
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    read_liberty {*}$options $lib_dir/fakeram_256x128.lib
+    read_liberty {*}$options $lib_dir/fakeram7_256x32.lib
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -91,22 +106,28 @@ proc report_stage_timing {stage} {
   puts $channel [format "%-12s %.1f" wns_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $channel [format "%-12s %.1f" tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $channel [format "%-12s %.1f" hold_ps [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  set counts [dict create cells 0 taps 0 macros 0 R 0 L 0 SL 0]
+  set counts [dict create cells 0 taps 0 fill 0 macros 0 R 0 L 0 SL 0]
+  set cell_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       dict incr counts macros
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
       dict incr counts taps
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      dict incr counts fill
     } else {
       dict incr counts cells
+      set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * \
+        [ord::dbu_to_microns [$master getHeight]]}]
       regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour
       dict incr counts $flavour
     }
   }
-  foreach key {cells taps macros} {
+  foreach key {cells taps fill macros} {
     puts $channel [format "%-12s %d" $key [dict get $counts $key]]
   }
+  puts $channel [format "%-12s %.1f" cell_area $cell_area]
   puts $channel [format "%-12s %.1f" slvt_pct \
     [expr {100.0 * [dict get $counts SL] / max(1, [dict get $counts cells])}]]
   close $channel
