@@ -8,23 +8,30 @@ the SRAM macros, and the specification's uncertainty, in functional mode.
 Figures through the SRAMs rest on their typical-only view and are estimates.
 Records of the runs are in the files named in the last column.
 
-===  =========  ==========  =======  ======  =======  =======  ========  ===  =======  =========================
-Run  Level      Stage       RTL      WNS ps  TNS ps   Hold ps  Overflow  DRC  Cells    Record
-===  =========  ==========  =======  ======  =======  =======  ========  ===  =======  =========================
-1    cpk_bank   synthesis   21:45    n/a     n/a      n/a      n/a       n/a  53,806   r01_first_synthesis.rst
-2    terek_cpk  synthesis   21:50    n/a     n/a      n/a      n/a       n/a  78,203   r01_first_synthesis.rst
-3    cpk_bank   placed      21:50    +33.4   0        -3.3     n/a       n/a  53,214   r02_bank_placement.rst
-4    terek_cpk  placed      21:50    -196.2  -12,409  -6.5     n/a       n/a  108,753  r03_top_placement.rst
-5    terek_cpk  placed      22:20    +53     0        n/a      n/a       n/a  n/a      r03_top_placement.rst
-6    cpk_bank   synthesis   614d560  n/a     n/a      n/a      n/a       n/a  48,956   r04_write_table_depth.rst
-7    terek_cpk  synthesis   d83fe93  n/a     n/a      n/a      n/a       n/a  70,360   r05_top_size.rst
-8    cpk_bank   placed      614d560  +19.9   0        -6.7     n/a       n/a  52,785   r02_bank_placement.rst
-9    terek_cpk  placed      d83fe93  +81.7   0        -6.5     n/a       n/a  95,840   r03_top_placement.rst
-10   cpk_bank   clock tree  614d560  +5.4    0        +9.4     n/a       n/a  56,919   r06_clock_trees.rst
-11   terek_cpk  clock tree  d83fe93  -84.3   -1,315   +13.4    n/a       n/a  112,087  r06_clock_trees.rst
-===  =========  ==========  =======  ======  =======  =======  ========  ===  =======  =========================
+===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
+Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC  Cells    Record
+===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
+1    cpk_bank   synthesis     21:45     n/a     n/a      n/a      n/a       n/a  53,806   r01_first_synthesis.rst
+2    terek_cpk  synthesis     21:50     n/a     n/a      n/a      n/a       n/a  78,203   r01_first_synthesis.rst
+3    cpk_bank   placed        21:50     +33.4   0        -3.3     n/a       n/a  53,214   r02_bank_placement.rst
+4    terek_cpk  placed        21:50     -196.2  -12,409  -6.5     n/a       n/a  108,753  r03_top_placement.rst
+5    terek_cpk  placed        22:20     +53     0        n/a      n/a       n/a  n/a      r03_top_placement.rst
+6    cpk_bank   synthesis     614d560   n/a     n/a      n/a      n/a       n/a  48,956   r04_write_table_depth.rst
+7    terek_cpk  synthesis     d83fe93   n/a     n/a      n/a      n/a       n/a  70,360   r05_top_size.rst
+8    cpk_bank   placed        614d560   +19.9   0        -6.7     n/a       n/a  52,785   r02_bank_placement.rst
+9    terek_cpk  placed        d83fe93   +81.7   0        -6.5     n/a       n/a  95,840   r03_top_placement.rst
+10   cpk_bank   clock tree    614d560   +5.4    0        +9.4     n/a       n/a  56,919   r06_clock_trees.rst
+11   terek_cpk  clock tree    d83fe93   -84.3   -1,315   +13.4    n/a       n/a  112,087  r06_clock_trees.rst
+12   cpk_bank   global route  cd88151   +9.6    0        +13.7    1         n/a  57,826   r07_bank_route.rst
+13   cpk_bank   global route  cd88151   +9.9    0        +13.3    0         n/a  57,696   r07_bank_route.rst
+14   cpk_bank   routed        cd88151   n/a     n/a      n/a      0         13   n/a      r07_bank_route.rst
+15   cpk_bank   routed        69dec20+  +28.6   0        +2.6     0         0    n/a      r07_bank_route.rst
+16   terek_cpk  clock tree    69dec20+  -97.3   -242.7   +6.7     n/a       n/a  n/a      r08_top_clock.rst
+===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
-was not yet committed. Placement timing uses ideal clocks, with the banks
+was not yet committed. A commit marked + had uncommitted RTL changes of
+the same hour on top. The hold column of routed runs gives the worse of SS
+and FF, and DRC is the router's own violation count. Placement timing uses ideal clocks, with the banks
 at the top represented by the placed bank's SS view. Cells at placement
 include repair buffers, taps excluded.
