@@ -12,6 +12,8 @@ module cpk_async_fifo #(
   parameter  int WIDTH        = 8,
   parameter  int DEPTH        = 8,
   parameter  bit CLOCK_GATE   = 1'b1,
+  parameter  int TAG_BITS     = 1,
+  parameter  bit TAG_REGISTER = 1'b0,
   localparam int INDEX_BITS   = $clog2(DEPTH),
   localparam int POINTER_BITS = INDEX_BITS + 1
 ) (
@@ -32,6 +34,7 @@ module cpk_async_fifo #(
   input  logic                    rd_clear,
   input  logic                    rd_pop,
   output logic [WIDTH-1:0]        rd_data,
+  output logic [TAG_BITS-1:0]     rd_head_tag,
   output logic [POINTER_BITS-1:0] rd_count,
   output logic [POINTER_BITS-1:0] rd_arrived,
   output logic [POINTER_BITS-1:0] rd_write_pointer
@@ -86,11 +89,13 @@ module cpk_async_fifo #(
     );
   end
 
-  // wr_moved is a shallow early flag for at least one released entry
+  // wr_moved is a shallow early flag for at least one released entry.
+  // wr_read_pointer is taken from the register after the Gray decode, so
+  // a user's arithmetic on it does not follow the decode in one cycle.
   assign read_binary_synced = to_binary(read_gray_synced);
   assign wr_released        = read_binary_synced - read_binary_seen;
   assign wr_moved           = read_gray_synced != read_gray_seen;
-  assign wr_read_pointer    = read_binary_synced;
+  assign wr_read_pointer    = read_binary_seen;
 
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
@@ -179,5 +184,25 @@ module cpk_async_fifo #(
   end
 
   assign rd_data = words[read_binary[INDEX_BITS-1:0]];
+
+  // Head tag, the top TAG_BITS of the head word
+  if (TAG_REGISTER) begin : g_tag_register
+    logic [TAG_BITS-1:0] tag_now;
+    logic [TAG_BITS-1:0] tag_next;
+
+    // The tag is sampled at the pointer of the next cycle, so it leaves a
+    // flip-flop and not the read multiplexer. A word becomes visible in
+    // rd_count at least two rd_clk edges after it was written, and the tag
+    // samples it again at that edge, so a sample taken while the word was
+    // written is never used.
+    assign tag_now  = words[read_binary[INDEX_BITS-1:0]][WIDTH-1 -: TAG_BITS];
+    assign tag_next = words[read_next[INDEX_BITS-1:0]][WIDTH-1 -: TAG_BITS];
+
+    always_ff @(posedge rd_clk) begin
+      rd_head_tag <= rd_pop ? tag_next : tag_now;
+    end
+  end else begin : g_tag_direct
+    assign rd_head_tag = rd_data[WIDTH-1 -: TAG_BITS];
+  end
 
 endmodule

@@ -103,6 +103,52 @@ module cpk_bank
   end
 
   // ----------------------------------------------------------------------
+  // Input registers
+  // ----------------------------------------------------------------------
+
+  // The page stream and the flush limit are registered at the port, so no
+  // logic follows the half-cycle input budget. The stream's credits and
+  // the map's in-flight list do not depend on when a beat reaches the
+  // bank, so the extra cycle changes no rule.
+  logic                 beat_valid;
+  logic [DATA_BITS-1:0] beat_data;
+  logic                 beat_first;
+  logic                 beat_last;
+  logic [PAGE_BITS-1:0] beat_page;
+  logic [LEN_BITS-1:0]  beat_len;
+  logic                 beat_drop;
+  logic [15:0]          flush_cycles;
+  logic                 beat_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= wr_valid;
+    end
+  end
+
+  cpk_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data  <= wr_data;
+    beat_first <= wr_first;
+    beat_last  <= wr_last;
+    beat_page  <= wr_page;
+    beat_len   <= wr_len;
+    beat_drop  <= wr_drop;
+  end
+
+  always_ff @(posedge clk) begin
+    flush_cycles <= cfg_flush_cycles;
+  end
+
+  // ----------------------------------------------------------------------
   // Map acknowledges and reads
   // ----------------------------------------------------------------------
 
@@ -113,7 +159,7 @@ module cpk_bank
   logic       read_finished;
   logic [3:0] reads_outstanding;
 
-  assign accept       = wr_valid && wr_first;
+  assign accept       = beat_valid && beat_first;
   assign read_request = breq_valid && (breq_kind == BREQ_READ);
   assign commit_ack   = breq_valid && (breq_kind == BREQ_COMMIT_ACK);
   assign abort_ack    = breq_valid && (breq_kind == BREQ_ABORT_ACK);
@@ -273,9 +319,9 @@ module cpk_bank
   cpk_staging u_staging (
     .clk              (clk),
     .scan_mode        (scan_mode),
-    .ring_write       (wr_valid),
+    .ring_write       (beat_valid),
     .ring_row         (ring_row),
-    .ring_data        (wr_data),
+    .ring_data        (beat_data),
     .burst_read       (burst_read),
     .burst_row        (burst_row),
     .burst_grant      (burst_grant),
@@ -303,11 +349,11 @@ module cpk_bank
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .bank_id          (cfg_bank_id),
-    .cfg_flush_cycles (cfg_flush_cycles),
-    .wr_valid         (wr_valid),
-    .wr_first         (wr_first),
-    .wr_last          (wr_last),
-    .wr_drop          (wr_drop),
+    .cfg_flush_cycles (flush_cycles),
+    .wr_valid         (beat_valid),
+    .wr_first         (beat_first),
+    .wr_last          (beat_last),
+    .wr_drop          (beat_drop),
     .ring_row         (ring_row),
     .row_credit       (wr_row_credit),
     .page_valid       (page_valid),
@@ -450,8 +496,8 @@ module cpk_bank
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .accept            (accept),
-    .accept_page       (wr_page),
-    .accept_len        (wr_len),
+    .accept_page       (beat_page),
+    .accept_len        (beat_len),
     .accept_index      (accept_index),
     .alloc_index       (alloc_index),
     .alloc_len         (alloc_len),

@@ -263,6 +263,11 @@ module cpk_map_cache
   // Pipeline registers
   // ----------------------------------------------------------------
 
+  logic                 s0_valid;
+  logic [1:0]           s0_op;
+  logic [1:0]           s0_source;
+  logic [PAGE_BITS-1:0] s0_page;
+
   logic                 s1_valid;
   logic [1:0]           s1_op;
   logic [1:0]           s1_source;
@@ -281,7 +286,6 @@ module cpk_map_cache
   logic [1:0]           s3_op;
   logic [1:0]           s3_source;
   logic [PAGE_BITS-1:0] s3_page;
-  logic                 s3_hit;
   logic [3:0]           s3_way;
   logic                 s3_way_valid;
   logic                 s3_way_dirty;
@@ -301,7 +305,7 @@ module cpk_map_cache
     .insert_valid (accepted_valid),
     .insert_page  (accepted_page),
     .remove_valid (track_remove),
-    .remove_bank  (s3_source),
+    .remove_bank  (s2_source),
     .probe_page   (read_page),
     .probe_hit    (track_hit)
   );
@@ -332,11 +336,12 @@ module cpk_map_cache
     end
   end
 
-  assign pipe_idle = init_done & (engine_state == ENGINE_IDLE) & ~s1_valid & ~s2_valid & ~s3_valid;
+  assign pipe_idle = init_done & (engine_state == ENGINE_IDLE) & ~s0_valid & ~s1_valid & ~s2_valid & ~s3_valid;
 
   // A read that waits for a write in flight is issued again every cycle,
   // overlapping its own earlier copies, until one copy passes stage 2.
   assign copies_only = init_done & (engine_state == ENGINE_IDLE) & ~s3_valid & ~s2_go &
+                       (~s0_valid | (s0_op == OP_READ)) &
                        (~s1_valid | (s1_op == OP_READ)) &
                        (~s2_valid | (s2_op == OP_READ));
 
@@ -391,23 +396,28 @@ module cpk_map_cache
   logic [3:0]   way_ce;
   logic [3:0]   way_we;
   logic [7:0]   sram_addr;
-  logic [127:0] sram_wdata;
+  logic [95:0]  sram_wdata;
+  logic [95:0]  port_wdata;
   logic         commit_write;
   logic         install_write;
 
   logic                 fill_dirty;
   map_entry_t           fill_entry;
 
-  assign commit_write  = s3_valid & (s3_op == OP_COMMIT) & s3_hit;
+  assign commit_write  = s2_valid & (s2_op == OP_COMMIT) & (|s2_hit_way);
   assign install_write = (engine_state == ENGINE_INSTALL);
 
-  // Address and write data ignore the issue select, which comes late in
-  // the cycle. An issue never meets a write, and without one ce is low.
+  // Every access is registered before it reaches the macros, so the SRAMs
+  // see each read and write one cycle after it is chosen here, in the same
+  // order. Address and write data ignore the issue select, which comes late
+  // in the cycle. An issue never meets a write, and without one ce is low.
   always_comb begin
     if (init_sram_write) begin
       sram_addr = init_sram_addr;
-    end else if (install_write || commit_write) begin
+    end else if (install_write) begin
       sram_addr = s3_page[9:2];
+    end else if (commit_write) begin
+      sram_addr = s2_page[9:2];
     end else begin
       sram_addr = issue_page[9:2];
     end
@@ -417,23 +427,56 @@ module cpk_map_cache
     if (init_sram_write) begin
       sram_wdata = '0;
     end else if (install_write) begin
-      sram_wdata = {1'b1, fill_dirty, s3_page[13:10], s3_page[1:0], 32'd0, fill_entry};
+      sram_wdata = {1'b1, fill_dirty, s3_page[13:10], s3_page[1:0], fill_entry};
     end else begin
-      sram_wdata = {1'b1, 1'b1, s3_page[13:10], s3_page[1:0], 32'd0, cm_held_entry[s3_source]};
+      sram_wdata = {1'b1, 1'b1, s2_page[13:10], s2_page[1:0], cm_held_entry[s2_source]};
     end
   end
 
+  // Write data port register, only the row bits that can be set
+  logic port_wdata_clk;
+
+  cpk_clock_gate u_port_wdata_gate (
+    .clk         (clk),
+    .enable      (|way_we),
+    .test_enable (scan_en),
+    .gated_clk   (port_wdata_clk)
+  );
+
+  always_ff @(posedge port_wdata_clk) begin
+    port_wdata <= sram_wdata;
+  end
+
   for (genvar way = 0; way < 4; way++) begin : g_way
-    assign way_we[way] = init_sram_write | ((install_write | commit_write) & s3_way[way]);
+    logic       port_ce;
+    logic       port_we;
+    logic [7:0] port_addr;
+
+    assign way_we[way] = init_sram_write | (install_write & s3_way[way]) | (commit_write & s2_hit_way[way]);
     assign way_ce[way] = issue | way_we[way];
+
+    // Port registers, one set per macro so that each is placed beside it
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_ce <= 1'b0;
+        port_we <= 1'b0;
+      end else begin
+        port_ce <= way_ce[way];
+        port_we <= way_we[way];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      port_addr <= sram_addr;
+    end
 
     cpk_sram_256x128 u_sram (
       .clk        (clk),
       .test_mode  (test_mode),
-      .ce         (way_ce[way]),
-      .we         (way_we[way]),
-      .addr       (sram_addr),
-      .wdata      (sram_wdata),
+      .ce         (port_ce),
+      .we         (port_we),
+      .addr       (port_addr),
+      .wdata      ({port_wdata[95:88], 32'd0, port_wdata[87:0]}),
       .rdata      (way_rdata[way]),
       .bist_sel   (bist_sel),
       .bist_ce    (bist_ce),
@@ -446,33 +489,52 @@ module cpk_map_cache
   end
 
   // ----------------------------------------------------------------
-  // Stage 1 and read data register
+  // Stages 0 and 1 and read data register
   // ----------------------------------------------------------------
 
+  // Stage 0 is the cycle in which the port registers drive the macros,
+  // stage 1 the cycle in which their read data is valid. A copy behind a
+  // read that passes stage 2 is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      s0_valid <= 1'b0;
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= issue;
+      s0_valid <= issue;
+      s1_valid <= s0_valid & ~s2_go;
     end
+  end
+
+  logic s0_clk;
+
+  cpk_clock_gate u_s0_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (s0_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
+    s0_op     <= issue_op;
+    s0_source <= issue_source;
+    s0_page   <= issue_page;
   end
 
   logic s1_clk;
 
   cpk_clock_gate u_s1_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (s0_valid),
     .test_enable (scan_en),
     .gated_clk   (s1_clk)
   );
 
   always_ff @(posedge s1_clk) begin
-    s1_op     <= issue_op;
-    s1_source <= issue_source;
-    s1_page   <= issue_page;
+    s1_op     <= s0_op;
+    s1_source <= s0_source;
+    s1_page   <= s0_page;
   end
 
-  // A copy behind a read that passes stage 2 is dropped
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -515,6 +577,7 @@ module cpk_map_cache
   logic [5:0]  s2_select_tag;
   map_entry_t  s2_select_entry;
   logic        s2_read_clear;
+  logic        s2_read_hit;
   logic        s2_advance;
 
   always_comb begin
@@ -551,10 +614,15 @@ module cpk_map_cache
     end
   end
 
-  // Credits, read order space and no write in flight for the page
+  // Credits, read order space and no write in flight for the page. Every
+  // operation that hits, and every abort, finishes here, which keeps four
+  // cycles from the request to breq and one operation every four cycles
+  // with the port registers in front of the macros. Only a miss goes on to
+  // stage 3 and the miss engine, and nothing else is in stage 3 meanwhile.
   assign s2_read_clear = ~track_hit & (read_credits != 4'd0) & ro_ready & ~ro_valid;
   assign s2_go         = s2_valid & (s2_op == OP_READ) & s2_read_clear;
-  assign s2_advance    = s2_valid & ((s2_op != OP_READ) | s2_read_clear);
+  assign s2_read_hit   = s2_go & (|s2_hit_way);
+  assign s2_advance    = s2_valid & ~(|s2_hit_way) & (s2_op != OP_ABORT) & ((s2_op != OP_READ) | s2_read_clear);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -580,7 +648,6 @@ module cpk_map_cache
     s3_op        <= s2_op;
     s3_source    <= s2_source;
     s3_page      <= s2_page;
-    s3_hit       <= |s2_hit_way;
     s3_way       <= s2_way;
     s3_way_valid <= s2_select_valid;
     s3_way_dirty <= s2_select_dirty;
@@ -603,21 +670,21 @@ module cpk_map_cache
   assign stall_page  = read_page;
 
   // ----------------------------------------------------------------
-  // Stage 3 execute
+  // Execute
   // ----------------------------------------------------------------
 
   logic s3_miss;
   logic dispatch;
 
-  assign s3_miss      = s3_valid & ~s3_hit & (s3_op != OP_ABORT);
-  assign read_retire  = s3_valid & (s3_op == OP_READ) & s3_hit;
-  assign track_remove = s3_valid & ((s3_op == OP_ABORT) | ((s3_op == OP_COMMIT) & s3_hit));
+  assign s3_miss      = s3_valid;
+  assign read_retire  = s2_read_hit;
+  assign track_remove = s2_valid & ((s2_op == OP_ABORT) | ((s2_op == OP_COMMIT) & (|s2_hit_way)));
   assign dispatch     = read_retire | track_remove;
 
   always_comb begin
     cm_retire = '0;
     if (track_remove) begin
-      cm_retire[s3_source] = 1'b1;
+      cm_retire[s2_source] = 1'b1;
     end
   end
 
@@ -626,7 +693,7 @@ module cpk_map_cache
     if (!rst_n) begin
       breq_valid <= '0;
     end else begin
-      breq_valid <= dispatch ? (4'b0001 << s3_source) : 4'b0000;
+      breq_valid <= dispatch ? (4'b0001 << s2_source) : 4'b0000;
     end
   end
 
@@ -640,11 +707,11 @@ module cpk_map_cache
   );
 
   always_ff @(posedge breq_clk) begin
-    breq_page <= s3_page;
-    case (s3_op)
+    breq_page <= s2_page;
+    case (s2_op)
       OP_COMMIT: begin
         breq_kind  <= BREQ_COMMIT_ACK;
-        breq_entry <= s3_entry;
+        breq_entry <= s2_select_entry;
       end
       OP_ABORT: begin
         breq_kind  <= BREQ_ABORT_ACK;
@@ -652,7 +719,7 @@ module cpk_map_cache
       end
       default: begin
         breq_kind  <= BREQ_READ;
-        breq_entry <= s3_entry;
+        breq_entry <= s2_select_entry;
       end
     endcase
   end
@@ -670,7 +737,7 @@ module cpk_map_cache
 
   always_ff @(posedge clk) begin
     if (read_retire) begin
-      ro_bank <= s3_source;
+      ro_bank <= s2_source;
     end
   end
 
@@ -773,7 +840,7 @@ module cpk_map_cache
     fill_dirty <= take;
   end
 
-  assign prefetch_pop = (s3_valid & (s3_op == OP_PREFETCH) & s3_hit) |
+  assign prefetch_pop = (s2_valid & (s2_op == OP_PREFETCH) & (|s2_hit_way)) |
                         (install_write & (s3_op == OP_PREFETCH));
 
   assign mr_ar_addr = MAP_TABLE_BASE | {16'd0, s3_page[13:2], 6'd0};

@@ -317,6 +317,7 @@ module cpk_mem_arbiter
   logic [Q_POINTER-1:0] r_space;
   logic [Q_POINTER-1:0] r_released;
   logic [R_WIDTH-1:0]   r_head;
+  logic [5:0]           r_head_tag;
   logic [Q_POINTER-1:0] r_count;
   logic                 r_pop;
 
@@ -338,6 +339,7 @@ module cpk_mem_arbiter
     .rd_clear         (mem_clear),
     .rd_pop           (w_pop),
     .rd_data          (w_head),
+    .rd_head_tag      (),
     .rd_count         (),
     .rd_arrived       (),
     .rd_write_pointer (w_write_pointer)
@@ -361,6 +363,7 @@ module cpk_mem_arbiter
     .rd_clear         (mem_clear),
     .rd_pop           (aw_pop),
     .rd_data          (aw_head),
+    .rd_head_tag      (),
     .rd_count         (aw_count),
     .rd_arrived       (aw_arrived),
     .rd_write_pointer ()
@@ -384,15 +387,18 @@ module cpk_mem_arbiter
     .rd_clear         (mem_clear),
     .rd_pop           (ar_pop),
     .rd_data          (ar_head),
+    .rd_head_tag      (),
     .rd_count         (ar_count),
     .rd_arrived       (ar_arrived),
     .rd_write_pointer ()
   );
 
   cpk_async_fifo #(
-    .WIDTH      (6),
-    .DEPTH      (Q_DEPTH),
-    .CLOCK_GATE (1'b0)
+    .WIDTH        (6),
+    .DEPTH        (Q_DEPTH),
+    .CLOCK_GATE   (1'b0),
+    .TAG_BITS     (6),
+    .TAG_REGISTER (1'b1)
   ) u_b_fifo (
     .scan_en          (scan_en),
     .wr_clk           (clk_mem),
@@ -406,16 +412,19 @@ module cpk_mem_arbiter
     .rd_clk           (clk_core),
     .rd_clear         (core_clear),
     .rd_pop           (b_pop),
-    .rd_data          (b_head),
+    .rd_data          (),
+    .rd_head_tag      (b_head),
     .rd_count         (b_count),
     .rd_arrived       (),
     .rd_write_pointer ()
   );
 
   cpk_async_fifo #(
-    .WIDTH      (R_WIDTH),
-    .DEPTH      (Q_DEPTH),
-    .CLOCK_GATE (1'b1)
+    .WIDTH        (R_WIDTH),
+    .DEPTH        (Q_DEPTH),
+    .CLOCK_GATE   (1'b1),
+    .TAG_BITS     (6),
+    .TAG_REGISTER (1'b1)
   ) u_r_fifo (
     .scan_en          (scan_en),
     .wr_clk           (clk_mem),
@@ -430,6 +439,7 @@ module cpk_mem_arbiter
     .rd_clear         (core_clear),
     .rd_pop           (r_pop),
     .rd_data          (r_head),
+    .rd_head_tag      (r_head_tag),
     .rd_count         (r_count),
     .rd_arrived       (),
     .rd_write_pointer ()
@@ -694,10 +704,16 @@ module cpk_mem_arbiter
   end
 
   // W and AW space is reserved at the grant. The W offset is the credit
-  // less the read pointer already counted, so the new credit takes one
-  // adder after the synchronizer instead of two.
+  // less the read pointer already counted. The read pointer comes from the
+  // register after the Gray decode, one cycle behind the synchronizer, so
+  // the new credit adds one when w_moved shows an entry gone meanwhile.
+  // Both results are formed from registers and w_moved only selects, which
+  // keeps the decode and the adders off the synchronizer's path and the
+  // credit as it was while at most one entry leaves per cycle.
   logic [W_POINTER-1:0] w_offset;
   logic [W_POINTER-1:0] w_credit_base;
+  logic [W_POINTER-1:0] w_credit_still;
+  logic [W_POINTER-1:0] w_credit_moved;
   logic [W_POINTER-1:0] w_reserve;
   logic [Q_POINTER-1:0] aw_credit_base;
 
@@ -705,23 +721,40 @@ module cpk_mem_arbiter
   assign w_reserve      = grant_reserve ? W_POINTER'(grant_len) + W_POINTER'(1) : '0;
   assign aw_credit_base = aw_credit + aw_released;
 
+  always_comb begin
+    w_credit_still = w_credit_base;
+    w_credit_moved = w_credit_base + W_POINTER'(1);
+    if (grant_reserve) begin
+      case (grant_len)
+        2'd0: begin
+          w_credit_still = w_credit_base - W_POINTER'(1);
+          w_credit_moved = w_credit_base;
+        end
+        2'd1: begin
+          w_credit_still = w_credit_base - W_POINTER'(2);
+          w_credit_moved = w_credit_base - W_POINTER'(1);
+        end
+        2'd2: begin
+          w_credit_still = w_credit_base - W_POINTER'(3);
+          w_credit_moved = w_credit_base - W_POINTER'(2);
+        end
+        default: begin
+          w_credit_still = w_credit_base - W_POINTER'(4);
+          w_credit_moved = w_credit_base - W_POINTER'(3);
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
       w_offset  <= W_POINTER'(W_DEPTH);
       w_credit  <= W_POINTER'(W_DEPTH);
       aw_credit <= Q_POINTER'(Q_DEPTH);
-    end else if (grant_reserve) begin
-      case (grant_len)
-        2'd0:    w_credit <= w_credit_base - W_POINTER'(1);
-        2'd1:    w_credit <= w_credit_base - W_POINTER'(2);
-        2'd2:    w_credit <= w_credit_base - W_POINTER'(3);
-        default: w_credit <= w_credit_base - W_POINTER'(4);
-      endcase
-      w_offset  <= w_offset - w_reserve;
-      aw_credit <= aw_credit_base - Q_POINTER'(1);
     end else begin
-      w_credit  <= w_credit_base;
-      aw_credit <= aw_credit_base;
+      w_offset  <= w_offset - w_reserve;
+      w_credit  <= w_moved ? w_credit_moved : w_credit_still;
+      aw_credit <= aw_credit_base - Q_POINTER'(grant_reserve);
     end
   end
 
@@ -1017,8 +1050,8 @@ module cpk_mem_arbiter
   );
 
   assign r_head_valid = link_run && (r_count != '0);
-  assign r_head_id    = r_head[R_WIDTH-1 -: 4];
-  assign r_head_resp  = r_head[DATA_BITS +: 2];
+  assign r_head_id    = r_head_tag[5:2];
+  assign r_head_resp  = r_head_tag[1:0];
   assign route_bank   = route_head[4:3];
   assign route_len    = route_head[2:1];
   assign route_null   = route_head[0];

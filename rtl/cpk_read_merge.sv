@@ -38,7 +38,11 @@ module cpk_read_merge
   output logic                 read_done
 );
 
-  localparam int PTR_BITS = $clog2(READ_MERGE_DEPTH);
+  // The queue has one entry less than the merge has credits. A page beat
+  // stays in the queue only while both output slots are full, and one of
+  // them then holds a page beat, so no more than seven are ever queued.
+  localparam int QUEUE_ENTRIES = READ_MERGE_DEPTH - 1;
+  localparam int PTR_BITS      = $clog2(QUEUE_ENTRIES);
 
   typedef struct packed {
     logic [DATA_BITS-1:0] data;
@@ -51,7 +55,7 @@ module cpk_read_merge
   // Beat queue
   // ----------------------------------------------------------------------
 
-  beat_t               queue [READ_MERGE_DEPTH];
+  beat_t               queue [QUEUE_ENTRIES];
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
   logic [PTR_BITS:0]   count;
@@ -68,7 +72,7 @@ module cpk_read_merge
   assign in_beat.last = rd_last;
   assign in_beat.user = rd_user;
 
-  for (genvar entry = 0; entry < READ_MERGE_DEPTH; entry++) begin : g_entry
+  for (genvar entry = 0; entry < QUEUE_ENTRIES; entry++) begin : g_entry
     logic  entry_clk;
     beat_t stored;
 
@@ -92,30 +96,47 @@ module cpk_read_merge
       read_ptr  <= '0;
       count     <= '0;
     end else begin
-      write_ptr <= write_ptr + PTR_BITS'(push);
-      read_ptr  <= read_ptr + PTR_BITS'(pop);
+      if (push) begin
+        write_ptr <= (write_ptr == PTR_BITS'(QUEUE_ENTRIES - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == PTR_BITS'(QUEUE_ENTRIES - 1)) ? '0 : read_ptr + 1'b1;
+      end
       count     <= count + (PTR_BITS+1)'(push) - (PTR_BITS+1)'(pop);
     end
   end
 
   // ----------------------------------------------------------------------
-  // Output register
+  // Output slots
   // ----------------------------------------------------------------------
 
+  // Two output slots are filled and emptied in turn. A slot is loaded only
+  // while its registered valid is low, so m_axis_rd_tready reaches the valid
+  // flags and the slot select alone, never a clock-gate enable or a wide
+  // register. Full rate needs both slots.
   // A register response goes out only between packets, so at_boundary
-  // remembers whether the last beat sent had tlast. The decoder is told
+  // remembers whether the last beat loaded had tlast. The decoder is told
   // only once the response has left on the stream, which keeps the request
   // port closed until then, and response_sent stops a second copy meanwhile.
-  beat_t response_beat;
-  beat_t out_beat;
-  logic  at_boundary;
-  logic  response_sent;
-  logic  select_response;
-  logic  out_free;
-  logic  take_response;
-  logic  load;
-  logic  out_is_response;
-  logic  out_clk;
+  localparam int BEAT_BITS     = $bits(beat_t);
+  localparam int SELECT_COPIES = 16;
+
+  beat_t                    response_beat;
+  beat_t                    next_beat;
+  beat_t                    slot_beat [2];
+  beat_t                    out_beat;
+  logic [SELECT_COPIES-1:0] read_select;
+  logic [1:0]               slot_valid;
+  logic [1:0]               slot_response;
+  logic                     read_slot;
+  logic                     write_slot;
+  logic                     at_boundary;
+  logic                     response_sent;
+  logic                     select_response;
+  logic                     slot_free;
+  logic                     take_response;
+  logic                     load;
+  logic                     handshake;
 
   assign response_beat.data = {{(DATA_BITS-32){1'b0}}, regrsp_data};
   assign response_beat.keep = STRB_BITS'(16'h000F);
@@ -123,64 +144,85 @@ module cpk_read_merge
   assign response_beat.user = {KIND_REGISTER, 8'd0, regrsp_addr, 16'd4};
 
   assign select_response = at_boundary & regrsp_valid & !response_sent;
-  assign out_free        = !m_axis_rd_tvalid | m_axis_rd_tready;
-  assign take_response   = out_free & select_response;
-  assign pop             = out_free & !select_response & (count != '0);
+  assign slot_free       = !slot_valid[write_slot];
+  assign take_response   = slot_free & select_response;
+  assign pop             = slot_free & !select_response & (count != '0);
   assign load            = take_response | pop;
+  assign next_beat       = select_response ? response_beat : queue[read_ptr];
+  assign handshake       = m_axis_rd_tvalid & m_axis_rd_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_rd_tvalid <= 1'b0;
-      at_boundary      <= 1'b1;
-      out_is_response  <= 1'b0;
-      response_sent    <= 1'b0;
-      regrsp_ready     <= 1'b0;
+      slot_valid    <= '0;
+      slot_response <= '0;
+      read_slot     <= 1'b0;
+      read_select   <= '0;
+      write_slot    <= 1'b0;
+      at_boundary   <= 1'b1;
+      response_sent <= 1'b0;
+      regrsp_ready  <= 1'b0;
     end else begin
-      if (out_free) begin
-        m_axis_rd_tvalid <= load;
+      if (handshake) begin
+        slot_valid[read_slot] <= 1'b0;
+        read_slot             <= !read_slot;
+        read_select           <= ~read_select;
       end
       if (load) begin
-        at_boundary     <= take_response | queue[read_ptr].last;
-        out_is_response <= take_response;
+        slot_valid[write_slot]    <= 1'b1;
+        slot_response[write_slot] <= take_response;
+        write_slot                <= !write_slot;
+        at_boundary               <= take_response | queue[read_ptr].last;
       end
       if (take_response) begin
         response_sent <= 1'b1;
       end else if (regrsp_ready) begin
         response_sent <= 1'b0;
       end
-      regrsp_ready <= m_axis_rd_tvalid & m_axis_rd_tready & out_is_response;
+      regrsp_ready <= handshake & slot_response[read_slot];
     end
   end
 
   // Sideband is reset so that no stream output is unknown after reset
-  cpk_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (load | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic  slot_clk;
+    beat_t stored;
 
-  always_ff @(posedge out_clk) begin
-    out_beat.data <= select_response ? response_beat.data : queue[read_ptr].data;
-    if (!rst_n) begin
-      out_beat.keep <= '0;
-      out_beat.last <= 1'b0;
-      out_beat.user <= '0;
-    end else if (select_response) begin
-      out_beat.keep <= response_beat.keep;
-      out_beat.last <= response_beat.last;
-      out_beat.user <= response_beat.user;
-    end else begin
-      out_beat.keep <= queue[read_ptr].keep;
-      out_beat.last <= queue[read_ptr].last;
-      out_beat.user <= queue[read_ptr].user;
+    cpk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((load & write_slot == 1'(slot)) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored.data <= next_beat.data;
+      if (!rst_n) begin
+        stored.keep <= '0;
+        stored.last <= 1'b0;
+        stored.user <= '0;
+      end else begin
+        stored.keep <= next_beat.keep;
+        stored.last <= next_beat.last;
+        stored.user <= next_beat.user;
+      end
     end
+
+    assign slot_beat[slot] = stored;
   end
 
-  assign m_axis_rd_tdata = out_beat.data;
-  assign m_axis_rd_tkeep = out_beat.keep;
-  assign m_axis_rd_tlast = out_beat.last;
-  assign m_axis_rd_tuser = out_beat.user;
+  // The stream select is kept in sixteen copies of read_slot, each driving
+  // a slice of the output multiplexer, so the outputs do not wait for one
+  // flip-flop to drive all of it
+  for (genvar bit_index = 0; bit_index < BEAT_BITS; bit_index++) begin : g_out_bit
+    assign out_beat[bit_index] = read_select[bit_index % SELECT_COPIES] ? slot_beat[1][bit_index]
+                                                                        : slot_beat[0][bit_index];
+  end
+
+  assign m_axis_rd_tvalid = slot_valid[read_slot];
+  assign m_axis_rd_tdata  = out_beat.data;
+  assign m_axis_rd_tkeep  = out_beat.keep;
+  assign m_axis_rd_tlast  = out_beat.last;
+  assign m_axis_rd_tuser  = out_beat.user;
 
   // ----------------------------------------------------------------------
   // Credits and packet count
@@ -192,7 +234,7 @@ module cpk_read_merge
       credit_skip <= 1'b0;
       read_done   <= 1'b0;
     end else begin
-      credit_pop  <= m_axis_rd_tvalid & m_axis_rd_tready & !out_is_response;
+      credit_pop  <= handshake & !slot_response[read_slot];
       credit_skip <= rd_skip;
       read_done   <= rd_valid & rd_last;
     end

@@ -195,6 +195,7 @@ module cpk_read_merge_tb;
   // ----------------------------------------------------------------------
 
   logic                 held;
+  logic                 queued;
   logic [DATA_BITS-1:0] held_data;
   logic [USER_BITS-1:0] held_user;
   logic                 boundary;
@@ -214,6 +215,7 @@ module cpk_read_merge_tb;
 
   initial begin
     boundary         = 1'b1;
+    queued           = 1'b0;
     response_pending = 1'b0;
     response_left    = 1'b0;
     ready_due        = 1'b0;
@@ -227,11 +229,14 @@ module cpk_read_merge_tb;
       end
     end else begin
       // Storage never overflows: credits keep at most eight beats inside
-      fill = int'(dut.count) + int'(tvalid && !dut.out_is_response);
+      fill = int'(dut.count);
+      for (int slot = 0; slot < 2; slot++) begin
+        fill += int'(dut.slot_valid[slot] && !dut.slot_response[slot]);
+      end
       if (fill > max_fill) begin
         max_fill = fill;
       end
-      if (fill > READ_MERGE_DEPTH || (dut.count == READ_MERGE_DEPTH && rd_valid && !dut.pop)) begin
+      if (fill > READ_MERGE_DEPTH || (dut.count == dut.QUEUE_ENTRIES && rd_valid && !dut.pop)) begin
         $display("ERROR: read merge overflow, %0d beats held", fill);
         errors++;
       end
@@ -250,6 +255,13 @@ module cpk_read_merge_tb;
         errors++;
       end
       ready_due = 1'b0;
+
+      // Full rate: a beat queued in one cycle is on the stream in the next
+      if (queued && !tvalid) begin
+        $display("ERROR: stream idle with a beat queued");
+        errors++;
+      end
+      queued = dut.count != '0;
 
       // Stream stability under back-pressure
       if (held && (!tvalid || tdata != held_data || tuser != held_user)) begin
