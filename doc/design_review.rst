@@ -29,14 +29,14 @@ the top-level testbench, and model runs are those of ``make model``.
      - high
      - Live count per tail slot, kept in DRAM and cached per bank. The slot is
        freed at count zero once it is closed.
-     - bench hazards (R1 case); model lifecycle, bad-r1
+     - bench basic (R1 case); model lifecycle, bad-r1
    * - R2
      - Two versions of one page in flight. Both take the previous version from
        the map, so it is freed twice and the first new version never.
      - high
      - Write table per bank in acceptance order, one AWID per bank, previous
        version returned by the map at commit.
-     - bench hazards (R2 case, slot audit); model lifecycle, bad-r2
+     - bench basic (R2 case, slot audit); model lifecycle, bad-r2
    * - R3
      - A read looks up version 0 and waits under read-stream back-pressure.
        Version 1 commits, version 0's slots are reused, and the read returns
@@ -50,7 +50,7 @@ the top-level testbench, and model runs are those of ``make model``.
        A miss on the page reads the stale entry from DRAM.
      - high
      - Victim buffer until the write-back's OKAY, searched by every miss.
-     - bench hazards (R4 case); model mapcache, bad-r4
+     - bench basic (R4 case); model mapcache, bad-r4
    * - R5
      - Tail partial beats and a map write-back per page take a 1,800 B page to
        30.1 W beats for 28.1 beats of data, 51.4 GB/s on W.
@@ -64,7 +64,7 @@ the top-level testbench, and model runs are those of ``make model``.
      - high
      - Memory side keeps running, sends AW only with the whole burst in its
        FIFO, drains and discards responses. The core leaves reset only then.
-     - bench resets
+     - bench errors (reset tests)
    * - R7
      - A clk_mem reset alone loses queued writes, their commits never come and
        the table fills. An SLVERR on B commits bad data.
@@ -78,7 +78,7 @@ the top-level testbench, and model runs are those of ``make model``.
      - medium
      - TAP on asynchronously reset flip-flops, BIST multiplexers only in
        test mode, a controller starts only after seeing its request low.
-     - bench jtag
+     - bench evict_rate (TAP and MBIST phases)
    * - R9
      - After a core reset a mid-page beat is taken as a first beat and its
        remaining beats overwrite a live entry. A read packet stops without
@@ -87,7 +87,7 @@ the top-level testbench, and model runs are those of ``make model``.
      - Beats are discarded until a marked first beat, and a page whose beat
        count does not match its length is dropped. A cut packet ends without
        tlast, as specified.
-     - bench resets
+     - bench errors (reset tests)
    * - R10
      - About 2,600 wires cross the spine below bank 0. A 30 um spine has 1,926
        vertical tracks, and M7 over a bank is reachable only through 12 um
@@ -116,7 +116,10 @@ the top-level testbench, and model runs are those of ``make model``.
        32 cycles.
      - medium
      - Depth derived in the specification. It must be at least 43 at the
-       testbench's 1,250-cycle write latency, and it is set to 48.
+       testbench's 1,250-cycle write latency, and it is set to 48. The same
+       rate also sizes the bank's live-count cache and response records,
+       which the first derivation left out: with a 16-entry cache the stream
+       is still held (open, see the run table).
      - bench evict_rate (fails on any held stream cycle)
 
 Second review
@@ -142,7 +145,7 @@ in the plan by the rule named, which the specification states.
      - high
      - Commit only from the oldest entry in flight, once all of its body and
        tail writes have responded.
-     - bench hazards (case 1); model lifecycle, bad-order
+     - bench basic (case 1); model lifecycle, bad-order
    * - S2
      - A read looks up the old slots in the hub, the newer version commits,
        and the read reaches the bank after the commit and reads the old
@@ -151,7 +154,7 @@ in the plan by the rule named, which the specification states.
      - high
      - In-flight page lists at the map, checked at the lookup. A matching read
        waits at the map and is looked up again after the commit.
-     - bench hazards (case 2); model lifecycle, bad-lookup
+     - bench basic (case 2); model lifecycle, bad-lookup
    * - S3
      - Versions 2 and 3 of a page are accepted back to back. Version 2 aborts,
        its slots are freed, and version 3's commit frees them again, while
@@ -167,7 +170,7 @@ in the plan by the rule named, which the specification states.
      - A core reset discards every stored page. The map table is cleared
        before any port accepts, and nothing else in DRAM is read before it is
        rewritten.
-     - bench resets (every earlier page unmapped after the reset)
+     - bench errors (every earlier page unmapped after the reset)
    * - S5
      - A map write-back fails (or a memory reset answers it with an error),
        the victim entry is dropped, and DRAM maps the page to reused slots.
@@ -182,7 +185,7 @@ in the plan by the rule named, which the specification states.
      - medium
      - First beats carry a marker in tuser. After a reset, beats are discarded
        only until a marked beat, and the page starting there is stored.
-     - bench resets (case 6)
+     - bench errors and evict_rate (case 6)
 
 Model checking
 ==============

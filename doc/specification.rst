@@ -781,44 +781,36 @@ column names the review findings each covers.
        overwrites, reads of written, in-flight and unwritten pages, badly
        framed pages of each kind, register writes during traffic, 25%
        back-pressure on the read stream and every AXI channel, slot audit,
-       map lookup latency, COUNTER_CLEAR, a read held by back-pressure during
-       an overwrite
-     - R3, M2, D4
+       COUNTER_CLEAR, a read held by back-pressure during an overwrite, map
+       lookup latency, two pages sharing a tail slot with one overwritten,
+       three back-to-back versions of pages and an audit, a version with a
+       tail followed by one without, reads accepted while a newer version is
+       in flight, seven pages of one map set evicted under AW and W
+       back-pressure
+     - R1, R2, R3, R4, S1, S2
    * - workload
      - sustained workload (section on the write channel), ``FIGURE
        write_gbps`` and ``FIGURE w_use_pct``
      - R5, throughput, peak-power activity
-   * - hazards
-     - two pages sharing a tail slot with one overwritten, three back-to-back
-       versions of pages and an audit, a version with a tail followed by one
-       without (flush time 4,000 cycles), reads accepted while a newer version
-       is in flight, seven pages of one map set with evictions under AW and W
-       back-pressure
-     - R1, R2, R4, S1, S2
    * - errors
      - SLVERR and DECERR on body bursts, tail images and read beats, an
        aborted version followed by a newer one, errors on map write-backs and
-       fills, random errors on every region, memory reset alone in
-       mid-traffic and while a map write-back is out
-     - R7, S3, S5
-   * - resets
-     - memory reset alone at the minimum length in each of the first six
-       clk_mem cycles of a write and of a read burst, core reset alone with a
-       page cut on the compressor stream, a packet cut on the read stream and
-       a read burst out, core reset in each of the first six cycles of a map
-       initialisation burst, both resets together, first transfer in the first
-       cycle after each reset
-     - R6, R9, S4, S6, resets
+       fills, random errors on every region, memory reset while a map
+       write-back is out; then memory reset alone at the minimum length in
+       each of the first cycles of a write and of a read burst, core reset
+       alone with a page cut on the compressor stream, a packet cut on the
+       read stream and a read burst out, core reset in each of the first
+       cycles of a map initialisation burst, both resets together, the first
+       transfer after each reset
+     - R6, R7, R9, S3, S4, S5, resets
    * - evict_rate
-     - commit latency of a lone page, then 256 B overwrites paced at one every
-       8 cycles in bank order against a 1,000 clk_mem write latency, failing
-       on any held stream cycle, and free-list spill and fill with errors
-     - R13, S5
-   * - jtag
-     - power-up with tck stopped and trst_n low, IDCODE, BYPASS, unused
-       codes, core reset during MBIST with the run bit high, MBIST of all
-       macros, trst_n again
-     - R8, TAP, MBIST
+     - power-up with tck stopped and trst_n low, commit latency of a lone
+       page, 256 B overwrites paced at one every 8 cycles in bank order
+       against a 1,000 clk_mem write latency, failing on any held stream
+       cycle, IDCODE, BYPASS, unused codes, MBIST of all macros, core reset
+       during MBIST with the run bit high, the first whole page after that
+       reset, trst_n alone
+     - R8, R13, S6, TAP, MBIST
 
 The DRAM model of the testbench answers writes 1,000 ``clk_mem`` cycles after
 the last W beat and stores the data only with an OKAY response. It returns
@@ -833,7 +825,7 @@ splicer, map cache, distributor, decoder, read merge, arbiter, spine, MBIST and
 TAP), and a unit testbench of the live-count cache checks it against a
 reference model with slot reuse and write-back and fill errors. Each ends with
 UNIT PASS or UNIT FAIL. The models' counterexamples are directed cases of the
-hazards and errors runs. The live-count write-back repeated after a drop needs
+basic and errors runs. The live-count write-back repeated after a drop needs
 a full count cache and fast slot reuse, so it is a case of the live-count unit
 testbench. With the rule taken out that testbench fails with ``+seed=4`` and
 with ``+errors=30``, and passes with its default arguments.
