@@ -31,7 +31,8 @@ package cpk_bank_pkg;
   localparam int GEN_BITS          = 7;
   localparam int COUNT_BITS        = 16;
   localparam int COUNT_ENTRIES     = 16;
-  localparam int COUNT_INDEX_BITS  = 4;
+  localparam int COUNT_VICTIMS     = 32;
+  localparam int COUNT_INDEX_BITS  = 5;
 
   // Body classes used by a page of length len. Lengths above 4096 only
   // reach the bank on a dropped page, which then allocates nothing.

@@ -5,13 +5,15 @@
 
 // A miss does not wait for its line. The entry is allocated at once with
 // the decrements collected as a negative count, and the DRAM value is
-// added when the fill returns. An entry being written back stays valid
-// and is looked up as usual, so a fill never races its own write-back.
+// added when the fill returns. A dirty victim leaves the cache for the
+// victim buffer, which keeps it until the write-back's OKAY and is
+// searched on every miss, so a fill never races a write-back of its slot.
 module cpk_livecount
   import cpk_pkg::*;
   import cpk_bank_pkg::*;
 #(
-  parameter int ENTRIES = COUNT_ENTRIES
+  parameter int ENTRIES = COUNT_ENTRIES,
+  parameter int VICTIMS = COUNT_VICTIMS
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -59,22 +61,29 @@ module cpk_livecount
 );
 
   localparam int EB            = $clog2(ENTRIES);
+  localparam int VB            = $clog2(VICTIMS);
   localparam int SPARE_ENTRIES = 4;
 
   // A 512-byte slot holds at most 512 tails, so a count and a pending
   // decrement total fit in 11 bits; DRAM keeps the 16-bit field.
   localparam int LIVE_BITS     = 11;
 
+  // Cache entries
   logic [ENTRIES-1:0]    valid;
   logic [SLOT_BITS-1:0]  tag [ENTRIES];
   logic [LIVE_BITS-1:0]  count [ENTRIES];
   logic [ENTRIES-1:0]    dirty;
   logic [ENTRIES-1:0]    open;
   logic [ENTRIES-1:0]    filling;
-  logic [ENTRIES-1:0]    writeback;
-  logic [ENTRIES-1:0]    aw_needed;
   logic [ENTRIES-1:0]    cr_needed;
   logic [EB-1:0]         open_index;
+
+  // Victim buffer entries
+  logic [VICTIMS-1:0]    victim_valid;
+  logic [VICTIMS-1:0]    victim_send;
+  logic [VICTIMS-1:0]    victim_superseded;
+  logic [SLOT_BITS-1:0]  victim_tag [VICTIMS];
+  logic [LIVE_BITS-1:0]  victim_count [VICTIMS];
 
   // ----------------------------------------------------------------------
   // Registered responses
@@ -85,7 +94,7 @@ module cpk_livecount
   logic                  fill_failed;
   logic [LIVE_BITS-1:0]  fill_value;
   logic                  wb_applied;
-  logic [EB-1:0]         wb_entry;
+  logic [VB-1:0]         wb_entry;
   logic                  wb_failed;
   logic [4:0]            fill_lane;
   logic                  wb_repeat;
@@ -111,7 +120,7 @@ module cpk_livecount
       fill_value  <= fill_data[COUNT_BITS*fill_lane +: LIVE_BITS];
     end
     if (wb_response) begin
-      wb_entry  <= wb_response_index[EB-1:0];
+      wb_entry  <= wb_response_index[VB-1:0];
       wb_failed <= wb_response_error;
     end
   end
@@ -141,7 +150,7 @@ module cpk_livecount
   end
 
   // ----------------------------------------------------------------------
-  // Lookup and allocation
+  // Cache lookup and allocation
   // ----------------------------------------------------------------------
 
   logic [ENTRIES-1:0] hit;
@@ -158,8 +167,8 @@ module cpk_livecount
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_match
     assign hit[i]    = valid[i] && (tag[i] == held_slot);
-    assign unused[i] = !valid[i] && !writeback[i];
-    assign victim[i] = valid[i] && !open[i] && !filling[i] && !writeback[i] && (count[i] != '0);
+    assign unused[i] = !valid[i];
+    assign victim[i] = valid[i] && !open[i] && !filling[i] && (count[i] != '0);
     assign zero[i]   = valid[i] && !open[i] && !filling[i] && (count[i] == '0);
   end
 
@@ -189,28 +198,66 @@ module cpk_livecount
   end
 
   // ----------------------------------------------------------------------
+  // Victim buffer search
+  // ----------------------------------------------------------------------
+
+  // A slot has at most one victim entry that is not superseded, and then
+  // no cache entry, so the take-back count is an AND-OR of the matches.
+  logic [VICTIMS-1:0]   victim_hit;
+  logic                 any_victim_hit;
+  logic [LIVE_BITS-1:0] taken_count;
+  logic [LIVE_BITS-1:0] back_count;
+  logic                 any_victim_free;
+  logic [VB-1:0]        victim_free_index;
+
+  for (genvar v = 0; v < VICTIMS; v++) begin : g_victim_match
+    assign victim_hit[v] = victim_valid[v] && !victim_superseded[v] && (victim_tag[v] == held_slot);
+  end
+
+  always_comb begin
+    taken_count = '0;
+    for (int v = 0; v < VICTIMS; v++) begin
+      taken_count = taken_count | (victim_count[v] & {LIVE_BITS{victim_hit[v]}});
+    end
+  end
+
+  always_comb begin
+    victim_free_index = '0;
+    for (int v = VICTIMS - 1; v >= 0; v--) begin
+      if (!victim_valid[v]) begin
+        victim_free_index = VB'(v);
+      end
+    end
+  end
+
+  assign any_victim_hit  = victim_hit != '0;
+  assign any_victim_free = victim_valid != '1;
+  assign back_count      = taken_count - LIVE_BITS'(1);
+
+  // ----------------------------------------------------------------------
   // Operations, one a cycle
   // ----------------------------------------------------------------------
 
-  logic op_slot_free;
   logic do_increment;
   logic do_close;
   logic do_open;
   logic do_dec_hit;
+  logic do_dec_back;
   logic do_dec_miss;
   logic need_entry;
   logic do_evict;
+  logic evict_dirty;
   logic do_drop;
   logic busy;
 
-  assign busy         = fill_applied || wb_applied;
-  assign op_slot_free = any_unused;
+  assign busy = fill_applied || wb_applied;
 
   always_comb begin
     do_increment = 1'b0;
     do_close     = 1'b0;
     do_open      = 1'b0;
     do_dec_hit   = 1'b0;
+    do_dec_back  = 1'b0;
     do_dec_miss  = 1'b0;
     need_entry   = 1'b0;
     op_ready     = 1'b0;
@@ -227,15 +274,19 @@ module cpk_livecount
             op_ready = 1'b1;
           end
           default: begin
-            do_open    = op_slot_free;
-            op_ready   = op_slot_free;
-            need_entry = !op_slot_free;
+            do_open    = any_unused;
+            op_ready   = any_unused;
+            need_entry = !any_unused;
           end
         endcase
       end else if (held_valid) begin
         if (any_hit) begin
           do_dec_hit = 1'b1;
           held_done  = 1'b1;
+        end else if (any_victim_hit) begin
+          do_dec_back = any_unused;
+          held_done   = any_unused;
+          need_entry  = !any_unused;
         end else begin
           do_dec_miss = any_unused;
           held_done   = any_unused;
@@ -245,38 +296,42 @@ module cpk_livecount
     end
   end
 
-  // Entries are evicted ahead of need, so that a few are always free or
-  // on their way out. A write-back holds its entry until the response,
-  // which can take a whole DRAM round trip.
+  // Entries are evicted ahead of need, so that a few are always free.
+  // A dirty victim needs a free buffer entry. No entry is evicted in a
+  // cycle with a decrement hit, which could be on the victim itself.
   logic [$clog2(ENTRIES):0] spare_count;
 
   always_comb begin
     spare_count = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      spare_count = spare_count + ($clog2(ENTRIES)+1)'(unused[i] || (valid[i] && writeback[i]));
+      spare_count = spare_count + ($clog2(ENTRIES)+1)'(unused[i]);
     end
   end
 
-  assign do_evict = any_victim && (need_entry || (spare_count < ($clog2(ENTRIES)+1)'(SPARE_ENTRIES)));
-  assign do_drop  = !free_valid && (zero != '0);
-
-  // A failed write-back is repeated only for an entry that stays valid
-  assign wb_repeat = valid[wb_entry] && !(do_drop && (zero_index == wb_entry));
+  assign evict_dirty = dirty[victim_index];
+  assign do_evict    = any_victim && !do_dec_hit && (!evict_dirty || any_victim_free) &&
+                       (need_entry || (spare_count < ($clog2(ENTRIES)+1)'(SPARE_ENTRIES)));
+  assign do_drop     = !free_valid && (zero != '0);
 
   // ----------------------------------------------------------------------
   // Requests out
   // ----------------------------------------------------------------------
 
-  logic [EB-1:0] wb_pick;
+  logic [VB-1:0] wb_pick;
   logic [EB-1:0] cr_pick;
 
   always_comb begin
     wb_pick = '0;
+    for (int v = VICTIMS - 1; v >= 0; v--) begin
+      if (victim_send[v]) begin
+        wb_pick = VB'(v);
+      end
+    end
+  end
+
+  always_comb begin
     cr_pick = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (aw_needed[i]) begin
-        wb_pick = EB'(i);
-      end
       if (cr_needed[i]) begin
         cr_pick = EB'(i);
       end
@@ -284,42 +339,123 @@ module cpk_livecount
   end
 
   // The line address goes out; the strobe selects the count's two bytes
-  assign wb_valid   = aw_needed != '0;
+  assign wb_valid   = victim_send != '0;
   assign wb_index   = COUNT_INDEX_BITS'(wb_pick);
-  assign wb_addr    = live_count_address(bank_id, tag[wb_pick]) & ~ADDR_BITS'(63);
-  assign wb_lane    = tag[wb_pick][4:0];
-  assign wb_value   = COUNT_BITS'(count[wb_pick]);
+  assign wb_addr    = live_count_address(bank_id, victim_tag[wb_pick]) & ~ADDR_BITS'(63);
+  assign wb_lane    = victim_tag[wb_pick][4:0];
+  assign wb_value   = COUNT_BITS'(victim_count[wb_pick]);
   assign read_valid = cr_needed != '0;
   assign read_index = COUNT_INDEX_BITS'(cr_pick);
   assign read_addr  = live_count_address(bank_id, tag[cr_pick]) & ~ADDR_BITS'(63);
 
+  // A superseded write-back is not repeated, because the cache holds a
+  // newer count of the slot that a late repeat could overwrite.
+  assign wb_repeat = !victim_superseded[wb_entry];
+
   // ----------------------------------------------------------------------
-  // Entry state
+  // Victim buffer state
+  // ----------------------------------------------------------------------
+
+  logic [SLOT_BITS-1:0] evict_tag;
+  logic [LIVE_BITS-1:0] evict_count;
+
+  assign evict_tag   = tag[victim_index];
+  assign evict_count = count[victim_index];
+
+  for (genvar v = 0; v < VICTIMS; v++) begin : g_victim
+    logic here_take;
+    logic here_back;
+    logic here_sent;
+    logic here_response;
+
+    assign here_take     = do_evict && evict_dirty && (victim_free_index == VB'(v));
+    assign here_back     = do_dec_back && victim_hit[v];
+    assign here_sent     = wb_valid && wb_ready && (wb_pick == VB'(v));
+    assign here_response = wb_applied && (wb_entry == VB'(v));
+
+    logic                 victim_clk;
+    logic [SLOT_BITS-1:0] tag_q;
+    logic [LIVE_BITS-1:0] count_q;
+
+    cpk_clock_gate u_victim_gate (
+      .clk         (clk),
+      .enable      (here_take),
+      .test_enable (scan_en),
+      .gated_clk   (victim_clk)
+    );
+
+    always_ff @(posedge victim_clk) begin
+      tag_q   <= evict_tag;
+      count_q <= evict_count;
+    end
+
+    assign victim_tag[v]   = tag_q;
+    assign victim_count[v] = count_q;
+
+    // A take-back cancels a write-back not yet sent. One already sent
+    // is superseded: it is freed at its response and never repeated.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        victim_valid[v]      <= 1'b0;
+        victim_send[v]       <= 1'b0;
+        victim_superseded[v] <= 1'b0;
+      end else begin
+        if (here_take) begin
+          victim_valid[v]      <= 1'b1;
+          victim_send[v]       <= 1'b1;
+          victim_superseded[v] <= 1'b0;
+        end
+
+        if (here_sent) begin
+          victim_send[v] <= 1'b0;
+        end
+
+        if (here_back) begin
+          if (victim_send[v] && !here_sent) begin
+            victim_valid[v] <= 1'b0;
+            victim_send[v]  <= 1'b0;
+          end else begin
+            victim_superseded[v] <= 1'b1;
+          end
+        end
+
+        if (here_response) begin
+          if (wb_failed && !victim_superseded[v]) begin
+            victim_send[v] <= 1'b1;
+          end else begin
+            victim_valid[v]      <= 1'b0;
+            victim_superseded[v] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Cache entry state
   // ----------------------------------------------------------------------
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic here_fill;
-    logic here_wb;
     logic here_increment;
     logic here_close;
     logic here_open;
     logic here_hit;
+    logic here_back;
     logic here_miss;
     logic here_evict;
     logic here_drop;
-    logic here_wb_sent;
     logic here_cr_sent;
 
     assign here_fill      = fill_applied && (fill_entry == EB'(i));
-    assign here_wb        = wb_applied && (wb_entry == EB'(i));
     assign here_increment = do_increment && (open_index == EB'(i));
     assign here_close     = do_close && (open_index == EB'(i));
     assign here_open      = do_open && (unused_index == EB'(i));
     assign here_hit       = do_dec_hit && (hit_index == EB'(i));
+    assign here_back      = do_dec_back && (unused_index == EB'(i));
     assign here_miss      = do_dec_miss && (unused_index == EB'(i));
     assign here_evict     = do_evict && (victim_index == EB'(i));
     assign here_drop      = do_drop && (zero_index == EB'(i));
-    assign here_wb_sent   = wb_valid && wb_ready && (wb_pick == EB'(i));
     assign here_cr_sent   = read_valid && read_ready && (cr_pick == EB'(i));
 
     // Tag and count load through clock gates. At most one of the count's
@@ -331,14 +467,15 @@ module cpk_livecount
 
     cpk_clock_gate u_tag_gate (
       .clk         (clk),
-      .enable      (here_open || here_miss),
+      .enable      (here_open || here_miss || here_back),
       .test_enable (scan_en),
       .gated_clk   (tag_clk)
     );
 
     cpk_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      ((here_fill && !fill_failed) || here_increment || here_open || here_hit || here_miss),
+      .enable      ((here_fill && !fill_failed) || here_increment || here_open || here_hit || here_miss ||
+                    here_back),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
@@ -354,6 +491,8 @@ module cpk_livecount
         count_q <= count_q + LIVE_BITS'(1);
       end else if (here_hit) begin
         count_q <= count_q - LIVE_BITS'(1);
+      end else if (here_back) begin
+        count_q <= back_count;
       end else if (here_miss) begin
         count_q <= '1;
       end else begin
@@ -370,8 +509,6 @@ module cpk_livecount
         dirty[i]     <= 1'b0;
         open[i]      <= 1'b0;
         filling[i]   <= 1'b0;
-        writeback[i] <= 1'b0;
-        aw_needed[i] <= 1'b0;
         cr_needed[i] <= 1'b0;
       end else begin
         if (here_fill) begin
@@ -380,21 +517,6 @@ module cpk_livecount
           end else begin
             filling[i] <= 1'b0;
             dirty[i]   <= count[i] != '0;
-          end
-        end
-
-        // A repeat after a drop could overwrite a newer count of the slot
-        // once it is reused, so a dropped entry's failed write-back ends.
-        if (here_wb) begin
-          if (wb_failed && wb_repeat) begin
-            aw_needed[i] <= 1'b1;
-          end else if (wb_failed) begin
-            writeback[i] <= 1'b0;
-          end else begin
-            writeback[i] <= 1'b0;
-            if (valid[i] && !dirty[i] && (count[i] != '0)) begin
-              valid[i] <= 1'b0;
-            end
           end
         end
 
@@ -420,6 +542,13 @@ module cpk_livecount
           end
         end
 
+        if (here_back) begin
+          valid[i]   <= 1'b1;
+          dirty[i]   <= 1'b1;
+          open[i]    <= 1'b0;
+          filling[i] <= 1'b0;
+        end
+
         if (here_miss) begin
           valid[i]     <= 1'b1;
           dirty[i]     <= 1'b0;
@@ -428,29 +557,10 @@ module cpk_livecount
           cr_needed[i] <= 1'b1;
         end
 
-        if (here_evict) begin
-          if (dirty[i]) begin
-            writeback[i] <= 1'b1;
-            aw_needed[i] <= 1'b1;
-            dirty[i]     <= 1'b0;
-          end else begin
-            valid[i] <= 1'b0;
-          end
-        end
-
-        if (here_wb_sent) begin
-          aw_needed[i] <= 1'b0;
-        end
-
-        // A count of zero is never written back, and a write-back not
-        // yet sent is cancelled.
-        if (here_drop) begin
+        // A count of zero is never written back
+        if (here_evict || here_drop) begin
           valid[i] <= 1'b0;
           dirty[i] <= 1'b0;
-          if (aw_needed[i] && !here_wb_sent) begin
-            aw_needed[i] <= 1'b0;
-            writeback[i] <= 1'b0;
-          end
         end
 
         if (here_cr_sent) begin

@@ -124,6 +124,7 @@ module cpk_livecount_tb;
     logic [4:0]           lane;
     logic [15:0]          value;
     int                   index;
+    bit                   forced;
   } write_t;
 
   typedef struct {
@@ -140,6 +141,14 @@ module cpk_livecount_tb;
   int     writebacks;
   int     fills;
   int     expected_retries;
+
+  // Take-back case: the first write-back of hold_slot is held and fails
+  typedef enum {HOLD_IDLE, HOLD_ARMED, HOLD_SENT, HOLD_ANSWERED} hold_t;
+
+  hold_t  hold_state = HOLD_IDLE;
+  int     hold_slot;
+  int     hold_value;
+  bit     quiet = 1'b0;
 
   logic allow;
 
@@ -162,6 +171,18 @@ module cpk_livecount_tb;
         w.lane  = wb_lane;
         w.value = wb_value;
         w.index = int'(wb_index);
+        w.forced = 1'b0;
+        if (hold_state != HOLD_IDLE && slot_of(wb_addr, wb_lane) == hold_slot) begin
+          if (hold_state == HOLD_ARMED) begin
+            hold_state = HOLD_SENT;
+            hold_value = int'(wb_value);
+            w.due      = cycle + 400;
+            w.forced   = 1'b1;
+          end else if (int'(wb_value) >= hold_value) begin
+            fail($sformatf("slot %0d written back with %0d after its decrement from %0d",
+                           hold_slot, wb_value, hold_value));
+          end
+        end
         if (writes.size() > 0 && writes[$].due > w.due) w.due = writes[$].due;
         writes.push_back(w);
         writebacks++;
@@ -181,6 +202,11 @@ module cpk_livecount_tb;
         bit     failed;
         w = writes.pop_front();
         failed = $urandom_range(0, 99) < error_percent;
+        if (quiet) failed = 1'b0;
+        if (w.forced) begin
+          failed     = 1'b1;
+          hold_state = HOLD_ANSWERED;
+        end
         wb_response       <= 1'b1;
         wb_response_index <= COUNT_INDEX_BITS'(w.index);
         wb_response_error <= failed;
@@ -195,6 +221,7 @@ module cpk_livecount_tb;
         bit    failed;
         r = reads.pop_front();
         failed = $urandom_range(0, 99) < error_percent;
+        if (quiet) failed = 1'b0;
         fill_valid <= 1'b1;
         fill_index <= COUNT_INDEX_BITS'(r.index);
         fill_error <= failed;
@@ -239,6 +266,19 @@ module cpk_livecount_tb;
       end else begin
         live.delete(slot);
         pool.push_back(slot);
+      end
+    end
+  end
+
+  // The take-back reads the buffer through an AND-OR, which needs at most
+  // one live copy of the looked-up slot
+  always @(posedge clk) begin
+    if (rst_n && dut.held_valid) begin
+      if ($countones(dut.victim_hit) > 1) begin
+        fail($sformatf("slot %0d held %0d times in the victim buffer", dut.held_slot, $countones(dut.victim_hit)));
+      end
+      if (dut.any_hit && dut.any_victim_hit) begin
+        fail($sformatf("slot %0d both cached and in the victim buffer", dut.held_slot));
       end
     end
   end
@@ -305,6 +345,96 @@ module cpk_livecount_tb;
     repeat ($urandom_range(0, 2)) @(negedge clk);
   endtask
 
+  task automatic open_slot_with(input int tails, output int slot);
+    slot = pool.pop_front();
+    live[slot] = 0;
+    open_slot = slot;
+    is_open = 1'b1;
+    opened++;
+    writer_op(COUNT_OPEN, slot);
+    repeat (tails) begin
+      live[slot]++;
+      tokens.push_back(slot);
+      writer_op(COUNT_INCREMENT, slot);
+    end
+    is_open = 1'b0;
+    writer_op(COUNT_CLOSE, slot);
+  endtask
+
+  task automatic release_all();
+    longint stop;
+    while (tokens.size() > 0) begin
+      int slot;
+      slot = tokens.pop_front();
+      live[slot]--;
+      decrement(slot);
+    end
+    stop = cycle + 20000;
+    while ((live.num() != 0 || writes.size() != 0 || reads.size() != 0) && cycle < stop) @(posedge clk);
+  endtask
+
+  // A count is evicted, decremented while its write-back is out, and the
+  // write-back then fails. The decrement must take the count back without
+  // a line fill, and the failed write-back must be neither repeated nor
+  // reported as a retry, because the cache holds the newer count.
+  task automatic take_back_case();
+    int     slot;
+    int     filler;
+    int     fillers;
+    int     retries_before;
+    int     fills_before;
+    longint stop;
+
+    quiet = 1'b1;
+    repeat (200) @(negedge clk);
+    retries_before = retries;
+    fills_before   = fills;
+
+    open_slot_with(3, slot);
+    hold_slot  = slot;
+    hold_state = HOLD_ARMED;
+    fillers = 0;
+    while (hold_state == HOLD_ARMED && fillers < 30 && pool.size() > 0) begin
+      open_slot_with(1, filler);
+      fillers++;
+    end
+
+    if (hold_state == HOLD_ARMED) begin
+      fail($sformatf("take-back case: slot %0d never written back", slot));
+    end else begin
+      if (hold_value != 3) begin
+        fail($sformatf("take-back case: slot %0d written back with %0d, expected 3", slot, hold_value));
+      end
+      foreach (tokens[k]) begin
+        if (tokens[k] == slot) begin
+          tokens.delete(k);
+          break;
+        end
+      end
+      live[slot]--;
+      decrement(slot);
+      repeat (4) begin
+        if (pool.size() > 0) open_slot_with(1, filler);
+      end
+      stop = cycle + 2000;
+      while (hold_state != HOLD_ANSWERED && cycle < stop) @(negedge clk);
+      if (hold_state != HOLD_ANSWERED) fail("take-back case: held write-back never answered");
+      repeat (100) @(negedge clk);
+      if (retries != retries_before) begin
+        fail($sformatf("take-back case: %0d retry pulses after the superseded write-back failed",
+                       retries - retries_before));
+      end
+      if (fills != fills_before) begin
+        fail($sformatf("take-back case: %0d line fills, the count should come from the victim buffer",
+                       fills - fills_before));
+      end
+      $display("take-back case: slot %0d, %0d slots to evict it", slot, fillers);
+    end
+
+    hold_state = HOLD_IDLE;
+    quiet = 1'b0;
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("errors=%d", error_percent)) error_percent = 10;
@@ -333,17 +463,10 @@ module cpk_livecount_tb;
       is_open = 1'b0;
       writer_op(COUNT_CLOSE, open_slot);
     end
-    while (tokens.size() > 0) begin
-      int slot;
-      slot = tokens.pop_front();
-      live[slot]--;
-      decrement(slot);
-    end
-    begin
-      longint stop;
-      stop = cycle + 20000;
-      while ((live.num() != 0 || writes.size() != 0 || reads.size() != 0) && cycle < stop) @(posedge clk);
-    end
+    release_all();
+
+    take_back_case();
+    release_all();
     repeat (100) @(posedge clk);
 
     if (live.num() != 0) fail($sformatf("%0d slots never freed", live.num()));
