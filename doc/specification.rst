@@ -45,7 +45,7 @@ Unit                   Function
 ``cpk_staging``        four 256x128 SRAMs, one 512-bit row a cycle
 ``cpk_allocator``      class pick and head pop, spare tail slot, spill, fill
 ``cpk_freelist``       one class: SRAM list, prefetch buffer, head, bump
-``cpk_livecount``      16-entry cache of tail-slot live counts
+``cpk_livecount``      live-count cache and write-back buffer
 ``cpk_pending_free``   write table, read waits, release and free job
 ``cpk_inflight``       write progress, commit and abort requests
 ``cpk_bank_memreq``    burst requests, response records, W streamer
@@ -328,32 +328,38 @@ abort. This keeps the count of an open slot above zero, because every other
 tail in an open slot belongs to a page that cannot commit or abort before the
 slot is closed and written.
 
-Counts are held in DRAM (16 bits per tail slot) and cached in a 16-entry fully
-associative cache per bank. An entry being written back is held until its
-response, so at about one new tail slot and one release miss per page and a
-DRAM round trip near 1,000 cycles, 16 entries are needed to keep the writer
-from stalling. The cache follows the rules below.
+Counts are held in DRAM (16 bits per tail slot) and cached per bank in a
+16-entry fully associative cache with a 32-entry write-back buffer, like the
+map's victim buffer. At one overwrite per 32 cycles per bank about 30 tail
+slots are live at once, and a write-back waits about 1,250 cycles for its
+response. The buffer keeps those waits out of the cache, which would
+otherwise stall the writer (R13). The cache follows the rules below.
 
 * The open slot's entry is created with count 0, dirty and pinned, without a
   fill, because a slot taken from the free list has no valid DRAM count.
-* A decrement that misses allocates an entry at once with count -1 and issues
-  the line fill. Later decrements add to it, and the DRAM value is added when
-  the fill returns.
-* Entries are evicted ahead of need. Whenever fewer than 4 entries are free or
-  on their way out, or an operation needs an entry and none is free, one entry
-  that is not open, not filling, not being written back and not at count 0 is
-  evicted a cycle. A clean entry is dropped. A dirty entry is written back and
-  stays valid and hittable until its OKAY. A hit in that time makes it dirty
-  again, and it then stays.
+* A decrement that misses the cache and the buffer allocates an entry at once
+  with count -1 and issues the line fill. Later decrements add to it, and the
+  DRAM value is added when the fill returns.
+* Entries are evicted ahead of need. Whenever fewer than 4 entries are free,
+  or an operation needs an entry and none is free, one entry that is not
+  open, not filling and not at count 0 is evicted a cycle, never in a cycle
+  with a decrement hit. A clean entry is dropped. A dirty entry moves to a
+  free buffer entry, and its cache entry is free in the same cycle. A dirty
+  victim waits while the buffer is full.
+* Each buffer entry sends its write-back with a 2-byte strobe and is freed on
+  OKAY. A failed write-back is sent again.
+* A decrement that misses the cache but finds its slot in the buffer takes
+  the count back, minus 1, into a cache entry without a fill. A write-back
+  not yet sent is cancelled. One already sent is marked superseded: it is no
+  longer searched, it is freed at its response, and an error response to it
+  is neither repeated nor counted, because a late repeat would overwrite the
+  newer count.
 * An entry whose count is 0, that is not open and not filling, is freed to
-  class 0 and dropped without a write-back. A write-back not yet sent is
-  cancelled.
-* A write-back of an entry that has been dropped is never repeated. An error
-  response to it only ends the write-back. Repeating it would write a stale
-  count after the write-back of the slot's next owner (both use the bank's
-  AWID, so the repeat lands later), and the slot would then be freed early or
-  never.
-* A failed fill or write-back of a live entry is repeated.
+  class 0 and dropped without a write-back.
+* A failed fill is repeated.
+
+The bank keeps 64 response records for its writes in flight (body bursts,
+tail images, spills and live-count write-backs).
 
 Map cache entries
 -----------------
@@ -387,7 +393,7 @@ Abort                                new body slots freed, tail count -1,
 Dropped page                         aborted without a DRAM write, not counted
                                      in ``WRITE_ABORTS``
 Map fill or write-back error         repeated
-Live-count fill or write-back error  repeated (not for a dropped entry)
+Live-count fill or write-back error  repeated (not for a superseded one)
 Free-list spill or fill error        repeated; a spill leaves the SRAM only
                                      after OKAY, a fill is used only after OKAY
 Map-table initialisation error       the failed burst and those after it are
@@ -694,6 +700,11 @@ prefetch buffer, head register, bump counter, spare tail slot and the shared
 push port), which the allocator pops for bodies and tail slots in the same
 cycles as the cache frees slots into it. It checks that every slot is in
 exactly one place at all times.
+
+The pipeline model holds write-backs in the cache entries, as the bank did
+before its write-back buffer was added. The buffer and its take-back rule
+are not modelled. They are checked by the live-count unit testbench only,
+including a write-back that fails after its count was taken back.
 
 The runs and their sizes are listed below. The whole target, with the
 known-bad variants, takes about 10 minutes on two threads.
