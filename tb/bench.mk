@@ -57,18 +57,28 @@ $(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL) $(shell grep -v '^//' $(BENCH_RTL) 2>/
 bench-run: bench-build
 	$(BENCH_BIN) $(RUN) +period_ns=$(BENCH_PERIOD)
 
+# The simulator prints its own report after the verdict, so the verdict is
+# searched in the whole log. The target fails if any run did not pass.
 bench-all: bench-build
-	@for run in $(BENCH_RUNS); do \
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
 	  echo "== $$run"; \
 	  $(BENCH_BIN) $$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/last.log 2>&1; \
 	  grep -E "FIGURE|CHECK FAILED" $(BENCH_DIR)/last.log | head -20; \
-	  tail -n 3 $(BENCH_DIR)/last.log | grep -E "^BENCH (PASS|FAIL)" || echo "BENCH FAIL: no verdict"; \
-	done
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/last.log | tail -n 1); \
+	  echo "$${verdict:-BENCH FAIL: no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
 
 bench-long: bench-build
-	@for run in $(BENCH_LONG_RUNS); do \
+	@status=0; \
+	for run in $(BENCH_LONG_RUNS); do \
 	  echo "== $$run"; \
 	  $(BENCH_BIN) $$run +watchdog_ns=2000000 +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/last.log 2>&1; \
 	  grep -E "FIGURE|CHECK FAILED" $(BENCH_DIR)/last.log | head -20; \
-	  tail -n 3 $(BENCH_DIR)/last.log | grep -E "^BENCH (PASS|FAIL)" || echo "BENCH FAIL: no verdict"; \
-	done
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/last.log | tail -n 1); \
+	  echo "$${verdict:-BENCH FAIL: no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status

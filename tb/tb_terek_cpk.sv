@@ -454,7 +454,7 @@ module tb_terek_cpk;
                        aborts, model.good_accepted, core_cycle - start));
         finish_run();
       end
-      core_cycles(400);
+      core_cycles(50);
     end
 
     // Aborts beyond the known ones come from versions whose fate is open
@@ -712,14 +712,29 @@ module tb_terek_cpk;
     return ($urandom_range(PAGES / 4 - 1) << 2) | bank;
   endfunction
 
-  // Registers right after reset, before any page is accepted
+  // Registers right after reset. The counters start from 0, but pages
+  // presented as the ports open may be taken, committed or dropped before
+  // a counter is read, so each one may count what the model has seen since
+  // the reset. Each limit is taken after the value returns, to allow for a
+  // page taken while the read was out.
   task automatic check_reset_registers(string where);
+    logic [31:0] value;
+    longint      limit;
     expect_register(REG_ID, ID_VALUE, where);
     expect_register(REG_FLUSH_CYCLES, 32'd512, where);
     expect_register(REG_SCRATCH, 32'd0, where);
     expect_register(REG_STATUS, 32'd1, where);
     for (int address = REG_PAGES_COMMITTED; address <= REG_META_RETRIES; address++) begin
-      expect_register(6'(address), 32'd0, where);
+      read_register(6'(address), value);
+      case (6'(address))
+        REG_PAGES_COMMITTED: limit = model.good_accepted;
+        REG_WRITE_ABORTS:    limit = model.known_aborts + model.uncertain_versions;
+        REG_PAGES_DROPPED:   limit = model.dropped_max;
+        default:             limit = 0;
+      endcase
+      if (longint'(value) > limit) begin
+        fail($sformatf("%s: register %h read %h, expected 0 to %0d", where, 6'(address), value, limit));
+      end
     end
   endtask
 
@@ -1181,6 +1196,7 @@ module tb_terek_cpk;
       background_traffic(page_set, 60);
     join_none
     core_cycles(1000);
+    wait_start = core_cycle;
     for (int offset = 0; offset < sweep; offset++) begin
       for (int kind = 0; kind < 2; kind++) begin
         wait_burst(kind == 0, kind == 0 ? 4'($urandom_range(3)) : 4'd0, "memory reset sweep");
@@ -1191,6 +1207,7 @@ module tb_terek_cpk;
         core_cycles(100 + $urandom_range(200));
       end
     end
+    note($sformatf("memory reset sweep: %0d resets in %0d cycles", 2 * sweep, core_cycle - wait_start));
     stop_traffic();
     quiesce("memory reset sweep");
     audit("memory reset sweep", 2, 12);
@@ -1214,6 +1231,8 @@ module tb_terek_cpk;
     end
     if (core_cycle - wait_start >= 20000) begin
       note("no cycle found with both streams in mid-packet and a read burst on the DRAM port");
+    end else begin
+      note($sformatf("core reset with both streams in mid-packet after %0d cycles", core_cycle - wait_start));
     end
     foreach (model.versions[page]) written.push_back(page);
     u_stream.continue_after_reset = 1;
@@ -1243,6 +1262,8 @@ module tb_terek_cpk;
     check_reset_registers("core reset");
     u_stream.wait_idle();
     drain("core reset");
+    note($sformatf("core reset: read of page %0d answered %0d cycles after its request", u_scoreboard.last_page,
+                   u_scoreboard.last_latency));
     u_stream.continue_after_reset = 0;
 
     // Case 4: every page stored before reads as unmapped; R9: the first
@@ -1487,24 +1508,28 @@ module tb_terek_cpk;
   // Banks in turn, each over its own share of the working set
   task automatic workload_writer(int per_bank);
     int order[4][$];
+    int position[4];
     int bank;
     for (int index = 0; index < 4; index++) begin
       for (int slot = 0; slot < per_bank; slot++) begin
         order[index].push_back(slot);
       end
+      position[index] = 0;
     end
     bank = 0;
     while (!workload_stop) begin
       int len;
       if (u_stream.queued() < 3) begin
-        if (order[bank].size() == per_bank) begin
+        // New order at the start of each pass only, so every page of the
+        // bank is written exactly once per pass
+        if (position[bank] == 0) begin
           order[bank].shuffle();
         end
         do begin
           len = 3500 + $urandom_range(595);
         end while (len % 512 == 0);
-        void'(write_page((order[bank][0] << 2) | bank, len));
-        order[bank].push_back(order[bank].pop_front());
+        void'(write_page((order[bank][position[bank]] << 2) | bank, len));
+        position[bank] = (position[bank] + 1) % per_bank;
         bank = (bank + 1) % 4;
       end else begin
         @(posedge clk_core);
