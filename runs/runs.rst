@@ -27,6 +27,12 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 14   cpk_bank   routed        cd88151   n/a     n/a      n/a      0         13   n/a      r07_bank_route.rst
 15   cpk_bank   routed        69dec20+  +28.6   0        +2.6     0         0    n/a      r07_bank_route.rst
 16   terek_cpk  clock tree    69dec20+  -97.3   -242.7   +6.7     n/a       n/a  n/a      r08_top_clock.rst
+17   cpk_bank   synthesis     b8a30c2   n/a     n/a      n/a      n/a       n/a  54,138   r09_victim_buffer.rst
+18   cpk_bank   placed        b8a30c2   +29.0   0        -6.7     n/a       n/a  57,866   r09_victim_buffer.rst
+19   cpk_bank   routed        b8a30c2   +41.3   0        +0.8     0         0    67,359   r09_victim_buffer.rst
+20   terek_cpk  synthesis     b8a30c2   n/a     n/a      n/a      n/a       n/a  71,146   r09_victim_buffer.rst
+21   terek_cpk  placed        b8a30c2   +29.0   0        n/a      n/a       n/a  96,474   r09_victim_buffer.rst
+22   terek_cpk  clock tree    b8a30c2   -88.6   -491.2   +7.6     n/a       n/a  106,882  r09_victim_buffer.rst
 ===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
