@@ -118,8 +118,9 @@ the top-level testbench, and model runs are those of ``make model``.
      - Depth derived in the specification. It must be at least 43 at the
        testbench's 1,250-cycle write latency, and it is set to 48. The same
        rate also sizes the bank's live-count cache and response records,
-       which the first derivation left out: with a 16-entry cache the stream
-       is still held (open, see the run table).
+       which the first derivation left out: the 16-entry cache held the
+       stream until a 32-entry write-back buffer and 64 response records
+       were added.
      - bench evict_rate (fails on any held stream cycle)
 
 Second review
