@@ -9,9 +9,9 @@ CI_DIR     := build/ci
 CI_SIGNOFF := $(CI_DIR)/signoff
 comma      := ,
 
-# Mutants join the bench checks once the top-level testbench passes. The
-# check needs every run to pass first, and each mutant repeats the runs.
-CI_MUTANTS ?= 0
+# Mutants run with the bench checks now that every bench run passes. Each
+# mutant repeats the runs, so this step takes about half an hour.
+CI_MUTANTS ?= 1
 CI_CHECKS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # Steps in order, each with the step it needs after a colon

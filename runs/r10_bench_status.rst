@@ -42,6 +42,16 @@ machine, against the 40 s the sign-off command asks for. Six map
 initialisations take 44.6 us of that, and the rest is waiting the checks
 need.
 
-A first mutant draw (run on the bench before the page-order fix) had
-finished 34 mutants after 25 minutes: 20 caught, 14 survived. The
-survivors have no better test yet.
+A mutant draw of the sign-off command took 44 minutes on four threads, on
+the bench before its page-order fix:
+
+.. code-block:: text
+
+   OPEN  mutants      0 of 2 items passed, 2612 s
+         fail all: 56.667 % (at least 85), 17 of 30 caught (2 others proved equivalent)
+         fail control: 55 % (at least 70), 11 of 20 caught (0 others proved equivalent)
+
+Survivors include the write table's state and slot-write enables, the
+live-count buffer's take-back enable and the in-flight generation reset
+in ``cpk_pending_free``, ``cpk_livecount`` and ``cpk_inflight``. None has
+a better test yet. Mutants now run in CI with the bench checks.
