@@ -223,10 +223,17 @@ The bank writes every incoming beat to its staging ring (240 rows), allocates
 the body slots in one cycle per class, highest class first, and writes the
 body as 4-beat bursts straight from the ring. The tail is read from the ring,
 rotated to its offset by the 256-bit byte rotator and folded into the open
-tail image (rows 240 to 255, images A and B). The image is written to DRAM as
-two 4-beat bursts when the slot closes. A slot closes when a tail does not fit,
-when it reaches 512 bytes, or when ``FLUSH_CYCLES`` have passed since its first
-tail.
+tail image (rows 240 to 255, images A and B). A slot closes when a tail does
+not fit, when it reaches 512 bytes, or when ``FLUSH_CYCLES`` have passed since
+its first tail.
+
+When the slot closes, its image is written to DRAM up to the last byte written,
+in ``ceil(F/64)`` beats for a fill of ``F`` bytes. The first four beats go as
+one burst to the slot's first 256 bytes and the rest as a second burst, so a
+fill of 256 bytes or less takes a single burst. The last beat is strobed only
+for the bytes below the fill, because staging bytes above it were never
+written. The image buffer is reused only after its last burst has been read
+out of staging.
 
 When every body burst and the tail slot's image write of the oldest page in
 flight have an OKAY response, the bank sends a commit request with the new map
@@ -418,16 +425,17 @@ the W beats of a page may exceed its input beats by at most
 Item                        W beats per page                            Bound
 ==========================  ==========================================  =================
 Body                        8U                                          exact
-Tail image                  8 per closed slot, shared by its tails      8 T / (512 f)
+Tail image                  ceil(F/64) per closed slot, shared by its   T/64 + T/F
+                            tails
 Map write-back              one per evicted dirty entry, merged by      0 to 1
                             line
 Live-count write-back       one per evicted dirty count entry           about 2 per slot
 Free-list spill             one per 16 slots above 224 in a list        0 in steady state
 ==========================  ==========================================  =================
 
-Here ``f`` is the mean fill of a closed tail slot. Because a tail's last input
-beat is usually partial and the image packs tails at byte offsets, the tail
-image costs about as many W beats as the tail's input beats. The fixed
+Here ``F`` is the fill of a closed tail slot in bytes. Because a tail's last
+input beat is usually partial and the image packs tails at byte offsets, the
+tail image costs about as many W beats as the tail's input beats. The fixed
 overhead ``h`` of a page must stay below ``n / 15``. At ``h = 2`` this holds
 for pages of 1,920 bytes and more, so smaller pages can't sustain 48 GB/s and
 the throughput is stated for the mix below.
@@ -446,16 +454,16 @@ Figure (per page, mean)                    Value
 Length                                     3,798 B
 Input beats                                59.8
 Body W beats                               54.9
-Tail image W beats (1.36 tails per slot)   5.9
+Tail image W beats (1.36 tails, 391 B)     4.8
 Live-count write-backs (two per slot)      1.5
 Map write-backs (128 pages fit the cache)  0
-W beats, total                             62.3
-W beats per input beat                     1.040
-W use at 48 GB/s                           97.5%
+W beats, total                             61.2
+W beats per input beat                     1.023
+W use at 48 GB/s                           95.9%
 =========================================  ===========
 
 A worst-case page order that evicts one dirty map entry per page adds one beat
-and brings W use to 99%. The run prints ``FIGURE write_gbps`` and
+and brings W use to 97.5%. The run prints ``FIGURE write_gbps`` and
 ``FIGURE w_use_pct`` for the measured window.
 
 Pending-free depth

@@ -237,6 +237,8 @@ module cpk_bank
   logic                         burst_image;
   logic [RECORD_INDEX_BITS-1:0] burst_index;
   logic                         burst_final;
+  logic [1:0]                   burst_len;
+  logic [5:0]                   burst_bytes;
   logic [7:0]                   burst_first_row;
   logic                         burst_buffer;
   logic                         burst_ready;
@@ -369,6 +371,8 @@ module cpk_bank
     .burst_image      (burst_image),
     .burst_index      (burst_index),
     .burst_final      (burst_final),
+    .burst_len        (burst_len),
+    .burst_bytes      (burst_bytes),
     .burst_row        (burst_first_row),
     .burst_buffer     (burst_buffer),
     .burst_ready      (burst_ready),
@@ -575,6 +579,8 @@ module cpk_bank
     .body_image       (burst_image),
     .body_index       (burst_index),
     .body_final       (burst_final),
+    .body_len         (burst_len),
+    .body_bytes       (burst_bytes),
     .body_row         (burst_first_row),
     .body_buffer      (burst_buffer),
     .body_ready       (burst_ready),

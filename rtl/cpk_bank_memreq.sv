@@ -19,6 +19,8 @@ module cpk_bank_memreq
   input  logic                         body_image,
   input  logic [RECORD_INDEX_BITS-1:0] body_index,
   input  logic                         body_final,
+  input  logic [1:0]                   body_len,
+  input  logic [5:0]                   body_bytes,
   input  logic [7:0]                   body_row,
   input  logic                         body_buffer,
   output logic                         body_ready,
@@ -101,9 +103,11 @@ module cpk_bank_memreq
   // Incoming beats own the staging port, and the merged write bus needs
   // every burst gap-free a fixed time after its grant. So a page-data
   // burst is first read into this buffer, and its AW is sent only when
-  // all four beats are held. The next burst may be read in as soon as
+  // all its beats are held. The next burst may be read in as soon as
   // the held one starts to stream: beat k leaves the cycle before the
-  // next burst's beat k can arrive.
+  // next burst's beat k can arrive. An image burst can be shorter than
+  // four beats, and its last beat carries strobes only for the bytes
+  // below the image's fill (body_bytes, 0 for all 64).
   logic                         buffer_busy;
   logic                         buffer_sent;
   logic [2:0]                   buffer_count;
@@ -111,12 +115,14 @@ module cpk_bank_memreq
   logic                         buffer_image;
   logic [RECORD_INDEX_BITS-1:0] buffer_index;
   logic                         buffer_final;
+  logic [1:0]                   buffer_len;
+  logic [5:0]                   buffer_bytes;
   logic [DATA_BITS-1:0]         buffer_data [BUFFER_BEATS];
 
   logic                         fill_active;
   logic                         fill_ring;
   logic [7:0]                   fill_row;
-  logic [1:0]                   fill_left;
+  logic [1:0]                   fill_step;
   logic                         fill_free;
   logic                         fill_buffer;
   logic                         fill_last;
@@ -131,8 +137,8 @@ module cpk_bank_memreq
   assign body_ready  = !buffer_busy;
   assign burst_read  = fill_active;
   assign burst_row   = fill_row;
-  assign fill_last   = fill_left == 2'd0;
-  assign buffer_full = buffer_busy && !buffer_sent && (buffer_count == 3'(BUFFER_BEATS));
+  assign fill_last   = fill_step == buffer_len;
+  assign buffer_full = buffer_busy && !buffer_sent && (buffer_count == (3'(buffer_len) + 3'd1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,7 +146,7 @@ module cpk_bank_memreq
       fill_active  <= 1'b0;
       fill_ring    <= 1'b0;
       fill_row     <= '0;
-      fill_left    <= '0;
+      fill_step    <= '0;
       fill_free    <= 1'b0;
       fill_buffer  <= 1'b0;
       capture      <= 1'b0;
@@ -148,18 +154,18 @@ module cpk_bank_memreq
       buffer_count <= '0;
     end else begin
       capture      <= burst_grant;
-      capture_slot <= 2'd3 - fill_left;
+      capture_slot <= fill_step;
       if (accept) begin
         buffer_busy <= 1'b1;
         fill_active <= 1'b1;
         fill_ring   <= !body_image;
         fill_row    <= body_row;
-        fill_left   <= 2'd3;
+        fill_step   <= '0;
         fill_free   <= body_image && body_final;
         fill_buffer <= body_buffer;
       end else if (burst_grant) begin
         fill_row  <= fill_ring ? ring_add(fill_row, 8'd1) : fill_row + 8'd1;
-        fill_left <= fill_left - 2'd1;
+        fill_step <= fill_step + 2'd1;
         if (fill_last) begin
           fill_active <= 1'b0;
         end
@@ -187,6 +193,8 @@ module cpk_bank_memreq
     buffer_image <= body_image;
     buffer_index <= body_index;
     buffer_final <= body_final;
+    buffer_len   <= body_len;
+    buffer_bytes <= body_bytes;
   end
 
   for (genvar beat = 0; beat < BUFFER_BEATS; beat++) begin : g_beat
@@ -256,7 +264,7 @@ module cpk_bank_memreq
   always_comb begin
     issue_source = SOURCE_BUFFER;
     issue_addr   = buffer_addr;
-    issue_len    = 2'd3;
+    issue_len    = buffer_len;
     issue_kind   = buffer_image ? RECORD_IMAGE : RECORD_BODY;
     issue_index  = buffer_index;
     issue_final  = buffer_final;
@@ -481,17 +489,29 @@ module cpk_bank_memreq
   logic                  stream_active;
   logic [1:0]            stream_source;
   logic [1:0]            stream_beat;
+  logic [1:0]            stream_end;
+  logic [5:0]            stream_bytes;
   logic                  stream_next;
   logic                  stream_meta;
   logic [1:0]            start_source;
   logic [DATA_BITS-1:0]  spill_data;
+  logic                  strobe_last;
+  logic [5:0]            strobe_bytes;
+  logic [STRB_BITS-1:0]  strobe_mask;
 
   assign start_source = descriptor_source[descriptor_head];
-  assign stream_next  = stream_active && (stream_source == SOURCE_BUFFER) && (stream_beat != 2'd3);
+  assign stream_next  = stream_active && (stream_source == SOURCE_BUFFER) && (stream_beat != stream_end);
   assign stream_start = ((grants_pending != 2'd0) || grant_seen) && !stream_next && (descriptor_count != 3'd0);
   assign stream_meta  = (start_source == SOURCE_COUNT) || (start_source == SOURCE_SPILL);
   assign buffer_release = stream_start && (start_source == SOURCE_BUFFER);
   assign spill_sent   = stream_start && (start_source == SOURCE_SPILL);
+
+  // Strobes of a buffer beat. The buffer still holds the starting burst,
+  // and later beats use the copy taken at the start because the buffer
+  // may take the next burst meanwhile.
+  assign strobe_last  = stream_next ? ((stream_beat + 2'd1) == stream_end) : (buffer_len == 2'd0);
+  assign strobe_bytes = stream_next ? stream_bytes : buffer_bytes;
+  assign strobe_mask  = (strobe_last && (strobe_bytes != 6'd0)) ? ~({STRB_BITS{1'b1}} << strobe_bytes) : '1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -500,6 +520,8 @@ module cpk_bank_memreq
       stream_active  <= 1'b0;
       stream_source  <= SOURCE_BUFFER;
       stream_beat    <= '0;
+      stream_end     <= '0;
+      stream_bytes   <= '0;
       mem_w_valid    <= 1'b0;
       mem_w_last     <= 1'b0;
       mem_w_strb     <= '0;
@@ -510,14 +532,22 @@ module cpk_bank_memreq
         stream_active <= 1'b1;
         stream_source <= start_source;
         stream_beat   <= '0;
+        stream_end    <= buffer_len;
+        stream_bytes  <= buffer_bytes;
         mem_w_valid   <= 1'b1;
-        mem_w_last    <= stream_meta;
-        mem_w_strb    <= (start_source == SOURCE_COUNT) ?
-                         (STRB_BITS'(2'b11) << {descriptor_lane[descriptor_head], 1'b0}) : '1;
+        mem_w_last    <= stream_meta || (buffer_len == 2'd0);
+        if (start_source == SOURCE_COUNT) begin
+          mem_w_strb <= STRB_BITS'(2'b11) << {descriptor_lane[descriptor_head], 1'b0};
+        end else if (start_source == SOURCE_SPILL) begin
+          mem_w_strb <= '1;
+        end else begin
+          mem_w_strb <= strobe_mask;
+        end
       end else if (stream_next) begin
         stream_beat <= stream_beat + 2'd1;
         mem_w_valid <= 1'b1;
-        mem_w_last  <= stream_beat == 2'd2;
+        mem_w_last  <= strobe_last;
+        mem_w_strb  <= strobe_mask;
       end else begin
         stream_active <= 1'b0;
         mem_w_valid   <= 1'b0;

@@ -45,6 +45,8 @@ module cpk_writer
   output logic                         burst_image,
   output logic [RECORD_INDEX_BITS-1:0] burst_index,
   output logic                         burst_final,
+  output logic [1:0]                   burst_len,
+  output logic [5:0]                   burst_bytes,
   output logic [7:0]                   burst_row,
   output logic                         burst_buffer,
   input  logic                         burst_ready,
@@ -185,6 +187,7 @@ module cpk_writer
   logic [1:0]            buffer_busy;
   logic [SLOT_BITS-1:0]  open_slot;
   logic [9:0]            open_offset;
+  logic [2:0]            image_last_beat;
   logic [GEN_BITS-1:0]   gen;
   logic                  timer_on;
   logic [15:0]           timer;
@@ -220,6 +223,10 @@ module cpk_writer
   assign tail_fits  = ({1'b0, open_offset} + 11'(tail_length)) <= 11'd512;
   assign image_full = open_offset == 10'd512;
 
+  // A closing image is written up to its last written beat only. The
+  // offset is never 0 here, as an image opens with its first tail.
+  assign image_last_beat = 3'((open_offset - 10'd1) >> 6);
+
   // Burst requests
   always_comb begin
     burst_valid  = 1'b0;
@@ -228,6 +235,8 @@ module cpk_writer
     burst_image  = 1'b0;
     burst_index  = RECORD_INDEX_BITS'(page_index);
     burst_final  = (burst_number == burst_last) && ((classes & ~(4'd1 << body_class)) == 4'd0);
+    burst_len    = 2'd3;
+    burst_bytes  = 6'd0;
     burst_row    = next_row;
     burst_buffer = image_buffer;
     case (state)
@@ -238,7 +247,11 @@ module cpk_writer
         burst_valid = 1'b1;
         burst_image = 1'b1;
         burst_index = RECORD_INDEX_BITS'(gen);
-        burst_final = state == WRITER_CLOSE_SECOND;
+        burst_final = (state == WRITER_CLOSE_SECOND) || !image_last_beat[2];
+        if (burst_final) begin
+          burst_len   = image_last_beat[1:0];
+          burst_bytes = open_offset[5:0];
+        end
         burst_addr  = slot_address(bank_id, 2'd0, open_slot) +
                       ((state == WRITER_CLOSE_SECOND) ? ADDR_BITS'(256) : '0);
         burst_row   = (image_buffer ? IMAGE_B_ROW : IMAGE_A_ROW) +
@@ -401,7 +414,7 @@ module cpk_writer
 
         WRITER_CLOSE_FIRST: begin
           if (burst_ready) begin
-            state <= WRITER_CLOSE_SECOND;
+            state <= image_last_beat[2] ? WRITER_CLOSE_SECOND : WRITER_CLOSE_COUNT;
           end
         end
 

@@ -18,6 +18,7 @@ module cpk_writer_tb;
   int          pages_total;
   int          flush_cycles;
   int          tail_only;
+  int          gap_percent;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -48,6 +49,8 @@ module cpk_writer_tb;
   logic                         burst_image;
   logic [RECORD_INDEX_BITS-1:0] burst_index;
   logic                         burst_final;
+  logic [1:0]                   burst_len;
+  logic [5:0]                   burst_bytes;
   logic [7:0]                   burst_row;
   logic                         burst_buffer;
   logic                         burst_ready;
@@ -121,6 +124,8 @@ module cpk_writer_tb;
     .burst_image      (burst_image),
     .burst_index      (burst_index),
     .burst_final      (burst_final),
+    .burst_len        (burst_len),
+    .burst_bytes      (burst_bytes),
     .burst_row        (burst_row),
     .burst_buffer     (burst_buffer),
     .burst_ready      (burst_ready),
@@ -181,7 +186,8 @@ module cpk_writer_tb;
     .bist_wdata       (128'd0)
   );
 
-  logic                         unused_response;
+  logic                         response_done;
+  logic                         image_response;
   logic [RECORD_INDEX_BITS-1:0] unused_index;
   logic [6:0]                   unused_flags;
   logic                         unused_cr_valid;
@@ -198,6 +204,8 @@ module cpk_writer_tb;
     .body_image       (burst_image),
     .body_index       (burst_index),
     .body_final       (burst_final),
+    .body_len         (burst_len),
+    .body_bytes       (burst_bytes),
     .body_row         (burst_row),
     .body_buffer      (burst_buffer),
     .body_ready       (burst_ready),
@@ -232,12 +240,12 @@ module cpk_writer_tb;
     .mem_b_valid      (mem_b_valid),
     .mem_b_resp       (RESP_OKAY),
     .body_response    (unused_flags[2]),
-    .image_response   (unused_flags[3]),
+    .image_response   (image_response),
     .count_response   (unused_flags[4]),
     .spill_response   (unused_flags[5]),
     .response_index   (unused_index),
     .response_error   (unused_flags[6]),
-    .response_done    (unused_response),
+    .response_done    (response_done),
     .count_read_valid (1'b0),
     .count_read_addr  ('0),
     .count_read_index (4'd0),
@@ -281,11 +289,35 @@ module cpk_writer_tb;
   // Byte memory behind the write port
   // ----------------------------------------------------------------------
 
+  // Tail slots come from the spare counter, which starts above every
+  // body slot this bench uses
+  localparam int SPARE_FIRST = 5000;
+
+  int image_strobed [int];
+  int image_top     [int];
+  int image_beats   [int];
+  int images_done;
+
+  function automatic logic [ADDR_BITS-1:0] class_base(input int class_index, input int slot);
+    class_base = slot_address(BANK, 2'(class_index), SLOT_BITS'(slot));
+  endfunction
+
+  function automatic bit image_address(input longint address);
+    image_address = (address >= longint'(class_base(0, SPARE_FIRST))) &&
+                    (address < longint'(class_base(0, 0)) + 512 * 8192);
+  endfunction
+
+  function automatic int image_slot(input longint address);
+    image_slot = int'((address - longint'(class_base(0, 0))) / 512);
+  endfunction
+
   logic [7:0] memory [longint];
   logic [ADDR_BITS-1:0] aw_queue [$];
+  logic [1:0]           aw_len_queue [$];
   logic                 streaming;
   logic [ADDR_BITS-1:0] stream_addr;
   int                   stream_beat;
+  int                   stream_len;
   int                   b_pending;
   longint               grant_cycle;
   longint               last_beat_cycle;
@@ -299,8 +331,12 @@ module cpk_writer_tb;
       streaming <= 1'b0;
       b_pending <= 0;
       aw_queue.delete();
+      aw_len_queue.delete();
     end else begin
-      if (mem_aw_valid) aw_queue.push_back(mem_aw_addr);
+      if (mem_aw_valid) begin
+        aw_queue.push_back(mem_aw_addr);
+        aw_len_queue.push_back(mem_aw_len);
+      end
       if (mem_w_valid) begin
         // Every burst starts a fixed time after its grant and has no gap
         if (stream_beat == 0) begin
@@ -313,14 +349,33 @@ module cpk_writer_tb;
           fail("gap in a W burst");
         end
         last_beat_cycle = cycle;
+        if (mem_w_last != (stream_beat == stream_len)) begin
+          fail($sformatf("wlast %0d on beat %0d of a burst with len %0d", mem_w_last, stream_beat, stream_len));
+        end
         for (int b = 0; b < 64; b++) begin
-          if (mem_w_strb[b]) memory[longint'(stream_addr) + 64 * stream_beat + b] = mem_w_data[8*b +: 8];
+          longint address;
+          address = longint'(stream_addr) + 64 * stream_beat + b;
+          if (mem_w_strb[b]) memory[address] = mem_w_data[8*b +: 8];
+          if (mem_w_strb[b] && image_address(address)) begin
+            int slot;
+            slot = image_slot(address);
+            image_strobed[slot] = image_strobed.exists(slot) ? image_strobed[slot] + 1 : 1;
+            if (!image_top.exists(slot) || image_top[slot] < int'(address - class_base(0, slot)) + 1) begin
+              image_top[slot] = int'(address - class_base(0, slot)) + 1;
+            end
+          end
+        end
+        if (image_address(longint'(stream_addr))) begin
+          int slot;
+          slot = image_slot(longint'(stream_addr));
+          image_beats[slot] = image_beats.exists(slot) ? image_beats[slot] + 1 : 1;
         end
         stream_beat <= stream_beat + 1;
         if (mem_w_last) begin
           streaming     <= 1'b0;
           mem_aw_credit <= 1'b1;
           void'(aw_queue.pop_front());
+          void'(aw_len_queue.pop_front());
           b_pending     <= b_pending + 1;
         end
       end
@@ -329,12 +384,44 @@ module cpk_writer_tb;
         mem_w_gnt   <= 1'b1;
         streaming   <= 1'b1;
         stream_addr <= aw_queue[0];
+        stream_len  <= int'(aw_len_queue[0]);
         stream_beat <= 0;
       end
       if (b_pending > 0 && !(mem_w_valid && mem_w_last) && $urandom_range(0, 1) == 0) begin
         mem_b_valid <= 1'b1;
         b_pending   <= b_pending - 1;
       end
+    end
+  end
+
+  // Image rows queued for a burst must be read out before a fold writes
+  // them again, and every image completes exactly one response record
+  int image_rows_pending [int];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      image_rows_pending.delete();
+      images_done <= 0;
+    end else begin
+      if (staging_grant && staging_row >= IMAGE_A_ROW) begin
+        if (!image_rows_pending.exists(int'(staging_row)) || image_rows_pending[int'(staging_row)] == 0) begin
+          fail($sformatf("image row %0d read with no burst queued", staging_row));
+        end else begin
+          image_rows_pending[int'(staging_row)]--;
+        end
+      end
+      if (burst_valid && burst_ready && burst_image) begin
+        for (int k = 0; k <= int'(burst_len); k++) begin
+          int row;
+          row = int'(burst_row) + k;
+          image_rows_pending[row] = image_rows_pending.exists(row) ? image_rows_pending[row] + 1 : 1;
+        end
+      end
+      if (fold_write && fold_write_grant && image_rows_pending.exists(int'(fold_write_row)) &&
+          image_rows_pending[int'(fold_write_row)] != 0) begin
+        fail($sformatf("image row %0d written before its burst read it", fold_write_row));
+      end
+      if (image_response && response_done) images_done <= images_done + 1;
     end
   end
 
@@ -464,7 +551,7 @@ module cpk_writer_tb;
     accept_index = (accept_index + 1) % ENTRIES;
 
     for (int beat = 0; beat < sent_beats; beat++) begin
-      while ($urandom_range(0, 2) == 0) begin
+      while ($urandom_range(0, 99) < gap_percent) begin
         wr_valid <= 1'b0;
         @(negedge clk);
       end
@@ -488,10 +575,6 @@ module cpk_writer_tb;
   // ----------------------------------------------------------------------
   // Check
   // ----------------------------------------------------------------------
-
-  function automatic logic [ADDR_BITS-1:0] class_base(input int class_index, input int slot);
-    class_base = slot_address(BANK, 2'(class_index), SLOT_BITS'(slot));
-  endfunction
 
   task automatic check_page(input page_t page);
     logic [3:0] classes;
@@ -533,11 +616,48 @@ module cpk_writer_tb;
     end
   endtask
 
+  // An image write carries strobes for exactly the bytes below its fill,
+  // in ceil(fill/64) beats
+  task automatic check_images();
+    int fill [int];
+    int wrong;
+    foreach (tail_slot_of[serial]) begin
+      int tail;
+      int slot;
+      tail = tail_bytes(LEN_BITS'(sent[serial].len));
+      slot = tail_slot_of[serial];
+      if (tail != 0) begin
+        if (!fill.exists(slot) || fill[slot] < tail_offset_of[serial] + tail) begin
+          fill[slot] = tail_offset_of[serial] + tail;
+        end
+      end
+    end
+    wrong = 0;
+    foreach (fill[slot]) begin
+      if (!image_strobed.exists(slot) || image_strobed[slot] != fill[slot] || image_top[slot] != fill[slot] ||
+          image_beats[slot] != (fill[slot] + 63) / 64) begin
+        wrong++;
+        if (wrong <= 5) begin
+          fail($sformatf("image of slot %0d fill %0d: %0d bytes strobed up to %0d in %0d beats", slot, fill[slot],
+                         image_strobed.exists(slot) ? image_strobed[slot] : 0,
+                         image_top.exists(slot) ? image_top[slot] : 0,
+                         image_beats.exists(slot) ? image_beats[slot] : 0));
+        end
+      end
+    end
+    foreach (image_beats[slot]) begin
+      if (!fill.exists(slot)) fail($sformatf("image write to slot %0d that holds no tail", slot));
+    end
+    if (images_done != fill.num()) fail($sformatf("%0d image records done for %0d images", images_done, fill.num()));
+    $display("images %0d written in %0d beats", fill.num(), image_beats.sum());
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("pages=%d", pages_total)) pages_total = 600;
     if (!$value$plusargs("flush=%d", flush_cycles)) flush_cycles = 300;
     if (!$value$plusargs("tails=%d", tail_only)) tail_only = 0;
+    if (!$value$plusargs("gaps=%d", gap_percent)) gap_percent = 33;
     void'($urandom(seed));
     errors = 0;
     cycle = 0;
@@ -550,7 +670,7 @@ module cpk_writer_tb;
     row_credits = RING_ROWS;
     serial = 0;
     accept_index = 0;
-    next_spare = 5000;
+    next_spare = SPARE_FIRST;
     for (int c = 0; c < 4; c++) next_slot[c] = 0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
@@ -568,9 +688,11 @@ module cpk_writer_tb;
       longint stop;
       stop = cycle + 100000;
       while ((done_count != pages_total || dut.image_open || dut.buffer_busy != 0 || u_memreq.buffer_busy ||
-              aw_queue.size() != 0 || streaming || row_credits != RING_ROWS) && cycle < stop) begin
+              aw_queue.size() != 0 || streaming || b_pending != 0 || row_credits != RING_ROWS) &&
+             cycle < stop) begin
         @(posedge clk);
       end
+      repeat (2) @(posedge clk);
       if (done_count != pages_total) fail($sformatf("%0d of %0d pages finished", done_count, pages_total));
       if (row_credits != RING_ROWS) fail($sformatf("row credits %0d at the end", row_credits));
     end
@@ -578,6 +700,7 @@ module cpk_writer_tb;
     foreach (pages_committed[i]) begin
       check_page(sent[pages_committed[i]]);
     end
+    check_images();
 
     $display("pages %0d written %0d tails placed %0d cycles %0d", pages_total, pages_committed.size(),
              tail_slot_of.num(), cycle);
