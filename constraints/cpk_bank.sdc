@@ -3,8 +3,8 @@
 # Bank partition constraints, shared by the three modes
 # ----------------------------------------------------------------------
 
-# Units are ps and fF. The including file sets sdc_mode to func, shift
-# or mbist before sourcing this one.
+# Units are ps and fF. The including file sets sdc_mode to func, shift,
+# mbist or flow before sourcing this one.
 if {![info exists sdc_mode]} {
   set sdc_mode func
 }
@@ -33,12 +33,17 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "shift"} {
   # Scan shift: chains are enabled at the shift clock
   set_case_analysis 1 [get_ports {scan_mode scan_en}]
-} else {
+} elseif {$sdc_mode eq "mbist"} {
   # Memory BIST: BIST muxes on, functional clock
   set_case_analysis 1 [get_ports scan_mode]
   # Memory BIST: no shift
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# The layout flow leaves scan_mode and scan_en free at the functional
+# period, so that repair sees the BIST paths of mbist mode and the hold
+# of shift paths as well as the functional ones.
+
 
 # ----------------------------------------------------------------------
 # Variation
