@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 
 SHELL   := /bin/bash
-THREADS ?= 8
+# Layout and synthesis results repeat only at a fixed thread count
+override THREADS := 6
 BUILD   := build/flow
 BANK    := $(BUILD)/cpk_bank
 TOP     := $(BUILD)/terek_cpk
@@ -17,12 +18,15 @@ TOP     := $(BUILD)/terek_cpk
 include tools/tools.mk
 -include mk/ci.mk
 -include mk/dft.mk
+-include mk/flatir.mk
+-include mk/checks.mk
+-include mk/signoff.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
 
 .PHONY: all synth-bank floorplan-bank place-bank clock-bank views-bank \
         route-bank-global route-bank gds-bank \
-        synth-top floorplan-top place-top clock-top ci-flow check-floorplan check-floorplan-top \
+        synth-top floorplan-top place-top clock-top route-top-global route-top gds-top ci-flow check-floorplan check-floorplan-top \
         check-floorplan-bad picture clean-flow FORCE
 
 all: place-top
@@ -42,7 +46,8 @@ endef
 
 FLOW_LIB    := $(sort $(wildcard flow/lib/*.tcl))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-SDC_BANK    ?= constraints/cpk_bank_func.sdc
+SDC_BANK    ?= constraints/cpk_bank_flow.sdc
+SDC_BANK_VIEWS ?= constraints/cpk_bank_func.sdc
 SDC_TOP     ?= constraints/terek_cpk_func.sdc
 
 # Bank parameter set at the first synthesis
@@ -144,13 +149,37 @@ gds-bank: $(BANK)/final/cpk_bank.gds
 # Bank views for the top
 # ----------------------------------------------------------------------
 
-$(BANK)/views.stamp: $(BANK)/final/cpk_bank.def FORCE
-	$(call stamp,$< $(BANK)/final/cpk_bank.spef flow/cpk_bank/views.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+# The abstract once, and a timing view for each corner in a session of
+# its own. The SS session also writes the registers' clock arrival, which
+# the top's tree is balanced against.
+BANK_CORNERS     := ss tt ff
+BANK_VIEW_LIBS   := $(foreach corner,$(BANK_CORNERS),$(BANK)/views/cpk_bank_$(corner).lib)
+BANK_VIEW_STAMPS := $(foreach corner,$(BANK_CORNERS),$(BANK)/views_$(corner).stamp)
 
-$(BANK)/views/cpk_bank.lef: $(BANK)/views.stamp
-	$(BANK_ENV) $(call layout,flow/cpk_bank/views.tcl,$(BANK)/logs/views.log)
+$(BANK)/views_lef.stamp: $(BANK)/final/cpk_bank.def FORCE
+	$(call stamp,$< flow/cpk_bank/views.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl,lef)
 
-views-bank: $(BANK)/views/cpk_bank.lef
+# The top's stages read the SS view beside the abstract
+$(BANK)/views/cpk_bank.lef: $(BANK)/views_lef.stamp | $(BANK)/views/cpk_bank_ss.lib
+	$(BANK_ENV) FLOW_VIEW=lef $(call layout,flow/cpk_bank/views.tcl,$(BANK)/logs/views_lef.log)
+
+$(BANK_VIEW_STAMPS): $(BANK)/views_%.stamp: $(BANK)/final/cpk_bank.def FORCE
+	$(call stamp,$< $(BANK)/final/cpk_bank.spef flow/cpk_bank/views.tcl $(FLOW_LIB) \
+	  flow/cpk_bank/setup.tcl $(CONSTRAINTS),$*)
+
+$(BANK_VIEW_LIBS): $(BANK)/views/cpk_bank_%.lib: $(BANK)/views_%.stamp
+	$(BANK_ENV) FLOW_SDC=$(SDC_BANK_VIEWS) FLOW_VIEW=$* $(call layout,flow/cpk_bank/views.tcl,$(BANK)/logs/views_$*.log)
+
+# Written in the SS session
+$(BANK)/views/cpk_bank_clock.tcl: $(BANK)/views/cpk_bank_ss.lib
+	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
+
+$(BANK)/views/cpk_bank.v: $(BANK)/final/cpk_bank.def
+	@mkdir -p $(@D)
+	cp $(BANK)/final/cpk_bank.v $@
+
+views-bank: $(BANK)/views/cpk_bank.lef $(BANK_VIEW_LIBS) $(BANK)/views/cpk_bank_clock.tcl \
+  $(BANK)/views/cpk_bank.v
 
 # ----------------------------------------------------------------------
 # Top synthesis
@@ -173,7 +202,12 @@ synth-top: $(TOP)/synth/synth.v
 # ----------------------------------------------------------------------
 
 TOP_ENV = FLOW_OUT=$(TOP) FLOW_SDC=$(SDC_TOP) FLOW_NETLIST=$(TOP)/synth/synth.v \
-  FLOW_BANK_LEF=$(BANK)/views/cpk_bank.lef FLOW_BANK_LIB=$(BANK)/views/cpk_bank_ss.lib
+  FLOW_BANK_LEF=$(BANK)/views/cpk_bank.lef FLOW_BANK_LIB=$(BANK)/views/cpk_bank_ss.lib \
+  FLOW_BANK_FAST_LIB=$(BANK)/views/cpk_bank_ff.lib
+
+# Routing and the ECO also time the fast corner, with the banks' fast
+# view once it exists
+TOP_ROUTE_VIEWS = $(BANK)/views/cpk_bank_ss.lib $(wildcard $(BANK)/views/cpk_bank_ff.lib)
 
 $(TOP)/2_1_floorplan.stamp: $(TOP)/synth/synth.v $(BANK)/views/cpk_bank.lef FORCE
 	$(call stamp,$< $(BANK)/views/cpk_bank.lef $(BANK)/views/cpk_bank_ss.lib $(FLOW_LIB) \
@@ -215,6 +249,42 @@ $(TOP)/4_clock.odb: $(TOP)/4_clock.stamp
 	@cat $(TOP)/reports/4_clock.summary.rpt
 
 clock-top: $(TOP)/4_clock.odb
+
+$(TOP)/5_1_grt.stamp: $(TOP)/4_clock.odb FORCE
+	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
+	$(TOP_ENV) FLOW_STEP=global $(call layout,flow/terek_cpk/route.tcl,$(TOP)/logs/5_1_grt.log)
+	@cat $(TOP)/reports/5_1_grt.spine.rpt $(TOP)/reports/5_1_grt.summary.rpt $(TOP)/reports/5_1_grt.corners.rpt
+
+route-top-global: $(TOP)/5_1_grt.odb
+
+$(TOP)/5_3_fill.stamp: $(TOP)/5_1_grt.odb FORCE
+	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+
+$(TOP)/5_3_fill.odb: $(TOP)/5_3_fill.stamp
+	$(TOP_ENV) FLOW_STEP=detail $(call layout,flow/terek_cpk/route.tcl,$(TOP)/logs/5_2_route.log)
+	@cat $(TOP)/reports/5_3_fill.summary.rpt $(TOP)/reports/5_3_fill.corners.rpt
+
+$(TOP)/final.stamp: $(TOP)/5_3_fill.odb FORCE
+	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/eco.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+
+# The last repair runs on the routed database as an ECO and writes the
+# final views, also when nothing is left to repair
+$(TOP)/final/terek_cpk.def: $(TOP)/final.stamp
+	$(TOP_ENV) $(call layout,flow/terek_cpk/eco.tcl,$(TOP)/logs/6_eco.log)
+	@cat $(TOP)/reports/6_final.summary.rpt $(TOP)/reports/6_final.modes.rpt
+
+route-top: $(TOP)/final/terek_cpk.def
+
+# The banks come from their own GDS, the map SRAMs from their LEF
+$(TOP)/final/terek_cpk.gds: GDS_LEFS  += $(BANK)/views/cpk_bank.lef
+$(TOP)/final/terek_cpk.gds: GDS_CELLS += $(BANK)/final/cpk_bank.gds
+$(TOP)/final/terek_cpk.gds: $(TOP)/final/terek_cpk.def $(BANK)/final/cpk_bank.gds scripts/def_to_gds.py
+	$(call stream_gds,$<,$@,$(TOP)/logs/gds.log)
+	@tail -3 $(TOP)/logs/gds.log
+
+gds-top: $(TOP)/final/terek_cpk.gds
 
 # ----------------------------------------------------------------------
 # Checks

@@ -131,6 +131,25 @@ set_input_delay  {*}$mem_ref  -min 0                 [get_ports {scan_in[9]}]
 set_output_delay {*}$mem_ref  -max $mem_scan_budget  [get_ports {scan_out[9]}]
 set_output_delay {*}$mem_ref  -min 0                 [get_ports {scan_out[9]}]
 
+# Bank chains outside shift
+set bank_scan_in_ports   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set bank_scan_out_ports  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set bank_scan_in_pins    [get_pins {u_bank*/scan_in[0] u_bank*/scan_in[1]}]
+set bank_scan_out_pins   [get_pins {u_bank*/scan_out[0] u_bank*/scan_out[1]}]
+if {$sdc_mode ne "shift"} {
+  # Setup is not checked from the chain ports into the banks in func and
+  # mbist modes, where scan_en is held at 0. A bank's scan_in then reaches
+  # only the SI pins of scan flops that do not select it. The bank's
+  # equivalence run with scan_en held at 0 (make equiv-bank) proves that
+  # scan_in changes no output or register. Hold stays checked, and shift
+  # mode times these paths in full at its own period.
+  set_false_path -setup -from $bank_scan_in_ports -to $bank_scan_in_pins
+  # Setup is not checked from the banks' scan_out pins to the chain ports
+  # in func and mbist modes, because the tester samples scan_out only in
+  # shift, which times these paths in full. Hold stays checked.
+  set_false_path -setup -through $bank_scan_out_pins -to $bank_scan_out_ports
+}
+
 # Scan enable and test mode reach both functional domains
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_ref -max $core_scan_budget $test_inputs

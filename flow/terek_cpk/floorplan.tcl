@@ -44,10 +44,10 @@ set ways [insts_of_master fakeram_256x128]
 if {[llength $ways] != 4} {
   error "expected four map SRAMs, found [llength $ways]"
 }
-place_column [lrange $ways 0 1] $map_west_x $map_bottom R0
-place_column [lrange $ways 2 3] $map_east_x $map_bottom MY
+place_column [lrange $ways 0 1] $map_west_x $map_bottom R0 $macro_gap
+place_column [lrange $ways 2 3] $map_east_x $map_bottom MY $macro_gap
 
-set map_top [expr {$map_bottom + 168.0}]
+set map_top [expr {$map_bottom + 168.0 + $macro_gap}]
 set map_east_edge [expr {$map_east_x + 16.72}]
 add_blockage [expr {$map_west_x - $access_channel}] $map_bottom $map_west_x $map_top 1
 add_blockage $map_east_edge $map_bottom [expr {$map_east_edge + $access_channel}] $map_top 1

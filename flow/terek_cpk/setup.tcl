@@ -21,12 +21,16 @@ set design terek_cpk
 # span of the bank columns is a whole number of 48 um bump pitches, with
 # the bump columns on the die edges for an even number and 24 um in from
 # them for an odd one. The span is the least that leaves the spine its
-# 67.5 um (2,600 wires at 60% of the vertical tracks of M3, M5 and M7).
+# 124.5 um. The first global route counted 4,784 nets across the spine
+# at the hub's north edge (both broadcast buses, the banks' merged buses
+# and their request and map ports), and at 60% of the 64 vertical tracks
+# per um of M3, M5 and M7 they need 124.5 um. With 67.5 um the spine
+# overflowed there by up to three times its capacity.
 # The die is a few nm wider, which completes the last site of each row.
 set bump_pitch    48.0
 set row_pitch     192.0
 set site_width    0.054
-set spine_least   67.5
+set spine_least   124.5
 
 # The bank's size is that of its abstract.
 set view [open $::env(FLOW_BANK_LEF)]
@@ -42,7 +46,12 @@ set die_height    [expr {3 * $row_pitch}]
 set spine_west    $bank_width
 set spine_east    [expr {$bank_width + $spine_width}]
 set notch_south   [expr {2 * $row_pitch}]
-set target_density 0.55
+
+# The top's cells take about 15% of the core outside the macros. At a
+# target density of 0.55 the placer packed them into one block of the
+# spine between banks 1 and 2, where global routing ran up to three
+# times over capacity while the hub and the spine's ends stayed empty.
+set target_density 0.30
 
 # Bank origins by instance, with their orientation
 set bank_places [list \
@@ -57,9 +66,13 @@ set bank_places [list \
 
 # Map ways 0 and 1 face west, 2 and 3 east, back to back, clear of the
 # arbiter at the west edge and of the read merge at the south edge.
+# Stacked ways stand three M4 tracks apart and the two columns one site
+# apart, because abutting ways put their corner M4 pins closer to the
+# neighbour's obstruction than the M4 corner spacing.
 set map_west_x     45.360
-set map_east_x     62.100
+set map_east_x     62.154
 set map_bottom     21.600
+set macro_gap      0.144
 set access_channel 5.400
 set axi_strip      20.0
 set macro_halo     0.540
