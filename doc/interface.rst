@@ -202,6 +202,36 @@ class 1 when ``U[1]`` is 1 and class 0 when ``U[0]`` is 1, the largest slot
 holding the first bytes. A tail (``T`` > 0) lies at offset ``O`` of its tail
 slot, with ``O + T <= 512``. Unused slot fields are 0.
 
+Notch pins
+----------
+
+The compressor sits in the die's northeast notch and meets the block at the
+notch's two inner edges. Its pins must face the block's pins listed below, in
+the same order and on the same layers.
+
+.. Notch pin table, written by scripts/check_notch_pins.tcl
+   (make notch-pins-doc) from the top's layout. Edit the floorplan, not
+   this table.
+
+The notch's west inner edge lies at x = 283.176 um and its south inner
+edge at y = 384.000 um. The compressor's pins on them are listed below,
+along the west edge from south to north and along the south edge from west to
+east. Bits of a run follow each other in the order given. Positions are pin
+centres in um along the edge (y on the west edge, x on the south edge).
+
+=====  =======================  =====  ========  ========  ==============
+Edge   Pins                     Count  First     Last      Layers
+=====  =======================  =====  ========  ========  ==============
+west   s_axis_cmp_tdata[0:511]  512    385.020   553.596   293 M4, 219 M6
+west   s_axis_cmp_tkeep[0:63]   64     553.884   574.620   37 M4, 27 M6
+south  s_axis_cmp_tvalid        1      284.176   284.176   1 M7
+south  s_axis_cmp_tready        1      288.348   288.348   1 M5
+south  s_axis_cmp_tlast         1      292.496   292.496   1 M7
+south  s_axis_cmp_tuser[0:31]   32     296.720   426.780   19 M5, 13 M7
+=====  =======================  =====  ========  ========  ==============
+
+.. End of the notch pin table
+
 Packet formats
 ==============
 

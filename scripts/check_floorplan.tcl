@@ -173,6 +173,8 @@ foreach row [$block getRows] {
   }
   set free_area [expr {$free_area + $area}]
 }
+# Fill and decap cells are left out, so that a routed database reads the
+# same as a placed one
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -180,7 +182,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+  } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE CORE_SPACER}} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -188,6 +190,8 @@ set placed_utilization [expr {$cell_area / $free_area}]
 puts [format "utilization now %.3f of %.0f um2 free" $placed_utilization [expr {$free_area / 1e6}]]
 if {$placed_utilization > 0.70} {
   fail utilization [format "placed cells fill %.1f%% of the free area" [expr {100 * $placed_utilization}]]
+} elseif {$level ne "cpk_bank"} {
+  pass utilization [format "%.1f%% at %s" [expr {100 * $placed_utilization}] $::env(FLOW_STAGE)]
 }
 
 # The outline was sized for the synthesized cells at the start
@@ -200,8 +204,8 @@ if {$level eq "cpk_bank"} {
     fail utilization [format "synthesized cells fill %.1f%% of the free area, target %.0f%%" \
       [expr {100 * $start}] [expr {100 * $start_utilization}]]
   } else {
-    pass utilization [format "%.1f%% at the start, %.1f%% placed" \
-      [expr {100 * $start}] [expr {100 * $placed_utilization}]]
+    pass utilization [format "%.1f%% at the start, %.1f%% at %s" \
+      [expr {100 * $start}] [expr {100 * $placed_utilization}] $::env(FLOW_STAGE)]
   }
 }
 
@@ -357,24 +361,32 @@ if {$level eq "terek_cpk"} {
 
   # Plain channels between banks of a column, and the notch's strip
   set limit [ord::microns_to_dbu $channel_limit]
+  set widths {}
   foreach upper $banks {
     foreach lower $banks {
       set ub [$upper getBBox]
       set lb [$lower getBBox]
       set gap [expr {[$ub yMin] - [$lb yMax]}]
-      if {[$ub xMin] == [$lb xMin] && $gap > 0 && $gap < [ord::microns_to_dbu $row_pitch] && $gap > $limit} {
-        fail channels "[um $gap] um between [$lower getName] and [$upper getName]"
+      if {[$ub xMin] == [$lb xMin] && $gap > 0 && $gap < [ord::microns_to_dbu $row_pitch]} {
+        lappend widths "[$lower getName]-[$upper getName] [um $gap]"
+        if {$gap > $limit} {
+          fail channels "[um $gap] um between [$lower getName] and [$upper getName]"
+        }
       }
     }
     set ub [$upper getBBox]
     if {[$ub xMin] >= [ord::microns_to_dbu $spine_east] && [$ub yMax] < [ord::microns_to_dbu $notch_south]} {
       set strip [expr {[ord::microns_to_dbu $notch_south] - [$ub yMax]}]
-      if {$strip < [ord::microns_to_dbu $row_pitch] - [$ub dy] + 1 && $strip > $limit} {
-        fail channels "strip of [um $strip] um under the notch"
+      if {$strip < [ord::microns_to_dbu $row_pitch] - [$ub dy] + 1} {
+        lappend widths "[$upper getName]-notch [um $strip]"
+        if {$strip > $limit} {
+          fail channels "strip of [um $strip] um under the notch"
+        }
       }
     }
   }
   pass bumps "[llength $banks] banks on the bump array"
+  pass channels "widths in um (limit $channel_limit): [join $widths {, }]"
 }
 
 # ----------------------------------------------------------------------
