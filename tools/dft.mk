@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # dft.mk
-# Simulator command lines of the scan and reset checks
+# Simulator command lines of the scan, reset and BIST checks
 # ----------------------------------------------------------------------
 
 DFT_THREADS ?= 3
