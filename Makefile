@@ -27,7 +27,7 @@ include tools/tools.mk
 .PHONY: all synth-bank floorplan-bank place-bank clock-bank views-bank \
         route-bank-global route-bank gds-bank \
         synth-top floorplan-top place-top clock-top route-top-global route-top gds-top ci-flow check-floorplan check-floorplan-top \
-        check-floorplan-bad picture clean-flow FORCE
+        check-floorplan-bad picture power-sources clean-flow FORCE
 
 all: place-top
 
@@ -201,17 +201,20 @@ synth-top: $(TOP)/synth/synth.v
 # Top layout
 # ----------------------------------------------------------------------
 
+# Steps of the layout tool beyond OpenROAD's command set
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+
 TOP_ENV = FLOW_OUT=$(TOP) FLOW_SDC=$(SDC_TOP) FLOW_NETLIST=$(TOP)/synth/synth.v \
   FLOW_BANK_LEF=$(BANK)/views/cpk_bank.lef FLOW_BANK_LIB=$(BANK)/views/cpk_bank_ss.lib \
-  FLOW_BANK_FAST_LIB=$(BANK)/views/cpk_bank_ff.lib
+  FLOW_BANK_FAST_LIB=$(BANK)/views/cpk_bank_ff.lib FLOW_BANK_CLOCK=$(BANK)/views/cpk_bank_clock.tcl \
+  FLOW_HOOKS=$(LAYOUT_HOOKS)
 
-# Routing and the ECO also time the fast corner, with the banks' fast
-# view once it exists
-TOP_ROUTE_VIEWS = $(BANK)/views/cpk_bank_ss.lib $(wildcard $(BANK)/views/cpk_bank_ff.lib)
+# Routing and the ECO also time the fast corner, with the banks' fast view
+TOP_ROUTE_VIEWS = $(BANK)/views/cpk_bank_ss.lib $(BANK)/views/cpk_bank_ff.lib
 
 $(TOP)/2_1_floorplan.stamp: $(TOP)/synth/synth.v $(BANK)/views/cpk_bank.lef FORCE
 	$(call stamp,$< $(BANK)/views/cpk_bank.lef $(BANK)/views/cpk_bank_ss.lib $(FLOW_LIB) \
-	  flow/terek_cpk/setup.tcl flow/terek_cpk/floorplan.tcl $(CONSTRAINTS),)
+	  flow/terek_cpk/setup.tcl flow/terek_cpk/floorplan.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS),)
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.stamp
 	$(TOP_ENV) $(call layout,flow/terek_cpk/floorplan.tcl,$(TOP)/logs/2_1_floorplan.log)
@@ -241,8 +244,8 @@ $(TOP)/3_2_place.odb: $(TOP)/3_2_place.stamp
 
 place-top: $(TOP)/3_2_place.odb
 
-$(TOP)/4_clock.stamp: $(TOP)/3_2_place.odb FORCE
-	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib flow/terek_cpk/clock.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+$(TOP)/4_clock.stamp: $(TOP)/3_2_place.odb $(BANK)/views/cpk_bank_clock.tcl FORCE
+	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib $(BANK)/views/cpk_bank_clock.tcl flow/terek_cpk/clock.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
 
 $(TOP)/4_clock.odb: $(TOP)/4_clock.stamp
 	$(TOP_ENV) $(call layout,flow/terek_cpk/clock.tcl,$(TOP)/logs/4_clock.log)
@@ -250,7 +253,7 @@ $(TOP)/4_clock.odb: $(TOP)/4_clock.stamp
 
 clock-top: $(TOP)/4_clock.odb
 
-$(TOP)/5_1_grt.stamp: $(TOP)/4_clock.odb FORCE
+$(TOP)/5_1_grt.stamp: $(TOP)/4_clock.odb $(TOP_ROUTE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
@@ -259,18 +262,21 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 
 route-top-global: $(TOP)/5_1_grt.odb
 
-$(TOP)/5_3_fill.stamp: $(TOP)/5_1_grt.odb FORCE
+# The routed database stays when the router leaves violations, so that
+# they can be read; the stage's target is the SPEF written after them.
+$(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb $(TOP_ROUTE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
 
-$(TOP)/5_3_fill.odb: $(TOP)/5_3_fill.stamp
+$(TOP)/5_2_route.spef: $(TOP)/5_2_route.stamp
 	$(TOP_ENV) FLOW_STEP=detail $(call layout,flow/terek_cpk/route.tcl,$(TOP)/logs/5_2_route.log)
-	@cat $(TOP)/reports/5_3_fill.summary.rpt $(TOP)/reports/5_3_fill.corners.rpt
+	@cat $(TOP)/reports/5_2_route.summary.rpt $(TOP)/reports/5_2_route.corners.rpt
 
-$(TOP)/final.stamp: $(TOP)/5_3_fill.odb FORCE
-	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/eco.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+$(TOP)/final.stamp: $(TOP)/5_2_route.spef $(TOP_ROUTE_VIEWS) FORCE
+	$(call stamp,$< $(TOP)/5_2_route.odb $(TOP_ROUTE_VIEWS) flow/terek_cpk/eco.tcl flow/terek_cpk/corners.tcl \
+	  $(LAYOUT_HOOKS) $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
 
-# The last repair runs on the routed database as an ECO and writes the
-# final views, also when nothing is left to repair
+# The last repair runs on the routed database as an ECO, then fill and
+# the final views, also when nothing is left to repair
 $(TOP)/final/terek_cpk.def: $(TOP)/final.stamp
 	$(TOP_ENV) $(call layout,flow/terek_cpk/eco.tcl,$(TOP)/logs/6_eco.log)
 	@cat $(TOP)/reports/6_final.summary.rpt $(TOP)/reports/6_final.modes.rpt
@@ -318,6 +324,13 @@ check-floorplan-top: $(TOP)/3_1_global.odb
 	$(TOP_ENV) FLOW_LEVEL=terek_cpk FLOW_STAGE=3_1_global FLOW_CASE= \
 	  $(call layout,scripts/check_floorplan.tcl,$(TOP)/logs/check_floorplan.log)
 	@grep -E '^FLOORPLAN' $(TOP)/logs/check_floorplan.log
+
+# Feed points for the sign-off command's drop analysis: the bumps of the
+# top and, for the bank, the crossings of the top's M7 with its M6 pins.
+# Generated into signoff/ and committed; the grid changes only with pdn.tcl.
+power-sources: $(TOP)/2_2_pdn.odb $(BANK)/views/cpk_bank.lef scripts/power_sources.py
+	python3 scripts/power_sources.py $(TOP)/2_2_pdn.def $(BANK)/views/cpk_bank.lef u_bank1 \
+	  signoff/terek_cpk.sources.toml signoff/cpk_bank.sources.toml
 
 # ----------------------------------------------------------------------
 # Picture

@@ -565,11 +565,14 @@ the free-list SRAMs face the allocator.
 Spine
 -----
 
-At its busiest cross-section the spine carries about 2,600 vertical wires:
-the write and read broadcast buses, the merged write and read-out buses, and
-the request and map ports. Long top-level runs are vertical on M3, M5 and M7,
-which give 27.8, 20.8 and 15.6 tracks per um, 64.2 in all. At 60% track use
-the spine must be at least 2,600 / (64.2 x 0.6) = 67.5 um wide.
+At its busiest cross-section, the hub's north edge, the spine carries 4,784
+nets (counted by the top's first global route): the write and read broadcast
+buses, the merged write and read-out buses, and the request and map ports.
+Long top-level runs are vertical on M3, M5 and M7, which give 27.8, 20.8 and
+15.6 tracks per um, 64.2 in all. At 60% track use the spine must be at least
+4,784 / (64.2 x 0.6) = 124.2 um wide, and the flow takes 124.5 um. An estimate
+of 2,600 wires (67.5 um) overflowed the spine there by up to three times its
+capacity.
 
 Die, notch and bump alignment
 -----------------------------
@@ -583,31 +586,35 @@ the axis lies at ``D / 2``, where ``D = 2W + S`` is the width of the bank
 columns. With bump columns on the die edges the axis is a column when ``D`` is
 a multiple of 96 um, and with the array set 24 um in from the edges when ``D``
 is 48 modulo 96. The flow takes the least multiple of 48 um that leaves the
-spine at least 67.5 um wide and sets the array accordingly.
+spine at least 124.5 um wide and sets the array accordingly.
 
-With W = 139.374 um, ``2W + 67.5 = 346.2`` um, so ``D = 384`` um (eight
-pitches, a multiple of 96). The bump columns then lie at x = 48k (k = 0 to 8)
-on the die edges, the axis is column 4 (x = 192), and the spine is
-384 - 2 x 139.374 = 105.3 um wide. Bank rows start at y = 0, 192 and 384,
-whole multiples of the bump pitch.
+With W = 149.148 um, ``2W + 124.5 = 422.8`` um, so ``D = 432`` um (nine
+pitches, 48 modulo 96). The bump columns then lie at x = 24 + 48k (k = 0 to 8),
+the axis is column 4 (x = 216), and the spine is 432 - 2 x 149.148 = 133.7 um
+wide. The bump rows lie at y = 24 + 48k (k = 0 to 11), so every bank sees the
+same four rows (y = 24, 72, 120 and 168 in its own frame). Each bump has a
+16 um square pad on M9, centred on its column. Bank rows start at y = 0, 192
+and 384, whole multiples of the bump pitch.
 
 ==========================  ==========================================
 Item                        Value
 ==========================  ==========================================
-Die                         384.048 x 576 um (7,112 sites wide,
+Die                         432 x 576 um (8,000 sites wide,
                             three bank rows of 192 um)
-Notch                       x 244.626 to 384.048, y 384 to 576
-                            (139.4 x 192 um)
-Die area                    194,443 um2
+Notch                       x 282.852 to 432, y 384 to 576
+                            (149.1 x 192 um)
+Die area                    220,196 um2
 Bank 0                      (0, 384) R0
 Bank 1                      (0, 192) R0
-Bank 2                      (244.626, 192) MY
-Bank 3                      (244.626, 0) MY
-Hub                         x 0 to 139.374, y 0 to 192
+Bank 2                      (282.852, 192) MY
+Bank 3                      (282.852, 0) MY
+Hub                         x 0 to 149.148, y 0 to 192
 Channels                    8.4 um between bank rows, 8.4 um strip
                             between bank 2 and the notch
 Map SRAMs                   ways 0, 1 at x 45.36 R0, ways 2, 3 at
-                            x 62.10 MY, y 21.6 to 189.6
+                            x 62.154 MY, y 21.6 to 189.6
+Bumps                       columns x = 24 + 48k, rows y = 24 + 48k,
+                            VDD on even columns, 16 um pads on M9
 AXI registers               kept within x 0 to 20 um of the west edge
 ==========================  ==========================================
 
@@ -641,8 +648,8 @@ provides this activity. Each 256x128 macro counts 2.0 mW and each 256x32
 macro 0.7 mW, 51.2 mW for all 36. The plan expects about 0.25 W in all, or
 about 0.4 A per rail.
 
-The grid layers are shown below. Straps of one net alternate so that VDD and
-VSS pairs repeat at the stated pitch.
+The grid layers are shown below. M8 and M9 carry only power, so their straps
+are as wide as the kit allows (2.0 um, with 1.0 um between long edges).
 
 =========  ======================  ==================================================
 Layer      Level                   Shapes
@@ -651,18 +658,28 @@ M1, M2     bank and top            rails 0.018 um, pitch 0.54 um, along the rows
 M5         bank and top            straps 0.12 um, pair pitch 2.7 um
 M6         bank and top            straps 0.288 um, pair pitch 4.8 um (bank supply
                                    pins)
-M7         top                     straps 0.544 um on every multiple of 6 um, joined
+M7         top                     straps 0.544 um on every multiple of 6 um in the
+                                   spine and channels; over each bank every 3 um
+                                   (VDD on multiples of 6 um, VSS between), joined
                                    to the bank's M6 pins
-M8         top                     straps 1.2 um on the same 6 um pattern
-M9         top                     straps 1.6 um on the bump columns (the edge
-                                   columns' straps 1.6 um inside the die)
+M8         top                     straps 2.0 um every 3.0 um, five VSS to three VDD
+                                   in each 24 um
+M9         top                     six straps 2.0 um, 3.0 um apart, on each bump
+                                   column (17 um, under the bump pad)
 =========  ======================  ==================================================
 
 The M6 pitch of 4.8 um divides 192 um, and the M7 and M8 pattern is its own
-mirror image about x = 192 and repeats every 12 um, so all four banks see the
-same grid in their own frames. The SRAMs' M4 supply bars are joined from the
-M5 straps. The M8 and M9 via stacks sit on fixed columns, which the spine's
-track budget counts.
+mirror image about x = 216, so all four banks see the same grid in their own
+frames (912 VDD and 950 VSS joins from M7 to a bank's M6 pins). The SRAMs' M4
+supply bars are joined from the M5 straps. The M8 and M9 via stacks sit on
+fixed columns, which the spine's track budget counts.
+
+VSS is the weaker rail, because a bank spans two VDD bump columns and one VSS
+column in its own frame. Sign-off feeds the top at the M9 straps under each
+bump pad and each bank at its joins to the top's M7, both listed in
+``signoff/*.sources.toml`` (written by ``make power-sources``). The project's
+own script adds the two levels' drop per rail against 3% at 1.25 times peak
+power (``make ir-combined``).
 
 Test
 ====

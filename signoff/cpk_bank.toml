@@ -3,7 +3,7 @@
 # Sign-off configuration of the bank partition
 # ----------------------------------------------------------------------
 
-include = "signoff/cpk_bank.limits.toml"
+include = ["signoff/cpk_bank.limits.toml", "signoff/cpk_bank.sources.toml"]
 design  = "designs/cpk_bank.json"
 
 [files]

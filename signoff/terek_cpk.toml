@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include = "signoff/terek_cpk.limits.toml"
+include = ["signoff/terek_cpk.limits.toml", "signoff/terek_cpk.sources.toml"]
 design  = "design.json"
 
 [files]

@@ -29,23 +29,33 @@ add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.8 -
 # Straps over the whole L
 # ----------------------------------------------------------------------
 
-# M7 and M8 straps are centred on multiples of 6 um, the nets taking
-# turns, so that the pattern is its own mirror image about the middle of
-# the bank columns, a multiple of 24 um, and the mirrored banks meet it
-# as the others do.
+# M7 straps are centred on multiples of 6 um, the nets taking turns, so
+# that the pattern is its own mirror image about the middle of the bank
+# columns, a multiple of 24 um, and the mirrored banks meet it as the
+# others do. The bank grids below take their place over the banks.
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 5.456 -pitch 12 -offset 6
-add_pdn_stripe -grid top_grid -layer M8 -width 1.2   -spacing 4.8   -pitch 12 -offset 6
 
-# M9 takes the bump columns, one net each, VDD on the outer ones; the
-# offsets are strap centres. A column on a die edge gets its strap just
-# inside the die, at the same distance on both sides.
-set strap_width 1.6
+# M8 and M9 carry power alone, so their straps have the kit's largest
+# width (2.0 um) at its spacing for long edges (1.0 um). Each bank has
+# two VDD bump columns and one VSS column in its own frame, so five M8
+# straps in eight are VSS. The 24 um period divides the bank rows.
+add_pdn_stripe -grid top_grid -layer M8 -width 2.0 -spacing 1.0 -pitch 24 -offset 1.5 \
+  -nets {VSS VDD VSS VSS VDD VSS VDD VSS}
+
+# M9 gives each bump column six straps, 17 um in all, about the width of
+# a bump pad: straps beyond the pad would be fed through M8 only. Naming
+# the net twice puts two straps of it in each 6 um pitch. VDD takes the
+# outer columns. A column on a die edge has its straps just inside.
+set strap_width  2.0
+set strap_groups 3
+set group_half   [expr {3.0 * $strap_groups - 1.5}]
+set edge         [expr {$group_half + $strap_width}]
 set column 0
 for {set x $bump_origin} {$x <= $bank_columns + 0.001} {set x [expr {$x + $bump_pitch}]} {
-  set centre [expr {min(max($x, $strap_width), $bank_columns - $strap_width)}]
-  set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
-  add_pdn_stripe -grid top_grid -layer M9 -width $strap_width -pitch [expr {2 * $bank_columns}] \
-    -offset $centre -nets $net -number_of_straps 1
+  set centre [expr {min(max($x, $edge), $bank_columns - $edge)}]
+  set net    [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+  add_pdn_stripe -grid top_grid -layer M9 -width $strap_width -spacing 1.0 -pitch 6.0 \
+    -offset [expr {$centre - $group_half}] -nets [list $net $net] -number_of_straps $strap_groups
   incr column
 }
 
@@ -61,9 +71,25 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 # Banks and map SRAMs
 # ----------------------------------------------------------------------
 
-define_pdn_grid -name bank_grid -voltage_domains CORE -macro -cells cpk_bank \
-  -halo {0 0 0 0}
-add_pdn_connect -grid bank_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+# Over each bank the M7 straps stand every 3 um, VSS on odd multiples of
+# 3 um and VDD on multiples of 6 um, again their own mirror image about
+# the middle of the bank columns. This doubles the joins to the bank's
+# M6 pins. The spine keeps the pitch above, since its M7 tracks are
+# counted for signals. The offset is from the bank's west edge.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "cpk_bank"} {
+    continue
+  }
+  set bank   [$inst getName]
+  set west   [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  set offset [expr {fmod(9.0 - fmod($west, 6.0), 6.0)}]
+  define_pdn_grid -name grid_$bank -voltage_domains CORE -macro -instances $bank \
+    -halo {0 0 0 0}
+  add_pdn_stripe -grid grid_$bank -layer M7 -width 0.544 -spacing 2.456 -pitch 6 \
+    -offset $offset -nets {VSS VDD}
+  add_pdn_connect -grid grid_$bank -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid grid_$bank -layers {M7 M8}
+}
 
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
   -cells fakeram_256x128 -halo {0.5 0.5 0.5 0.5}
