@@ -34,6 +34,9 @@ if {$::env(FLOW_STEP) eq "global"} {
 
   load_design 3_1_global
   set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # Port buffers
+  buffer_ports -inputs -outputs
   estimate_parasitics -placement
   repair_design
   detailed_placement
