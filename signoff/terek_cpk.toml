@@ -44,3 +44,20 @@ name = "cpk_bank"
 lef  = "build/flow/cpk_bank/views/cpk_bank.lef"
 gds  = "build/flow/cpk_bank/final/cpk_bank.gds"
 lib  = { slow = "build/flow/cpk_bank/views/cpk_bank_ss.lib", typical = "build/flow/cpk_bank/views/cpk_bank_tt.lib", fast = "build/flow/cpk_bank/views/cpk_bank_ff.lib" }
+
+# ----------------------------------------------------------------------
+# Scan and netlist exceptions
+# ----------------------------------------------------------------------
+
+# The RTL declares the chain ports and ties the top's own scan_out low
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awsize[0]", "m_axi_awsize[1]", "m_axi_awsize[2]", "m_axi_awburst[0]", "m_axi_awburst[1]",
+          "m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]", "m_axi_arburst[0]", "m_axi_arburst[1]"]
+reason = "every DRAM burst is INCR with 64-byte beats"
