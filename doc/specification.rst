@@ -688,7 +688,9 @@ Every flip-flop on ``clk_core`` and ``clk_mem`` is on a scan chain. Chains do
 not mix clocks and none ends on a synchronizer's first stage. Bank ``b`` owns
 chains ``2b`` and ``2b + 1``, chain 8 is the top's ``clk_core`` logic and
 chain 9 the top's ``clk_mem`` logic. Clock gates are ICG cells with the test
-enable on ``scan_en``. The TAP's flip-flops stay off the chains.
+enable on ``scan_en``. The TAP's flip-flops stay off the chains, because
+they are reset asynchronously by ``trst_n`` (IEEE 1149.1) and ASAP7's scan
+flip-flops have no asynchronous reset.
 
 MBIST runs March C- (six elements) twice, with a solid and a checkerboard
 background, on all 36 macros at ``clk_core`` speed, one controller per bank
