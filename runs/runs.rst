@@ -33,11 +33,16 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 20   terek_cpk  synthesis     b8a30c2   n/a     n/a      n/a      n/a       n/a  71,146   r09_victim_buffer.rst
 21   terek_cpk  placed        b8a30c2   +29.0   0        n/a      n/a       n/a  96,474   r09_victim_buffer.rst
 22   terek_cpk  clock tree    b8a30c2   -88.6   -491.2   +7.6     n/a       n/a  106,882  r09_victim_buffer.rst
+24   cpk_bank   sign-off      b8a30c2   -182.2  n/a      n/a      0         0    67,359   r11_bank_signoff.rst
+25   cpk_bank   routed        e6b0b46   +27.0   0        +1.1     0         0    65,843   r11_bank_signoff.rst
+26   cpk_bank   sign-off      e6b0b46   +44.9   0        +0.9     0         0    65,843   r11_bank_signoff.rst
+27   cpk_bank   routed        e6b0b46   +34.4   0        +1.2     0         0    68,591   r11_bank_signoff.rst
 ===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
 was not yet committed. A commit marked + had uncommitted RTL changes of
 the same hour on top. The hold column of routed runs gives the worse of SS
 and FF, and DRC is the router's own violation count. Placement timing uses ideal clocks, with the banks
-at the top represented by the placed bank's SS view. Cells at placement
+at the top represented by the placed bank's SS view. Sign-off rows give the command's worst
+slack over every mode at SS (setup) and FF (hold). Cells at placement
 include repair buffers, taps excluded.
