@@ -6,6 +6,9 @@
 include = ["signoff/terek_cpk.limits.toml", "signoff/terek_cpk.sources.toml"]
 design  = "design.json"
 
+# The top times 107,000 cells with the four banks by their views
+patience = 3
+
 [files]
 synth = "build/flow/terek_cpk/synth/synth.v"
 def   = "build/flow/terek_cpk/final/terek_cpk.def"
