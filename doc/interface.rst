@@ -41,7 +41,7 @@ scan_en         in    1      scan shift enable
 test_mode       in    1      1 in shift and mbist modes
 scan_in         in    10     chains 2b, 2b+1: bank b; 8: top clk_core;
                              9: top clk_mem
-scan_out        out   10     chain outputs
+scan_out        out   10     chain outputs, defined only while test_mode is 1
 tms, tdi        in    1      IEEE 1149.1 TAP inputs (tck)
 tdo             out   1      TAP output, changes on the falling tck edge
 ==============  ====  =====  =================================================
@@ -424,7 +424,7 @@ bist_fail             out    1
 scan_en               in     1
 scan_mode             in     1       the top's test_mode
 scan_in               in     2       the bank's two chains
-scan_out              out    2       the bank's two chains
+scan_out              out    2       the bank's two chains, defined only in test
 ====================  =====  ======  ========================================================
 
 The bank keeps these rules at its boundary.

@@ -692,6 +692,11 @@ enable on ``scan_en``. The TAP's flip-flops stay off the chains, because
 they are reset asynchronously by ``trst_n`` (IEEE 1149.1) and ASAP7's scan
 flip-flops have no asynchronous reset.
 
+A chain's last flip-flop may be one without a reset, so ``scan_out`` is
+defined only once a shift has loaded it while ``test_mode`` is 1. In functional
+mode it can be unknown after reset, and the integration must not read it
+there. The unknown-value checks judge it in shift alone.
+
 MBIST runs March C- (six elements) twice, with a solid and a checkerboard
 background, on all 36 macros at ``clk_core`` speed, one controller per bank
 and one at the top. A run takes 5,124 cycles. It starts on a rising
