@@ -269,7 +269,7 @@ $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb $(TOP_ROUTE_VIEWS) FORCE
 
 $(TOP)/5_2_route.spef: $(TOP)/5_2_route.stamp
 	$(TOP_ENV) FLOW_STEP=detail $(call layout,flow/terek_cpk/route.tcl,$(TOP)/logs/5_2_route.log)
-	@cat $(TOP)/reports/5_2_route.summary.rpt $(TOP)/reports/5_2_route.corners.rpt
+	@grep -E 'Completing 100%' $(TOP)/logs/5_2_route.log | tail -3
 
 $(TOP)/final.stamp: $(TOP)/5_2_route.spef $(TOP_ROUTE_VIEWS) FORCE
 	$(call stamp,$< $(TOP)/5_2_route.odb $(TOP_ROUTE_VIEWS) flow/terek_cpk/eco.tcl flow/terek_cpk/corners.tcl \
@@ -338,9 +338,14 @@ power-sources: $(TOP)/2_2_pdn.odb $(BANK)/views/cpk_bank.lef scripts/power_sourc
 
 picture: doc/layout.png
 
-doc/layout.png: export FLOW_TOP  = $(TOP)
-doc/layout.png: export FLOW_BANK = $(BANK)
-doc/layout.png: $(TOP)/3_2_place.odb $(BANK)/3_2_place.odb scripts/layout_picture.tcl
+PICTURE_TOP_DEF  ?= $(TOP)/3_2_place.def
+PICTURE_BANK_DEF ?= $(BANK)/3_2_place.def
+
+doc/layout.png: export FLOW_TOP      = $(TOP)
+doc/layout.png: export FLOW_BANK     = $(BANK)
+doc/layout.png: export FLOW_TOP_DEF  = $(PICTURE_TOP_DEF)
+doc/layout.png: export FLOW_BANK_DEF = $(PICTURE_BANK_DEF)
+doc/layout.png: $(PICTURE_TOP_DEF) $(PICTURE_BANK_DEF) scripts/layout_picture.tcl
 	$(call picture,scripts/layout_picture.tcl,$(BUILD)/picture.log,$(BUILD)/layout.png)
 	cp $(BUILD)/layout.png $@
 

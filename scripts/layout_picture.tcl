@@ -14,10 +14,10 @@ read_lef $lef_dir/fakeram7_256x32.lef
 # The top shows the banks as their abstracts
 if {$::env(FLOW_PICTURE_LEVEL) eq "top"} {
   read_lef $::env(FLOW_BANK)/views/cpk_bank.lef
-  read_def $::env(FLOW_TOP)/3_2_place.def
+  read_def $::env(FLOW_TOP_DEF)
   set resolution 1.0
 } else {
-  read_def $::env(FLOW_BANK)/3_2_place.def
+  read_def $::env(FLOW_BANK_DEF)
   set resolution 0.4
 }
 
