@@ -58,6 +58,11 @@ module cpk_tb_dram (
   int unsigned r_gap_pct      = 0;
   bit          interleave_ids = 0;
 
+  // Channels held off while set
+  bit          aw_hold        = 0;
+  bit          ar_hold        = 0;
+  bit          r_hold         = 0;
+
   // Random error rates in percent, by region
   int unsigned b_error_pct [5];
   int unsigned r_error_pct [5];
@@ -131,6 +136,7 @@ module cpk_tb_dram (
   function automatic void disarm();
     b_rules.delete();
     r_rules.delete();
+    poisoned.delete();
     for (int region = 0; region < 5; region++) begin
       b_error_pct[region] = 0;
       r_error_pct[region] = 0;
@@ -318,6 +324,24 @@ module cpk_tb_dram (
     logic [511:0] data [4];
   } read_burst_t;
 
+  // Write bursts carrying a beat that starts with one of these words get
+  // SLVERR, once each
+  int          poisoned[longint unsigned];
+
+  function automatic void arm_b_error_on_beat(logic [511:0] beat);
+    poisoned[beat[63:0]] = 1;
+  endfunction
+
+  function automatic bit take_poisoned(write_burst_t burst);
+    for (int index = 0; index < burst.beats && index < 4; index++) begin
+      if (burst.strobe[index] == '1 && poisoned.exists(burst.data[index][63:0])) begin
+        poisoned.delete(burst.data[index][63:0]);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   address_t     aw_queue[$];
   write_beat_t  w_queue[$];
   write_burst_t b_queue[16][$];
@@ -375,7 +399,7 @@ module cpk_tb_dram (
       if (current_write_beats == head.beats) begin
         void'(aw_queue.pop_front());
         current_write.due  = cycle + b_latency;
-        current_write.resp = take_b_error(head.region);
+        current_write.resp = take_poisoned(current_write) ? SLVERR : take_b_error(head.region);
         if (current_write.resp != OKAY) begin
           b_errors[head.region]++;
         end
@@ -564,7 +588,7 @@ module cpk_tb_dram (
         int eligible[$];
         chosen = -1;
         eligible.delete();
-        if ($urandom_range(99) >= r_gap_pct) begin
+        if (!r_hold && $urandom_range(99) >= r_gap_pct) begin
           if (!interleave_ids && r_locked_id >= 0) begin
             chosen = r_locked_id;
           end else begin
@@ -601,9 +625,9 @@ module cpk_tb_dram (
       end
 
       // Readies, never stalled in the first cycle after reset
-      awready    <= reset_seen || ($urandom_range(99) >= aw_stall_pct);
-      wready     <= reset_seen || ($urandom_range(99) >= w_stall_pct);
-      arready    <= reset_seen || ($urandom_range(99) >= ar_stall_pct);
+      awready    <= !aw_hold && (reset_seen || ($urandom_range(99) >= aw_stall_pct));
+      wready     <= !aw_hold && (reset_seen || ($urandom_range(99) >= w_stall_pct));
+      arready    <= !ar_hold && (reset_seen || ($urandom_range(99) >= ar_stall_pct));
       reset_seen = 0;
     end
   end

@@ -62,7 +62,7 @@ module tb_terek_cpk;
 
   logic         rst_core_n = 1'b0;
   logic         rst_mem_n  = 1'b0;
-  logic         trst_n     = 1'b0;
+  logic         trst_n     = 1'b1;
 
   logic [511:0] s_axis_cmp_tdata;
   logic [63:0]  s_axis_cmp_tkeep;
@@ -374,6 +374,8 @@ module tb_terek_cpk;
   endtask
 
   // The request port opens once the map is initialised; STATUS must say so
+  longint ready_cycles;
+
   task automatic wait_ready(string where);
     longint      start;
     logic [31:0] value;
@@ -385,7 +387,8 @@ module tb_terek_cpk;
         finish_run();
       end
     end
-    note($sformatf("%s: request port ready %0d cycles after reset", where, core_cycle - start));
+    ready_cycles = core_cycle - start;
+    note($sformatf("%s: request port ready %0d cycles after reset", where, ready_cycles));
     read_register(REG_STATUS, value);
     if (value[0] !== 1'b1) begin
       fail($sformatf("%s: STATUS %h once the request port is ready", where, value));
@@ -638,9 +641,14 @@ module tb_terek_cpk;
   // Power-up
   // ====================================================================
 
+  // trst_n starts high and falls after time 0, so the TAP's asynchronous
+  // reset sees an edge whatever the simulator's initial values are.
   task automatic power_up(bit tap_reset = 1);
+    real bound;
+
     rst_core_n  = 1'b0;
     rst_mem_n   = 1'b0;
+    #(core_period / 4.0);
     trst_n      = 1'b0;
     clocks_on   = 1'b1;
     #(minimum_reset_ns() * 2.0);
@@ -653,6 +661,13 @@ module tb_terek_cpk;
     #(mem_period * 3.0);
     rst_core_n = 1'b1;
     wait_ready("power-up");
+
+    // Initialisation time: 256 row writes, 4,096 W beats at 80% of the
+    // channel, and the last write response
+    bound = 256.0 + 4096.0 * mem_period / core_period / 0.8 + (u_dram.b_latency + 10) * mem_period / core_period;
+    if (ready_cycles > bound) begin
+      fail($sformatf("map initialisation took %0d cycles, bound %0.0f", ready_cycles, bound));
+    end
   endtask
 
   // ====================================================================
@@ -739,6 +754,212 @@ module tb_terek_cpk;
   endtask
 
   // ====================================================================
+  // Directed steps over slots, write tables and queues
+  // ====================================================================
+
+  bit fresh_taken[int];
+
+  // Steps that only wait for commits take write responses after 100
+  // clk_mem cycles instead of 1,000, which shortens their waits
+  localparam int B_LATENCY      = 1000;
+  localparam int FAST_B_LATENCY = 100;
+
+  // A page of `bank` that no earlier step has written
+  function automatic int fresh_page(int bank);
+    int page;
+    do begin
+      page = random_page_of_bank(bank);
+    end while (model.versions.exists(page) || fresh_taken.exists(page));
+    fresh_taken[page] = 1;
+    return page;
+  endfunction
+
+  // Map lines whose four pages are all unwritten. The four pages of a line
+  // share one map fill.
+  function automatic void fresh_lines(int count, ref int lines[$]);
+    int line;
+    lines.delete();
+    line = $urandom_range(PAGES / 4 - 1);
+    while (lines.size() < count) begin
+      line = (line + 1) % (PAGES / 4);
+      if (!line_in_use(line)) begin
+        lines.push_back(line);
+        for (int bank = 0; bank < 4; bank++) begin
+          fresh_taken[4 * line + bank] = 1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit line_in_use(int line);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (model.versions.exists(4 * line + bank) || fresh_taken.exists(4 * line + bank)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Tail images. A 300-byte tail never shares a slot, so every page opens
+  // an image and a bank's image count follows its page count. At 112 pages
+  // a bank the count passes 64 with every write-table entry in use, and an
+  // entry that compares against the wrong image then waits for ever.
+  // Before page 64 every other page overwrites one of eight pages, so live
+  // counts fall while new slots are cached. The remaining pages are new and
+  // are read back at the end.
+  task automatic tail_images();
+    int lines[$];
+
+    write_register(REG_FLUSH_CYCLES, 32'd300);
+    fresh_lines(88, lines);
+    for (int group = 0; group < 28; group++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int step = 0; step < 4; step++) begin
+          int position;
+          int line;
+          position = 4 * group + step;
+          if (position >= 64) begin
+            line = lines[position - 32];
+          end else if (position % 2 == 1) begin
+            line = lines[80 + (position / 2) % 8];
+          end else begin
+            line = lines[position / 2];
+          end
+          wait_stream_room(3);
+          void'(write_page(4 * line + bank, 300));
+        end
+      end
+    end
+    quiesce("tail images");
+
+    foreach (lines[index]) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        while (u_scoreboard.outstanding() > 24 || u_request.pending.size() > 2) begin
+          @(posedge clk_core);
+        end
+        u_request.read_page(4 * lines[index] + bank);
+      end
+    end
+    drain("tail images");
+    check_slot_zero("tail images");
+    write_register(REG_FLUSH_CYCLES, 32'd512);
+  endtask
+
+  // Tail slot 0. The first tail after reset opens slot 0, which is also the
+  // tail field of a page without a tail. Releasing such a page must not
+  // count slot 0 down, or the first tail is overwritten by the slot's next
+  // owner.
+  page_version slot_zero_pages[4];
+
+  task automatic tail_slot_zero();
+    int pages[4];
+    int lengths[3] = '{4096, 4096, 1024};
+
+    u_dram.b_latency = FAST_B_LATENCY;
+    write_register(REG_FLUSH_CYCLES, 32'd100);
+    for (int bank = 0; bank < 4; bank++) begin
+      slot_zero_pages[bank] = write_page(fresh_page(bank), 40 + $urandom_range(200));
+      pages[bank]           = fresh_page(bank);
+    end
+    foreach (lengths[index]) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        void'(write_page(pages[bank], lengths[index]));
+      end
+    end
+    quiesce("tail slot zero");
+
+    // New class 0 slots, one of which is slot 0 if it was freed
+    core_cycles(100);
+    for (int bank = 0; bank < 4; bank++) begin
+      void'(write_page(fresh_page(bank), 513 + $urandom_range(100)));
+    end
+    quiesce("tail slot zero reuse");
+    check_slot_zero("tail slot zero");
+    write_register(REG_FLUSH_CYCLES, 32'd512);
+    u_dram.b_latency = B_LATENCY;
+  endtask
+
+  task automatic check_slot_zero(string where);
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_read(slot_zero_pages[bank].page, slot_zero_pages[bank], where);
+    end
+  endtask
+
+  // DRAM channels held off until the queues in front of them fill. A 4 KB
+  // page read is 16 bursts, twice the AR queue.
+  task automatic held_channels();
+    page_version versions[$];
+    int          pages[$];
+
+    u_dram.b_latency = FAST_B_LATENCY;
+    for (int bank = 0; bank < 4; bank++) begin
+      pages.push_back(fresh_page(bank));
+      void'(write_page(pages[bank], 4096));
+    end
+    quiesce("held channels set-up");
+
+    u_dram.ar_hold = 1;
+    foreach (pages[index]) begin
+      u_request.read_page(pages[index]);
+    end
+    repeat (300) @(posedge clk_mem);
+    u_dram.ar_hold = 0;
+    repeat (60) @(posedge clk_mem);
+    u_dram.r_hold = 1;
+    repeat (300) @(posedge clk_mem);
+    u_dram.r_hold = 0;
+    drain("held AR and R");
+
+    u_dram.aw_hold = 1;
+    foreach (pages[index]) begin
+      versions.push_back(write_page(pages[index], 1024 + $urandom_range(1000)));
+    end
+    repeat (300) @(posedge clk_mem);
+    u_dram.aw_hold = 0;
+    quiesce("held AW and W");
+    foreach (versions[index]) begin
+      u_request.read_page(versions[index].page);
+    end
+    drain("held AW and W");
+    u_dram.b_latency = B_LATENCY;
+  endtask
+
+  // Body write errors beside waiting tails. Each page with a 300-byte tail
+  // is followed by one whose body write fails, and its image is closed only
+  // by the next tail, after that failure. The two laps of the write table
+  // are one entry apart, so every entry waits beside a failure once. Only
+  // the failing pages may abort.
+  task automatic errors_beside_tails();
+    int lines[$];
+
+    write_register(REG_FLUSH_CYCLES, 32'd300);
+    fresh_lines(16, lines);
+    for (int position = 0; position < 97; position++) begin
+      bit failing;
+      failing = (position < 48) ? (position % 2 == 1) : (position > 48 && position % 2 == 0);
+      for (int bank = 0; bank < 4; bank++) begin
+        int page;
+        page = 4 * lines[(failing ? 8 : 0) + position % 8] + bank;
+        wait_stream_room(3);
+        if (failing) begin
+          page_version version;
+          version = model.new_version(page, 512);
+          u_dram.arm_b_error_on_beat(version.beat(0));
+          u_stream.send(version);
+          model.mark_aborted(version);
+        end else begin
+          void'(write_page(page, 300));
+        end
+      end
+    end
+    quiesce("errors beside tails");
+    if (u_dram.poisoned.size() != 0) begin
+      fail($sformatf("%0d failing body bursts never written", u_dram.poisoned.size()));
+    end
+    write_register(REG_FLUSH_CYCLES, 32'd512);
+  endtask
+
+  // ====================================================================
   // basic: registers, unmapped reads and random traffic under back-pressure
   // ====================================================================
 
@@ -777,6 +998,8 @@ module tb_terek_cpk;
       u_request.read_page($urandom_range(PAGES - 1));
     end
     drain("unmapped reads");
+    tail_slot_zero();
+    tail_images();
 
     // Random traffic with back-pressure on every channel
     build_page_set(page_set, 48);
@@ -785,6 +1008,7 @@ module tb_terek_cpk;
     quiesce("random traffic");
     audit("random traffic", 4, long_run ? 100 : 16);
     set_back_pressure(0);
+    held_channels();
 
     // Counter clears at a quiet point, one counter and then all of them
     read_register(REG_PAGES_COMMITTED, value);
@@ -809,6 +1033,7 @@ module tb_terek_cpk;
     end
 
     hazards();
+    check_slot_zero("end of basic");
   endtask
 
   // R3: a read held by read-stream back-pressure while its page is
@@ -820,6 +1045,7 @@ module tb_terek_cpk;
     int          churn_pages[$];
     logic [31:0] value;
 
+    u_dram.b_latency = FAST_B_LATENCY;
     page        = random_page_of_bank(1);
     old_version = write_page(page, 2600);
     quiesce("hold set-up");
@@ -831,7 +1057,7 @@ module tb_terek_cpk;
     new_version = write_page(page, 1900);
     churn(1, 8, churn_pages);
     u_stream.wait_idle();
-    core_cycles(2500);
+    core_cycles(1000);
     u_monitor.hold = 0;
     drain("held read");
     if (u_scoreboard.last_version != old_version) begin
@@ -840,6 +1066,7 @@ module tb_terek_cpk;
     expect_read(page, new_version, "after held read");
     quiesce("held read");
     audit("held read", 2, 8);
+    u_dram.b_latency = B_LATENCY;
     result = new_version;
   endtask
 
@@ -859,6 +1086,7 @@ module tb_terek_cpk;
     page_version versions[$];
 
     rounds = long_run ? 4 : 1;
+    u_dram.b_latency = FAST_B_LATENCY;
     write_register(REG_FLUSH_CYCLES, 32'd200);
 
     // R1: two pages with tails in one tail slot, one of them overwritten
@@ -895,7 +1123,7 @@ module tb_terek_cpk;
 
     // Case 1: a version with a tail, then a newer one without, while the
     // tail waits far longer than the body's write response
-    write_register(REG_FLUSH_CYCLES, 32'd2500);
+    write_register(REG_FLUSH_CYCLES, 32'd600);
     for (int round = 0; round < rounds; round++) begin
       int          page;
       page_version newer;
@@ -953,6 +1181,7 @@ module tb_terek_cpk;
     set_back_pressure(0);
     quiesce("evictions");
     audit("evictions", 2, long_run ? 100 : 24);
+    u_dram.b_latency = B_LATENCY;
   endtask
 
   // ====================================================================
@@ -973,6 +1202,7 @@ module tb_terek_cpk;
 
     if (!$value$plusargs("writes=%d", random_writes)) random_writes = long_run ? 160 : 8;
     power_up();
+    u_dram.b_latency = FAST_B_LATENCY;
     write_register(REG_FLUSH_CYCLES, 32'd200);
     page = random_page_of_bank(0);
     base = write_page(page, 2500);
@@ -1002,6 +1232,7 @@ module tb_terek_cpk;
     churn(0, long_run ? 60 : 8, churn_pages);
     quiesce("abort churn");
     audit("abort then newer version", 2, long_run ? 100 : 16);
+    errors_beside_tails();
 
     // Read errors mark the packet with kind 1 from the failing beat on
     u_scoreboard.errors_possible = 1;
@@ -1056,6 +1287,8 @@ module tb_terek_cpk;
     update_meta_expectation();
     quiesce("after random errors");
 
+    // The memory resets below must land while write responses are due
+    u_dram.b_latency = B_LATENCY;
     memory_reset_cases();
     if (!long_run) begin
       resets();
@@ -1304,11 +1537,13 @@ module tb_terek_cpk;
     note($sformatf("commit of a lone 512 B page seen %0d cycles after its last beat", core_cycle - sent_at));
 
     // Pages 0..page_count-1, every bank in turn, 256 B each (a tail and no body)
+    u_dram.b_latency = FAST_B_LATENCY;
     for (int page = 0; page < page_count; page++) begin
       wait_stream_room(4);
       void'(write_page(page, 256));
     end
     quiesce("eviction set-up");
+    u_dram.b_latency = B_LATENCY;
 
     // Overwrites paced at one page every 8 cycles, so each bank sees one
     // every 32; the stream must never be held for lack of page credits
@@ -1332,7 +1567,7 @@ module tb_terek_cpk;
                      u_stream.held_cycles));
     end
     quiesce("evictions");
-    audit("evictions", 2, 8);
+    audit("evictions", 2);
 
     tap_and_mbist();
   endtask
@@ -1340,6 +1575,8 @@ module tb_terek_cpk;
   // ====================================================================
   // jtag: power-up with tck stopped, TAP registers, MBIST
   // ====================================================================
+
+  localparam int MARCH_CYCLES = 5124;
 
   task automatic read_mbist_status(output logic [4:0] done, output logic [4:0] failed);
     logic [63:0] data;
@@ -1383,6 +1620,7 @@ module tb_terek_cpk;
     logic [4:0]  done;
     logic [4:0]  failed;
     longint      bist_cycles;
+    longint      request_cycle;
     page_version first_page;
 
     // trst_n alone resets the TAP with tck still stopped, and IDCODE is
@@ -1408,10 +1646,20 @@ module tb_terek_cpk;
     read_mbist_status(done, failed);
     if (done != 5'h00 || failed != 5'h00) fail($sformatf("MBIST status %b %b before any run", done, failed));
 
-    // MBIST of all 36 macros
-    test_mode = 1'b1;
+    // MBIST of all 36 macros. A run takes 5,124 cycles, so no controller
+    // may be done before that.
+    test_mode     = 1'b1;
+    request_cycle = core_cycle;
     set_mbist_run(1'b1);
+    read_mbist_status(done, failed);
+    if (done != 5'h00) begin
+      fail($sformatf("MBIST done %b %0d cycles after the run request", done, core_cycle - request_cycle));
+    end
     wait_mbist("MBIST", bist_cycles);
+    if (core_cycle - request_cycle < MARCH_CYCLES) begin
+      fail($sformatf("MBIST done %0d cycles after the run request, a run takes %0d",
+                     core_cycle - request_cycle, MARCH_CYCLES));
+    end
     set_mbist_run(1'b0);
 
     // Core reset during BIST, the run request left high across it. The wait
