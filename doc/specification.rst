@@ -148,6 +148,11 @@ unmapped. Free lists restart from empty with the bump counters at 0, and no
 live count is read from DRAM for a newly opened tail slot, so nothing else in
 DRAM needs to be rebuilt.
 
+The testbench measures 7,437 ``clk_core`` cycles from the end of reset to
+``STATUS[0]`` and bounds it at 7,918 (6.5% more), so that a slower
+initialisation shows as a failure. The bound is the testbench's own and not
+a limit of the design.
+
 Traffic in flight is handled as follows. A page cut on the compressor stream
 is not stored, and its remaining beats are discarded up to the next beat with
 the first-beat marker. A read packet cut on the read stream ends without
@@ -856,7 +861,8 @@ column names the review findings each covers.
      - R8, R13, S6, TAP, MBIST
 
 The DRAM model of the testbench answers writes 1,000 ``clk_mem`` cycles after
-the last W beat and stores the data only with an OKAY response. It returns
+the last W beat, or 100 in the directed steps that only wait for commits, and
+stores the data only with an OKAY response. It returns
 read data 40 ``clk_mem`` cycles after the AR, and checks every AXI rule of the
 port (stable payload, burst size and length, no 256 B crossing, ``wlast``, IDs
 and regions, no valid in reset). A read accepted in cycle ``r`` may return the
