@@ -45,7 +45,6 @@ set clock_net    [$block findNet clk_core]
 set port_box     [[$block findBTerm clk_core] getBBox]
 set port_x       [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set port_y       [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-set spine_middle [expr {($spine_west + $spine_east) / 2}]
 set hand_cells   {}
 
 # Register tree inputs, before the banks join the port's net
@@ -114,10 +113,11 @@ foreach iterm $bank_clocks {
 # ----------------------------------------------------------------------
 
 # The registers go after the banks' pins by the median late clock
-# arrival at the routed bank's registers (SS), so that the top's and the
-# banks' registers are clocked together. The delay sits in front of the
-# tree's root, where every register-to-register path shares it.
-set bank_register_latency 340.0
+# arrival at the routed bank's registers (SS), which the bank's views
+# stage measures, so that the top's and the banks' registers are clocked
+# together. The delay sits in front of the tree's root, where every
+# register-to-register path shares it.
+source $::env(FLOW_BANK_CLOCK)
 set bank_latest [tcl::mathfunc::max {*}[lmap iterm $bank_clocks \
   {get_property [get_pins [[$iterm getInst] getName]/clk_core] arrival_max_rise}]]
 set register_target [expr {$bank_latest + $bank_register_latency}]

@@ -7,9 +7,8 @@
 # Corners
 # ----------------------------------------------------------------------
 
-# Setup is repaired at SS and hold at SS and FF. The banks' fast view is
-# used where it has been written; until then the fast corner times the
-# banks by their slow view, so hold at the bank pins is an estimate.
+# Setup is repaired at SS and hold at SS and FF, with the banks' view of
+# each corner.
 set route_corners {slow SS fast FF}
 set route_iterations 64
 
@@ -25,13 +24,7 @@ foreach tag $vt_tags {
 proc read_bank_corners {} {
   read_lef $::env(FLOW_BANK_LEF)
   read_liberty -corner slow $::env(FLOW_BANK_LIB)
-  set fast_view $::env(FLOW_BANK_LIB)
-  if {[info exists ::env(FLOW_BANK_FAST_LIB)] && [file exists $::env(FLOW_BANK_FAST_LIB)]} {
-    set fast_view $::env(FLOW_BANK_FAST_LIB)
-  } else {
-    puts "bank fast view missing: the fast corner times the banks by [file tail $fast_view]"
-  }
-  read_liberty -corner fast $fast_view
+  read_liberty -corner fast $::env(FLOW_BANK_FAST_LIB)
 }
 
 proc load_corners {stage} {
@@ -41,6 +34,7 @@ proc load_corners {stage} {
   load_stage $stage
   read_constraints $::env(FLOW_SDC)
   set_flow_dont_use
+  aim_timing
 }
 
 # ----------------------------------------------------------------------
@@ -63,14 +57,18 @@ proc set_mode {mode} {
   }
 }
 
-# Setup in func and mbist, then hold in both. Shift mode is left out:
-# its hold checks are func's, since the scan inputs are timed in every
-# mode, and its setup runs at 10 ns.
-proc repair_modes {hold_margin} {
+# Setup in func and mbist mode
+proc repair_setup_modes {} {
   set_mode mbist
   repair_timing -setup
   set_mode func
   repair_timing -setup
+}
+
+# Hold in mbist and func mode. Shift mode is left out: its hold checks
+# are func's, since the scan inputs are timed in every mode, and its
+# setup runs at 10 ns.
+proc repair_hold_modes {hold_margin} {
   set_mode mbist
   repair_timing -hold -hold_margin $hold_margin
   set_mode func

@@ -1,22 +1,22 @@
 # ----------------------------------------------------------------------
 # eco.tcl
-# Last timing repair on the routed top, final views
+# Last timing repair on the routed top, fill, final views
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 set clock_tree_built 1
-set hold_margin 0
+set hold_margin 0.0
 
-load_corners 5_3_fill
+load_corners 5_2_route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner [dict keys $route_corners] {
-  read_spef -corner $corner $out_dir/5_3_fill.spef
+  read_spef -corner $corner $out_dir/5_2_route.spef
 }
 
-# Every mode at both corners, as the stage found it
+# Every mode at both corners, shift's setup aside, which runs at 10 ns
 proc mode_slacks {} {
   global route_corners mode_cases
   set slacks {}
@@ -24,7 +24,6 @@ proc mode_slacks {} {
     set_mode $mode
     foreach corner [dict keys $route_corners] {
       set hold [format %.1f [worst_slack -min -corner $corner]]
-      # Shift runs at 10 ns, so its setup at func's clocks means nothing
       set setup n/a
       if {$mode ne "shift"} {
         set setup [format %.1f [worst_slack -max -corner $corner]]
@@ -37,74 +36,47 @@ proc mode_slacks {} {
   return $slacks
 }
 
-set failing 0
-foreach {mode corner setup hold} [mode_slacks] {
-  if {($setup ne "n/a" && $setup < 0) || $hold < 0} {
-    incr failing
+proc failing {slacks} {
+  set count 0
+  foreach {mode corner setup hold} $slacks {
+    if {($setup ne "n/a" && $setup < 0) || $hold < 0} {
+      incr count
+    }
   }
+  return $count
 }
 
 # ----------------------------------------------------------------------
-# Repair round
+# Repair rounds
 # ----------------------------------------------------------------------
 
-# Only cells that repair adds or changes move. The nets on every pin of
-# an added, resized or moved cell lose their wires and are routed again.
-if {$failing > 0} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# Each round repairs on the extracted wires, routes the changed nets and
+# extracts again; mbist first, so that func's own round comes last.
+set route_args [list -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+  -droute_end_iter $route_iterations]
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+if {[failing [mode_slacks]] > 0} {
+  foreach mode {mbist func} {
+    set_mode $mode
+    repair_routed $hold_margin $route_args $extract_args
   }
-
-  remove_fillers
-  global_route -start_incremental
-  repair_modes $hold_margin
-  detailed_placement
-  check_placement -verbose
-
-  set touched [dict create]
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: $changed cells added or changed, [dict size $touched] nets routed again"
-
-  global_route -end_incremental -verbose
-  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-    -droute_end_iter $route_iterations -verbose 1 \
-    -output_drc $out_dir/reports/6_eco.drc.rpt
   set violations [detailed_route_num_drvs]
   if {$violations > 0} {
-    flow_fail "ECO route left $violations violations (see reports/6_eco.drc.rpt)"
+    flow_fail "the ECO's routing left $violations violations"
   }
-
-  filler_placement $filler_cells
-  global_connect
-  check_placement -verbose
 }
 
 # ----------------------------------------------------------------------
-# Final views
+# Fill and final views
 # ----------------------------------------------------------------------
 
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies $out_dir/reports
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
 file mkdir $out_dir/final
 write_db      $out_dir/6_final.odb
 write_def     $out_dir/final/terek_cpk.def
@@ -115,7 +87,6 @@ foreach corner [dict keys $route_corners] {
   read_spef -corner $corner $out_dir/final/terek_cpk.spef
 }
 
-check_supplies $out_dir/reports
 report_stage_timing 6_final
 set channel [open $out_dir/reports/6_final.modes.rpt w]
 foreach {mode corner setup hold} [mode_slacks] {

@@ -18,6 +18,32 @@ set outline [list \
 initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $outline
 source $platform_dir/openRoad/make_tracks.tcl
 
+# The notch is covered by obstructions on every layer, which the pins on
+# its inner edges touched: the router counted each as a short. On the
+# pins' layers the obstructions now stand 0.08 um off those edges, more
+# than the end-of-line keep-out (0.048) and corner spacing (0.075) of the
+# pin layers. The gap runs across the pins' own direction, so no wire of
+# that layer fits in it.
+set notch_gap [ord::microns_to_dbu 0.08]
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  set box   [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  if {[$layer getName] in {M4 M6}} {
+    set x0 [expr {$x0 + $notch_gap}]
+  } elseif {[$layer getName] in {M5 M7}} {
+    set y0 [expr {$y0 + $notch_gap}]
+  } else {
+    continue
+  }
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  odb::dbObstruction_destroy $obstruction
+  odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+}
+
 # ----------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------
@@ -106,6 +132,11 @@ swap_scan_flops $scan_excluded
 # budget goes on wire across the hub. The flops are grouped after
 # their scan swap, which makes them anew.
 add_region axi_registers {u_mem_arbiter.u_axi_master.*} 0 0 $axi_strip $row_pitch
+foreach {name pattern box} $spine_stages {
+  if {[add_region $name $pattern {*}$box] == 0} {
+    error "region $name holds no cells"
+  }
+}
 
 check_macros
 finish_checks

@@ -22,8 +22,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.8 -offset 1.2
+# The first M5 pair stands 1 um in from the west edge. At 0.3 um its via
+# stacks to the rails came within the end-of-line keep-out of the DRAM
+# port pins, which reach 0.4 um into the die on M4.
+add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 1.0
+# M6 pairs stand 2.4 um off the banks' top edges (y = 183.6, 375.6 and
+# 567.6, all 1.2 + k x 4.8 before). On those edges their vias to the M7
+# straps stood next to the bank grids' vias to the banks' M6 pins, and
+# the router found 192 V6 cut spacing faults that it could not move.
+add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.8 -offset 3.6
 
 # ----------------------------------------------------------------------
 # Straps over the whole L

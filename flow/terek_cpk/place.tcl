@@ -37,8 +37,13 @@ if {$::env(FLOW_STEP) eq "global"} {
 
   # Port buffers
   buffer_ports -inputs -outputs
+  # Repeaters at most 100 um apart. The estimates time every wire on the
+  # platform's average layer, but the routes put many of the long spine
+  # nets on M2 and M3: with the repair left to the estimates, bank
+  # outputs drove 70 to 90 fF of routed wire with 600 to 700 ps slews,
+  # and the routed top missed setup by 1.2 ns where placement had met.
   estimate_parasitics -placement
-  repair_design
+  repair_design -max_wire_length 100
   detailed_placement
   estimate_parasitics -placement
   repair_timing -setup -skip_last_gasp

@@ -13,15 +13,13 @@ set clock_tree_built 1
 # Routing settings
 # ----------------------------------------------------------------------
 
-# Over the banks only M7 is free, and the spine carries the long
-# vertical runs on M3, M5 and M7, so the upper layers keep the smaller
-# reserve that the bank needed on M5 and M6.
-set route_adjustments {M2-M4 0.25 M5-M7 0.15}
-
-# Hold is repaired to within half a picosecond here. At a margin of zero
-# and above the repair also pads ends that already meet, which cost 8,700
-# buffers; the ECO closes hold on the extracted wires.
-set hold_margin -0.5
+# The reserve kept for detailed routing is smaller than the bank's (0.25
+# on M2 to M4, 0.15 above). The top's overflow lies at the banks' port
+# edges where the buses of two banks meet (bank 1 under bank 0, bank 3
+# under bank 2), and with the bank's reserve the router counted 26,909
+# edges over while only 25 gcell edges lacked free tracks.
+set route_adjustments {M2-M4 0.15 M5-M7 0.10}
+set overflow_limit    1000
 
 # ----------------------------------------------------------------------
 # Spine use and overflow
@@ -106,31 +104,21 @@ if {$::env(FLOW_STEP) eq "global"} {
   file delete $congestion
   global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $congestion
-  puts "overflow before repair: [overflow_count $congestion]"
 
-  estimate_parasitics -global_routing
-  report_stage_timing 5_1_grt_before_repair
-  report_corners 5_1_grt_before_repair
-
-  # --------------------------------------------------------------------
-  # Repair on global-route parasitics
-  # --------------------------------------------------------------------
-
-  # The repaired design is routed again in full. Updated incrementally,
-  # the routes of the new cells were left out and the overflow rose from
-  # 6,900 to 210,000.
-  repair_design
-  repair_modes $hold_margin
-  detailed_placement
-  check_placement -verbose
-  file delete $congestion
-  global_route -congestion_iterations 50 -verbose -allow_congestion \
-    -congestion_report_file $congestion
+  # Detailed routing starts on up to a few hundred gcell edges one track
+  # over (40 to 270 in the last runs, all at the banks' port edges).
   set overflow [overflow_count $congestion]
-  puts "overflow after repair: $overflow"
-  if {$overflow > 0} {
+  puts "overflow: $overflow"
+  if {$overflow > $overflow_limit} {
     flow_fail "global route left $overflow gcell edges over capacity (see $congestion)"
   }
+
+  # Nothing is repaired on the global routes. Their parasitics put slews
+  # of up to 1.7 ns on nets into the banks' pins and clocked the W FIFO's
+  # gated subtrees up to 500 ps late against the placement estimates.
+  # Repair on them added 12,000 to 130,000 cells at the banks' port edges,
+  # and the overflow rose from 40 to 6,773 or more. Timing is judged and
+  # repaired on the extracted wires by the ECO stage.
   report_spine_use $out_dir/reports/5_1_grt.spine.rpt
 
   global_connect
@@ -146,8 +134,13 @@ if {$::env(FLOW_STEP) eq "global"} {
   # Detailed route
   # --------------------------------------------------------------------
 
-  load_corners 5_1_grt
-  set_propagated_clock [all_clocks]
+  # The router runs without the constraints. With them and both corners
+  # loaded it stalled between 800 and 1,200 violations (mostly M7 shorts)
+  # for eleven iterations; on the same global routes without them three
+  # iterations left 2 violations.
+  read_kit_views
+  read_bank_views
+  load_stage 5_1_grt
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
   detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
@@ -160,25 +153,8 @@ if {$::env(FLOW_STEP) eq "global"} {
     finish_checks
   }
 
-  # --------------------------------------------------------------------
-  # Fill and routed timing
-  # --------------------------------------------------------------------
-
-  filler_placement $filler_cells
-  global_connect
-  check_placement -verbose
-  check_supplies $out_dir/reports
-
-  # The database and DEF are written before extraction, which drops the
-  # router's patches. Timing is read back from the written SPEF.
-  write_db  $out_dir/5_3_fill.odb
-  write_def $out_dir/5_3_fill.def
+  # The ECO stage times the routed design from this SPEF at both corners.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/5_3_fill.spef
-  foreach corner [dict keys $route_corners] {
-    read_spef -corner $corner $out_dir/5_3_fill.spef
-  }
-  report_stage_timing 5_3_fill
-  report_corners 5_3_fill
+  write_spef $out_dir/5_2_route.spef
   finish_checks
 }

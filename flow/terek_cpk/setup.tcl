@@ -9,6 +9,9 @@ source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/pins.tcl
 source $flow_dir/lib/macros.tcl
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
 
 set design terek_cpk
 
@@ -78,6 +81,28 @@ set axi_strip      20.0
 set macro_halo     0.540
 
 # ----------------------------------------------------------------------
+# Spine stages
+# ----------------------------------------------------------------------
+
+# The three broadcast stages each drive all four banks, whose pins for a
+# bus lie one row pitch apart on alternate sides of the spine. Each stage
+# is held where its farthest two banks are equally far, about 260 um,
+# against 330 to 415 um where the placer put them. The write root and
+# the read data stage stand in the middle of the spine, so that the
+# buses run down its middle and turn to the banks only at their pins:
+# held against the spine's east edge, the write root's wires to bank 3
+# ran along bank 2's pins and overflowed them. The request stage stands
+# nearer the west side, towards the map cache that feeds it.
+set spine_middle [expr {($spine_west + $spine_east) / 2}]
+set spine_stages [list \
+  breq_stage {u_breq_stage.*} \
+    [list [expr {$spine_west + 16}] [expr {$row_pitch + 40}] [expr {$spine_west + 40}] [expr {$row_pitch + 90}]] \
+  wr_root    {u_wr_root.*} \
+    [list [expr {$spine_middle - 20}] [expr {1.75 * $row_pitch - 15}] [expr {$spine_middle + 20}] [expr {1.75 * $row_pitch + 15}]] \
+  r_stage    {u_r_stage.*} \
+    [list [expr {$spine_middle - 20}] [expr {$row_pitch - 15}] [expr {$spine_middle + 20}] [expr {$row_pitch + 15}]]]
+
+# ----------------------------------------------------------------------
 # Layers and pins
 # ----------------------------------------------------------------------
 
@@ -124,6 +149,17 @@ proc read_bank_views {} {
   read_liberty $::env(FLOW_BANK_LIB)
 }
 
+# Timing aims at the sign-off timer where the layout tool needs telling.
+# Tie cells are freed for repair at the top, whose constants (the banks'
+# identities among them) reach across the die: with one tie cell a net,
+# their loads saw slews over 4 ns.
+proc aim_timing {} {
+  if {[llength [info procs aim_at_signoff]] > 0} {
+    aim_at_signoff
+  }
+  unset_dont_use [get_lib_cells {*/TIEHIx1_ASAP7_75t_R */TIELOx1_ASAP7_75t_R}]
+}
+
 proc load_netlist {} {
   global design
   read_kit_views
@@ -132,6 +168,7 @@ proc load_netlist {} {
   link_design $design
   read_constraints $::env(FLOW_SDC)
   set_flow_dont_use
+  aim_timing
 }
 
 proc load_design {stage} {
@@ -140,4 +177,5 @@ proc load_design {stage} {
   load_stage $stage
   read_constraints $::env(FLOW_SDC)
   set_flow_dont_use
+  aim_timing
 }
