@@ -9,16 +9,16 @@
 FLATIR_OUT     := build/flatir
 FLATIR_THREADS ?= 2
 
-.PHONY: flat-timing flat-timing-bad ir-combined ir-combined-bad
+.PHONY: flat-timing flat-timing-bad ir-combined ir-combined-bad ir-combined-bad-run
 
-flat-timing flat-timing-bad ir-combined ir-combined-bad: THREADS = $(FLATIR_THREADS)
+flat-timing flat-timing-bad ir-combined ir-combined-bad-run: THREADS = $(FLATIR_THREADS)
 
 # ----------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------
 
 # FLAT_LEVEL=cpk_bank times the routed bank alone against its own SDC,
-# which must give the bank's own routed figures.
+# which checks the script against the bank's own routed figures.
 FLAT_LEVEL   ?= terek_cpk
 FLAT_MODES   ?= func shift mbist
 FLAT_CORNERS ?= slow fast
@@ -111,6 +111,5 @@ ir-combined-bad:
 	done
 	@echo "combined IR failed four times the power on both rails"
 
-.PHONY: ir-combined-bad-run
 ir-combined-bad-run:
 	$(call ir_sessions,tests/cases/ir_power_scaled.tcl,_bad)
