@@ -22,6 +22,7 @@ module mbist_bank_tb;
 
   logic clk_core = 1'b0;
   logic rst_core_n;
+  logic scan_mode;
   logic bist_run;
   logic bist_done;
   logic bist_fail;
@@ -96,7 +97,7 @@ module mbist_bank_tb;
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
     .scan_en            (1'b0),
-    .scan_mode          (1'b1),
+    .scan_mode          (scan_mode),
     .scan_in            ('0),
     .scan_out           ()
   );
@@ -130,12 +131,21 @@ module mbist_bank_tb;
   initial begin
     $timeformat(-9, 1, " ns", 0);
     rst_core_n = 1'b0;
+    scan_mode  = 1'b0;
     bist_run   = 1'b0;
     repeat (RESET_CYCLES) @(posedge clk_core);
     @(negedge clk_core);
     rst_core_n = 1'b1;
 
     check_status(IDLE_CYCLES, 1'b0, 1'b0, "idle after reset");
+
+    // A request outside the mbist mode starts nothing
+    bist_run = 1'b1;
+    check_status(RUN_LIMIT, 1'b0, 1'b0, "run request with scan_mode 0");
+    bist_run = 1'b0;
+    check_status(IDLE_CYCLES, 1'b0, 1'b0, "request dropped");
+    scan_mode = 1'b1;
+    check_status(IDLE_CYCLES, 1'b0, 1'b0, "mbist mode, no request");
 
     // The run starts at the first rising edge that sees bist_run high and
     // takes RUN_CYCLES edges from there to the one that sets bist_done

@@ -20,6 +20,7 @@ module mbist_top_tb;
   localparam int          RUN_CYCLES = 5124;
   localparam int          POLL_IDLE  = 20;
   localparam realtime     RUN_LIMIT  = 4 * RUN_CYCLES * CORE_PERIOD;
+  localparam int          MODE_WAIT  = int'(1.25 * RUN_CYCLES * CORE_PERIOD / TCK_PERIOD);
 
   logic clk_core = 1'b0;
   logic clk_mem  = 1'b0;
@@ -27,6 +28,7 @@ module mbist_top_tb;
   logic rst_core_n;
   logic rst_mem_n;
   logic trst_n;
+  logic test_mode;
   logic tms;
   logic tdi;
   logic tdo;
@@ -39,8 +41,8 @@ module mbist_top_tb;
   // Design
   // ====================================================================
 
-  // The mbist mode: test_mode 1, scan_en 0, both functional clocks
-  // running, the stream, request and DRAM ports idle
+  // Both functional clocks run, scan_en is 0, and the stream, request
+  // and DRAM ports are idle
   terek_cpk dut (
     .clk_core          (clk_core),
     .clk_mem           (clk_mem),
@@ -93,7 +95,7 @@ module mbist_top_tb;
     .m_axi_rvalid      (1'b0),
     .m_axi_rready      (),
     .scan_en           (1'b0),
-    .test_mode         (1'b1),
+    .test_mode         (test_mode),
     .scan_in           ('0),
     .scan_out          (),
     .tms               (tms),
@@ -136,6 +138,7 @@ module mbist_top_tb;
     rst_core_n = 1'b0;
     rst_mem_n  = 1'b0;
     trst_n     = 1'b0;
+    test_mode  = 1'b0;
     #(RESET_TIME);
     @(negedge clk_mem);
     rst_mem_n = 1'b1;
@@ -157,7 +160,20 @@ module mbist_top_tb;
       error("status not clear before the run");
     end
 
-    // Counting starts before the run request can reach the controllers
+    // A request in the func mode starts nothing
+    jtag.write_run(1'b1);
+    jtag.idle(MODE_WAIT);
+    jtag.read_status(done, fail);
+    $display("status after a request with test_mode 0: done %b fail %b", done, fail);
+    if (done !== 5'b0 || fail !== 5'b0) begin
+      error("a controller ran with test_mode 0");
+    end
+    jtag.write_run(1'b0);
+
+    // The mbist mode. Counting starts before the run request can reach
+    // the controllers.
+    @(negedge clk_core);
+    test_mode              = 1'b1;
     mbist_census::counting = 1'b1;
     jtag.write_run(1'b1);
     start_cycle = core_cycle;

@@ -138,7 +138,8 @@ module xcheck_bank_tb;
     if (checking) begin
       cycle++;
 
-      // Control outputs
+      // Control outputs. scan_out is defined only in test mode, which the
+      // scan shift check covers, so it is not judged here.
       monitor.sample("wr_row_credit", $isunknown(wr_row_credit), cycle);
       monitor.sample("wr_page_credit", $isunknown(wr_page_credit), cycle);
       monitor.sample("mem_aw_valid", $isunknown(mem_aw_valid), cycle);
@@ -154,7 +155,6 @@ module xcheck_bank_tb;
       monitor.sample("cfg_evt_retry", $isunknown(cfg_evt_retry), cycle);
       monitor.sample("bist_done", $isunknown(bist_done), cycle);
       monitor.sample("bist_fail", $isunknown(bist_fail), cycle);
-      monitor.sample("scan_out", $isunknown(scan_out), cycle);
 
       // Data outputs while their valid is 1
       if (mem_aw_valid === 1'b1) begin

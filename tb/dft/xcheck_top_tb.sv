@@ -219,7 +219,8 @@ module xcheck_top_tb;
   // ====================================================================
 
   // Data outputs are judged only while their valid is 1. Every other
-  // output must be known in every cycle after reset.
+  // output must be known in every cycle after reset, but scan_out, which
+  // is defined only in test mode and judged by the scan shift check.
   xcheck_monitor monitor ();
 
   bit checking = 1'b0;
@@ -233,7 +234,6 @@ module xcheck_top_tb;
       monitor.sample("s_axis_cmp_tready", $isunknown(s_axis_cmp_tready), core_cycle);
       monitor.sample("req_ready", $isunknown(req_ready), core_cycle);
       monitor.sample("m_axis_rd_tvalid", $isunknown(m_axis_rd_tvalid), core_cycle);
-      monitor.sample("scan_out", $isunknown(scan_out), core_cycle);
       if (m_axis_rd_tvalid === 1'b1) begin
         monitor.sample("m_axis_rd_tdata", monitor.unknown_bytes(m_axis_rd_tdata, m_axis_rd_tkeep), core_cycle);
         monitor.sample("m_axis_rd_tkeep", $isunknown(m_axis_rd_tkeep), core_cycle);
