@@ -29,13 +29,12 @@ set macro_power [dict create fakeram_256x128 2.0e-3 fakeram7_256x32 0.7e-3]
 # extraction rules'.
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
-# Bumps stand on the 48 um array, one column a net, and feed the M9
-# strap of their column. A bump is taken as a square of the strap's
-# width on it, because the specification gives no pad size. Rows
-# outside a strap's length (the die edges and the notch) have no bump.
-set bump_pitch      48.0
-set bump_row_origin 0.0
-set bump_size       {}
+# Bumps stand on the 48 um array at x and y = 24 + 48k. Each feeds the
+# M9 straps under its pad, as a source of the strap's width on every
+# strap at the bump's row. A row beyond a strap's end (in the notch)
+# has no bump.
+set bump_pitch  48.0
+set bump_origin 24.0
 
 # A test case may scale the power further
 set case_power_scale 1.0
@@ -281,10 +280,10 @@ if {$step eq "top"} {
   # else estimated from the placement
   if {[info exists ::env(IR_TOP_SPEF)] && $::env(IR_TOP_SPEF) ne ""} {
     read_spef [input_file IR_TOP_SPEF]
-    set wires extracted
+    set wires "extracted wires"
   } else {
     estimate_parasitics -placement
-    set wires "placement estimate"
+    set wires "wires estimated from the placement"
   }
   set clock_tree_built 1
   read_checked_sdc constraints/terek_cpk_func.sdc
@@ -320,13 +319,14 @@ if {$step eq "top"} {
     set table [input_file IR_TOP_POWER]
   }
   set power [set_instance_powers $table $fixed]
-  set source [expr {$table eq "" ? "timer at SS, wires by $wires" : "workload"}]
+  set source [expr {$table eq "" ? "timer at SS, $wires" : "workload"}]
   puts "IR   top power with banks [format %.2f [expr {$power * 1000.0}]] mW ($source, times $power_scale)"
 
   set block [ord::get_db_block]
   set worst_pct 0.0
   foreach rail $rails {
-    set bumps {}
+    set bumps  {}
+    set places {}
     foreach swire [[$block findNet $rail] getSWires] {
       foreach shape [$swire getWires] {
         if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} {
@@ -334,15 +334,14 @@ if {$step eq "top"} {
         }
         set x      [ord::dbu_to_microns [expr {([$shape xMin] + [$shape xMax]) / 2}]]
         set width  [ord::dbu_to_microns [$shape getDX]]
-        if {$bump_size ne ""} {
-          set width $bump_size
-        }
         set bottom [ord::dbu_to_microns [$shape yMin]]
         set top    [ord::dbu_to_microns [$shape yMax]]
-        set first  [expr {int(ceil(($bottom - $bump_row_origin) / $bump_pitch))}]
-        for {set row $first} {$bump_row_origin + $row * $bump_pitch <= $top} {incr row} {
+        set column [expr {round(($x - $bump_origin) / $bump_pitch)}]
+        set first  [expr {int(ceil(($bottom - $bump_origin) / $bump_pitch))}]
+        for {set row $first} {$bump_origin + $row * $bump_pitch <= $top} {incr row} {
           lappend bumps [format "%.4f, %.4f, %.4f, %.2f" $x \
-            [expr {$bump_row_origin + $row * $bump_pitch}] $width [dict get $rail_volts $rail]]
+            [expr {$bump_origin + $row * $bump_pitch}] $width [dict get $rail_volts $rail]]
+          dict set places "$column $row" 1
         }
       }
     }
@@ -354,7 +353,7 @@ if {$step eq "top"} {
     set channel [open $sources w]
     puts $channel [join $bumps "\n"]
     close $channel
-    puts "IR   top $rail: [llength $bumps] bumps"
+    puts "IR   top $rail: [dict size $places] bumps, [llength $bumps] sources on M9 straps"
 
     set_pdnsim_net_voltage -net $rail -voltage [dict get $rail_volts $rail]
     set voltages $ir_dir/top_$rail.csv

@@ -64,3 +64,18 @@ what   = "constant_output"
 names  = ["m_axi_awsize[0]", "m_axi_awsize[1]", "m_axi_awsize[2]", "m_axi_awburst[0]", "m_axi_awburst[1]",
           "m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]", "m_axi_arburst[0]", "m_axi_arburst[1]"]
 reason = "every DRAM burst is INCR with 64-byte beats"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_cmp_tkeep[0]", "s_axis_cmp_tkeep[1]", "s_axis_cmp_tkeep[2]", "s_axis_cmp_tkeep[3]", "s_axis_cmp_tkeep[4]", "s_axis_cmp_tkeep[5]", "s_axis_cmp_tkeep[6]", "s_axis_cmp_tkeep[7]", "s_axis_cmp_tkeep[8]", "s_axis_cmp_tkeep[9]", "s_axis_cmp_tkeep[10]", "s_axis_cmp_tkeep[11]", "s_axis_cmp_tkeep[12]", "s_axis_cmp_tkeep[13]", "s_axis_cmp_tkeep[14]", "s_axis_cmp_tkeep[15]", "s_axis_cmp_tkeep[16]", "s_axis_cmp_tkeep[17]", "s_axis_cmp_tkeep[18]", "s_axis_cmp_tkeep[19]", "s_axis_cmp_tkeep[20]", "s_axis_cmp_tkeep[21]", "s_axis_cmp_tkeep[22]", "s_axis_cmp_tkeep[23]", "s_axis_cmp_tkeep[24]", "s_axis_cmp_tkeep[25]", "s_axis_cmp_tkeep[26]", "s_axis_cmp_tkeep[27]", "s_axis_cmp_tkeep[28]", "s_axis_cmp_tkeep[29]", "s_axis_cmp_tkeep[30]", "s_axis_cmp_tkeep[31]", "s_axis_cmp_tkeep[32]", "s_axis_cmp_tkeep[33]", "s_axis_cmp_tkeep[34]", "s_axis_cmp_tkeep[35]", "s_axis_cmp_tkeep[36]", "s_axis_cmp_tkeep[37]", "s_axis_cmp_tkeep[38]", "s_axis_cmp_tkeep[39]", "s_axis_cmp_tkeep[40]", "s_axis_cmp_tkeep[41]", "s_axis_cmp_tkeep[42]", "s_axis_cmp_tkeep[43]", "s_axis_cmp_tkeep[44]", "s_axis_cmp_tkeep[45]", "s_axis_cmp_tkeep[46]", "s_axis_cmp_tkeep[47]", "s_axis_cmp_tkeep[48]", "s_axis_cmp_tkeep[49]", "s_axis_cmp_tkeep[50]", "s_axis_cmp_tkeep[51]", "s_axis_cmp_tkeep[52]", "s_axis_cmp_tkeep[53]", "s_axis_cmp_tkeep[54]", "s_axis_cmp_tkeep[55]", "s_axis_cmp_tkeep[56]", "s_axis_cmp_tkeep[57]", "s_axis_cmp_tkeep[58]", "s_axis_cmp_tkeep[59]", "s_axis_cmp_tkeep[60]", "s_axis_cmp_tkeep[61]", "s_axis_cmp_tkeep[62]", "s_axis_cmp_tkeep[63]"]
+reason = "the page length in the first beat's sideband sets the valid bytes, so tkeep is not used"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_cmp_tuser[13]", "s_axis_cmp_tuser[14]", "s_axis_cmp_tuser[15]", "s_axis_cmp_tuser[30]"]
+reason = "these sideband bits are defined as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[32]", "req_data[33]", "req_data[34]", "req_data[35]", "req_data[36]", "req_data[37]", "req_data[38]", "req_data[39]", "req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]", "req_data[46]", "req_data[47]", "req_data[48]", "req_data[49]", "req_data[50]", "req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]"]
+reason = "no request kind carries a field in bits 55:32"
