@@ -1,6 +1,6 @@
-=======================================
-Runs 24 to 28: first sign-off of the bank
-=======================================
+=========================================
+Runs 24 to 28: first sign-offs of the bank
+=========================================
 
 The routed bank of run 19 went through the whole sign-off command for the
 first time (run 24). It failed on four items, none of them in function:
@@ -47,7 +47,7 @@ Run     Bank                          WNS ps  Hold    Cells    DRC    Mode    Si
 ======  ============================  ======  ======  =======  =====  ======  ========
 19, 24  b8a30c2, func repair          +41.3   +0.8    67,359   0      func    4 fail
 25, 26  e6b0b46, flow mode            +27.0   +1.1    65,843   0      flow    2 fail
-27      e6b0b46, port buffers         +34.4   +1.2    68,591   0      flow    see 28
+27, 28  e6b0b46, port buffers         +34.4   +1.2    68,591   0      flow    open
 ======  ============================  ======  ======  =======  =====  ======  ========
 
 WNS and hold are the flow's own at SS after routing, in the mode it
@@ -59,3 +59,25 @@ Run 26 took 105 minutes at four jobs. The timing audit of each mode
 (exceptions, constraints, clocks) took about 50 minutes, and the mutant
 check ended after 86 minutes. The bench runs took 94 s in all on the loaded
 machine (about 46 s on a quiet one), against the 40 s the command asks for.
+
+Run 28 signed off the bank of run 27 with the grid fed where the top's M7
+straps meet the bank's M6 pins (912 VDD and 950 VSS points, written by
+``make power-sources``). Every check passed but mutants, which is on the
+pending list, so the verdict is open:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+         note: static, with ideal supplies: VDD at the 912 points of power.sources; VSS at the 950 points
+   OPEN  mutants      0 of 2 items passed
+   figures: bench_write_gbps=48.34 synth_cells=54364 power_mw=44.881 setup_slack_ns=0.041238
+            hold_slack_ns=0.002009
+   SIGNOFF OPEN cpk_bank (not signed off): 26 passed; open: mutants
+
+Its figures are the first rows of ``runs/signoff.csv``, written by the
+sign-off command's ``--record`` option. The bank's draw is its own, over
+the bank's modules, and still catches 17 of 30 and 13 of 20: the new bench
+checks answered the top's draw (run 29), and this draw's survivors have no
+better test yet.

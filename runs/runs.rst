@@ -37,6 +37,10 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 25   cpk_bank   routed        e6b0b46   +27.0   0        +1.1     0         0    65,843   r11_bank_signoff.rst
 26   cpk_bank   sign-off      e6b0b46   +44.9   0        +0.9     0         0    65,843   r11_bank_signoff.rst
 27   cpk_bank   routed        e6b0b46   +34.4   0        +1.2     0         0    68,591   r11_bank_signoff.rst
+28   cpk_bank   sign-off      e6b0b46   +41.2   0        +2.0     0         0    68,591   r11_bank_signoff.rst
+29   terek_cpk  bench checks  e6b0b46   n/a     n/a      n/a      n/a       n/a  n/a      r12_top_signoff.rst
+30   terek_cpk  routed        e6b0b46   -971.5  -234.7k  +0.1     n/a       0    138,663  r12_top_signoff.rst
+31   terek_cpk  sign-off      e6b0b46   n/a     n/a      n/a      n/a       0    138,663  r12_top_signoff.rst
 ===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that

@@ -79,3 +79,50 @@ reason = "these sideband bits are defined as zero"
 what   = "unread_input"
 names  = ["req_data[32]", "req_data[33]", "req_data[34]", "req_data[35]", "req_data[36]", "req_data[37]", "req_data[38]", "req_data[39]", "req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]", "req_data[46]", "req_data[47]", "req_data[48]", "req_data[49]", "req_data[50]", "req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]"]
 reason = "no request kind carries a field in bits 55:32"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_mem_n"]
+reason = "each reset pin is synchronised in its own domain by a two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2", "u_mem_reset_sync.stage2"]
+reason = "a domain's synchronised reset reaches the other domain only through its synchronisers"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1: trst_n clears the TAP's flip-flops asynchronously, with tck running or stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_branch[*].u_from_bank_pulses.pulse_out", "u_mbist.u_march.done", "u_mbist.u_march.fail",
+          "u_mem_arbiter.core_ack", "u_mem_arbiter.core_down", "u_mem_arbiter.u_axi_master.mem_ack",
+          "u_mem_arbiter.u_axi_master.mem_down", "u_tap.bist_run"]
+reason = "level handshakes and status flags, each through a two-stage cpk_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mem_arbiter.u_*_fifo.write_gray", "u_mem_arbiter.u_*_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, each bit through a two-stage cpk_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mem_arbiter.u_*_fifo.g_entry[*].word"]
+reason = "FIFO words are read only below the synchronised write pointer, so they are stable when read"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func", "mbist"]
+reason = "outside shift scan_en is held 0, so the chain inputs are never selected"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_bank*.rd_user"]
+reason = "the bank ties rd_user[15:13] to 0, so those pins have no clock"
