@@ -44,6 +44,26 @@ routed            -1,430 ps   -241.5 ps   -213.3 ps   n/a
 after repair      -971.5 ps   +2.7 ps     +0.1 ps     138,663
 ================  ==========  ==========  ==========  ========
 
+The trials on the way, at global route unless noted, were:
+
+=====  =========================================  ==========  ==========  ========
+Trial  Change                                     Overflow    WNS ps      Cells
+=====  =========================================  ==========  ==========  ========
+T12    die 384 um, spine 86.4 um                  185,053     n/a         n/a
+T13    spine 124.5 um, die 432 um                 6,943       -206.9      195,961
+T14    placement density 0.55 to 0.30             1,683       -390.5      159,492
+T16    W FIFO in a region (taken back)            54,459      -679.4      205,183
+T19    repair on plain tables, setup only         46          -1,221      130,075
+T27    repeaters every 100 um, routed repair      65          -971.5      138,663
+=====  =========================================  ==========  ==========  ========
+
+Overflow is counted before repair. Until T19 the layout tool's default
+repair buffered about 25,000 nets into and over the banks against
+coupling, which no limit asks for, and the added buffers overflowed the
+spine. Global-route parasitics of the nets into bank pins read slews up to
+1.7 ns, so setup at global route cannot be judged there; T27 was judged on
+extracted wires.
+
 The misses are on the spine: bank outputs into the read and write merges
 (u_bank0 to the write merge, -969 ps flat), the broadcast stages into the
 far banks, and 545 nets routed at over three times their bounding box at
