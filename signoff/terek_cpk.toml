@@ -107,9 +107,10 @@ from   = ["g_branch[*].u_from_bank_pulses.pulse_out", "u_mbist.u_march.done", "u
 reason = "level handshakes and status flags, each through a two-stage cpk_sync"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_mem_arbiter.u_*_fifo.write_gray", "u_mem_arbiter.u_*_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, each bit through a two-stage cpk_sync"
+scheme   = "synchroniser"
+from     = ["u_mem_arbiter.u_*_fifo.write_gray", "u_mem_arbiter.u_*_fifo.read_gray"]
+gated_by = ["u_mem_arbiter.state", "u_mem_arbiter.u_axi_master.state"]
+reason   = "Gray-coded FIFO pointers, each bit through a two-stage cpk_sync that each side's link state machine clears while it clears its own pointers"
 
 [[crossing]]
 scheme = "qualified"
