@@ -73,3 +73,65 @@ netlists and parasitics agrees with the view-based figure within 3 ps
 hold. The combined drop on this top with the routed bank is 1.40% VDD and
 1.52% VSS at 1.25 times peak (estimate: timer power with default
 activity).
+
+Sign-off (run 31)
+=================
+
+The whole sign-off command was started on the routed top of run 30, with
+the bank of run 28. Its items, as far as they had printed when this record
+was written:
+
+.. code-block:: text
+
+   OPEN  size         fail cells: 70583 cells (at most 51000), buffers and ties aside
+   FAIL  structure    fail unread_input: 92 unread inputs not listed
+   PASS  equiv, bench, coverage, placement, rtl, grid, power, macros, gatesim, parasitics, corners
+   FAIL  crossings    fail unlisted/func: 18223 crossings with no [[crossing]] entry
+   FAIL  electrical   fail slew/func/SS: 2771 pins over; worst u_bank2/cfg_bank_id[0] 3.473 ns
+   FAIL  slack        fail setup/func/SS: -0.89393 ns, u_bank0/rd_data[232] to
+                      g_pair[0].u_rd_merge.payload_out[329]; 1539 of 74110 endpoints miss
+                      fail setup/mbist/SS: -1.0685 ns, u_mbist.u_march.busy to
+                      u_map_cache.g_way[2].u_sram.u_macro/wd_in[87]
+                      fail setup/shift/SS: -0.51209 ns, u_w_fifo word to m_axi_wdata (1 ns bound)
+                      fail hold/func/FF: -0.006017 ns, W FIFO scan inputs; 621 endpoints
+   FAIL  ir           fail drop/VDD: 2.0594 % (at most 1.8), 14.4 mV at u_bank3 (357.858, 90.384)
+
+The unread inputs (tkeep, the zero sideband bits and request bits 55:32,
+all defined as unused in ``doc/interface.rst``) and the crossings (reset
+synchronisers, handshake and Gray-pointer synchronisers cleared by the link
+state machines, FIFO words qualified by them, the asynchronous TAP reset,
+static scan inputs and tied bank pins) are now listed in
+``signoff/terek_cpk.toml``. Run alone afterwards on the same top, structure
+passes 7 of 7 and crossings 12 of 12.
+
+Slack, electrical, IR and size stand open in ``signoff/pending``. The
+sign-off command's drop is at the workload's power, 232 mW at TT with the
+banks' own runs, and 2.06% on VDD at bank 3 exceeds the top's 1.8% share;
+the project's own combined figure (1.40% at 1.25 times the timer's power)
+underestimates that power. The slew misses start at the banks' tied
+``cfg_bank_id`` pins, which share tie cells across the die.
+
+Not concluded here: the timing audits (exceptions, clocks, constrained,
+sdc), DRC, LVS, routing and mutants of this run had not printed when the
+record was written, so its verdict is not given.
+
+Next steps, from the reports: move each bank's wide buses to the middle of
+its port edge, away from the junctions where two banks meet; keep the W
+FIFO's storage next to the AXI registers without overflowing the hub;
+give each bank its own tie cells; repair the mbist and shift modes in
+passes of their own; and end the rows under the notch one row lower so the
+grid reaches their VSS rail.
+
+Known weaknesses found on the way:
+
+- The func and mbist setup exception on the scan data into the banks ends
+  on the banks' scan_in pins. Sign-off times the banks as macros, where
+  these are leaf pins, but in the own flat timing they are hierarchical
+  pins and the exception does nothing, so flat timing shows the scan-in
+  paths at -304 and -414 ps. Written with ``-through`` it would hold in
+  both.
+- The bank's view stamps hash every constraints file, so an edit of the
+  top's SDC remakes the bank's views (with the same content).
+- Global route ends with 24 to 270 gcell edges over capacity on the top;
+  detailed routing closed each time, but the global-route figures are not
+  clean.
