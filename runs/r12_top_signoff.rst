@@ -95,6 +95,7 @@ was written:
                       fail setup/shift/SS: -0.51209 ns, u_w_fifo word to m_axi_wdata (1 ns bound)
                       fail hold/func/FF: -0.006017 ns, W FIFO scan inputs; 621 endpoints
    FAIL  ir           fail drop/VDD: 2.0594 % (at most 1.8), 14.4 mV at u_bank3 (357.858, 90.384)
+   PASS  lvs          7 of 7 items passed, 6009 s
 
 The unread inputs (tkeep, the zero sideband bits and request bits 55:32,
 all defined as unused in ``doc/interface.rst``) and the crossings (reset
@@ -112,8 +113,9 @@ underestimates that power. The slew misses start at the banks' tied
 ``cfg_bank_id`` pins, which share tie cells across the die.
 
 Not concluded here: the timing audits (exceptions, clocks, constrained,
-sdc), DRC, LVS, routing and mutants of this run had not printed when the
-record was written, so its verdict is not given.
+sdc), DRC, routing and mutants of this run had not printed two hours in,
+when the record was written, so its verdict is not given. The top's
+mutants were judged in run 29 on the same RTL and bench.
 
 Next steps, from the reports: move each bank's wide buses to the middle of
 its port edge, away from the junctions where two banks meet; keep the W
