@@ -77,9 +77,8 @@ activity).
 Sign-off (run 31)
 =================
 
-The whole sign-off command was started on the routed top of run 30, with
-the bank of run 28. Its items, as far as they had printed when this record
-was written:
+The whole sign-off command was run on the routed top of run 30, with the
+bank of run 28. Its items in the order they printed:
 
 .. code-block:: text
 
@@ -112,10 +111,32 @@ the project's own combined figure (1.40% at 1.25 times the timer's power)
 underestimates that power. The slew misses start at the banks' tied
 ``cfg_bank_id`` pins, which share tie cells across the die.
 
-Not concluded here: the timing audits (exceptions, clocks, constrained,
-sdc), DRC, routing and mutants of this run had not printed two hours in,
-when the record was written, so its verdict is not given. The top's
-mutants were judged in run 29 on the same RTL and bench.
+The run ended after 3 h 6 min at -j 6 (07:24 to 10:30) with SIGNOFF FAIL.
+Its last items, printed after the lines above:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 8329 s   (25 of 30 all; 16 of 20 control)
+   PASS  exceptions   3 of 3 items passed, 9011 s
+   PASS  clocks       33 of 33 items passed, 9013 s (port skew 26 ps clk_core, 20 ps clk_mem)
+   PASS  constrained  26 of 26 items passed, 9013 s
+   PASS  sdc          34 of 34 items passed, 9016 s
+   FAIL  routing      5 of 9 items passed, 9757 s
+                      fail rules/Metal_Spacing/M4..M7: 13 markers, wires and pins
+                      against the notch's obstructions at its inner corner and
+                      south edge (x 282.8 to 390.3 um, y 384.0 to 394.7 um)
+   PASS  drc          3 of 3 items passed, 11154 s (511 of 2,552 windows)
+   OPEN  levels       build/signoff/cpk_bank/report.json says OPEN
+   SIGNOFF FAIL terek_cpk (not signed off): 20 passed; failed: structure,
+   crossings, routing, ir, slack, electrical; open: mutants, size, levels
+
+Electrical also failed ``port_buffers``: s_axis_cmp_tuser[8], [10] and [11]
+meet logic with no buffer between. Structure and crossings failed on the
+configuration the run started with; their entries were added while it ran
+(see above). The 13 routing markers are spacing to the notch's
+obstructions, which the router reports as not counted (53 such markers in
+the route and ECO logs) rather than as violations, so its 0 is not the
+sign-off figure. The figures of this run are in ``runs/signoff.csv``.
 
 Next steps, from the reports: move each bank's wide buses to the middle of
 its port edge, away from the junctions where two banks meet; keep the W

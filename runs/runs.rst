@@ -40,7 +40,7 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 28   cpk_bank   sign-off      e6b0b46   +41.2   0        +2.0     0         0    68,591   r11_bank_signoff.rst
 29   terek_cpk  bench checks  e6b0b46   n/a     n/a      n/a      n/a       n/a  n/a      r12_top_signoff.rst
 30   terek_cpk  routed        e6b0b46   -971.5  -234.7k  +0.1     n/a       0    138,663  r12_top_signoff.rst
-31   terek_cpk  sign-off      e6b0b46   n/a     n/a      n/a      n/a       0    138,663  r12_top_signoff.rst
+31   terek_cpk  sign-off      e6b0b46   -1,069  n/a      -6.0     n/a       13   138,663  r12_top_signoff.rst
 ===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
@@ -48,5 +48,5 @@ was not yet committed. A commit marked + had uncommitted RTL changes of
 the same hour on top. The hold column of routed runs gives the worse of SS
 and FF, and DRC is the router's own violation count. Placement timing uses ideal clocks, with the banks
 at the top represented by the placed bank's SS view. Sign-off rows give the command's worst
-slack over every mode at SS (setup) and FF (hold). Cells at placement
+slack over every mode at SS (setup) and FF (hold), and DRC the markers of its routing check. Cells at placement
 include repair buffers, taps excluded.
