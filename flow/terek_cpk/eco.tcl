@@ -7,7 +7,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 set clock_tree_built 1
-set hold_margin 0.0
+# Routed repair met FF hold by 0.1 ps and sign-off read 6 ps short on
+# the W FIFO's scan inputs, so hold is repaired with a 10 ps margin.
+set hold_margin 0.010
 
 load_corners 5_2_route
 set_propagated_clock [all_clocks]
@@ -77,6 +79,7 @@ check_supplies $out_dir/reports
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
+remove_notch_keepout
 file mkdir $out_dir/final
 write_db      $out_dir/6_final.odb
 write_def     $out_dir/final/terek_cpk.def

@@ -43,11 +43,13 @@ add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.8 -
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 5.456 -pitch 12 -offset 6
 
 # M8 and M9 carry power alone, so their straps have the kit's largest
-# width (2.0 um) at its spacing for long edges (1.0 um). Each bank has
-# two VDD bump columns and one VSS column in its own frame, so five M8
-# straps in eight are VSS. The 24 um period divides the bank rows.
+# width (2.0 um) at its spacing for long edges (1.0 um). M8 carries the
+# current across to the bump columns, and the nets share it equally: with
+# five straps in eight on VSS, sign-off read 2.06% drop on VDD midway
+# between its columns against 0.62% on VSS. The 24 um period divides the
+# bank rows.
 add_pdn_stripe -grid top_grid -layer M8 -width 2.0 -spacing 1.0 -pitch 24 -offset 1.5 \
-  -nets {VSS VDD VSS VSS VDD VSS VDD VSS}
+  -nets {VSS VDD VSS VDD VSS VDD VSS VDD}
 
 # M9 gives each bump column six straps, 17 um in all, about the width of
 # a bump pad: straps beyond the pad would be fed through M8 only. Naming

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 if {$::env(FLOW_STEP) eq "global"} {
 
@@ -37,6 +38,14 @@ if {$::env(FLOW_STEP) eq "global"} {
 
   # Port buffers
   buffer_ports -inputs -outputs
+
+  # One tie cell for each constant input, beside it. With one tie cell a
+  # net, the banks' identity pins were driven from across the die at
+  # 3.5 ns slew.
+  foreach tie_pin [get_lib_pins {*/TIELOx1_ASAP7_75t_*/L */TIEHIx1_ASAP7_75t_*/H}] {
+    repair_tie_fanout -separation 1.0 $tie_pin
+  }
+
   # Repeaters at most 100 um apart. The estimates time every wire on the
   # platform's average layer, but the routes put many of the long spine
   # nets on M2 and M3: with the repair left to the estimates, bank
@@ -45,7 +54,17 @@ if {$::env(FLOW_STEP) eq "global"} {
   estimate_parasitics -placement
   repair_design -max_wire_length 100
   detailed_placement
+
+  # Setup repair took three compressor inputs' port buffers out, so that
+  # the ports met logic directly. Sized by now, the port buffers are kept.
+  set_dont_touch [get_cells -quiet {input* output*}]
+
+  # Setup in mbist mode first: its select from the march controller fans
+  # out to every map SRAM's write data, and func mode never times it.
   estimate_parasitics -placement
+  set_mode mbist
+  repair_timing -setup -skip_last_gasp
+  set_mode func
   repair_timing -setup -skip_last_gasp
   detailed_placement
   optimize_mirroring

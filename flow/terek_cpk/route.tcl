@@ -94,6 +94,7 @@ if {$::env(FLOW_STEP) eq "global"} {
   load_corners 4_clock
   set_propagated_clock [all_clocks]
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  add_notch_keepout
   set_wire_rc -clock -layer M5
   set_wire_rc -signal -layer M4
   foreach {layer adjustment} $route_adjustments {
@@ -143,11 +144,32 @@ if {$::env(FLOW_STEP) eq "global"} {
   load_stage 5_1_grt
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
-  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-    -droute_end_iter $route_iterations -verbose 1 \
-    -output_drc $out_dir/reports/5_2_route.drc.rpt
-  save_stage 5_2_route
+  set route_args [list -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+    -droute_end_iter $route_iterations -verbose 1 -output_drc $out_dir/reports/5_2_route.drc.rpt]
+  detailed_route {*}$route_args
   set violations [detailed_route_num_drvs]
+
+  # A few markers can stay where the last rounds oscillate (one V5 cut
+  # spacing at the bank 3 junction in one run). Their nets are unrouted
+  # and routed again, up to twice.
+  for {set attempt 0} {$violations > 0 && $attempt < 2} {incr attempt} {
+    set channel [open $out_dir/reports/5_2_route.drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
+    close $channel
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    puts "rerouting [llength $names] nets after $violations violations"
+    detailed_route {*}$route_args
+    set violations [detailed_route_num_drvs]
+  }
+  save_stage 5_2_route
   if {$violations > 0} {
     flow_fail "detailed route left $violations violations (see reports/5_2_route.drc.rpt)"
     finish_checks

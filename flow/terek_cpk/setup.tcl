@@ -133,6 +133,113 @@ set power_pin_layer  {}
 set channel_limit    12.0
 
 # ----------------------------------------------------------------------
+# Notch keep-out
+# ----------------------------------------------------------------------
+
+# A reader of the DEF rebuilds the notch's obstructions from the L-shaped
+# die, flush with its inner edges, and a wire within 0.072 um of one
+# breaks the wide-metal spacing. The notch's own obstructions stand off
+# those edges for the pins, so the router ran wires up to 0.02 um from
+# them (13 markers in the first sign-off). While the top is routed, a
+# wall of minimum width stands 0.1 um inside each inner edge on M4 to
+# M7, open where a pin crosses it. Being narrow, it needs only the
+# minimum spacing; a full band needed the wide spacing to the pins'
+# wires and left 1,751 markers. The walls are taken out before the DEF
+# is written.
+set keepout_depth  0.1
+set keepout_margin 0.04
+set keepout_layers {M4 M5 M6 M7}
+
+proc keepout_pieces {first last cuts} {
+  set pieces {}
+  set start $first
+  foreach cut [lsort -real -index 0 $cuts] {
+    lassign $cut low high
+    if {$low > $start} {
+      lappend pieces [list $start $low]
+    }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $last} {
+    lappend pieces [list $start $last]
+  }
+  return $pieces
+}
+
+proc add_notch_keepout {} {
+  global keepout_depth keepout_margin keepout_layers spine_east notch_south die_width die_height
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set west  [ord::microns_to_dbu $spine_east]
+  set south [ord::microns_to_dbu $notch_south]
+
+  # Pin spans along each inner edge, by layer
+  set cuts [dict create]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {[$box xMax] == $west && [$box yMin] >= $south} {
+          dict lappend cuts west,$layer [list \
+            [expr {[ord::dbu_to_microns [$box yMin]] - $keepout_margin}] \
+            [expr {[ord::dbu_to_microns [$box yMax]] + $keepout_margin}]]
+        } elseif {[$box yMax] == $south && [$box xMin] >= $west} {
+          dict lappend cuts south,$layer [list \
+            [expr {[ord::dbu_to_microns [$box xMin]] - $keepout_margin}] \
+            [expr {[ord::dbu_to_microns [$box xMax]] + $keepout_margin}]]
+        }
+      }
+    }
+  }
+
+  set count 0
+  set inner_x [expr {$spine_east - $keepout_depth}]
+  set inner_y [expr {$notch_south - $keepout_depth}]
+  foreach name $keepout_layers {
+    set layer [$tech findLayer $name]
+    set wall  [ord::dbu_to_microns [$layer getWidth]]
+    set west_cuts  [expr {[dict exists $cuts west,$name] ? [dict get $cuts west,$name] : {}}]
+    set south_cuts [expr {[dict exists $cuts south,$name] ? [dict get $cuts south,$name] : {}}]
+    foreach piece [keepout_pieces $inner_y $die_height $west_cuts] {
+      lassign $piece y0 y1
+      odb::dbObstruction_create $block $layer \
+        [ord::microns_to_dbu $inner_x] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu [expr {$inner_x + $wall}]] [ord::microns_to_dbu $y1]
+      incr count
+    }
+    foreach piece [keepout_pieces $inner_x $die_width $south_cuts] {
+      lassign $piece x0 x1
+      odb::dbObstruction_create $block $layer \
+        [ord::microns_to_dbu $x0] [ord::microns_to_dbu $inner_y] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$inner_y + $wall}]]
+      incr count
+    }
+  }
+  puts "notch keep-out: $count pieces"
+}
+
+proc remove_notch_keepout {} {
+  global keepout_depth keepout_layers spine_east notch_south
+  set inner_x [ord::microns_to_dbu [expr {$spine_east - $keepout_depth}]]
+  set inner_y [ord::microns_to_dbu [expr {$notch_south - $keepout_depth}]]
+  set count 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box   [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$layer getName] ni $keepout_layers} {
+      continue
+    }
+    set wall [$layer getWidth]
+    if {([$box xMin] == $inner_x && [$box dx] == $wall) ||
+        ([$box yMin] == $inner_y && [$box dy] == $wall)} {
+      odb::dbObstruction_destroy $obstruction
+      incr count
+    }
+  }
+  puts "notch keep-out: $count pieces removed"
+}
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
@@ -157,7 +264,7 @@ proc aim_timing {} {
   if {[llength [info procs aim_at_signoff]] > 0} {
     aim_at_signoff
   }
-  unset_dont_use [get_lib_cells {*/TIEHIx1_ASAP7_75t_R */TIELOx1_ASAP7_75t_R}]
+  unset_dont_use [get_lib_cells {*/TIEHIx1_ASAP7_75t_* */TIELOx1_ASAP7_75t_*}]
 }
 
 proc load_netlist {} {
