@@ -19,16 +19,16 @@ terek_cpk,bench_cycles,25757
 terek_cpk,bench_evict_held_cycles,0
 terek_cpk,bench_w_use_pct,96.2
 terek_cpk,bench_write_gbps,48.34
-terek_cpk,cell_area_um2,22172.9
+terek_cpk,cell_area_um2,22736.5
 terek_cpk,core_area_um2,248793
 terek_cpk,die_area_um2,248832
 terek_cpk,excepted_endpoints,8510
 terek_cpk,exceptions,16
-terek_cpk,hold_slack_ns,-0.006017
+terek_cpk,hold_slack_ns,-0.01151
 terek_cpk,max_delays_ns,1
 terek_cpk,period_ns,1
-terek_cpk,power_mw,231.998
-terek_cpk,setup_slack_ns,-1.06855
+terek_cpk,power_mw,53.7453
+terek_cpk,setup_slack_ns,-1.20962
 terek_cpk,synth_cells,70772
 terek_cpk,timed_endpoints,226613
-terek_cpk,wire_length_um,3.75918e+06
+terek_cpk,wire_length_um,3.78517e+06
