@@ -240,10 +240,13 @@ Compressor stream
 
 A page is exactly ``ceil(len/64)`` beats, starting with a marked beat and ending
 with ``tlast``. Bytes beyond ``len`` in the last beat are ignored. Pages of
-different banks may follow each other without gaps. The distributor accepts a
-page's first beat only when the page's bank has staging room for the whole
-page and a free write-table entry, and when no read of the same page is held
-at the map. Until then ``tready`` stays low and the whole stream waits.
+different banks may follow each other without gaps. The distributor takes
+beats into a two-entry input buffer and forwards a page's first beat only when
+the page's bank has staging room for the whole page and a free write-table
+entry, and when no read of the same page that was held at the map before the
+beat was taken is still held. Once the buffer is full, ``tready`` stays low and
+the whole stream waits. A first beat taken with ``tready`` is accepted: a read
+of that page requested afterwards returns this version or a newer one.
 
 Badly framed input is handled as shown below. Every beat is still taken with
 ``tready``, and each badly framed page counts once in ``PAGES_DROPPED``.

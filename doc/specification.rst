@@ -220,7 +220,9 @@ Page write
 A page starts with a beat whose ``tuser[31]`` is 1, which carries the length
 and the page number. The distributor forwards it to bank ``page[1:0]`` when
 that bank has row credits for all ``ceil(len/64)`` beats and a page credit, and
-when no read of the same page is held at the map. Otherwise the stream waits.
+when no read of the same page that was held at the map before the beat was
+taken is still held. Otherwise it waits in the distributor's two-entry input
+buffer, and the stream waits once that is full.
 The map records the page in the bank's in-flight list and queues a prefetch
 of its map entry.
 
@@ -304,10 +306,11 @@ every read return the newest version of its page.
    is exactly the version that the new one replaces. An aborted version never
    reaches the map, so the next version's commit releases the version before
    it.
-#. A read is checked against the map's in-flight list in the cycle of its
-   lookup. A read of a page in flight is held at the map and looked up again
-   until no entry matches, and while it is held the distributor accepts no new
-   version of that page.
+#. A read is checked in the cycle of its lookup against the map's in-flight
+   list and against the page starts that the distributor has taken but not
+   yet forwarded. A read of a page in flight is held at the map and looked up
+   again until nothing matches, and while it is held the distributor forwards
+   no version of that page that it took after the hold began.
 #. A pending-free entry is released only after every read that was looked up
    before its commit acknowledge has received its last DRAM beat. The entry
    stores the number of reads outstanding at the acknowledge and counts it down

@@ -27,6 +27,8 @@ module cpk_distributor
   // Map cache
   input  logic                 stall_valid,
   input  logic [PAGE_BITS-1:0] stall_page,
+  output logic [1:0]           taken_valid,
+  output logic [1:0][PAGE_BITS-1:0] taken_page,
   output logic                 acc_valid,
   output logic [PAGE_BITS-1:0] acc_page,
 
@@ -135,6 +137,29 @@ module cpk_distributor
     skid_data   <= cmp_tdata;
   end
 
+  // Beats taken while a read is held at the map. Only a page started by
+  // such a beat waits for the read. A page start taken earlier is already
+  // accepted, so the map holds the read for it instead, and stalling it
+  // would deadlock.
+  logic head_late;
+  logic skid_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_late <= 1'b0;
+      skid_late <= 1'b0;
+    end else begin
+      head_late <= stall_valid & (head_load ? (!head_from_skid | skid_late) : head_late);
+      skid_late <= stall_valid & (skid_load | skid_late);
+    end
+  end
+
+  // Page starts taken and not yet forwarded, for the map's in-flight check
+  assign taken_valid[0] = head_valid & head_fields.marker & !head_late;
+  assign taken_page[0]  = head_fields.page;
+  assign taken_valid[1] = skid_valid & skid_fields.marker & !skid_late;
+  assign taken_page[1]  = skid_fields.page;
+
   // ----------------------------------------------------------------------
   // Bank credits
   // ----------------------------------------------------------------------
@@ -185,7 +210,7 @@ module cpk_distributor
   assign head_bank = head_fields.page[1:0];
   assign row_ok    = row_credits[head_bank] >= ROW_BITS'(head_fields.beats);
   assign page_ok   = page_credits[head_bank] != '0;
-  assign stall_hit = stall_valid & (stall_page == head_fields.page);
+  assign stall_hit = stall_valid & head_late & (stall_page == head_fields.page);
   assign start_ok  = row_ok & page_ok & !stall_hit;
 
   assign last_by_count = in_page ? (remaining == BEAT_BITS'(1)) : (head_fields.beats == BEAT_BITS'(1));

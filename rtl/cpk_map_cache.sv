@@ -20,6 +20,8 @@ module cpk_map_cache
 
   input  logic                       acc_valid,
   input  logic [PAGE_BITS-1:0]       acc_page,
+  input  logic [1:0]                 taken_valid,
+  input  logic [1:0][PAGE_BITS-1:0]  taken_page,
 
   output logic                       stall_valid,
   output logic [PAGE_BITS-1:0]       stall_page,
@@ -295,6 +297,8 @@ module cpk_map_cache
   // In-flight writes
   logic track_remove;
   logic track_hit;
+  logic tracker_hit;
+  logic ahead_hit;
 
   cpk_map_tracker #(
     .DEPTH (PENDING_FREE_ENTRIES)
@@ -307,8 +311,22 @@ module cpk_map_cache
     .remove_valid (track_remove),
     .remove_bank  (s2_source),
     .probe_page   (read_page),
-    .probe_hit    (track_hit)
+    .probe_hit    (tracker_hit)
   );
+
+  // A page start that the distributor has taken from the stream counts as
+  // in flight until the tracker holds it, also while it waits for credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_hit <= 1'b0;
+    end else begin
+      ahead_hit <= (taken_valid[0] & (taken_page[0] == read_page)) |
+                   (taken_valid[1] & (taken_page[1] == read_page)) |
+                   (acc_valid & (acc_page == read_page));
+    end
+  end
+
+  assign track_hit = tracker_hit | ahead_hit;
 
   // ----------------------------------------------------------------
   // Issue

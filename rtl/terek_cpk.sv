@@ -160,6 +160,8 @@ module terek_cpk
   logic [PAGE_BITS-1:0]       acc_page;
   logic                       stall_valid;
   logic [PAGE_BITS-1:0]       stall_page;
+  logic [1:0]                 taken_valid;
+  logic [1:0][PAGE_BITS-1:0]  taken_page;
   logic [NUM_BANKS-1:0]       cm_valid;
   logic [NUM_BANKS-1:0]       cm_kind;
   logic [NUM_BANKS-1:0][PAGE_BITS-1:0] cm_page;
@@ -216,6 +218,8 @@ module terek_cpk
     .acc_page     (acc_page),
     .stall_valid  (stall_valid),
     .stall_page   (stall_page),
+    .taken_valid  (taken_valid),
+    .taken_page   (taken_page),
     .cm_valid     (cm_valid),
     .cm_kind      (cm_kind),
     .cm_page      (cm_page),
@@ -468,6 +472,8 @@ module terek_cpk
     .page_credit (page_credit),
     .stall_valid (stall_valid),
     .stall_page  (stall_page),
+    .taken_valid (taken_valid),
+    .taken_page  (taken_page),
     .acc_valid   (acc_valid),
     .acc_page    (acc_page),
     .wr_valid    (dist_valid),

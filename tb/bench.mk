@@ -35,7 +35,8 @@ BENCH_LONG_RUNS := \
   "+test=resets +seed=15 +long" \
   "+test=evict_rate +seed=16 +long" \
   "+test=spill +seed=17" \
-  "+test=jtag +seed=18"
+  "+test=jtag +seed=18" \
+  "+test=workload +seed=18"
 
 # ----------------------------------------------------------------------
 # Build

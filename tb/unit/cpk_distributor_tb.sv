@@ -28,6 +28,8 @@ module cpk_distributor_tb;
   logic [NUM_BANKS-1:0] page_credit;
   logic                 stall_valid;
   logic [PAGE_BITS-1:0] stall_page;
+  logic [1:0]           taken_valid;
+  logic [1:0][PAGE_BITS-1:0] taken_page;
   logic                 acc_valid;
   logic [PAGE_BITS-1:0] acc_page;
   logic [NUM_BANKS-1:0] wr_valid;
@@ -57,6 +59,8 @@ module cpk_distributor_tb;
     .page_credit (page_credit),
     .stall_valid (stall_valid),
     .stall_page  (stall_page),
+    .taken_valid (taken_valid),
+    .taken_page  (taken_page),
     .acc_valid   (acc_valid),
     .acc_page    (acc_page),
     .wr_valid    (wr_valid),
@@ -187,6 +191,22 @@ module cpk_distributor_tb;
     end
   endtask
 
+  // Directed pages after the random ones: one-beat fillers that use up the
+  // page credits of bank 1, then two versions of one page of bank 1
+  localparam int DIRECTED_PAGE = 201;
+
+  int directed_start;
+
+  task automatic build_directed();
+    small_run      = 1'b0;
+    directed_start = stimulus.size();
+    for (int filler = 0; filler < ENTRIES; filler++) begin
+      add_beat(1'b1, first_user(65 + 4 * filler, 64));
+    end
+    add_beat(1'b1, first_user(DIRECTED_PAGE, 64));
+    add_beat(1'b1, first_user(DIRECTED_PAGE, 40));
+  endtask
+
   // Framing rules applied beat by beat, independent of timing
   task automatic build_expected();
     int        in_page;
@@ -259,6 +279,10 @@ module cpk_distributor_tb;
   int  valid_pct;
   logic init_done_q;
   int   sent;
+  int   send_limit = 1 << 30;
+  bit   directed;
+  bit   directed_done;
+  bit   hold_bank1;
 
   initial begin
     rst_n       = 1'b0;
@@ -271,6 +295,7 @@ module cpk_distributor_tb;
     stall_page  = '0;
     valid_pct   = 90;
     build_stimulus();
+    build_directed();
     build_expected();
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
@@ -292,7 +317,7 @@ module cpk_distributor_tb;
     draw = $urandom_range(1, 100);
     if (rst_n && !(cmp_tvalid && offered == sent)) begin
       cmp_tvalid = 1'b0;
-      if (sent < stimulus.size() && draw <= valid_pct) begin
+      if (sent < stimulus.size() && sent < send_limit && draw <= valid_pct) begin
         offered    = sent;
         cmp_tvalid = 1'b1;
         cmp_tdata  = stimulus[sent].data;
@@ -326,6 +351,9 @@ module cpk_distributor_tb;
       2:       return_pct = (cycle % 3000) < 1500 ? 0 : 90;
       default: return_pct = 30;
     endcase
+    if (directed) begin
+      return_pct = 60;
+    end
     // Page credits stay away while one-beat pages stream in
     if (sent < stimulus.size() && stimulus[sent].small_run) begin
       frozen++;
@@ -343,7 +371,7 @@ module cpk_distributor_tb;
         rows_owed[bank]--;
         rows_held[bank]--;
       end
-      if (rst_n && pages_owed[bank] > 0 && draw_page <= page_pct) begin
+      if (rst_n && pages_owed[bank] > 0 && draw_page <= page_pct && !(hold_bank1 && bank == 1)) begin
         page_credit[bank] = 1'b1;
         pages_owed[bank]--;
         pages_held[bank]--;
@@ -351,7 +379,7 @@ module cpk_distributor_tb;
     end
     // Stall on a random page number for a while, after the rate window
     valid_pct = cycle < RATE_END ? 100 : 90;
-    if (cycle % 97 == 0 && cycle > RATE_END) begin
+    if (cycle % 97 == 0 && cycle > RATE_END && !directed) begin
       stall_valid = $urandom_range(0, 1);
       stall_page  = PAGE_BITS'($urandom_range(0, 63));
     end
@@ -370,6 +398,21 @@ module cpk_distributor_tb;
   int        hold_stall;
   int        acc_expected;
   logic [PAGE_BITS-1:0] acc_expected_page;
+  int        early_forwards;
+
+  // Page starts in stream order, each with the stall it was taken under.
+  // The stall epoch counts every rise of the stall and every change of its
+  // page.
+  typedef struct {
+    logic stalled;
+    int   epoch;
+  } start_t;
+
+  start_t    starts [$];
+  start_t    start_record;
+  int        stall_epoch;
+  logic      stall_valid_q;
+  logic [PAGE_BITS-1:0] stall_page_q;
   out_beat_t want;
   int        bank_index;
   int        beats_of_head;
@@ -383,6 +426,16 @@ module cpk_distributor_tb;
 
     if (evt_dropped) begin
       drops_seen++;
+    end
+
+    if (stall_valid && (!stall_valid_q || stall_page != stall_page_q)) begin
+      stall_epoch++;
+    end
+    stall_valid_q <= stall_valid;
+    stall_page_q  <= stall_page;
+    if (rst_n && cmp_tvalid && cmp_tready && cmp_tuser[31] &&
+        cmp_tuser[12:0] != '0 && cmp_tuser[12:0] <= 13'd4096) begin
+      starts.push_back('{stalled: stall_valid, epoch: stall_epoch});
     end
 
     if (cycle >= RATE_START && cycle < RATE_END && cmp_tvalid && !cmp_tready) begin
@@ -433,12 +486,20 @@ module cpk_distributor_tb;
       end
       received++;
 
-      // Credits taken by the distributor must exist in the bank
+      // A page start taken while a read of its page stalls waits for the
+      // end of that stall. One taken earlier must not wait for it.
       if (wr_first) begin
+        start_record = starts.pop_front();
         if (stall_valid && wr_page == stall_page) begin
-          $display("ERROR: page %0d accepted while a read stalls on it", wr_page);
-          errors++;
+          if (start_record.stalled && start_record.epoch == stall_epoch) begin
+            $display("ERROR: page %0d taken while a read stalls on it and forwarded before the stall ended", wr_page);
+            errors++;
+          end else begin
+            early_forwards++;
+          end
         end
+
+        // Credits taken by the distributor must exist in the bank
         if (RING_ROWS - rows_held[bank_index] < (int'(wr_len) + 63) / 64) begin
           $display("ERROR: bank %0d row credits overrun", bank_index);
           errors++;
@@ -466,10 +527,62 @@ module cpk_distributor_tb;
       if (pages_held[bank_index] >= ENTRIES) begin
         hold_pages++;
       end
-      if (stall_valid && stall_page == dut.head_fields.page) begin
+      if (stall_valid && dut.head_late && stall_page == dut.head_fields.page) begin
         hold_stall++;
       end
     end
+  end
+
+  // ----------------------------------------------------------------------
+  // Directed stall
+  // ----------------------------------------------------------------------
+
+  // The first version of the page is taken while bank 1 has no page credit
+  // and must be shown to the map. A read of the page is then held, and the
+  // second version is taken during the hold. When the credits return, the
+  // first version is forwarded while the read still stalls, and the second
+  // one only after the stall ends.
+  initial begin
+    wait (rst_n && stimulus.size() > 0);
+    send_limit = directed_start;
+    wait (sent == directed_start);
+    directed = 1'b1;
+    @(negedge clk);
+    stall_valid = 1'b0;
+    wait (pages_owed[1] == 0 && pages_held[1] == 0);
+    @(negedge clk);
+    hold_bank1 = 1'b1;
+    send_limit = directed_start + ENTRIES + 1;
+    wait (sent == directed_start + ENTRIES + 1);
+    repeat (20) @(negedge clk);
+    if (!(dut.head_valid && dut.head_fields.page == PAGE_BITS'(DIRECTED_PAGE))) begin
+      $display("ERROR: directed page %0d not waiting at the head", DIRECTED_PAGE);
+      errors++;
+    end
+    if (!(taken_valid[0] && taken_page[0] == PAGE_BITS'(DIRECTED_PAGE))) begin
+      $display("ERROR: page %0d taken and waiting for a page credit is not shown to the map", DIRECTED_PAGE);
+      errors++;
+    end
+    stall_page  = PAGE_BITS'(DIRECTED_PAGE);
+    stall_valid = 1'b1;
+    repeat (5) @(negedge clk);
+    send_limit = directed_start + ENTRIES + 2;
+    wait (sent == directed_start + ENTRIES + 2);
+    repeat (5) @(negedge clk);
+    if (!(taken_valid[0] && taken_page[0] == PAGE_BITS'(DIRECTED_PAGE)) ||
+        (taken_valid[1] && taken_page[1] == PAGE_BITS'(DIRECTED_PAGE))) begin
+      $display("ERROR: taken starts of page %0d shown as %b, expected only the one taken before the stall",
+               DIRECTED_PAGE, taken_valid);
+      errors++;
+    end
+    hold_bank1 = 1'b0;
+    repeat (300) @(negedge clk);
+    if (early_forwards == 0) begin
+      $display("ERROR: page %0d taken before the stall still waits for the stalled read", DIRECTED_PAGE);
+      errors++;
+    end
+    stall_valid   = 1'b0;
+    directed_done = 1'b1;
   end
 
   // ----------------------------------------------------------------------
@@ -478,7 +591,7 @@ module cpk_distributor_tb;
 
   initial begin
     wait (rst_n && stimulus.size() > 0);
-    wait (sent == stimulus.size());
+    wait (sent == stimulus.size() && directed_done);
     repeat (200) @(posedge clk);
     if (received != expected.size()) begin
       $display("ERROR: %0d beats forwarded, %0d expected", received, expected.size());
@@ -503,8 +616,8 @@ module cpk_distributor_tb;
         errors++;
       end
     end
-    $display("beats in %0d, beats out %0d, drops %0d, holds rows %0d pages %0d stall %0d",
-             stimulus.size(), received, drops_seen, hold_rows, hold_pages, hold_stall);
+    $display("beats in %0d, beats out %0d, drops %0d, holds rows %0d pages %0d stall %0d, early starts forwarded %0d",
+             stimulus.size(), received, drops_seen, hold_rows, hold_pages, hold_stall, early_forwards);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

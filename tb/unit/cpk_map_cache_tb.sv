@@ -22,6 +22,8 @@ module cpk_map_cache_tb;
   logic                      rq_ready;
   logic                      acc_valid;
   logic [PAGE_BITS-1:0]      acc_page;
+  logic [1:0]                taken_valid;
+  logic [1:0][PAGE_BITS-1:0] taken_page;
   logic                      stall_valid;
   logic [PAGE_BITS-1:0]      stall_page;
   logic [3:0]                cm_valid;
@@ -67,6 +69,8 @@ module cpk_map_cache_tb;
     .rq_ready    (rq_ready),
     .acc_valid   (acc_valid),
     .acc_page    (acc_page),
+    .taken_valid (taken_valid),
+    .taken_page  (taken_page),
     .stall_valid (stall_valid),
     .stall_page  (stall_page),
     .cm_valid    (cm_valid),
@@ -402,9 +406,11 @@ module cpk_map_cache_tb;
   initial begin
     rq_valid  = 1'b0;
     rq_page   = '0;
-    acc_valid = 1'b0;
-    acc_page  = '0;
-    cm_valid  = '0;
+    acc_valid   = 1'b0;
+    acc_page    = '0;
+    taken_valid = '0;
+    taken_page  = '0;
+    cm_valid    = '0;
     cm_kind   = '0;
     cm_page   = '0;
     cm_entry  = '0;
@@ -725,6 +731,42 @@ module cpk_map_cache_tb;
       fail("stall_valid still high after the read left");
     end
     $display("in-flight stall: held %0d cycles, a prefetch ran meanwhile, read returned the committed entry", stall_seen);
+
+    // A read of a page whose start the distributor has taken, first in its
+    // skid entry and then at its head, waits in the same way, also across
+    // the cycles in which the page moves on into the tracker
+    taken_valid   = 2'b10;
+    taken_page[1] = 14'd12;
+    request_read(12);
+    stall_seen = 0;
+    for (int wait_cycle = 0; wait_cycle < 60; wait_cycle++) begin
+      if (wait_cycle == 20) begin
+        taken_valid   = 2'b01;
+        taken_page[0] = 14'd12;
+      end
+      if (wait_cycle == 40) begin
+        taken_valid = 2'b00;
+        accept_page(12);
+      end else begin
+        step();
+      end
+      if (stall_valid && stall_page == 14'd12) begin
+        stall_seen++;
+      end
+      if (breq_valid != 4'b0000) begin
+        fail("read of a page taken by the distributor was dispatched before its commit");
+      end
+    end
+    if (stall_seen < 50) begin
+      fail($sformatf("stall_valid high %0d cycles while the read waits for a taken page", stall_seen));
+    end
+    if (expected_reads.size() != 1) begin
+      fail("read of a taken page left before its commit");
+    end
+    send_commit(0, 0);
+    wait_commits();
+    wait_reads();
+    $display("taken page: read held %0d cycles until the commit, read returned the committed entry", stall_seen);
 
     // Fill and write-back errors are repeated
     retry_before = retry_events;
