@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] corners.tcl]
 set clock_tree_built 1
 # Routed repair met FF hold by 0.1 ps and sign-off read 6 ps short on
 # the W FIFO's scan inputs, so hold is repaired with a 10 ps margin.
-set hold_margin 0.010
+set hold_margin 10
 
 load_corners 5_2_route
 set_propagated_clock [all_clocks]
