@@ -292,6 +292,8 @@ module tb_terek_cpk;
     note($sformatf("pages accepted %0d, read packets %0d page / %0d unmapped / %0d error / %0d register",
                    u_stream.accepted_pages, u_scoreboard.page_packets, u_scoreboard.unmapped_packets,
                    u_scoreboard.error_packets, u_scoreboard.register_packets));
+    note($sformatf("control writes %0d live-count / %0d spill, control reads %0d live-count / %0d spill",
+                   u_dram.aw_by_region[1], u_dram.aw_by_region[2], u_dram.ar_by_region[1], u_dram.ar_by_region[2]));
     $display("FIGURE cycles %0d", core_cycle);
     if (all_failures() != 0) begin
       $display("BENCH FAIL: %0d failed checks", all_failures());
@@ -764,6 +766,9 @@ module tb_terek_cpk;
   localparam int B_LATENCY      = 1000;
   localparam int FAST_B_LATENCY = 100;
 
+  // Write-table entries per bank
+  localparam int TABLE_ENTRIES  = 48;
+
   // A page of `bank` that no earlier step has written
   function automatic int fresh_page(int bank);
     int page;
@@ -956,6 +961,16 @@ module tb_terek_cpk;
     if (u_dram.poisoned.size() != 0) begin
       fail($sformatf("%0d failing body bursts never written", u_dram.poisoned.size()));
     end
+
+    // One more lap of 512 B pages, none failing, so that an entry whose
+    // last page failed is taken again by a page that must commit
+    for (int position = 0; position < TABLE_ENTRIES; position++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        wait_stream_room(3);
+        void'(write_page(fresh_page(bank), 512));
+      end
+    end
+    quiesce("errors beside tails, next lap");
     write_register(REG_FLUSH_CYCLES, 32'd512);
   endtask
 
@@ -1870,7 +1885,7 @@ module tb_terek_cpk;
     $display("FIGURE w_use_pct %0.1f", w_use);
     core_cycles(2);
     quiesce("workload");
-    audit("workload", 2, 8);
+    audit("workload", 2);
   endtask
 
   initial begin
