@@ -171,6 +171,9 @@ package cpk_ref_model;
     longint meta_errors_injected;
     longint meta_errors_total;
     longint meta_baseline;
+    longint write_back_errors_injected;
+    longint write_back_errors_total;
+    longint write_back_baseline;
     bit     meta_retries_lenient;
     bit     read_errors_lenient;
 
@@ -182,6 +185,7 @@ package cpk_ref_model;
       next_serial    = 1;
       epoch          = 0;
       meta_errors_total = 0;
+      write_back_errors_total = 0;
       new_versions_uncertain = 0;
       reset_registers();
     endfunction
@@ -216,9 +220,11 @@ package cpk_ref_model;
         read_errors_lenient = 0;
       end
       if (mask[4]) begin
-        meta_errors_injected = 0;
-        meta_baseline        = meta_errors_total;
-        meta_retries_lenient = 0;
+        meta_errors_injected       = 0;
+        meta_baseline              = meta_errors_total;
+        write_back_errors_injected = 0;
+        write_back_baseline        = write_back_errors_total;
+        meta_retries_lenient       = 0;
       end
     endfunction
 

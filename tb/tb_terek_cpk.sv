@@ -324,7 +324,8 @@ module tb_terek_cpk;
   // and error packets after every memory reset
   always @(negedge rst_core_n) begin
     if (started) begin
-      model.meta_errors_total = meta_errors_now();
+      model.meta_errors_total       = meta_errors_now();
+      model.write_back_errors_total = write_back_errors_now();
       model.core_reset();
       u_scoreboard.core_reset();
     end
@@ -443,7 +444,8 @@ module tb_terek_cpk;
     drain(where);
     start = core_cycle;
     forever begin
-      model.meta_errors_total = meta_errors_now();
+      model.meta_errors_total       = meta_errors_now();
+      model.write_back_errors_total = write_back_errors_now();
       read_register(REG_PAGES_COMMITTED, committed);
       read_register(REG_WRITE_ABORTS, aborts);
       if (longint'(committed) + longint'(aborts) == model.good_accepted) begin
@@ -486,10 +488,10 @@ module tb_terek_cpk;
     end
     read_register(REG_META_RETRIES, retries);
     update_meta_expectation();
-    if (model.meta_retries_lenient ? (retries < model.meta_errors_injected)
-                                   : (retries != model.meta_errors_injected)) begin
-      fail($sformatf("%s: META_RETRIES %0d, %0d metadata errors injected", where, retries,
-                     model.meta_errors_injected));
+    if (retries < model.meta_errors_injected - model.write_back_errors_injected ||
+        (!model.meta_retries_lenient && retries > model.meta_errors_injected)) begin
+      fail($sformatf("%s: META_RETRIES %0d, %0d metadata errors injected, %0d of them on map or live-count write-backs",
+                     where, retries, model.meta_errors_injected, model.write_back_errors_injected));
     end
     note($sformatf("%s: quiet after %0d cycles, committed %0d aborted %0d dropped %0d read errors %0d retries %0d",
                    where, core_cycle - start, committed, aborts, dropped, read_errors, retries));
@@ -521,6 +523,14 @@ module tb_terek_cpk;
   function automatic longint meta_errors_now();
     return u_dram.b_errors[0] + u_dram.b_errors[1] + u_dram.b_errors[2] +
            u_dram.r_error_bursts[0] + u_dram.r_error_bursts[1] + u_dram.r_error_bursts[2];
+  endfunction
+
+  // A map or live-count write-back that is taken back into its cache while
+  // it is out is superseded, and an error response to it is neither
+  // repeated nor counted. The ports do not show which write-backs were
+  // superseded, so each failed one may be missing from META_RETRIES.
+  function automatic longint write_back_errors_now();
+    return u_dram.b_errors[u_dram.REGION_MAP] + u_dram.b_errors[u_dram.REGION_COUNT];
   endfunction
 
   // ====================================================================
@@ -627,16 +637,33 @@ module tb_terek_cpk;
     u_request.gap_pct      = percent / 2;
   endfunction
 
+  // Pages whose version a later step expects by name. Random page choices
+  // skip them, because any other write would make that expectation stale.
+  bit kept_pages[int];
+
   function automatic void build_page_set(ref int page_set[$], input int count);
     page_set.delete();
-    for (int index = 0; index < count; index++) begin
-      page_set.push_back($urandom_range(PAGES - 1));
+    while (page_set.size() < count) begin
+      int page;
+      page = $urandom_range(PAGES - 1);
+      if (!kept_pages.exists(page)) begin
+        page_set.push_back(page);
+      end
     end
   endfunction
 
   // Pages of one map set: set = page[9:2], the tag above it and bank below
   function automatic int page_in_set(int set, int tag, int bank);
     return (tag << 10) | (set << 2) | bank;
+  endfunction
+
+  function automatic bit any_kept(int pages[$]);
+    foreach (pages[index]) begin
+      if (kept_pages.exists(pages[index])) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // ====================================================================
@@ -682,8 +709,10 @@ module tb_terek_cpk;
 
   // Metadata errors injected since the last core reset or clear
   function automatic void update_meta_expectation();
-    model.meta_errors_total    = meta_errors_now();
-    model.meta_errors_injected = model.meta_errors_total - model.meta_baseline;
+    model.meta_errors_total          = meta_errors_now();
+    model.meta_errors_injected       = model.meta_errors_total - model.meta_baseline;
+    model.write_back_errors_total    = write_back_errors_now();
+    model.write_back_errors_injected = model.write_back_errors_total - model.write_back_baseline;
   endfunction
 
   // Pages of one bank with sizes that reuse freed slots of every class
@@ -691,7 +720,7 @@ module tb_terek_cpk;
     for (int index = 0; index < count; index++) begin
       int page;
       int len;
-      page = ($urandom_range(PAGES / 4 - 1) << 2) | bank;
+      page = random_page_of_bank(bank);
       case ($urandom_range(3))
         0:       len = 1 + $urandom_range(511);
         1:       len = 512 * (1 + $urandom_range(6)) + $urandom_range(511);
@@ -726,7 +755,11 @@ module tb_terek_cpk;
   endtask
 
   function automatic int random_page_of_bank(int bank);
-    return ($urandom_range(PAGES / 4 - 1) << 2) | bank;
+    int page;
+    do begin
+      page = ($urandom_range(PAGES / 4 - 1) << 2) | bank;
+    end while (kept_pages.exists(page));
+    return page;
   endfunction
 
   // Registers right after reset. The counters start from 0, but pages
@@ -865,6 +898,7 @@ module tb_terek_cpk;
     for (int bank = 0; bank < 4; bank++) begin
       slot_zero_pages[bank] = write_page(fresh_page(bank), 40 + $urandom_range(200));
       pages[bank]           = fresh_page(bank);
+      kept_pages[slot_zero_pages[bank].page] = 1;
     end
     foreach (lengths[index]) begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -1062,6 +1096,7 @@ module tb_terek_cpk;
 
     u_dram.b_latency = FAST_B_LATENCY;
     page        = random_page_of_bank(1);
+    kept_pages[page] = 1;
     old_version = write_page(page, 2600);
     quiesce("hold set-up");
     u_monitor.hold = 1;
@@ -1081,6 +1116,7 @@ module tb_terek_cpk;
     expect_read(page, new_version, "after held read");
     quiesce("held read");
     audit("held read", 2, 8);
+    kept_pages.delete(page);
     u_dram.b_latency = B_LATENCY;
     result = new_version;
   endtask
@@ -1111,9 +1147,13 @@ module tb_terek_cpk;
       int          page_b;
       page_version version_b;
       page_version version_c;
-      bank      = $urandom_range(3);
-      page_a    = random_page_of_bank(bank);
-      page_b    = page_a ^ 32'h40;
+      bank = $urandom_range(3);
+      do begin
+        page_a = random_page_of_bank(bank);
+      end while (kept_pages.exists(page_a ^ 32'h40));
+      page_b = page_a ^ 32'h40;
+      kept_pages[page_a] = 1;
+      kept_pages[page_b] = 1;
       void'(write_page(page_a, 512 * (1 + $urandom_range(2)) + 60 + $urandom_range(100)));
       version_b = write_page(page_b, 512 * $urandom_range(2) + 60 + $urandom_range(100));
       if (long_run) quiesce("shared tail set-up");
@@ -1122,6 +1162,8 @@ module tb_terek_cpk;
       quiesce("shared tail overwrite");
       expect_read(page_b, version_b, "shared tail survivor");
       expect_read(page_a, version_c, "shared tail overwritten page");
+      kept_pages.delete(page_a);
+      kept_pages.delete(page_b);
     end
 
     // R2: back-to-back versions of one page, then a free-list audit
@@ -1175,10 +1217,13 @@ module tb_terek_cpk;
     for (int round = 0; round < rounds; round++) begin
       int set;
       int pages[$];
-      set = $urandom_range(255);
-      for (int tag = 0; tag < 7; tag++) begin
-        pages.push_back(page_in_set(set, (tag + round * 4) % 16, tag % 4));
-      end
+      do begin
+        set = $urandom_range(255);
+        pages.delete();
+        for (int tag = 0; tag < 7; tag++) begin
+          pages.push_back(page_in_set(set, (tag + round * 4) % 16, tag % 4));
+        end
+      end while (any_kept(pages));
       foreach (pages[index]) begin
         page_version version;
         version = write_page(pages[index], 64 + $urandom_range(4000));
@@ -1220,6 +1265,7 @@ module tb_terek_cpk;
     u_dram.b_latency = FAST_B_LATENCY;
     write_register(REG_FLUSH_CYCLES, 32'd200);
     page = random_page_of_bank(0);
+    kept_pages[page] = 1;
     base = write_page(page, 2500);
     quiesce("error set-up");
 
@@ -1260,6 +1306,7 @@ module tb_terek_cpk;
       fail($sformatf("%0d packets marked with a read error, expected 2", u_scoreboard.error_packets - error_packets));
     end
     expect_read(page, newer, "read after read errors");
+    kept_pages.delete(page);
 
     // Case 5: failed map write-backs and fills are repeated
     write_register(REG_COUNTER_CLEAR, 32'h0000_0010);
