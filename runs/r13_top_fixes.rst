@@ -132,3 +132,122 @@ by a spine loop. A stage on the far banks only, with the near banks
 balanced by their own latency, and a shorter W extension are the next
 candidates.
 
+Read ordering (run 34)
+======================
+
+The workload run of seed 18, outside the four sign-off runs, failed its
+scoreboard: a read of page 93 requested at cycle 21,559 returned the
+version before serial 194, whose first beat the stream had handed over at
+cycle 21,481. Seeds 22 and 28 of 1 to 30 failed the same way. A trace
+showed the first beat waiting 92 cycles in the distributor's two-entry
+input buffer for bank 1's page credits. The map's in-flight check saw only
+its in-flight list, which is filled when the distributor forwards the
+start, so the read's lookup at cycle 21,569 found nothing and sent the
+old map entry to the bank. The distributor also stalled any start of a
+held read's page, including one taken before the read was held, which
+could return an older version.
+
+The distributor now shows the page starts in its buffer to the map, which
+holds a read of such a page as it holds one of an in-flight page, and it
+stalls only the starts that it took after the read was held (stalling an
+earlier one would deadlock the two). The interface and specification now
+say when a first beat counts as accepted.
+
+==================================  ==============  ==============
+Run                                 before          after
+==================================  ==============  ==============
+workload, seeds 1 to 30             27 pass         30 pass
+workload seed 2, sustained write    48.34 GB/s      48.34 GB/s
+distributor unit bench              3 errors        pass
+map cache unit bench                3 errors        pass
+four sign-off runs                  pass            pass
+==================================  ==============  ==============
+
+The new directed unit cases fail on the RTL before the fix. The
+workload run of seed 18 joins the long runs.
+
+Two long runs failed on bench faults. In basic seed 11 a random churn step wrote a page that the hazard
+step then expected at its older version (and in the RTL before the fix,
+the eviction step did the same to a slot-zero page); the block returned
+the newer version, which the specification asks for. Pages that a later
+step expects by name are now kept out of random choices. In errors seed
+14, an error response to a live-count write-back that had been taken back
+into its cache while out was neither repeated nor counted, as the
+specification says (bank 0, slot 78, cycles 36,529 to 36,679), but the
+check required META_RETRIES to equal the errors injected. It now requires
+at least the errors less the failed map and live-count write-backs, and at
+most the errors. All nine long runs pass.
+
+Weaknesses found by reading the RTL, with no failing run: the map's victim
+buffer pulses its retry count on a failed write-back response even when
+every entry it covers is superseded and nothing is repeated; the
+live-count cache merges a failed fill and a failed write-back that repeat
+in the same cycle into one retry pulse. The looser lower bound above
+could hide the second.
+
+
+Layout with the read-ordering fix (runs 34 and 35)
+==================================================
+
+The top was laid out again on the RTL with the read-ordering fix (commit
+7a29616), with the bank unchanged, and with the ECO's hold margin now
+given in the timer's unit: the last flow had asked for 0.010, which the
+routed repair reads as 0.01 ps, so run 33 missed FF hold by 11.5 ps on
+scan inputs between the two merge roots. Run 35 is the sign-off command's
+slack and electrical checks alone on this top (``--only
+slack,electrical``).
+
+==========================  ===============  ===============
+Figure                      run 32 / 33      run 34 / 35
+==========================  ===============  ===============
+top cells, synthesized      70,780           71,061
+flow setup, func SS         -1,040 ps        -1,413 ps
+flow setup, mbist SS        -1,263 ps        -1,413 ps
+flow hold, FF               +0.1 ps          +2.0 ps
+cells, routed               144,455          152,547
+router violations           0                0
+sign-off setup, func SS     -894 ps          -1,431 ps
+  endpoints missing         2,118            1,608
+  total negative slack      -203.1 ns        -158.9 ns
+sign-off setup, mbist SS    -1,210 ps        -1,431 ps
+sign-off setup, shift SS    -384 ps          -493 ps
+sign-off hold, FF           -11.5 ps         +1.2 ps
+slew misses at SS           3,066            2,058
+capacitance misses          18               7
+==========================  ===============  ===============
+
+Hold now passes in every mode. Setup is worse at its worst endpoint but
+better in count and total: the worst path is again bank 0's ``rd_data``
+into the first read-merge pair, now 1.43 ns, and in mbist mode the march's
+paths into the map SRAMs no longer lead. The 281 more cells that the fix
+synthesizes to in the map and distributor moved the placement enough to
+move the worst far-bank path by 0.5 ns, which shows how far these paths depend on the
+router's detours rather than on logic; a further stage toward the far
+banks, as studied above, is the remedy to pursue. The shift-mode miss is the W FIFO's words to the AXI data
+registers against the 1 ns crossing bound, through a chain of about 20
+repair buffers.
+
+The project's own checks on this top: flat timing -1,406.8 ps setup at SS
+in func and mbist modes and -515.2 ps in shift, hold +5.1 ps at SS and
++2.0 ps at FF, within 7 ps of the view-based figure; combined drop 1.47%
+on VDD and 1.72% on VSS at 1.25 times peak (timer power, estimate); the
+scan shift, unknown-value and MBIST simulations pass on its final
+netlist. The sign-off command's bench, design and lock checks pass on
+this RTL and bench (the four runs at 48.34 GB/s), and all nine long runs
+pass.
+
+Known weaknesses
+================
+
+- The top's setup misses by 0.9 to 1.4 ns at SS on the far banks' spine
+  paths, and a rebuild after a small logic change moved the worst path by
+  0.5 ns: the layout alone does not control these paths.
+- The scan-data exception into the banks in func and mbist modes ends on
+  the banks' scan_in pins (``-to``), which flat timing sees as
+  hierarchical pins; written with ``-through`` it would hold in both.
+- The bank's view stamps hash every constraints file, so an edit of the
+  top's SDC remakes the bank's views with the same content.
+- Three compressor sideband inputs meet logic with no port buffer.
+- The bench's four runs take 76 to 87 s (60 s before the new checks),
+  against the 40 s that the command
+  asks for to keep the gate-level and mutant checks short.

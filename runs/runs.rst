@@ -43,6 +43,8 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 31   terek_cpk  sign-off      e6b0b46   -1,069  n/a      -6.0     n/a       13   138,663  r12_top_signoff.rst
 32   terek_cpk  routed        e6b0b46   -1,040  -282.2k  +0.1     n/a       0    144,455  r13_top_fixes.rst
 33   terek_cpk  sign-off      e6b0b46   -1,210  n/a      -11.5    n/a       0    144,455  r13_top_fixes.rst
+34   terek_cpk  routed        7a29616   -1,413  -227.4k  +2.0     n/a       0    152,547  r13_top_fixes.rst
+35   terek_cpk  slack checks  7a29616   -1,431  n/a      +1.2     n/a       n/a  152,547  r13_top_fixes.rst
 ===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
