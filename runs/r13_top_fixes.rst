@@ -221,11 +221,11 @@ better in count and total: the worst path is again bank 0's ``rd_data``
 into the first read-merge pair, now 1.43 ns, and in mbist mode the march's
 paths into the map SRAMs no longer lead. The 281 more cells that the fix
 synthesizes to in the map and distributor moved the placement enough to
-move the worst far-bank path by 0.5 ns, which shows how far these paths depend on the
-router's detours rather than on logic; a further stage toward the far
-banks, as studied above, is the remedy to pursue. The shift-mode miss is the W FIFO's words to the AXI data
-registers against the 1 ns crossing bound, through a chain of about 20
-repair buffers.
+move the worst far-bank path by 0.5 ns, which shows how far these paths
+depend on the router's detours rather than on logic; a further stage toward
+the far banks, as studied above, is the remedy to pursue. The shift-mode
+miss is the W FIFO's words to the AXI data registers against the 1 ns
+crossing bound, through a chain of about 20 repair buffers.
 
 The project's own checks on this top: flat timing -1,406.8 ps setup at SS
 in func and mbist modes and -515.2 ps in shift, hold +5.1 ps at SS and
@@ -235,6 +235,22 @@ scan shift, unknown-value and MBIST simulations pass on its final
 netlist. The sign-off command's bench, design and lock checks pass on
 this RTL and bench (the four runs at 48.34 GB/s), and all nine long runs
 pass.
+
+Bank sign-off on the current build (run 36)
+===========================================
+
+The bank's whole sign-off was run again on the current build and bench
+(commit 7bc9290; the bank's RTL and layout are those of run 28, rebuilt
+with the same figures), 54 minutes at ``-j 8``. It ends SIGNOFF OPEN: 26
+checks pass, among them slack (+41.2 ps setup, +2.0 ps hold), DRC, LVS,
+IR and the gate-level bench, and only the mutant bars stay open: 18 of 30
+over all modules (bar 26) and 13 of 20 in control logic (bar 14), against
+17 and 13 in run 28. The two new bench checks each catch a mutant in a
+run of the mutants check alone (19 of 30); the whole run caught one
+fewer. The survivors need a free list run dry, a faulty SRAM, a
+full write table, spill traffic that the four runs do not make, or a bench
+with the bank as its own top (the top's arbiter rebuilds the bank's
+last-beat flag).
 
 Known weaknesses
 ================

@@ -45,6 +45,7 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 33   terek_cpk  sign-off      e6b0b46   -1,210  n/a      -11.5    n/a       0    144,455  r13_top_fixes.rst
 34   terek_cpk  routed        7a29616   -1,413  -227.4k  +2.0     n/a       0    152,547  r13_top_fixes.rst
 35   terek_cpk  slack checks  7a29616   -1,431  n/a      +1.2     n/a       n/a  152,547  r13_top_fixes.rst
+36   cpk_bank   sign-off      7bc9290   +41.2   0        +2.0     0         0    68,591   r13_top_fixes.rst
 ===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
