@@ -49,7 +49,7 @@ The whole sign-off command was run on the routed top of run 32 (``-j 6
 --record``, 2 h 33 min), after a run of the bank's checks that the top
 reads (placement, grid, bench, macros, routing, parasitics, electrical,
 corners, slack, power and IR, all passing; not a whole run). The layout
-of run 32 was rebuilt in this session from the committed scripts, and
+of run 32 was rebuilt in a new build from the committed scripts, and
 its figures repeated those of the first build exactly (-1,040.4 ps,
 144,455 cells).
 
