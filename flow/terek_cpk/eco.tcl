@@ -14,8 +14,87 @@ set hold_margin 10
 load_corners 5_2_route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Inputs whose net reaches logic other than through one buffer, an
+# inverter or one bank pin, clock ports aside. Timing-driven global
+# placement had put a buffer behind some inputs, which the port
+# buffering passed over and repair then took out or split
+# (s_axis_cmp_tuser[9] and [10], trst_n, scan_en and req_data[59] on the
+# layout of run 34).
+proc port_buffer_misses {} {
+  set misses {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || $name in {clk_core clk_mem tck}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] == 1 && ([regexp {^(BUF|INV)} [$master getName]] || [$master isBlock])} {
+      continue
+    }
+    lappend misses $bterm
+  }
+  return $misses
+}
+
+# The buffer goes in beside the port and takes over all the port's loads;
+# both nets lose their wires and are routed again.
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set misses [port_buffer_misses]
+if {[llength $misses] > 0} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach bterm $misses {
+    if {[$bterm getIoType] ne "INPUT"} {
+      flow_fail "output [$bterm getName] has no port buffer"
+      continue
+    }
+    set name   [$bterm getName]
+    set net    [$bterm getNet]
+    set base   [regsub -all {[^A-Za-z0-9_]} $name _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] ${base}_port_buffer]
+    set loads  [odb::dbNet_create $block ${base}_buffered]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $loads
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $loads
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "port buffer for $name"
+  }
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+    -droute_end_iter $route_iterations
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    flow_fail "routing the port buffers left $violations violations"
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/6_ports.spef
+  set spef $out_dir/6_ports.spef
+} else {
+  set spef $out_dir/5_2_route.spef
+}
 foreach corner [dict keys $route_corners] {
-  read_spef -corner $corner $out_dir/5_2_route.spef
+  read_spef -corner $corner $spef
 }
 
 # Every mode at both corners, shift's setup aside, which runs at 10 ns
