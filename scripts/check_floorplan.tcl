@@ -395,6 +395,7 @@ if {$level eq "terek_cpk"} {
 
 # The net that drives a pin, looked through the buffers and pairs of
 # inverters that repair added; an odd number of inverters gives NULL.
+# Repair also uses the kit's clock inverters (CKINVDC) on data nets.
 proc source_net {net} {
   set inversions 0
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -408,7 +409,7 @@ proc source_net {net} {
       break
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[regexp {^(CK)?INV} $master]} {
       incr inversions
     } elseif {![string match BUF* $master]} {
       break
