@@ -46,11 +46,18 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 34   terek_cpk  routed        7a29616   -1,413  -227.4k  +2.0     n/a       0    152,547  r13_top_fixes.rst
 35   terek_cpk  slack checks  7a29616   -1,431  n/a      +1.2     n/a       n/a  152,547  r13_top_fixes.rst
 36   cpk_bank   sign-off      7bc9290   +41.2   0        +2.0     0         0    68,591   r13_top_fixes.rst
+37   cpk_bank   sign-off      8ae82e4   +41.2   0        +2.0     0         0    68,591   r14_spine_studies.rst
+38   terek_cpk  routed        8ae82e4   -1,413  -227.4k  +2.0     n/a       0    152,547  r14_spine_studies.rst
+39   terek_cpk  global route  8ae82e4+  -779.3  -78.8k   -88.6    2,720     n/a  132,714  r14_spine_studies.rst
+40   terek_cpk  global route  8ae82e4+  -1,433  -277.3k  -813.7   99        8    122,738  r14_spine_studies.rst
+41   terek_cpk  routed        19e8dab   -1,409  -225.5k  +2.0     n/a       0    150,470  r14_spine_studies.rst
 ===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
 was not yet committed. A commit marked + had uncommitted RTL changes of
-the same hour on top. The hold column of routed runs gives the worse of SS
+the same hour on top, except in runs 39 and 40, where the uncommitted
+changes are the layout scripts that their record describes. Run 40's DRC
+is the count that its detailed route left. The hold column of routed runs gives the worse of SS
 and FF, and DRC is the router's own violation count. Placement timing uses ideal clocks, with the banks
 at the top represented by the placed bank's SS view. Sign-off rows give the command's worst
 slack over every mode at SS (setup) and FF (hold), and DRC the markers of its routing check. Cells at placement

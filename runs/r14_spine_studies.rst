@@ -1,0 +1,129 @@
+===================================================================
+Runs 37 to 42: clean rebuild, spine studies, port buffers, sign-off
+===================================================================
+
+Clean rebuild (runs 37 and 38)
+==============================
+
+Both levels were built again from an empty build folder on commit
+8ae82e4. The flow repeated the earlier build exactly: the bank's GDS,
+abstract and timing views came out byte for byte the same in two builds,
+and the top's placement (+59.0 ps), global route (-1,227.1 ps setup at
+SS, 127 gcell edges over) and routed result after the ECO (-1,413.2 ps,
+152,547 cells, run 38) are those of run 34. The bank's whole
+sign-off on this build (run 37, ``-j 8``, 55 minutes) ends as run 36 did:
+
+.. code-block:: text
+
+   PASS  26 checks, among them slack (+41.2 ps setup, +2.0 ps hold),
+         drc, lvs, ir, gatesim, coverage and equiv
+   OPEN  mutants      18 of 30 caught (bar 26); control 13 of 20 (bar 14)
+   SIGNOFF OPEN cpk_bank (not signed off): 26 passed; open: mutants
+
+Spine stage placement (run 39 and three trials)
+===============================================
+
+The top's worst paths are single spine stages that span 190 to 280 um
+to the far banks: bank 0's ``rd_data`` into the first read-merge pair
+node, bank 3's buses into the second, and the broadcast stages (read
+data, write root, bank requests) into banks 0 and 3. In the layout of
+run 34 the placer put each pair node beside its nearer bank, so the far
+bank's bus ran about 190 um inside the bank's 0.5 ns port budget; bank
+0's ``rd_data[158]`` drove 87 fF unbuffered, and the routed repair put
+26,456 of its cells back because their routes did not fit. Four ways of
+holding the stages in the spine were tried, each judged at global route
+with the merge nodes and stages in placement regions:
+
+=====  ==================================================  ==========  ===============  =========================
+Trial  Change against run 38                               Setup SS    Short edges      Detailed route
+=====  ==================================================  ==========  ===============  =========================
+A      pair nodes midway between their banks, W FIFO in    -790 ps     peak 599% at     not started
+       a region of the hub                                             the hub's edge
+B      pair nodes at their banks' port edges               -395 ps     1,194, peak      281k to 140k, stopped
+                                                                       275%
+C      three columns: pair nodes halfway between their     -645 ps     33, peak 145%    270k, 31k, then 198k
+       banks' pins in the side columns, broadcast stages                                at iteration 11, stopped
+       and read root in the middle; the broadcast
+       stages clocked 200 ps early
+D      C, with no rows within 10 um of a bank's port       -779.3 ps   3, peak 133%;    223k to 1,014 in five
+(39)   edge or in the strips above the banks                           2,720 edges      iterations, then 185 to
+                                                                       over (run 38:    507 for 17 more, stopped
+                                                                       127)
+=====  ==================================================  ==========  ===============  =========================
+
+In trial B the bank-to-pair paths came within 99 to 243 ps, but the
+broadcast stages still missed banks 0 and 3 by 240 to 395 ps, while the
+paths into those stages had 197 to 294 ps to spare; that slack is what
+trial C moved by clocking the stages early (from the clock port on
+trunks of their own, like the banks, at 572 to 591 ps against a register
+median of 775 ps). In C the broadcast paths to bank 3 still missed by
+645 ps: their repeaters stood 1 to 5 um from the pins of banks 2 and 3,
+where the routes had to go round the pin wires, and carried two to four
+times the wire of the placement estimate, which had given the same
+paths 254 ps to spare. Trial D kept those rows free and cut the short
+edges from 33 to 3, but its router markers settled at the two bank
+junctions (x 149 to 151 and 280 to 283 um, y 183 to 192 um) and round the
+east pair nodes. Repair on the global routes of C was tried once and
+added 53,659 buffers on 50,777 nets, and was not kept.
+
+Every version that holds the stages where their timing wants them puts
+cells where four banks' buses turn into the spine, and none routed. The
+scripts of trials A to C were not kept; trial D is run 39. The layout of
+run 34 stays, and the remedy for these paths remains a further stage
+toward the far banks in the RTL (``runs/r13_top_fixes.rst``).
+
+Port buffers (runs 40 and 41)
+=============================
+
+On the layout of run 34 four inputs reached logic without a port buffer
+(``s_axis_cmp_tuser[9]`` and ``[10]``, ``trst_n`` and ``scan_en``;
+``req_data[59]`` also had two loads after placement). Timing-driven global
+placement had already put a buffer behind each of them, so the port
+buffering passed them over, and repair later took that buffer out or split
+it. ``scan_en`` is held constant in every mode, so neither step buffers it.
+
+Run 40 kept every port's buffer or inverter from the end of the design
+repair at placement, with an explicit buffer on ``scan_en``, and checked
+that no input meets logic directly. The check named the five ports above
+on the placement of run 38 and none on its own. The change moved the
+placement (+41.7 ps against +59.0 ps) and the global route (-1,432.8 ps,
+99 edges over), and detailed routing left 8 violations at bank 3's
+upper corner (x 282.3 to 283.2 um, y 183.6 to 185.4 um) after 64
+iterations and two reroutes of the marked nets, so it was not taken.
+
+Run 41 leaves placement and routing as they are and gives each such input
+a buffer beside its port in the ECO stage, on the routed database, before
+the repair rounds. Both nets are routed again incrementally.
+
+==========================  ===============  ===============
+Figure                      run 38           run 41
+==========================  ===============  ===============
+inputs without a buffer     4                0
+flow setup, func SS         -1,413.2 ps      -1,409.2 ps
+flow setup, func FF         -494.6 ps        -487.9 ps
+flow hold, FF               +2.0 ps          +2.0 ps
+cells, routed               152,547          150,470
+router violations           0                0
+==========================  ===============  ===============
+
+The four rerouted nets and the buffers took 23 router violations in the
+first iteration and none in the second. ``req_data[59]`` reached one
+buffer again by the end of routing. The repair rounds of run 41 then took
+a different course (37 rounds against 59) and ended 2,077 cells smaller.
+
+The project's own checks on run 41: the scan shift through every chain,
+the unknown-value check and MBIST of all 36 macros from the TAP pass on
+the final netlists of both levels; flat timing with the banks' netlists
+and parasitics gives -1,402.4 ps setup at SS in func and mbist modes and
+-431.4 ps in shift, and hold +5.7 ps at SS and +2.0 ps at FF, within 7 ps
+of the view-based figures; the combined drop at 1.25 times peak is 1.48%
+on VDD and 1.87% on VSS (timer power, estimate; limit 3%); the SLVT
+share is 7.5% at the top and 5.9% over the chip. Two of the checks failed
+first. The floorplan check reported scan chain 8 broken at
+``u_map_cache.g_way[2].port_addr[0]``, where the repair had put a kit
+clock inverter (CKINVDCx20) on the scan path, which the chain trace did not
+count as an inverter; it now does, and still fails on its broken inputs.
+The notch pin check found six south-edge rows of the interface's pin
+table 0.3 um off and five pins on M5 where the table gave M7: the table
+had been written from a layout before the banks moved to x = 282.852 um.
+It was written again from run 41 with the same pin order.
