@@ -45,7 +45,9 @@ define stamp
 endef
 
 FLOW_LIB    := $(sort $(wildcard flow/lib/*.tcl))
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# Each level's stages hash only that level's constraints
+BANK_CONSTRAINTS := $(sort $(wildcard constraints/cpk_bank*.sdc))
+TOP_CONSTRAINTS  := $(sort $(wildcard constraints/terek_cpk*.sdc))
 SDC_BANK    ?= constraints/cpk_bank_flow.sdc
 SDC_BANK_VIEWS ?= constraints/cpk_bank_func.sdc
 SDC_TOP     ?= constraints/terek_cpk_func.sdc
@@ -64,7 +66,7 @@ $(BUILD)/rtl_files.f: tb/rtl_files.f FORCE
 # ----------------------------------------------------------------------
 
 $(BANK)/synth.stamp: $(BUILD)/rtl_files.f FORCE
-	$(call stamp,$< $$(cat $<) tools/synth.tcl $(CONSTRAINTS) $(SDC_BANK),$(BANK_SYNTHESIS))
+	$(call stamp,$< $$(cat $<) tools/synth.tcl $(BANK_CONSTRAINTS) $(SDC_BANK),$(BANK_SYNTHESIS))
 
 BANK_SYNTHESIS = $(call synthesize,cpk_bank,$(BUILD)/rtl_files.f,$(SDC_BANK),$(BANK)/synth,\
   $(if $(BANK_PARAMS),"params=$(BANK_PARAMS)"))
@@ -83,7 +85,7 @@ synth-bank: $(BANK)/synth/synth.v
 BANK_ENV = FLOW_OUT=$(BANK) FLOW_SDC=$(SDC_BANK) FLOW_NETLIST=$(BANK)/synth/synth.v
 
 $(BANK)/2_1_floorplan.stamp: $(BANK)/synth/synth.v FORCE
-	$(call stamp,$< $(FLOW_LIB) flow/cpk_bank/setup.tcl flow/cpk_bank/floorplan.tcl $(CONSTRAINTS),)
+	$(call stamp,$< $(FLOW_LIB) flow/cpk_bank/setup.tcl flow/cpk_bank/floorplan.tcl $(BANK_CONSTRAINTS),)
 
 $(BANK)/2_1_floorplan.odb: $(BANK)/2_1_floorplan.stamp
 	$(BANK_ENV) $(call layout,flow/cpk_bank/floorplan.tcl,$(BANK)/logs/2_1_floorplan.log)
@@ -97,14 +99,14 @@ $(BANK)/2_2_pdn.odb: $(BANK)/2_2_pdn.stamp
 floorplan-bank: $(BANK)/2_2_pdn.odb
 
 $(BANK)/3_1_global.stamp: $(BANK)/2_2_pdn.odb FORCE
-	$(call stamp,$< flow/cpk_bank/place.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< flow/cpk_bank/place.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(BANK_CONSTRAINTS),)
 
 $(BANK)/3_1_global.odb: $(BANK)/3_1_global.stamp
 	$(BANK_ENV) FLOW_STEP=global $(call layout,flow/cpk_bank/place.tcl,$(BANK)/logs/3_1_global.log)
 	@cat $(BANK)/reports/3_1_global.summary.rpt
 
 $(BANK)/3_2_place.stamp: $(BANK)/3_1_global.odb FORCE
-	$(call stamp,$< flow/cpk_bank/place.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< flow/cpk_bank/place.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(BANK_CONSTRAINTS),)
 
 $(BANK)/3_2_place.odb: $(BANK)/3_2_place.stamp
 	$(BANK_ENV) FLOW_STEP=detail $(call layout,flow/cpk_bank/place.tcl,$(BANK)/logs/3_2_place.log)
@@ -113,7 +115,7 @@ $(BANK)/3_2_place.odb: $(BANK)/3_2_place.stamp
 place-bank: $(BANK)/3_2_place.odb
 
 $(BANK)/4_clock.stamp: $(BANK)/3_2_place.odb FORCE
-	$(call stamp,$< flow/cpk_bank/clock.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< flow/cpk_bank/clock.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(BANK_CONSTRAINTS),)
 
 $(BANK)/4_clock.odb: $(BANK)/4_clock.stamp
 	$(BANK_ENV) $(call layout,flow/cpk_bank/clock.tcl,$(BANK)/logs/4_clock.log)
@@ -122,7 +124,7 @@ $(BANK)/4_clock.odb: $(BANK)/4_clock.stamp
 clock-bank: $(BANK)/4_clock.odb
 
 $(BANK)/5_1_grt.stamp: $(BANK)/4_clock.odb FORCE
-	$(call stamp,$< flow/cpk_bank/route.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< flow/cpk_bank/route.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(BANK_CONSTRAINTS),)
 
 $(BANK)/5_1_grt.odb: $(BANK)/5_1_grt.stamp
 	$(BANK_ENV) FLOW_STEP=global $(call layout,flow/cpk_bank/route.tcl,$(BANK)/logs/5_1_grt.log)
@@ -131,7 +133,7 @@ $(BANK)/5_1_grt.odb: $(BANK)/5_1_grt.stamp
 route-bank-global: $(BANK)/5_1_grt.odb
 
 $(BANK)/final.stamp: $(BANK)/5_1_grt.odb FORCE
-	$(call stamp,$< flow/cpk_bank/route.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< flow/cpk_bank/route.tcl $(FLOW_LIB) flow/cpk_bank/setup.tcl $(BANK_CONSTRAINTS),)
 
 $(BANK)/final/cpk_bank.def: $(BANK)/final.stamp
 	$(BANK_ENV) FLOW_STEP=detail $(call layout,flow/cpk_bank/route.tcl,$(BANK)/logs/5_2_route.log)
@@ -165,7 +167,7 @@ $(BANK)/views/cpk_bank.lef: $(BANK)/views_lef.stamp | $(BANK)/views/cpk_bank_ss.
 
 $(BANK_VIEW_STAMPS): $(BANK)/views_%.stamp: $(BANK)/final/cpk_bank.def FORCE
 	$(call stamp,$< $(BANK)/final/cpk_bank.spef flow/cpk_bank/views.tcl $(FLOW_LIB) \
-	  flow/cpk_bank/setup.tcl $(CONSTRAINTS),$*)
+	  flow/cpk_bank/setup.tcl $(BANK_CONSTRAINTS),$*)
 
 $(BANK_VIEW_LIBS): $(BANK)/views/cpk_bank_%.lib: $(BANK)/views_%.stamp
 	$(BANK_ENV) FLOW_SDC=$(SDC_BANK_VIEWS) FLOW_VIEW=$* $(call layout,flow/cpk_bank/views.tcl,$(BANK)/logs/views_$*.log)
@@ -186,7 +188,7 @@ views-bank: $(BANK)/views/cpk_bank.lef $(BANK_VIEW_LIBS) $(BANK)/views/cpk_bank_
 # ----------------------------------------------------------------------
 
 $(TOP)/synth.stamp: $(BUILD)/rtl_files.f FORCE
-	$(call stamp,$< $$(cat $<) tools/synth.tcl $(CONSTRAINTS) $(SDC_TOP),$(TOP_SYNTHESIS))
+	$(call stamp,$< $$(cat $<) tools/synth.tcl $(TOP_CONSTRAINTS) $(SDC_TOP),$(TOP_SYNTHESIS))
 
 TOP_SYNTHESIS = $(call synthesize,terek_cpk,$(BUILD)/rtl_files.f,$(SDC_TOP),$(TOP)/synth,blackbox=cpk_bank)
 
@@ -214,7 +216,7 @@ TOP_ROUTE_VIEWS = $(BANK)/views/cpk_bank_ss.lib $(BANK)/views/cpk_bank_ff.lib
 
 $(TOP)/2_1_floorplan.stamp: $(TOP)/synth/synth.v $(BANK)/views/cpk_bank.lef FORCE
 	$(call stamp,$< $(BANK)/views/cpk_bank.lef $(BANK)/views/cpk_bank_ss.lib $(FLOW_LIB) \
-	  flow/terek_cpk/setup.tcl flow/terek_cpk/floorplan.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS),)
+	  flow/terek_cpk/setup.tcl flow/terek_cpk/floorplan.tcl $(LAYOUT_HOOKS) $(TOP_CONSTRAINTS),)
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.stamp
 	$(TOP_ENV) $(call layout,flow/terek_cpk/floorplan.tcl,$(TOP)/logs/2_1_floorplan.log)
@@ -229,14 +231,14 @@ floorplan-top: $(TOP)/2_2_pdn.odb
 
 # The stages that time the top read the banks' timing view as well
 $(TOP)/3_1_global.stamp: $(TOP)/2_2_pdn.odb FORCE
-	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS),)
 
 $(TOP)/3_1_global.odb: $(TOP)/3_1_global.stamp
 	$(TOP_ENV) FLOW_STEP=global $(call layout,flow/terek_cpk/place.tcl,$(TOP)/logs/3_1_global.log)
 	@cat $(TOP)/reports/3_1_global.summary.rpt
 
 $(TOP)/3_2_place.stamp: $(TOP)/3_1_global.odb FORCE
-	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS),)
 
 $(TOP)/3_2_place.odb: $(TOP)/3_2_place.stamp
 	$(TOP_ENV) FLOW_STEP=detail $(call layout,flow/terek_cpk/place.tcl,$(TOP)/logs/3_2_place.log)
@@ -245,7 +247,7 @@ $(TOP)/3_2_place.odb: $(TOP)/3_2_place.stamp
 place-top: $(TOP)/3_2_place.odb
 
 $(TOP)/4_clock.stamp: $(TOP)/3_2_place.odb $(BANK)/views/cpk_bank_clock.tcl FORCE
-	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib $(BANK)/views/cpk_bank_clock.tcl flow/terek_cpk/clock.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib $(BANK)/views/cpk_bank_clock.tcl flow/terek_cpk/clock.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS),)
 
 $(TOP)/4_clock.odb: $(TOP)/4_clock.stamp
 	$(TOP_ENV) $(call layout,flow/terek_cpk/clock.tcl,$(TOP)/logs/4_clock.log)
@@ -254,7 +256,7 @@ $(TOP)/4_clock.odb: $(TOP)/4_clock.stamp
 clock-top: $(TOP)/4_clock.odb
 
 $(TOP)/5_1_grt.stamp: $(TOP)/4_clock.odb $(TOP_ROUTE_VIEWS) FORCE
-	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS),)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	$(TOP_ENV) FLOW_STEP=global $(call layout,flow/terek_cpk/route.tcl,$(TOP)/logs/5_1_grt.log)
@@ -265,7 +267,7 @@ route-top-global: $(TOP)/5_1_grt.odb
 # The routed database stays when the router leaves violations, so that
 # they can be read; the stage's target is the SPEF written after them.
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb $(TOP_ROUTE_VIEWS) FORCE
-	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS),)
 
 $(TOP)/5_2_route.spef: $(TOP)/5_2_route.stamp
 	$(TOP_ENV) FLOW_STEP=detail $(call layout,flow/terek_cpk/route.tcl,$(TOP)/logs/5_2_route.log)
@@ -273,7 +275,7 @@ $(TOP)/5_2_route.spef: $(TOP)/5_2_route.stamp
 
 $(TOP)/final.stamp: $(TOP)/5_2_route.spef $(TOP_ROUTE_VIEWS) FORCE
 	$(call stamp,$< $(TOP)/5_2_route.odb $(TOP_ROUTE_VIEWS) flow/terek_cpk/eco.tcl flow/terek_cpk/corners.tcl \
-	  $(LAYOUT_HOOKS) $(FLOW_LIB) flow/terek_cpk/setup.tcl $(CONSTRAINTS),)
+	  $(LAYOUT_HOOKS) $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS),)
 
 # The last repair runs on the routed database as an ECO, then fill and
 # the final views, also when nothing is left to repair
