@@ -127,3 +127,50 @@ The notch pin check found six south-edge rows of the interface's pin
 table 0.3 um off and five pins on M5 where the table gave M7: the table
 had been written from a layout before the banks moved to x = 282.852 um.
 It was written again from run 41 with the same pin order.
+
+Top sign-off (run 42)
+=====================
+
+The whole sign-off command was run on the routed top of run 41 (commit
+19e8dab, ``-j 6 --record``, 2 h 25 min), in the same build as the bank's
+run 37. It ends SIGNOFF OPEN with no failed check, where run 33 had failed
+its level check:
+
+.. code-block:: text
+
+   PASS  lock, design, structure, equiv, bench, coverage, crossings,
+         placement, gatesim, rtl, grid, parasitics, corners, power, lvs,
+         macros, ir, routing, drc, exceptions, clocks, constrained, sdc,
+         goals
+   OPEN  size         70861 cells (at most 51000), buffers and ties aside
+   OPEN  electrical   slew/func/SS: 2686 pins over; worst rebuffer12602/A
+                      1.462 ns (at most 0.32); capacitance: 14 pins over,
+                      worst rebuffer60402/Y 69.97 fF (at most 46.08)
+   OPEN  slack        setup/func/SS -1.4263 ns, u_bank0/rd_data[158] to
+                      g_pair[0].u_rd_merge.payload_out[255]; 1607 of
+                      74116 endpoints miss; setup/mbist/SS -1.4263 ns;
+                      setup/shift/SS -0.40843 ns, W FIFO word to
+                      m_axi_wdata[248]
+   OPEN  mutants      25 of 30 caught (bar 26); control passes
+   OPEN  levels       cpk_bank: build/signoff/cpk_bank/report.json says OPEN
+   SIGNOFF OPEN terek_cpk (not signed off): 24 passed; open: mutants,
+   size, slack, electrical, levels
+
+==========================  ===============  ===============
+Figure                      run 35           run 42
+==========================  ===============  ===============
+setup, func SS              -1,431 ps        -1,426 ps
+  endpoints missing         1,608            1,607
+setup, mbist SS             -1,431 ps        -1,426 ps
+setup, shift SS             -493 ps          -408 ps
+hold, FF                    +1.2 ps          +1.2 ps
+slew misses at SS           2,058            2,686
+capacitance misses          7                14
+inputs without a buffer     3                0
+==========================  ===============  ===============
+
+Hold passes in every mode and corner, and every input now has a port
+buffer. The repair rounds of run 41 left more slew misses than those of
+run 34 (2,686 against 2,058), led by repair buffers' inputs at 1.46 ns;
+where the added misses lie was not examined. The command's power item read 233.75 mW at TT on the workload run, and the
+top's IR drop passes against its 1.8% share.

@@ -15,20 +15,20 @@ cpk_bank,setup_slack_ns,0.041238
 cpk_bank,synth_cells,54364
 cpk_bank,timed_endpoints,118186
 cpk_bank,wire_length_um,619405
-terek_cpk,bench_cycles,25757
+terek_cpk,bench_cycles,35190
 terek_cpk,bench_evict_held_cycles,0
 terek_cpk,bench_w_use_pct,96.2
 terek_cpk,bench_write_gbps,48.34
-terek_cpk,cell_area_um2,22736.5
+terek_cpk,cell_area_um2,22925.7
 terek_cpk,core_area_um2,248793
 terek_cpk,die_area_um2,248832
 terek_cpk,excepted_endpoints,8510
 terek_cpk,exceptions,16
-terek_cpk,hold_slack_ns,-0.01151
+terek_cpk,hold_slack_ns,0.001246
 terek_cpk,max_delays_ns,1
 terek_cpk,period_ns,1
-terek_cpk,power_mw,53.7453
-terek_cpk,setup_slack_ns,-1.20962
-terek_cpk,synth_cells,70772
-terek_cpk,timed_endpoints,226613
-terek_cpk,wire_length_um,3.78517e+06
+terek_cpk,power_mw,233.751
+terek_cpk,setup_slack_ns,-1.42634
+terek_cpk,synth_cells,71053
+terek_cpk,timed_endpoints,226631
+terek_cpk,wire_length_um,3.72942e+06
