@@ -836,7 +836,10 @@ column names the review findings each covers.
        three back-to-back versions of pages and an audit, a version with a
        tail followed by one without, reads accepted while a newer version is
        in flight, seven pages of one map set evicted under AW and W
-       back-pressure
+       back-pressure, six dropped pages of nearly 4 KB a bank followed by a
+       whole page, live counts filled from DRAM after their write-backs, a
+       lap of a write table committed beside reads and a second lap after
+       them
      - R1, R2, R3, R4, S1, S2
    * - workload
      - sustained workload (section on the write channel), ``FIGURE
@@ -844,7 +847,8 @@ column names the review findings each covers.
      - R5, throughput, peak-power activity
    * - errors
      - SLVERR and DECERR on body bursts, tail images and read beats, an
-       aborted version followed by a newer one, errors on map write-backs and
+       aborted version followed by a newer one, a whole lap of failing pages
+       followed by a lap that must commit, errors on map write-backs and
        fills, random errors on every region, memory reset while a map
        write-back is out; then memory reset alone at the minimum length in
        each of the first cycles of a write and of a read burst, core reset
@@ -857,14 +861,17 @@ column names the review findings each covers.
      - power-up with tck stopped and trst_n low, commit latency of a lone
        page, 256 B overwrites paced at one every 8 cycles in bank order
        against a 1,000 clk_mem write latency, failing on any held stream
-       cycle, IDCODE, BYPASS, unused codes, MBIST of all macros, core reset
-       during MBIST with the run bit high, the first whole page after that
-       reset, trst_n alone
+       cycle, two laps of 64 B pages with their own tail images against a
+       2,000 clk_mem write latency, so that every write-table entry is taken
+       again while the next one waits, IDCODE, BYPASS, unused codes, MBIST
+       of all macros, core reset during MBIST with the run bit high, the
+       first whole page after that reset, trst_n alone
      - R8, R13, S6, TAP, MBIST
 
 The DRAM model of the testbench answers writes 1,000 ``clk_mem`` cycles after
-the last W beat, or 100 in the directed steps that only wait for commits, and
-stores the data only with an OKAY response. It returns
+the last W beat, or 100 in the directed steps that only wait for commits
+(2,000 in the full-table laps), and stores the data only with an OKAY
+response. It returns
 read data 40 ``clk_mem`` cycles after the AR, and checks every AXI rule of the
 port (stable payload, burst size and length, no 256 B crossing, ``wlast``, IDs
 and regions, no valid in reset). A read accepted in cycle ``r`` may return the

@@ -632,6 +632,16 @@ module cpk_tb_dram (
     end
   end
 
+  // Write bursts taken and not yet answered
+  function automatic int writes_open();
+    int count;
+    count = aw_queue.size() + w_queue.size();
+    for (int id = 0; id < 16; id++) begin
+      count += b_queue[id].size();
+    end
+    return count;
+  endfunction
+
   // Transactions still open, for the end-of-run audit
   function automatic int open_transactions();
     int count;

@@ -996,16 +996,144 @@ module tb_terek_cpk;
       fail($sformatf("%0d failing body bursts never written", u_dram.poisoned.size()));
     end
 
+    // A whole lap of failing pages, so that the last page of every
+    // write-table entry failed whatever the entry the lap starts at. The
+    // laps below write whole map lines, which share one map fill.
+    fresh_lines(TABLE_ENTRIES, lines);
+    for (int position = 0; position < TABLE_ENTRIES; position++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        page_version version;
+        wait_stream_room(3);
+        version = model.new_version(4 * lines[position] + bank, 512);
+        u_dram.arm_b_error_on_beat(version.beat(0));
+        u_stream.send(version);
+        model.mark_aborted(version);
+      end
+    end
+    quiesce("failing lap");
+
     // One more lap of 512 B pages, none failing, so that an entry whose
     // last page failed is taken again by a page that must commit
+    fresh_lines(TABLE_ENTRIES, lines);
     for (int position = 0; position < TABLE_ENTRIES; position++) begin
       for (int bank = 0; bank < 4; bank++) begin
         wait_stream_room(3);
-        void'(write_page(fresh_page(bank), 512));
+        void'(write_page(4 * lines[position] + bank, 512));
       end
     end
     quiesce("errors beside tails, next lap");
     write_register(REG_FLUSH_CYCLES, 32'd512);
+  endtask
+
+  // Dropped pages of nearly 4 KB. Six of them take more rows of a staging
+  // ring than it has, so each drop must give its rows back before the
+  // whole page that follows can start.
+  task automatic dropped_rows();
+    page_version whole[$];
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 6; index++) begin
+        wait_stream_room(3);
+        void'(write_page(random_page_of_bank(bank), 3900 + $urandom_range(195),
+                         (index % 2 == 0) ? FRAME_LATE_LAST : FRAME_EARLY_LAST));
+      end
+      whole.push_back(write_page(fresh_page(bank), 4096));
+    end
+    quiesce("dropped pages");
+    foreach (whole[index]) begin
+      expect_read(whole[index].page, whole[index], "page after dropped pages");
+    end
+  endtask
+
+  // Live-count misses. A 300-byte tail fills a tail slot alone, so 32
+  // pages a bank open more slots than the count cache holds and most
+  // counts are written back. Once those writes have their responses, the
+  // pages are overwritten without tails, so the releases miss the cache
+  // and fill their counts from DRAM. The freed slots are then drawn again
+  // by new tails, which are read back.
+  task automatic count_misses();
+    int          lines[$];
+    int          pages[$];
+    page_version versions[$];
+
+    u_dram.b_latency = FAST_B_LATENCY;
+    write_register(REG_FLUSH_CYCLES, 32'd300);
+    fresh_lines(32, lines);
+    foreach (lines[index]) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        pages.push_back(4 * lines[index] + bank);
+        wait_stream_room(3);
+        void'(write_page(pages[$], 300));
+      end
+    end
+    quiesce("count misses set-up");
+    repeat (2 * FAST_B_LATENCY) @(posedge clk_mem);
+
+    foreach (pages[index]) begin
+      wait_stream_room(3);
+      void'(write_page(pages[index], 512));
+    end
+    quiesce("count misses");
+
+    foreach (pages[index]) begin
+      wait_stream_room(3);
+      versions.push_back(write_page(pages[index], 300));
+    end
+    quiesce("count misses, slots drawn again");
+    foreach (versions[index]) begin
+      while (u_scoreboard.outstanding() > 24 || u_request.pending.size() > 2) begin
+        @(posedge clk_core);
+      end
+      u_request.read_page(versions[index].page);
+    end
+    drain("count misses");
+    write_register(REG_FLUSH_CYCLES, 32'd512);
+    u_dram.b_latency = B_LATENCY;
+  endtask
+
+  // Full write tables. A 64-byte page commits only with its tail image,
+  // which waits a whole write latency for its response, so a lap of the
+  // table fills it. A flush time of one cycle gives every tail an image of
+  // its own. In the second lap, which overwrites the first, every entry is
+  // then taken again as soon as its page is released, while the next one
+  // still waits.
+  localparam int SLOW_B_LATENCY = 2000;
+
+  task automatic full_tables();
+    int          lines[$];
+    page_version versions[$];
+
+    u_dram.b_latency = SLOW_B_LATENCY;
+    write_register(REG_FLUSH_CYCLES, 32'd1);
+    fresh_lines(TABLE_ENTRIES, lines);
+    for (int lap = 0; lap < 2; lap++) begin
+      longint start;
+      start = core_cycle;
+      foreach (lines[index]) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          // The first lap is paced, so that its responses come far enough
+          // apart for each entry to be taken again before the next one
+          // commits. At 48 cycles a bank the lap still ends before its
+          // first response.
+          while (lap == 0 && core_cycle < start + 12 * (4 * index + bank)) begin
+            @(posedge clk_core);
+          end
+          wait_stream_room(3);
+          versions.push_back(write_page(4 * lines[index] + bank, 64));
+        end
+      end
+    end
+    quiesce("full write tables");
+    foreach (versions[index]) begin
+      if (index < 4 * TABLE_ENTRIES || (versions[index].page % 4 != 0 && index % 16 >= 4)) continue;
+      while (u_scoreboard.outstanding() > 24 || u_request.pending.size() > 2) begin
+        @(posedge clk_core);
+      end
+      u_request.read_page(versions[index].page);
+    end
+    drain("full write tables");
+    write_register(REG_FLUSH_CYCLES, 32'd512);
+    u_dram.b_latency = B_LATENCY;
   endtask
 
   // ====================================================================
@@ -1049,6 +1177,9 @@ module tb_terek_cpk;
     drain("unmapped reads");
     tail_slot_zero();
     tail_images();
+    dropped_rows();
+    count_misses();
+    reads_beside_commits();
 
     // Random traffic with back-pressure on every channel
     build_page_set(page_set, 48);
@@ -1119,6 +1250,61 @@ module tb_terek_cpk;
     kept_pages.delete(page);
     u_dram.b_latency = B_LATENCY;
     result = new_version;
+  endtask
+
+  // Reads beside commits. Reads of a 4 KB page of bank 0 are kept going
+  // while a lap of its write table commits, so that the entries wait for
+  // reads before their release. A second lap then needs every entry back.
+  bit reads_stop;
+
+  task automatic reads_beside_commits();
+    page_version long_version;
+    int          fillers[$];
+    int          quiet;
+    longint      start;
+
+    u_dram.b_latency = FAST_B_LATENCY;
+    long_version = write_page(fresh_page(0), 4096);
+    kept_pages[long_version.page] = 1;
+    repeat (8) begin
+      fillers.push_back(fresh_page(0));
+      void'(write_page(fillers[$], 512));
+    end
+    quiesce("reads beside commits set-up");
+
+    reads_stop = 0;
+    fork
+      while (!reads_stop) begin
+        if (u_scoreboard.outstanding() < 2 && u_request.pending.size() == 0) begin
+          u_request.read_page(long_version.page);
+        end
+        @(posedge clk_core);
+      end
+    join_none
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      wait_stream_room(3);
+      void'(write_page(fillers[index % 8], 512));
+    end
+
+    // Every page written and answered before the reads stop
+    start = core_cycle;
+    quiet = 0;
+    while (quiet < 300 && core_cycle - start < 20000) begin
+      @(posedge clk_core);
+      quiet = (u_stream.idle() && u_dram.writes_open() == 0) ? quiet + 1 : 0;
+    end
+    reads_stop = 1;
+    if (quiet < 300) begin
+      fail("reads beside commits: writes still open after 20000 cycles");
+    end
+    quiesce("reads beside commits");
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      wait_stream_room(3);
+      void'(write_page(fillers[index % 8], 512));
+    end
+    quiesce("write table after reads beside commits");
+    kept_pages.delete(long_version.page);
+    u_dram.b_latency = B_LATENCY;
   endtask
 
   // ====================================================================
@@ -1630,6 +1816,7 @@ module tb_terek_cpk;
     end
     quiesce("evictions");
     audit("evictions", 2);
+    full_tables();
 
     tap_and_mbist();
   endtask
