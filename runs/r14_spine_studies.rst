@@ -174,3 +174,70 @@ buffer. The repair rounds of run 41 left more slew misses than those of
 run 34 (2,686 against 2,058), led by repair buffers' inputs at 1.46 ns;
 where the added misses lie was not examined. The command's power item read 233.75 mW at TT on the workload run, and the
 top's IR drop passes against its 1.8% share.
+
+Bench for the mutant survivors (run 43)
+=======================================
+
+Run 37 left 12 survivors in the bank's draw. New directed steps answer
+those that a short run can reach: six dropped pages of nearly 4 KB a
+bank followed by a whole page (a drop that keeps its staging rows leaves
+the page stuck), live counts filled again from DRAM after their
+write-backs, a lap of bank 0's write table committed while reads of a
+4 KB page continue and a second lap that needs every entry back, a whole
+lap of failing pages before the lap that must commit, and two laps of
+64 B pages against a 2,000-cycle write latency to fill the write tables.
+Run 43 is the command's lock, design, bench, coverage and mutant checks
+alone on this bench (commit 9555639), at both levels.
+
+==========================  ===============  ===============
+Figure                      runs 37 / 42     run 43
+==========================  ===============  ===============
+bank mutants, all           18 of 30         21 of 30
+bank mutants, control       13 of 20         13 of 20
+top mutants, all            25 of 30         26 of 30
+top mutants, control        16 of 20         17 of 20
+bench, four runs            69 s             75 s
+==========================  ===============  ===============
+
+At the top both bars are now met. The command's mutant check of run 43
+still failed on one item, because the pending row for the top's mutant
+bars was listed while nothing failed under it; the row has been taken
+out. Bench and coverage pass at both levels.
+
+The bank's newly caught mutants are the pending-free read-wait countdown
+and the lost staging rows of a dropped page (basic run), and a response
+record's kind bit (errors run). The bench's run times were measured
+alone on a loaded machine; the command asks for 40 s in all.
+
+The bank's remaining survivors: the march's fail flag needs a faulty
+SRAM; three SRAM enables stuck on in the BIST multiplexer only add reads
+or writes that the model answers harmlessly; the free-list fill buffer
+and the held tail-placement registers are loaded again with the same
+data; the bank's last-beat flag is rebuilt by the top's arbiter; four
+mutants only leak a slot or a count entry, which shows once a free list
+of 8,192 slots runs dry; the class-1 spill commit needs more than 224
+free class-1 slots in one bank (about 23,000 cycles of 1 KB pages); the
+control-read tail pointer needs fills that alternate between count lines
+of different counts; an extra fold read on a staging SRAM changes only
+an unused output; and two in-flight table accept enables need a full
+table at every entry while the oldest page still waits.
+
+Known weaknesses
+================
+
+- The top's setup misses by 1.4 ns at SS on the far banks' spine paths;
+  the layout alone does not control these paths (above).
+- The scan-data exception into the banks in func and mbist modes ends on
+  the banks' scan_in pins (``-to``), which flat timing sees as
+  hierarchical pins; written with ``-through`` it would hold in both.
+- The held-read step of the basic run (R3) sees no commit while the read
+  stream is held: all 48 entries commit after the hold is released, so old
+  slots wanted again during a held read are not exercised.
+- The new directed steps check the data they read back but not that
+  their stimulus reached its aim (for example, that live-count reads from
+  DRAM took place in the count-miss step).
+- The errors run waits about 12,400 cycles after 192 pages of 512 B
+  before its next lap; the cause was not found.
+- The bench's four runs take about 75 s against the 40 s that the
+  command asks for. Each power-up or core reset costs a 7,437-cycle map
+  initialization.
