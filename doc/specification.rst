@@ -71,6 +71,87 @@ Unit                   Function
 Ports, packet formats, registers and the outcome of colliding requests are
 specified in the interface document.
 
+Size
+----
+
+The top is planned at 78,000 cells at first synthesis, because its
+crossing FIFOs, read-merge queue and spine stages hold most of its
+registers as storage. Its counts are compared with the plan below. Routed
+counts are given with and without the repair buffers and tie cells, because
+the plan counts the synthesized logic.
+
+=========================================  =========  ===========
+Top count                                  Cells      Run
+=========================================  =========  ===========
+Planned at first synthesis                 78,000     n/a
+Synthesized, current RTL                   71,053     41
+Routed, buffers and ties aside             70,861     42
+Routed, with buffers and ties              150,470    41
+=========================================  =========  ===========
+
+Cell counts leave out the four banks, the four map SRAMs and the tap
+cells. The bank synthesizes to 54,364 cells with 18,420 registers and
+routes to 68,591 cells (run 37).
+
+The register tables below are generated from the synthesized netlists of
+the top of run 41 and the bank of run 37 by ``make register-counts-doc``,
+which counts every register by the instance prefix of its unit.
+
+.. Register tables, written by scripts/register_counts.py
+   (make register-counts-doc) from the synthesized netlists. Edit the
+   script's unit list, not these tables.
+
+The registers of each bank unit are listed below.
+
+==========================  =========
+Bank unit                   Registers
+==========================  =========
+``cpk_writer``                  1,344
+``cpk_staging``                     0
+``cpk_allocator``                 460
+``cpk_freelist`` (four)           380
+``cpk_livecount``               1,385
+``cpk_pending_free``            5,250
+``cpk_inflight``                  778
+``cpk_bank_memreq``             3,931
+``cpk_read_splicer``            3,625
+``cpk_bank_mbist``                692
+``cpk_bank`` own registers        575
+Bank                           18,420
+==========================  =========
+
+The registers of each top unit, without the banks, are listed below.
+
+===============================  =========
+Top unit                         Registers
+===============================  =========
+``cpk_distributor``                  1,185
+``cpk_cfg_decode``                     354
+``cpk_map_cache``                    4,830
+``cpk_mem_arbiter``                 16,223
+``cpk_read_merge``                   5,519
+``cpk_spine_*``                      5,612
+``cpk_tap``                             46
+``cpk_mbist``                          560
+resets and status synchronizers         30
+Top                                 34,359
+===============================  =========
+
+The storage below holds 85% of the top's registers.
+
+============================================  =========
+Storage                                       Registers
+============================================  =========
+W crossing FIFO, 16 x 577                         9,232
+R crossing FIFO, 8 x 518                          4,144
+Read merge queue and output slots, 9 x 609        5,481
+Spine merge trees and stages (512-bit)            5,612
+Map cache pipeline, victims, in-flight lists      4,830
+Storage, total                                   29,299
+============================================  =========
+
+.. End of the register tables
+
 Clocks, modes and resets
 ========================
 
@@ -515,32 +596,44 @@ bank's port edge faces the spine between the columns. The hub holds the
 arbiter, crossing FIFOs and AXI registers against the west edge, and the map
 cache, decoder, read merge and TAP against the south edge.
 
-The figures below are those of the current floorplan, with
-``PENDING_FREE_ENTRIES`` at 48. The flow recomputes the bank width from the
-synthesized area on every run, so the width moves with the RTL, and the die
-width follows from it by the bump alignment rule.
+The figures below are those of the top's layout of run 41 and of the bank
+of run 37 that it instantiates, with ``PENDING_FREE_ENTRIES`` at 48. The
+flow recomputes the bank width from the synthesized area on every run, so the
+width moves with the RTL, and the die width follows from it by the bump
+alignment rule.
 
 Bank outline
 ------------
 
 The bank's height comes from the bank row pitch and its width from the
-standard-cell area at the start utilization. The derivation is shown below.
+standard-cell area at the start utilization. The floorplan step sums the
+area of the synthesized standard cells, adds the row area that the SRAM
+columns block, and divides the sum by the height. The derivation is shown
+below.
 
-=================================  =========================================
+=================================  ===========================================
 Item                               Value
-=================================  =========================================
+=================================  ===========================================
 Row pitch of the bank rows         192 um (four bump pitches)
-Height H                           183.60 um (680 rows of 0.27 um)
+Height H                           183.600 um (680 rows of 0.27 um)
 Channel between bank rows          192 - 183.6 = 8.4 um (limit 12)
-Macro columns                      168 um (two 84 um or four 42 um macros)
-Blocked row area B                 9,810 um2 (columns, halos, channels)
-Standard-cell area A (48 entries)  8,235.7 um2
-Start utilization                  53.0%
-Core width                         (A / 0.53 + B) / H = 138.07 um, rounded
-                                   up to sites: 138.078 um
+Standard-cell area A               9,171.0 um2 (16,050.7 um2 synthesized,
+                                   less 6,879.7 um2 of the eight SRAMs)
+Blocked row area B                 9,835.2 um2
+Start utilization                  53%
+Core width                         (A / 0.53 + B) / H = 147.816 um, rounded
+                                   up to 2,738 sites of 0.054 um: 147.852 um
 Margins                            0.216 um west, 1.080 um east
-Width W                            139.374 um
-=================================  =========================================
+Width W                            149.148 um
+Free row area                      147.852 x 183.6 - B = 17,310.4 um2,
+                                   of which A fills 53.0%
+=================================  ===========================================
+
+The blocked area is counted row by row over the union of five boxes: the
+two SRAM columns widened by their 0.54 um halos and the three access
+channels. Both columns are taken at the free-list column's height,
+y = 6.48 to 174.912 um. The union covers x = 0.216 to 58.310 um in 624 rows,
+and only the halos in the two rows at each end.
 
 The port edge carries the 2,612 pins of the bank's port list. Pins go on M4
 and M6 at every second track (0.096 um and 0.128 um), which is
@@ -561,14 +654,15 @@ is closed to placement.
 Column                      x (lower left)     Orient  Pin edge, access channel
 ==========================  =================  ======  =========================
 Staging 0, 1                5.616              R0      west, 0.216 to 5.616
-Staging 2, 3                22.356             MY      east, 39.076 to 44.496
-Free list 0 to 3            44.496             MY      east, 52.856 to 58.256
+Staging 2, 3                22.410             MY      east, 39.130 to 44.550
+Free list 0 to 3            44.550             MY      east, 52.910 to 58.310
 ==========================  =================  ======  =========================
 
-The columns span y = 6.48 to 174.48 um. The base 6.48 um is three times
-2.16 um, a multiple of both the row height and the M4 pitch, so the macro pins
-sit on M4 tracks. The staging SRAMs are nearest the writer and splicer, and
-the free-list SRAMs face the allocator.
+The macros of a column stand 0.144 um apart, so the staging columns span
+y = 6.48 to 174.624 um and the free-list column y = 6.48 to 174.912 um. The
+base 6.48 um is three times 2.16 um, a multiple of both the row height and the
+M4 pitch, so the macro pins sit on M4 tracks. The staging SRAMs are nearest
+the writer and splicer, and the free-list SRAMs face the allocator.
 
 Spine
 -----

@@ -31,7 +31,8 @@ expect_failure = if $(1) FLOW_CASE=$(strip $(3)) $(call layout_status,$(strip $(
 
 .PHONY: checks checks-bad check-vt check-vt-bank check-vt-top check-layout-bank \
         check-layout-top check-notch-pins notch-pins-doc check-vt-bad \
-        check-layout-bank-bad check-layout-top-bad check-notch-pins-bad
+        check-layout-bank-bad check-layout-top-bad check-notch-pins-bad \
+        register-counts register-counts-doc
 
 checks: check-vt check-layout-bank check-layout-top check-notch-pins
 
@@ -95,3 +96,19 @@ notch-pins-doc: $(CHECK_TOP_DB)
 	$(CHECK_TOP_ENV) FLOW_CASE= FLOW_NOTCH_WRITE=1 \
 	  $(call layout,scripts/check_notch_pins.tcl,$(TOP)/logs/notch_pins_doc.log)
 	@grep -E '^NOTCH' $(TOP)/logs/notch_pins_doc.log
+
+# ----------------------------------------------------------------------
+# Register counts
+# ----------------------------------------------------------------------
+
+# Registers per unit from the synthesized netlists of both levels. The
+# netlists are read as they stand, so a count never starts a synthesis.
+# make synth-bank and synth-top bring them up to date.
+REGISTER_NETLISTS := $(TOP)/synth/synth.v $(BANK)/synth/synth.v
+
+register-counts:
+	python3 scripts/register_counts.py $(REGISTER_NETLISTS)
+
+# Writes the register tables of the specification
+register-counts-doc:
+	python3 scripts/register_counts.py $(REGISTER_NETLISTS) doc/specification.rst

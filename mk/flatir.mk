@@ -9,9 +9,9 @@
 FLATIR_OUT     := build/flatir
 FLATIR_THREADS ?= 2
 
-.PHONY: flat-timing flat-timing-bad ir-combined ir-combined-bad ir-combined-bad-run
+.PHONY: flat-timing flat-timing-bad ir-combined ir-combined-bad ir-combined-bad-run clock-latency
 
-flat-timing flat-timing-bad ir-combined ir-combined-bad-run: THREADS = $(FLATIR_THREADS)
+flat-timing flat-timing-bad ir-combined ir-combined-bad-run clock-latency: THREADS = $(FLATIR_THREADS)
 
 # ----------------------------------------------------------------------
 # Flat timing
@@ -113,3 +113,17 @@ ir-combined-bad:
 
 ir-combined-bad-run:
 	$(call ir_sessions,tests/cases/ir_power_scaled.tcl,_bad)
+
+# ----------------------------------------------------------------------
+# Clock latency
+# ----------------------------------------------------------------------
+
+# Mean clock arrival at the routed top's registers at SS, which the port
+# budgets count from, and the arrival at each bank's clock pin
+clock-latency:
+	@mkdir -p $(FLATIR_OUT)/logs
+	FLOW_OUT=$(FLATIR_OUT) FLOW_BANK_LEF=$(BANK)/views/cpk_bank.lef \
+	  FLOW_BANK_LIB=$(BANK)/views/cpk_bank_ss.lib LATENCY_DB=$(TOP)/6_final.odb \
+	  LATENCY_SPEF=$(TOP)/final/terek_cpk.spef \
+	  $(call layout,scripts/clock_latency.tcl,$(FLATIR_OUT)/logs/clock_latency.log)
+	@grep -E '^LATENCY' $(FLATIR_OUT)/logs/clock_latency.log

@@ -1,0 +1,427 @@
+=============================
+Terek-CPK integration notes
+=============================
+
+.. sectnum::
+   :suffix: .
+
+Block
+=====
+
+``terek_cpk`` is the compressed-page packer of a CXL memory expander. It
+takes compressed pages from the compressor on a 512-bit stream, stores them
+in DRAM through a 512-bit AXI4 master and returns them on a second stream
+when a request names them. It is a hard macro in ASAP7, built for 1.0 GHz at
+the slow corner (SS, 0.63 V, 100 C), and holds four hardened bank
+partitions ``cpk_bank`` and 36 SRAM macros. Its ports, registers and
+packets are given in the Terek-CPK interface document, and its behaviour in
+the Terek-CPK specification.
+
+The block is not signed off. Its top misses setup at SS, and the bank's
+verification misses its mutant bars (`Known limits and open items`_). The
+figures below come from the latest layout (run 41), the top's sign-off on it
+(run 42), the bank's sign-off (run 37) and the bench checks of run 43, as
+named in each table. Figures that rest on the SRAMs' typical-only timing
+view or on their stated power are estimates.
+
+Placement in the chip
+=====================
+
+Outline
+-------
+
+The block is an L with the compressor in its northeast notch. Its outline
+is given below in the block's frame (run 41).
+
+==========================  ==============================================  ===
+Item                        Value                                           Run
+==========================  ==============================================  ===
+Shape                       L, vertices (0, 0), (432, 0), (432, 384),       41
+                            (282.852, 384), (282.852, 576), (0, 576) um
+Bounding box                432 x 576 um (248,832 um2)                      41
+Die area                    220,196 um2                                     41
+Notch                       x 282.852 to 432, y 384 to 576 um               41
+                            (149.148 x 192 um)
+Orientation built           R0                                              41
+Signal layers               M1 to M7                                        41
+Supply layers               M8 and M9 over the whole L                      41
+==========================  ==============================================  ===
+
+The power grid covers the block on M8 and M9, so no chip wire can cross
+it. The outline width follows from the bank width (149.148 um, run 37) and
+can change when the bank is synthesized again.
+
+Pin edges and the compressor
+----------------------------
+
+The signal pins lie on four edges, listed below (run 41). Pins on the hub's
+west edge and the notch's west inner edge use M4 and M6, and pins on the
+south edges use M5 and M7.
+
+=========================  ========================================  ======  ==========
+Edge                       Ports                                     Pins    Layers
+=========================  ========================================  ======  ==========
+West, y 0 to 192 um        DRAM port (``m_axi_*``)                   1,214   M4, M6
+South, x 0 to 282.852 um   read stream, request port, clocks,        708     M5, M7
+                           resets, scan, JTAG
+Notch west, x 282.852 um   ``s_axis_cmp_tdata``, ``tkeep``           576     M4, M6
+Notch south, y 384 um      ``s_axis_cmp_tvalid``, ``tready``,        35      M5, M7
+                           ``tlast``, ``tuser``
+=========================  ========================================  ======  ==========
+
+The compressor is placed in the notch and abuts the block at the notch's
+two inner edges. Its pins must face the block's pins in the same order and
+on the same layers, as listed in the Terek-CPK interface document, section
+Notch pins. That table is written from the layout by
+``make notch-pins-doc``, and ``make check-notch-pins`` compares the layout
+with it. The block's notch obstructions stand 0.08 um off the inner edges
+on the pin layers, and its wires keep 0.1 um from them on M4 to M7. The
+compressor's wires along these edges must keep the layer spacing to the
+block's pins, which the chip's DRC checks once both layouts are merged.
+
+Bumps and bank alignment
+------------------------
+
+Supply comes only from package bumps on a 48 um array over the block. In
+the block's frame the bumps lie at x = 24 + 48i (i = 0 to 8) and
+y = 24 + 48j (j = 0 to 11), and VDD and VSS alternate by column with VDD on
+even i. The twelve points over the notch lie outside the block, which
+leaves 96 bumps on it (52 VDD, 44 VSS, run 41). The chip must place the
+block so that these points fall on chip bumps of the same net.
+
+Every bank sees the same bumps in its own frame, at x = 24, 72 and 120 um
+(VDD, VSS, VDD) and y = 24, 72, 120 and 168 um. The banks are placed as
+listed below (run 41). The mirrored banks lie about the bump column at
+x = 216 um.
+
+========  =================  ======  ======================  ===============
+Instance  Origin (um)        Orient  Bump columns over it    Bump rows over it
+========  =================  ======  ======================  ===============
+u_bank0   (0, 384)           R0      x 24, 72, 120           y 408 to 552
+u_bank1   (0, 192)           R0      x 24, 72, 120           y 216 to 360
+u_bank2   (282.852, 192)     MY      x 408, 360, 312         y 216 to 360
+u_bank3   (282.852, 0)       MY      x 408, 360, 312         y 24 to 168
+========  =================  ======  ======================  ===============
+
+Power
+=====
+
+Hook-up
+-------
+
+The block has one supply domain with the nets VDD and VSS and no power
+switches. Each bump column carries six M9 straps of its net, 2.0 um wide
+and 3.0 um apart (17 um in all, under the 16 um bump pad). M8 straps
+2.0 um wide every 3.0 um, VSS and VDD in turn, carry the current across to
+the bump columns. The M7 straps join the banks' M6 supply pins (912 VDD and
+950 VSS joins a bank) and the grid of the hub and spine, which reaches the
+cells on M1 and M2 rails. The chip connects the block at the bumps alone.
+
+Drop and power
+--------------
+
+The static drop limit is 3% per rail at 1.25 times peak power, which is
+2.4% at peak power. The top takes 1.8% of it and each bank 0.6%. The
+results are listed below. Every figure is an estimate, because the power
+of the 36 SRAMs is their stated power (2.0 mW per 256x128 macro and
+0.7 mW per 256x32 macro, 51.2 mW in all).
+
+=======================================  ===========  =========================  ===
+Figure                                   Limit        Result                     Run
+=======================================  ===========  =========================  ===
+Both levels, 1.25 x peak, per rail       3%           1.48% VDD, 1.87% VSS       41
+Top, bumps to bank pins, peak            1.8%         passes                     42
+Bank, bank pins to cells, peak           0.6%         passes                     37
+Power at TT, workload run                n/a          233.75 mW                  42
+=======================================  ===========  =========================  ===
+
+The combined figure adds both levels' drop per rail on the timer's power
+(``make ir-combined``). The sign-off drop of each level rests on the power
+of the workload run of the bench.
+
+Clocks
+======
+
+Frequencies and modes
+---------------------
+
+The block has three clock inputs, each with a single pin on the south edge.
+``clk_mem`` is asynchronous to ``clk_core``, and ``tck`` is asynchronous to
+both. The chip needs no phase relation between them. The periods and the
+uncertainty that the block is timed with are listed below. Jitter and
+skew that the chip adds at the clock pins must fit in these figures.
+
+==========  ==================  ===================  ==================  ============
+Clock       func, mbist         shift                Setup uncertainty   Hold
+==========  ==================  ===================  ==================  ============
+clk_core    1.0 GHz (1.000 ns)  100 MHz (10 ns)      30 ps               8 ps
+clk_mem     800 MHz (1.250 ns)  100 MHz (10 ns)      25 ps               8 ps
+tck         50 MHz (20 ns)      50 MHz (20 ns)       30 ps               8 ps
+==========  ==================  ===================  ==================  ============
+
+Timing also carries 5% on-chip variation early and late, and 10% on the
+SRAM macros.
+
+Latency at the pins
+-------------------
+
+Port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. To use the budgets as given, the chip's tree must
+reach its interface registers at that mean, and so reach the block's clock
+pin earlier by the latency below. The sign-off clock check keeps the registers
+on port paths near the mean (run 42). The latencies below were measured at
+SS on the routed top of run 41 with its parasitics (``make clock-latency``).
+
+==========  =========================================  ===============
+Clock       Point                                      Latency at SS
+==========  =========================================  ===============
+clk_core    top registers, mean                        731.5 ps
+clk_core    bank clock pins, midway early and late     378.4 to 410.6 ps
+clk_mem     top registers, mean                        500.1 ps
+tck         TAP registers, mean                        264.4 ps
+==========  =========================================  ===============
+
+The latencies at TT and FF were not measured.
+
+Resets
+======
+
+Each clock has an active-low reset input. ``rst_core_n`` and ``rst_mem_n``
+may be driven asynchronously, because each is synchronized in its own
+domain by two flip-flops. ``trst_n`` resets the TAP asynchronously, also
+with ``tck`` stopped. The minimum low times are listed below.
+
+=========== ===================================== ====================================
+Reset       Minimum low time                      Clears
+=========== ===================================== ====================================
+rst_core_n  16 clk_core cycles and 16 clk_mem     core logic, core FIFO pointers, banks
+rst_mem_n   16 clk_mem cycles and 16 clk_core     AXI master, memory FIFO pointers
+trst_n      1 tck period, or asynchronous alone   TAP, IR, MBIST run request
+=========== ===================================== ====================================
+
+Both ``clk_core`` and ``clk_mem`` must run while either reset is low,
+because the two sides complete a handshake across the crossing before the
+core logic leaves reset. The resets may be released in any order. The core
+logic leaves reset only after the memory side has left its own reset and
+drained. The DRAM controller must be reset by the same ``rst_mem_n``, so
+that no response to a transaction from before a memory reset arrives after
+it. A memory reset alone keeps the stored pages, and a core reset discards
+them. The outcome at the ports of each reset during traffic is given in the
+Terek-CPK interface document, section Resets during traffic.
+
+Port timing
+===========
+
+Budgets
+-------
+
+A budget is the part of the period that the chip may use outside the block.
+An input budget is the external delay after the clock edge at the block's
+registers, and an output budget is the time that the chip needs before the
+next edge. Minimum delays are 0 on every port. The budgets by mode are
+listed below (limits of the top's sign-off configuration and the top's
+constraints).
+
+====================================  ==========  =====================  ==============
+Ports                                 Clock       func, mbist            shift
+====================================  ==========  =====================  ==============
+``s_axis_cmp_*``                      clk_core    400 ps                 4.0 ns (40%)
+``req_*``                             clk_core    500 ps                 4.0 ns (40%)
+``m_axis_rd_*``                       clk_core    450 ps                 4.0 ns (40%)
+``m_axi_*``                           clk_mem     560 ps                 4.0 ns (40%)
+``scan_in[8:0]``, ``scan_out[8:0]``   clk_core    400 ps (40%)           4.0 ns (40%)
+``scan_in[9]``, ``scan_out[9]``       clk_mem     500 ps (40%)           4.0 ns (40%)
+``scan_en``, ``test_mode``            both        400 ps, 500 ps (40%)   4.0 ns (40%)
+``tms``, ``tdi``, ``tdo``             tck         8.0 ns (40%)           8.0 ns (40%)
+====================================  ==========  =====================  ==============
+
+In func and mbist modes setup is not checked from the chain inputs into the
+banks or from the banks' chain outputs to the ports, while hold is checked.
+The reset inputs have a maximum delay of 1 ns to their synchronizers and no
+hold check. ``scan_en`` and ``test_mode`` are constant within a mode.
+
+Drivers and loads
+-----------------
+
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R``, the clock inputs
+included, and every output with a load of 4 fF. Every input reaches a port
+buffer before any logic (run 42). The stream and request outputs come from
+flip-flops. A chip whose drivers, loads or wires at the pins exceed these
+must time the ports with its figures against the block's timing views.
+
+Clock-domain crossings
+======================
+
+Every crossing is inside the block and needs no constraint at chip level.
+The crossings and their constraints are listed below. Crossings between
+``clk_core`` and ``clk_mem`` and between ``tck`` and ``clk_core`` have a
+maximum delay of 1 ns without clock latency and no hold check.
+
+=============================  ==============  ===================================
+Crossing                       Direction       Scheme
+=============================  ==============  ===================================
+W FIFO, 16 entries             core to mem     Gray pointers through two-stage
+                                               synchronizers, words read only
+                                               below the synchronized pointer
+AW and AR FIFOs, 8 entries     core to mem     as the W FIFO
+B and R FIFOs, 8 entries       mem to core     as the W FIFO
+Reset handshake, four flags    both ways       two-stage synchronizers
+MBIST run request              tck to core     two-stage synchronizer
+MBIST done and fail flags      core to tck     two-stage synchronizers
+``rst_core_n``, ``rst_mem_n``  pin to domain   two-stage reset synchronizers,
+                                               1 ns from the pin
+``trst_n``                     pin to TAP      asynchronous clear, 1 ns from
+                                               the pin
+=============================  ==============  ===================================
+
+The synchronizers of the FIFO pointers are cleared by each side's link
+state machine while it clears its own pointers. In func and mbist modes
+``scan_in`` is static, because ``scan_en`` is held at 0. The 1 ns bound on
+the W FIFO's words is missed in shift mode (`Known limits and open
+items`_).
+
+Test
+====
+
+The test ports are listed below. The test modes, the MBIST procedure and
+the TAP instructions are given in the Terek-CPK specification, section
+Test. Chain lengths are those of the routed netlists of run 41.
+
+==================  =====================================================
+Port                Use
+==================  =====================================================
+``test_mode``       1 in shift and mbist modes, 0 in functional mode
+``scan_en``         scan shift enable, also the clock gates' test enable
+``scan_in[9:0]``    chains 2b and 2b + 1 for bank b (9,210 flip-flops
+                    each), 8 for the top's clk_core logic (29,269), 9 for
+                    the top's clk_mem logic (5,024)
+``scan_out[9:0]``   chain outputs, defined only while ``test_mode`` is 1
+``tck``, ``tms``    IEEE 1149.1 TAP clock and mode select
+``tdi``, ``tdo``    TAP data, ``tdo`` changes on the falling ``tck`` edge
+``trst_n``          TAP reset, asynchronous
+==================  =====================================================
+
+Scan shifts at 100 MHz on ``clk_core`` and ``clk_mem``, and capture uses
+the functional clocks. The chains are not balanced, so a load takes 29,269
+shift cycles. ``scan_out`` can be unknown in functional mode, and the chip
+must not read it there. MBIST of all 36 macros is started from the TAP in
+mbist mode, and a core reset must follow it before functional use.
+
+Power-up
+========
+
+The block starts as follows.
+
+#. With the supplies up and ``clk_core`` and ``clk_mem`` running,
+   ``rst_core_n`` and ``rst_mem_n`` are held low for their minimum times,
+   and ``trst_n`` is held low while ``tck`` may be stopped.
+#. After the resets are released, the two sides complete their handshake
+   within a few cycles and the core logic leaves reset. Each bank leaves
+   reset one cycle after the top's units.
+#. The map cache invalidates its 1,024 rows (256 cycles) and writes zero
+   to the whole map table, 1,024 four-beat bursts from address 0. The DRAM
+   controller must accept writes by then.
+#. ``STATUS[0]`` rises, and ``s_axis_cmp_tready`` and ``req_ready`` go
+   high. The first beat with the first-beat marker then starts the first
+   accepted page. Unmarked beats before it are discarded, and every page
+   reads as unmapped.
+
+The initialization takes the time below, measured by the testbench with
+its DRAM model. The time depends on the write response time of the DRAM.
+
+===========================================  ===============  ===========
+Figure                                       clk_core cycles  Run
+===========================================  ===============  ===========
+End of reset to ``STATUS[0]``                7,437            43 (bench)
+Bound of the testbench                       7,918            43 (bench)
+===========================================  ===============  ===========
+
+A core reset repeats the initialization. A memory reset alone does not.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views below into ``build/handoff``.
+
+=============  =======================================================
+View           Content
+=============  =======================================================
+GDS            layout of the top with the banks merged
+LEF            abstract of the L with its pins and obstructions
+Liberty        timing views at SS, TT and FF
+Netlist        routed gate-level netlist
+SPEF           parasitics of the routed top
+SDC            constraints of the func, shift and mbist modes
+=============  =======================================================
+
+The GDS and netlist are those of the routed top that run 42 signed off.
+Sign-off extracts its own parasitics, and the SPEF view is the one that the
+flat timing of run 41 read. The top's LEF and Liberty views were not part
+of run 42 and have not yet been compared with the layout. Liberty figures through the SRAMs rest on their
+typical-only view and are estimates.
+
+Verification
+============
+
+The checks that were run on the layout of run 41 and its bank are listed
+below.
+
+============================================  ===============================  ===
+Check                                         Result                           Run
+============================================  ===============================  ===
+Bank sign-off, func, shift, mbist at SS, FF   26 checks pass, mutants open     37
+Top sign-off                                  24 checks pass, 5 open,          42
+                                              none failed
+Bench and coverage, both levels               pass                             43
+Mutants, top (bars 26 of 30, 14 of 20)        26 of 30, 17 of 20               43
+Mutants, bank (bars 26 of 30, 14 of 20)       21 of 30, 13 of 20               43
+Scan shift, unknown values, MBIST from TAP    pass on the routed netlists      41
+Flat timing with the banks' netlists          -1,402.4 ps setup at SS,         41
+                                              within 7 ps of the views
+Sustained write                               48.34 GB/s (at least 48)         42
+============================================  ===============================  ===
+
+The top's sign-off passes routing, DRC, LVS, IR, equivalence, crossings,
+clocks, constraints and the gate-level bench. Setup is judged at SS and hold
+at FF. DRC across the abutment with the compressor, chip-level timing of
+the ports and a drop analysis with the chip's package have not been run.
+
+Known limits and open items
+===========================
+
+The open items are listed below with their reasons. They are those of the
+sign-off command's pending list and the project status.
+
+=============================  ==========================================  ===
+Item                           Status and reason                           Run
+=============================  ==========================================  ===
+Setup, func and mbist at SS    -1,426 ps, ``u_bank0`` read data into the   42
+                               read merge, 1,607 endpoints. The single
+                               spine stages to the far banks span 190 to
+                               280 um, and the layout alone does not
+                               close them. A further spine stage is
+                               needed in the RTL.
+Setup, func at FF              -487.9 ps in the layout flow's timing       41
+Setup, shift at SS             -408 ps, W FIFO words to ``m_axi_wdata``    42
+                               against the 1 ns crossing bound
+Slew                           2,686 pins over at SS, worst 1.462 ns at    42
+                               a repair buffer's input (limit 0.32 ns)
+Capacitance                    14 pins over, worst 69.97 fF (limit         42
+                               46.08 fF)
+Size                           70,861 cells, judged against 51,000 (1.5    42
+                               times the former plan of 34,000). The plan
+                               is now 78,000 cells.
+Bank mutants                   21 of 30 and 13 of 20 against 26 and 14.    43
+                               The survivors need a faulty SRAM, a free
+                               list run dry or a full in-flight table,
+                               which a short run does not reach. The
+                               top's level check waits on them.
+Bench run time                 about 75 s against the 40 s that the        43
+                               sign-off command asks for
+SRAM views                     typical-only timing and stated power, so    n/a
+                               timing through the SRAMs, power and drop
+                               are estimates
+=============================  ==========================================  ===
+
+Hold passes in every mode and corner (+1.2 ps at FF, run 42). Until the
+setup items are closed, the block is not timed for 1.0 GHz at SS.
