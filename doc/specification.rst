@@ -785,26 +785,311 @@ power (``make ir-combined``).
 Test
 ====
 
-Every flip-flop on ``clk_core`` and ``clk_mem`` is on a scan chain. Chains do
-not mix clocks and none ends on a synchronizer's first stage. Bank ``b`` owns
-chains ``2b`` and ``2b + 1``, chain 8 is the top's ``clk_core`` logic and
-chain 9 the top's ``clk_mem`` logic. Clock gates are ICG cells with the test
-enable on ``scan_en``. The TAP's flip-flops stay off the chains, because
-they are reset asynchronously by ``trst_n`` (IEEE 1149.1) and ASAP7's scan
-flip-flops have no asynchronous reset.
+The block is tested through ten scan chains, which hold every flip-flop on
+``clk_core`` and ``clk_mem``, and through memory BIST of all 36 SRAM macros,
+which is started and read through an IEEE 1149.1 TAP. There is no boundary
+scan. The test ports are listed below. Their directions and widths are given
+in the interface document.
+
+==============  ============================================================
+Port            Use in test
+==============  ============================================================
+test_mode       1 in the shift, capture and mbist modes, 0 in func
+scan_en         1 while shifting, 0 in capture and mbist
+scan_in[9:0]    scan input of chain i at bit i
+scan_out[9:0]   scan output of chain i at bit i
+clk_core        shift and capture clock of chains 0 to 8, BIST clock
+clk_mem         shift and capture clock of chain 9
+tck             TAP clock, 20 ns or longer
+tms, tdi        TAP inputs, sampled on the rising edge of tck
+tdo             TAP output, changes on the falling edge of tck
+trst_n          TAP reset, asynchronous, active low
+==============  ============================================================
+
+Test modes
+----------
+
+The states of the inputs in each test mode are listed below. The reset pins
+reach the logic only through synchronizer flip-flops on the chains, so in
+shift and capture they act as ordinary data inputs. The shift benches hold
+them low.
+
+=========  =========  =======  ============================  ===========================
+Mode       test_mode  scan_en  clk_core and clk_mem          Resets and TAP
+=========  =========  =======  ============================  ===========================
+shift      1          1        one 100 MHz clock, in phase   all three resets held low
+capture    1          0        one pulse of one of the two   all three resets constant
+mbist      1          0        1.0 ns and 1.25 ns            released, TAP on tck
+=========  =========  =======  ============================  ===========================
+
+Scan chains
+-----------
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Bank ``b`` holds
+chains ``2b`` and ``2b + 1``, which are its own chains 0 and 1. Chain 8 holds
+the top's ``clk_core`` logic and chain 9 the top's ``clk_mem`` logic. The
+chains of the routed layouts are listed below. The table is generated from
+the layouts' chain reports (``scan_chains.txt`` of each level) by ``make
+dft-table``, which rewrites the lines between the two comment markers.
+
+.. scan chain table: start
+
+=====  =========  =======  ========  ==========  ===========
+Chain  Clock      Length   Inverts   Partition   Local chain
+=====  =========  =======  ========  ==========  ===========
+0      clk_core   9,210    no        u_bank0     0
+1      clk_core   9,210    no        u_bank0     1
+2      clk_core   9,210    no        u_bank1     0
+3      clk_core   9,210    no        u_bank1     1
+4      clk_core   9,210    no        u_bank2     0
+5      clk_core   9,210    no        u_bank2     1
+6      clk_core   9,210    no        u_bank3     0
+7      clk_core   9,210    no        u_bank3     1
+8      clk_core   29,269   yes       terek_cpk   8
+9      clk_mem    5,024    no        terek_cpk   9
+=====  =========  =======  ========  ==========  ===========
+
+The 10 chains hold 107,973 scan flip-flops. The longest has 29,269, so a
+complete load or unload takes 29,269 shift cycles (292.7 us at 100 MHz).
+
+.. scan chain table: end
+
+The chains follow these rules.
+
+* No chain crosses between clocks. In the routed netlists every flip-flop of
+  chains 0 to 8 traces back through the clock tree to ``clk_core`` (inside a
+  bank to its ``clk_core`` pin, which the top drives from ``clk_core``), and
+  every flip-flop of chain 9 to ``clk_mem``.
+* The 66 flip-flops on ``tck`` (the TAP and the synchronizers of the BIST
+  status) stay off the chains, because the TAP is reset asynchronously by
+  ``trst_n`` and ASAP7's scan flip-flops have no asynchronous reset.
+* No chain ends on the first stage of a synchronizer, and the chains of one
+  clock within one partition differ in length by at most one flip-flop.
+* Every clock gate is an ICG cell whose test enable is ``scan_en``, so every
+  gated clock runs during shift.
+* Each flip-flop shifts through its inverting output, and the buffers and
+  inverters that the layout puts on the scan paths invert an even number of
+  times. A chain of odd length therefore delivers its data inverted.
 
 A chain's last flip-flop may be one without a reset, so ``scan_out`` is
-defined only once a shift has loaded it while ``test_mode`` is 1. In functional
-mode it can be unknown after reset, and the integration must not read it
-there. The unknown-value checks judge it in shift alone.
+defined only once a shift has loaded it while ``test_mode`` is 1. In
+functional mode it can be unknown after reset, and the integration must not
+read it there.
 
-MBIST runs March C- (six elements) twice, with a solid and a checkerboard
-background, on all 36 macros at ``clk_core`` speed, one controller per bank
-and one at the top. A run takes 5,124 cycles. It starts on a rising
-``bist_run`` while ``test_mode`` is 1 and runs only in the ``mbist`` mode.
-After a run the SRAMs hold the checkerboard, so a core reset must come before
-functional use. The TAP has a 4-bit IR with IDCODE (0x1), MBIST_CTRL (0x8),
-MBIST_STATUS (0x9) and BYPASS (0xF and every unused code).
+The SRAM macros are not on the chains and have no bypass, so test pattern
+generation must treat their read data as unknown.
+
+Shift
+-----
+
+``test_mode`` and ``scan_en`` are 1 for the whole shift. All ten chains shift
+together. The tester drives ``clk_core`` and ``clk_mem`` as one 100 MHz clock
+with a 50% duty cycle and their rising edges together, which is how shift is
+timed. This is allowed because no scan path runs between the two clock
+domains, so the skew between the two clock trees lies on no shift path. The
+chains use the rising edge only.
+
+The port timing of the shift mode is given below. It is relative to the
+rising edge of the chain's clock as it reaches the registers (the clock
+tree's mean insertion delay), not as it reaches the clock pin.
+
+=================================  ===============================================
+Signal                             Timing in shift
+=================================  ===============================================
+scan_in                            may change from the rising edge on, stable from
+                                   4 ns after it until the next rising edge
+scan_out                           changes after the rising edge, valid from 6 ns
+                                   after it until the next rising edge
+=================================  ===============================================
+
+Every timing mode holds ``scan_en`` and ``test_mode`` constant, so the delay
+of a change of either through its buffer tree is not timed. The test program
+should leave at least one shift period (10 ns) between such a change and the
+next edge of either clock.
+
+A bit applied at ``scan_in[i]`` before rising edge ``n`` appears at
+``scan_out[i]`` after edge ``n + L - 1``, where ``L`` is the chain's length,
+and is inverted where the table says so. The shift benches, which use
+zero-delay cell models, change ``scan_in`` and read ``scan_out`` at the
+falling edge.
+
+Capture
+-------
+
+Capture uses the functional clocks. ``scan_en`` falls to 0 after the last
+shift edge, ``test_mode`` stays at 1, one rising edge is applied, and
+``scan_en`` returns to 1 for the next shift. A capture must pulse only one of
+``clk_core`` and ``clk_mem`` while the other stays low, because hold between
+the two clocks is timed in no mode. Their functional paths cross only through
+two-stage synchronizers and Gray-pointer FIFOs, which are timed by a 1 ns
+bound alone.
+
+The capture state (``test_mode`` 1, ``scan_en`` 0) is the state of the mbist
+mode. Its timing at the functional periods therefore also covers capture, and
+a capture at the functional period is valid only where the mbist mode meets
+setup. With ``trst_n`` low, every signal from the TAP into the ``clk_core``
+logic is constant.
+
+TAP
+---
+
+The TAP has the standard 16-state controller and a 4-bit instruction
+register, which captures 0001 and shifts least significant bit first, as do
+all data registers. ``trst_n`` resets it asynchronously, also with ``tck``
+stopped, and five rising edges of ``tck`` with ``tms`` at 1 reach
+Test-Logic-Reset from any state. Either way IDCODE is selected and the
+MBIST run bit is cleared. ``tdo`` is driven 0 outside Shift-IR and Shift-DR,
+and it is never high impedance. The ports are timed at a ``tck`` period of
+20 ns, with ``tms`` and ``tdi`` arriving up to 8 ns after the rising edge and
+``tdo`` sampled 8 ns before the next one.
+
+The instructions are listed below.
+
+=============  =======  ======  ==========================  ======================
+Instruction    IR code  Length  Capture-DR                  Update-DR
+=============  =======  ======  ==========================  ======================
+IDCODE         0x1      32      0x0C9A0001                  none
+MBIST_CTRL     0x8      1       the run bit                 bit 0 to the run bit
+MBIST_STATUS   0x9      10      fail[4:0], done[4:0]        none
+BYPASS         0xF      1       0                           none
+BYPASS         others   1       0                           none
+=============  =======  ======  ==========================  ======================
+
+The IDCODE fields are listed below.
+
+==========  ==============  ========
+Bits        Field           Value
+==========  ==============  ========
+31:28       version         0x0
+27:12       part number     0xC9A0
+11:1        manufacturer    0x000
+0           fixed           1
+==========  ==============  ========
+
+The MBIST_STATUS bits are listed below. Bit 0 is shifted out first. Each bit
+passes two ``tck`` synchronizer stages, so it settles two rising edges of
+``tck`` after it changes.
+
+=======  ====================  =======================================
+Bit      Name                  Meaning
+=======  ====================  =======================================
+0        done[0]               map controller has finished its run
+1 to 4   done[1 + b]           bank ``b`` controller has finished
+5        fail[0]               map controller found a mismatch
+6 to 9   fail[1 + b]           bank ``b`` controller found a mismatch
+=======  ====================  =======================================
+
+Memory BIST
+-----------
+
+Five controllers run March C- in parallel on the macros listed below, all at
+``clk_core`` speed. Each controller writes and reads all of its macros in the
+same cycle, so a fail bit names a controller and not a macro or an address.
+
+=====================  ===============================================  ========  ========
+Controller             Macros                                           done bit  fail bit
+=====================  ===============================================  ========  ========
+``u_mbist``            four 256x128 map SRAMs                           0         5
+``u_bank<b>.u_mbist``  four 256x128 staging SRAMs and four 256x32       1 + b     6 + b
+                       free-list SRAMs
+=====================  ===============================================  ========  ========
+
+The map SRAMs are ``u_map_cache.g_way[0..3].u_sram.u_macro``. In each bank
+the staging SRAMs are ``u_staging.g_sram[0..3].u_sram.u_macro`` and the
+free-list SRAMs ``u_allocator.g_class[0..3].u_list.u_sram.u_macro``.
+
+The algorithm has six elements: up (w0), up (r0, w1), up (r1, w0), down (r0,
+w1), down (r1, w0), down (r0). It runs once on a solid background and once on
+a checkerboard, in which bit ``i`` of the word at address ``a`` is ``i[0] xor
+a[0]`` for data 0 and its complement for data 1. Every macro therefore sees
+2,560 reads and 2,560 writes. A run takes 5,124 ``clk_core`` cycles, counted
+from the first rising edge at which the controller sees the run request to
+the edge that sets ``done``: 5,120 operations and four cycles to drain the
+compare pipeline.
+
+A controller starts only on a rising run request that it has seen low since
+its own reset, while ``test_mode`` is 1 and no run is in progress. A request
+with ``test_mode`` at 0 starts nothing, and ``test_mode`` falling during a run
+stops it with ``done`` left at 0. A start clears ``done`` and ``fail``, and
+both then hold until the next start or core reset, also after the request
+falls. ``fail`` is set by any mismatch during the run.
+
+The test procedure is as follows.
+
+1. Run ``clk_core``, ``clk_mem`` and ``tck`` with periods of 1.0 ns, 1.25 ns
+   and 20 ns. Hold ``scan_en`` and ``test_mode`` at 0, every functional valid at 0 and
+   every ready of the DRAM port at 0.
+2. Hold ``rst_core_n`` and ``rst_mem_n`` low for their minimum lengths (section
+   on resets) and ``trst_n`` low for at least one ``tck`` period, then release
+   all three. ``clk_mem`` must run, because the core leaves reset only after
+   its handshake with the memory side.
+3. Move the TAP to Run-Test/Idle. A 32-bit data scan then reads IDCODE, which
+   must be 0x0C9A0001. MBIST_STATUS reads 0 in all ten bits.
+4. Set ``test_mode`` to 1 and keep it there until step 8.
+5. Load IR 0x8 and shift one data bit of 1. The run bit rises at Update-DR and
+   reaches all five controllers through two ``clk_core`` synchronizer stages.
+6. Wait in Run-Test/Idle for at least 5,124 ``clk_core`` cycles (5.124 us,
+   257 periods of ``tck``), then load IR 0x9 and shift 10 data bits. Repeat
+   the status read until all five ``done`` bits are 1. A bank's status takes
+   one spine stage more on its way to the TAP, so a few ``tck`` periods may
+   pass beyond the run time. The benches give up after four times the run
+   time.
+7. The macros pass when ``done`` is 11111 and ``fail`` is 00000. Load IR 0x8
+   and shift a 0 to drop the request, which keeps the status.
+8. Set ``test_mode`` to 0 and hold ``rst_core_n`` low for its minimum length
+   before functional use. The SRAMs then hold the checkerboard, and functional
+   accesses during the run were lost. The map cache initialises itself after
+   the reset.
+
+A second run needs the run bit written 0 and then 1.
+
+Test verification
+-----------------
+
+The checks below are the project's own and run on the routed netlists of
+both levels with zero-delay cell models (``make dft``). Each one also runs on
+a broken input, on which it must fail and name the fault (``make dft-bad``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Check
+     - Content
+     - Broken input
+   * - chain trace
+     - every chain followed from ``scan_in`` to ``scan_out`` through buffers,
+       inverters and banks, the clock of every flip-flop and bank traced to a
+       clock port, one clock per chain, the chain report's order, every scan
+       flip-flop on a chain, flip-flops without scan on ``tck`` only
+     - bank with two links of chain 0 swapped; top with one flip-flop of
+       chain 9 moved onto ``clk_core``
+   * - scan shift
+     - bank alone and top with its four banks, all chains at once, both
+       clocks from one 100 MHz clock, random data, zeros and ones, each
+       block the longest chain plus 64 cycles, every ``scan_out`` bit
+       compared
+     - bank with two links of chain 0 swapped
+   * - unknown values
+     - control outputs known after the bank's reset, and at the top after
+       the minimum resets, while idle, through the map initialisation and in
+       a short burst of traffic
+     - top RTL with the read merge's slot valids left unreset
+   * - bank MBIST
+     - no start with ``scan_mode`` 0, run of exactly 5,124 cycles, ``done``
+       and ``fail`` held after it, 2,560 reads and writes at each of the 8
+       macros
+     - one read bit of one free-list macro stuck at 0
+   * - top MBIST and TAP
+     - IDCODE after reset and through IR 0x1, BYPASS through IR 0xF and 0x5,
+       status clear, no start with ``test_mode`` 0, run through MBIST_CTRL,
+       status polled to 11111 and 00000, 2,560 reads and writes at each of the
+       36 macros, no unknown ``tdo`` bit, every IR capture 01
+     - a stuck read bit in a map macro (status fail 00001) and in a bank 2
+       macro (01000); top RTL with a two-bit BYPASS register
+
+Capture, test pattern generation and fault coverage are not covered, and no
+check simulates the test timing of the ports.
 
 Model checking
 ==============

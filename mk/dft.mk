@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # dft.mk
-# Scan shift, reset unknown-value and memory BIST checks
+# Scan chain, unknown-value, TAP and memory BIST checks
 # ----------------------------------------------------------------------
 
 include tools/dft.mk
@@ -45,13 +45,50 @@ DFT_TOP_NETLIST ?= $(DFT_TOP_FLOW)/$(DFT_TOP_STAGE).v
 DFT_TOP_DEPS    ?= $(DFT_TOP_FLOW)/$(DFT_TOP_STAGE).odb
 endif
 
-.PHONY: dft dft-bad dft-scan dft-scan-bank dft-scan-top dft-scan-bad \
+.PHONY: dft dft-bad dft-table dft-chains dft-chains-bad \
+        dft-scan dft-scan-bank dft-scan-top dft-scan-bad \
         dft-xcheck dft-xcheck-bank dft-xcheck-top dft-xcheck-bad \
-        dft-mbist dft-mbist-bank dft-mbist-top dft-mbist-bad dft-mbist-bad-bank dft-mbist-bad-top
+        dft-mbist dft-mbist-bank dft-mbist-top dft-mbist-bad dft-mbist-bad-bank dft-mbist-bad-top dft-tap-bad
 
-dft: dft-scan dft-xcheck dft-mbist
+dft: dft-chains dft-scan dft-xcheck dft-mbist
 
-dft-bad: dft-scan-bad dft-xcheck-bad dft-mbist-bad
+dft-bad: dft-chains-bad dft-scan-bad dft-xcheck-bad dft-mbist-bad dft-tap-bad
+
+# ----------------------------------------------------------------------
+# Chain structure
+# ----------------------------------------------------------------------
+
+# The specification's chain table, rewritten from the chain reports
+dft-table: $(DFT_BANK_CHAINS) $(DFT_TOP_CHAINS)
+	python3 scripts/scan_chain_table.py $(DFT_BANK_CHAINS) $(DFT_TOP_CHAINS) doc/specification.rst
+
+# dft_trace(netlist, report, log): every chain traced from its scan_in to
+# its scan_out, on one clock and in the report's order
+dft_trace = python3 scripts/scan_trace.py $(1) $(2) > $(3) 2>&1; status=$$?; cat $(3); \
+  [ $$status -eq 0 ] && grep -q '^CHAINS PASS' $(3)
+
+# Netlist stages only
+dft-chains: $(DFT_BANK_DEPS) $(DFT_TOP_DEPS)
+	@mkdir -p $(DFT_DIR)
+	@$(call dft_trace,$(DFT_BANK_NETLIST),$(DFT_BANK_CHAINS),$(DFT_DIR)/chains_bank.log)
+	@$(call dft_trace,$(DFT_TOP_NETLIST),$(DFT_TOP_CHAINS),$(DFT_DIR)/chains_top.log)
+
+# A bank with two links of chain 0 swapped, and a top with a flop of the
+# clk_mem chain moved onto clk_core, must each fail
+dft-chains-bad: $(DFT_BANK_DEPS) $(DFT_TOP_DEPS)
+	@mkdir -p $(DFT_DIR)/bad
+	tclsh tests/cases/scan_swap_links.tcl $(DFT_BANK_NETLIST) $(DFT_BANK_CHAINS) $(DFT_DIR)/bad/chains_bank.v
+	@if $(call dft_trace,$(DFT_DIR)/bad/chains_bank.v,$(DFT_BANK_CHAINS),$(DFT_DIR)/bad/chains_bank.log); then \
+	  echo "chain trace passed a broken chain"; exit 1; fi
+	@grep -q '^FAIL chain 0: [0-9]* flops traced, report lists' $(DFT_DIR)/bad/chains_bank.log || \
+	  { echo "chain 0 not reported"; exit 1; }
+	tclsh tests/cases/scan_move_clock.tcl $(DFT_TOP_NETLIST) $(DFT_TOP_CHAINS) $(DFT_DIR)/bad/chains_top.v
+	@if $(call dft_trace,$(DFT_DIR)/bad/chains_top.v,$(DFT_TOP_CHAINS),$(DFT_DIR)/bad/chains_top.log); then \
+	  echo "chain trace passed a chain on two clocks"; exit 1; fi
+	@grep -q '^FAIL chain 9: clocks clk_core, clk_mem$$' $(DFT_DIR)/bad/chains_top.log || \
+	  { echo "chain 9 not reported on two clocks"; exit 1; }
+	@rm -f $(DFT_DIR)/bad/chains_top.v
+	@echo "chain trace failed on the swapped links and on the moved clock, as it must"
 
 # ----------------------------------------------------------------------
 # Cell models
@@ -95,7 +132,7 @@ dft_flop_count = flops=$$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_' $(1)); \
 # exit status 0 and its verdict line in the log
 dft_run = start=$$(date +%s); \
   $(call dft_simulate,$(1),$(2),$(3),$(4)); status=$$?; \
-  grep -E '^(chain|shift|scan flops|cycles|transfers|reset|ready|ERROR|idcode|status|run|macro|stuck|bist)|unknown|PASS|FAIL' $(3); \
+  grep -E '^(chain|shift|scan flops|cycles|transfers|reset|ready|ERROR|idcode|bypass|status|run|macro|stuck|bist)|unknown|PASS|FAIL' $(3); \
   echo "run time $$(( $$(date +%s) - start )) s, log $(3)"; \
   [ $$status -eq 0 ] && grep -q '^$(5)' $(3)
 
@@ -233,3 +270,15 @@ endef
 dft-mbist-bad-top: $(DFT_CELLS) $(DFT_BANK_DEPS) $(DFT_TOP_DEPS) $(DFT_MBIST_BAD_MODELS)
 	$(call dft_mbist_bad_top,map,u_map_cache.g_way[3].u_sram.u_macro,100,00001)
 	$(call dft_mbist_bad_top,bank,u_bank2.u_staging.g_sram[1].u_sram.u_macro,5,01000)
+
+# The top's RTL with a two-bit BYPASS register must fail on both BYPASS
+# codes and on nothing else. The bench stops after its TAP steps.
+dft-tap-bad:
+	tclsh tests/cases/tap_bypass_bad.tcl $(DFT_RTL_FILES) $(DFT_DIR)/bad_tap
+	@printf '%s\n' tb/dft/mbist_census.sv tb/dft/mbist_jtag.sv tb/dft/mbist_top_tb.sv >> $(DFT_DIR)/bad_tap/rtl_files.f
+	@if $(call dft_run,$(DFT_DIR)/bad_tap/rtl_files.f,mbist_top_tb,$(DFT_DIR)/bad_tap/mbist_top.log,+tap_only,TAP PASS); then \
+	  echo "TAP check passed a two-bit BYPASS"; exit 1; fi
+	@[ $$(grep -c '^ERROR IR [5f] is not a one-bit register' $(DFT_DIR)/bad_tap/mbist_top.log) -eq 2 ] || \
+	  { echo "BYPASS not reported on both codes"; exit 1; }
+	@[ $$(grep -c '^ERROR' $(DFT_DIR)/bad_tap/mbist_top.log) -eq 2 ] || { echo "TAP check failed on more than BYPASS"; exit 1; }
+	@echo "TAP check failed on the two-bit BYPASS, as it must"

@@ -75,6 +75,13 @@ module mbist_jtag (
     scan(1'b0, 32, '0, idcode);
   endtask
 
+  // The first bit out is the register's capture value, then tdi delayed
+  // by the register's length
+  task automatic shift_data(logic [3:0] instruction, logic [31:0] data_in, output logic [31:0] data_out);
+    load_instruction(instruction);
+    scan(1'b0, 32, data_in, data_out);
+  endtask
+
   task automatic write_run(logic run);
     logic [31:0] captured;
     load_instruction(IR_MBIST_CTRL);

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // mbist_top_tb.sv
-// Memory BIST of the top netlist through the TAP
+// TAP instructions and memory BIST of the top netlist
 // ----------------------------------------------------------------------
 
 module mbist_top_tb;
@@ -15,6 +15,8 @@ module mbist_top_tb;
 
   localparam logic [31:0] IDCODE     = 32'h0C9A_0001;
   localparam logic [4:0]  ALL_DONE   = 5'b11111;
+  localparam logic [7:0]  BYPASS_IR  = 8'h5F;
+  localparam logic [31:0] BYPASS_IN  = 32'hB38E_4D1B;
   localparam int          MACROS     = 36;
   localparam int          OPERATIONS = 2 * 256 * 5;
   localparam int          RUN_CYCLES = 5124;
@@ -121,6 +123,13 @@ module mbist_top_tb;
     $display("ERROR %s", message);
   endtask
 
+  task automatic check_tdo();
+    if (jtag.unknown_tdo != 0 || jtag.bad_ir_capture != 0) begin
+      error($sformatf("tdo unknown in %0d bits, %0d instruction captures not ending in 01", jtag.unknown_tdo,
+                      jtag.bad_ir_capture));
+    end
+  endtask
+
   longint core_cycle = 0;
 
   always @(posedge clk_core) begin
@@ -128,6 +137,8 @@ module mbist_top_tb;
   end
 
   logic [31:0] idcode;
+  logic [3:0]  code;
+  logic [31:0] bypass_out;
   logic [4:0]  done;
   logic [4:0]  fail;
   longint      start_cycle;
@@ -147,11 +158,36 @@ module mbist_top_tb;
     @(negedge tck);
     trst_n = 1'b1;
 
+    // Test-Logic-Reset selects IDCODE, so the first data scan reads it
     jtag.reset_state();
+    jtag.scan(1'b0, 32, '0, idcode);
+    $display("idcode after reset %h", idcode);
+    if (idcode !== IDCODE) begin
+      error($sformatf("IDCODE after reset %h, expected %h", idcode, IDCODE));
+    end
     jtag.read_idcode(idcode);
     $display("idcode %h", idcode);
     if (idcode !== IDCODE) begin
       error($sformatf("IDCODE %h, expected %h", idcode, IDCODE));
+    end
+
+    // BYPASS on 0xF and on an unused code
+    for (int index = 0; index < 2; index++) begin
+      code = BYPASS_IR[4*index +: 4];
+      jtag.shift_data(code, BYPASS_IN, bypass_out);
+      $display("bypass ir %h: in %h out %h, expected %h", code, BYPASS_IN, bypass_out, {BYPASS_IN[30:0], 1'b0});
+      if (bypass_out !== {BYPASS_IN[30:0], 1'b0}) begin
+        error($sformatf("IR %h is not a one-bit register that captures 0", code));
+      end
+    end
+
+    if ($test$plusargs("tap_only")) begin
+      check_tdo();
+      if (errors != 0) begin
+        $fatal(1, "TAP FAIL, %0d errors", errors);
+      end
+      $display("TAP PASS");
+      $finish;
     end
 
     jtag.read_status(done, fail);
@@ -202,10 +238,7 @@ module mbist_top_tb;
       error($sformatf("status after the request fell: done %b fail %b", done, fail));
     end
 
-    if (jtag.unknown_tdo != 0 || jtag.bad_ir_capture != 0) begin
-      error($sformatf("tdo unknown in %0d bits, %0d instruction captures not ending in 01", jtag.unknown_tdo,
-                      jtag.bad_ir_capture));
-    end
+    check_tdo();
     if (mbist_census::macros.size() != MACROS) begin
       error($sformatf("%0d macros in the netlists, expected %0d", mbist_census::macros.size(), MACROS));
     end
