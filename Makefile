@@ -20,6 +20,7 @@ include tools/tools.mk
 -include mk/dft.mk
 -include mk/flatir.mk
 -include mk/checks.mk
+-include mk/handoff.mk
 -include mk/signoff.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
