@@ -223,7 +223,7 @@ $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.stamp
 	$(TOP_ENV) $(call layout,flow/terek_cpk/floorplan.tcl,$(TOP)/logs/2_1_floorplan.log)
 
 $(TOP)/2_2_pdn.stamp: $(TOP)/2_1_floorplan.odb FORCE
-	$(call stamp,$< flow/terek_cpk/pdn.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl,)
+	$(call stamp,$< flow/terek_cpk/pdn.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(LAYOUT_HOOKS),)
 
 $(TOP)/2_2_pdn.odb: $(TOP)/2_2_pdn.stamp
 	$(TOP_ENV) $(call layout,flow/terek_cpk/pdn.tcl,$(TOP)/logs/2_2_pdn.log)
@@ -232,14 +232,14 @@ floorplan-top: $(TOP)/2_2_pdn.odb
 
 # The stages that time the top read the banks' timing view as well
 $(TOP)/3_1_global.stamp: $(TOP)/2_2_pdn.odb FORCE
-	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS),)
+	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS) $(LAYOUT_HOOKS),)
 
 $(TOP)/3_1_global.odb: $(TOP)/3_1_global.stamp
 	$(TOP_ENV) FLOW_STEP=global $(call layout,flow/terek_cpk/place.tcl,$(TOP)/logs/3_1_global.log)
 	@cat $(TOP)/reports/3_1_global.summary.rpt
 
 $(TOP)/3_2_place.stamp: $(TOP)/3_1_global.odb FORCE
-	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS),)
+	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib flow/terek_cpk/place.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS) $(LAYOUT_HOOKS),)
 
 $(TOP)/3_2_place.odb: $(TOP)/3_2_place.stamp
 	$(TOP_ENV) FLOW_STEP=detail $(call layout,flow/terek_cpk/place.tcl,$(TOP)/logs/3_2_place.log)
@@ -248,7 +248,7 @@ $(TOP)/3_2_place.odb: $(TOP)/3_2_place.stamp
 place-top: $(TOP)/3_2_place.odb
 
 $(TOP)/4_clock.stamp: $(TOP)/3_2_place.odb $(BANK)/views/cpk_bank_clock.tcl FORCE
-	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib $(BANK)/views/cpk_bank_clock.tcl flow/terek_cpk/clock.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS),)
+	$(call stamp,$< $(BANK)/views/cpk_bank_ss.lib $(BANK)/views/cpk_bank_clock.tcl flow/terek_cpk/clock.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS) $(LAYOUT_HOOKS),)
 
 $(TOP)/4_clock.odb: $(TOP)/4_clock.stamp
 	$(TOP_ENV) $(call layout,flow/terek_cpk/clock.tcl,$(TOP)/logs/4_clock.log)
@@ -257,7 +257,7 @@ $(TOP)/4_clock.odb: $(TOP)/4_clock.stamp
 clock-top: $(TOP)/4_clock.odb
 
 $(TOP)/5_1_grt.stamp: $(TOP)/4_clock.odb $(TOP_ROUTE_VIEWS) FORCE
-	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS),)
+	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS) $(LAYOUT_HOOKS),)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	$(TOP_ENV) FLOW_STEP=global $(call layout,flow/terek_cpk/route.tcl,$(TOP)/logs/5_1_grt.log)
@@ -268,7 +268,7 @@ route-top-global: $(TOP)/5_1_grt.odb
 # The routed database stays when the router leaves violations, so that
 # they can be read; the stage's target is the SPEF written after them.
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb $(TOP_ROUTE_VIEWS) FORCE
-	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS),)
+	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS) $(LAYOUT_HOOKS),)
 
 $(TOP)/5_2_route.spef: $(TOP)/5_2_route.stamp
 	$(TOP_ENV) FLOW_STEP=detail $(call layout,flow/terek_cpk/route.tcl,$(TOP)/logs/5_2_route.log)

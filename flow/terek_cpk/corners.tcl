@@ -74,3 +74,51 @@ proc repair_hold_modes {hold_margin} {
   set_mode func
   repair_timing -hold -hold_margin $hold_margin
 }
+
+# ----------------------------------------------------------------------
+# Repeaters over a limit
+# ----------------------------------------------------------------------
+
+# Every buffer or inverter that drives a net over its slew or load limit
+# becomes the next stronger cell of its kind, in its own place, so that
+# no cell and no track is added. Returns the instances that changed.
+set stronger_repeaters {
+  INVx1 INVx5 INVx2 INVx5 INVx3 INVx8 INVx4 INVx8 INVx5 INVx11 INVx6 INVx11
+  BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx10 BUFx4f BUFx10 BUFx5 BUFx10
+}
+
+proc strengthen_repeaters {report} {
+  global stronger_repeaters
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set channel [open $report]
+  set drivers {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  close $channel
+  set changed {}
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {![regexp {^([A-Z]+x\d+f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind flavour]} {
+      continue
+    }
+    if {[dict exists $stronger_repeaters $kind]} {
+      replace_cell $name [dict get $stronger_repeaters $kind]_ASAP7_75t_$flavour
+      lappend changed $inst
+    }
+  }
+  puts "repeaters over a limit: [dict size $drivers] drivers, [llength $changed] made stronger"
+  return $changed
+}

@@ -19,7 +19,43 @@ set clock_tree_built 1
 # under bank 2), and with the bank's reserve the router counted 26,909
 # edges over while only 25 gcell edges lacked free tracks.
 set route_adjustments {M2-M4 0.15 M5-M7 0.10}
-set overflow_limit    1000
+set overflow_limit    1500
+set long_net_length   50.0
+set long_net_layers   M4-M7
+
+# Signal nets whose pins span at least this many um (half perimeter)
+proc nets_longer_than {length} {
+  set limit [ord::microns_to_dbu $length]
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span >= $limit} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
 
 # ----------------------------------------------------------------------
 # Spine use and overflow
@@ -101,26 +137,51 @@ if {$::env(FLOW_STEP) eq "global"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 
+  # Long nets on M4 to M7. On the routed top of run 41 the spine's M3
+  # tracks were 59% used against 39% and 42% on M5 and M7, and repeater
+  # stages on M2 and M3 took 100 to 125 ps per 100 um against 50 to 90 on
+  # the upper layers with the same cells.
+  set long_nets [nets_longer_than $long_net_length]
+  puts "long nets: [llength $long_nets] of at least $long_net_length um kept on $long_net_layers"
+  route_on_layers $long_nets $long_net_layers
+
   set congestion $out_dir/reports/5_1_grt.congestion.rpt
   file delete $congestion
   global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $congestion
 
-  # Detailed routing starts on up to a few hundred gcell edges one track
-  # over (40 to 270 in the last runs, all at the banks' port edges).
+  # Detailed routing starts on up to about a thousand gcell edges one
+  # track over, all at the banks' port edges, where the router reports a
+  # few dozen edges short of free tracks. Trial D of the spine studies,
+  # with 2,720, did not converge.
   set overflow [overflow_count $congestion]
   puts "overflow: $overflow"
   if {$overflow > $overflow_limit} {
     flow_fail "global route left $overflow gcell edges over capacity (see $congestion)"
   }
 
-  # Nothing is repaired on the global routes. Their parasitics put slews
-  # of up to 1.7 ns on nets into the banks' pins and clocked the W FIFO's
-  # gated subtrees up to 500 ps late against the placement estimates.
-  # Repair on them added 12,000 to 130,000 cells at the banks' port edges,
-  # and the overflow rose from 40 to 6,773 or more. Timing is judged and
-  # repaired on the extracted wires by the ECO stage.
   report_spine_use $out_dir/reports/5_1_grt.spine.rpt
+
+  # Repair on the global routes adds no cell. The placement's repair
+  # sized and spaced repeaters on the estimates, and the routes then put
+  # up to 117 fF behind some of them (an INVx2 into bank 0's mem_r_data
+  # with 575 ps of slew). Full repair here buffered 28,614 nets, most of
+  # them into or over the banks, and left 20,000 gcell edges over. So the
+  # repeaters that drive a net over its limit are made stronger, and setup
+  # is repaired by sizing alone. The larger cells raised the overflow
+  # from 259 to 1,042 edges in the trial of this flow.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  strengthen_repeaters $out_dir/reports/5_1_grt.slew.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -sequence {size vt_swap}
+  detailed_placement
+  global_route -end_incremental
+  set overflow [overflow_count $congestion]
+  puts "overflow after repair: $overflow"
+  if {$overflow > $overflow_limit} {
+    flow_fail "repair on the global routes left $overflow gcell edges over capacity"
+  }
 
   global_connect
   estimate_parasitics -global_routing

@@ -96,11 +96,24 @@ set macro_halo     0.540
 set spine_middle [expr {($spine_west + $spine_east) / 2}]
 set spine_stages [list \
   breq_stage {u_breq_stage.*} \
-    [list [expr {$spine_west + 16}] [expr {$row_pitch + 40}] [expr {$spine_west + 40}] [expr {$row_pitch + 90}]] \
+    [list [expr {$spine_middle - 23}] [expr {1.5 * $row_pitch + 2}] [expr {$spine_middle + 1}] [expr {1.5 * $row_pitch + 26}]] \
   wr_root    {u_wr_root.*} \
     [list [expr {$spine_middle - 20}] [expr {1.75 * $row_pitch - 15}] [expr {$spine_middle + 20}] [expr {1.75 * $row_pitch + 15}]] \
   r_stage    {u_r_stage.*} \
-    [list [expr {$spine_middle - 20}] [expr {$row_pitch - 15}] [expr {$spine_middle + 20}] [expr {$row_pitch + 15}]]]
+    [list [expr {$spine_middle - 20}] [expr {$row_pitch - 15}] [expr {$spine_middle + 20}] [expr {$row_pitch + 15}]] \
+  to_bank_pulses {u_to_bank_pulses.*} \
+    [list [expr {$spine_middle - 10}] [expr {1.5 * $row_pitch - 16}] [expr {$spine_middle + 10}] [expr {1.5 * $row_pitch - 4}]]]
+
+# Each bank's pulse register stands beside the bank's pulse pins (128 to
+# 146 um up the port edge), so that only its run to the hub, a whole
+# cycle, is long.
+foreach {bank place} $bank_places {
+  lassign $place bank_x bank_y orient
+  set edge_x [expr {$orient eq "R0" ? $bank_x + $bank_width : $bank_x}]
+  set x0 [expr {$orient eq "R0" ? $edge_x + 3 : $edge_x - 23}]
+  lappend spine_stages from_bank_pulses_$bank "g_branch*${bank}*.u_from_bank_pulses.*" \
+    [list $x0 [expr {$bank_y + 126}] [expr {$x0 + 20}] [expr {$bank_y + 148}]]
+}
 
 # ----------------------------------------------------------------------
 # Layers and pins
