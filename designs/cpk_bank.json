@@ -36,46 +36,27 @@
     "sync": true
   },
   "bench": {
-    "top": "tb_terek_cpk",
+    "top": "tb_cpk_bank",
     "files": [
-      "rtl/cpk_async_fifo.sv",
-      "rtl/cpk_axi_master.sv",
-      "rtl/cpk_cfg_decode.sv",
-      "rtl/cpk_distributor.sv",
-      "rtl/cpk_map_cache.sv",
-      "rtl/cpk_map_init.sv",
-      "rtl/cpk_map_tracker.sv",
-      "rtl/cpk_map_victims.sv",
-      "rtl/cpk_mbist.sv",
-      "rtl/cpk_mem_arbiter.sv",
-      "rtl/cpk_mem_queue.sv",
-      "rtl/cpk_read_merge.sv",
-      "rtl/cpk_reset_sync.sv",
-      "rtl/cpk_spine_merge.sv",
-      "rtl/cpk_spine_pulse.sv",
-      "rtl/cpk_spine_stage.sv",
-      "rtl/cpk_sync.sv",
-      "rtl/cpk_tap.sv",
-      "rtl/terek_cpk.sv",
       "model/cpk_ref_model.sv",
-      "tb/cpk_tb_dram.sv",
-      "tb/cpk_tb_jtag.sv",
-      "tb/cpk_tb_read_monitor.sv",
-      "tb/cpk_tb_request_driver.sv",
-      "tb/cpk_tb_scoreboard.sv",
-      "tb/cpk_tb_stream_driver.sv",
-      "tb/tb_terek_cpk.sv"
+      "tb/bank/cpk_bank_ref.sv",
+      "tb/bank/cpk_bank_dram.sv",
+      "tb/bank/cpk_bank_spine.sv",
+      "tb/bank/tb_cpk_bank.sv"
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_bank0",
     "timescale": "1ns/1ps",
-    "seconds": 65,
+    "seconds": 40,
     "plusargs": [
       "+test=basic +seed=1",
-      "+test=workload +seed=2",
-      "+test=errors +seed=3",
-      "+test=evict_rate +seed=4"
+      "+test=random +seed=2",
+      "+test=table +seed=3",
+      "+test=release +seed=4",
+      "+test=counts +seed=5",
+      "+test=spill +seed=6",
+      "+test=mbist +seed=7",
+      "+test=workload +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -727,6 +727,230 @@ compressor's ``tdata`` and ``tkeep`` (576 pins) use the notch's west inner edge
 on M4 and M6, and its ``tvalid``, ``tready``, ``tlast`` and ``tuser`` (35 pins)
 use the notch's south inner edge on M5 and M7.
 
+Bank interface
+==============
+
+``cpk_bank`` is placed four times without parameter overrides. Every port is
+on ``clk_core``, and the top's units reach a bank only through register
+stages in the spine, so no flow across the boundary has a same-cycle ready.
+Flows use valid pulses with credits, or a grant followed by a stream. This
+section is what a driver of the bank must keep, and the bank's testbench is
+written from it. The port widths are those of the interface document.
+
+Ports
+-----
+
+The ports of the page stream and the map are listed below. Fields other than
+the valids are shared by all four banks and may hold any value in a cycle
+without their valid.
+
+================  ===  =====  ====================================================
+Port              Dir  Width  Use
+================  ===  =====  ====================================================
+wr_valid          in   1      one beat of a page for this bank
+wr_data           in   512    page bytes, byte 0 in bits [7:0]
+wr_first          in   1      first beat of a page
+wr_last           in   1      last beat of a page
+wr_page           in   14     page number, read with wr_first
+wr_len            in   13     length, 1 to 4,096, read with wr_first
+wr_drop           in   1      with wr_last: the page is discarded
+wr_row_credit     out  1      pulse, one staging row freed
+wr_page_credit    out  1      pulse, one write-table entry released
+breq_valid        in   1      one map item
+breq_kind         in   2      0 read, 1 commit acknowledge, 2 abort acknowledge
+breq_page         in   14     page of the item
+breq_entry        in   88     read: the page's entry; commit: the entry replaced
+map_valid         out  1      pulse, one commit or abort request
+map_kind          out  1      0 commit, 1 abort
+map_page          out  14     page of the request
+map_entry         out  88     commit: the new entry; abort: 0
+================  ===  =====  ====================================================
+
+The ports of the memory side are listed below. ``mem_r_data``,
+``mem_r_resp``, ``mem_r_last``, ``mem_r_null`` and ``mem_b_resp`` are shared
+by the banks and carry other banks' values between this bank's beats.
+
+================  ===  =====  ====================================================
+Port              Dir  Width  Use
+================  ===  =====  ====================================================
+mem_aw_valid      out  1      pulse, one write burst
+mem_aw_addr       out  34     byte address, 64-byte aligned
+mem_aw_len        out  2      beats - 1
+mem_aw_credit     in   1      pulse, one AW place freed
+mem_w_gnt         in   1      pulse, stream the oldest burst not yet granted
+mem_w_valid       out  1      one W beat
+mem_w_data        out  512
+mem_w_strb        out  64
+mem_w_last        out  1      last beat of the burst
+mem_b_valid       in   1      one write response of this bank
+mem_b_resp        in   2      OKAY, or an error
+mem_ar_valid      out  1      pulse, one page-read burst
+mem_ar_addr       out  34     64-byte aligned, in the bank's slot pool
+mem_ar_len        out  2      beats - 1
+mem_ar_last       out  1      last burst of the page read
+mem_ar_null       out  1      unmapped page, one beat of no data
+mem_ar_credit     in   1      pulse, one AR place freed
+mem_cr_valid      out  1      pulse, one control read of one beat
+mem_cr_addr       out  34     live-count line or spill stack beat
+mem_cr_credit     in   1      pulse, the control-read place freed
+mem_r_valid       in   1      one page-read beat of this bank
+mem_r_ctl_valid   in   1      one control-read beat of this bank
+mem_r_data        in   512
+mem_r_resp        in   2
+mem_r_last        in   1      not used by the bank
+mem_r_null        in   1      not used by the bank
+================  ===  =====  ====================================================
+
+The read-out, configuration, event and test ports are listed below.
+
+==================  ===  =====  ==================================================
+Port                Dir  Width  Use
+==================  ===  =====  ==================================================
+rd_valid            out  1      one read-out beat
+rd_skip             out  1      a page-read beat that gives no read-out beat
+rd_data             out  512    0 without rd_valid and outside rd_keep
+rd_keep             out  64     0 without rd_valid
+rd_last             out  1      last beat of a packet
+rd_user             out  32     as m_axis_rd_tuser, 0 without rd_valid
+cfg_bank_id         in   2      static, selects the bank's DRAM regions
+cfg_flush_cycles    in   16     FLUSH_CYCLES, registered at the port
+cfg_evt_commit      out  1      pulse, one cycle after each commit acknowledge
+cfg_evt_abort       out  1      pulse, with each abort request after an error
+cfg_evt_read_error  out  1      pulse, with the last beat of each kind 1 packet
+cfg_evt_retry       out  1      pulse, one for each access repeated after an error
+bist_run            in   1      level, a rising edge starts a run
+bist_done           out  1      the last run has ended
+bist_fail           out  1      the last run found a fault
+scan_en             in   1      0 in every functional run
+scan_mode           in   1      the top's test_mode
+scan_in             in   2      chain inputs
+scan_out            out  2      0 in the RTL, the chains are stitched in layout
+==================  ===  =====  ==================================================
+
+Reset and credits
+-----------------
+
+``rst_core_n`` is active low and synchronous. The bank registers it once, so
+its registers take their reset values at the second rising edge with the pin
+low, and the pin must be low across at least two edges. After the reset the driver holds the credits below, and the bank
+returns each one with a one-cycle pulse when the resource is free again.
+
+=================  =====  ======================================================
+Credit             Reset  Returned
+=================  =====  ======================================================
+staging rows       240    ``wr_row_credit``, one row a pulse, in ring order
+write-table        48     ``wr_page_credit``, one cycle after an entry's release
+AW places          2      ``mem_aw_credit``, once the burst's last W beat is taken
+AR places          2      ``mem_ar_credit``, once the burst has left for DRAM
+control-read       1      ``mem_cr_credit``, once the read has left for DRAM
+=================  =====  ======================================================
+
+Page stream
+-----------
+
+A page's first beat may be sent only when the driver holds a write-table
+credit and one row credit for each of the page's ``ceil(len/64)`` beats. One
+row credit is spent on every beat, and one write-table credit on every first
+beat. The beats of a page follow each other in order, with gaps allowed, and
+no beat of another page of this bank comes between them. The first beat is
+accepted one cycle after it is driven, because the stream is registered at
+the port.
+
+A good page has exactly ``ceil(len/64)`` beats and ``wr_last`` on the last.
+A badly framed page ends with ``wr_last`` and ``wr_drop`` together on any of
+its first ``ceil(len/64)`` beats. The bank takes its slots and its write-table
+entry, writes nothing to DRAM and asks the map to abort it.
+
+Map
+---
+
+The bank sends one request at a time, for its pages in acceptance order, and
+the next only after the acknowledge of the one before. A page that was
+dropped, or one of whose writes had an error response, is aborted, and every
+other page is committed. A commit is requested only after every body burst of
+the page and every image burst that holds its tail have had an OKAY response,
+so the new entry's bytes are in DRAM when the map takes it. ``map_entry`` of a
+commit follows the map entry format, with the fields of unused classes, and
+the tail fields of a page without a tail, at 0.
+
+The map answers each request with one acknowledge on ``breq``, in any later
+cycle: kind 1 with the entry that the commit replaced (0 for a page that was
+not mapped), or kind 2 with entry 0 for an abort. ``breq`` carries one item a
+cycle, and every item is taken in its cycle.
+
+A read (kind 0) carries the page's entry as the map holds it, or 0 for an
+unmapped page. The map holds a read of a page that has a version in flight,
+from that version's first beat to its commit or abort request, and at most 8
+reads are outstanding from the read to the last beat of its packet. The slots
+of a replaced version are reused only after the acknowledge of its
+replacement's commit and after every read sent before that acknowledge has had
+its last DRAM beat.
+
+Memory writes
+-------------
+
+Each write burst is one ``mem_aw_valid`` pulse and needs an AW credit. A burst
+has 1 to 4 beats and never crosses 256 bytes. The bank writes three regions of
+its own. Page bodies and tail images go to its slot pool, with every strobe set
+except on an image's last beat, whose strobes are the bytes below the image's
+fill (a prefix of the beat). A live-count write-back is one beat to the count's
+line, with the count in every 16-bit lane and the strobe on the slot's 2 bytes.
+A free-list spill is one beat of 16 slot numbers with every strobe set.
+
+The arbiter grants each burst once, in AW order and only after its AW, with a
+``mem_w_gnt`` pulse. The bank drives the burst's first beat on ``mem_w_valid``
+exactly 2 cycles after the grant and the others in the cycles after it, with
+``mem_w_last`` on the last beat and 0 in every other cycle. A grant must
+therefore come at least as many cycles after the previous one as the previous
+burst has beats. Each burst gets one ``mem_b_valid`` response, in AW order.
+
+Memory reads
+------------
+
+A page read is requested as bursts in the bank's read order, each a
+``mem_ar_valid`` pulse with an AR credit. The bursts are those below, in this
+order, and ``mem_ar_last`` marks the last one of the page.
+
+#. The body slots from the highest class down, each in 4-beat bursts of 256
+   bytes (``2^(c+1)`` bursts for a class ``c`` slot).
+#. The whole tail slot in two 4-beat bursts, for a page with a tail.
+#. One beat at offset 448 of the tail slot, for a tail whose offset is not a
+   multiple of 64 and whose last output beat would otherwise come after the
+   slot's eighth beat (``O/64 + ceil(T/64) = 8``).
+#. For an unmapped page, one burst of one beat with ``mem_ar_null`` and
+   address 0 instead of all of the above.
+
+The top returns this bank's page-read beats on ``mem_r_valid`` in AR order and
+its control-read beats on ``mem_r_ctl_valid`` in control-read order, at most
+one beat a cycle on the shared bus. A control read is one beat, and up to 8 may
+be outstanding.
+
+Every ``mem_r_valid`` beat gives exactly one ``rd_valid`` or ``rd_skip`` beat 3
+cycles later, and nothing else drives them. Packets leave in read order, in the
+read stream's packet format, and a packet's last beat leaves with the read's
+last DRAM beat. An output beat is of kind 1 when it leaves with, or after, the
+first DRAM beat of the read that holds page bytes and had an error response;
+the bytes of kind 1 beats are not defined. An unmapped page gives one beat of
+kind 2.
+
+Retries
+-------
+
+The bank repeats a live-count fill, a free-list fill or a spill that had an
+error response, and a live-count write-back that had one unless it was
+superseded. Each repeat gives one ``cfg_evt_retry`` pulse, so the pulses lie
+between the control-read and spill errors and that number plus the live-count
+write-back errors.
+
+Test
+----
+
+A BIST run starts on a rising ``bist_run`` while ``scan_mode`` is 1, once
+``bist_run`` has been seen low since the reset. ``bist_done`` rises 5,124
+cycles after the start, with ``bist_fail`` set if any read differed. A run stops
+without ``bist_done`` when ``scan_mode`` falls. The SRAMs then hold the BIST
+pattern, so a reset must come before functional use.
+
 Power grid and IR drop
 ======================
 
@@ -1246,6 +1470,18 @@ column names the review findings each covers.
        of all macros, core reset during MBIST with the run bit high, the
        first whole page after that reset, trst_n alone
      - R8, R13, S6, TAP, MBIST
+   * - bank
+     - the bank's own testbench (``tb_cpk_bank``, section on the bank
+       interface) in eight runs: every length class and tail position, drops
+       and flush times (basic), mixed traffic with errors on every region
+       (random), a full write table at every entry and pages one at a time
+       (table), releases held by a read with aborts behind them (release),
+       live-count evictions, take-backs, fills and their errors (counts), a
+       class 1 free list spilled and filled back (spill), March C- cut short
+       and whole (mbist), and the bank's share of the sustained workload
+       (workload); release and counts end with a class 0 audit that writes
+       exactly as many slots as must be free
+     - bank sign-off, R1, R2, R3, R13
 
 The DRAM model of the testbench answers writes 1,000 ``clk_mem`` cycles after
 the last W beat, or 100 in the directed steps that only wait for commits
@@ -1256,6 +1492,14 @@ port (stable payload, burst size and length, no 256 B crossing, ``wlast``, IDs
 and regions, no valid in reset). A read accepted in cycle ``r`` may return the
 newest version accepted before ``r``, or a version accepted from ``r`` until
 its first beat, and the scoreboard allows exactly that range.
+
+The bank's testbench plays the distributor, the map and the arbiter at the
+bank's ports and checks at every DRAM write that no slot of a live version is
+written, at every commit that the new entry's bytes are in DRAM and answered
+OKAY, and every read-out beat against the version it names. Its workload run
+offers one page per four page times at 0.75 beat a cycle, with a W share of
+0.2 beat a cycle and a write latency of 1,250 cycles, and fails on any cycle
+in which a page waits for credits.
 
 Unit testbenches cover each unit alone (allocator, writer, bank, read
 splicer, map cache, distributor, decoder, read merge, arbiter, spine, MBIST and

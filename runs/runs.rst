@@ -53,6 +53,10 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 41   terek_cpk  routed        19e8dab   -1,409  -225.5k  +2.0     n/a       0    150,470  r14_spine_studies.rst
 42   terek_cpk  sign-off      19e8dab   -1,426  n/a      +1.2     n/a       0    150,470  r14_spine_studies.rst
 43   both       bench checks  9555639   n/a     n/a      n/a      n/a       n/a  n/a      r14_spine_studies.rst
+44   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a  n/a      r15_bank_bench.rst
+45   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a  n/a      r15_bank_bench.rst
+46   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a  n/a      r15_bank_bench.rst
+47   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a  n/a      r15_bank_bench.rst
 ===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that

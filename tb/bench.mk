@@ -83,3 +83,65 @@ bench-long: bench-build
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Bank testbench
+# ----------------------------------------------------------------------
+
+BANK_BENCH_DIR := build/bench_bank
+BANK_BENCH_BIN := $(BANK_BENCH_DIR)/obj/Vtb_cpk_bank
+
+BANK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cpk_bank.json"))["files"]))')
+
+BANK_BENCH_FILES := \
+  model/cpk_ref_model.sv \
+  tb/bank/cpk_bank_ref.sv \
+  tb/bank/cpk_bank_dram.sv \
+  tb/bank/cpk_bank_spine.sv \
+  tb/bank/tb_cpk_bank.sv
+
+BANK_BENCH_RUNS := \
+  "+test=basic +seed=1" \
+  "+test=random +seed=2" \
+  "+test=table +seed=3" \
+  "+test=release +seed=4" \
+  "+test=counts +seed=5" \
+  "+test=spill +seed=6" \
+  "+test=mbist +seed=7" \
+  "+test=workload +seed=8"
+
+.PHONY: bench-bank bench-bank-build bench-bank-sim
+
+bench-bank-build: $(BANK_BENCH_BIN)
+
+$(BANK_BENCH_BIN): $(BANK_BENCH_FILES) $(BANK_RTL) $(wildcard rtl/models/*.sv)
+	verilator --binary --timing -Wno-fatal -j $(BENCH_THREADS) --timescale 1ns/1ps \
+	  --top-module tb_cpk_bank --Mdir $(BANK_BENCH_DIR)/obj -o Vtb_cpk_bank \
+	  $(BANK_RTL) tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard rtl/models/*.sv) $(BANK_BENCH_FILES)
+
+# Each run's verdict is its last line, and the time of each run is shown
+bench-bank: bench-bank-build
+	@status=0; \
+	for run in $(BANK_BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(BANK_BENCH_BIN) $$run +period_ns=$(BENCH_PERIOD) > $(BANK_BENCH_DIR)/last.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BANK_BENCH_DIR)/last.log | tail -n 1); \
+	  printf "%-24s %6.2f s  %s\n" "$$run" $$(echo "$$end - $$start" | bc) "$${verdict:-BENCH FAIL: no verdict}"; \
+	  grep -E "FIGURE|CHECK FAILED" $(BANK_BENCH_DIR)/last.log | head -10; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
+# The same runs in the four-state simulator
+bench-bank-sim:
+	@mkdir -p $(BANK_BENCH_DIR)
+	@status=0; \
+	for run in $(BANK_BENCH_RUNS); do \
+	  $(call bench_simulate,$(BANK_RTL) tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard rtl/models/*.sv) \
+	    $(BANK_BENCH_FILES),tb_cpk_bank,$$run +period_ns=$(BENCH_PERIOD),$(BANK_BENCH_DIR)/sim.log); \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BANK_BENCH_DIR)/sim.log | tail -n 1); \
+	  echo "$$run: $${verdict:-BENCH FAIL: no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
