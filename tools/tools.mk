@@ -65,3 +65,11 @@ picture = $(call picture_level,$(1),$(basename $(2))_top.log,top,$(basename $(3)
   $(call picture_level,$(1),$(basename $(2))_bank.log,bank,$(basename $(3))_bank.png) && \
   convert $(basename $(3))_top.png $(basename $(3))_bank.png -background white \
     -gravity north +append -colors 32 PNG8:$(3)
+
+# ----------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------
+
+# bench_simulate(files, top, plusargs, log): one four-state run of a
+# testbench, compiled and run at once
+bench_simulate = poppy sim $(1) --top $(2) --timescale 1ns/1ps $(3) > $(4) 2>&1
