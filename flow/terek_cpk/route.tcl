@@ -19,7 +19,7 @@ set clock_tree_built 1
 # under bank 2), and with the bank's reserve the router counted 26,909
 # edges over while only 25 gcell edges lacked free tracks.
 set route_adjustments {M2-M4 0.15 M5-M7 0.10}
-set overflow_limit    1500
+set overflow_limit    2000
 set long_net_length   50.0
 set long_net_layers   M4-M7
 
@@ -150,10 +150,11 @@ if {$::env(FLOW_STEP) eq "global"} {
   global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $congestion
 
-  # Detailed routing starts on up to about a thousand gcell edges one
-  # track over, all at the banks' port edges, where the router reports a
-  # few dozen edges short of free tracks. Trial D of the spine studies,
-  # with 2,720, did not converge.
+  # Detailed routing starts on up to 2,000 gcell edges over the adjusted
+  # capacity, all at the banks' port edges. Most of them still have free
+  # tracks: the router reported 32 to 42 edges short of free tracks with
+  # 761 to 1,756 over. Trial D of the spine studies, with 2,720 over, did
+  # not converge.
   set overflow [overflow_count $congestion]
   puts "overflow: $overflow"
   if {$overflow > $overflow_limit} {
@@ -168,13 +169,14 @@ if {$::env(FLOW_STEP) eq "global"} {
   # with 575 ps of slew). Full repair here buffered 28,614 nets, most of
   # them into or over the banks, and left 20,000 gcell edges over. So the
   # repeaters that drive a net over its limit are made stronger, and setup
-  # is repaired by sizing alone. The larger cells raised the overflow
-  # from 259 to 1,042 edges in the trial of this flow.
+  # is repaired by threshold swaps, which keep every footprint. Sizing
+  # too took setup to -201 ps in a trial of this flow, but the wider cells
+  # raised the overflow from 259 to 1,042 edges, and to 1,756 in the next.
   estimate_parasitics -global_routing
   global_route -start_incremental
   strengthen_repeaters $out_dir/reports/5_1_grt.slew.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup -sequence {size vt_swap}
+  repair_timing -setup -sequence {size vt_swap} -match_cell_footprint
   detailed_placement
   global_route -end_incremental
   set overflow [overflow_count $congestion]
