@@ -28,7 +28,7 @@ include tools/tools.mk
 .PHONY: all synth-bank floorplan-bank place-bank clock-bank views-bank \
         route-bank-global route-bank gds-bank \
         synth-top floorplan-top place-top clock-top route-top-global route-top gds-top ci-flow check-floorplan check-floorplan-top \
-        check-floorplan-bad picture power-sources clean-flow FORCE
+        check-floorplan-bad picture congestion-map power-sources clean-flow FORCE
 
 all: place-top
 
@@ -351,6 +351,12 @@ doc/layout.png: export FLOW_BANK_DEF = $(PICTURE_BANK_DEF)
 doc/layout.png: $(PICTURE_TOP_DEF) $(PICTURE_BANK_DEF) scripts/layout_picture.tcl
 	$(call picture,scripts/layout_picture.tcl,$(BUILD)/picture.log,$(BUILD)/layout.png)
 	cp $(BUILD)/layout.png $@
+
+# Overflowed gcell edges of the top's global route
+congestion-map: doc/congestion.png
+
+doc/congestion.png: $(TOP)/5_1_grt.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(TOP)/reports/5_1_grt.congestion.rpt $@
 
 clean-flow:
 	rm -rf $(BUILD)

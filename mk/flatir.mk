@@ -9,9 +9,9 @@
 FLATIR_OUT     := build/flatir
 FLATIR_THREADS ?= 2
 
-.PHONY: flat-timing flat-timing-bad ir-combined ir-combined-bad ir-combined-bad-run clock-latency
+.PHONY: flat-timing flat-timing-bad ir-combined ir-combined-bad ir-combined-bad-run clock-latency spine-figures
 
-flat-timing flat-timing-bad ir-combined ir-combined-bad-run clock-latency: THREADS = $(FLATIR_THREADS)
+flat-timing flat-timing-bad ir-combined ir-combined-bad-run clock-latency spine-figures: THREADS = $(FLATIR_THREADS)
 
 # ----------------------------------------------------------------------
 # Flat timing
@@ -127,3 +127,19 @@ clock-latency:
 	  LATENCY_SPEF=$(TOP)/final/terek_cpk.spef \
 	  $(call layout,scripts/clock_latency.tcl,$(FLATIR_OUT)/logs/clock_latency.log)
 	@grep -E '^LATENCY' $(FLATIR_OUT)/logs/clock_latency.log
+
+# ----------------------------------------------------------------------
+# Spine figures
+# ----------------------------------------------------------------------
+
+# Delay per length of the routed top's repeater stages by layer group and
+# cell size, and the spine segments of its placement, which the
+# specification's spine timing plan quotes
+spine-figures:
+	@mkdir -p $(FLATIR_OUT)/logs
+	FLOW_OUT=$(FLATIR_OUT) WIRE_DB=$(TOP)/6_final.odb WIRE_SPEF=$(TOP)/final/terek_cpk.spef \
+	  WIRE_SDC=constraints/terek_cpk_func.sdc WIRE_BANK_LEF=$(BANK)/views/cpk_bank.lef \
+	  WIRE_BANK_LIB=$(BANK)/views/cpk_bank_ss.lib WIRE_OUT=$(FLATIR_OUT)/wire_stages.txt \
+	  $(call layout,scripts/wire_stages.tcl,$(FLATIR_OUT)/logs/wire_stages.log)
+	python3 scripts/spine_figures.py $(TOP)/final/terek_cpk.def $(BANK)/views/cpk_bank.lef \
+	  $(FLATIR_OUT)/wire_stages.txt | tee $(FLATIR_OUT)/spine_figures.txt

@@ -19,6 +19,7 @@ read_spef    $::env(WIRE_SPEF)
 set repeater {^(BUF|INV|HB)[^ ]*_ASAP7_75t_}
 set channel [open $::env(WIRE_OUT) w]
 puts $channel "net driver load dx_um dy_um stage_ps drive_slew_ps load_slew_ps"
+set count 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL"} { continue }
   set iterms [$net getITerms]
@@ -45,7 +46,7 @@ foreach net [[ord::get_db_block] getNets] {
   set start_fall [get_property $input_pin arrival_max_fall]
   set end_fall   [get_property $load_pin arrival_max_fall]
   if {$start eq "" || $end eq "" || $start < -1e6 || $end < -1e6} { continue }
-  # rise at the load: input rise for a buffer, input fall for an inverter
+  # An inverter's rising output follows its falling input
   if {[string match INV* $driver_master]} {
     set stage [expr {max($end - $start_fall, $end_fall - $start)}]
   } else {
@@ -54,5 +55,11 @@ foreach net [[ord::get_db_block] getNets] {
   puts $channel [format "%s %s %s %.2f %.2f %.1f %.1f %.1f" [$net getName] $driver_master $load_master \
     $dx $dy $stage [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slew_max_rise] \
     [get_property $load_pin slew_max_rise]]
+  incr count
 }
 close $channel
+puts "repeater stages: $count"
+if {$count == 0} {
+  flow_fail "no repeater stage of 20 um or more in $::env(WIRE_DB)"
+}
+finish_checks
