@@ -20,7 +20,7 @@ set clock_tree_built 1
 # edges over while only 25 gcell edges lacked free tracks.
 set route_adjustments {M2-M4 0.15 M5-M7 0.10}
 set overflow_limit    2000
-set long_net_length   50.0
+set long_net_length   100.0
 set long_net_layers   M4-M7
 
 # Signal nets whose pins span at least this many um (half perimeter)
@@ -140,7 +140,10 @@ if {$::env(FLOW_STEP) eq "global"} {
   # Long nets on M4 to M7. On the routed top of run 41 the spine's M3
   # tracks were 59% used against 39% and 42% on M5 and M7, and repeater
   # stages on M2 and M3 took 100 to 125 ps per 100 um against 50 to 90 on
-  # the upper layers with the same cells.
+  # the upper layers with the same cells. With every net of 50 um and more
+  # kept there (23,556), detailed routing left a million violations, most
+  # of them shorts on M5 to M7, so only the nets longer than the repeater
+  # pitch are kept.
   set long_nets [nets_longer_than $long_net_length]
   puts "long nets: [llength $long_nets] of at least $long_net_length um kept on $long_net_layers"
   route_on_layers $long_nets $long_net_layers
