@@ -97,54 +97,6 @@ foreach corner [dict keys $route_corners] {
   read_spef -corner $corner $spef
 }
 
-# ----------------------------------------------------------------------
-# Slew and load
-# ----------------------------------------------------------------------
-
-# The routed wires put some nets over their slew or load limit again
-# (2,686 slew pins in the sign-off of run 42, where this stage repaired
-# timing alone). The repeaters that drive them are made stronger in
-# place, their nets and those of the cells that legalization moved lose
-# their wires, and they are routed and extracted again.
-set changed [strengthen_repeaters $out_dir/reports/6_eco.slew.rpt]
-if {[llength $changed] > 0} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict set places [$inst getName] "$x $y"
-  }
-  global_route -start_incremental
-  detailed_placement
-  set touched $changed
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    if {[dict get $places [$inst getName]] ne "$x $y"} {
-      lappend touched $inst
-    }
-  }
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "slew repair: [llength $changed] repeaters made stronger, [llength $touched] cells rewired"
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-    -droute_end_iter $route_iterations
-  set violations [detailed_route_num_drvs]
-  if {$violations > 0} {
-    flow_fail "routing the stronger repeaters left $violations violations"
-  }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/6_slew.spef
-  foreach corner [dict keys $route_corners] {
-    read_spef -corner $corner $out_dir/6_slew.spef
-  }
-}
-
 # Every mode at both corners, shift's setup aside, which runs at 10 ns
 proc mode_slacks {} {
   global route_corners mode_cases
