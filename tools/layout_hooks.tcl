@@ -17,11 +17,3 @@ proc repair_routed {hold_margin route_args extract_args} {
   repair_routed_timing -hold_margin $hold_margin \
     -route_args $route_args -extract_args $extract_args
 }
-
-# Nets kept to a range of routing layers by the routers and repairs;
-# nets behind buffers added later take the range over
-proc route_on_layers {nets layers} {
-  if {[llength $nets] > 0} {
-    set_net_routing -layers $layers [get_nets $nets]
-  }
-}
