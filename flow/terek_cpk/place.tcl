@@ -39,48 +39,6 @@ if {$::env(FLOW_STEP) eq "global"} {
   # Port buffers
   buffer_ports -inputs -outputs
 
-  # Bank pin buffers. Every signal pin of a bank gets a buffer of its own
-  # beside it, which drives the spine wire for an output and is driven by
-  # it for an input. Left to repair, bank 0's rd_data[158] drove 100 fF of
-  # global route to a repeater 62 um away (run 41 and its rebuild).
-  set pin_buffer_cell BUFx4_ASAP7_75t_R
-  set pin_buffers {}
-  foreach bank [get_cells -filter "ref_name == cpk_bank"] {
-    set bank_name [get_full_name $bank]
-    set inst [[ord::get_db_block] findInst $bank_name]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      set pin_name [[$iterm getMTerm] getName]
-      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || $pin_name in {clk_core}} {
-        continue
-      }
-      set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-      if {$others == 0} {
-        continue
-      }
-      set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-      if {$driver ne "" && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      set x [ord::dbu_to_microns $x]
-      set y [ord::dbu_to_microns $y]
-      set x [expr {$x < $spine_middle ? $x + 1.5 : $x - 1.5}]
-      set base [regsub -all {[^A-Za-z0-9_]} ${bank_name}_$pin_name _]
-      if {[$iterm isOutputSignal]} {
-        set buffer [insert_buffer -buffer_cell $pin_buffer_cell -net [get_nets [$net getName]] \
-          -location [list $x $y] -buffer_name ${base}_pin_buffer -net_name ${base}_pin]
-      } else {
-        set buffer [insert_buffer -buffer_cell $pin_buffer_cell -load_pins [get_pins $bank_name/$pin_name] \
-          -location [list $x $y] -buffer_name ${base}_pin_buffer -net_name ${base}_pin]
-      }
-      lappend pin_buffers $buffer
-    }
-  }
-  puts "bank pin buffers: [llength $pin_buffers]"
-  detailed_placement
-  set_dont_touch $pin_buffers
-
   # One tie cell for each constant input, beside it. With one tie cell a
   # net, the banks' identity pins were driven from across the die at
   # 3.5 ns slew.

@@ -20,42 +20,6 @@ set clock_tree_built 1
 # edges over while only 25 gcell edges lacked free tracks.
 set route_adjustments {M2-M4 0.15 M5-M7 0.10}
 set overflow_limit    2000
-set long_net_length   100.0
-set long_net_layers   M4-M7
-
-# Signal nets whose pins span at least this many um (half perimeter)
-proc nets_longer_than {length} {
-  set limit [ord::microns_to_dbu $length]
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {$found} {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {[llength $xs] < 2} {
-      continue
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span >= $limit} {
-      lappend nets [$net getName]
-    }
-  }
-  return $nets
-}
 
 # ----------------------------------------------------------------------
 # Spine use and overflow
@@ -136,17 +100,6 @@ if {$::env(FLOW_STEP) eq "global"} {
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-
-  # Long nets on M4 to M7. On the routed top of run 41 the spine's M3
-  # tracks were 59% used against 39% and 42% on M5 and M7, and repeater
-  # stages on M2 and M3 took 100 to 125 ps per 100 um against 50 to 90 on
-  # the upper layers with the same cells. With every net of 50 um and more
-  # kept there (23,556), detailed routing left a million violations, most
-  # of them shorts on M5 to M7, so only the nets longer than the repeater
-  # pitch are kept.
-  set long_nets [nets_longer_than $long_net_length]
-  puts "long nets: [llength $long_nets] of at least $long_net_length um kept on $long_net_layers"
-  route_on_layers $long_nets $long_net_layers
 
   set congestion $out_dir/reports/5_1_grt.congestion.rpt
   file delete $congestion
