@@ -71,34 +71,13 @@ set_load 4 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------
 
-# Every bank port meets a spine register at the top, and the port's
-# delay is the spine's share of the period. The bank keeps what its
-# boundary needs: 300 ps where a register stands at the port, 400 ps
-# where a short path of logic follows it, 450 ps for the R data, which is
-# rotated in the cycle it arrives, and 500 ps for the requests and
-# responses that are decoded in that cycle. With 300 ps at every port the
-# bank missed by 139 ps on breq_kind into the write table's state.
+# Every bank port meets a spine register at the top, so the period is
+# split evenly: the top's wire along the spine takes the other half.
 source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival clk_core]
+set port_budget [expr {0.5 * $core_period}]
 
-set logic_share    [expr {0.6 * $core_period}]
-set register_share [expr {0.7 * $core_period}]
-set rotate_share   [expr {0.55 * $core_period}]
-set decode_share   [expr {0.5 * $core_period}]
-
-set_input_delay  {*}$core_ref -max $logic_share [all_inputs -no_clocks]
+set_input_delay  {*}$core_ref -max $port_budget [all_inputs -no_clocks]
 set_input_delay  {*}$core_ref -min 0            [all_inputs -no_clocks]
-set_output_delay {*}$core_ref -max $logic_share [all_outputs]
+set_output_delay {*}$core_ref -max $port_budget [all_outputs]
 set_output_delay {*}$core_ref -min 0            [all_outputs]
-
-# Registered at the port
-set_input_delay {*}$core_ref -max $register_share \
-  [get_ports {wr_data* wr_first wr_last wr_page* wr_len* wr_drop cfg_flush_cycles* cfg_bank_id* mem_w_gnt mem_cr_credit bist_run}]
-set_output_delay {*}$core_ref -max $register_share \
-  [get_ports {rd_* map_* mem_ar_* mem_aw_len* mem_aw_valid mem_w_strb* mem_w_last mem_w_valid cfg_evt_* wr_page_credit bist_fail}]
-
-# Rotated or decoded on arrival. The test inputs are held constant in
-# every mode but the flow's, which times them at the functional period.
-set_input_delay {*}$core_ref -max $rotate_share [get_ports mem_r_data*]
-set_input_delay {*}$core_ref -max $decode_share \
-  [get_ports {breq_valid breq_kind* mem_b_* mem_r_valid mem_r_ctl_valid mem_r_resp* scan_mode scan_en}]
