@@ -1531,15 +1531,18 @@ column names the review findings each covers.
        overwrites, reads of written, in-flight and unwritten pages, badly
        framed pages of each kind, register writes during traffic, 25%
        back-pressure on the read stream and every AXI channel, slot audit,
-       COUNTER_CLEAR, a read held by back-pressure during an overwrite, map
-       lookup latency, two pages sharing a tail slot with one overwritten,
-       three back-to-back versions of pages and an audit, a version with a
-       tail followed by one without, reads accepted while a newer version is
-       in flight, seven pages of one map set evicted under AW and W
+       COUNTER_CLEAR, a read held by back-pressure while its page and eight
+       others of its bank are overwritten, the page's new version committing
+       during the hold and no write reaching the read's slots before its
+       last DRAM beat, map lookup latency, two pages sharing a tail slot
+       with one overwritten, three back-to-back versions of pages and an
+       audit, a version with a tail followed by one without, reads accepted
+       while a newer version is in flight, seven pages of one map set evicted under AW and W
        back-pressure, six dropped pages of nearly 4 KB a bank followed by a
-       whole page, live counts filled from DRAM after their write-backs, a
-       lap of a write table committed beside reads and a second lap after
-       them
+       whole page (24 drops counted, only the whole pages written), live
+       counts filled from DRAM after their write-backs (at least 16 fills a
+       bank), a lap of a write table committed beside reads (90% of bank 0's
+       write responses with a read open) and a second lap after them
      - R1, R2, R3, R4, S1, S2
    * - workload
      - sustained workload (section on the write channel), ``FIGURE
@@ -1548,7 +1551,8 @@ column names the review findings each covers.
    * - errors
      - SLVERR and DECERR on body bursts, tail images and read beats, an
        aborted version followed by a newer one, a whole lap of failing pages
-       followed by a lap that must commit, errors on map write-backs and
+       (192 aborts, no commit) followed by a lap of the same pages that must
+       commit, errors on map write-backs and
        fills, random errors on every region, memory reset while a map
        write-back is out; then memory reset alone at the minimum length in
        each of the first cycles of a write and of a read burst, core reset
@@ -1558,14 +1562,17 @@ column names the review findings each covers.
        transfer after each reset
      - R6, R7, R9, S3, S4, S5, resets
    * - evict_rate
-     - power-up with tck stopped and trst_n low, commit latency of a lone
-       page, 256 B overwrites paced at one every 8 cycles in bank order
-       against a 1,000 clk_mem write latency, failing on any held stream
-       cycle, two laps of 64 B pages with their own tail images against a
-       2,000 clk_mem write latency, so that every write-table entry is taken
-       again while the next one waits, IDCODE, BYPASS, unused codes, MBIST
-       of all macros, core reset during MBIST with the run bit high, the
-       first whole page after that reset, trst_n alone
+     - power-up with tck stopped and trst_n low, then during the map
+       initialisation IDCODE, BYPASS, unused codes, MBIST of all macros and
+       a core reset during MBIST with the run bit high, then a core reset
+       out of test mode; with tck stopped and trst_n low again, the first
+       whole page after that reset, commit latency of a lone page, 256 B
+       overwrites paced at one every 8 cycles in bank order against a 1,000
+       clk_mem write latency, failing on any held stream cycle, two laps of 64 B pages with their own tail images
+       against a 2,000 clk_mem write latency, the first taken before any
+       response and the second held for released entries, so that every
+       write-table entry is taken again while the next one waits; then
+       trst_n alone
      - R8, R13, S6, TAP, MBIST
    * - bank
      - the bank's own testbench (``tb_cpk_bank``, section on the bank
@@ -1583,8 +1590,9 @@ column names the review findings each covers.
 The DRAM model of the testbench answers writes 1,000 ``clk_mem`` cycles after
 the last W beat, or 100 in the directed steps that only wait for commits
 (2,000 in the full-table laps), and stores the data only with an OKAY
-response. It returns
-read data 40 ``clk_mem`` cycles after the AR, and checks every AXI rule of the
+response. It returns read data 40 ``clk_mem`` cycles after the AR, or 2 in
+the errors run, whose time would otherwise go mostly into map fills of pages
+not touched since reset. It checks every AXI rule of the
 port (stable payload, burst size and length, no 256 B crossing, ``wlast``, IDs
 and regions, no valid in reset). A read accepted in cycle ``r`` may return the
 newest version accepted before ``r``, or a version accepted from ``r`` until

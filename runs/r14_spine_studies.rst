@@ -230,14 +230,15 @@ Known weaknesses
 - The scan-data exception into the banks in func and mbist modes ends on
   the banks' scan_in pins (``-to``), which flat timing sees as
   hierarchical pins; written with ``-through`` it would hold in both.
-- The held-read step of the basic run (R3) sees no commit while the read
-  stream is held: all 48 entries commit after the hold is released, so old
-  slots wanted again during a held read are not exercised.
-- The new directed steps check the data they read back but not that
-  their stimulus reached its aim (for example, that live-count reads from
-  DRAM took place in the count-miss step).
-- The errors run waits about 12,400 cycles after 192 pages of 512 B
-  before its next lap; the cause was not found.
-- The bench's four runs take about 75 s against the 40 s that the
-  command asks for. Each power-up or core reset costs a 7,437-cycle map
-  initialization.
+- The bench's four runs take 63 s against the 40 s that the command asks
+  for (runs 44 and 45, ``runs/r16_bench_time.rst``). Five map
+  initialisations of 7,437 cycles, the workload's window and audit, the
+  MBIST and TAP steps and one map fill for every page first touched after a
+  reset make up most of it. A read latency of 2 cycles in the basic and
+  eviction-rate runs would bring it to 54 s, but two mutants then survive.
+
+Runs 44 and 45 took up the other bench items of this list. The held read
+(R3) now sees its page's new version commit during the hold, the directed
+steps check from the ports that their stimulus reached its aim, and the wait
+of the errors run was found to be one map fill per new page at each commit,
+which the map cache makes one at a time.

@@ -57,12 +57,16 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 45   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a  n/a      r15_bank_bench.rst
 46   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a  n/a      r15_bank_bench.rst
 47   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a  n/a      r15_bank_bench.rst
+69   terek_cpk  bench checks  0bcacfa+  n/a     n/a      n/a      n/a       n/a  n/a      r16_bench_time.rst
+70   terek_cpk  bench checks  0bcacfa+  n/a     n/a      n/a      n/a       n/a  n/a      r16_bench_time.rst
 ===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
 was not yet committed. A commit marked + had uncommitted RTL changes of
 the same hour on top, except in runs 39 and 40, where the uncommitted
-changes are the layout scripts that their record describes. Run 40's DRC
+changes are the layout scripts that their record describes, in runs 48 to
+61 and 66, where they are the layout scripts and constraints of their
+record, and in runs 69 and 70, where they are bench changes only. Run 40's DRC
 is the count that its detailed route left. The hold column of routed runs gives the worse of SS
 and FF, and DRC is the router's own violation count. Placement timing uses ideal clocks, with the banks
 at the top represented by the placed bank's SS view. Sign-off rows give the command's worst

@@ -94,6 +94,9 @@ module cpk_tb_dram (
   longint page_read_bursts;
   longint aw_by_region [5];
   longint ar_by_region [5];
+  longint w_by_region [5];
+  longint b_by_region [5];
+  longint count_reads_by_bank [4];
   longint failures;
 
   // ====================================================================
@@ -398,6 +401,7 @@ module cpk_tb_dram (
       current_write_beats++;
       if (current_write_beats == head.beats) begin
         void'(aw_queue.pop_front());
+        w_by_region[head.region] += head.beats;
         current_write.due  = cycle + b_latency;
         current_write.resp = take_poisoned(current_write) ? SLVERR : take_b_error(head.region);
         if (current_write.resp != OKAY) begin
@@ -440,6 +444,11 @@ module cpk_tb_dram (
       r_error_bursts[region] = 0;
       aw_by_region[region] = 0;
       ar_by_region[region] = 0;
+      w_by_region[region] = 0;
+      b_by_region[region] = 0;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      count_reads_by_bank[bank] = 0;
     end
     w_beats = 0;
     aw_bursts = 0;
@@ -535,6 +544,9 @@ module cpk_tb_dram (
         if (arid == 4'd0) begin
           page_read_bursts++;
         end
+        if (burst.region == REGION_COUNT && bank_of_control(araddr) < 4) begin
+          count_reads_by_bank[bank_of_control(araddr)]++;
+        end
         r_queue[arid].push_back(burst);
         ar_bursts++;
         ar_by_region[burst.region]++;
@@ -544,6 +556,7 @@ module cpk_tb_dram (
       if (bvalid && bready) begin
         write_burst_t done;
         done = b_queue[bid].pop_front();
+        b_by_region[done.region]++;
         if (done.resp == OKAY) begin
           for (int index = 0; index < done.beats && index < 4; index++) begin
             write_line(longint'(done.address >> 6) + index, done.data[index], done.strobe[index]);

@@ -461,7 +461,7 @@ module tb_terek_cpk;
                        aborts, model.good_accepted, core_cycle - start));
         finish_run();
       end
-      core_cycles(50);
+      core_cycles(20);
     end
 
     // Aborts beyond the known ones come from versions whose fate is open
@@ -672,9 +672,7 @@ module tb_terek_cpk;
 
   // trst_n starts high and falls after time 0, so the TAP's asynchronous
   // reset sees an edge whatever the simulator's initial values are.
-  task automatic power_up(bit tap_reset = 1);
-    real bound;
-
+  task automatic power_up(bit tap_reset = 1, bit wait_init = 1);
     rst_core_n  = 1'b0;
     rst_mem_n   = 1'b0;
     #(core_period / 4.0);
@@ -689,15 +687,21 @@ module tb_terek_cpk;
     rst_mem_n = 1'b1;
     #(mem_period * 3.0);
     rst_core_n = 1'b1;
-    wait_ready("power-up");
-
-    // Initialisation time: 256 row writes, 4,096 W beats at 80% of the
-    // channel, and the last write response
-    bound = 256.0 + 4096.0 * mem_period / core_period / 0.8 + (u_dram.b_latency + 10) * mem_period / core_period;
-    if (ready_cycles > bound) begin
-      fail($sformatf("map initialisation took %0d cycles, bound %0.0f", ready_cycles, bound));
+    if (wait_init) begin
+      wait_ready("power-up");
+      check_init_time(ready_cycles);
     end
   endtask
+
+  // Initialisation time: 256 row writes, 4,096 W beats at 80% of the
+  // channel, and the last write response
+  function automatic void check_init_time(longint cycles);
+    real bound;
+    bound = 256.0 + 4096.0 * mem_period / core_period / 0.8 + (u_dram.b_latency + 10) * mem_period / core_period;
+    if (cycles > bound) begin
+      fail($sformatf("map initialisation took %0d cycles, bound %0.0f", cycles, bound));
+    end
+  endfunction
 
   // ====================================================================
   // Tests
@@ -801,6 +805,14 @@ module tb_terek_cpk;
 
   // Write-table entries per bank
   localparam int TABLE_ENTRIES  = 48;
+
+  // Read data 40 clk_mem cycles after the AR, and 2 in the errors run. The
+  // map cache fills one entry at a time, so every first commit or lookup of
+  // a page since reset waits about 70 cycles for its fill at 40 and under 30
+  // at 2. The basic and eviction-rate runs keep 40, because at 2 they missed
+  // a fault in the AR FIFO's reset and one in the live-count cache.
+  localparam int R_LATENCY      = 40;
+  int            fast_r_latency = 2;
 
   // A page of `bank` that no earlier step has written
   function automatic int fresh_page(int bank);
@@ -969,7 +981,11 @@ module tb_terek_cpk;
   // are one entry apart, so every entry waits beside a failure once. Only
   // the failing pages may abort.
   task automatic errors_beside_tails();
-    int lines[$];
+    int          lines[$];
+    logic [31:0] committed_before;
+    logic [31:0] aborts_before;
+    logic [31:0] committed_after;
+    logic [31:0] aborts_after;
 
     write_register(REG_FLUSH_CYCLES, 32'd300);
     fresh_lines(16, lines);
@@ -997,9 +1013,10 @@ module tb_terek_cpk;
     end
 
     // A whole lap of failing pages, so that the last page of every
-    // write-table entry failed whatever the entry the lap starts at. The
-    // laps below write whole map lines, which share one map fill.
+    // write-table entry failed whatever the entry the lap starts at
     fresh_lines(TABLE_ENTRIES, lines);
+    read_register(REG_PAGES_COMMITTED, committed_before);
+    read_register(REG_WRITE_ABORTS, aborts_before);
     for (int position = 0; position < TABLE_ENTRIES; position++) begin
       for (int bank = 0; bank < 4; bank++) begin
         page_version version;
@@ -1011,10 +1028,21 @@ module tb_terek_cpk;
       end
     end
     quiesce("failing lap");
+    read_register(REG_PAGES_COMMITTED, committed_after);
+    read_register(REG_WRITE_ABORTS, aborts_after);
+    if (aborts_after - aborts_before != 4 * TABLE_ENTRIES || committed_after != committed_before) begin
+      fail($sformatf("failing lap: %0d aborts and %0d commits, expected %0d aborts and none",
+                     aborts_after - aborts_before, committed_after - committed_before, 4 * TABLE_ENTRIES));
+    end
+    if (u_dram.poisoned.size() != 0) begin
+      fail($sformatf("failing lap: %0d failing body bursts never written", u_dram.poisoned.size()));
+    end
 
     // One more lap of 512 B pages, none failing, so that an entry whose
-    // last page failed is taken again by a page that must commit
-    fresh_lines(TABLE_ENTRIES, lines);
+    // last page failed is taken again by a page that must commit. It
+    // writes the pages of the failing lap again, which are still unmapped.
+    // Each commit waits for its page's map entry, and the map cache fetches
+    // one entry at a time, so the lap's commits follow the fills.
     for (int position = 0; position < TABLE_ENTRIES; position++) begin
       for (int bank = 0; bank < 4; bank++) begin
         wait_stream_room(3);
@@ -1022,6 +1050,11 @@ module tb_terek_cpk;
       end
     end
     quiesce("errors beside tails, next lap");
+    read_register(REG_PAGES_COMMITTED, committed_before);
+    if (committed_before - committed_after != 4 * TABLE_ENTRIES) begin
+      fail($sformatf("lap after the failing lap: %0d commits, expected %0d", committed_before - committed_after,
+                     4 * TABLE_ENTRIES));
+    end
     write_register(REG_FLUSH_CYCLES, 32'd512);
   endtask
 
@@ -1030,7 +1063,13 @@ module tb_terek_cpk;
   // whole page that follows can start.
   task automatic dropped_rows();
     page_version whole[$];
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    longint      pool_beats;
 
+    u_dram.b_latency = FAST_B_LATENCY;
+    read_register(REG_PAGES_DROPPED, dropped_before);
+    pool_beats = u_dram.w_by_region[u_dram.REGION_POOL];
     for (int bank = 0; bank < 4; bank++) begin
       for (int index = 0; index < 6; index++) begin
         wait_stream_room(3);
@@ -1040,9 +1079,21 @@ module tb_terek_cpk;
       whole.push_back(write_page(fresh_page(bank), 4096));
     end
     quiesce("dropped pages");
+
+    // Every drop counted, and only the whole pages written to DRAM
+    read_register(REG_PAGES_DROPPED, dropped_after);
+    pool_beats = u_dram.w_by_region[u_dram.REGION_POOL] - pool_beats;
+    if (dropped_after - dropped_before != 24) begin
+      fail($sformatf("dropped pages: PAGES_DROPPED rose by %0d, expected 24", dropped_after - dropped_before));
+    end
+    if (pool_beats != 4 * beats_of(MAX_LEN)) begin
+      fail($sformatf("dropped pages: %0d W beats to the slot pools, expected %0d for the whole pages alone",
+                     pool_beats, 4 * beats_of(MAX_LEN)));
+    end
     foreach (whole[index]) begin
       expect_read(whole[index].page, whole[index], "page after dropped pages");
     end
+    u_dram.b_latency = B_LATENCY;
   endtask
 
   // Live-count misses. A 300-byte tail fills a tail slot alone, so 32
@@ -1055,9 +1106,12 @@ module tb_terek_cpk;
     int          lines[$];
     int          pages[$];
     page_version versions[$];
+    longint      written_back;
+    longint      fills[4];
 
     u_dram.b_latency = FAST_B_LATENCY;
     write_register(REG_FLUSH_CYCLES, 32'd300);
+    written_back = u_dram.aw_by_region[u_dram.REGION_COUNT];
     fresh_lines(32, lines);
     foreach (lines[index]) begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -1068,12 +1122,32 @@ module tb_terek_cpk;
     end
     quiesce("count misses set-up");
     repeat (2 * FAST_B_LATENCY) @(posedge clk_mem);
+    written_back = u_dram.aw_by_region[u_dram.REGION_COUNT] - written_back;
+    for (int bank = 0; bank < 4; bank++) begin
+      fills[bank] = u_dram.count_reads_by_bank[bank];
+    end
 
     foreach (pages[index]) begin
       wait_stream_room(3);
       void'(write_page(pages[index], 512));
     end
     quiesce("count misses");
+
+    // The cache keeps at most 12 of a bank's 32 counts, so most of them are
+    // written back and read again by the releases
+    for (int bank = 0; bank < 4; bank++) begin
+      fills[bank] = u_dram.count_reads_by_bank[bank] - fills[bank];
+    end
+    note($sformatf("count misses: %0d count write-backs, count fills by bank %0d/%0d/%0d/%0d", written_back,
+                   fills[0], fills[1], fills[2], fills[3]));
+    if (written_back < 4 * 20) begin
+      fail($sformatf("count misses: %0d live-count write-backs for 128 tail slots, expected at least 80", written_back));
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (fills[bank] < 16) begin
+        fail($sformatf("count misses: bank %0d read %0d live counts from DRAM, expected at least 16", bank, fills[bank]));
+      end
+    end
 
     foreach (pages[index]) begin
       wait_stream_room(3);
@@ -1102,13 +1176,28 @@ module tb_terek_cpk;
   task automatic full_tables();
     int          lines[$];
     page_version versions[$];
+    longint      responses_start;
 
     u_dram.b_latency = SLOW_B_LATENCY;
     write_register(REG_FLUSH_CYCLES, 32'd1);
     fresh_lines(TABLE_ENTRIES, lines);
+    responses_start = u_dram.b_by_region[u_dram.REGION_POOL];
     for (int lap = 0; lap < 2; lap++) begin
       longint start;
       start = core_cycle;
+
+      // The tables are full only if the whole first lap is taken before its
+      // first image write is answered. The second lap is then held for
+      // released entries.
+      if (lap == 1) begin
+        wait_accepted(versions[$]);
+        if (u_dram.b_by_region[u_dram.REGION_POOL] != responses_start) begin
+          fail($sformatf("full write tables: %0d write responses before the first lap was taken",
+                         u_dram.b_by_region[u_dram.REGION_POOL] - responses_start));
+        end
+        u_stream.held_cycles = 0;
+        u_stream.count_held  = 1;
+      end
       foreach (lines[index]) begin
         for (int bank = 0; bank < 4; bank++) begin
           // The first lap is paced, so that its responses come far enough
@@ -1123,7 +1212,15 @@ module tb_terek_cpk;
         end
       end
     end
+    u_stream.wait_idle();
+    u_stream.count_held = 0;
     quiesce("full write tables");
+
+    note($sformatf("full write tables: second lap held %0d cycles for released entries", u_stream.held_cycles));
+    if (u_stream.held_cycles < 4 * TABLE_ENTRIES) begin
+      fail($sformatf("full write tables: second lap held only %0d cycles, so the tables were not full",
+                     u_stream.held_cycles));
+    end
     foreach (versions[index]) begin
       if (index < 4 * TABLE_ENTRIES || (versions[index].page % 4 != 0 && index % 16 >= 4)) continue;
       while (u_scoreboard.outstanding() > 24 || u_request.pending.size() > 2) begin
@@ -1217,30 +1314,83 @@ module tb_terek_cpk;
   endtask
 
   // R3: a read held by read-stream back-pressure while its page is
-  // overwritten and the old slots are wanted again
+  // overwritten and the old slots are wanted again. The churn pages are
+  // written once before the hold, because a map fill cannot return while
+  // the held read fills the read path, and a commit that needs one would
+  // wait for the end of the hold. The overwrites then commit during the
+  // hold, and their releases wait for the held read's last DRAM beat.
+  bit     slot_watch = 0;
+  bit     held_units[longint];
+  int     held_bursts;
+
+  // Writes to a 256 B unit that the held read has still to return
+  always @(posedge clk_mem) begin
+    if (slot_watch && rst_mem_n) begin
+      if (m_axi_arvalid && m_axi_arready && m_axi_arid == 4'd0) begin
+        held_units[longint'(m_axi_araddr >> 8)] = 1;
+        held_bursts++;
+      end
+      if (m_axi_rvalid && m_axi_rready && m_axi_rlast && m_axi_rid == 4'd0) begin
+        held_bursts--;
+      end
+      if (m_axi_awvalid && m_axi_awready && held_bursts > 0 && held_units.exists(longint'(m_axi_awaddr >> 8))) begin
+        fail($sformatf("held read: write to %h before the read's last beat from it", m_axi_awaddr));
+      end
+    end
+  end
+
   task automatic read_hold_overwrite(output page_version result);
     page_version old_version;
     page_version new_version;
     int          page;
     int          churn_pages[$];
-    logic [31:0] value;
+    logic [31:0] committed_before;
+    logic [31:0] committed_held;
+    bit          count_read;
 
     u_dram.b_latency = FAST_B_LATENCY;
     page        = random_page_of_bank(1);
     kept_pages[page] = 1;
     old_version = write_page(page, 2600);
+    churn(1, 8, churn_pages);
     quiesce("hold set-up");
+    read_register(REG_PAGES_COMMITTED, committed_before);
+    held_units.delete();
+    held_bursts    = 0;
+    slot_watch     = 1;
     u_monitor.hold = 1;
     u_scoreboard.strict_window = 12;
     u_request.read_page(page);
     core_cycles(50);
     u_scoreboard.strict_window = 0;
     new_version = write_page(page, 1900);
-    churn(1, 8, churn_pages);
+    foreach (churn_pages[index]) begin
+      wait_stream_room(3);
+      void'(write_page(churn_pages[index], 512 * (1 + $urandom_range(6)) + $urandom_range(511)));
+    end
     u_stream.wait_idle();
     core_cycles(1000);
+
+    // The counter read is decoded during the hold and answered after it
+    count_read = 0;
+    fork
+      begin
+        read_register(REG_PAGES_COMMITTED, committed_held);
+        count_read = 1;
+      end
+    join_none
+    core_cycles(50);
     u_monitor.hold = 0;
+    while (!count_read) begin
+      @(posedge clk_core);
+    end
     drain("held read");
+    slot_watch = 0;
+    note($sformatf("held read: %0d of %0d overwrites committed during the hold", committed_held - committed_before,
+                   1 + churn_pages.size()));
+    if (committed_held == committed_before) begin
+      fail("held read: the page's new version did not commit during the hold");
+    end
     if (u_scoreboard.last_version != old_version) begin
       fail("held read did not return the version it looked up");
     end
@@ -1255,7 +1405,20 @@ module tb_terek_cpk;
   // Reads beside commits. Reads of a 4 KB page of bank 0 are kept going
   // while a lap of its write table commits, so that the entries wait for
   // reads before their release. A second lap then needs every entry back.
-  bit reads_stop;
+  bit     reads_stop;
+  bit     beside_watch = 0;
+  longint beside_responses;
+  longint beside_with_reads;
+
+  // Bank 0's write responses, and those taken while a page read was open
+  always @(posedge clk_mem) begin
+    if (beside_watch && m_axi_bvalid && m_axi_bready && m_axi_bid == 4'd0) begin
+      beside_responses++;
+      if (u_scoreboard.reads.size() > 0) begin
+        beside_with_reads++;
+      end
+    end
+  end
 
   task automatic reads_beside_commits();
     page_version long_version;
@@ -1272,7 +1435,10 @@ module tb_terek_cpk;
     end
     quiesce("reads beside commits set-up");
 
-    reads_stop = 0;
+    reads_stop        = 0;
+    beside_responses  = 0;
+    beside_with_reads = 0;
+    beside_watch      = 1;
     fork
       while (!reads_stop) begin
         if (u_scoreboard.outstanding() < 2 && u_request.pending.size() == 0) begin
@@ -1293,9 +1459,18 @@ module tb_terek_cpk;
       @(posedge clk_core);
       quiet = (u_stream.idle() && u_dram.writes_open() == 0) ? quiet + 1 : 0;
     end
-    reads_stop = 1;
+    reads_stop   = 1;
+    beside_watch = 0;
     if (quiet < 300) begin
       fail("reads beside commits: writes still open after 20000 cycles");
+    end
+
+    // Every body burst of the lap answered, nearly all beside a read
+    note($sformatf("reads beside commits: %0d of %0d write responses of bank 0 with a read open",
+                   beside_with_reads, beside_responses));
+    if (beside_responses < 2 * TABLE_ENTRIES || 10 * beside_with_reads < 9 * beside_responses) begin
+      fail($sformatf("reads beside commits: %0d of %0d write responses of bank 0 with a read open",
+                     beside_with_reads, beside_responses));
     end
     quiesce("reads beside commits");
     for (int index = 0; index < TABLE_ENTRIES; index++) begin
@@ -1535,8 +1710,6 @@ module tb_terek_cpk;
     update_meta_expectation();
     quiesce("after random errors");
 
-    // The memory resets below must land while write responses are due
-    u_dram.b_latency = B_LATENCY;
     memory_reset_cases();
     if (!long_run) begin
       resets();
@@ -1593,10 +1766,13 @@ module tb_terek_cpk;
     page_version kept;
     longint      wait_start;
 
-    // Case 5: the reset lands while a dirty map entry's write-back is out
+    // Case 5: the reset lands while a dirty map entry's write-back is out.
+    // The memory resets from here on must land while write responses are
+    // due, so writes are answered after 1,000 cycles again.
     set  = $urandom_range(255);
     kept = write_page(page_in_set(set, 0, 0), 1000 + $urandom_range(2000));
     quiesce("write-back set-up");
+    u_dram.b_latency = B_LATENCY;
     pages.delete();
     for (int tag = 1; tag < 8; tag++) begin
       pages.push_back(page_in_set(set, tag, tag % 4));
@@ -1736,7 +1912,9 @@ module tb_terek_cpk;
     end
 
     // First cycle after the reset: the rest of the cut page, whole pages
-    // and a read are waiting
+    // and a read are waiting. No reset follows, so writes are answered
+    // quickly again.
+    u_dram.b_latency = FAST_B_LATENCY;
     first_page = write_page(page_set[2], 100 + $urandom_range(3900));
     u_request.read_page(page_set[3]);
     wait_ready("core reset");
@@ -1771,8 +1949,12 @@ module tb_terek_cpk;
     if (!$value$plusargs("evictions=%d", evictions)) evictions = long_run ? 1000 : 250;
     page_count = long_run ? 256 : 64;
 
-    // R8: tck stopped and trst_n low from power-up through this traffic
-    power_up(0);
+    // R8: tck stopped and trst_n low from power-up. The TAP and MBIST steps
+    // run during the power-up's map initialisation and end with a core
+    // reset. The traffic below follows that reset with tck stopped and
+    // trst_n low again.
+    power_up(0, 0);
+    tap_and_mbist();
 
     // Commit latency of one 512 B page, from its last beat to the counter
     version = write_page(PAGES - 1, 512);
@@ -1817,8 +1999,7 @@ module tb_terek_cpk;
     quiesce("evictions");
     audit("evictions", 2);
     full_tables();
-
-    tap_and_mbist();
+    tap_after_traffic();
   endtask
 
   // ====================================================================
@@ -1848,7 +2029,7 @@ module tb_terek_cpk;
     longint     start;
     start = core_cycle;
     do begin
-      u_jtag.idle(50);
+      u_jtag.idle(10);
       read_mbist_status(done, failed);
     end while (done != 5'h1F && core_cycle - start < 400000);
     cycles = core_cycle - start;
@@ -1860,10 +2041,12 @@ module tb_terek_cpk;
   task automatic test_jtag();
     power_up(0);
     tap_and_mbist();
+    tap_after_traffic();
   endtask
 
   // TAP registers and MBIST. The TAP has been held in reset with tck stopped
-  // since power-up.
+  // since power-up. The map may still be initialising, because MBIST ends
+  // with core resets.
   task automatic tap_and_mbist();
     logic [63:0] data;
     logic [4:0]  done;
@@ -1912,7 +2095,8 @@ module tb_terek_cpk;
     set_mbist_run(1'b0);
 
     // Core reset during BIST, the run request left high across it. The wait
-    // covers the map initialisation and a whole BIST run.
+    // covers a whole BIST run in test mode, in which a wrongly restarted run
+    // would finish.
     set_mbist_run(1'b1);
     core_cycles(bist_cycles / 3);
     pulse_reset(1, 0, minimum_reset_ns());
@@ -1922,9 +2106,21 @@ module tb_terek_cpk;
     set_mbist_run(1'b0);
     test_mode = 1'b0;
 
+    // TAP back in reset with tck stopped
+    tck_running = 0;
+    #(tck_period * 2.0);
+    trst_n = 1'b0;
+
+    // The map initialisation after that reset ran in test mode, where its
+    // SRAM writes are lost and the map rows keep the interrupted march's
+    // patterns, so a core reset comes before functional use.
+    pulse_reset(1, 0, minimum_reset_ns());
+    wait_ready("after MBIST");
+    check_init_time(ready_cycles);
+
     // Case 6: the compressor was idle at that reset; its first whole page
     // after it is stored
-    wait_ready("after MBIST");
+    u_dram.b_latency = FAST_B_LATENCY;
     check_reset_registers("after MBIST");
     first_page = write_page($urandom_range(PAGES - 1), 100 + $urandom_range(3900));
     wait_accepted(first_page);
@@ -1934,11 +2130,12 @@ module tb_terek_cpk;
       fail("first page after the core reset was not stored");
     end
     quiesce("after MBIST");
+    u_dram.b_latency = B_LATENCY;
+  endtask
 
-    // trst_n with tck stopped again
-    tck_running = 0;
-    #(tck_period * 2.0);
-    trst_n = 1'b0;
+  // trst_n released with tck stopped, after traffic with the TAP in reset
+  task automatic tap_after_traffic();
+    logic [63:0] data;
     #(tck_period);
     trst_n = 1'b1;
     tck_running = 1;
@@ -2136,6 +2333,8 @@ module tb_terek_cpk;
     void'($urandom(seed));
     mem_phase = mem_period * $urandom_range(999) / 1000.0;
 
+    void'($value$plusargs("r_latency=%d", fast_r_latency));
+    u_dram.r_latency = (test_name == "errors") ? fast_r_latency : R_LATENCY;
     model = new($urandom);
     u_stream.model     = model;
     u_request.model    = model;
