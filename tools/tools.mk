@@ -66,6 +66,11 @@ picture = $(call picture_level,$(1),$(basename $(2))_top.log,top,$(basename $(3)
   convert $(basename $(3))_top.png $(basename $(3))_bank.png -background white \
     -gravity north +append -colors 32 PNG8:$(3)
 
+# gds_picture(gds, png, width, height, hidden layers, log): KLayout's
+# layout view of a GDS, drawn off screen
+gds_picture = klayout -zz -rd gds=$(1) -rd png=$(2) -rd width=$(3) -rd height=$(4) \
+  -rd hidden=$(5) -r scripts/gds_picture.py > $(6) 2>&1 || { tail -20 $(6); exit 1; }
+
 # ----------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------
