@@ -28,7 +28,7 @@ include tools/tools.mk
 .PHONY: all synth-bank floorplan-bank place-bank clock-bank views-bank \
         route-bank-global route-bank gds-bank \
         synth-top floorplan-top place-top clock-top route-top-global route-top gds-top ci-flow check-floorplan check-floorplan-top \
-        check-floorplan-bad picture congestion-map power-sources clean-flow FORCE
+        check-floorplan-bad picture picture-placed congestion-map power-sources clean-flow FORCE
 
 all: place-top
 
@@ -339,18 +339,27 @@ power-sources: $(TOP)/2_2_pdn.odb $(BANK)/views/cpk_bank.lef scripts/power_sourc
 # Picture
 # ----------------------------------------------------------------------
 
+# The routed top from its GDS, with the supply straps on M8 and M9, the
+# pad layers and the outline hidden
 picture: doc/layout.png
+
+PICTURE_HIDDEN := 80,90,98,100,235
+
+doc/layout.png: $(TOP)/final/terek_cpk.gds scripts/gds_picture.py
+	$(call gds_picture,$<,$@,480,640,$(PICTURE_HIDDEN),$(BUILD)/picture.log)
+
+# The placed top and bank side by side, from their placement DEFs
+picture-placed: $(BUILD)/layout_placed.png
 
 PICTURE_TOP_DEF  ?= $(TOP)/3_2_place.def
 PICTURE_BANK_DEF ?= $(BANK)/3_2_place.def
 
-doc/layout.png: export FLOW_TOP      = $(TOP)
-doc/layout.png: export FLOW_BANK     = $(BANK)
-doc/layout.png: export FLOW_TOP_DEF  = $(PICTURE_TOP_DEF)
-doc/layout.png: export FLOW_BANK_DEF = $(PICTURE_BANK_DEF)
-doc/layout.png: $(PICTURE_TOP_DEF) $(PICTURE_BANK_DEF) scripts/layout_picture.tcl
-	$(call picture,scripts/layout_picture.tcl,$(BUILD)/picture.log,$(BUILD)/layout.png)
-	cp $(BUILD)/layout.png $@
+$(BUILD)/layout_placed.png: export FLOW_TOP      = $(TOP)
+$(BUILD)/layout_placed.png: export FLOW_BANK     = $(BANK)
+$(BUILD)/layout_placed.png: export FLOW_TOP_DEF  = $(PICTURE_TOP_DEF)
+$(BUILD)/layout_placed.png: export FLOW_BANK_DEF = $(PICTURE_BANK_DEF)
+$(BUILD)/layout_placed.png: $(PICTURE_TOP_DEF) $(PICTURE_BANK_DEF) scripts/layout_picture.tcl
+	$(call picture,scripts/layout_picture.tcl,$(BUILD)/picture.log,$@)
 
 # Overflowed gcell edges of the top's global route
 congestion-map: doc/congestion.png
