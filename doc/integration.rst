@@ -341,24 +341,43 @@ A core reset repeats the initialization. A memory reset alone does not.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below into ``build/handoff``.
+``make handoff`` writes the views of both levels from their routed layouts
+into ``build/handoff/``, one folder a level, and ``make handoff-check``
+checks that they agree. The views of run 67 and its bank are listed below,
+where ``L`` is ``cpk_bank`` or ``terek_cpk``.
 
-=============  =======================================================
-View           Content
-=============  =======================================================
-GDS            layout of the top with the banks merged
-LEF            abstract of the L with its pins and obstructions
-Liberty        timing views at SS, TT and FF
-Netlist        routed gate-level netlist
-SPEF           parasitics of the routed top
-SDC            constraints of the func, shift and mbist modes
-=============  =======================================================
+=========================  ===================================================
+File                       Content
+=========================  ===================================================
+``L.gds``                  layout streamed from the routed DEF with the kit's
+                           cell layouts; the top's holds the bank four times.
+                           The fakeram SRAMs ship no layout, and the kit has
+                           no metal-fill rules, so the GDS has no fill.
+``L.lef``                  abstract for use as a block. The top's blockages
+                           are polygons of the L, so the notch stays free.
+``L.v``                    routed netlist
+``L_ss.lib``, ``L_tt.lib``,  timing view of one corner in func mode, each
+``L_ff.lib``               written in a session of its own
+``L_ss.spef``, ...         routed parasitics under each corner's name; the kit
+                           has one set of extraction rules, so the three
+                           files hold the same parasitics
+``L_func.sdc``, ...        constraints of each mode as the timer holds them
+=========================  ===================================================
 
-The GDS and netlist are those of the routed top that run 42 signed off.
-Sign-off extracts its own parasitics, and the SPEF view is the one that the
-flat timing of run 41 read. The top's LEF and Liberty views were not part
-of run 42 and have not yet been compared with the layout. Liberty figures through the SRAMs rest on their
-typical-only view and are estimates.
+Every text view names the commit and the run it was built from in its first
+comment line (``make handoff HANDOFF_RUN=NAME``), and
+``build/handoff/manifest.txt`` lists the SHA-256 of every view. The check
+compares each view's ports and directions with the netlist, places every LEF
+pin on the outline on the DEF's layer, finds a Liberty arc for every port
+that a mode times, holds Liberty input capacitance within 10% of the SPEF,
+and reads the marks. On the views of run 67 its 77 checks pass, and
+``make handoff-check-bad`` finds each of five faults planted in a copy.
+
+The timing views model func mode only, and ``write_timing_model`` leaves out
+the exceptions on the scan ports, so the top's scan arcs keep setup checks
+that func mode waives. The hand-off SDC files name internal register pins
+as clock references and so resolve only against the netlist. Liberty
+figures through the SRAMs rest on their typical-only view and are estimates.
 
 Verification
 ============
