@@ -128,6 +128,38 @@ proc failing {slacks} {
 }
 
 # ----------------------------------------------------------------------
+# Input-port hold margin
+# ----------------------------------------------------------------------
+
+# On the layout of run 67 sign-off read the hold of the stream, request
+# and DRAM inputs 23 ps (SS) and 18 ps (FF) below this stage's figure
+# (-13.5 and -8.3 ps where the stage had repaired to +9.5 ps), and
+# sign-off's hold misses were all on these inputs. Their hold is therefore repaired
+# against minimum input delays earlier than the constraints give by
+# input_hold_margin, on top of the common hold margin; the stage's
+# reports and views use the constraints as written. The reference
+# register is taken as the constraints take it.
+set input_hold_margin 30
+set input_hold_groups {
+  clk_core {s_axis_cmp_tdata* s_axis_cmp_tkeep* s_axis_cmp_tlast s_axis_cmp_tuser*
+            s_axis_cmp_tvalid m_axis_rd_tready req_valid req_data*}
+  clk_mem  {m_axi_awready m_axi_wready m_axi_bid* m_axi_bresp* m_axi_bvalid
+            m_axi_arready m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid}
+}
+
+proc set_input_hold {min_delay} {
+  global input_hold_groups
+  foreach {clock patterns} $input_hold_groups {
+    set ports [get_ports $patterns]
+    if {[llength $ports] == 0} {
+      flow_fail "no input ports for $clock's hold margin"
+      continue
+    }
+    set_input_delay {*}[at_mean_arrival $clock] -min $min_delay $ports
+  }
+}
+
+# ----------------------------------------------------------------------
 # Repair rounds
 # ----------------------------------------------------------------------
 
@@ -136,6 +168,7 @@ proc failing {slacks} {
 set route_args [list -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
   -droute_end_iter $route_iterations]
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+set_input_hold [expr {-$input_hold_margin}]
 if {[failing [mode_slacks]] > 0} {
   foreach mode {mbist func} {
     set_mode $mode
@@ -146,6 +179,7 @@ if {[failing [mode_slacks]] > 0} {
     flow_fail "the ECO's routing left $violations violations"
   }
 }
+set_input_hold 0
 
 # ----------------------------------------------------------------------
 # Fill and final views
