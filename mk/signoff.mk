@@ -9,16 +9,18 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-layout signoff-bank signoff-top signoff-scripts signoff-verdict
 
-# Each step is a make of its own, run in this order, so that the first
-# one to fail ends the run and the two sign-off runs never overlap. A
-# level whose sign-off is only OPEN lets the run go on, and the verdict
-# at the end fails it.
+# Each step is a make of its own, run in this order, so that the two
+# sign-off runs never overlap. The layout must be built for anything
+# else to run; after it every step runs even where an earlier one failed
+# or stayed open, so that the release run reports every check, and the
+# run fails at the end if any step did.
 signoff:
 	$(MAKE) --no-print-directory signoff-layout
-	$(MAKE) --no-print-directory signoff-bank
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory signoff-scripts
-	$(MAKE) --no-print-directory signoff-verdict
+	@failed=""; \
+	for step in signoff-bank signoff-top signoff-scripts signoff-verdict; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------
 # Layout of both levels
@@ -45,14 +47,18 @@ signoff-top:
 	$(call signoff_run,terek_cpk)
 
 # ----------------------------------------------------------------------
-# The project's own checks
+# The project's own checks and the hand-off views
 # ----------------------------------------------------------------------
 
+SIGNOFF_SCRIPTS := dft checks flat-timing ir-combined handoff handoff-check
+
 signoff-scripts:
-	$(MAKE) --no-print-directory dft
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory flat-timing
-	$(MAKE) --no-print-directory ir-combined
+	@failed=""; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(SIGNOFF_SCRIPTS)"
 
 # ----------------------------------------------------------------------
 # Verdict
