@@ -274,3 +274,106 @@ the same way.
      - high
      - ``page[1:0]`` is stored with the tag and compared in the hit test.
      - bench workload (the four pages of each line cached together)
+
+Spine timing plan review
+========================
+
+The spine timing plan (specification, section Floorplan) was reviewed in the
+same way, against the requirements and the plan alone, before any layout was
+built on it. No RTL change followed from the plan, so the findings were met
+in the plan's text, the constraints and the flow, or are left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The R broadcast row used the 550 ps share of ``mem_r_data``, but the
+       valids and response of the same stage have the 500 ps share: 290 ps
+       allowance, 37 ps of margin at bank 0 (290 um).
+     - low
+     - Table row split into data and control.
+     - routed top, sign-off slack
+   * - T2
+     - ``wr_valid`` is not among the ports registered at the pin in the
+       bank's constraints (it enables the beat register's clock gate), so it
+       has the 400 ps share, not 300 ps as the plan said.
+     - low
+     - Plan stated the 400 ps share for ``wr_valid``. The split was later
+       withdrawn, since the bank grew past its outline under it, and every
+       port has 500 ps again.
+     - bank sign-off slack (run 51)
+   * - T3
+     - On-chip variation was applied to the wire alone. With 5% on the
+       launching clock-to-output too (115.5 ps), pulses to bank 3 miss their
+       allowance by 4 ps, and a derate of the clock paths takes a further
+       20 to 30 ps from every segment.
+     - medium
+     - None in the plan; the flow times every segment with the derates of
+       the constraints.
+     - routed top, sign-off slack (open)
+   * - T4
+     - The plan's 83 ps per 100 um is the median of x3 to x5 stages, but
+       69% of the measured stages on M4 to M7 are x1 and x2 (136 ps per
+       100 um). At that rate bank requests, pulses and R broadcast miss by
+       75 to 242 ps.
+     - high
+     - Bank pin buffers (BUFx4) and the strengthening of repeaters over a
+       limit; no rule keeps spine repeaters at x3 or more.
+     - routed top, sign-off slack (open)
+   * - T5
+     - The text put bank 0 250 um and bank 3 270 um from the request stage
+       at the middle of the middle row; from that point they lie 303 and
+       222 um away.
+     - low
+     - Text corrected; the stage's region holds it there.
+     - floorplan script
+   * - T6
+     - The pulse rows take one pin per bank, but the pulse pins span 6 to
+       8 um of the port edge, so bank 3 lies up to 339 um from the pulse
+       stage: 295 ps against 290 ps.
+     - medium
+     - None; the narrow pulse buses are timed in the layout.
+     - routed top, sign-off slack (open)
+   * - T7
+     - Nets of 50 um and more keep to M4 to M7, whose vertical layers are M5
+       and M7 alone (36.4 tracks per um), so the 4,784 spine nets would use
+       98% of the spine's vertical tracks there, not 60%.
+     - high
+     - None; the router keeps to the range as far as it can, and the spine's
+       M3 stays about half used (49% in run 59).
+     - global route overflow (open)
+   * - T8
+     - ``cfg_flush_cycles`` and ``bist_run`` reach bank 0 from the hub with
+       no spine stage, over 527 to 601 um, which the table left out (459 to
+       524 ps against 490 ps).
+     - medium
+     - None; a stage per bank for the static configuration is the remedy.
+     - routed top, sign-off slack (open)
+   * - T9
+     - The internal core reset reaches every top register and the banks'
+       reset registers in one cycle, up to 719 um from its synchronizer,
+       which the plan does not budget (about 705 ps against 710 ps).
+     - medium
+     - None; the reset is timed as a data path in every mode.
+     - routed top, sign-off slack (open)
+   * - T10
+     - The pulses-from-bank row measures the run to a register in the hub,
+       while the text puts that register beside the bank's pins.
+     - low
+     - The table gives the run as the placed top of run 41 had it; the
+       register's region now puts it beside the pins.
+     - floorplan script
+   * - T11
+     - The bank's minimum port delays are 0 against the mean clock arrival,
+       so a spine register clocked before the bank's mean could miss hold
+       at a bank input register that stands at the pin.
+     - medium
+     - Hold across the boundary is timed at the top against the bank's
+       fast view, and the ECO repairs it.
+     - routed top, sign-off hold

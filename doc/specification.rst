@@ -681,33 +681,26 @@ Spine timing plan
 
 Every spine path is one register-to-register segment. It runs from a top
 register group to a bank's pins, from a bank's pins to a top register group,
-or between two top groups. The bank's constraints take a share of the period
-at each port, and the spine's wire takes the rest. The shares are set by what
-the bank's boundary needs, as listed below. The bank meets them at SS in
-its flow and in the sign-off command's slack check (run 51, +11.9 ps setup
-and +6.3 ps hold).
+or between two top groups. The bank's constraints give every port half the
+period (500 ps), and the spine's wire takes the other half.
 
-=====================================================  ======  ======  =============================================
-Bank ports                                             Bank    Spine   Reason
-=====================================================  ======  ======  =============================================
-``wr_*``, ``cfg_*`` inputs, ``mem_w_gnt``,             300 ps  700 ps  registered at the port
-``mem_cr_credit``, ``bist_run``
-``rd_*``, ``map_*``, ``mem_ar_*``, ``mem_aw_len``,     300 ps  700 ps  driven from a register
-``mem_aw_valid``, ``mem_w_strb``, ``mem_w_last``,
-``mem_w_valid``, ``cfg_evt_*``, ``wr_page_credit``,
-``bist_fail``
-``mem_r_data``                                         450 ps  550 ps  rotated in the cycle it arrives
-``breq_valid``, ``breq_kind``, ``mem_b_*``,            500 ps  500 ps  decoded in the cycle it arrives
-``mem_r_valid``, ``mem_r_ctl_valid``, ``mem_r_resp``
-Every other port                                       400 ps  600 ps  a short path of logic at the port
-=====================================================  ======  ======  =============================================
+A split by what each port needs was tried (runs 48 to 51): 300 ps inside the
+bank where a register stands at the pin, 450 ps for the R data, which is
+rotated in the cycle it arrives, 500 ps for the requests and responses
+decoded in that cycle, and 400 ps elsewhere. The bank met it and its
+outputs came 70 to 100 ps earlier, but synthesis under it grew the bank to
+149.472 um, past its outline of 149.148 um, and the top no longer routed
+(runs 65 and 66). The even split therefore stands. The ports that bound
+it are those decoded or rotated in their first cycle (``breq_valid``,
+``breq_kind``, ``mem_b_*``, ``mem_r_*``), and registering them at the pin
+is what a larger spine share needs.
 
-A spine segment into a bank input has the spine share less the launching
-register's clock-to-output time (110 ps) and a spare of 100 ps (10% of the
-period). A segment out of a bank output has the spine share less the
-capturing register's setup time (50 ps), the clock uncertainty (30 ps) and
-the same spare. A segment between two top registers has the whole period
-less all four, 710 ps.
+A spine segment into a bank input has the spine's 500 ps less the
+launching register's clock-to-output time (110 ps) and a spare of 100 ps
+(10% of the period), 290 ps. A segment out of a bank output has 500 ps less
+the capturing register's setup time (50 ps), the clock uncertainty (30 ps)
+and the same spare, 320 ps. A segment between two top registers has the
+whole period less all four, 710 ps.
 
 The wire delay of a segment is taken from repeater stages measured on the
 routed top of run 41 (``make spine-figures``). The table gives the median
@@ -734,22 +727,26 @@ the placed top of run 41 to the farthest pin of the bus at each bank.
 Segment              Bank 0  Bank 1  Bank 2  Bank 3  Delay    Allowance  Spare
                      um      um      um      um      ps       ps         ps
 ===================  ======  ======  ======  ======  =======  =========  =====
-Write broadcast      299     107     98      258     260      490        230
+Write broadcast      299     107     98      258     260      290        30
 Bank requests        316     124     200     209     276      290        14
-R broadcast          290     98      115     264     253      340        87
+R broadcast          290     98      115     264     253      290        37
 Pulses to bank       187     80      139     331     289      290        1
-Memory-write merge   251     77      44      236     259      420        161
-Read-out merge       264     72      63      238     270      520        250
-Write requests       22      33      13      35      31       420        389
-Read requests        13      88      12      61      77       520        443
-Count reads          35      25      19      47      41       420        379
-Map port             52      54      18      39      47       520        473
-Pulses from bank     463     281     183     51      404      420        16
+Memory-write merge   251     77      44      236     259      320        61
+Read-out merge       264     72      63      238     270      320        50
+Write requests       22      33      13      35      31       320        289
+Read requests        13      88      12      61      77       320        243
+Count reads          35      25      19      47      41       320        279
+Map port             52      54      18      39      47       320        273
+Pulses from bank     463     281     183     51      404      320        -84
 ===================  ======  ======  ======  ======  =======  =========  =====
 
-Every segment fits its allowance with the 10% spare kept, so no segment
-needs a further stage, and the latencies of the pipeline table stand for
-every bank. Map lookup to a bank's request port takes 5 cycles for each bank
+Only the pulses from bank 0 exceed their allowance, because the placed top
+of run 41 put their register in the hub, 463 um from the pins. Held beside
+the bank's pulse pins (within 25 um, 22 ps), the register sends the pulses
+to the hub over a whole period (463 um, 404 ps against 710 ps). With that
+register in place every segment fits its allowance with the 10% spare
+kept, so no segment needs a further stage, and the latencies of the
+pipeline table stand for every bank. Map lookup to a bank's request port takes 5 cycles for each bank
 (map 4, request stage 1), and 6 from the request's acceptance. The merge
 roots and the pair nodes already stand in the middle bank row (y 225 to
 300 um), within one row of every bank, and the read-out and memory-write
@@ -758,20 +755,24 @@ roots each send one merged bus to the hub.
 The thinnest margins are the narrow buses to and from the far banks (bank
 requests, pulses). The bank request stage and the pulse stage to the banks
 are therefore held at the middle of the middle row rather than towards the
-hub that feeds them (bank 0 then lies about 275 um from the request stage
-and bank 3 about 250 um, 240 and 218 ps), and each bank's pulse register
+hub that feeds them (bank 0 then lies about 303 um from the request stage
+and bank 3 about 222 um, 264 and 193 ps), and each bank's pulse register
 stands beside its pulse pins, so that the long run of those pulses goes to
 the hub across a whole period.
 
-The routed top has not reached this plan. Its worst paths run two to five
-times the segment length round the bank pin fields and drive up to 117 fF
-from a x1 or x2 repeater, 1,000 to 7,500 ps per mm against the plan's 870.
-The flow therefore keeps nets of 50 um and more on M4 to M7, puts a buffer
-beside every bank pin before repair, so that the pin sees a few um of wire,
-strengthens on the global routes every repeater that drives a net over its
-slew or load limit, and repairs setup there by threshold swaps. The ECO
-stage strengthens the repeaters over a limit once more on the extracted
-wires.
+The routed top of run 41 was far from this plan. Its worst paths ran two
+to five times the segment length round the bank pin fields and drove up to
+117 fF from a x1 or x2 repeater, 1,000 to 7,500 ps per mm against the
+plan's 870.
+The flow therefore strengthens on the global routes every repeater that
+drives a net over its slew or load limit, and repairs setup there by
+threshold swaps, which keep every cell's footprint. A buffer beside every
+bank pin and a layer range of M4 to M7 for long nets were tried as well,
+and each left the top unroutable at the bank junctions (runs 63 and 64).
+With this flow the routed top of run 67 misses setup at SS by 218 ps (from
+1,409 ps in run 41). Its worst segment is the R broadcast into bank 0,
+where a strong repeater still drives the last 86 fF to the pin, so the
+plan's figure is not yet reached on the last leg into the far banks.
 
 Die, notch and bump alignment
 -----------------------------
