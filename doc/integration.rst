@@ -17,11 +17,11 @@ partitions ``cpk_bank`` and 36 SRAM macros. Its ports, registers and
 packets are given in the Terek-CPK interface document, and its behaviour in
 the Terek-CPK specification.
 
-The block is not signed off. Its top misses setup at SS, and the bank's
-verification misses its mutant bars (`Known limits and open items`_). The
-figures below come from the latest layout (run 41), the top's sign-off on it
-(run 42), the bank's sign-off (run 37) and the bench checks of run 43, as
-named in each table. Figures that rest on the SRAMs' typical-only timing
+The block is not signed off. Its top misses setup at SS and its slew and
+IR drop limits, and the bank's verification misses its mutant bar (`Known
+limits and open items`_). The figures below come from release 1.0: the
+layout of both levels built from an empty build folder (run 73), the bank's
+sign-off (run 75) and the top's (run 76), as named in each table. Figures that rest on the SRAMs' typical-only timing
 view or on their stated power are estimates.
 
 Placement in the chip
@@ -31,30 +31,30 @@ Outline
 -------
 
 The block is an L with the compressor in its northeast notch. Its outline
-is given below in the block's frame (run 41).
+is given below in the block's frame (run 73).
 
 ==========================  ==============================================  ===
 Item                        Value                                           Run
 ==========================  ==============================================  ===
-Shape                       L, vertices (0, 0), (432, 0), (432, 384),       41
+Shape                       L, vertices (0, 0), (432, 0), (432, 384),       73
                             (282.852, 384), (282.852, 576), (0, 576) um
-Bounding box                432 x 576 um (248,832 um2)                      41
-Die area                    220,196 um2                                     41
-Notch                       x 282.852 to 432, y 384 to 576 um               41
+Bounding box                432 x 576 um (248,832 um2)                      73
+Die area                    220,196 um2                                     73
+Notch                       x 282.852 to 432, y 384 to 576 um               73
                             (149.148 x 192 um)
-Orientation built           R0                                              41
-Signal layers               M1 to M7                                        41
-Supply layers               M8 and M9 over the whole L                      41
+Orientation built           R0                                              73
+Signal layers               M1 to M7                                        73
+Supply layers               M8 and M9 over the whole L                      73
 ==========================  ==============================================  ===
 
 The power grid covers the block on M8 and M9, so no chip wire can cross
-it. The outline width follows from the bank width (149.148 um, run 37) and
+it. The outline width follows from the bank width (149.148 um, run 73) and
 can change when the bank is synthesized again.
 
 Pin edges and the compressor
 ----------------------------
 
-The signal pins lie on four edges, listed below (run 41). Pins on the hub's
+The signal pins lie on four edges, listed below (run 73). Pins on the hub's
 west edge and the notch's west inner edge use M4 and M6, and pins on the
 south edges use M5 and M7.
 
@@ -86,12 +86,12 @@ Supply comes only from package bumps on a 48 um array over the block. In
 the block's frame the bumps lie at x = 24 + 48i (i = 0 to 8) and
 y = 24 + 48j (j = 0 to 11), and VDD and VSS alternate by column with VDD on
 even i. The twelve points over the notch lie outside the block, which
-leaves 96 bumps on it (52 VDD, 44 VSS, run 41). The chip must place the
+leaves 96 bumps on it (52 VDD, 44 VSS, run 73). The chip must place the
 block so that these points fall on chip bumps of the same net.
 
 Every bank sees the same bumps in its own frame, at x = 24, 72 and 120 um
 (VDD, VSS, VDD) and y = 24, 72, 120 and 168 um. The banks are placed as
-listed below (run 41). The mirrored banks lie about the bump column at
+listed below (run 73). The mirrored banks lie about the bump column at
 x = 216 um.
 
 ========  =================  ======  ======================  ===============
@@ -129,15 +129,17 @@ of the 36 SRAMs is their stated power (2.0 mW per 256x128 macro and
 =======================================  ===========  =========================  ===
 Figure                                   Limit        Result                     Run
 =======================================  ===========  =========================  ===
-Both levels, 1.25 x peak, per rail       3%           1.48% VDD, 1.87% VSS       41
-Top, bumps to bank pins, peak            1.8%         passes                     42
-Bank, bank pins to cells, peak           0.6%         passes                     37
-Power at TT, workload run                n/a          233.75 mW                  42
+Both levels, 1.25 x peak, per rail       3%           1.84% VDD, 2.12% VSS       73
+Top, bumps to bank pins, peak            1.8%         1.897% VDD, at bank 2      76
+Bank, bank pins to cells, peak           0.6%         passes                     75
+Power at TT, workload run                n/a          267.5 mW                   76
 =======================================  ===========  =========================  ===
 
 The combined figure adds both levels' drop per rail on the timer's power
 (``make ir-combined``). The sign-off drop of each level rests on the power
-of the workload run of the bench.
+of a workload run: the top's bench for the top, and the bank's own bench
+(52.24 mW a bank) for each bank, at the top as well. The top's drop misses
+its 1.8% share at the banks' supply pins (`Known limits and open items`_).
 
 Clocks
 ======
@@ -169,16 +171,16 @@ Port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. To use the budgets as given, the chip's tree must
 reach its interface registers at that mean, and so reach the block's clock
 pin earlier by the latency below. The sign-off clock check keeps the registers
-on port paths near the mean (run 42). The latencies below were measured at
-SS on the routed top of run 41 with its parasitics (``make clock-latency``).
+on port paths near the mean (run 76). The latencies below were measured at
+SS on the routed top of run 73 with its parasitics (``make clock-latency``).
 
 ==========  =========================================  ===============
 Clock       Point                                      Latency at SS
 ==========  =========================================  ===============
-clk_core    top registers, mean                        731.5 ps
-clk_core    bank clock pins, midway early and late     378.4 to 410.6 ps
-clk_mem     top registers, mean                        500.1 ps
-tck         TAP registers, mean                        264.4 ps
+clk_core    top registers, mean                        744.2 ps
+clk_core    bank clock pins, midway early and late     379.7 to 409.4 ps
+clk_mem     top registers, mean                        503.7 ps
+tck         TAP registers, mean                        454.1 ps
 ==========  =========================================  ===============
 
 The latencies at TT and FF were not measured.
@@ -245,7 +247,7 @@ Drivers and loads
 
 Every input is timed as driven by ``BUFx4_ASAP7_75t_R``, the clock inputs
 included, and every output with a load of 4 fF. Every input reaches a port
-buffer before any logic (run 42). The stream and request outputs come from
+buffer before any logic (run 73). The stream and request outputs come from
 flip-flops. A chip whose drivers, loads or wires at the pins exceed these
 must time the ports with its figures against the block's timing views.
 
@@ -276,16 +278,15 @@ MBIST done and fail flags      core to tck     two-stage synchronizers
 
 The synchronizers of the FIFO pointers are cleared by each side's link
 state machine while it clears its own pointers. In func and mbist modes
-``scan_in`` is static, because ``scan_en`` is held at 0. The 1 ns bound on
-the W FIFO's words is missed in shift mode (`Known limits and open
-items`_).
+``scan_in`` is static, because ``scan_en`` is held at 0. The 1 ns bound
+holds in every mode, shift included (+18.2 ps at SS, run 76).
 
 Test
 ====
 
 The test ports are listed below. The test modes, the MBIST procedure and
 the TAP instructions are given in the Terek-CPK specification, section
-Test. Chain lengths are those of the routed netlists of run 41.
+Test. Chain lengths are those of the routed netlists of run 73.
 
 ==================  =====================================================
 Port                Use
@@ -343,7 +344,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their routed layouts
 into ``build/handoff/``, one folder a level, and ``make handoff-check``
-checks that they agree. The views of run 67 and its bank are listed below,
+checks that they agree. The views of run 73 and its bank are listed below,
 where ``L`` is ``cpk_bank`` or ``terek_cpk``.
 
 =========================  ===================================================
@@ -356,8 +357,8 @@ File                       Content
 ``L.lef``                  abstract for use as a block. The top's blockages
                            are polygons of the L, so the notch stays free.
 ``L.v``                    routed netlist
-``L_ss.lib``, ``L_tt.lib``,  timing view of one corner in func mode, each
-``L_ff.lib``               written in a session of its own
+``L_ss.lib``, ...          timing view of one corner in func mode (SS, TT
+                           and FF), each written in a session of its own
 ``L_ss.spef``, ...         routed parasitics under each corner's name; the kit
                            has one set of extraction rules, so the three
                            files hold the same parasitics
@@ -370,7 +371,7 @@ comment line (``make handoff HANDOFF_RUN=NAME``), and
 compares each view's ports and directions with the netlist, places every LEF
 pin on the outline on the DEF's layer, finds a Liberty arc for every port
 that a mode times, holds Liberty input capacitance within 10% of the SPEF,
-and reads the marks. On the views of run 67 its 77 checks pass, and
+and reads the marks. On the views of run 73 its 77 checks pass, and
 ``make handoff-check-bad`` finds each of five faults planted in a copy.
 
 The timing views model func mode only, and ``write_timing_model`` leaves out
@@ -382,28 +383,31 @@ figures through the SRAMs rest on their typical-only view and are estimates.
 Verification
 ============
 
-The checks that were run on the layout of run 41 and its bank are listed
+The checks that were run on the release's layouts (run 73) are listed
 below.
 
-============================================  ===============================  ===
+============================================  ===============================  ======
 Check                                         Result                           Run
-============================================  ===============================  ===
-Bank sign-off, func, shift, mbist at SS, FF   26 checks pass, mutants open     37
-Top sign-off                                  24 checks pass, 5 open,          42
-                                              none failed
-Bench and coverage, both levels               pass                             43
-Mutants, top (bars 26 of 30, 14 of 20)        26 of 30, 17 of 20               43
-Mutants, bank (bars 26 of 30, 14 of 20)       21 of 30, 13 of 20               43
-Scan shift, unknown values, MBIST from TAP    pass on the routed netlists      41
-Flat timing with the banks' netlists          -1,402.4 ps setup at SS,         41
-                                              within 7 ps of the views
-Sustained write                               48.34 GB/s (at least 48)         42
-============================================  ===============================  ===
+============================================  ===============================  ======
+Bank sign-off, func, shift, mbist at SS, FF   27 checks pass, mutants open     75
+Top sign-off                                  25 checks pass; slack,           76
+                                              electrical, IR and levels open
+Bench and coverage, both levels               pass                             75, 76
+Mutants, top (bars 26 of 30, 14 of 20)        26 of 30, 17 of 20               76
+Mutants, bank (bars 26 of 30, 14 of 20)       25 of 30, 17 of 20               75
+Scan shift, unknown values, MBIST from TAP    pass on the routed netlists      73
+Flat timing with the banks' netlists          -540.7 ps setup at SS on the     73
+                                              scan inputs, -218.9 ps register
+                                              to register; hold passes
+Sustained write                               48.34 GB/s (at least 48)         76
+Continuous integration (``make ci``)          7 of 7 steps pass, 46 minutes    5d9455e
+============================================  ===============================  ======
 
-The top's sign-off passes routing, DRC, LVS, IR, equivalence, crossings,
-clocks, constraints and the gate-level bench. Setup is judged at SS and hold
-at FF. DRC across the abutment with the compressor, chip-level timing of
-the ports and a drop analysis with the chip's package have not been run.
+The top's sign-off passes routing, DRC, LVS, equivalence, crossings,
+clocks, constraints, power and the gate-level bench. Setup is judged at SS
+and hold at FF. DRC across the abutment with the compressor, chip-level
+timing of the ports and a drop analysis with the chip's package have not
+been run.
 
 Known limits and open items
 ===========================
@@ -414,33 +418,36 @@ sign-off command's pending list and the project status.
 =============================  ==========================================  ===
 Item                           Status and reason                           Run
 =============================  ==========================================  ===
-Setup, func and mbist at SS    -1,426 ps, ``u_bank0`` read data into the   42
-                               read merge, 1,607 endpoints. The single
-                               spine stages to the far banks span 190 to
-                               280 um, and the layout alone does not
-                               close them. A further spine stage is
-                               needed in the RTL.
-Setup, func at FF              -487.9 ps in the layout flow's timing       41
-Setup, shift at SS             -408 ps, W FIFO words to ``m_axi_wdata``    42
-                               against the 1 ns crossing bound
-Slew                           2,686 pins over at SS, worst 1.462 ns at    42
-                               a repair buffer's input (limit 0.32 ns)
-Capacitance                    14 pins over, worst 69.97 fF (limit         42
-                               46.08 fF)
-Size                           70,861 cells, judged against 51,000 (1.5    42
-                               times the former plan of 34,000). The plan
-                               is now 78,000 cells.
-Bank mutants                   21 of 30 and 13 of 20 against 26 and 14.    43
-                               The survivors need a faulty SRAM, a free
-                               list run dry or a full in-flight table,
-                               which a short run does not reach. The
-                               top's level check waits on them.
-Bench run time                 about 75 s against the 40 s that the        43
-                               sign-off command asks for
+Setup, func at SS              -206.0 ps, 126 endpoints, the R broadcast   76
+                               into bank 0. The last repeater drives the
+                               routed wire to the bank pin, which arrives
+                               with a 748 ps slew.
+Setup, mbist at SS and TT      -393.7 ps at SS (398 endpoints) and -1.8    76
+                               ps at TT, the march's select into map way
+                               0's write data. The SRAMs' BIST input
+                               muxes stand in the spine about 250 um
+                               from the SRAMs.
+Slew                           1,064 pins over at SS, worst 1.255 ns at    76
+                               a repair buffer's input (limit 0.32 ns),
+                               on nets with 80 to 350 um of routed wire
+                               behind one driver
+Capacitance                    1 pin over, 46.86 fF (limit 46.08 fF)       76
+Top IR drop                    1.897% of VDD at bank 2 (limit 1.8%), with  76
+                               each bank at its own bench's power
+Bank mutants                   25 of 30 against 26; the five survivors     75
+                               need a faulty SRAM or change no output
+                               under any legal input. The top's level
+                               check waits on them.
+Flat timing                    the scan inputs' exception ends on the      73
+                               banks' hierarchical pins and does not hold
+                               flat (-540.7 ps in func and mbist modes)
+Bench run time                 67 s against the 40 s that the sign-off     76
+                               command asks for
 SRAM views                     typical-only timing and stated power, so    n/a
                                timing through the SRAMs, power and drop
                                are estimates
 =============================  ==========================================  ===
 
-Hold passes in every mode and corner (+1.2 ps at FF, run 42). Until the
-setup items are closed, the block is not timed for 1.0 GHz at SS.
+Hold passes in every mode and corner (+1.3 ps at FF, run 76), and setup in
+shift mode passes (+18.2 ps). Until the setup items are closed, the block is
+not timed for 1.0 GHz at SS.

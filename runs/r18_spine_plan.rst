@@ -37,15 +37,15 @@ The bank gave 500 ps to every port. Its views showed outputs 460 to 650 ps
 after the clock pin and input setup up to 119 ps. The budgets were split
 by what each port needs and the bank was built again each time:
 
-===  ===================================================  ========  ========  ==================
+===  ====================================================  ========  ========  ==================
 Run  Budget inside the bank                                Flow WNS  Hold      Sign-off slack
-===  ===================================================  ========  ========  ==================
-37   500 ps at every port                                 +34.4     +1.2      +41.2 / +2.0 ps
-48   300 ps at every port                                 -138.7    -3.7      not run
+===  ====================================================  ========  ========  ==================
+37   500 ps at every port                                  +34.4     +1.2      +41.2 / +2.0 ps
+48   300 ps at every port                                  -138.7    -3.7      not run
 49   300 ps registered ports, 400 ps others                -40.2     -3.4      not run
-50   as 49, 500 ps decoded inputs, 450 ps ``mem_r_data``  +4.8      +0.6      +13.7 / -1.5 ps
-51   as 50, hold repaired with 10 ps in hand              +5.0      +4.5      +11.9 / +6.3 ps
-===  ===================================================  ========  ========  ==================
+50   as 49, 500 ps decoded inputs, 450 ps ``mem_r_data``   +4.8      +0.6      +13.7 / -1.5 ps
+51   as 50, hold repaired with 10 ps in hand               +5.0      +4.5      +11.9 / +6.3 ps
+===  ====================================================  ========  ========  ==================
 
 Run 48 failed on the inputs that feed logic in their first cycle
 (``breq_kind`` -139 ps, ``mem_r_data`` -123 ps, ``mem_b_valid`` -118 ps).

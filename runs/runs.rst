@@ -8,65 +8,99 @@ the SRAM macros, and the specification's uncertainty, in functional mode.
 Figures through the SRAMs rest on their typical-only view and are estimates.
 Records of the runs are in the files named in the last column.
 
-===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
-Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC  Cells    Record
-===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
-1    cpk_bank   synthesis     21:45     n/a     n/a      n/a      n/a       n/a  53,806   r01_first_synthesis.rst
-2    terek_cpk  synthesis     21:50     n/a     n/a      n/a      n/a       n/a  78,203   r01_first_synthesis.rst
-3    cpk_bank   placed        21:50     +33.4   0        -3.3     n/a       n/a  53,214   r02_bank_placement.rst
-4    terek_cpk  placed        21:50     -196.2  -12,409  -6.5     n/a       n/a  108,753  r03_top_placement.rst
-5    terek_cpk  placed        22:20     +53     0        n/a      n/a       n/a  n/a      r03_top_placement.rst
-6    cpk_bank   synthesis     614d560   n/a     n/a      n/a      n/a       n/a  48,956   r04_write_table_depth.rst
-7    terek_cpk  synthesis     d83fe93   n/a     n/a      n/a      n/a       n/a  70,360   r05_top_size.rst
-8    cpk_bank   placed        614d560   +19.9   0        -6.7     n/a       n/a  52,785   r02_bank_placement.rst
-9    terek_cpk  placed        d83fe93   +81.7   0        -6.5     n/a       n/a  95,840   r03_top_placement.rst
-10   cpk_bank   clock tree    614d560   +5.4    0        +9.4     n/a       n/a  56,919   r06_clock_trees.rst
-11   terek_cpk  clock tree    d83fe93   -84.3   -1,315   +13.4    n/a       n/a  112,087  r06_clock_trees.rst
-12   cpk_bank   global route  cd88151   +9.6    0        +13.7    1         n/a  57,826   r07_bank_route.rst
-13   cpk_bank   global route  cd88151   +9.9    0        +13.3    0         n/a  57,696   r07_bank_route.rst
-14   cpk_bank   routed        cd88151   n/a     n/a      n/a      0         13   n/a      r07_bank_route.rst
-15   cpk_bank   routed        69dec20+  +28.6   0        +2.6     0         0    n/a      r07_bank_route.rst
-16   terek_cpk  clock tree    69dec20+  -97.3   -242.7   +6.7     n/a       n/a  n/a      r08_top_clock.rst
-17   cpk_bank   synthesis     b8a30c2   n/a     n/a      n/a      n/a       n/a  54,138   r09_victim_buffer.rst
-18   cpk_bank   placed        b8a30c2   +29.0   0        -6.7     n/a       n/a  57,866   r09_victim_buffer.rst
-19   cpk_bank   routed        b8a30c2   +41.3   0        +0.8     0         0    67,359   r09_victim_buffer.rst
-20   terek_cpk  synthesis     b8a30c2   n/a     n/a      n/a      n/a       n/a  71,146   r09_victim_buffer.rst
-21   terek_cpk  placed        b8a30c2   +29.0   0        n/a      n/a       n/a  96,474   r09_victim_buffer.rst
-22   terek_cpk  clock tree    b8a30c2   -88.6   -491.2   +7.6     n/a       n/a  106,882  r09_victim_buffer.rst
-24   cpk_bank   sign-off      b8a30c2   -182.2  n/a      n/a      0         0    67,359   r11_bank_signoff.rst
-25   cpk_bank   routed        e6b0b46   +27.0   0        +1.1     0         0    65,843   r11_bank_signoff.rst
-26   cpk_bank   sign-off      e6b0b46   +44.9   0        +0.9     0         0    65,843   r11_bank_signoff.rst
-27   cpk_bank   routed        e6b0b46   +34.4   0        +1.2     0         0    68,591   r11_bank_signoff.rst
-28   cpk_bank   sign-off      e6b0b46   +41.2   0        +2.0     0         0    68,591   r11_bank_signoff.rst
-29   terek_cpk  bench checks  e6b0b46   n/a     n/a      n/a      n/a       n/a  n/a      r12_top_signoff.rst
-30   terek_cpk  routed        e6b0b46   -971.5  -234.7k  +0.1     n/a       0    138,663  r12_top_signoff.rst
-31   terek_cpk  sign-off      e6b0b46   -1,069  n/a      -6.0     n/a       13   138,663  r12_top_signoff.rst
-32   terek_cpk  routed        e6b0b46   -1,040  -282.2k  +0.1     n/a       0    144,455  r13_top_fixes.rst
-33   terek_cpk  sign-off      e6b0b46   -1,210  n/a      -11.5    n/a       0    144,455  r13_top_fixes.rst
-34   terek_cpk  routed        7a29616   -1,413  -227.4k  +2.0     n/a       0    152,547  r13_top_fixes.rst
-35   terek_cpk  slack checks  7a29616   -1,431  n/a      +1.2     n/a       n/a  152,547  r13_top_fixes.rst
-36   cpk_bank   sign-off      7bc9290   +41.2   0        +2.0     0         0    68,591   r13_top_fixes.rst
-37   cpk_bank   sign-off      8ae82e4   +41.2   0        +2.0     0         0    68,591   r14_spine_studies.rst
-38   terek_cpk  routed        8ae82e4   -1,413  -227.4k  +2.0     n/a       0    152,547  r14_spine_studies.rst
-39   terek_cpk  global route  8ae82e4+  -779.3  -78.8k   -88.6    2,720     n/a  132,714  r14_spine_studies.rst
-40   terek_cpk  global route  8ae82e4+  -1,433  -277.3k  -813.7   99        8    122,738  r14_spine_studies.rst
-41   terek_cpk  routed        19e8dab   -1,409  -225.5k  +2.0     n/a       0    150,470  r14_spine_studies.rst
-42   terek_cpk  sign-off      19e8dab   -1,426  n/a      +1.2     n/a       0    150,470  r14_spine_studies.rst
-43   both       bench checks  9555639   n/a     n/a      n/a      n/a       n/a  n/a      r14_spine_studies.rst
-44   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a  n/a      r15_bank_bench.rst
-45   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a  n/a      r15_bank_bench.rst
-46   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a  n/a      r15_bank_bench.rst
-47   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a  n/a      r15_bank_bench.rst
-69   terek_cpk  bench checks  0bcacfa+  n/a     n/a      n/a      n/a       n/a  n/a      r16_bench_time.rst
-70   terek_cpk  bench checks  0bcacfa+  n/a     n/a      n/a      n/a       n/a  n/a      r16_bench_time.rst
-===  =========  ============  ========  ======  =======  =======  ========  ===  =======  =========================
+===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
+Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC        Cells    Record
+===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
+1    cpk_bank   synthesis     21:45     n/a     n/a      n/a      n/a       n/a        53,806   r01_first_synthesis.rst
+2    terek_cpk  synthesis     21:50     n/a     n/a      n/a      n/a       n/a        78,203   r01_first_synthesis.rst
+3    cpk_bank   placed        21:50     +33.4   0        -3.3     n/a       n/a        53,214   r02_bank_placement.rst
+4    terek_cpk  placed        21:50     -196.2  -12,409  -6.5     n/a       n/a        108,753  r03_top_placement.rst
+5    terek_cpk  placed        22:20     +53     0        n/a      n/a       n/a        n/a      r03_top_placement.rst
+6    cpk_bank   synthesis     614d560   n/a     n/a      n/a      n/a       n/a        48,956   r04_write_table_depth.rst
+7    terek_cpk  synthesis     d83fe93   n/a     n/a      n/a      n/a       n/a        70,360   r05_top_size.rst
+8    cpk_bank   placed        614d560   +19.9   0        -6.7     n/a       n/a        52,785   r02_bank_placement.rst
+9    terek_cpk  placed        d83fe93   +81.7   0        -6.5     n/a       n/a        95,840   r03_top_placement.rst
+10   cpk_bank   clock tree    614d560   +5.4    0        +9.4     n/a       n/a        56,919   r06_clock_trees.rst
+11   terek_cpk  clock tree    d83fe93   -84.3   -1,315   +13.4    n/a       n/a        112,087  r06_clock_trees.rst
+12   cpk_bank   global route  cd88151   +9.6    0        +13.7    1         n/a        57,826   r07_bank_route.rst
+13   cpk_bank   global route  cd88151   +9.9    0        +13.3    0         n/a        57,696   r07_bank_route.rst
+14   cpk_bank   routed        cd88151   n/a     n/a      n/a      0         13         n/a      r07_bank_route.rst
+15   cpk_bank   routed        69dec20+  +28.6   0        +2.6     0         0          n/a      r07_bank_route.rst
+16   terek_cpk  clock tree    69dec20+  -97.3   -242.7   +6.7     n/a       n/a        n/a      r08_top_clock.rst
+17   cpk_bank   synthesis     b8a30c2   n/a     n/a      n/a      n/a       n/a        54,138   r09_victim_buffer.rst
+18   cpk_bank   placed        b8a30c2   +29.0   0        -6.7     n/a       n/a        57,866   r09_victim_buffer.rst
+19   cpk_bank   routed        b8a30c2   +41.3   0        +0.8     0         0          67,359   r09_victim_buffer.rst
+20   terek_cpk  synthesis     b8a30c2   n/a     n/a      n/a      n/a       n/a        71,146   r09_victim_buffer.rst
+21   terek_cpk  placed        b8a30c2   +29.0   0        n/a      n/a       n/a        96,474   r09_victim_buffer.rst
+22   terek_cpk  clock tree    b8a30c2   -88.6   -491.2   +7.6     n/a       n/a        106,882  r09_victim_buffer.rst
+24   cpk_bank   sign-off      b8a30c2   -182.2  n/a      n/a      0         0          67,359   r11_bank_signoff.rst
+25   cpk_bank   routed        e6b0b46   +27.0   0        +1.1     0         0          65,843   r11_bank_signoff.rst
+26   cpk_bank   sign-off      e6b0b46   +44.9   0        +0.9     0         0          65,843   r11_bank_signoff.rst
+27   cpk_bank   routed        e6b0b46   +34.4   0        +1.2     0         0          68,591   r11_bank_signoff.rst
+28   cpk_bank   sign-off      e6b0b46   +41.2   0        +2.0     0         0          68,591   r11_bank_signoff.rst
+29   terek_cpk  bench checks  e6b0b46   n/a     n/a      n/a      n/a       n/a        n/a      r12_top_signoff.rst
+30   terek_cpk  routed        e6b0b46   -971.5  -234.7k  +0.1     n/a       0          138,663  r12_top_signoff.rst
+31   terek_cpk  sign-off      e6b0b46   -1,069  n/a      -6.0     n/a       13         138,663  r12_top_signoff.rst
+32   terek_cpk  routed        e6b0b46   -1,040  -282.2k  +0.1     n/a       0          144,455  r13_top_fixes.rst
+33   terek_cpk  sign-off      e6b0b46   -1,210  n/a      -11.5    n/a       0          144,455  r13_top_fixes.rst
+34   terek_cpk  routed        7a29616   -1,413  -227.4k  +2.0     n/a       0          152,547  r13_top_fixes.rst
+35   terek_cpk  slack checks  7a29616   -1,431  n/a      +1.2     n/a       n/a        152,547  r13_top_fixes.rst
+36   cpk_bank   sign-off      7bc9290   +41.2   0        +2.0     0         0          68,591   r13_top_fixes.rst
+37   cpk_bank   sign-off      8ae82e4   +41.2   0        +2.0     0         0          68,591   r14_spine_studies.rst
+38   terek_cpk  routed        8ae82e4   -1,413  -227.4k  +2.0     n/a       0          152,547  r14_spine_studies.rst
+39   terek_cpk  global route  8ae82e4+  -779.3  -78.8k   -88.6    2,720     n/a        132,714  r14_spine_studies.rst
+40   terek_cpk  global route  8ae82e4+  -1,433  -277.3k  -813.7   99        8          122,738  r14_spine_studies.rst
+41   terek_cpk  routed        19e8dab   -1,409  -225.5k  +2.0     n/a       0          150,470  r14_spine_studies.rst
+42   terek_cpk  sign-off      19e8dab   -1,426  n/a      +1.2     n/a       0          150,470  r14_spine_studies.rst
+43   both       bench checks  9555639   n/a     n/a      n/a      n/a       n/a        n/a      r14_spine_studies.rst
+44   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a        n/a      r15_bank_bench.rst
+45   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a        n/a      r15_bank_bench.rst
+46   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a        n/a      r15_bank_bench.rst
+47   cpk_bank   bench checks  0bcacfa   n/a     n/a      n/a      n/a       n/a        n/a      r15_bank_bench.rst
+48   cpk_bank   routed        0bcacfa+  -138.7  -588.6k  -3.7     n/a       n/a        70,579   r18_spine_plan.rst
+49   cpk_bank   routed        0bcacfa+  -40.2   -13.1k   -3.4     n/a       n/a        n/a      r18_spine_plan.rst
+50   cpk_bank   routed        0bcacfa+  +4.8    0        +0.6     n/a       n/a        n/a      r18_spine_plan.rst
+51   cpk_bank   slack check   0bcacfa+  +11.9   n/a      +6.3     n/a       n/a        72,524   r18_spine_plan.rst
+52   terek_cpk  global route  11a70ea   -1,227  -253.7k  -378.0   127       n/a        124,653  r18_spine_plan.rst
+53   terek_cpk  global route  0bcacfa+  -1,044  -343.2k  -387.2   12,467    n/a        125,055  r18_spine_plan.rst
+54   terek_cpk  global route  0bcacfa+  -1,188  -283.5k  -608.5   403       n/a        124,653  r18_spine_plan.rst
+55   terek_cpk  global route  0bcacfa+  -1,022  -319.6k  -126.6   109       n/a        133,199  r18_spine_plan.rst
+56   terek_cpk  global route  0bcacfa+  -559.4  -372.3k  -136.9   20,000    n/a        165,872  r18_spine_plan.rst
+57   terek_cpk  global route  0bcacfa+  -531.5  -216.8k  -119.1   126       n/a        133,199  r18_spine_plan.rst
+58   terek_cpk  global route  0bcacfa+  -448.3  -221.9k  -291.8   376       n/a        131,750  r18_spine_plan.rst
+59   terek_cpk  global route  0bcacfa+  -201.1  -9.2k    -291.1   1,042     n/a        132,233  r18_spine_plan.rst
+60   terek_cpk  global route  0bcacfa+  -187.0  -5.4k    -506.6   6,693     n/a        134,798  r18_spine_plan.rst
+61   terek_cpk  ECO trial     0bcacfa+  n/a     n/a      n/a      n/a       2,017      n/a      r18_spine_plan.rst
+62   terek_cpk  global route  2c55f27   -223.6  -7.0k    -182.0   1,756     n/a        131,170  r18_spine_plan.rst
+63   terek_cpk  detail route  0cbddd2   -223.6  -7.0k    -182.0   1,756     1,001,044  131,170  r18_spine_plan.rst
+64   terek_cpk  detail route  827ae91   -332.1  -14.5k   -114.1   1,007     13,262     131,277  r18_spine_plan.rst
+65   terek_cpk  detail route  100b824   -338.9  -5.3k    -672.0   1,145     2,535      124,029  r18_spine_plan.rst
+66   terek_cpk  detail route  0bcacfa+  -993.0  -234.2k  -714.5   167       1,038      126,628  r18_spine_plan.rst
+67   terek_cpk  routed        bb8fda9   -218.3  -10.3k   +9.5     173       0          151,511  r18_spine_plan.rst
+68   terek_cpk  detail route  0bcacfa   -1,227  -253.7k  -378.0   127       n/a        124,653  r18_spine_plan.rst
+69   terek_cpk  bench checks  0bcacfa+  n/a     n/a      n/a      n/a       n/a        n/a      r16_bench_time.rst
+70   terek_cpk  bench checks  0bcacfa+  n/a     n/a      n/a      n/a       n/a        n/a      r16_bench_time.rst
+71   cpk_bank   sign-off      bb8fda9   +41.2   0        +2.0     0         0          68,591   r18_spine_plan.rst
+72   terek_cpk  sign-off      bb8fda9   -396.4  n/a      -8.3     n/a       n/a        151,511  r18_spine_plan.rst
+73   cpk_bank   routed        5d9455e   +34.4   0        +1.2     0         0          68,591   r19_release.rst
+73   terek_cpk  routed        5d9455e   -218.8  -9.6k    +9.5     173       0          152,648  r19_release.rst
+74   terek_cpk  global route  5d9455e+  -632.1  -23.0k   -510.9   9,702     n/a        121,627  r19_release.rst
+75   cpk_bank   sign-off      5d9455e   +41.2   0        +2.0     0         0          68,591   r19_release.rst
+76   terek_cpk  sign-off      5d9455e   -393.7  n/a      +1.3     n/a       0          152,648  r19_release.rst
+77   terek_cpk  routed        5d9455e+  -218.8  -9.6k    +9.5     173       0          152,648  r19_release.rst
+===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
 was not yet committed. A commit marked + had uncommitted RTL changes of
 the same hour on top, except in runs 39 and 40, where the uncommitted
 changes are the layout scripts that their record describes, in runs 48 to
 61 and 66, where they are the layout scripts and constraints of their
-record, and in runs 69 and 70, where they are bench changes only. Run 40's DRC
+record, in runs 69 and 70, where they are bench changes only, and in runs
+74 and 77, where they are the layout scripts and constraints of their
+record. Run 68 repeated run
+38 on the bank of run 37 and was stopped in detailed routing once run 67
+had routed. Run 72 was cut off before its routing check. Run 73 built both
+levels in one make run from an empty build folder. Run 40's DRC
 is the count that its detailed route left. The hold column of routed runs gives the worse of SS
 and FF, and DRC is the router's own violation count. Placement timing uses ideal clocks, with the banks
 at the top represented by the placed bank's SS view. Sign-off rows give the command's worst

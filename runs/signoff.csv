@@ -1,8 +1,8 @@
 name,figure,value
-cpk_bank,bench_cycles,35190
-cpk_bank,bench_evict_held_cycles,0
-cpk_bank,bench_w_use_pct,96.2
-cpk_bank,bench_write_gbps,48.34
+cpk_bank,bench_cycles,43052
+cpk_bank,bench_held_cycles,0
+cpk_bank,bench_w_use_pct,94.2
+cpk_bank,bench_write_gbps,11.74
 cpk_bank,cell_area_um2,11851.9
 cpk_bank,core_area_um2,27145.6
 cpk_bank,die_area_um2,27383.6
@@ -10,25 +10,25 @@ cpk_bank,excepted_endpoints,0
 cpk_bank,exceptions,4
 cpk_bank,hold_slack_ns,0.002009
 cpk_bank,period_ns,1
-cpk_bank,power_mw,44.7473
+cpk_bank,power_mw,52.2449
 cpk_bank,setup_slack_ns,0.041238
 cpk_bank,synth_cells,54364
 cpk_bank,timed_endpoints,118186
 cpk_bank,wire_length_um,619405
-terek_cpk,bench_cycles,35190
+terek_cpk,bench_cycles,35160
 terek_cpk,bench_evict_held_cycles,0
 terek_cpk,bench_w_use_pct,96.2
 terek_cpk,bench_write_gbps,48.34
-terek_cpk,cell_area_um2,22925.7
+terek_cpk,cell_area_um2,24558.8
 terek_cpk,core_area_um2,248793
 terek_cpk,die_area_um2,248832
 terek_cpk,excepted_endpoints,8510
 terek_cpk,exceptions,16
-terek_cpk,hold_slack_ns,0.001246
+terek_cpk,hold_slack_ns,0.001324
 terek_cpk,max_delays_ns,1
 terek_cpk,period_ns,1
-terek_cpk,power_mw,233.751
-terek_cpk,setup_slack_ns,-1.42634
+terek_cpk,power_mw,267.547
+terek_cpk,setup_slack_ns,-0.393657
 terek_cpk,synth_cells,71053
 terek_cpk,timed_endpoints,226631
-terek_cpk,wire_length_um,3.72942e+06
+terek_cpk,wire_length_um,3.72815e+06
