@@ -143,7 +143,7 @@ if {$sdc_mode ne "shift"} {
   # equivalence run with scan_en held at 0 (make equiv-bank) proves that
   # scan_in changes no output or register. Hold stays checked, and shift
   # mode times these paths in full at its own period.
-  set_false_path -setup -from $bank_scan_in_ports -to $bank_scan_in_pins
+  set_false_path -setup -from $bank_scan_in_ports -through $bank_scan_in_pins
   # Setup is not checked from the banks' scan_out pins to the chain ports
   # in func and mbist modes, because the tester samples scan_out only in
   # shift, which times these paths in full. Hold stays checked.
