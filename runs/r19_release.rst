@@ -247,3 +247,18 @@ the changed constraints in a second build folder: the synthesized netlist,
 every stage's database through global route, and the final DEF and
 netlist came out byte for byte as in run 73. The sign-off command's
 constraint checks have not been run on the changed constraints.
+
+With the changed constraints committed (a66d2b6), ``make flat-timing`` on
+run 73's layout gives:
+
+==============================  ==================  ==================
+Flat timing, worst setup        release (5d9455e)   a66d2b6
+==============================  ==================  ==================
+func, SS                        -540.7 ps           -218.9 ps
+mbist, SS                       -540.7 ps           -430.3 ps
+shift, SS                       +2.3 ps             +2.3 ps
+func and mbist, FF              +24.4 ps            +152.7 ps
+==============================  ==================  ==================
+
+The script still fails at SS, now on the paths that sign-off misses, and
+hold is unchanged (+2.7 ps at SS, +4.4 ps at FF).
