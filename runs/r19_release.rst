@@ -1,5 +1,5 @@
 ===========================================
-Runs 73 to 77: release build and sign-off
+Runs 73 to 79: release build and sign-off
 ===========================================
 
 Run 73 is ``make signoff`` from an empty build folder on a new machine, at
@@ -9,8 +9,9 @@ beside the top's layout, and the project's own checks and the hand-off
 views ran beside the bank's sign-off. The working tree held uncommitted
 documents only (README, runs and doc files), which the hand-off views'
 marks record as a modified tree. The top's sign-off is run 76, run 74 is
-a trial of the top flow in a second build folder, and run 77 a rebuild of
-the top with one constraint written anew.
+a trial of the top flow in a second build folder, run 77 a rebuild of the
+top with one constraint written anew, and runs 78 and 79 trials on the
+mbist path after the release.
 
 Layout of both levels (run 73)
 ==============================
@@ -262,3 +263,43 @@ func and mbist, FF              +24.4 ps            +152.7 ps
 
 The script still fails at SS, now on the paths that sign-off misses, and
 hold is unchanged (+2.7 ps at SS, +4.4 ps at FF).
+
+Map SRAM muxes moved after global placement (runs 78 and 79)
+============================================================
+
+Run 74's regions changed the whole placement. Runs 78 and 79 kept run
+77's global placement and, at the start of the detailed placement stage,
+moved each cell that drives a map SRAM input to 2 um outside the way's
+pin channel, level with the pin, before any repeater was placed. Run 78
+moved the driver and one cell behind it, which left the mux of the worst
+path in the spine, because timing-driven global placement had already put
+repeaters between it and the pins; its figures show the disturbance
+alone. Run 79 walked back through every repeater to the mux (2,258 moves,
+with cells shared between pins of several ways moved once for each).
+
+==========================  ===============  ===============  ===============
+Figure                      run 73           run 78           run 79
+==========================  ===============  ===============  ===============
+placement setup, SS         +62.5 ps         +71.6 ps         +55.2 ps
+clock tree setup, SS        -13.1 ps         +3.2 ps          -48.6 ps
+global route setup, func    -260.8 ps        -271.4 ps        -424.0 ps
+global route TNS, func      -14,640 ps       -25,310 ps       -30,672 ps
+global route setup, mbist   -384.8 ps        -514.3 ps        -424.0 ps
+map SRAM pins, mbist        -384.8 ps        -514.3 ps        -339.4 ps
+global route overflow       42, 173 after    51, 380 after    28, 132 after
+                            repair           repair           repair
+==========================  ===============  ===============  ===============
+
+The global-route figures were taken with the layout tool's timer on each
+run's global routes in func and mbist modes, in a session of their own.
+They differ by up to 11 ps from the stage reports (-253.0, -276.8 and
+-413.6 ps in func mode). With the muxes at the pins
+the mbist paths into the map SRAMs gained 45 ps only, since the mux of
+``wd_in[56]`` serves ways in both columns and the march's select still
+runs from the hub to every mux through one BUFx8 with a fanout of 39. The
+worst func path of run 79 became a bank request into bank 0, where an
+INVx2 drives 11.9 fF of routed wire at a 337 ps slew and takes 607 ps,
+the same fault as the R broadcast in runs 73 and 74. Neither move was
+kept. A weak repeater on a long spine wire, which the strengthening at
+global route leaves in place, is the common cause of the worst paths in
+every run of this series.

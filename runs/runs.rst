@@ -88,6 +88,8 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 75   cpk_bank   sign-off      5d9455e   +41.2   0        +2.0     0         0          68,591   r19_release.rst
 76   terek_cpk  sign-off      5d9455e   -393.7  n/a      +1.3     n/a       0          152,648  r19_release.rst
 77   terek_cpk  routed        5d9455e+  -218.8  -9.6k    +9.5     173       0          152,648  r19_release.rst
+78   terek_cpk  global route  9a5c2e1+  -276.8  -22.9k   -277.1   380       n/a        125,567  r19_release.rst
+79   terek_cpk  global route  9a5c2e1+  -413.6  -25.1k   -322.1   132       n/a        125,688  r19_release.rst
 ===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
@@ -96,7 +98,7 @@ the same hour on top, except in runs 39 and 40, where the uncommitted
 changes are the layout scripts that their record describes, in runs 48 to
 61 and 66, where they are the layout scripts and constraints of their
 record, in runs 69 and 70, where they are bench changes only, and in runs
-74 and 77, where they are the layout scripts and constraints of their
+74, 77, 78 and 79, where they are the layout scripts and constraints of their
 record. Run 68 repeated run
 38 on the bank of run 37 and was stopped in detailed routing once run 67
 had routed. Run 72 was cut off before its routing check. Run 73 built both
