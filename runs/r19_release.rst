@@ -247,7 +247,25 @@ func; -430.3 ps in mbist). Run 77 built the top again from synthesis with
 the changed constraints in a second build folder: the synthesized netlist,
 every stage's database through global route, and the final DEF and
 netlist came out byte for byte as in run 73. The sign-off command's
-constraint checks have not been run on the changed constraints.
+constraint checks on run 73's layout with the changed constraints
+(``--only sdc,exceptions,constrained,slack -j 8``, 70 minutes) pass sdc,
+exceptions and constrained, and read the same slack as run 76, with the
+same failing endpoints:
+
+.. code-block:: text
+
+   OPEN  slack        60 of 63 items passed
+         fail setup/func/SS: -0.206 ns, 126 of 74116 endpoints miss
+         fail setup/mbist/SS: -0.39366 ns, 398 of 74247 endpoints miss
+         fail setup/mbist/TT: -0.001771 ns, 1 of 74247 endpoints miss
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          34 of 34 items passed
+
+The hand-off views were written again from run 73's layouts at that commit
+(9a5c2e1, ``HANDOFF_RUN=73``), with the changed constraints in the top's
+SDC views, and their 77 cross-checks pass with a clean tree in every
+mark.
 
 With the changed constraints committed (a66d2b6), ``make flat-timing`` on
 run 73's layout gives:
