@@ -28,7 +28,7 @@ include tools/tools.mk
 .PHONY: all synth-bank floorplan-bank place-bank clock-bank views-bank \
         route-bank-global route-bank gds-bank \
         synth-top floorplan-top place-top clock-top route-top-global route-top gds-top ci-flow check-floorplan check-floorplan-top \
-        check-floorplan-bad picture picture-placed congestion-map power-sources clean-flow FORCE
+        check-floorplan-bad picture picture-placed congestion-map route-detours power-sources clean-flow FORCE
 
 all: place-top
 
@@ -366,6 +366,14 @@ congestion-map: doc/congestion.png
 
 doc/congestion.png: $(TOP)/5_1_grt.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(TOP)/reports/5_1_grt.congestion.rpt $@
+
+# Nets of the top whose wires run far beyond their pins' spread, on the
+# routed top or, with DETOUR_STAGE=5_1_grt, on the global routes
+DETOUR_STAGE ?= 6_final
+
+route-detours: $(TOP)/$(DETOUR_STAGE).odb scripts/route_detours.tcl
+	$(TOP_ENV) FLOW_STAGE=$(DETOUR_STAGE) $(call layout,scripts/route_detours.tcl,$(TOP)/logs/detours_$(DETOUR_STAGE).log)
+	@tail -n 24 $(TOP)/reports/$(DETOUR_STAGE).detours.rpt
 
 clean-flow:
 	rm -rf $(BUILD)
