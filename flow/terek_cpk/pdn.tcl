@@ -44,12 +44,15 @@ add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 5.456 -pitch 12 -o
 
 # M8 and M9 carry power alone, so their straps have the kit's largest
 # width (2.0 um) at its spacing for long edges (1.0 um). M8 carries the
-# current across to the bump columns, and the nets share it equally: with
-# five straps in eight on VSS, sign-off read 2.06% drop on VDD midway
-# between its columns against 0.62% on VSS. The 24 um period divides the
-# bank rows.
+# current across to the bump columns. Each bank's middle lies under a VSS
+# column, so its VDD current crosses about 48 um of M8 from the VDD
+# columns on either side, and its VSS current almost none. With five
+# straps in eight on VSS, sign-off read 2.06% drop on VDD against 0.62%
+# on VSS; with four in eight, 1.897% on VDD against 0.79% on VSS at the
+# bank bench's power (run 76). VDD therefore takes five straps in eight.
+# The 24 um period divides the bank rows.
 add_pdn_stripe -grid top_grid -layer M8 -width 2.0 -spacing 1.0 -pitch 24 -offset 1.5 \
-  -nets {VSS VDD VSS VDD VSS VDD VSS VDD}
+  -nets {VDD VSS VDD VDD VSS VDD VSS VDD}
 
 # M9 gives each bump column six straps, 17 um in all, about the width of
 # a bump pad: straps beyond the pad would be fed through M8 only. Naming
