@@ -14,6 +14,10 @@ comma      := ,
 CI_MUTANTS ?= 1
 CI_CHECKS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
+# The sign-off command's results do not depend on its job count, so CI
+# gives it every core. Layout and synthesis keep their fixed count.
+CI_JOBS ?= $(shell nproc)
+
 # Steps in order, each with the step it needs after a colon
 CI_STEPS := lock bench place equivalence:place early-bank:place early-top floorplan:place
 
@@ -56,7 +60,7 @@ ci-lock:
 	signoff lock
 
 ci-bench:
-	signoff run signoff/terek_cpk.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_SIGNOFF)/bench
+	signoff run signoff/terek_cpk.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(CI_SIGNOFF)/bench
 
 # The bank through global placement, where the stage checks stop the
 # flow on unconstrained endpoints, unmatched constraints, illegal macros
@@ -69,13 +73,13 @@ ci-equivalence:
 
 ci-early-bank:
 	$(MAKE) --no-print-directory $(BANK)/3_1_global.odb
-	signoff run signoff/cpk_bank.toml --early $(BANK)/3_1_global.def -j $(THREADS) \
+	signoff run signoff/cpk_bank.toml --early $(BANK)/3_1_global.def -j $(CI_JOBS) \
 	  --out $(CI_SIGNOFF)/early_cpk_bank
 
 # The top is not placed in CI, so its synthesized netlist is judged
 ci-early-top:
 	$(MAKE) --no-print-directory synth-top
-	signoff run signoff/terek_cpk.toml --early $(TOP)/synth/synth.v -j $(THREADS) \
+	signoff run signoff/terek_cpk.toml --early $(TOP)/synth/synth.v -j $(CI_JOBS) \
 	  --out $(CI_SIGNOFF)/early_terek_cpk
 
 ci-floorplan:
