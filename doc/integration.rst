@@ -17,11 +17,14 @@ partitions ``cpk_bank`` and 36 SRAM macros. Its ports, registers and
 packets are given in the Terek-CPK interface document, and its behaviour in
 the Terek-CPK specification.
 
-The block is not signed off. Its top misses setup at SS and its slew and
-IR drop limits, and the bank's verification misses its mutant bar (`Known
-limits and open items`_). The figures below come from release 1.0: the
-layout of both levels built from an empty build folder (run 73), the bank's
-sign-off (run 75) and the top's (run 76), as named in each table. Figures that rest on the SRAMs' typical-only timing
+The block is not signed off. Its top misses setup at SS and its slew
+limit, and the bank's verification misses its mutant bar (`Known limits
+and open items`_). The figures below come from release 1.0: the layout of
+both levels built from an empty build folder (run 73), the bank's sign-off
+(run 75) and the top's (run 76), as named in each table. The top was built
+again since on the same bank and netlist with more M8 straps on VDD (run
+80, sign-off run 85); the drop and the open items below are those of that
+layout. Figures that rest on the SRAMs' typical-only timing
 view or on their stated power are estimates.
 
 Placement in the chip
@@ -129,10 +132,10 @@ of the 36 SRAMs is their stated power (2.0 mW per 256x128 macro and
 =======================================  ===========  =========================  ===
 Figure                                   Limit        Result                     Run
 =======================================  ===========  =========================  ===
-Both levels, 1.25 x peak, per rail       3%           1.84% VDD, 2.12% VSS       73
-Top, bumps to bank pins, peak            1.8%         1.897% VDD, at bank 2      76
+Both levels, 1.25 x peak, per rail       3%           1.59% VDD, 2.18% VSS       80
+Top, bumps to bank pins, peak            1.8%         1.68% VDD, 1.09% VSS       85
 Bank, bank pins to cells, peak           0.6%         passes                     75
-Power at TT, workload run                n/a          267.5 mW                   76
+Power at TT, workload run                n/a          266.3 mW                   85
 =======================================  ===========  =========================  ===
 
 The combined figure adds both levels' drop per rail on the timer's power
@@ -279,7 +282,10 @@ MBIST done and fail flags      core to tck     two-stage synchronizers
 The synchronizers of the FIFO pointers are cleared by each side's link
 state machine while it clears its own pointers. In func and mbist modes
 ``scan_in`` is static, because ``scan_en`` is held at 0. The 1 ns bound
-holds in every mode, shift included (+18.2 ps at SS, run 76).
+held in every mode in run 76 (+18.2 ps in shift mode at SS). On the top
+of run 80 the AW FIFO's read count misses it by 90.7 ps at SS from the
+FIFO's words, and in func mode the same register also misses its DRAM
+port budget from ``m_axi_awready`` by 174.8 ps (run 85).
 
 Test
 ====
@@ -418,36 +424,32 @@ sign-off command's pending list and the project status.
 =============================  ==========================================  ===
 Item                           Status and reason                           Run
 =============================  ==========================================  ===
-Setup, func at SS              -206.0 ps, 126 endpoints, the R broadcast   76
-                               into bank 0. The last repeater drives the
-                               routed wire to the bank pin, which arrives
-                               with a 748 ps slew.
-Setup, mbist at SS and TT      -393.7 ps at SS (398 endpoints) and -1.8    76
-                               ps at TT, the march's select into map way
-                               0's write data. The SRAMs' BIST input
-                               muxes stand in the spine about 250 um
-                               from the SRAMs.
-Slew                           1,064 pins over at SS, worst 1.255 ns at    76
+Setup, func and mbist, SS      -207.8 ps, 262 and 471 endpoints, the       85
+                               bank request stage into bank 3. Its
+                               repeaters drive 19 to 70 fF of routed wire
+                               that detours round the bank junctions.
+Setup, shift at SS             -90.7 ps, 4 endpoints, the AW FIFO's read   85
+                               count against the 1 ns crossing bound
+Slew                           1,145 pins over at SS, worst 0.974 ns at    85
                                a repair buffer's input (limit 0.32 ns),
-                               on nets with 80 to 350 um of routed wire
-                               behind one driver
-Capacitance                    1 pin over, 46.86 fF (limit 46.08 fF)       76
-Top IR drop                    1.897% of VDD at bank 2 (limit 1.8%), with  76
-                               each bank at its own bench's power
+                               on nets routed at about 2.3 times their
+                               pins' spread
+Capacitance                    3 pins over, worst 56.4 fF (limit 46.1 fF)  85
 Bank mutants                   25 of 30 against 26; the five survivors     75
                                need a faulty SRAM or change no output
                                under any legal input. The top's level
                                check waits on them.
-Flat timing                    the scan inputs' exception ends on the      73
-                               banks' hierarchical pins and does not hold
-                               flat (-540.7 ps in func and mbist modes)
-Bench run time                 67 s against the 40 s that the sign-off     76
+Flat timing                    fails on the setup paths above, and by      80
+                               5.4 ps of hold on scan_in[8], whose input
+                               hold the ECO stage does not repair with a
+                               margin
+Bench run time                 68 s against the 40 s that the sign-off     85
                                command asks for
 SRAM views                     typical-only timing and stated power, so    n/a
                                timing through the SRAMs, power and drop
                                are estimates
 =============================  ==========================================  ===
 
-Hold passes in every mode and corner (+1.3 ps at FF, run 76), and setup in
-shift mode passes (+18.2 ps). Until the setup items are closed, the block is
-not timed for 1.0 GHz at SS.
+Hold passes in every mode and corner (+0.5 ps at FF, run 85), and setup
+passes at TT and FF. Until the setup items are closed, the block is not
+timed for 1.0 GHz at SS.

@@ -90,6 +90,12 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 77   terek_cpk  routed        5d9455e+  -218.8  -9.6k    +9.5     173       0          152,648  r19_release.rst
 78   terek_cpk  global route  9a5c2e1+  -276.8  -22.9k   -277.1   380       n/a        125,567  r19_release.rst
 79   terek_cpk  global route  9a5c2e1+  -413.6  -25.1k   -322.1   132       n/a        125,688  r19_release.rst
+80   terek_cpk  routed        12fa652   -212.1  -19.4k   +2.8     101       0          152,769  r21_top_grid_detours.rst
+81   terek_cpk  global route  1da9510+  -454.6  -17.0k   -237.2   50        n/a        n/a      r21_top_grid_detours.rst
+82   terek_cpk  global route  1da9510+  -566.2  -7.6k    -167.8   125       n/a        n/a      r21_top_grid_detours.rst
+83   terek_cpk  global route  1da9510+  -320.0  -19.4k   -192.6   839       n/a        n/a      r21_top_grid_detours.rst
+84   terek_cpk  global route  1da9510+  -467.9  -18.4k   -185.4   561       n/a        n/a      r21_top_grid_detours.rst
+85   terek_cpk  sign-off      12fa652   -207.8  n/a      +0.5     n/a       0          152,769  r21_top_grid_detours.rst
 ===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
@@ -97,9 +103,10 @@ was not yet committed. A commit marked + had uncommitted RTL changes of
 the same hour on top, except in runs 39 and 40, where the uncommitted
 changes are the layout scripts that their record describes, in runs 48 to
 61 and 66, where they are the layout scripts and constraints of their
-record, in runs 69 and 70, where they are bench changes only, and in runs
+record, in runs 69 and 70, where they are bench changes only, in runs
 74, 77, 78 and 79, where they are the layout scripts and constraints of their
-record. Run 68 repeated run
+record, and in runs 81 to 84, which changed only the global route of run 73's
+clock-tree database by trial scripts. Run 68 repeated run
 38 on the bank of run 37 and was stopped in detailed routing once run 67
 had routed. Run 72 was cut off before its routing check. Run 73 built both
 levels in one make run from an empty build folder. Run 40's DRC
