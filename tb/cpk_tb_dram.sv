@@ -51,6 +51,8 @@ module cpk_tb_dram (
 
   int unsigned b_latency      = 1000;
   int unsigned r_latency      = 40;
+  // Read latency of the map table alone; negative for r_latency
+  int          map_r_latency  = -1;
   int unsigned aw_stall_pct   = 0;
   int unsigned w_stall_pct    = 0;
   int unsigned ar_stall_pct   = 0;
@@ -531,7 +533,7 @@ module cpk_tb_dram (
         burst.address = araddr;
         burst.beats   = int'(arlen) + 1;
         burst.region  = region_of(araddr);
-        burst.due     = cycle + r_latency;
+        burst.due     = cycle + ((burst.region == REGION_MAP && map_r_latency >= 0) ? map_r_latency : r_latency);
         for (int index = 0; index < 4; index++) begin
           burst.data[index] = read_line(longint'(araddr >> 6) + index);
         end
