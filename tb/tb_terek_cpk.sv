@@ -670,11 +670,23 @@ module tb_terek_cpk;
   // Power-up
   // ====================================================================
 
+  // Steps that only wait for commits take write responses after 100
+  // clk_mem cycles instead of 1,000, which shortens their waits
+  localparam int B_LATENCY      = 1000;
+  int            fast_b_latency = 100;
+
   // trst_n starts high and falls after time 0, so the TAP's asynchronous
   // reset sees an edge whatever the simulator's initial values are.
+  // The map initialisation ends with the response to its last write, so
+  // a power-up that waits for it takes write responses after 100 clk_mem
+  // cycles, except in the workload run, whose figures and activity are
+  // those of the whole run at 1,000.
+  bit fast_init = 1;
+
   task automatic power_up(bit tap_reset = 1, bit wait_init = 1);
     rst_core_n  = 1'b0;
     rst_mem_n   = 1'b0;
+    if (wait_init && fast_init) u_dram.b_latency = fast_b_latency;
     #(core_period / 4.0);
     trst_n      = 1'b0;
     clocks_on   = 1'b1;
@@ -690,6 +702,7 @@ module tb_terek_cpk;
     if (wait_init) begin
       wait_ready("power-up");
       check_init_time(ready_cycles);
+      u_dram.b_latency = B_LATENCY;
     end
   endtask
 
@@ -798,19 +811,16 @@ module tb_terek_cpk;
 
   bit fresh_taken[int];
 
-  // Steps that only wait for commits take write responses after 100
-  // clk_mem cycles instead of 1,000, which shortens their waits
-  localparam int B_LATENCY      = 1000;
-  localparam int FAST_B_LATENCY = 100;
-
   // Write-table entries per bank
   localparam int TABLE_ENTRIES  = 48;
 
   // Read data 40 clk_mem cycles after the AR, and 2 in the errors run. The
   // map cache fills one entry at a time, so every first commit or lookup of
   // a page since reset waits about 70 cycles for its fill at 40 and under 30
-  // at 2. The basic and eviction-rate runs keep 40, because at 2 they missed
-  // a fault in the AR FIFO's reset and one in the live-count cache.
+  // at 2. The other runs but the workload take map-table reads after 2
+  // cycles too, and keep 40 for the slot pools, live counts and spills,
+  // because at 2 there the basic and eviction-rate runs missed a fault in
+  // the AR FIFO's reset and one in the live-count cache.
   localparam int R_LATENCY      = 40;
   int            fast_r_latency = 2;
 
@@ -905,7 +915,7 @@ module tb_terek_cpk;
     int pages[4];
     int lengths[3] = '{4096, 4096, 1024};
 
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     write_register(REG_FLUSH_CYCLES, 32'd100);
     for (int bank = 0; bank < 4; bank++) begin
       slot_zero_pages[bank] = write_page(fresh_page(bank), 40 + $urandom_range(200));
@@ -942,7 +952,7 @@ module tb_terek_cpk;
     page_version versions[$];
     int          pages[$];
 
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     for (int bank = 0; bank < 4; bank++) begin
       pages.push_back(fresh_page(bank));
       void'(write_page(pages[bank], 4096));
@@ -1067,7 +1077,7 @@ module tb_terek_cpk;
     logic [31:0] dropped_after;
     longint      pool_beats;
 
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     read_register(REG_PAGES_DROPPED, dropped_before);
     pool_beats = u_dram.w_by_region[u_dram.REGION_POOL];
     for (int bank = 0; bank < 4; bank++) begin
@@ -1109,7 +1119,7 @@ module tb_terek_cpk;
     longint      written_back;
     longint      fills[4];
 
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     write_register(REG_FLUSH_CYCLES, 32'd300);
     written_back = u_dram.aw_by_region[u_dram.REGION_COUNT];
     fresh_lines(32, lines);
@@ -1121,7 +1131,7 @@ module tb_terek_cpk;
       end
     end
     quiesce("count misses set-up");
-    repeat (2 * FAST_B_LATENCY) @(posedge clk_mem);
+    repeat (2 * fast_b_latency) @(posedge clk_mem);
     written_back = u_dram.aw_by_region[u_dram.REGION_COUNT] - written_back;
     for (int bank = 0; bank < 4; bank++) begin
       fills[bank] = u_dram.count_reads_by_bank[bank];
@@ -1348,7 +1358,7 @@ module tb_terek_cpk;
     logic [31:0] committed_held;
     bit          count_read;
 
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     page        = random_page_of_bank(1);
     kept_pages[page] = 1;
     old_version = write_page(page, 2600);
@@ -1426,7 +1436,7 @@ module tb_terek_cpk;
     int          quiet;
     longint      start;
 
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     long_version = write_page(fresh_page(0), 4096);
     kept_pages[long_version.page] = 1;
     repeat (8) begin
@@ -1498,7 +1508,7 @@ module tb_terek_cpk;
     page_version versions[$];
 
     rounds = long_run ? 4 : 1;
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     write_register(REG_FLUSH_CYCLES, 32'd200);
 
     // R1: two pages with tails in one tail slot, one of them overwritten
@@ -1623,7 +1633,7 @@ module tb_terek_cpk;
 
     if (!$value$plusargs("writes=%d", random_writes)) random_writes = long_run ? 160 : 8;
     power_up();
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     write_register(REG_FLUSH_CYCLES, 32'd200);
     page = random_page_of_bank(0);
     kept_pages[page] = 1;
@@ -1900,7 +1910,10 @@ module tb_terek_cpk;
     set_back_pressure(0);
 
     // Core reset again in each cycle of a map initialisation burst, the
-    // last one together with a memory reset
+    // last one together with a memory reset. Writes are answered after 100
+    // cycles from here on, so each initialisation burst's response is
+    // still due when the reset lands a few cycles after its AW.
+    u_dram.b_latency = fast_b_latency;
     for (int offset = 0; offset < sweep; offset++) begin
       wait_burst(1, 4'd4, "core reset sweep");
       repeat (offset) @(posedge clk_mem);
@@ -1912,9 +1925,7 @@ module tb_terek_cpk;
     end
 
     // First cycle after the reset: the rest of the cut page, whole pages
-    // and a read are waiting. No reset follows, so writes are answered
-    // quickly again.
-    u_dram.b_latency = FAST_B_LATENCY;
+    // and a read are waiting
     first_page = write_page(page_set[2], 100 + $urandom_range(3900));
     u_request.read_page(page_set[3]);
     wait_ready("core reset");
@@ -1967,7 +1978,7 @@ module tb_terek_cpk;
     note($sformatf("commit of a lone 512 B page seen %0d cycles after its last beat", core_cycle - sent_at));
 
     // Pages 0..page_count-1, every bank in turn, 256 B each (a tail and no body)
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     for (int page = 0; page < page_count; page++) begin
       wait_stream_room(4);
       void'(write_page(page, 256));
@@ -2113,14 +2124,15 @@ module tb_terek_cpk;
 
     // The map initialisation after that reset ran in test mode, where its
     // SRAM writes are lost and the map rows keep the interrupted march's
-    // patterns, so a core reset comes before functional use.
+    // patterns, so a core reset comes before functional use. The
+    // initialisation and the first page take write responses after 100
+    // cycles.
     pulse_reset(1, 0, minimum_reset_ns());
     wait_ready("after MBIST");
     check_init_time(ready_cycles);
 
     // Case 6: the compressor was idle at that reset; its first whole page
     // after it is stored
-    u_dram.b_latency = FAST_B_LATENCY;
     check_reset_registers("after MBIST");
     first_page = write_page($urandom_range(PAGES - 1), 100 + $urandom_range(3900));
     wait_accepted(first_page);
@@ -2333,8 +2345,16 @@ module tb_terek_cpk;
     void'($urandom(seed));
     mem_phase = mem_period * $urandom_range(999) / 1000.0;
 
+    // +r_latency, +map_r_latency and +fast_b_latency change the short read
+    // latency, the map-table read latency and the short write response
     void'($value$plusargs("r_latency=%d", fast_r_latency));
+    void'($value$plusargs("fast_b_latency=%d", fast_b_latency));
     u_dram.r_latency = (test_name == "errors") ? fast_r_latency : R_LATENCY;
+    if (test_name != "workload") begin
+      u_dram.map_r_latency = fast_r_latency;
+      void'($value$plusargs("map_r_latency=%d", u_dram.map_r_latency));
+    end
+    fast_init = (test_name != "workload");
     model = new($urandom);
     u_stream.model     = model;
     u_request.model    = model;
