@@ -2074,18 +2074,6 @@ module tb_terek_cpk;
     u_jtag.clock_tms(1'b0);
     u_jtag.shift_dr(32, 64'd0, data);
     if (data[31:0] != 32'h0C9A_0001) fail($sformatf("IDCODE after trst_n %h", data[31:0]));
-    u_jtag.shift_ir(4'h1);
-    u_jtag.shift_dr(32, 64'd0, data);
-    if (data[31:0] != 32'h0C9A_0001) fail($sformatf("IDCODE %h", data[31:0]));
-
-    // BYPASS and an unused code delay TDI by one bit
-    for (int index = 0; index < 2; index++) begin
-      logic [3:0] code;
-      code = (index == 0) ? 4'hF : 4'h5;
-      u_jtag.shift_ir(code);
-      u_jtag.shift_dr(16, 64'h0000_0000_0000_B3C5, data);
-      if (data[15:0] != 16'h678A) fail($sformatf("bypass with IR %h shifted out %h", code, data[15:0]));
-    end
     read_mbist_status(done, failed);
     if (done != 5'h00 || failed != 5'h00) fail($sformatf("MBIST status %b %b before any run", done, failed));
 
@@ -2098,6 +2086,20 @@ module tb_terek_cpk;
     if (done != 5'h00) begin
       fail($sformatf("MBIST done %b %0d cycles after the run request", done, core_cycle - request_cycle));
     end
+
+    // IDCODE, BYPASS and an unused code during the run: the run bit holds
+    // while other instructions are loaded and shifted, and BYPASS and the
+    // unused code delay TDI by one bit
+    u_jtag.shift_ir(4'h1);
+    u_jtag.shift_dr(32, 64'd0, data);
+    if (data[31:0] != 32'h0C9A_0001) fail($sformatf("IDCODE %h", data[31:0]));
+    for (int index = 0; index < 2; index++) begin
+      logic [3:0] code;
+      code = (index == 0) ? 4'hF : 4'h5;
+      u_jtag.shift_ir(code);
+      u_jtag.shift_dr(16, 64'h0000_0000_0000_B3C5, data);
+      if (data[15:0] != 16'h678A) fail($sformatf("bypass with IR %h shifted out %h", code, data[15:0]));
+    end
     wait_mbist("MBIST", bist_cycles);
     if (core_cycle - request_cycle < MARCH_CYCLES) begin
       fail($sformatf("MBIST done %0d cycles after the run request, a run takes %0d",
@@ -2107,11 +2109,16 @@ module tb_terek_cpk;
 
     // Core reset during BIST, the run request left high across it. The wait
     // covers a whole BIST run in test mode, in which a wrongly restarted run
-    // would finish.
+    // would finish: 5,124 cycles from the request seen after the reset, and
+    // 400 more for the reset handshake, the synchronizers and the spine.
+    // The status read reaches its capture some 12 tck periods later.
+    // The initialisation after that reset takes write responses after 100
+    // cycles, so that the next one does not wait long for its writes.
     set_mbist_run(1'b1);
-    core_cycles(bist_cycles / 3);
+    core_cycles(MARCH_CYCLES / 8);
+    u_dram.b_latency = fast_b_latency;
     pulse_reset(1, 0, minimum_reset_ns());
-    core_cycles(bist_cycles + 1500);
+    core_cycles(MARCH_CYCLES + 400);
     read_mbist_status(done, failed);
     if (done != 5'h00) fail($sformatf("MBIST restarted after a core reset with the run request high: done %b", done));
     set_mbist_run(1'b0);
