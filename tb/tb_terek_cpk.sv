@@ -1023,15 +1023,18 @@ module tb_terek_cpk;
     end
 
     // A whole lap of failing pages, so that the last page of every
-    // write-table entry failed whatever the entry the lap starts at
-    fresh_lines(TABLE_ENTRIES, lines);
+    // write-table entry failed whatever the entry the lap starts at. The
+    // lap writes the pages of the 16 lines above, each three times. An
+    // abort does not touch the map, so the lap after it commits on map
+    // entries that are cached or filled once, and the errors run has 192
+    // fewer pages to read back after its core reset.
     read_register(REG_PAGES_COMMITTED, committed_before);
     read_register(REG_WRITE_ABORTS, aborts_before);
     for (int position = 0; position < TABLE_ENTRIES; position++) begin
       for (int bank = 0; bank < 4; bank++) begin
         page_version version;
         wait_stream_room(3);
-        version = model.new_version(4 * lines[position] + bank, 512);
+        version = model.new_version(4 * lines[position % 16] + bank, 512);
         u_dram.arm_b_error_on_beat(version.beat(0));
         u_stream.send(version);
         model.mark_aborted(version);
@@ -1050,13 +1053,11 @@ module tb_terek_cpk;
 
     // One more lap of 512 B pages, none failing, so that an entry whose
     // last page failed is taken again by a page that must commit. It
-    // writes the pages of the failing lap again, which are still unmapped.
-    // Each commit waits for its page's map entry, and the map cache fetches
-    // one entry at a time, so the lap's commits follow the fills.
+    // writes the pages of the failing lap again in the same order.
     for (int position = 0; position < TABLE_ENTRIES; position++) begin
       for (int bank = 0; bank < 4; bank++) begin
         wait_stream_room(3);
-        void'(write_page(4 * lines[position] + bank, 512));
+        void'(write_page(4 * lines[position % 16] + bank, 512));
       end
     end
     quiesce("errors beside tails, next lap");
@@ -1850,6 +1851,9 @@ module tb_terek_cpk;
     real         length_ns;
     page_version first_page;
     longint      wait_start;
+    longint      burst_waits[2];
+    int          stable_page;
+    bit          in_set[int];
 
     if (!$value$plusargs("sweep=%d", sweep)) sweep = long_run ? 8 : 4;
     write_register(REG_FLUSH_CYCLES, 32'd200);
@@ -1858,15 +1862,33 @@ module tb_terek_cpk;
     note($sformatf("minimum reset length %0.2f ns", length_ns));
 
     // Memory reset alone in each cycle of a write burst and of a read
-    // burst, traffic going on throughout
+    // burst, traffic going on throughout. A read of the traffic's pages
+    // mostly waits for a write in flight, answered 1,000 cycles after it,
+    // so a read of a mapped page outside the traffic's set is requested
+    // before each wait for a read burst.
+    stable_page = -1;
+    foreach (page_set[index]) in_set[page_set[index]] = 1;
+    foreach (model.versions[page]) begin
+      if (stable_page < 0 && model.is_mapped(page) && !in_set.exists(page) && !kept_pages.exists(page)) begin
+        stable_page = page;
+      end
+    end
     fork
       background_traffic(page_set, 60);
     join_none
     core_cycles(1000);
-    wait_start = core_cycle;
+    wait_start     = core_cycle;
+    burst_waits[0] = 0;
+    burst_waits[1] = 0;
     for (int offset = 0; offset < sweep; offset++) begin
       for (int kind = 0; kind < 2; kind++) begin
+        longint burst_start;
+        burst_start = core_cycle;
+        if (kind == 1 && stable_page >= 0) begin
+          u_request.read_page(stable_page);
+        end
         wait_burst(kind == 0, kind == 0 ? 4'($urandom_range(3)) : 4'd0, "memory reset sweep");
+        burst_waits[kind] += core_cycle - burst_start;
         repeat (offset) @(posedge clk_mem);
         rst_mem_n = 1'b0;
         #(length_ns);
@@ -1874,7 +1896,8 @@ module tb_terek_cpk;
         core_cycles(100 + $urandom_range(200));
       end
     end
-    note($sformatf("memory reset sweep: %0d resets in %0d cycles", 2 * sweep, core_cycle - wait_start));
+    note($sformatf("memory reset sweep: %0d resets in %0d cycles, %0d of them waiting for write bursts and %0d for read bursts",
+                   2 * sweep, core_cycle - wait_start, burst_waits[0], burst_waits[1]));
     stop_traffic();
     quiesce("memory reset sweep");
     audit("memory reset sweep", 2, 12);
