@@ -1564,7 +1564,8 @@ column names the review findings each covers.
      - R6, R7, R9, S3, S4, S5, resets
    * - evict_rate
      - power-up with tck stopped and trst_n low, then during the map
-       initialisation IDCODE, BYPASS, unused codes, MBIST of all macros and
+       initialisation IDCODE, MBIST of all macros with IDCODE, BYPASS and
+       unused codes shifted while it runs, and
        a core reset during MBIST with the run bit high, then a core reset
        out of test mode; with tck stopped and trst_n low again, the first
        whole page after that reset, commit latency of a lone page, 256 B
@@ -1589,11 +1590,13 @@ column names the review findings each covers.
      - bank sign-off, R1, R2, R3, R13
 
 The DRAM model of the testbench answers writes 1,000 ``clk_mem`` cycles after
-the last W beat, or 100 in the directed steps that only wait for commits
+the last W beat, or 100 in the directed steps that only wait for commits and
+in the map initialisations that a run waits for, except in the workload run
 (2,000 in the full-table laps), and stores the data only with an OKAY
 response. It returns read data 40 ``clk_mem`` cycles after the AR, or 2 in
-the errors run, whose time would otherwise go mostly into map fills of pages
-not touched since reset. It checks every AXI rule of the
+the errors run and for the map table in every run but the workload, whose
+time would otherwise go mostly into map fills of pages not touched since
+reset. It checks every AXI rule of the
 port (stable payload, burst size and length, no 256 B crossing, ``wlast``, IDs
 and regions, no valid in reset). A read accepted in cycle ``r`` may return the
 newest version accepted before ``r``, or a version accepted from ``r`` until
