@@ -1594,9 +1594,9 @@ the last W beat, or 100 in the directed steps that only wait for commits and
 in the map initialisations that a run waits for, except in the workload run
 (2,000 in the full-table laps), and stores the data only with an OKAY
 response. It returns read data 40 ``clk_mem`` cycles after the AR, or 2 in
-the errors run and for the map table in every run but the workload, whose
-time would otherwise go mostly into map fills of pages not touched since
-reset. It checks every AXI rule of the
+the errors run and for the map table in the eviction-rate run (10 in the
+basic run), whose time would otherwise go mostly into map fills of pages
+not touched since reset. It checks every AXI rule of the
 port (stable payload, burst size and length, no 256 B crossing, ``wlast``, IDs
 and regions, no valid in reset). A read accepted in cycle ``r`` may return the
 newest version accepted before ``r``, or a version accepted from ``r`` until

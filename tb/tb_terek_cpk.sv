@@ -820,9 +820,12 @@ module tb_terek_cpk;
   // at 2. The other runs but the workload take map-table reads after 2
   // cycles too, and keep 40 for the slot pools, live counts and spills,
   // because at 2 there the basic and eviction-rate runs missed a fault in
-  // the AR FIFO's reset and one in the live-count cache.
-  localparam int R_LATENCY      = 40;
-  int            fast_r_latency = 2;
+  // the AR FIFO's reset and one in the live-count cache. The basic run
+  // takes map-table reads after 10 cycles: at 2 it missed the AR FIFO
+  // fault again, which the held AR channel catches at 10.
+  localparam int R_LATENCY           = 40;
+  localparam int BASIC_MAP_R_LATENCY = 10;
+  int            fast_r_latency      = 2;
 
   // A page of `bank` that no earlier step has written
   function automatic int fresh_page(int bank);
@@ -2381,7 +2384,7 @@ module tb_terek_cpk;
     void'($value$plusargs("fast_b_latency=%d", fast_b_latency));
     u_dram.r_latency = (test_name == "errors") ? fast_r_latency : R_LATENCY;
     if (test_name != "workload") begin
-      u_dram.map_r_latency = fast_r_latency;
+      u_dram.map_r_latency = (test_name == "basic") ? BASIC_MAP_R_LATENCY : fast_r_latency;
       void'($value$plusargs("map_r_latency=%d", u_dram.map_r_latency));
     end
     fast_init = (test_name != "workload");
