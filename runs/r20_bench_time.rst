@@ -277,4 +277,9 @@ least 192 cycles) passes.
 6.2 Build of f1ca563
 --------------------
 
-B5_PLACEHOLDER
+The local build of f1ca563 ran the command's four plusargs entries side by
+side, and all four pass: basic 66,838 cycles (27.2 s), workload 35,160
+(14.7 s, ``FIGURE write_gbps 48.34``, ``FIGURE w_use_pct 96.2``), errors
+48,806 (20.1 s) and evict_rate 40,670 (16.7 s, ``FIGURE evict_held_cycles
+0``), 191,474 cycles in all. The command's checks and the long regressions
+were not run on it.
