@@ -670,11 +670,23 @@ module tb_terek_cpk;
   // Power-up
   // ====================================================================
 
+  // Steps that only wait for commits take write responses after 100
+  // clk_mem cycles instead of 1,000, which shortens their waits
+  localparam int B_LATENCY      = 1000;
+  int            fast_b_latency = 100;
+
   // trst_n starts high and falls after time 0, so the TAP's asynchronous
   // reset sees an edge whatever the simulator's initial values are.
+  // The map initialisation ends with the response to its last write, so
+  // a power-up that waits for it takes write responses after 100 clk_mem
+  // cycles, except in the workload run, whose figures and activity are
+  // those of the whole run at 1,000.
+  bit fast_init = 1;
+
   task automatic power_up(bit tap_reset = 1, bit wait_init = 1);
     rst_core_n  = 1'b0;
     rst_mem_n   = 1'b0;
+    if (wait_init && fast_init) u_dram.b_latency = fast_b_latency;
     #(core_period / 4.0);
     trst_n      = 1'b0;
     clocks_on   = 1'b1;
@@ -690,6 +702,7 @@ module tb_terek_cpk;
     if (wait_init) begin
       wait_ready("power-up");
       check_init_time(ready_cycles);
+      u_dram.b_latency = B_LATENCY;
     end
   endtask
 
@@ -798,21 +811,21 @@ module tb_terek_cpk;
 
   bit fresh_taken[int];
 
-  // Steps that only wait for commits take write responses after 100
-  // clk_mem cycles instead of 1,000, which shortens their waits
-  localparam int B_LATENCY      = 1000;
-  localparam int FAST_B_LATENCY = 100;
-
   // Write-table entries per bank
   localparam int TABLE_ENTRIES  = 48;
 
   // Read data 40 clk_mem cycles after the AR, and 2 in the errors run. The
   // map cache fills one entry at a time, so every first commit or lookup of
   // a page since reset waits about 70 cycles for its fill at 40 and under 30
-  // at 2. The basic and eviction-rate runs keep 40, because at 2 they missed
-  // a fault in the AR FIFO's reset and one in the live-count cache.
-  localparam int R_LATENCY      = 40;
-  int            fast_r_latency = 2;
+  // at 2. The other runs but the workload take map-table reads after 2
+  // cycles too, and keep 40 for the slot pools, live counts and spills,
+  // because at 2 there the basic and eviction-rate runs missed a fault in
+  // the AR FIFO's reset and one in the live-count cache. The basic run
+  // takes map-table reads after 10 cycles: at 2 it missed the AR FIFO
+  // fault again, which the held AR channel catches at 10.
+  localparam int R_LATENCY           = 40;
+  localparam int BASIC_MAP_R_LATENCY = 10;
+  int            fast_r_latency      = 2;
 
   // A page of `bank` that no earlier step has written
   function automatic int fresh_page(int bank);
@@ -905,7 +918,7 @@ module tb_terek_cpk;
     int pages[4];
     int lengths[3] = '{4096, 4096, 1024};
 
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     write_register(REG_FLUSH_CYCLES, 32'd100);
     for (int bank = 0; bank < 4; bank++) begin
       slot_zero_pages[bank] = write_page(fresh_page(bank), 40 + $urandom_range(200));
@@ -942,7 +955,7 @@ module tb_terek_cpk;
     page_version versions[$];
     int          pages[$];
 
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     for (int bank = 0; bank < 4; bank++) begin
       pages.push_back(fresh_page(bank));
       void'(write_page(pages[bank], 4096));
@@ -1013,15 +1026,18 @@ module tb_terek_cpk;
     end
 
     // A whole lap of failing pages, so that the last page of every
-    // write-table entry failed whatever the entry the lap starts at
-    fresh_lines(TABLE_ENTRIES, lines);
+    // write-table entry failed whatever the entry the lap starts at. The
+    // lap writes the pages of the 16 lines above, each three times. An
+    // abort does not touch the map, so the lap after it commits on map
+    // entries that are cached or filled once, and the errors run has 192
+    // fewer pages to read back after its core reset.
     read_register(REG_PAGES_COMMITTED, committed_before);
     read_register(REG_WRITE_ABORTS, aborts_before);
     for (int position = 0; position < TABLE_ENTRIES; position++) begin
       for (int bank = 0; bank < 4; bank++) begin
         page_version version;
         wait_stream_room(3);
-        version = model.new_version(4 * lines[position] + bank, 512);
+        version = model.new_version(4 * lines[position % 16] + bank, 512);
         u_dram.arm_b_error_on_beat(version.beat(0));
         u_stream.send(version);
         model.mark_aborted(version);
@@ -1040,13 +1056,11 @@ module tb_terek_cpk;
 
     // One more lap of 512 B pages, none failing, so that an entry whose
     // last page failed is taken again by a page that must commit. It
-    // writes the pages of the failing lap again, which are still unmapped.
-    // Each commit waits for its page's map entry, and the map cache fetches
-    // one entry at a time, so the lap's commits follow the fills.
+    // writes the pages of the failing lap again in the same order.
     for (int position = 0; position < TABLE_ENTRIES; position++) begin
       for (int bank = 0; bank < 4; bank++) begin
         wait_stream_room(3);
-        void'(write_page(4 * lines[position] + bank, 512));
+        void'(write_page(4 * lines[position % 16] + bank, 512));
       end
     end
     quiesce("errors beside tails, next lap");
@@ -1067,7 +1081,7 @@ module tb_terek_cpk;
     logic [31:0] dropped_after;
     longint      pool_beats;
 
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     read_register(REG_PAGES_DROPPED, dropped_before);
     pool_beats = u_dram.w_by_region[u_dram.REGION_POOL];
     for (int bank = 0; bank < 4; bank++) begin
@@ -1109,7 +1123,7 @@ module tb_terek_cpk;
     longint      written_back;
     longint      fills[4];
 
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     write_register(REG_FLUSH_CYCLES, 32'd300);
     written_back = u_dram.aw_by_region[u_dram.REGION_COUNT];
     fresh_lines(32, lines);
@@ -1121,7 +1135,7 @@ module tb_terek_cpk;
       end
     end
     quiesce("count misses set-up");
-    repeat (2 * FAST_B_LATENCY) @(posedge clk_mem);
+    repeat (2 * fast_b_latency) @(posedge clk_mem);
     written_back = u_dram.aw_by_region[u_dram.REGION_COUNT] - written_back;
     for (int bank = 0; bank < 4; bank++) begin
       fills[bank] = u_dram.count_reads_by_bank[bank];
@@ -1348,7 +1362,7 @@ module tb_terek_cpk;
     logic [31:0] committed_held;
     bit          count_read;
 
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     page        = random_page_of_bank(1);
     kept_pages[page] = 1;
     old_version = write_page(page, 2600);
@@ -1426,7 +1440,7 @@ module tb_terek_cpk;
     int          quiet;
     longint      start;
 
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     long_version = write_page(fresh_page(0), 4096);
     kept_pages[long_version.page] = 1;
     repeat (8) begin
@@ -1498,7 +1512,7 @@ module tb_terek_cpk;
     page_version versions[$];
 
     rounds = long_run ? 4 : 1;
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     write_register(REG_FLUSH_CYCLES, 32'd200);
 
     // R1: two pages with tails in one tail slot, one of them overwritten
@@ -1623,7 +1637,7 @@ module tb_terek_cpk;
 
     if (!$value$plusargs("writes=%d", random_writes)) random_writes = long_run ? 160 : 8;
     power_up();
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     write_register(REG_FLUSH_CYCLES, 32'd200);
     page = random_page_of_bank(0);
     kept_pages[page] = 1;
@@ -1840,6 +1854,9 @@ module tb_terek_cpk;
     real         length_ns;
     page_version first_page;
     longint      wait_start;
+    longint      burst_waits[2];
+    int          stable_page;
+    bit          in_set[int];
 
     if (!$value$plusargs("sweep=%d", sweep)) sweep = long_run ? 8 : 4;
     write_register(REG_FLUSH_CYCLES, 32'd200);
@@ -1848,15 +1865,33 @@ module tb_terek_cpk;
     note($sformatf("minimum reset length %0.2f ns", length_ns));
 
     // Memory reset alone in each cycle of a write burst and of a read
-    // burst, traffic going on throughout
+    // burst, traffic going on throughout. A read of the traffic's pages
+    // mostly waits for a write in flight, answered 1,000 cycles after it,
+    // so a read of a mapped page outside the traffic's set is requested
+    // before each wait for a read burst.
+    stable_page = -1;
+    foreach (page_set[index]) in_set[page_set[index]] = 1;
+    foreach (model.versions[page]) begin
+      if (stable_page < 0 && model.is_mapped(page) && !in_set.exists(page) && !kept_pages.exists(page)) begin
+        stable_page = page;
+      end
+    end
     fork
       background_traffic(page_set, 60);
     join_none
     core_cycles(1000);
-    wait_start = core_cycle;
+    wait_start     = core_cycle;
+    burst_waits[0] = 0;
+    burst_waits[1] = 0;
     for (int offset = 0; offset < sweep; offset++) begin
       for (int kind = 0; kind < 2; kind++) begin
+        longint burst_start;
+        burst_start = core_cycle;
+        if (kind == 1 && stable_page >= 0) begin
+          u_request.read_page(stable_page);
+        end
         wait_burst(kind == 0, kind == 0 ? 4'($urandom_range(3)) : 4'd0, "memory reset sweep");
+        burst_waits[kind] += core_cycle - burst_start;
         repeat (offset) @(posedge clk_mem);
         rst_mem_n = 1'b0;
         #(length_ns);
@@ -1864,7 +1899,8 @@ module tb_terek_cpk;
         core_cycles(100 + $urandom_range(200));
       end
     end
-    note($sformatf("memory reset sweep: %0d resets in %0d cycles", 2 * sweep, core_cycle - wait_start));
+    note($sformatf("memory reset sweep: %0d resets in %0d cycles, %0d of them waiting for write bursts and %0d for read bursts",
+                   2 * sweep, core_cycle - wait_start, burst_waits[0], burst_waits[1]));
     stop_traffic();
     quiesce("memory reset sweep");
     audit("memory reset sweep", 2, 12);
@@ -1900,7 +1936,10 @@ module tb_terek_cpk;
     set_back_pressure(0);
 
     // Core reset again in each cycle of a map initialisation burst, the
-    // last one together with a memory reset
+    // last one together with a memory reset. Writes are answered after 100
+    // cycles from here on, so each initialisation burst's response is
+    // still due when the reset lands a few cycles after its AW.
+    u_dram.b_latency = fast_b_latency;
     for (int offset = 0; offset < sweep; offset++) begin
       wait_burst(1, 4'd4, "core reset sweep");
       repeat (offset) @(posedge clk_mem);
@@ -1912,9 +1951,7 @@ module tb_terek_cpk;
     end
 
     // First cycle after the reset: the rest of the cut page, whole pages
-    // and a read are waiting. No reset follows, so writes are answered
-    // quickly again.
-    u_dram.b_latency = FAST_B_LATENCY;
+    // and a read are waiting
     first_page = write_page(page_set[2], 100 + $urandom_range(3900));
     u_request.read_page(page_set[3]);
     wait_ready("core reset");
@@ -1967,7 +2004,7 @@ module tb_terek_cpk;
     note($sformatf("commit of a lone 512 B page seen %0d cycles after its last beat", core_cycle - sent_at));
 
     // Pages 0..page_count-1, every bank in turn, 256 B each (a tail and no body)
-    u_dram.b_latency = FAST_B_LATENCY;
+    u_dram.b_latency = fast_b_latency;
     for (int page = 0; page < page_count; page++) begin
       wait_stream_room(4);
       void'(write_page(page, 256));
@@ -2063,18 +2100,6 @@ module tb_terek_cpk;
     u_jtag.clock_tms(1'b0);
     u_jtag.shift_dr(32, 64'd0, data);
     if (data[31:0] != 32'h0C9A_0001) fail($sformatf("IDCODE after trst_n %h", data[31:0]));
-    u_jtag.shift_ir(4'h1);
-    u_jtag.shift_dr(32, 64'd0, data);
-    if (data[31:0] != 32'h0C9A_0001) fail($sformatf("IDCODE %h", data[31:0]));
-
-    // BYPASS and an unused code delay TDI by one bit
-    for (int index = 0; index < 2; index++) begin
-      logic [3:0] code;
-      code = (index == 0) ? 4'hF : 4'h5;
-      u_jtag.shift_ir(code);
-      u_jtag.shift_dr(16, 64'h0000_0000_0000_B3C5, data);
-      if (data[15:0] != 16'h678A) fail($sformatf("bypass with IR %h shifted out %h", code, data[15:0]));
-    end
     read_mbist_status(done, failed);
     if (done != 5'h00 || failed != 5'h00) fail($sformatf("MBIST status %b %b before any run", done, failed));
 
@@ -2087,6 +2112,20 @@ module tb_terek_cpk;
     if (done != 5'h00) begin
       fail($sformatf("MBIST done %b %0d cycles after the run request", done, core_cycle - request_cycle));
     end
+
+    // IDCODE, BYPASS and an unused code during the run: the run bit holds
+    // while other instructions are loaded and shifted, and BYPASS and the
+    // unused code delay TDI by one bit
+    u_jtag.shift_ir(4'h1);
+    u_jtag.shift_dr(32, 64'd0, data);
+    if (data[31:0] != 32'h0C9A_0001) fail($sformatf("IDCODE %h", data[31:0]));
+    for (int index = 0; index < 2; index++) begin
+      logic [3:0] code;
+      code = (index == 0) ? 4'hF : 4'h5;
+      u_jtag.shift_ir(code);
+      u_jtag.shift_dr(16, 64'h0000_0000_0000_B3C5, data);
+      if (data[15:0] != 16'h678A) fail($sformatf("bypass with IR %h shifted out %h", code, data[15:0]));
+    end
     wait_mbist("MBIST", bist_cycles);
     if (core_cycle - request_cycle < MARCH_CYCLES) begin
       fail($sformatf("MBIST done %0d cycles after the run request, a run takes %0d",
@@ -2096,11 +2135,16 @@ module tb_terek_cpk;
 
     // Core reset during BIST, the run request left high across it. The wait
     // covers a whole BIST run in test mode, in which a wrongly restarted run
-    // would finish.
+    // would finish: 5,124 cycles from the request seen after the reset, and
+    // 400 more for the reset handshake, the synchronizers and the spine.
+    // The status read reaches its capture some 12 tck periods later.
+    // The initialisation after that reset takes write responses after 100
+    // cycles, so that the next one does not wait long for its writes.
     set_mbist_run(1'b1);
-    core_cycles(bist_cycles / 3);
+    core_cycles(MARCH_CYCLES / 8);
+    u_dram.b_latency = fast_b_latency;
     pulse_reset(1, 0, minimum_reset_ns());
-    core_cycles(bist_cycles + 1500);
+    core_cycles(MARCH_CYCLES + 400);
     read_mbist_status(done, failed);
     if (done != 5'h00) fail($sformatf("MBIST restarted after a core reset with the run request high: done %b", done));
     set_mbist_run(1'b0);
@@ -2113,14 +2157,15 @@ module tb_terek_cpk;
 
     // The map initialisation after that reset ran in test mode, where its
     // SRAM writes are lost and the map rows keep the interrupted march's
-    // patterns, so a core reset comes before functional use.
+    // patterns, so a core reset comes before functional use. The
+    // initialisation and the first page take write responses after 100
+    // cycles.
     pulse_reset(1, 0, minimum_reset_ns());
     wait_ready("after MBIST");
     check_init_time(ready_cycles);
 
     // Case 6: the compressor was idle at that reset; its first whole page
     // after it is stored
-    u_dram.b_latency = FAST_B_LATENCY;
     check_reset_registers("after MBIST");
     first_page = write_page($urandom_range(PAGES - 1), 100 + $urandom_range(3900));
     wait_accepted(first_page);
@@ -2333,8 +2378,16 @@ module tb_terek_cpk;
     void'($urandom(seed));
     mem_phase = mem_period * $urandom_range(999) / 1000.0;
 
+    // +r_latency, +map_r_latency and +fast_b_latency change the short read
+    // latency, the map-table read latency and the short write response
     void'($value$plusargs("r_latency=%d", fast_r_latency));
+    void'($value$plusargs("fast_b_latency=%d", fast_b_latency));
     u_dram.r_latency = (test_name == "errors") ? fast_r_latency : R_LATENCY;
+    if (test_name != "workload") begin
+      u_dram.map_r_latency = (test_name == "basic") ? BASIC_MAP_R_LATENCY : fast_r_latency;
+      void'($value$plusargs("map_r_latency=%d", u_dram.map_r_latency));
+    end
+    fast_init = (test_name != "workload");
     model = new($urandom);
     u_stream.model     = model;
     u_request.model    = model;
