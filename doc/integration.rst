@@ -443,7 +443,7 @@ Flat timing                    fails on the setup paths above, and by      80
                                5.4 ps of hold on scan_in[8], whose input
                                hold the ECO stage does not repair with a
                                margin
-Bench run time                 68 s against the 40 s that the sign-off     85
+Bench run time                 45 s against the 40 s that the sign-off     87
                                command asks for
 SRAM views                     typical-only timing and stated power, so    n/a
                                timing through the SRAMs, power and drop

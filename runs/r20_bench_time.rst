@@ -1,6 +1,6 @@
-===============================================
-Bench run time: map fills, initialisations, TAP
-===============================================
+=====================================================
+Runs 86 and 87: bench run time, map fills and the TAP
+=====================================================
 
 1. Scope
 ========
@@ -14,9 +14,9 @@ evaluation takes nearly all of the run time, at about 3,900 simulated
 ``clk_core`` cycles per second in the command's build, so only fewer
 simulated cycles help.
 
-The bench of this record is commit f1ca563 (branch ``bench-time``, on
-945c36c). The command's checks ran on 0b97e3d, one commit earlier, whose
-basic run took map-table reads after 2 cycles instead of 10 (section 5).
+The bench of this record is commit f1ca563, on 945c36c. The command's
+checks ran on 0b97e3d (run 86), whose basic run took map-table reads after
+2 cycles instead of 10, and again on f1ca563 (run 87, section 5).
 The cycle counts below come from local builds of the bench
 (``tb/bench.mk``'s Verilator command, split into more C++ files) and from
 the command's own runs, which agree to the cycle; the seconds of the local
@@ -150,24 +150,22 @@ run 70, and the eviction-rate run holds the stream for 0 cycles.
 
 Simulated ``clk_core`` cycles (``FIGURE cycles``) and seconds per run.
 "Before" is 945c36c, run 70's bench, with run 70's seconds in the
-command's build (``r16_bench_time.rst``). The command's seconds of
-0b97e3d are the wall times in its own bench logs of this record's run.
-f1ca563 differs from 0b97e3d in the basic run alone; its basic figure is
-from the local build with ``+map_r_latency=10``, which is the same code
-path, and its seconds are not measured in the command's build.
+command's build (``r16_bench_time.rst``). The seconds of runs 86 and 87
+are the wall times in the command's own bench logs.
 
-==========  ==============  ==============  ==============  ===========  ===========
-Run         cycles, before  cycles,         cycles,         s, command,  s, command,
-                            0b97e3d         f1ca563         run 70       0b97e3d
-==========  ==============  ==============  ==============  ===========  ===========
-basic       91,946          60,757          66,838          23.4         16.0
-workload    35,160          35,160          35,160          9.4          10.3
-errors      61,511          48,806          48,806          15.4         12.1
-evict_rate  58,020          40,670          40,670          14.7         12.9
-all         246,637         185,393         191,474         62.8         51.2
-==========  ==============  ==============  ==============  ===========  ===========
+==========  ==============  ==============  ==============  ===========  ===========  ===========
+Run         cycles, before  cycles,         cycles,         s, run 70    s, run 86    s, run 87
+                            0b97e3d         f1ca563                      (0b97e3d)    (f1ca563)
+==========  ==============  ==============  ==============  ===========  ===========  ===========
+basic       91,946          60,757          66,838          23.4         16.0         15.8
+workload    35,160          35,160          35,160          9.4          10.3         8.3
+errors      61,511          48,806          48,806          15.4         12.1         11.6
+evict_rate  58,020          40,670          40,670          14.7         12.9         9.6
+all         246,637         185,393         191,474         62.8         51.2         45.4
+==========  ==============  ==============  ==============  ===========  ===========  ===========
 
-0b97e3d has 25% fewer cycles than 945c36c, and f1ca563 22%. The workload
+Run 87 ran on an idle machine at about 4,200 simulated cycles a second,
+and run 86 beside other work. 0b97e3d has 25% fewer cycles than 945c36c, and f1ca563 22%. The workload
 run, unchanged in cycles, took 10.3 s in the command's build against 9.4 s
 in run 70, so the machine (load average near 10 during the check) ran
 about 9% slower than in run 70; at run 70's rate the four runs of 0b97e3d
@@ -180,7 +178,7 @@ for 0b97e3d (41.6, 16.6, 27.3 and 26.5 s against 28.5, 16.2, 24.1 and
 ------------------------
 
 The command's lock, design, bench, coverage and mutant checks ran on
-0b97e3d (``signoff run signoff/terek_cpk.toml --only
+0b97e3d (run 86, ``signoff run signoff/terek_cpk.toml --only
 lock,design,bench,coverage,mutants -j 4``, 63 minutes):
 
 .. code-block:: text
@@ -206,16 +204,26 @@ with map-table reads after 40, 20 and 10 cycles, at 76.4, 55.3 and
 51.8 us, each on read data of a 4 KB page that matches no allowed version,
 in the held channels. With 10, mutants 0, 5, 8, 11 and 96, which the basic
 run caught on 0b97e3d, fail it again. f1ca563 makes 10 the basic run's
-map-table latency. The command's checks were not run again on f1ca563, so
-its mutant count of 26 of 30 rests on these repeats and is not the
-command's verdict.
+map-table latency. The same checks then ran on f1ca563 (run 87, ``-j 12``,
+24 minutes on an otherwise idle machine) and pass:
+
+.. code-block:: text
+
+   PASS  bench        9 of 9 items passed, 564 s
+         note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 651 s
+   PASS  mutants      2 of 2 items passed, 1408 s
+   figures: bench_cycles=35160 bench_write_gbps=48.34 bench_w_use_pct=96.2 bench_evict_held_cycles=0
+
+The mutant check catches 26 of 30 over all modules and 17 of 20 in control
+logic, with line coverage at 95.9% and branch coverage at 93.8%.
 
 6. What failed or went unchecked
 ================================
 
-- The four runs took 51 s in the command's bench check on 0b97e3d, against
-  the 40 s it asks for; the goal is not met. f1ca563 adds 6,081 cycles to
-  the basic run. At about 3,900 cycles a second, 40 s is about 156,000
+- The four runs took 45 s in the command's bench check on f1ca563 (run
+  87), against the 40 s it asks for, so the goal is not met. f1ca563 adds
+  6,081 cycles to the basic run of 0b97e3d. At about 3,900 cycles a second, 40 s is about 156,000
   cycles, and the runs have 191,474. What remains is mostly fixed by the
   steps: four map initialisations of 6,312 to 7,437 cycles, the MBIST run,
   the restart wait and the initialisation after them in evict_rate (about
@@ -225,11 +233,10 @@ command's verdict.
   cycles, and 3,841 cycles in which the memory reset sweep waits for read
   bursts, whose cause was not found.
 - The mutant check over all modules failed on 0b97e3d (25 of 30 against
-  26). The fix in f1ca563 rests on the command's repeats of single mutant
-  runs (section 5.2); the command's own mutant and coverage checks were not
-  run on f1ca563.
-- f1ca563 was built locally after the command's run; section 6.2 gives
-  what was run on that build.
+  26), and passes on f1ca563 (run 87). The long regressions were not run
+  on f1ca563 (section 6.2).
+- The gate-level bench of the top's sign-off (run 85) ran the bench of
+  945c36c; the gate-level runs of this bench were not made.
 - The second full-table lap is now held 3,436 cycles instead of 11,615,
   still over the 192 the check asks. With writes answered after 20 cycles
   in the other steps, the same lap was held 48,492 cycles in a local run;
@@ -281,5 +288,4 @@ The local build of f1ca563 ran the command's four plusargs entries side by
 side, and all four pass: basic 66,838 cycles (27.2 s), workload 35,160
 (14.7 s, ``FIGURE write_gbps 48.34``, ``FIGURE w_use_pct 96.2``), errors
 48,806 (20.1 s) and evict_rate 40,670 (16.7 s, ``FIGURE evict_held_cycles
-0``), 191,474 cycles in all. The command's checks and the long regressions
-were not run on it.
+0``), 191,474 cycles in all. The long regressions were not run on it.

@@ -96,6 +96,8 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 83   terek_cpk  global route  1da9510+  -320.0  -19.4k   -192.6   839       n/a        n/a      r21_top_grid_detours.rst
 84   terek_cpk  global route  1da9510+  -467.9  -18.4k   -185.4   561       n/a        n/a      r21_top_grid_detours.rst
 85   terek_cpk  sign-off      12fa652   -207.8  n/a      +0.5     n/a       0          152,769  r21_top_grid_detours.rst
+86   terek_cpk  bench checks  0b97e3d   n/a     n/a      n/a      n/a       n/a        n/a      r20_bench_time.rst
+87   terek_cpk  bench checks  f1ca563   n/a     n/a      n/a      n/a       n/a        n/a      r20_bench_time.rst
 ===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
