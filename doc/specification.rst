@@ -1086,7 +1086,8 @@ M7         top                     straps 0.544 um on every multiple of 6 um in 
                                    spine and channels; over each bank every 3 um
                                    (VDD on multiples of 6 um, VSS between), joined
                                    to the bank's M6 pins
-M8         top                     straps 2.0 um every 3.0 um, VSS and VDD in turn
+M8         top                     straps 2.0 um every 3.0 um, five of every eight
+                                   on VDD
 M9         top                     six straps 2.0 um, 3.0 um apart, on each bump
                                    column (17 um, under the bump pad)
 =========  ======================  ==================================================
@@ -1097,8 +1098,13 @@ frames (912 VDD and 950 VSS joins from M7 to a bank's M6 pins). The SRAMs' M4
 supply bars are joined from the M5 straps. The M8 and M9 via stacks sit on
 fixed columns, which the spine's track budget counts.
 
-M8 carries the current across to the bump columns, so the two nets share its
-straps equally. Sign-off feeds the top at the M9 straps under each
+M8 carries the current across to the bump columns. Every bank's middle lies
+under a VSS column, so its VDD current crosses about 48 um of M8 from the
+VDD columns on either side and its VSS current almost none. VDD therefore
+takes five of the eight straps in each 24 um period (VDD, VSS, VDD, VDD,
+VSS, VDD, VSS, VDD from the bottom). With four each, sign-off read 1.897%
+drop on VDD and 0.79% on VSS at the top (run 76), and with five on VDD
+1.68% and 1.09% (run 85). Sign-off feeds the top at the M9 straps under each
 bump pad and each bank at its joins to the top's M7, both listed in
 ``signoff/*.sources.toml`` (written by ``make power-sources``). The project's
 own script adds the two levels' drop per rail against 3% at 1.25 times peak
