@@ -10,7 +10,7 @@ CI_SIGNOFF := $(CI_DIR)/signoff
 comma      := ,
 
 # Mutants run with the bench checks now that every bench run passes. Each
-# mutant repeats the runs, so this step takes about half an hour.
+# mutant repeats the runs, so this step takes about 20 minutes on 15 cores.
 CI_MUTANTS ?= 1
 CI_CHECKS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
