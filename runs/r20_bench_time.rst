@@ -218,6 +218,15 @@ map-table latency. The same checks then ran on f1ca563 (run 87, ``-j 12``,
 The mutant check catches 26 of 30 over all modules and 17 of 20 in control
 logic, with line coverage at 95.9% and branch coverage at 93.8%.
 
+5.3 Continuous integration
+--------------------------
+
+``make ci`` ran from a clean clone of c0f3c8c with an empty HOME, which
+holds this bench, and passed all seven steps in 27 minutes (46 at
+5d9455e). Its bench and mutant step took 1,316 s, with the sign-off
+command now on all 15 cores (b9b55ab); the runs took 44 s in its bench
+check.
+
 6. What failed or went unchecked
 ================================
 
