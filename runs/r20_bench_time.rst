@@ -1,6 +1,6 @@
-=====================================================
-Runs 86 and 87: bench run time, map fills and the TAP
-=====================================================
+=========================================================
+Runs 86 to 88: bench run time, map fills and the TAP
+=========================================================
 
 1. Scope
 ========
@@ -245,7 +245,9 @@ check.
   26), and passes on f1ca563 (run 87). The long regressions were not run
   on f1ca563 (section 6.2).
 - The gate-level bench of the top's sign-off (run 85) ran the bench of
-  945c36c; the gate-level runs of this bench were not made.
+  945c36c. The command's gatesim check then ran this bench on the routed
+  netlists of run 80 (run 88, ``--only gatesim -j 12``) and passed, 8 of 8
+  items in 667 s.
 - The second full-table lap is now held 3,436 cycles instead of 11,615,
   still over the 192 the check asks. With writes answered after 20 cycles
   in the other steps, the same lap was held 48,492 cycles in a local run;

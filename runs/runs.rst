@@ -98,6 +98,7 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 85   terek_cpk  sign-off      12fa652   -207.8  n/a      +0.5     n/a       0          152,769  r21_top_grid_detours.rst
 86   terek_cpk  bench checks  0b97e3d   n/a     n/a      n/a      n/a       n/a        n/a      r20_bench_time.rst
 87   terek_cpk  bench checks  f1ca563   n/a     n/a      n/a      n/a       n/a        n/a      r20_bench_time.rst
+88   terek_cpk  gate bench    3ce2435   n/a     n/a      n/a      n/a       n/a        152,769  r20_bench_time.rst
 ===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
