@@ -492,83 +492,40 @@ module terek_cpk
   // Spine: write bus
   // ----------------------------------------------------------------------
 
-  // One stage drives all four banks, each of which takes the shared payload
-  // only with its own valid. The bank's half-period input budget covers the
-  // run up the spine, so there is no branch stage.
-  logic [NUM_BANKS-1:0] wr_valid;
-  logic [DATA_BITS-1:0] wr_data;
-  logic                 wr_first;
-  logic                 wr_last;
-  logic                 wr_drop;
-  logic [PAGE_BITS-1:0] wr_page;
-  logic [LEN_BITS-1:0]  wr_len;
-
-  cpk_spine_stage #(
-    .VALIDS (NUM_BANKS),
-    .WIDTH  (WR_WIDTH)
-  ) u_wr_root (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .valid_in    (dist_valid),
-    .payload_in  (dist_payload),
-    .valid_out   (wr_valid),
-    .payload_out ({wr_data, wr_first, wr_last, wr_drop, wr_page, wr_len})
-  );
+  // Each bank has its own copy of the broadcast stages, placed at its
+  // pins, so the long run up the spine is a whole-cycle path between top
+  // registers and a bank input gets only a short stub. A copy loads only
+  // with its own bank's valid.
+  logic [NUM_BANKS-1:0]                wr_valid;
+  logic [NUM_BANKS-1:0][DATA_BITS-1:0] wr_data;
+  logic [NUM_BANKS-1:0]                wr_first;
+  logic [NUM_BANKS-1:0]                wr_last;
+  logic [NUM_BANKS-1:0]                wr_drop;
+  logic [NUM_BANKS-1:0][PAGE_BITS-1:0] wr_page;
+  logic [NUM_BANKS-1:0][LEN_BITS-1:0]  wr_len;
 
   // ----------------------------------------------------------------------
   // Spine: broadcast to the banks
   // ----------------------------------------------------------------------
 
-  logic [NUM_BANKS-1:0]  spine_breq_valid;
-  logic [BREQ_WIDTH-1:0] spine_breq_payload;
+  localparam int TO_BANK_PULSES = 5 + 2;
 
-  cpk_spine_stage #(
-    .VALIDS (NUM_BANKS),
-    .WIDTH  (BREQ_WIDTH)
-  ) u_breq_stage (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .valid_in    (breq_valid),
-    .payload_in  ({breq_kind, breq_page, breq_entry}),
-    .valid_out   (spine_breq_valid),
-    .payload_out (spine_breq_payload)
-  );
-
-  logic [2*NUM_BANKS-1:0] spine_r_valid;
-  logic [R_WIDTH-1:0]     spine_r_payload;
-
-  cpk_spine_stage #(
-    .VALIDS (2 * NUM_BANKS),
-    .WIDTH  (R_WIDTH)
-  ) u_r_stage (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .valid_in    ({r_ctl_valid, r_valid}),
-    .payload_in  ({r_data, r_resp, r_last, r_null}),
-    .valid_out   (spine_r_valid),
-    .payload_out (spine_r_payload)
-  );
-
-  localparam int TO_BANK_PULSES = 5 * NUM_BANKS + 2;
-
-  logic [NUM_BANKS-1:0] spine_aw_credit;
-  logic [NUM_BANKS-1:0] spine_ar_credit;
-  logic [NUM_BANKS-1:0] spine_cr_credit;
-  logic [NUM_BANKS-1:0] spine_w_gnt;
-  logic [NUM_BANKS-1:0] spine_b_valid;
-  logic [1:0]           spine_b_resp;
-
-  cpk_spine_pulse #(
-    .WIDTH (TO_BANK_PULSES)
-  ) u_to_bank_pulses (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .pulse_in  ({bank_aw_credit, bank_ar_credit, bank_cr_credit, bank_w_gnt, bank_b_valid, b_resp}),
-    .pulse_out ({spine_aw_credit, spine_ar_credit, spine_cr_credit, spine_w_gnt, spine_b_valid, spine_b_resp})
-  );
+  logic [NUM_BANKS-1:0]                 spine_breq_valid;
+  logic [NUM_BANKS-1:0][1:0]            spine_breq_kind;
+  logic [NUM_BANKS-1:0][PAGE_BITS-1:0]  spine_breq_page;
+  map_entry_t [NUM_BANKS-1:0]           spine_breq_entry;
+  logic [2*NUM_BANKS-1:0]               spine_r_valid;
+  logic [NUM_BANKS-1:0][DATA_BITS-1:0]  spine_r_data;
+  logic [NUM_BANKS-1:0][1:0]            spine_r_resp;
+  logic [NUM_BANKS-1:0]                 spine_r_last;
+  logic [NUM_BANKS-1:0]                 spine_r_null;
+  logic [NUM_BANKS-1:0]                 spine_aw_credit;
+  logic [NUM_BANKS-1:0]                 spine_ar_credit;
+  logic [NUM_BANKS-1:0]                 spine_cr_credit;
+  logic [NUM_BANKS-1:0]                 spine_w_gnt;
+  logic [NUM_BANKS-1:0]                 spine_b_valid;
+  logic [NUM_BANKS-1:0][1:0]            spine_b_resp;
+  logic [NUM_BANKS-1:0][15:0]           bank_flush_cycles;
 
   // ----------------------------------------------------------------------
   // Spine: bank branches
@@ -613,17 +570,6 @@ module terek_cpk
   logic [NUM_BANKS-1:0][1:0]            bank_rd_valid;
   logic [NUM_BANKS-1:0][RD_WIDTH-1:0]   bank_rd_payload;
 
-  logic [DATA_BITS-1:0]                 spine_r_data;
-  logic [1:0]                           spine_r_resp;
-  logic                                 spine_r_last;
-  logic                                 spine_r_null;
-  logic [1:0]                           spine_breq_kind;
-  logic [PAGE_BITS-1:0]                 spine_breq_page;
-  map_entry_t                           spine_breq_entry;
-
-  assign {spine_r_data, spine_r_resp, spine_r_last, spine_r_null}   = spine_r_payload;
-  assign {spine_breq_kind, spine_breq_page, spine_breq_entry}       = spine_breq_payload;
-
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_branch
 
     // Bank reset is registered at the bank's edge to keep the
@@ -631,6 +577,68 @@ module terek_cpk
     always_ff @(posedge clk_core) begin
       bank_rst_n[bank] <= core_rst_n;
     end
+
+    // Broadcast stages into the bank
+    cpk_spine_stage #(
+      .VALIDS (1),
+      .WIDTH  (WR_WIDTH)
+    ) u_to_bank_write (
+      .clk         (clk_core),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .valid_in    (dist_valid[bank]),
+      .payload_in  (dist_payload),
+      .valid_out   (wr_valid[bank]),
+      .payload_out ({wr_data[bank], wr_first[bank], wr_last[bank], wr_drop[bank], wr_page[bank],
+                     wr_len[bank]})
+    );
+
+    cpk_spine_stage #(
+      .VALIDS (1),
+      .WIDTH  (BREQ_WIDTH)
+    ) u_to_bank_request (
+      .clk         (clk_core),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .valid_in    (breq_valid[bank]),
+      .payload_in  ({breq_kind, breq_page, breq_entry}),
+      .valid_out   (spine_breq_valid[bank]),
+      .payload_out ({spine_breq_kind[bank], spine_breq_page[bank], spine_breq_entry[bank]})
+    );
+
+    cpk_spine_stage #(
+      .VALIDS (2),
+      .WIDTH  (R_WIDTH)
+    ) u_to_bank_data (
+      .clk         (clk_core),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .valid_in    ({r_ctl_valid[bank], r_valid[bank]}),
+      .payload_in  ({r_data, r_resp, r_last, r_null}),
+      .valid_out   ({spine_r_valid[NUM_BANKS+bank], spine_r_valid[bank]}),
+      .payload_out ({spine_r_data[bank], spine_r_resp[bank], spine_r_last[bank], spine_r_null[bank]})
+    );
+
+    cpk_spine_pulse #(
+      .WIDTH (TO_BANK_PULSES)
+    ) u_to_bank_pulses (
+      .clk       (clk_core),
+      .rst_n     (core_rst_n),
+      .pulse_in  ({bank_aw_credit[bank], bank_ar_credit[bank], bank_cr_credit[bank], bank_w_gnt[bank],
+                   bank_b_valid[bank], b_resp}),
+      .pulse_out ({spine_aw_credit[bank], spine_ar_credit[bank], spine_cr_credit[bank], spine_w_gnt[bank],
+                   spine_b_valid[bank], spine_b_resp[bank]})
+    );
+
+    // The flush limit is static between register writes, so its copy at
+    // the bank needs no reset and no enable.
+    logic [15:0] to_bank_flush;
+
+    always_ff @(posedge clk_core) begin
+      to_bank_flush <= flush_cycles;
+    end
+
+    assign bank_flush_cycles[bank] = to_bank_flush;
 
     // Requests towards the arbiter and the map
     cpk_spine_stage #(
@@ -719,12 +727,12 @@ module terek_cpk
     .clk_core           (clk_core),
     .rst_core_n         (bank_rst_n[0]),
     .wr_valid           (wr_valid[0]),
-    .wr_data            (wr_data),
-    .wr_first           (wr_first),
-    .wr_last            (wr_last),
-    .wr_page            (wr_page),
-    .wr_len             (wr_len),
-    .wr_drop            (wr_drop),
+    .wr_data            (wr_data[0]),
+    .wr_first           (wr_first[0]),
+    .wr_last            (wr_last[0]),
+    .wr_page            (wr_page[0]),
+    .wr_len             (wr_len[0]),
+    .wr_drop            (wr_drop[0]),
     .wr_row_credit      (wr_row_credit[0]),
     .wr_page_credit     (wr_page_credit[0]),
     .mem_aw_valid       (mem_aw_valid[0]),
@@ -737,7 +745,7 @@ module terek_cpk
     .mem_w_strb         (mem_w_strb[0]),
     .mem_w_last         (mem_w_last[0]),
     .mem_b_valid        (spine_b_valid[0]),
-    .mem_b_resp         (spine_b_resp),
+    .mem_b_resp         (spine_b_resp[0]),
     .mem_ar_valid       (mem_ar_valid[0]),
     .mem_ar_addr        (mem_ar_addr[0]),
     .mem_ar_len         (mem_ar_len[0]),
@@ -749,10 +757,10 @@ module terek_cpk
     .mem_cr_credit      (spine_cr_credit[0]),
     .mem_r_valid        (spine_r_valid[0]),
     .mem_r_ctl_valid    (spine_r_valid[NUM_BANKS+0]),
-    .mem_r_data         (spine_r_data),
-    .mem_r_resp         (spine_r_resp),
-    .mem_r_last         (spine_r_last),
-    .mem_r_null         (spine_r_null),
+    .mem_r_data         (spine_r_data[0]),
+    .mem_r_resp         (spine_r_resp[0]),
+    .mem_r_last         (spine_r_last[0]),
+    .mem_r_null         (spine_r_null[0]),
     .rd_valid           (rd_valid[0]),
     .rd_skip            (rd_skip[0]),
     .rd_data            (rd_data[0]),
@@ -760,15 +768,15 @@ module terek_cpk
     .rd_last            (rd_last[0]),
     .rd_user            (rd_user[0]),
     .breq_valid         (spine_breq_valid[0]),
-    .breq_kind          (spine_breq_kind),
-    .breq_page          (spine_breq_page),
-    .breq_entry         (spine_breq_entry),
+    .breq_kind          (spine_breq_kind[0]),
+    .breq_page          (spine_breq_page[0]),
+    .breq_entry         (spine_breq_entry[0]),
     .map_valid          (map_valid[0]),
     .map_kind           (map_kind[0]),
     .map_page           (map_page[0]),
     .map_entry          (map_entry[0]),
     .cfg_bank_id        (2'd0),
-    .cfg_flush_cycles   (flush_cycles),
+    .cfg_flush_cycles   (bank_flush_cycles[0]),
     .cfg_evt_commit     (bank_evt_commit[0]),
     .cfg_evt_abort      (bank_evt_abort[0]),
     .cfg_evt_read_error (bank_evt_read_error[0]),
@@ -786,12 +794,12 @@ module terek_cpk
     .clk_core           (clk_core),
     .rst_core_n         (bank_rst_n[1]),
     .wr_valid           (wr_valid[1]),
-    .wr_data            (wr_data),
-    .wr_first           (wr_first),
-    .wr_last            (wr_last),
-    .wr_page            (wr_page),
-    .wr_len             (wr_len),
-    .wr_drop            (wr_drop),
+    .wr_data            (wr_data[1]),
+    .wr_first           (wr_first[1]),
+    .wr_last            (wr_last[1]),
+    .wr_page            (wr_page[1]),
+    .wr_len             (wr_len[1]),
+    .wr_drop            (wr_drop[1]),
     .wr_row_credit      (wr_row_credit[1]),
     .wr_page_credit     (wr_page_credit[1]),
     .mem_aw_valid       (mem_aw_valid[1]),
@@ -804,7 +812,7 @@ module terek_cpk
     .mem_w_strb         (mem_w_strb[1]),
     .mem_w_last         (mem_w_last[1]),
     .mem_b_valid        (spine_b_valid[1]),
-    .mem_b_resp         (spine_b_resp),
+    .mem_b_resp         (spine_b_resp[1]),
     .mem_ar_valid       (mem_ar_valid[1]),
     .mem_ar_addr        (mem_ar_addr[1]),
     .mem_ar_len         (mem_ar_len[1]),
@@ -816,10 +824,10 @@ module terek_cpk
     .mem_cr_credit      (spine_cr_credit[1]),
     .mem_r_valid        (spine_r_valid[1]),
     .mem_r_ctl_valid    (spine_r_valid[NUM_BANKS+1]),
-    .mem_r_data         (spine_r_data),
-    .mem_r_resp         (spine_r_resp),
-    .mem_r_last         (spine_r_last),
-    .mem_r_null         (spine_r_null),
+    .mem_r_data         (spine_r_data[1]),
+    .mem_r_resp         (spine_r_resp[1]),
+    .mem_r_last         (spine_r_last[1]),
+    .mem_r_null         (spine_r_null[1]),
     .rd_valid           (rd_valid[1]),
     .rd_skip            (rd_skip[1]),
     .rd_data            (rd_data[1]),
@@ -827,15 +835,15 @@ module terek_cpk
     .rd_last            (rd_last[1]),
     .rd_user            (rd_user[1]),
     .breq_valid         (spine_breq_valid[1]),
-    .breq_kind          (spine_breq_kind),
-    .breq_page          (spine_breq_page),
-    .breq_entry         (spine_breq_entry),
+    .breq_kind          (spine_breq_kind[1]),
+    .breq_page          (spine_breq_page[1]),
+    .breq_entry         (spine_breq_entry[1]),
     .map_valid          (map_valid[1]),
     .map_kind           (map_kind[1]),
     .map_page           (map_page[1]),
     .map_entry          (map_entry[1]),
     .cfg_bank_id        (2'd1),
-    .cfg_flush_cycles   (flush_cycles),
+    .cfg_flush_cycles   (bank_flush_cycles[1]),
     .cfg_evt_commit     (bank_evt_commit[1]),
     .cfg_evt_abort      (bank_evt_abort[1]),
     .cfg_evt_read_error (bank_evt_read_error[1]),
@@ -853,12 +861,12 @@ module terek_cpk
     .clk_core           (clk_core),
     .rst_core_n         (bank_rst_n[2]),
     .wr_valid           (wr_valid[2]),
-    .wr_data            (wr_data),
-    .wr_first           (wr_first),
-    .wr_last            (wr_last),
-    .wr_page            (wr_page),
-    .wr_len             (wr_len),
-    .wr_drop            (wr_drop),
+    .wr_data            (wr_data[2]),
+    .wr_first           (wr_first[2]),
+    .wr_last            (wr_last[2]),
+    .wr_page            (wr_page[2]),
+    .wr_len             (wr_len[2]),
+    .wr_drop            (wr_drop[2]),
     .wr_row_credit      (wr_row_credit[2]),
     .wr_page_credit     (wr_page_credit[2]),
     .mem_aw_valid       (mem_aw_valid[2]),
@@ -871,7 +879,7 @@ module terek_cpk
     .mem_w_strb         (mem_w_strb[2]),
     .mem_w_last         (mem_w_last[2]),
     .mem_b_valid        (spine_b_valid[2]),
-    .mem_b_resp         (spine_b_resp),
+    .mem_b_resp         (spine_b_resp[2]),
     .mem_ar_valid       (mem_ar_valid[2]),
     .mem_ar_addr        (mem_ar_addr[2]),
     .mem_ar_len         (mem_ar_len[2]),
@@ -883,10 +891,10 @@ module terek_cpk
     .mem_cr_credit      (spine_cr_credit[2]),
     .mem_r_valid        (spine_r_valid[2]),
     .mem_r_ctl_valid    (spine_r_valid[NUM_BANKS+2]),
-    .mem_r_data         (spine_r_data),
-    .mem_r_resp         (spine_r_resp),
-    .mem_r_last         (spine_r_last),
-    .mem_r_null         (spine_r_null),
+    .mem_r_data         (spine_r_data[2]),
+    .mem_r_resp         (spine_r_resp[2]),
+    .mem_r_last         (spine_r_last[2]),
+    .mem_r_null         (spine_r_null[2]),
     .rd_valid           (rd_valid[2]),
     .rd_skip            (rd_skip[2]),
     .rd_data            (rd_data[2]),
@@ -894,15 +902,15 @@ module terek_cpk
     .rd_last            (rd_last[2]),
     .rd_user            (rd_user[2]),
     .breq_valid         (spine_breq_valid[2]),
-    .breq_kind          (spine_breq_kind),
-    .breq_page          (spine_breq_page),
-    .breq_entry         (spine_breq_entry),
+    .breq_kind          (spine_breq_kind[2]),
+    .breq_page          (spine_breq_page[2]),
+    .breq_entry         (spine_breq_entry[2]),
     .map_valid          (map_valid[2]),
     .map_kind           (map_kind[2]),
     .map_page           (map_page[2]),
     .map_entry          (map_entry[2]),
     .cfg_bank_id        (2'd2),
-    .cfg_flush_cycles   (flush_cycles),
+    .cfg_flush_cycles   (bank_flush_cycles[2]),
     .cfg_evt_commit     (bank_evt_commit[2]),
     .cfg_evt_abort      (bank_evt_abort[2]),
     .cfg_evt_read_error (bank_evt_read_error[2]),
@@ -920,12 +928,12 @@ module terek_cpk
     .clk_core           (clk_core),
     .rst_core_n         (bank_rst_n[3]),
     .wr_valid           (wr_valid[3]),
-    .wr_data            (wr_data),
-    .wr_first           (wr_first),
-    .wr_last            (wr_last),
-    .wr_page            (wr_page),
-    .wr_len             (wr_len),
-    .wr_drop            (wr_drop),
+    .wr_data            (wr_data[3]),
+    .wr_first           (wr_first[3]),
+    .wr_last            (wr_last[3]),
+    .wr_page            (wr_page[3]),
+    .wr_len             (wr_len[3]),
+    .wr_drop            (wr_drop[3]),
     .wr_row_credit      (wr_row_credit[3]),
     .wr_page_credit     (wr_page_credit[3]),
     .mem_aw_valid       (mem_aw_valid[3]),
@@ -938,7 +946,7 @@ module terek_cpk
     .mem_w_strb         (mem_w_strb[3]),
     .mem_w_last         (mem_w_last[3]),
     .mem_b_valid        (spine_b_valid[3]),
-    .mem_b_resp         (spine_b_resp),
+    .mem_b_resp         (spine_b_resp[3]),
     .mem_ar_valid       (mem_ar_valid[3]),
     .mem_ar_addr        (mem_ar_addr[3]),
     .mem_ar_len         (mem_ar_len[3]),
@@ -950,10 +958,10 @@ module terek_cpk
     .mem_cr_credit      (spine_cr_credit[3]),
     .mem_r_valid        (spine_r_valid[3]),
     .mem_r_ctl_valid    (spine_r_valid[NUM_BANKS+3]),
-    .mem_r_data         (spine_r_data),
-    .mem_r_resp         (spine_r_resp),
-    .mem_r_last         (spine_r_last),
-    .mem_r_null         (spine_r_null),
+    .mem_r_data         (spine_r_data[3]),
+    .mem_r_resp         (spine_r_resp[3]),
+    .mem_r_last         (spine_r_last[3]),
+    .mem_r_null         (spine_r_null[3]),
     .rd_valid           (rd_valid[3]),
     .rd_skip            (rd_skip[3]),
     .rd_data            (rd_data[3]),
@@ -961,15 +969,15 @@ module terek_cpk
     .rd_last            (rd_last[3]),
     .rd_user            (rd_user[3]),
     .breq_valid         (spine_breq_valid[3]),
-    .breq_kind          (spine_breq_kind),
-    .breq_page          (spine_breq_page),
-    .breq_entry         (spine_breq_entry),
+    .breq_kind          (spine_breq_kind[3]),
+    .breq_page          (spine_breq_page[3]),
+    .breq_entry         (spine_breq_entry[3]),
     .map_valid          (map_valid[3]),
     .map_kind           (map_kind[3]),
     .map_page           (map_page[3]),
     .map_entry          (map_entry[3]),
     .cfg_bank_id        (2'd3),
-    .cfg_flush_cycles   (flush_cycles),
+    .cfg_flush_cycles   (bank_flush_cycles[3]),
     .cfg_evt_commit     (bank_evt_commit[3]),
     .cfg_evt_abort      (bank_evt_abort[3]),
     .cfg_evt_read_error (bank_evt_read_error[3]),
