@@ -114,19 +114,20 @@ def pin_place(bank, name):
 
 members = collections.defaultdict(list)
 for name, place in places.items():
-    match = re.match(r'(u_wr_root|u_breq_stage|u_r_stage|u_to_bank_pulses|g_pair\[\d\]\.u_w_merge|'
+    match = re.match(r'(g_pair\[\d\]\.u_w_merge|'
                      r'g_pair\[\d\]\.u_rd_merge|u_w_merge_root|u_rd_merge_root|'
-                     r'g_branch\[\d\]\.u_(?:aw|ar|cr|map)_stage|g_branch\[\d\]\.u_from_bank_pulses)'
+                     r'g_branch\[\d\]\.u_(?:aw|ar|cr|map)_stage|g_branch\[\d\]\.u_from_bank_pulses|'
+                     r'g_branch\[\d\]\.u_to_bank_(?:write|request|data|pulses))'
                      r'\.(?:payload_out|valid_out|pulse_out)', name)
     if match:
         members[match.group(1)].append(place)
 centre = {group: (statistics.median(x for x, y in value), statistics.median(y for x, y in value))
           for group, value in members.items()}
 
-buses = [('write broadcast', 'u_wr_root', 'wr_data'),
-         ('bank requests', 'u_breq_stage', 'breq_entry'),
-         ('R broadcast', 'u_r_stage', 'mem_r_data'),
-         ('pulses to bank', 'u_to_bank_pulses', 'mem_w_gnt'),
+buses = [('write broadcast', 'g_branch[{bank}].u_to_bank_write', 'wr_data'),
+         ('bank requests', 'g_branch[{bank}].u_to_bank_request', 'breq_entry'),
+         ('R broadcast', 'g_branch[{bank}].u_to_bank_data', 'mem_r_data'),
+         ('pulses to bank', 'g_branch[{bank}].u_to_bank_pulses', 'mem_w_gnt'),
          ('memory-write merge', 'g_pair[{pair}].u_w_merge', 'mem_w_data'),
          ('read-out merge', 'g_pair[{pair}].u_rd_merge', 'rd_data'),
          ('write requests', 'g_branch[{bank}].u_aw_stage', 'mem_aw_addr'),

@@ -84,35 +84,55 @@ set macro_halo     0.540
 # Spine stages
 # ----------------------------------------------------------------------
 
-# The three broadcast stages each drive all four banks, whose pins for a
-# bus lie one row pitch apart on alternate sides of the spine. Each stage
-# is held where its farthest two banks are equally far, about 260 um,
-# against 330 to 415 um where the placer put them. The write root and
-# the read data stage stand in the middle of the spine, so that the
-# buses run down its middle and turn to the banks only at their pins:
-# held against the spine's east edge, the write root's wires to bank 3
-# ran along bank 2's pins and overflowed them. The request stage stands
-# nearer the west side, towards the map cache that feeds it.
-set spine_middle [expr {($spine_west + $spine_east) / 2}]
-set spine_stages [list \
-  breq_stage {u_breq_stage.*} \
-    [list [expr {$spine_middle - 23}] [expr {1.5 * $row_pitch + 2}] [expr {$spine_middle + 1}] [expr {1.5 * $row_pitch + 26}]] \
-  wr_root    {u_wr_root.*} \
-    [list [expr {$spine_middle - 20}] [expr {1.75 * $row_pitch - 15}] [expr {$spine_middle + 20}] [expr {1.75 * $row_pitch + 15}]] \
-  r_stage    {u_r_stage.*} \
-    [list [expr {$spine_middle - 20}] [expr {$row_pitch - 15}] [expr {$spine_middle + 20}] [expr {$row_pitch + 15}]] \
-  to_bank_pulses {u_to_bank_pulses.*} \
-    [list [expr {$spine_middle - 10}] [expr {1.5 * $row_pitch - 16}] [expr {$spine_middle + 10}] [expr {1.5 * $row_pitch - 4}]]]
-
-# Each bank's pulse register stands beside the bank's pulse pins (128 to
-# 146 um up the port edge), so that only its run to the hub, a whole
-# cycle, is long.
+# Each bank has its own copy of the broadcast stages. The copies of
+# the banks at the spine's ends (0 and 3) stand at the bank's pins for
+# their bus, a few um into the spine, so that only the whole-cycle run
+# from the hub or the distributor to the copy is long: the read data
+# copy beside the R pins at the bank's foot, and the write, request,
+# pulse and flush copies, with the branch's return pulses, beside the
+# pins from the request group to the write data. Both stay a few um
+# clear of the junction with the middle row, where the read-out merge
+# of banks 2 and 3 and the other bank's pin wires already meet. The
+# copies of the middle row's banks stand in the middle of the spine,
+# level with their pins, as the shared stages did. Each region's
+# pattern takes the names of its copies (u_to_bank_*, to_bank_flush).
+set spine_middle  [expr {($spine_west + $spine_east) / 2}]
+set branch_offset 4.0
+set branch_depth  30.0
+set junction_gap  10.0
+set spine_stages {}
 foreach {bank place} $bank_places {
   lassign $place bank_x bank_y orient
   set edge_x [expr {$orient eq "R0" ? $bank_x + $bank_width : $bank_x}]
-  set x0 [expr {$orient eq "R0" ? $edge_x + 3 : $edge_x - 23}]
-  lappend spine_stages from_bank_pulses_$bank "g_branch*${bank}*.u_from_bank_pulses.*" \
-    [list $x0 [expr {$bank_y + 126}] [expr {$x0 + 20}] [expr {$bank_y + 148}]]
+  if {$bank == 0 || $bank == 3} {
+    if {$orient eq "R0"} {
+      set x0 [expr {$edge_x + $branch_offset}]
+    } else {
+      set x0 [expr {$edge_x - $branch_offset - $branch_depth}]
+    }
+    set x1 [expr {$x0 + $branch_depth}]
+    set read_low  [expr {$bank == 0 ? $bank_y + $junction_gap : $bank_y}]
+    set write_top [expr {$bank == 3 ? $bank_y + $bank_height - $junction_gap : $bank_y + $bank_height}]
+    lappend spine_stages read_branch_$bank "g_branch*${bank}*.u_to_bank_data.*" \
+      [list $x0 $read_low $x1 [expr {$bank_y + 44}]]
+    lappend spine_stages write_branch_$bank "g_branch*${bank}*.*_bank_\[fprw\]*" \
+      [list $x0 [expr {$bank_y + 100}] $x1 $write_top]
+  } else {
+    if {$orient eq "R0"} {
+      set x0 [expr {$spine_middle - 22}]
+      set pulse_x0 [expr {$edge_x + 3}]
+    } else {
+      set x0 [expr {$spine_middle + 2}]
+      set pulse_x0 [expr {$edge_x - 23}]
+    }
+    set x1 [expr {$x0 + 20}]
+    lappend spine_stages read_branch_$bank "g_branch*${bank}*.u_to_bank_data.*" \
+      [list $x0 [expr {$row_pitch - 15}] $x1 [expr {$row_pitch + 15}]]
+    lappend spine_stages write_branch_$bank "g_branch*${bank}*.*to_bank_\[fprw\]*" \
+      [list $x0 [expr {1.75 * $row_pitch - 15}] $x1 [expr {1.75 * $row_pitch + 15}]]
+    lappend spine_stages return_pulses_$bank "g_branch*${bank}*.u_from_bank_pulses.*" \
+      [list $pulse_x0 [expr {$bank_y + 126}] [expr {$pulse_x0 + 20}] [expr {$bank_y + 148}]]
+  }
 }
 
 # ----------------------------------------------------------------------
