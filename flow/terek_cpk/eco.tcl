@@ -134,7 +134,9 @@ proc failing {slacks} {
 # On the layout of run 67 sign-off read the hold of the stream, request
 # and DRAM inputs 23 ps (SS) and 18 ps (FF) below this stage's figure
 # (-13.5 and -8.3 ps where the stage had repaired to +9.5 ps), and
-# sign-off's hold misses were all on these inputs. Their hold is therefore repaired
+# sign-off's hold misses were all on these inputs. On run 80, flat timing
+# missed hold by 5.4 ps on scan_in[8], which had no margin here, so the
+# scan inputs join their chains' clocks. Their hold is therefore repaired
 # against minimum input delays earlier than the constraints give by
 # input_hold_margin, on top of the common hold margin; the stage's
 # reports and views use the constraints as written. The reference
@@ -142,9 +144,12 @@ proc failing {slacks} {
 set input_hold_margin 30
 set input_hold_groups {
   clk_core {s_axis_cmp_tdata* s_axis_cmp_tkeep* s_axis_cmp_tlast s_axis_cmp_tuser*
-            s_axis_cmp_tvalid m_axis_rd_tready req_valid req_data*}
+            s_axis_cmp_tvalid m_axis_rd_tready req_valid req_data*
+            scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+            scan_in[7] scan_in[8]}
   clk_mem  {m_axi_awready m_axi_wready m_axi_bid* m_axi_bresp* m_axi_bvalid
-            m_axi_arready m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid}
+            m_axi_arready m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid
+            scan_in[9]}
 }
 
 proc set_input_hold {min_delay} {
