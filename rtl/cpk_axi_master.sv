@@ -213,6 +213,11 @@ module cpk_axi_master
   logic [W_POINTER-1:0] aw_beats;
   logic                 aw_load;
   logic                 aw_valid;
+  logic                 aw_output_load;
+  logic                 aw_spare_valid;
+  logic [3:0]           aw_spare_id;
+  logic [1:0]           aw_spare_len;
+  logic [ADDR_BITS-1:0] aw_spare_addr;
   logic                 w_valid;
   logic [7:0]           write_outstanding;
   logic [7:0]           read_outstanding;
@@ -226,11 +231,16 @@ module cpk_axi_master
   // An AW leaves only when every beat of its burst is in the W FIFO. The
   // offset is the count of unreleased beats less the write pointer already
   // seen, so the current count takes one adder after the synchronizer.
+  // The AW leaves through a two-entry slice, so the pop waits for a free
+  // spare entry and never for m_axi_awready.
   assign unreleased_now = unreleased_offset + w_write_pointer;
-  assign aw_load = run && ((aw_count | aw_arrived) != '0) && (unreleased_now >= aw_beats) &&
-                   (!aw_valid || m_axi_awready) &&
+  assign aw_load = run && ((aw_count | aw_arrived) != '0) &&
+                   (unreleased_now >= aw_beats) && !aw_spare_valid &&
                    (write_outstanding != 8'(ISSUE_LIMIT));
   assign aw_pop  = aw_load;
+
+  // AW output slice
+  assign aw_output_load = !aw_valid || m_axi_awready;
   assign w_pop   = streaming && (released != '0) && (!w_valid || m_axi_wready);
 
   always_ff @(posedge clk_mem) begin
@@ -245,13 +255,17 @@ module cpk_axi_master
 
   always_ff @(posedge clk_mem) begin
     if (!rst_mem_sync_n) begin
-      aw_valid <= 1'b0;
-      w_valid  <= 1'b0;
+      aw_valid       <= 1'b0;
+      aw_spare_valid <= 1'b0;
+      w_valid        <= 1'b0;
     end else begin
-      if (aw_load) begin
-        aw_valid <= 1'b1;
-      end else if (m_axi_awready) begin
-        aw_valid <= 1'b0;
+      if (aw_output_load) begin
+        aw_valid <= aw_spare_valid || aw_load;
+      end
+      if (aw_spare_valid) begin
+        aw_spare_valid <= !aw_output_load;
+      end else begin
+        aw_spare_valid <= aw_load && !aw_output_load;
       end
       if (w_pop) begin
         w_valid <= 1'b1;
@@ -275,7 +289,11 @@ module cpk_axi_master
       m_axi_awaddr <= '0;
       m_axi_wlast  <= 1'b0;
     end else begin
-      if (aw_load) begin
+      if (aw_output_load && aw_spare_valid) begin
+        m_axi_awid   <= aw_spare_id;
+        m_axi_awlen  <= {6'd0, aw_spare_len};
+        m_axi_awaddr <= aw_spare_addr;
+      end else if (aw_output_load && aw_load) begin
         m_axi_awid   <= aw_head[A_WIDTH-1 -: 4];
         m_axi_awlen  <= {6'd0, aw_head[ADDR_BITS +: 2]};
         m_axi_awaddr <= aw_head[ADDR_BITS-1:0];
@@ -283,6 +301,14 @@ module cpk_axi_master
       if (w_pop) begin
         m_axi_wlast <= w_head[W_WIDTH-1];
       end
+    end
+  end
+
+  always_ff @(posedge clk_mem) begin
+    if (aw_load && !aw_output_load) begin
+      aw_spare_id   <= aw_head[A_WIDTH-1 -: 4];
+      aw_spare_len  <= aw_head[ADDR_BITS +: 2];
+      aw_spare_addr <= aw_head[ADDR_BITS-1:0];
     end
   end
 
@@ -381,6 +407,6 @@ module cpk_axi_master
   end
 
   assign drained = (write_outstanding == '0) && (read_outstanding == '0) && (released == '0) &&
-                   !aw_valid && !w_valid && !ar_valid;
+                   !aw_valid && !aw_spare_valid && !w_valid && !ar_valid;
 
 endmodule

@@ -900,6 +900,11 @@ module cpk_mem_arbiter_tb #(
   longint     window_beats  = 0;
   bit         measuring = 1'b0;
   bit         aw_fired  = 1'b0;
+  bit         aw_ready_pattern = 1'b0;
+  int         aw_low_run       = 0;
+  int         aw_high_run      = 0;
+  int         aw_burst_checks  = 0;
+  bit         aw_stall_loaded  = 1'b0;
 
   always @(posedge clk_mem) begin
     axi_burst_t burst;
@@ -975,6 +980,27 @@ module cpk_mem_arbiter_tb #(
           fail("bad AWID");
         end
         aw_queue.push_back(burst);
+      end
+
+      // AWs queued behind a long awready stall with traffic all through
+      // it leave one per cycle
+      if (aw_ready_pattern && m_axi_awready && aw_stall_loaded && (aw_low_run >= 40) &&
+          (aw_high_run < 3)) begin
+        aw_burst_checks++;
+        if (!m_axi_awvalid) begin
+          fail("AW not offered back to back after an awready stall");
+        end
+      end
+      if (m_axi_awready) begin
+        aw_high_run++;
+      end else begin
+        if (aw_high_run != 0) begin
+          aw_low_run      = 0;
+          aw_stall_loaded = 1'b1;
+        end
+        aw_stall_loaded = aw_stall_loaded && generate_traffic;
+        aw_high_run     = 0;
+        aw_low_run++;
       end
 
       // Write data
@@ -1089,7 +1115,11 @@ module cpk_mem_arbiter_tb #(
         end
       end
 
-      m_axi_awready <= $urandom_range(0, 99) < aw_ready_rate;
+      if (aw_ready_pattern) begin
+        m_axi_awready <= (mem_cycle % 48) >= 40;
+      end else begin
+        m_axi_awready <= $urandom_range(0, 99) < aw_ready_rate;
+      end
       m_axi_arready <= $urandom_range(0, 99) < ar_ready_rate;
       m_axi_wready  <= (aw_queue.size() != 0 || (m_axi_awvalid && m_axi_awready)) &&
                        ($urandom_range(0, 99) < w_ready_rate);
@@ -1288,6 +1318,11 @@ module cpk_mem_arbiter_tb #(
       w_ready_rate  = 30;
       aw_ready_rate = 50;
     end
+    if (test_name == "aw_bursts") begin
+      write_rate       = 100;
+      map_rate         = 60;
+      aw_ready_pattern = 1'b1;
+    end
     if (test_name == "throughput") begin
       error_rate    = 0;
       full_bursts   = 1'b1;
@@ -1344,6 +1379,12 @@ module cpk_mem_arbiter_tb #(
         if (window_bursts[bank] * 10 < window_bursts[0] * 9 || window_bursts[bank] * 9 > window_bursts[0] * 10) begin
           fail($sformatf("bank %0d got an uneven share of the W channel", bank));
         end
+      end
+    end
+    if (aw_ready_pattern) begin
+      $display("back-to-back AW checks %0d", aw_burst_checks);
+      if (aw_burst_checks < 100) begin
+        fail("too few awready stalls to check AW issue");
       end
     end
     $display("bank bursts %0d, page beats %0d", bank_bursts_done, page_beats_done);
