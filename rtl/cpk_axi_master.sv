@@ -30,6 +30,7 @@ module cpk_axi_master
   input  logic [W_POINTER-1:0] w_write_pointer,
   output logic                 w_pop,
   input  logic [A_WIDTH-1:0]   aw_head,
+  input  logic [1:0]           aw_head_len,
   input  logic [Q_POINTER-1:0] aw_count,
   input  logic [Q_POINTER-1:0] aw_arrived,
   output logic                 aw_pop,
@@ -226,16 +227,18 @@ module cpk_axi_master
 
   assign run       = (state == MEM_RUN) && rst_mem_sync_n;
   assign streaming = ((state == MEM_RUN) || (state == MEM_DRAIN)) && rst_mem_sync_n;
-  assign aw_beats  = W_POINTER'(aw_head[ADDR_BITS +: 2]) + W_POINTER'(1);
+  assign aw_beats  = W_POINTER'(aw_head_len) + W_POINTER'(1);
 
   // An AW leaves only when every beat of its burst is in the W FIFO. The
   // offset is the count of unreleased beats less the write pointer already
   // seen, so the current count takes one adder after the synchronizer.
-  // The AW leaves through a two-entry slice, so the pop waits for a free
-  // spare entry and never for m_axi_awready.
+  // The burst length comes from the FIFO's head tag register, which keeps
+  // the clk_core storage off this path. The AW then goes through a
+  // two-entry slice, so the pop waits for a free spare entry and never
+  // for m_axi_awready.
   assign unreleased_now = unreleased_offset + w_write_pointer;
   assign aw_load = run && ((aw_count | aw_arrived) != '0) &&
-                   (unreleased_now >= aw_beats) && !aw_spare_valid &&
+                   (unreleased_now > W_POINTER'(aw_head_len)) && !aw_spare_valid &&
                    (write_outstanding != 8'(ISSUE_LIMIT));
   assign aw_pop  = aw_load;
 
@@ -294,8 +297,8 @@ module cpk_axi_master
         m_axi_awlen  <= {6'd0, aw_spare_len};
         m_axi_awaddr <= aw_spare_addr;
       end else if (aw_output_load && aw_load) begin
-        m_axi_awid   <= aw_head[A_WIDTH-1 -: 4];
-        m_axi_awlen  <= {6'd0, aw_head[ADDR_BITS +: 2]};
+        m_axi_awid   <= aw_head[ADDR_BITS +: 4];
+        m_axi_awlen  <= {6'd0, aw_head[A_WIDTH-1 -: 2]};
         m_axi_awaddr <= aw_head[ADDR_BITS-1:0];
       end
       if (w_pop) begin
@@ -306,8 +309,8 @@ module cpk_axi_master
 
   always_ff @(posedge clk_mem) begin
     if (aw_load && !aw_output_load) begin
-      aw_spare_id   <= aw_head[A_WIDTH-1 -: 4];
-      aw_spare_len  <= aw_head[ADDR_BITS +: 2];
+      aw_spare_id   <= aw_head[ADDR_BITS +: 4];
+      aw_spare_len  <= aw_head[A_WIDTH-1 -: 2];
       aw_spare_addr <= aw_head[ADDR_BITS-1:0];
     end
   end

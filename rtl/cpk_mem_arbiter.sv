@@ -295,6 +295,7 @@ module cpk_mem_arbiter
   logic [A_WIDTH-1:0]   aw_push_data;
   logic [Q_POINTER-1:0] aw_released;
   logic [A_WIDTH-1:0]   aw_head;
+  logic [1:0]           aw_head_len;
   logic [Q_POINTER-1:0] aw_count;
   logic [Q_POINTER-1:0] aw_arrived;
   logic                 aw_pop;
@@ -345,10 +346,14 @@ module cpk_mem_arbiter
     .rd_write_pointer (w_write_pointer)
   );
 
+  // The AW word carries its burst length on top, where the FIFO's head
+  // tag register samples it for the release check on clk_mem.
   cpk_async_fifo #(
-    .WIDTH      (A_WIDTH),
-    .DEPTH      (Q_DEPTH),
-    .CLOCK_GATE (1'b1)
+    .WIDTH        (A_WIDTH),
+    .DEPTH        (Q_DEPTH),
+    .CLOCK_GATE   (1'b1),
+    .TAG_BITS     (2),
+    .TAG_REGISTER (1'b1)
   ) u_aw_fifo (
     .scan_en          (scan_en),
     .wr_clk           (clk_core),
@@ -363,7 +368,7 @@ module cpk_mem_arbiter
     .rd_clear         (mem_clear),
     .rd_pop           (aw_pop),
     .rd_data          (aw_head),
-    .rd_head_tag      (),
+    .rd_head_tag      (aw_head_len),
     .rd_count         (aw_count),
     .rd_arrived       (aw_arrived),
     .rd_write_pointer ()
@@ -463,6 +468,7 @@ module cpk_mem_arbiter
     .w_write_pointer (w_write_pointer),
     .w_pop           (w_pop),
     .aw_head         (aw_head),
+    .aw_head_len     (aw_head_len),
     .aw_count        (aw_count),
     .aw_arrived      (aw_arrived),
     .aw_pop          (aw_pop),
@@ -804,7 +810,7 @@ module cpk_mem_arbiter
   assign w_push       = beat && !record_discard;
   assign w_push_data  = record_is_map ? {beat_last, mw_w_strb, mw_w_data} : {beat_last, w_strb, w_data};
   assign aw_push      = beat_last && !record_discard;
-  assign aw_push_data = {1'b0, record_source, record_len, record_addr};
+  assign aw_push_data = {record_len, 1'b0, record_source, record_addr};
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_aw_pop
     assign aw_queue_pop[bank] = beat_last && (record_source == 3'(bank));
