@@ -148,15 +148,19 @@ module cpk_async_fifo #(
   // Read side
   // ----------------------------------------------------------------------
 
+  logic [DEPTH-1:0] read_select;
+
   assign read_next = read_binary + POINTER_BITS'(1);
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
       read_binary <= '0;
       read_gray   <= '0;
+      read_select <= DEPTH'(1);
     end else if (rd_pop) begin
       read_binary <= read_next;
       read_gray   <= to_gray(read_next);
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 
@@ -183,7 +187,15 @@ module cpk_async_fifo #(
     end
   end
 
-  assign rd_data = words[read_binary[INDEX_BITS-1:0]];
+  // Head read through an AND-OR multiplexer on the one-hot read select,
+  // so no pointer decode stands between the read pointer and the wide
+  // word that travels to the AXI registers.
+  always_comb begin
+    rd_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      rd_data = rd_data | (words[entry] & {WIDTH{read_select[entry]}});
+    end
+  end
 
   // Head tag, the top TAG_BITS of the head word
   if (TAG_REGISTER) begin : g_tag_register
