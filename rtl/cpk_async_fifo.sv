@@ -68,15 +68,21 @@ module cpk_async_fifo #(
   logic [POINTER_BITS-1:0] write_binary_synced;
   logic [POINTER_BITS-1:0] write_binary_seen;
 
+  logic [DEPTH-1:0] write_select;
+
   assign write_next = write_binary + POINTER_BITS'(1);
 
+  // The one-hot write select keeps the pointer decode off the entry
+  // clock-gate enables, which see an early gated-clock edge.
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
       write_binary <= '0;
       write_gray   <= '0;
+      write_select <= DEPTH'(1);
     end else if (wr_push) begin
       write_binary <= write_next;
       write_gray   <= to_gray(write_next);
+      write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
     end
   end
 
@@ -119,7 +125,7 @@ module cpk_async_fifo #(
     logic             load;
     logic [WIDTH-1:0] word;
 
-    assign load         = wr_push && (write_binary[INDEX_BITS-1:0] == INDEX_BITS'(entry));
+    assign load         = wr_push && write_select[entry];
     assign words[entry] = word;
 
     if (CLOCK_GATE) begin : g_gated
