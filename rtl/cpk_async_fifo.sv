@@ -68,15 +68,21 @@ module cpk_async_fifo #(
   logic [POINTER_BITS-1:0] write_binary_synced;
   logic [POINTER_BITS-1:0] write_binary_seen;
 
+  logic [DEPTH-1:0] write_select;
+
   assign write_next = write_binary + POINTER_BITS'(1);
 
+  // The one-hot write select keeps the pointer decode off the entry
+  // clock-gate enables, which see an early gated-clock edge.
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
       write_binary <= '0;
       write_gray   <= '0;
+      write_select <= DEPTH'(1);
     end else if (wr_push) begin
       write_binary <= write_next;
       write_gray   <= to_gray(write_next);
+      write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
     end
   end
 
@@ -119,7 +125,7 @@ module cpk_async_fifo #(
     logic             load;
     logic [WIDTH-1:0] word;
 
-    assign load         = wr_push && (write_binary[INDEX_BITS-1:0] == INDEX_BITS'(entry));
+    assign load         = wr_push && write_select[entry];
     assign words[entry] = word;
 
     if (CLOCK_GATE) begin : g_gated
@@ -148,15 +154,19 @@ module cpk_async_fifo #(
   // Read side
   // ----------------------------------------------------------------------
 
+  logic [DEPTH-1:0] read_select;
+
   assign read_next = read_binary + POINTER_BITS'(1);
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
       read_binary <= '0;
       read_gray   <= '0;
+      read_select <= DEPTH'(1);
     end else if (rd_pop) begin
       read_binary <= read_next;
       read_gray   <= to_gray(read_next);
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 
@@ -183,7 +193,15 @@ module cpk_async_fifo #(
     end
   end
 
-  assign rd_data = words[read_binary[INDEX_BITS-1:0]];
+  // Head read through an AND-OR multiplexer on the one-hot read select,
+  // so no pointer decode stands between the read pointer and the wide
+  // word that travels to the AXI registers.
+  always_comb begin
+    rd_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      rd_data = rd_data | (words[entry] & {WIDTH{read_select[entry]}});
+    end
+  end
 
   // Head tag, the top TAG_BITS of the head word
   if (TAG_REGISTER) begin : g_tag_register
