@@ -318,7 +318,6 @@ module cpk_mem_arbiter
   logic [Q_POINTER-1:0] r_space;
   logic [Q_POINTER-1:0] r_released;
   logic [R_WIDTH-1:0]   r_head;
-  logic [5:0]           r_head_tag;
   logic [Q_POINTER-1:0] r_count;
   logic                 r_pop;
 
@@ -424,11 +423,13 @@ module cpk_mem_arbiter
     .rd_write_pointer ()
   );
 
+  // The whole head word is taken from the tag register, so the read data
+  // leaves a flop on its way to the far banks' copies and the map cache.
   cpk_async_fifo #(
     .WIDTH        (R_WIDTH),
     .DEPTH        (Q_DEPTH),
     .CLOCK_GATE   (1'b1),
-    .TAG_BITS     (6),
+    .TAG_BITS     (R_WIDTH),
     .TAG_REGISTER (1'b1)
   ) u_r_fifo (
     .scan_en          (scan_en),
@@ -443,8 +444,8 @@ module cpk_mem_arbiter
     .rd_clk           (clk_core),
     .rd_clear         (core_clear),
     .rd_pop           (r_pop),
-    .rd_data          (r_head),
-    .rd_head_tag      (r_head_tag),
+    .rd_data          (),
+    .rd_head_tag      (r_head),
     .rd_count         (r_count),
     .rd_arrived       (),
     .rd_write_pointer ()
@@ -1056,8 +1057,8 @@ module cpk_mem_arbiter
   );
 
   assign r_head_valid = link_run && (r_count != '0);
-  assign r_head_id    = r_head_tag[5:2];
-  assign r_head_resp  = r_head_tag[1:0];
+  assign r_head_id    = r_head[R_WIDTH-1 -: 4];
+  assign r_head_resp  = r_head[R_WIDTH-5 -: 2];
   assign route_bank   = route_head[4:3];
   assign route_len    = route_head[2:1];
   assign route_null   = route_head[0];

@@ -82,7 +82,7 @@ module terek_cpk
   localparam int WR_WIDTH   = DATA_BITS + 3 + PAGE_BITS + LEN_BITS;
   localparam int W_WIDTH    = DATA_BITS + STRB_BITS + 1;
   localparam int RD_WIDTH   = DATA_BITS + STRB_BITS + 1 + USER_BITS;
-  localparam int R_WIDTH    = DATA_BITS + 2 + 1 + 1;
+  localparam int R_WIDTH    = DATA_BITS + 2;
   localparam int BREQ_WIDTH = 2 + PAGE_BITS + ENTRY_BITS;
   localparam int AW_WIDTH   = ADDR_BITS + 2;
   localparam int AR_WIDTH   = 1 + 22 + 2 + 1 + 1;
@@ -349,8 +349,6 @@ module terek_cpk
   logic [NUM_BANKS-1:0]                r_ctl_valid;
   logic [DATA_BITS-1:0]                r_data;
   logic [1:0]                          r_resp;
-  logic                                r_last;
-  logic                                r_null;
   logic                                credit_skip;
   logic                                credit_pop;
 
@@ -386,8 +384,8 @@ module terek_cpk
     .r_ctl_valid     (r_ctl_valid),
     .r_data          (r_data),
     .r_resp          (r_resp),
-    .r_last          (r_last),
-    .r_null          (r_null),
+    .r_last          (),
+    .r_null          (),
     .ro_valid        (ro_valid),
     .ro_bank         (ro_bank),
     .ro_ready        (ro_ready),
@@ -492,10 +490,10 @@ module terek_cpk
   // Spine: write bus
   // ----------------------------------------------------------------------
 
-  // Each bank has its own copy of the broadcast stages, placed at its
-  // pins, so the long run up the spine is a whole-cycle path between top
-  // registers and a bank input gets only a short stub. A copy loads only
-  // with its own bank's valid.
+  // The far banks 0 and 3 each have their own copy of the broadcast
+  // stages, placed at their pins, so the long run up the spine is a
+  // whole-cycle path between top registers and a bank input gets only a
+  // short stub.
   logic [NUM_BANKS-1:0]                wr_valid;
   logic [NUM_BANKS-1:0][DATA_BITS-1:0] wr_data;
   logic [NUM_BANKS-1:0]                wr_first;
@@ -517,8 +515,6 @@ module terek_cpk
   logic [2*NUM_BANKS-1:0]               spine_r_valid;
   logic [NUM_BANKS-1:0][DATA_BITS-1:0]  spine_r_data;
   logic [NUM_BANKS-1:0][1:0]            spine_r_resp;
-  logic [NUM_BANKS-1:0]                 spine_r_last;
-  logic [NUM_BANKS-1:0]                 spine_r_null;
   logic [NUM_BANKS-1:0]                 spine_aw_credit;
   logic [NUM_BANKS-1:0]                 spine_ar_credit;
   logic [NUM_BANKS-1:0]                 spine_cr_credit;
@@ -578,46 +574,52 @@ module terek_cpk
       bank_rst_n[bank] <= core_rst_n;
     end
 
-    // Broadcast stages into the bank
-    cpk_spine_stage #(
-      .VALIDS (1),
-      .WIDTH  (WR_WIDTH)
-    ) u_to_bank_write (
-      .clk         (clk_core),
-      .rst_n       (core_rst_n),
-      .scan_en     (scan_en),
-      .valid_in    (dist_valid[bank]),
-      .payload_in  (dist_payload),
-      .valid_out   (wr_valid[bank]),
-      .payload_out ({wr_data[bank], wr_first[bank], wr_last[bank], wr_drop[bank], wr_page[bank],
-                     wr_len[bank]})
-    );
+    // Broadcast stages into the bank. Banks 1 and 2 face each other
+    // across the middle of the spine and share one copy, which bank 1's
+    // branch holds; a copy loads only with the valids of its own banks.
+    if (bank != 2) begin : g_copy
+      localparam int LAST = (bank == 1) ? 2 : bank;
 
-    cpk_spine_stage #(
-      .VALIDS (1),
-      .WIDTH  (BREQ_WIDTH)
-    ) u_to_bank_request (
-      .clk         (clk_core),
-      .rst_n       (core_rst_n),
-      .scan_en     (scan_en),
-      .valid_in    (breq_valid[bank]),
-      .payload_in  ({breq_kind, breq_page, breq_entry}),
-      .valid_out   (spine_breq_valid[bank]),
-      .payload_out ({spine_breq_kind[bank], spine_breq_page[bank], spine_breq_entry[bank]})
-    );
+      cpk_spine_stage #(
+        .VALIDS (LAST - bank + 1),
+        .WIDTH  (WR_WIDTH)
+      ) u_to_bank_write (
+        .clk         (clk_core),
+        .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
+        .valid_in    (dist_valid[LAST:bank]),
+        .payload_in  (dist_payload),
+        .valid_out   (wr_valid[LAST:bank]),
+        .payload_out ({wr_data[bank], wr_first[bank], wr_last[bank], wr_drop[bank], wr_page[bank],
+                       wr_len[bank]})
+      );
 
-    cpk_spine_stage #(
-      .VALIDS (2),
-      .WIDTH  (R_WIDTH)
-    ) u_to_bank_data (
-      .clk         (clk_core),
-      .rst_n       (core_rst_n),
-      .scan_en     (scan_en),
-      .valid_in    ({r_ctl_valid[bank], r_valid[bank]}),
-      .payload_in  ({r_data, r_resp, r_last, r_null}),
-      .valid_out   ({spine_r_valid[NUM_BANKS+bank], spine_r_valid[bank]}),
-      .payload_out ({spine_r_data[bank], spine_r_resp[bank], spine_r_last[bank], spine_r_null[bank]})
-    );
+      cpk_spine_stage #(
+        .VALIDS (LAST - bank + 1),
+        .WIDTH  (BREQ_WIDTH)
+      ) u_to_bank_request (
+        .clk         (clk_core),
+        .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
+        .valid_in    (breq_valid[LAST:bank]),
+        .payload_in  ({breq_kind, breq_page, breq_entry}),
+        .valid_out   (spine_breq_valid[LAST:bank]),
+        .payload_out ({spine_breq_kind[bank], spine_breq_page[bank], spine_breq_entry[bank]})
+      );
+
+      cpk_spine_stage #(
+        .VALIDS (2 * (LAST - bank + 1)),
+        .WIDTH  (R_WIDTH)
+      ) u_to_bank_data (
+        .clk         (clk_core),
+        .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
+        .valid_in    ({r_ctl_valid[LAST:bank], r_valid[LAST:bank]}),
+        .payload_in  ({r_data, r_resp}),
+        .valid_out   ({spine_r_valid[NUM_BANKS+LAST:NUM_BANKS+bank], spine_r_valid[LAST:bank]}),
+        .payload_out ({spine_r_data[bank], spine_r_resp[bank]})
+      );
+    end
 
     cpk_spine_pulse #(
       .WIDTH (TO_BANK_PULSES)
@@ -717,6 +719,18 @@ module terek_cpk
     assign bank_rd_payload[bank] = {rd_data[bank], rd_keep[bank], rd_last[bank], rd_user[bank]};
   end
 
+  assign wr_data[2]          = wr_data[1];
+  assign wr_first[2]         = wr_first[1];
+  assign wr_last[2]          = wr_last[1];
+  assign wr_drop[2]          = wr_drop[1];
+  assign wr_page[2]          = wr_page[1];
+  assign wr_len[2]           = wr_len[1];
+  assign spine_breq_kind[2]  = spine_breq_kind[1];
+  assign spine_breq_page[2]  = spine_breq_page[1];
+  assign spine_breq_entry[2] = spine_breq_entry[1];
+  assign spine_r_data[2]     = spine_r_data[1];
+  assign spine_r_resp[2]     = spine_r_resp[1];
+
   // ----------------------------------------------------------------------
   // Banks
   // ----------------------------------------------------------------------
@@ -759,8 +773,8 @@ module terek_cpk
     .mem_r_ctl_valid    (spine_r_valid[NUM_BANKS+0]),
     .mem_r_data         (spine_r_data[0]),
     .mem_r_resp         (spine_r_resp[0]),
-    .mem_r_last         (spine_r_last[0]),
-    .mem_r_null         (spine_r_null[0]),
+    .mem_r_last         (1'b0),
+    .mem_r_null         (1'b0),
     .rd_valid           (rd_valid[0]),
     .rd_skip            (rd_skip[0]),
     .rd_data            (rd_data[0]),
@@ -826,8 +840,8 @@ module terek_cpk
     .mem_r_ctl_valid    (spine_r_valid[NUM_BANKS+1]),
     .mem_r_data         (spine_r_data[1]),
     .mem_r_resp         (spine_r_resp[1]),
-    .mem_r_last         (spine_r_last[1]),
-    .mem_r_null         (spine_r_null[1]),
+    .mem_r_last         (1'b0),
+    .mem_r_null         (1'b0),
     .rd_valid           (rd_valid[1]),
     .rd_skip            (rd_skip[1]),
     .rd_data            (rd_data[1]),
@@ -893,8 +907,8 @@ module terek_cpk
     .mem_r_ctl_valid    (spine_r_valid[NUM_BANKS+2]),
     .mem_r_data         (spine_r_data[2]),
     .mem_r_resp         (spine_r_resp[2]),
-    .mem_r_last         (spine_r_last[2]),
-    .mem_r_null         (spine_r_null[2]),
+    .mem_r_last         (1'b0),
+    .mem_r_null         (1'b0),
     .rd_valid           (rd_valid[2]),
     .rd_skip            (rd_skip[2]),
     .rd_data            (rd_data[2]),
@@ -960,8 +974,8 @@ module terek_cpk
     .mem_r_ctl_valid    (spine_r_valid[NUM_BANKS+3]),
     .mem_r_data         (spine_r_data[3]),
     .mem_r_resp         (spine_r_resp[3]),
-    .mem_r_last         (spine_r_last[3]),
-    .mem_r_null         (spine_r_null[3]),
+    .mem_r_last         (1'b0),
+    .mem_r_null         (1'b0),
     .rd_valid           (rd_valid[3]),
     .rd_skip            (rd_skip[3]),
     .rd_data            (rd_data[3]),
