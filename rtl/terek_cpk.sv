@@ -490,10 +490,10 @@ module terek_cpk
   // Spine: write bus
   // ----------------------------------------------------------------------
 
-  // The far banks 0 and 3 each have their own copy of the broadcast
-  // stages, placed at their pins, so the long run up the spine is a
-  // whole-cycle path between top registers and a bank input gets only a
-  // short stub.
+  // Every bank has its own copy of the broadcast stages. Those of the far
+  // banks 0 and 3 are placed at their pins, so the long run up the spine
+  // is a whole-cycle path between top registers and a bank input gets
+  // only a short stub.
   logic [NUM_BANKS-1:0]                wr_valid;
   logic [NUM_BANKS-1:0][DATA_BITS-1:0] wr_data;
   logic [NUM_BANKS-1:0]                wr_first;
@@ -574,11 +574,9 @@ module terek_cpk
       bank_rst_n[bank] <= core_rst_n;
     end
 
-    // Broadcast stages into the bank. Banks 1 and 2 face each other
-    // across the middle of the spine and share one copy, which bank 1's
-    // branch holds; a copy loads only with the valids of its own banks.
-    if (bank != 2) begin : g_copy
-      localparam int LAST = (bank == 1) ? 2 : bank;
+    // Broadcast stages into the bank, loaded only with its own valids
+    if (1) begin : g_copy
+      localparam int LAST = bank;
 
       cpk_spine_stage #(
         .VALIDS (LAST - bank + 1),
@@ -718,18 +716,6 @@ module terek_cpk
     assign bank_rd_valid[bank]   = {rd_skip[bank], rd_valid[bank]};
     assign bank_rd_payload[bank] = {rd_data[bank], rd_keep[bank], rd_last[bank], rd_user[bank]};
   end
-
-  assign wr_data[2]          = wr_data[1];
-  assign wr_first[2]         = wr_first[1];
-  assign wr_last[2]          = wr_last[1];
-  assign wr_drop[2]          = wr_drop[1];
-  assign wr_page[2]          = wr_page[1];
-  assign wr_len[2]           = wr_len[1];
-  assign spine_breq_kind[2]  = spine_breq_kind[1];
-  assign spine_breq_page[2]  = spine_breq_page[1];
-  assign spine_breq_entry[2] = spine_breq_entry[1];
-  assign spine_r_data[2]     = spine_r_data[1];
-  assign spine_r_resp[2]     = spine_r_resp[1];
 
   // ----------------------------------------------------------------------
   // Banks

@@ -84,8 +84,8 @@ set macro_halo     0.540
 # Spine stages
 # ----------------------------------------------------------------------
 
-# Banks 0 and 3 and the middle row each have a copy of the broadcast
-# stages. The copies of the banks at the spine's ends stand at the pins for
+# Each bank has its own copy of the broadcast stages. The copies of
+# the banks at the spine's ends (0 and 3) stand at the bank's pins for
 # their bus, a few um into the spine, so that only the whole-cycle run
 # from the hub or the distributor to the copy is long: the read data
 # copy beside the R pins at the bank's foot, and the write, request,
@@ -93,9 +93,8 @@ set macro_halo     0.540
 # pins from the request group to the write data. Both stay a few um
 # clear of the junction with the middle row, where the read-out merge
 # of banks 2 and 3 and the other bank's pin wires already meet. The
-# middle row's banks share one copy, held in bank 1's branch, which
-# stands in the middle of the spine where the shared stages stood; bank
-# 2's own pulse and flush copies stand between them. Each region's
+# copies of the middle row's banks stand in the middle of the spine,
+# level with their pins, as the shared stages did. Each region's
 # pattern takes the names of its copies (u_to_bank_*, to_bank_flush).
 set spine_middle  [expr {($spine_west + $spine_east) / 2}]
 set branch_offset 4.0
@@ -119,19 +118,18 @@ foreach {bank place} $bank_places {
     lappend spine_stages write_branch_$bank "g_branch*${bank}*.*_bank_\[fprw\]*" \
       [list $x0 [expr {$bank_y + 100}] $x1 $write_top]
   } else {
-    set pulse_x0 [expr {$orient eq "R0" ? $edge_x + 3 : $edge_x - 23}]
-    if {$bank == 1} {
-      set x0 [expr {$spine_middle - 20}]
-      set x1 [expr {$spine_middle + 20}]
-      lappend spine_stages read_branch_$bank "g_branch*${bank}*.u_to_bank_data.*" \
-        [list $x0 [expr {$row_pitch - 15}] $x1 [expr {$row_pitch + 15}]]
-      lappend spine_stages write_branch_$bank "g_branch*${bank}*.*to_bank_\[fprw\]*" \
-        [list $x0 [expr {1.75 * $row_pitch - 15}] $x1 [expr {1.75 * $row_pitch + 15}]]
+    if {$orient eq "R0"} {
+      set x0 [expr {$spine_middle - 22}]
+      set pulse_x0 [expr {$edge_x + 3}]
     } else {
-      lappend spine_stages write_branch_$bank "g_branch*${bank}*.*to_bank_\[fp\]*" \
-        [list [expr {$spine_middle - 10}] [expr {1.5 * $row_pitch - 16}] \
-          [expr {$spine_middle + 10}] [expr {1.5 * $row_pitch - 4}]]
+      set x0 [expr {$spine_middle + 2}]
+      set pulse_x0 [expr {$edge_x - 23}]
     }
+    set x1 [expr {$x0 + 20}]
+    lappend spine_stages read_branch_$bank "g_branch*${bank}*.u_to_bank_data.*" \
+      [list $x0 [expr {$row_pitch - 15}] $x1 [expr {$row_pitch + 15}]]
+    lappend spine_stages write_branch_$bank "g_branch*${bank}*.*to_bank_\[fprw\]*" \
+      [list $x0 [expr {1.75 * $row_pitch - 15}] $x1 [expr {1.75 * $row_pitch + 15}]]
     lappend spine_stages return_pulses_$bank "g_branch*${bank}*.u_from_bank_pulses.*" \
       [list $pulse_x0 [expr {$bank_y + 126}] [expr {$pulse_x0 + 20}] [expr {$bank_y + 148}]]
   }
