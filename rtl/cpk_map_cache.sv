@@ -488,6 +488,21 @@ module cpk_map_cache
       port_addr <= sram_addr;
     end
 
+    // The march's select is registered at each way, so that it reaches the
+    // way's input multiplexers over a whole cycle and not across all four
+    // ways at once. The march raises its chip enable a cycle after its
+    // select, so its first access already sees this register's select,
+    // and it drops the select with the enable already low.
+    logic way_bist_sel;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        way_bist_sel <= 1'b0;
+      end else begin
+        way_bist_sel <= bist_sel;
+      end
+    end
+
     cpk_sram_256x128 u_sram (
       .clk        (clk),
       .test_mode  (test_mode),
@@ -496,7 +511,7 @@ module cpk_map_cache
       .addr       (port_addr),
       .wdata      ({port_wdata[95:88], 32'd0, port_wdata[87:0]}),
       .rdata      (way_rdata[way]),
-      .bist_sel   (bist_sel),
+      .bist_sel   (way_bist_sel),
       .bist_ce    (bist_ce),
       .bist_we    (bist_we),
       .bist_addr  (bist_addr),
