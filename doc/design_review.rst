@@ -377,3 +377,82 @@ in the plan's text, the constraints and the flow, or are left open.
      - Hold across the boundary is timed at the top against the bank's
        fast view, and the ECO repairs it.
      - routed top, sign-off hold
+
+Spine copy review
+=================
+
+The spine's broadcast stages were split into a copy for each bank
+(specification, section Floorplan). The change was reviewed against the
+requirements and the plan alone after its first global route (run 89) and
+before its layout was signed off. Each finding is listed below with its
+disposition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The R data that the copies load comes from the R FIFO's read
+       multiplexer, not a register, so the run to bank 0's read copy is
+       not a whole-cycle segment: -29.0 ps into that copy and -45.2 ps
+       into the map cache's fill entry at global route (run 90).
+     - high
+     - The FIFO's whole head word is taken from its tag register, which
+       samples the next head on a pop.
+     - global routes of runs 91 to 93 (no read path among their misses),
+       sign-off run 94
+   * - S2
+     - Four copies bring the top to 78,847 cells, above its planned
+       78,000.
+     - medium
+     - Banks 1 and 2 shared one copy in run 91 (77,171 cells), whose wires
+       to bank 2's write pins left the corner of bank 2 and the notch
+       unroutable. They take their own copies again, and the top
+       synthesizes to 79,468 cells, 1.9% above the plan and within its
+       ceiling (specification, section Size).
+     - synthesis of run 93, sign-off size
+   * - S3
+     - Every added register joins the top's ``clk_core`` scan chain, which
+       grows by the copies' registers.
+     - low
+     - The chain table of the specification follows the routed netlist
+       (chain 8 holds 33,365 flip-flops in run 93).
+     - scan shift simulation of the routed top (run 93)
+   * - S4
+     - The bank interface text still called the payload fields shared by
+       all four banks.
+     - low
+     - Text corrected: banks 1 and 2 share theirs, and the bank must never
+       use a field without its valid.
+     - document
+   * - S5
+     - The RTL changes after its freeze with no record of why.
+     - medium
+     - The change, its cause (run 85's setup misses) and this review are
+       recorded in the README and the run record.
+     - document
+   * - S6
+     - ``bist_run`` still reaches the banks from the TAP's synchronizer
+       with no spine stage (review item T8).
+     - low
+     - None. Sign-off with the bank's timing view passes it, and flat
+       timing misses it by 91.6 ps into bank 0's march (run 93).
+     - flat timing in mbist mode (open)
+   * - S7
+     - The R copies carried ``mem_r_last`` and ``mem_r_null``, which the
+       bank does not use.
+     - low
+     - The copies carry data and response only, and the top ties both
+       pins low.
+     - equivalence, bench
+   * - S8
+     - The top bench checks no latency per bank, so equal latency through
+       the copies rests on end-to-end checks.
+     - low
+     - None yet.
+     - open

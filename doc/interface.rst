@@ -367,7 +367,7 @@ Port                  Dir    Width   Description
 clk_core              in     1
 rst_core_n            in     1       synchronous reset, one cycle after the top's units
 wr_valid              in     1       a beat of a page for this bank
-wr_data               in     512     shared by all banks
+wr_data               in     512     valid with wr_valid
 wr_first              in     1       first forwarded beat of a page
 wr_last               in     1       last forwarded beat of a page
 wr_page               in     14      valid with wr_first

@@ -84,17 +84,24 @@ the plan counts the synthesized logic.
 Top count                                  Cells      Run
 =========================================  =========  ===========
 Planned at first synthesis                 78,000     n/a
-Synthesized, current RTL                   71,053     41
+Synthesized, RTL of run 41                 71,053     41
 Routed, buffers and ties aside             70,861     42
 Routed, with buffers and ties              150,470    41
+Synthesized, current RTL                   79,468     93
 =========================================  =========  ===========
+
+The current RTL is 1,468 cells (1.9%) above the plan, within the
+ceiling of 1.5 times. The per-bank copies of the spine's broadcast
+stages (section Floorplan) and the hub's registered FIFO
+selects, AW output slice and R head register added 4,187 registers to
+the 34,359 of run 41's RTL.
 
 Cell counts leave out the four banks, the four map SRAMs and the tap
 cells. The bank synthesizes to 54,364 cells with 18,420 registers and
 routes to 68,591 cells (run 37).
 
 The register tables below are generated from the synthesized netlists of
-the top of run 41 and the bank of run 37 by ``make register-counts-doc``,
+the top of run 93 and the bank of run 37 by ``make register-counts-doc``,
 which counts every register by the instance prefix of its unit.
 
 .. Register tables, written by scripts/register_counts.py
@@ -127,14 +134,14 @@ Top unit                         Registers
 ===============================  =========
 ``cpk_distributor``                  1,185
 ``cpk_cfg_decode``                     354
-``cpk_map_cache``                    4,830
-``cpk_mem_arbiter``                 16,223
+``cpk_map_cache``                    4,834
+``cpk_mem_arbiter``                 16,858
 ``cpk_read_merge``                   5,519
-``cpk_spine_*``                      5,612
+``cpk_spine_*``                      9,160
 ``cpk_tap``                             46
 ``cpk_mbist``                          560
 resets and status synchronizers         30
-Top                                 34,359
+Top                                 38,546
 ===============================  =========
 
 The storage below holds 85% of the top's registers.
@@ -145,9 +152,9 @@ Storage                                       Registers
 W crossing FIFO, 16 x 577                         9,232
 R crossing FIFO, 8 x 518                          4,144
 Read merge queue and output slots, 9 x 609        5,481
-Spine merge trees and stages (512-bit)            5,612
-Map cache pipeline, victims, in-flight lists      4,830
-Storage, total                                   29,299
+Spine merge trees and stages (512-bit)            9,160
+Map cache pipeline, victims, in-flight lists      4,834
+Storage, total                                   32,851
 ============================================  =========
 
 .. End of the register tables
@@ -745,34 +752,51 @@ of run 41 put their register in the hub, 463 um from the pins. Held beside
 the bank's pulse pins (within 25 um, 22 ps), the register sends the pulses
 to the hub over a whole period (463 um, 404 ps against 710 ps). With that
 register in place every segment fits its allowance with the 10% spare
-kept, so no segment needs a further stage, and the latencies of the
-pipeline table stand for every bank. Map lookup to a bank's request port takes 5 cycles for each bank
+kept, so on the placed top of run 41 no segment needed a further stage.
+Map lookup to a bank's request port takes 5 cycles for each bank
 (map 4, request stage 1), and 6 from the request's acceptance. The merge
 roots and the pair nodes already stand in the middle bank row (y 225 to
 300 um), within one row of every bank, and the read-out and memory-write
 roots each send one merged bus to the hub.
 
-The thinnest margins are the narrow buses to and from the far banks (bank
-requests, pulses). The bank request stage and the pulse stage to the banks
-are therefore held at the middle of the middle row rather than towards the
-hub that feeds them (bank 0 then lies about 303 um from the request stage
-and bank 3 about 222 um, 264 and 193 ps), and each bank's pulse register
-stands beside its pulse pins, so that the long run of those pulses goes to
-the hub across a whole period.
-
 The routed top of run 41 was far from this plan. Its worst paths ran two
 to five times the segment length round the bank pin fields and drove up to
 117 fF from a x1 or x2 repeater, 1,000 to 7,500 ps per mm against the
-plan's 870.
-The flow therefore strengthens on the global routes every repeater that
+plan's 870. The flow strengthens on the global routes every repeater that
 drives a net over its slew or load limit, and repairs setup there by
-threshold swaps, which keep every cell's footprint. A buffer beside every
-bank pin and a layer range of M4 to M7 for long nets were tried as well,
-and each left the top unroutable at the bank junctions (runs 63 and 64).
-With this flow the routed top of run 67 misses setup at SS by 218 ps (from
-1,409 ps in run 41). Its worst segment is the R broadcast into bank 0,
-where a strong repeater still drives the last 86 fF to the pin, so the
-plan's figure is not yet reached on the last leg into the far banks.
+threshold swaps. A buffer beside every bank pin and a layer range of M4 to
+M7 for long nets were tried as well, and each left the top unroutable at
+the bank junctions (runs 63 and 64). With one broadcast stage for all four
+banks, the routed top of run 80 still missed setup at SS by 207.8 ps, on
+the bank requests, write broadcast, R broadcast and pulses into banks 0
+and 3 (sign-off run 85).
+
+The broadcast stages are therefore copied. Every bank takes its own copy
+of the write, request, R data and pulse stages and of the flush limit
+(``FLUSH_CYCLES``), as the table below gives. A copy loads only with its
+own bank's valids and has the latency of the stage it replaces, so every
+latency of the pipeline table stands for every bank. The copies of banks
+0 and 3 stand beside those banks' pins for their bus, 10 um clear of the
+junction with the middle row, and those of banks 1 and 2 stand in the
+middle of the spine, where the shared stages stood. One copy shared by
+banks 1 and 2 crowded the corner of bank 2 and the notch with its wires
+to bank 2's write pins and left it unroutable (run 91).
+The run from the distributor, the map cache or the R FIFO to a far copy
+is then a segment between two top registers with the whole period less
+clock-to-output, setup, uncertainty and spare (710 ps), and only a stub of
+10 to 40 um is left of the segment into the far bank's input. The R data
+leaves the R FIFO's head register, which samples the next head on a pop,
+so that segment starts at a flop too.
+
+===================  ===========================  ==========================
+Stage                Banks 0 and 3                Banks 1 and 2
+===================  ===========================  ==========================
+Write broadcast      beside the ``wr_data`` pins  middle of the spine
+Bank requests        beside the ``breq`` pins     middle of the spine
+R broadcast          beside the ``mem_r`` pins    middle of the spine
+Pulses to bank       with the write copy          middle of the spine
+Flush limit          with the write copy          middle of the spine
+===================  ===========================  ==========================
 
 Die, notch and bump alignment
 -----------------------------
@@ -839,8 +863,7 @@ Ports
 -----
 
 The ports of the page stream and the map are listed below. Fields other than
-the valids are shared by all four banks and may hold any value in a cycle
-without their valid.
+the valids may hold any value in a cycle without their valid.
 
 ================  ===  =====  ====================================================
 Port              Dir  Width  Use
@@ -864,9 +887,10 @@ map_page          out  14     page of the request
 map_entry         out  88     commit: the new entry; abort: 0
 ================  ===  =====  ====================================================
 
-The ports of the memory side are listed below. ``mem_r_data``,
-``mem_r_resp``, ``mem_r_last``, ``mem_r_null`` and ``mem_b_resp`` are shared
-by the banks and carry other banks' values between this bank's beats.
+The ports of the memory side are listed below. ``mem_r_data`` and
+``mem_r_resp`` may hold any value between this bank's beats, and
+``mem_b_resp`` changes in every cycle. The top ties ``mem_r_last`` and
+``mem_r_null`` low.
 
 ================  ===  =====  ====================================================
 Port              Dir  Width  Use
@@ -1173,12 +1197,12 @@ Chain  Clock      Length   Inverts   Partition   Local chain
 5      clk_core   9,210    no        u_bank2     1
 6      clk_core   9,210    no        u_bank3     0
 7      clk_core   9,210    no        u_bank3     1
-8      clk_core   29,269   yes       terek_cpk   8
-9      clk_mem    5,024    no        terek_cpk   9
+8      clk_core   33,365   yes       terek_cpk   8
+9      clk_mem    5,115    yes       terek_cpk   9
 =====  =========  =======  ========  ==========  ===========
 
-The 10 chains hold 107,973 scan flip-flops. The longest has 29,269, so a
-complete load or unload takes 29,269 shift cycles (292.7 us at 100 MHz).
+The 10 chains hold 112,160 scan flip-flops. The longest has 33,365, so a
+complete load or unload takes 33,365 shift cycles (333.6 us at 100 MHz).
 
 .. scan chain table: end
 
