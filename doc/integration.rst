@@ -17,14 +17,14 @@ partitions ``cpk_bank`` and 36 SRAM macros. Its ports, registers and
 packets are given in the Terek-CPK interface document, and its behaviour in
 the Terek-CPK specification.
 
-The block is not signed off. Its top misses setup at SS and its slew
-limit, and the bank's verification misses its mutant bar (`Known limits
-and open items`_). The figures below come from release 1.0: the layout of
-both levels built from an empty build folder (run 73), the bank's sign-off
-(run 75) and the top's (run 76), as named in each table. The top was built
-again since on the same bank and netlist with more M8 straps on VDD (run
-80, sign-off run 85); the drop and the open items below are those of that
-layout. Figures that rest on the SRAMs' typical-only timing
+The block is not signed off. Its top misses setup at SS by 2.8 ps, hold
+at FF by 1.3 ps and its slew limit, and the bank's verification misses its
+mutant bar (`Known limits and open items`_). The figures below come from
+release 1.0: the layout of both levels built from an empty build folder
+(run 73), the bank's sign-off (run 75) and the top's (run 76), as named in
+each table. The top was built again since on the same bank, with the
+spine and hub changes of commit ea9e982 (layout run 93, sign-off run 94);
+the timing, the drop and the open items below are those of that layout. Figures that rest on the SRAMs' typical-only timing
 view or on their stated power are estimates.
 
 Placement in the chip
@@ -132,7 +132,7 @@ of the 36 SRAMs is their stated power (2.0 mW per 256x128 macro and
 =======================================  ===========  =========================  ===
 Figure                                   Limit        Result                     Run
 =======================================  ===========  =========================  ===
-Both levels, 1.25 x peak, per rail       3%           1.59% VDD, 2.18% VSS       80
+Both levels, 1.25 x peak, per rail       3%           1.60% VDD, 2.15% VSS       93
 Top, bumps to bank pins, peak            1.8%         1.68% VDD, 1.09% VSS       85
 Bank, bank pins to cells, peak           0.6%         passes                     75
 Power at TT, workload run                n/a          266.3 mW                   85
@@ -141,8 +141,10 @@ Power at TT, workload run                n/a          266.3 mW                  
 The combined figure adds both levels' drop per rail on the timer's power
 (``make ir-combined``). The sign-off drop of each level rests on the power
 of a workload run: the top's bench for the top, and the bank's own bench
-(52.24 mW a bank) for each bank, at the top as well. The top's drop misses
-its 1.8% share at the banks' supply pins (`Known limits and open items`_).
+(52.24 mW a bank) for each bank, at the top as well. Both levels pass
+their shares. The top's sign-off drop is that of run 80's layout, since
+the sign-off of run 93's layout (run 94) left the banks' power out; the
+combined figure of run 93 is within 0.03 points of run 80's.
 
 Clocks
 ======
@@ -282,10 +284,9 @@ MBIST done and fail flags      core to tck     two-stage synchronizers
 The synchronizers of the FIFO pointers are cleared by each side's link
 state machine while it clears its own pointers. In func and mbist modes
 ``scan_in`` is static, because ``scan_en`` is held at 0. The 1 ns bound
-held in every mode in run 76 (+18.2 ps in shift mode at SS). On the top
-of run 80 the AW FIFO's read count misses it by 90.7 ps at SS from the
-FIFO's words, and in func mode the same register also misses its DRAM
-port budget from ``m_axi_awready`` by 174.8 ps (run 85).
+held in every mode in run 76 (+18.2 ps in shift mode at SS) and holds
+again in run 94, since the AW FIFO's burst length is read from a register
+on ``clk_mem`` and the AW pop no longer waits for ``m_axi_awready``.
 
 Test
 ====
@@ -424,25 +425,25 @@ sign-off command's pending list and the project status.
 =============================  ==========================================  ===
 Item                           Status and reason                           Run
 =============================  ==========================================  ===
-Setup, func and mbist, SS      -207.8 ps, 262 and 471 endpoints, the       85
-                               bank request stage into bank 3. Its
-                               repeaters drive 19 to 70 fF of routed wire
-                               that detours round the bank junctions.
-Setup, shift at SS             -90.7 ps, 4 endpoints, the AW FIFO's read   85
-                               count against the 1 ns crossing bound
-Slew                           1,145 pins over at SS, worst 0.974 ns at    85
-                               a repair buffer's input (limit 0.32 ns),
-                               on nets routed at about 2.3 times their
-                               pins' spread
-Capacitance                    3 pins over, worst 56.4 fF (limit 46.1 fF)  85
+Setup, func and mbist, SS      -2.8 ps, 1 endpoint, an AR FIFO entry word  94
+                               from the hub's order queue
+Hold, FF                       -1.3 ps, 2 endpoints, bank 1's              94
+                               ``mem_cr_addr`` into its spine stage
+Slew                           301 pins over at SS, worst 0.571 ns at a    94
+                               repair buffer's input (limit 0.32 ns), 15
+                               at TT and 2 at FF on one gated clock's
+                               tree
 Bank mutants                   25 of 30 against 26; the five survivors     75
                                need a faulty SRAM or change no output
                                under any legal input. The top's level
                                check waits on them.
-Flat timing                    fails on the setup paths above, and by      80
-                               5.4 ps of hold on scan_in[8], whose input
-                               hold the ECO stage does not repair with a
-                               margin
+Flat timing                    -30.2 ps in func mode (read merge to        93
+                               ``m_axis_rd_*``) and -91.6 ps in mbist
+                               mode (``bist_run`` into bank 0's march);
+                               hold passes
+Eviction rate, long run        the stream is held 12 cycles, because the   95
+                               bank's writer needs about 32.5 cycles per
+                               256 B page against 32
 Bench run time                 45 s against the 40 s that the sign-off     87
                                command asks for
 SRAM views                     typical-only timing and stated power, so    n/a
@@ -450,6 +451,6 @@ SRAM views                     typical-only timing and stated power, so    n/a
                                are estimates
 =============================  ==========================================  ===
 
-Hold passes in every mode and corner (+0.5 ps at FF, run 85), and setup
-passes at TT and FF. Until the setup items are closed, the block is not
-timed for 1.0 GHz at SS.
+Setup passes at TT and FF and in shift mode, and hold at SS (run 94).
+Until the setup and hold items are closed, the block is not timed for
+1.0 GHz at SS.

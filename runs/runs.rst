@@ -99,6 +99,13 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 86   terek_cpk  bench checks  0b97e3d   n/a     n/a      n/a      n/a       n/a        n/a      r20_bench_time.rst
 87   terek_cpk  bench checks  f1ca563   n/a     n/a      n/a      n/a       n/a        n/a      r20_bench_time.rst
 88   terek_cpk  gate bench    3ce2435   n/a     n/a      n/a      n/a       n/a        152,769  r20_bench_time.rst
+89   terek_cpk  global route  9b1aef2+  -36.1   -124.9   -196.2   806       n/a        128,422  r22_spine_copies.rst
+90   terek_cpk  global route  a58316c   -45.2   -168.4   -56.7    33        n/a        127,868  r22_spine_copies.rst
+91   terek_cpk  global route  588f5f1   -65.5   -239.4   -109.7   150       n/a        125,151  r22_spine_copies.rst
+92   terek_cpk  global route  21a4722   -130.3  -7.6k    -274.4   113       n/a        128,253  r22_spine_copies.rst
+93   terek_cpk  routed        ea9e982   +0.1    0        +10.1    52        0          155,670  r22_spine_copies.rst
+94   terek_cpk  sign-off      ea9e982   -2.8    n/a      -1.3     n/a       0          155,670  r22_spine_copies.rst
+95   terek_cpk  bench long    15b3414   n/a     n/a      n/a      n/a       n/a        n/a      r22_spine_copies.rst
 ===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
@@ -109,7 +116,9 @@ changes are the layout scripts that their record describes, in runs 48 to
 record, in runs 69 and 70, where they are bench changes only, in runs
 74, 77, 78 and 79, where they are the layout scripts and constraints of their
 record, and in runs 81 to 84, which changed only the global route of run 73's
-clock-tree database by trial scripts. Run 68 repeated run
+clock-tree database by trial scripts, and in run 89, where it is the flow's
+region script. Runs 90 and 92 were routed and stopped in their ECO stages.
+Run 68 repeated run
 38 on the bank of run 37 and was stopped in detailed routing once run 67
 had routed. Run 72 was cut off before its routing check. Run 73 built both
 levels in one make run from an empty build folder. Run 40's DRC

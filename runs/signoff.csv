@@ -19,16 +19,16 @@ terek_cpk,bench_cycles,35160
 terek_cpk,bench_evict_held_cycles,0
 terek_cpk,bench_w_use_pct,96.2
 terek_cpk,bench_write_gbps,48.34
-terek_cpk,cell_area_um2,24276.2
+terek_cpk,cell_area_um2,25108.5
 terek_cpk,core_area_um2,248793
 terek_cpk,die_area_um2,248832
-terek_cpk,excepted_endpoints,8510
+terek_cpk,excepted_endpoints,8012
 terek_cpk,exceptions,16
-terek_cpk,hold_slack_ns,0.000545
+terek_cpk,hold_slack_ns,-0.001325
 terek_cpk,max_delays_ns,1
 terek_cpk,period_ns,1
-terek_cpk,power_mw,266.349
-terek_cpk,setup_slack_ns,-0.207817
-terek_cpk,synth_cells,71053
-terek_cpk,timed_endpoints,226631
-terek_cpk,wire_length_um,3.70059e+06
+terek_cpk,power_mw,54.3349
+terek_cpk,setup_slack_ns,-0.002756
+terek_cpk,synth_cells,79460
+terek_cpk,timed_endpoints,251780
+terek_cpk,wire_length_um,3.52357e+06
