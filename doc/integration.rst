@@ -133,18 +133,19 @@ of the 36 SRAMs is their stated power (2.0 mW per 256x128 macro and
 Figure                                   Limit        Result                     Run
 =======================================  ===========  =========================  ===
 Both levels, 1.25 x peak, per rail       3%           1.60% VDD, 2.15% VSS       93
-Top, bumps to bank pins, peak            1.8%         1.68% VDD, 1.09% VSS       85
+Top, bumps to bank pins, peak            1.8%         1.68% VDD, 1.09% VSS       96
 Bank, bank pins to cells, peak           0.6%         passes                     75
-Power at TT, workload run                n/a          266.3 mW                   85
+Power at TT, workload run                n/a          263.3 mW                   96
 =======================================  ===========  =========================  ===
 
 The combined figure adds both levels' drop per rail on the timer's power
 (``make ir-combined``). The sign-off drop of each level rests on the power
 of a workload run: the top's bench for the top, and the bank's own bench
 (52.24 mW a bank) for each bank, at the top as well. Both levels pass
-their shares. The top's sign-off drop is that of run 80's layout, since
-the sign-off of run 93's layout (run 94) left the banks' power out; the
-combined figure of run 93 is within 0.03 points of run 80's.
+their shares. The top's power and drop come from a run of those checks
+alone on run 93's layout (run 96), because the whole sign-off (run 94)
+found no bank run for a bank GDS written again in its build and left the
+banks' power out.
 
 Clocks
 ======

@@ -1,5 +1,5 @@
 =====================================================
-Runs 89 to 94: spine stage copies and hub registers
+Runs 89 to 96: spine stage copies and hub registers
 =====================================================
 
 Cause
@@ -159,8 +159,12 @@ VSS) leave the banks out. ``make gds-top`` wrote the bank's GDS again in
 this build folder, 104 bytes longer than the one that the bank's run 75
 judged, so the command found no bank run for it: its level check says so,
 and the banks' power (52.24 mW each in run 75) was not added. These two
-figures are therefore not the design's. The top's drop of run 85 (1.68%
-and 1.09%, banks included) stands as the last sign-off figure, and the
+figures are therefore not the design's. With the GDS that run 75 judged
+put back, a run of the power, drop and level checks alone (run 96,
+``--only power,ir,levels``) counts each bank with the 52.24 mW of its own
+run: 263.3 mW in all, and a drop at peak of 1.68% on VDD and 1.09% on
+VSS, within the top's share of 1.8%, as on run 80's layout. Its level
+check stays open on the bank's run 75, which is open on its mutant bars. The
 project's own combined analysis with the timer's power reads 1.60% and
 2.15% on run 93, against 1.59% and 2.18% on run 80. ``runs/signoff.csv``
 holds run 94's figures, whose ``power_mw`` is the top's without the banks.

@@ -106,6 +106,7 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 93   terek_cpk  routed        ea9e982   +0.1    0        +10.1    52        0          155,670  r22_spine_copies.rst
 94   terek_cpk  sign-off      ea9e982   -2.8    n/a      -1.3     n/a       0          155,670  r22_spine_copies.rst
 95   terek_cpk  bench long    15b3414   n/a     n/a      n/a      n/a       n/a        n/a      r22_spine_copies.rst
+96   terek_cpk  power, IR     ea9e982   n/a     n/a      n/a      n/a       n/a        155,670  r22_spine_copies.rst
 ===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
