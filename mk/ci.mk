@@ -9,10 +9,10 @@ CI_DIR     := build/ci
 CI_SIGNOFF := $(CI_DIR)/signoff
 comma      := ,
 
-# Mutants run with the bench checks now that every bench run passes. Each
-# mutant repeats the runs, so this step takes about 20 minutes on 15 cores.
+# The bench checks run with coverage, since the RTL is frozen, and with
+# mutants, since every bench run passes. Each mutant repeats the runs.
 CI_MUTANTS ?= 1
-CI_CHECKS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_CHECKS  := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # The sign-off command's results do not depend on its job count, so CI
 # gives it every core. Layout and synthesis keep their fixed count.
