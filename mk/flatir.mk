@@ -74,11 +74,15 @@ flat-timing-bad:
 
 # Three sessions: the contact points of the top's grid on each bank,
 # the bank fed at them, then the top fed at the bumps with each bank's
-# power, which adds the bank's drop to the top's at its pins. A table
-# of the workload's power per instance (IR_BANK_POWER, IR_TOP_POWER)
-# replaces the timer's figures where given.
-IR_TOP_DEF  ?= $(TOP)/final/terek_cpk.def
-IR_TOP_SPEF ?= $(TOP)/final/terek_cpk.spef
+# power, which adds the bank's drop to the top's at its pins. Each
+# level's instance power is the workload's, from the table of its own
+# sign-off run, so the sign-off runs come first and a missing table
+# fails the check. IR_BANK_POWER= and IR_TOP_POWER= (empty) take the
+# timer's default activity instead, which is below the workload's peak.
+IR_TOP_DEF    ?= $(TOP)/final/terek_cpk.def
+IR_TOP_SPEF   ?= $(TOP)/final/terek_cpk.spef
+IR_BANK_POWER ?= $(SIGNOFF_OUT)/cpk_bank/power/instances.tsv
+IR_TOP_POWER  ?= $(SIGNOFF_OUT)/terek_cpk/power/instances.tsv
 
 IR_ENV = FLOW_OUT=$(FLATIR_OUT) IR_TOP_DEF=$(IR_TOP_DEF) IR_TOP_SPEF=$(IR_TOP_SPEF) \
   IR_BANK_DEF=$(BANK)/final/cpk_bank.def IR_BANK_SPEF=$(BANK)/final/cpk_bank.spef \
