@@ -126,6 +126,8 @@ m_axi_awvalid      out   1      sent only when all beats of the burst are ready
 m_axi_awready      in    1
 m_axi_wdata        out   512
 m_axi_wstrb        out   64     all ones, except map and live-count updates
+                                and the last beat of a tail image (the bytes
+                                below the fill)
 m_axi_wlast        out   1
 m_axi_wvalid       out   1      no gap inside a burst
 m_axi_wready       in    1
@@ -177,8 +179,9 @@ Slot pools          0x1_0000_0000 + bank x 0x0400_0000  64 MB a bank  class 3 at
 ==================  ==================================  ============  ================================
 
 A map-table line (64 bytes) holds the entries of pages ``4k`` to ``4k + 3``.
-The map cache writes them back with one beat and a 16-byte strobe lane per
-page. A live-count write-back is one beat with a 2-byte strobe.
+Victim entries of one DRAM line that wait in the victim buffer together are
+written back in one beat with a 16-byte strobe lane per page. A live-count
+write-back is one beat with a 2-byte strobe.
 
 The map entry (88 bits) has the fields below. An all-zero entry means that
 the page is not mapped.
@@ -286,7 +289,8 @@ Read stream
 -----------
 
 A page read returns one packet. The sideband is the same on every beat of a
-packet.
+packet, except that the kind of a page packet changes to 1 at its first beat
+with a read error.
 
 =========  =====================================================
 tuser      Field
@@ -346,10 +350,13 @@ before the read reaches the head of the request buffer. A clear loses no
 event, because the counter is set to the events counted in the clearing cycle.
 A new ``FLUSH_CYCLES`` value reaches the banks a few cycles after the write
 and applies also to a tail slot that is already open. A slot's timer expires
-when it has counted at least ``FLUSH_CYCLES`` cycles, and the slot then closes
-when its writer is idle or before its next tail, never in the middle of a
-page body. ``STATUS[0]`` reads 1 whenever a request can
-be accepted.
+when it has counted at least ``FLUSH_CYCLES`` cycles. The slot then closes when
+its writer is idle, with the first write request of its tail image (the bank's
+``mem_aw_valid``) at most 10 cycles after the expiry, or before its next tail,
+never in the middle of a page body. The 10 cycles are 6 plus one per beat of
+that burst, and each cycle in which incoming beats hold the bank's staging
+port, or earlier writes or a missing AW credit hold its write requests, can add
+one. ``STATUS[0]`` reads 1 whenever a request can be accepted.
 
 Bank partition ports
 ====================

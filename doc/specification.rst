@@ -473,12 +473,12 @@ told apart by the tag. Replacement takes the lowest invalid way, else a
 round-robin counter shared by all sets.
 
 A miss evicts a victim. A dirty victim goes to the 4-entry victim buffer, and
-a clean one is dropped. Victim entries of one DRAM line are written back in one
-beat with a 16-byte strobe lane per page. A miss that finds its page in the
-victim buffer takes the entry back into the cache as dirty. If that entry's
-write-back is already out, the entry is kept, marked superseded, until the
-response and is then dropped whatever the response, because the cache now
-holds the value. Searches ignore superseded entries.
+a clean one is dropped. Victim entries of one DRAM line that wait in the victim
+buffer together are written back in one beat with a 16-byte strobe lane per
+page. A miss that finds its page in the victim buffer takes the entry back into
+the cache as dirty. If that entry's write-back is already out, the entry is
+kept, marked superseded, until the response and is then dropped whatever the
+response, because the cache now holds the value. Searches ignore superseded entries.
 
 Error handling
 --------------
@@ -500,7 +500,8 @@ Live-count fill or write-back error  repeated (not for a superseded one)
 Free-list spill or fill error        repeated; a spill leaves the SRAM only
                                      after OKAY, a fill is used only after OKAY
 Map-table initialisation error       the failed burst and those after it are
-                                     sent again
+                                     sent again, and ``META_RETRIES`` counts
+                                     one per failed burst
 Page read beat not OKAY              packet marked kind 1 from that beat on,
                                      ``READ_ERRORS`` + 1 per packet
 ===================================  ==========================================
@@ -1038,7 +1039,8 @@ order, and ``mem_ar_last`` marks the last one of the page.
 #. The whole tail slot in two 4-beat bursts, for a page with a tail.
 #. One beat at offset 448 of the tail slot, for a tail whose offset is not a
    multiple of 64 and whose last output beat would otherwise come after the
-   slot's eighth beat (``O/64 + ceil(T/64) = 8``).
+   slot's eighth beat (``O/64 + ceil(T/64) = 8``). Its bytes are taken from
+   the slot's eighth beat, so an error response on it marks nothing.
 #. For an unmapped page, one burst of one beat with ``mem_ar_null`` and
    address 0 instead of all of the above.
 
@@ -1389,9 +1391,11 @@ The test procedure is as follows.
 7. The macros pass when ``done`` is 11111 and ``fail`` is 00000. Load IR 0x8
    and shift a 0 to drop the request, which keeps the status.
 8. Set ``test_mode`` to 0 and hold ``rst_core_n`` low for its minimum length
-   before functional use. The SRAMs then hold the checkerboard, and functional
-   accesses during the run were lost. The map cache initialises itself after
-   the reset.
+   before functional use. The DRAM port must accept and answer writes for this
+   reset to end, because the memory side first completes the initialisation
+   bursts presented after step 2. The SRAMs then hold the checkerboard, and
+   functional accesses during the run were lost. The map cache initialises
+   itself after the reset.
 
 A second run needs the run bit written 0 and then 1.
 
