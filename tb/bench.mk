@@ -110,7 +110,11 @@ BANK_BENCH_RUNS := \
   "+test=mbist +seed=7" \
   "+test=workload +seed=8"
 
-.PHONY: bench-bank bench-bank-build bench-bank-sim
+# Runs past the sign-off run time limit, for regressions
+BANK_BENCH_LONG_RUNS := \
+  "+test=class0 +seed=9"
+
+.PHONY: bench-bank bench-bank-build bench-bank-long bench-bank-sim
 
 bench-bank-build: $(BANK_BENCH_BIN)
 
@@ -119,12 +123,13 @@ $(BANK_BENCH_BIN): $(BANK_BENCH_FILES) $(BANK_RTL) $(wildcard rtl/models/*.sv)
 	  --top-module tb_cpk_bank --Mdir $(BANK_BENCH_DIR)/obj -o Vtb_cpk_bank \
 	  $(BANK_RTL) tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard rtl/models/*.sv) $(BANK_BENCH_FILES)
 
-# Each run's verdict is its last line, and the time of each run is shown
-bench-bank: bench-bank-build
+# Each run's verdict is its last line, and the time of each run is shown.
+# Arguments: the runs, then plusargs added to each.
+define bank_bench_loop
 	@status=0; \
-	for run in $(BANK_BENCH_RUNS); do \
+	for run in $(1); do \
 	  start=$$(date +%s.%N); \
-	  $(BANK_BENCH_BIN) $$run +period_ns=$(BENCH_PERIOD) > $(BANK_BENCH_DIR)/last.log 2>&1; \
+	  $(BANK_BENCH_BIN) $$run $(2) +period_ns=$(BENCH_PERIOD) > $(BANK_BENCH_DIR)/last.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BANK_BENCH_DIR)/last.log | tail -n 1); \
 	  printf "%-24s %6.2f s  %s\n" "$$run" $$(echo "$$end - $$start" | bc) "$${verdict:-BENCH FAIL: no verdict}"; \
@@ -132,6 +137,13 @@ bench-bank: bench-bank-build
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
+endef
+
+bench-bank: bench-bank-build
+	$(call bank_bench_loop,$(BANK_BENCH_RUNS),)
+
+bench-bank-long: bench-bank-build
+	$(call bank_bench_loop,$(BANK_BENCH_LONG_RUNS),+watchdog_ns=20000000)
 
 # The same runs in the four-state simulator
 bench-bank-sim:

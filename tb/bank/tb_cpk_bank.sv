@@ -743,6 +743,63 @@ module tb_cpk_bank;
     drain("workload");
   endtask
 
+  // --------------------------------------------------------------------
+  // class0: two class 0 slots held by every page, then overwrites
+  // --------------------------------------------------------------------
+
+  // Pages of 513 to 576 bytes with a flush time of one cycle hold a body
+  // part and a tail slot of their own, both of class 0. Each overwrite
+  // needs two more before its commit frees the old pair, so it must find
+  // them with every page of the bank written.
+  localparam int OVERWRITES      = 20;
+  localparam int OVERWRITE_LIMIT = 5000;
+
+  task automatic test_class0();
+    int     committed;
+    longint slowest;
+    cfg_flush_cycles        = 16'd1;
+    u_spine.gap_percent     = 0;
+    u_spine.ack_latency_min = 2;
+    u_spine.ack_latency_max = 3;
+    u_dram.b_latency_min    = 2;
+    u_dram.b_latency_max    = 10;
+    u_dram.r_latency_min    = 2;
+    u_dram.r_latency_max    = 10;
+    u_dram.cr_latency_min   = 2;
+    u_dram.cr_latency_max   = 10;
+    cycles(8);
+
+    for (int k = 0; k < 4096; k++) begin
+      send(k, 513 + k % 64);
+      while (u_spine.jobs.size() > 64) cycles(1);
+    end
+    drain("every page once", 400000);
+
+    committed = 0;
+    slowest   = 0;
+    for (int n = 0; n < OVERWRITES; n++) begin
+      longint target;
+      longint start;
+      target = u_spine.commits + 1;
+      start  = cycle;
+      send((211 * n + 7) % 4096, $urandom_range(513, 700));
+      while (u_spine.commits < target && cycle < start + OVERWRITE_LIMIT) cycles(1);
+      if (u_spine.commits >= target) committed++;
+      if (cycle - start > slowest) slowest = cycle - start;
+    end
+    $display("FIGURE overwrites_committed %0d", committed);
+    $display("FIGURE slowest_overwrite_cycles %0d", slowest);
+    if (committed != OVERWRITES) begin
+      model.fail($sformatf("%0d of %0d overwrites committed within %0d cycles each",
+                           committed, OVERWRITES, OVERWRITE_LIMIT));
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH FAIL: %0d failed checks", model.failures);
+      $finish;
+    end
+    drain("overwrites");
+    read_back(0, 4095);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -770,6 +827,7 @@ module tb_cpk_bank;
       "spill":    test_spill();
       "mbist":    test_mbist();
       "workload": test_workload();
+      "class0":   test_class0();
       default:    model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
