@@ -74,29 +74,31 @@ module cpk_allocator
   // Free lists
   // ----------------------------------------------------------------------
 
-  logic [3:0]           head_valid;
-  logic [SLOT_BITS-1:0] head_slot [4];
-  logic [3:0]           pop;
-  logic [3:0]           push_valid;
-  logic [SLOT_BITS-1:0] push_slot [4];
-  logic [3:0]           push_ready;
-  logic [8:0]           available [4];
-  logic [8:0]           space [4];
-  logic [9:0]           stack_depth [4];
-  logic [3:0]           fill_pending;
-  logic [3:0]           spill_reserve;
-  logic [3:0]           spill_read;
-  logic [3:0]           spill_commit;
-  logic [3:0]           fill_write;
-  logic [3:0]           fill_commit;
-  logic [SLOT_BITS-1:0] read_slot [4];
-  logic [3:0]           word;
-  logic [SLOT_BITS-1:0] buffer [16];
+  logic [3:0]               head_valid;
+  logic [SLOT_BITS-1:0]     head_slot [4];
+  logic [3:0]               pop;
+  logic [3:0]               push_valid;
+  logic [SLOT_BITS-1:0]     push_slot [4];
+  logic [3:0]               push_ready;
+  logic [8:0]               available [4];
+  logic [8:0]               space [4];
+  logic [SPILL_BEAT_BITS:0] stack_depth [4];
+  logic [3:0]               fill_pending;
+  logic [3:0]               spill_reserve;
+  logic [3:0]               spill_read;
+  logic [3:0]               spill_commit;
+  logic [3:0]               fill_write;
+  logic [3:0]               fill_commit;
+  logic [SLOT_BITS-1:0]     read_slot [4];
+  logic [3:0]               word;
+  logic [SLOT_BITS-1:0]     buffer [16];
 
   for (genvar c = 0; c < 4; c++) begin : g_class
     logic [31:0] sram_rdata;
 
-    cpk_freelist u_list (
+    cpk_freelist #(
+      .SLOTS (c == 0 ? CLASS0_SLOTS : BODY_SLOTS)
+    ) u_list (
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_mode     (scan_mode),
@@ -330,8 +332,8 @@ module cpk_allocator
   logic        sent;
 
   for (genvar c = 0; c < 4; c++) begin : g_want
-    assign want_spill[c] = (available[c] > 9'd224) && (stack_depth[c] != 10'd512);
-    assign want_fill[c]  = (available[c] < 9'd32) && (stack_depth[c] != 10'd0) && (space[c] >= 9'd16);
+    assign want_spill[c] = (available[c] > 9'd224) && (stack_depth[c] != (SPILL_BEAT_BITS+1)'(1 << SPILL_BEAT_BITS));
+    assign want_fill[c]  = (available[c] < 9'd32) && (stack_depth[c] != '0) && (space[c] >= 9'd16);
   end
 
   always_comb begin
@@ -357,10 +359,10 @@ module cpk_allocator
   end
 
   assign spill_valid     = (meta_state == META_SPILL_SEND) && !capture && !sent;
-  assign spill_addr      = spill_address(bank_id, meta_class, stack_depth[meta_class][8:0]);
+  assign spill_addr      = spill_address(bank_id, meta_class, stack_depth[meta_class][SPILL_BEAT_BITS-1:0]);
   assign spill_class     = meta_class;
   assign fill_read_valid = meta_state == META_FILL_READ;
-  assign fill_read_addr  = spill_address(bank_id, meta_class, 9'(stack_depth[meta_class] - 10'd1));
+  assign fill_read_addr  = spill_address(bank_id, meta_class, SPILL_BEAT_BITS'(stack_depth[meta_class] - 1'b1));
 
   for (genvar w = 0; w < 16; w++) begin : g_words
     assign spill_words[SLOT_BITS*w +: SLOT_BITS] = buffer[w];

@@ -8,43 +8,45 @@
 // waits for its write response, so their space is held until then.
 module cpk_freelist
   import cpk_pkg::*;
-(
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 scan_mode,
-  input  logic                 scan_en,
+#(
+  parameter int SLOTS = BODY_SLOTS
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_mode,
+  input  logic                     scan_en,
 
   // Head of the list
-  output logic                 head_valid,
-  output logic [SLOT_BITS-1:0] head_slot,
-  input  logic                 pop,
+  output logic                     head_valid,
+  output logic [SLOT_BITS-1:0]     head_slot,
+  input  logic                     pop,
 
   // Freed slots
-  input  logic                 push_valid,
-  input  logic [SLOT_BITS-1:0] push_slot,
-  output logic                 push_ready,
+  input  logic                     push_valid,
+  input  logic [SLOT_BITS-1:0]     push_slot,
+  output logic                     push_ready,
 
   // Spill and fill steps from the allocator
-  output logic [8:0]           available,
-  output logic [8:0]           space,
-  output logic [9:0]           stack_depth,
-  input  logic                 fill_pending,
-  input  logic                 spill_reserve,
-  input  logic                 spill_read,
-  input  logic [3:0]           spill_word,
-  input  logic                 spill_commit,
-  input  logic                 fill_write,
-  input  logic [SLOT_BITS-1:0] fill_slot,
-  input  logic                 fill_commit,
-  output logic [SLOT_BITS-1:0] read_slot,
-  output logic [31:0]          sram_rdata,
+  output logic [8:0]               available,
+  output logic [8:0]               space,
+  output logic [SPILL_BEAT_BITS:0] stack_depth,
+  input  logic                     fill_pending,
+  input  logic                     spill_reserve,
+  input  logic                     spill_read,
+  input  logic [3:0]               spill_word,
+  input  logic                     spill_commit,
+  input  logic                     fill_write,
+  input  logic [SLOT_BITS-1:0]     fill_slot,
+  input  logic                     fill_commit,
+  output logic [SLOT_BITS-1:0]     read_slot,
+  output logic [31:0]              sram_rdata,
 
   // Test access
-  input  logic                 bist_sel,
-  input  logic                 bist_ce,
-  input  logic                 bist_we,
-  input  logic [7:0]           bist_addr,
-  input  logic [31:0]          bist_wdata
+  input  logic                     bist_sel,
+  input  logic                     bist_ce,
+  input  logic                     bist_we,
+  input  logic [7:0]               bist_addr,
+  input  logic [31:0]              bist_wdata
 );
 
   localparam int PREFETCH_DEPTH = 2;
@@ -58,7 +60,7 @@ module cpk_freelist
   logic [8:0]  spill_base;
   logic        spill_held;
   logic [8:0]  base_pointer;
-  logic [13:0] bump;
+  logic [SLOT_BITS:0] bump;
 
   logic        prefetch_read;
   logic        bump_take;
@@ -90,13 +92,13 @@ module cpk_freelist
       end
       if (spill_commit) begin
         spill_held  <= 1'b0;
-        stack_depth <= stack_depth + 10'd1;
+        stack_depth <= stack_depth + 1'b1;
       end
       if (fill_commit) begin
-        stack_depth <= stack_depth - 10'd1;
+        stack_depth <= stack_depth - 1'b1;
       end
       if (bump_take) begin
-        bump <= bump + 14'd1;
+        bump <= bump + 1'b1;
       end
     end
   end
@@ -116,8 +118,8 @@ module cpk_freelist
   assign meta_access   = spill_read || fill_write;
   assign prefetch_read = !meta_access && !spill_reserve && (available != 9'd0) &&
                          ((prefetch_count + 2'(read_in_flight)) < 2'(PREFETCH_DEPTH));
-  assign bump_take     = !read_in_flight && (available == 9'd0) && (stack_depth == 10'd0) &&
-                         !fill_pending && !spill_held && (bump != 14'd8192) &&
+  assign bump_take     = !read_in_flight && (available == 9'd0) && (stack_depth == '0) &&
+                         !fill_pending && !spill_held && (bump != (SLOT_BITS+1)'(SLOTS)) &&
                          (prefetch_count < 2'(PREFETCH_DEPTH));
   assign push_write    = push_valid && !meta_access && !prefetch_read && (space != 9'd0);
   assign push_ready    = push_write;

@@ -414,8 +414,8 @@ module cpk_map_cache
   logic [3:0]   way_ce;
   logic [3:0]   way_we;
   logic [7:0]   sram_addr;
-  logic [95:0]  sram_wdata;
-  logic [95:0]  port_wdata;
+  logic [ENTRY_BITS+7:0] sram_wdata;
+  logic [ENTRY_BITS+7:0] port_wdata;
   logic         commit_write;
   logic         install_write;
 
@@ -509,7 +509,7 @@ module cpk_map_cache
       .ce         (port_ce),
       .we         (port_we),
       .addr       (port_addr),
-      .wdata      ({port_wdata[95:88], 32'd0, port_wdata[87:0]}),
+      .wdata      ({port_wdata[ENTRY_BITS +: 8], {(120 - ENTRY_BITS){1'b0}}, port_wdata[ENTRY_BITS-1:0]}),
       .rdata      (way_rdata[way]),
       .bist_sel   (way_bist_sel),
       .bist_ce    (bist_ce),

@@ -8,12 +8,12 @@ package cpk_pkg;
   // Sizes
   localparam int PAGE_BITS      = 14;
   localparam int LEN_BITS       = 13;
-  localparam int SLOT_BITS      = 13;
+  localparam int SLOT_BITS      = 14;
   localparam int ADDR_BITS      = 34;
   localparam int DATA_BITS      = 512;
   localparam int STRB_BITS      = 64;
   localparam int USER_BITS      = 32;
-  localparam int ENTRY_BITS     = 88;
+  localparam int ENTRY_BITS     = 93;
   localparam int OFFSET_BITS    = 9;
   localparam int NUM_BANKS      = 4;
   localparam int NUM_CLASSES    = 4;
@@ -22,6 +22,12 @@ package cpk_pkg;
   localparam int READ_MERGE_DEPTH = 8;
   localparam int RD_BANK_LATENCY  = 3;
   localparam int FLUSH_CYCLES_RESET = 512;
+
+  // Slots per bank. Class 0 holds both body parts and tail slots, so it
+  // has room for two slots of every page of the bank.
+  localparam int CLASS0_SLOTS    = 16384;
+  localparam int BODY_SLOTS      = 8192;
+  localparam int SPILL_BEAT_BITS = 10;
 
   // Bank write-table depth, set once for every bank, the distributor's
   // page credits and the map's in-flight lists
@@ -86,10 +92,10 @@ package cpk_pkg;
     logic [ADDR_BITS-1:0] region;
     region = POOL_BASE + {6'd0, bank, 26'd0};
     case (class_index)
-      2'd3:    slot_address = region + 34'h000_0000 + ({21'd0, slot} << 12);
-      2'd2:    slot_address = region + 34'h200_0000 + ({21'd0, slot} << 11);
-      2'd1:    slot_address = region + 34'h300_0000 + ({21'd0, slot} << 10);
-      default: slot_address = region + 34'h380_0000 + ({21'd0, slot} << 9);
+      2'd3:    slot_address = region + 34'h000_0000 + ({20'd0, slot} << 12);
+      2'd2:    slot_address = region + 34'h200_0000 + ({20'd0, slot} << 11);
+      2'd1:    slot_address = region + 34'h300_0000 + ({20'd0, slot} << 10);
+      default: slot_address = region + 34'h380_0000 + ({20'd0, slot} << 9);
     endcase
   endfunction
 
@@ -98,16 +104,16 @@ package cpk_pkg;
     input logic [1:0]           bank,
     input logic [SLOT_BITS-1:0] slot
   );
-    live_count_address = LIVE_COUNT_BASE + {18'd0, bank, 14'd0} + {20'd0, slot, 1'b0};
+    live_count_address = LIVE_COUNT_BASE + {17'd0, bank, 15'd0} + {19'd0, slot, 1'b0};
   endfunction
 
   // Spill stack beat of class c in bank b
   function automatic logic [ADDR_BITS-1:0] spill_address(
-    input logic [1:0]  bank,
-    input logic [1:0]  class_index,
-    input logic [8:0]  beat
+    input logic [1:0]                 bank,
+    input logic [1:0]                 class_index,
+    input logic [SPILL_BEAT_BITS-1:0] beat
   );
-    spill_address = SPILL_BASE + {15'd0, bank, 17'd0} + {17'd0, class_index, 15'd0} + {19'd0, beat, 6'd0};
+    spill_address = SPILL_BASE + {14'd0, bank, 18'd0} + {16'd0, class_index, 16'd0} + {18'd0, beat, 6'd0};
   endfunction
 
 endpackage

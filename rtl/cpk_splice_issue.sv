@@ -97,30 +97,30 @@ module cpk_splice_issue
       segment[SEG_CLASS3]: begin
         slot       = page_entry.slot3;
         last_burst = 4'd15;
-        address    = address | {9'd0, slot, 12'd0};
+        address    = address | {8'd0, slot, 12'd0};
       end
       segment[SEG_CLASS2]: begin
         slot       = page_entry.slot2;
         last_burst = 4'd7;
-        address    = address | 34'h200_0000 | {10'd0, slot, 11'd0};
+        address    = address | 34'h200_0000 | {9'd0, slot, 11'd0};
       end
       segment[SEG_CLASS1]: begin
         slot       = page_entry.slot1;
         last_burst = 4'd3;
-        address    = address | 34'h300_0000 | {11'd0, slot, 10'd0};
+        address    = address | 34'h300_0000 | {10'd0, slot, 10'd0};
       end
       segment[SEG_CLASS0]: begin
         slot       = page_entry.slot0;
         last_burst = 4'd1;
-        address    = address | 34'h380_0000 | {12'd0, slot, 9'd0};
+        address    = address | 34'h380_0000 | {11'd0, slot, 9'd0};
       end
       segment[SEG_TAIL]: begin
         last_burst = 4'd1;
-        address    = address | 34'h380_0000 | {12'd0, slot, 9'd0};
+        address    = address | 34'h380_0000 | {11'd0, slot, 9'd0};
       end
       segment[SEG_EXTRA]: begin
         last_burst = 4'd0;
-        address    = address | 34'h380_0000 | {12'd0, slot, 9'd0} | 34'h1C0;
+        address    = address | 34'h380_0000 | {11'd0, slot, 9'd0} | 34'h1C0;
       end
       default: begin
         last_burst = 4'd0;

@@ -88,12 +88,12 @@ module cpk_bank_dram
     logic [ADDR_BITS-1:0] count_base;
     logic [ADDR_BITS-1:0] spill_base;
     logic [ADDR_BITS-1:0] pool_base;
-    count_base = LIVE_COUNT_BASE + {18'd0, model.bank, 14'd0};
-    spill_base = SPILL_BASE + {15'd0, model.bank, 17'd0};
+    count_base = LIVE_COUNT_BASE + {17'd0, model.bank, 15'd0};
+    spill_base = SPILL_BASE + {14'd0, model.bank, 18'd0};
     pool_base  = POOL_BASE + {6'd0, model.bank, 26'd0};
     if (addr >= pool_base && addr < pool_base + 34'h400_0000) return REGION_POOL;
-    if (addr >= count_base && addr < count_base + 34'h4000) return REGION_COUNT;
-    if (addr >= spill_base && addr < spill_base + 34'h2_0000) return REGION_SPILL;
+    if (addr >= count_base && addr < count_base + 34'h8000) return REGION_COUNT;
+    if (addr >= spill_base && addr < spill_base + 34'h4_0000) return REGION_SPILL;
     return -1;
   endfunction
 

@@ -53,6 +53,9 @@ package cpk_bank_ref;
     bit     okay;
   } write_record_t;
 
+  // Slots of each class in a bank, as the specification gives them
+  localparam int CLASS_SLOTS [4] = '{16384, 8192, 8192, 8192};
+
   // Body classes and tail bytes, as the interface defines them
   function automatic logic [3:0] classes_of(input int len);
     if (len == 4096) return 4'b1000;
@@ -304,6 +307,14 @@ package cpk_bank_ref;
         if (!classes[c] && class_slot(entry, c) != 0) begin
           fail($sformatf("commit of page %0d names an unused class %0d slot", v.page, c));
         end
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (classes[c] && class_slot(entry, c) >= CLASS_SLOTS[c]) begin
+          fail($sformatf("commit of page %0d names class %0d slot %0d", v.page, c, class_slot(entry, c)));
+        end
+      end
+      if (tail != 0 && int'(entry.tail_slot) >= CLASS_SLOTS[0]) begin
+        fail($sformatf("commit of page %0d names tail slot %0d", v.page, entry.tail_slot));
       end
       if (tail == 0 && (entry.tail_slot != '0 || entry.tail_offset != '0)) begin
         fail($sformatf("commit of page %0d without a tail names a tail slot", v.page));

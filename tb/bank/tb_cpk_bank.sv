@@ -296,16 +296,25 @@ module tb_cpk_bank;
   // ====================================================================
 
   // After a drain every class 0 slot is held by a mapped page or free.
-  // Pages of 513 to 575 bytes take one body slot and, with a flush time
-  // of one cycle, one tail slot of their own, so writing exactly as many
-  // slots as should be free stalls on any slot lost earlier. The pages
-  // below first_index are written again first, so that the audit fits in
-  // the bank's 4,096 pages: with two slots held by each of them, the
-  // slots still free are exactly two for each page above first_index.
+  // The audit first gives every page from first_index up a body part and
+  // a tail slot of its own, the most class 0 slots that settled pages can
+  // hold, then counts the free slots in the free list, its spill stack,
+  // its prefetch registers and the spare against the reference.
+  function automatic int class0_free();
+    int free_slots;
+    free_slots = CLASS_SLOTS[0] - int'(dut.u_allocator.g_class[0].u_list.bump);
+    free_slots += int'(dut.u_allocator.g_class[0].u_list.available);
+    free_slots += 16 * int'(dut.u_allocator.g_class[0].u_list.stack_depth);
+    free_slots += int'(dut.u_allocator.g_class[0].u_list.prefetch_count);
+    free_slots += int'(dut.u_allocator.g_class[0].u_list.read_in_flight);
+    free_slots += int'(dut.u_allocator.g_class[0].u_list.head_valid);
+    free_slots += int'(dut.u_allocator.spare_valid);
+    return free_slots;
+  endfunction
+
   task automatic class0_audit(input int first_index);
     int free_slots;
-    int index;
-    int pages;
+    int held;
     cfg_flush_cycles        = 16'd1;
     u_spine.gap_percent     = 0;
     u_spine.ack_latency_min = 2;
@@ -317,26 +326,19 @@ module tb_cpk_bank;
     u_dram.count_error_pct  = 0;
     u_dram.cr_error_pct     = 0;
     cycles(8);
-    for (int k = 0; k < first_index; k++) send(k, 513 + k);
-    drain("audit set-up");
-    free_slots = 8192 - model.class0_in_use();
-    pages      = free_slots / 2;
-    if (first_index + pages + (free_slots % 2) > 4096) begin
-      model.fail($sformatf("audit of %0d slots needs more pages than the bank has", free_slots));
-      return;
-    end
-    model.note($sformatf("class 0 audit: %0d slots free, %0d pages", free_slots, pages + free_slots % 2));
-    index = first_index;
-    for (int p = 0; p < pages; p++) begin
-      send(index, 513 + (p % 63));
-      index++;
+
+    for (int k = first_index; k < 4096; k++) begin
+      send(k, 513 + k % 63);
       while (u_spine.jobs.size() > 64) cycles(1);
     end
-    if (free_slots % 2 == 1) begin
-      send(index, 40);
-      index++;
+    drain("class 0 audit", 20000 + 40 * (4096 - first_index));
+
+    free_slots = class0_free();
+    held       = model.class0_in_use();
+    model.note($sformatf("class 0 audit: %0d slots held, %0d free", held, free_slots));
+    if (free_slots + held != CLASS_SLOTS[0]) begin
+      model.fail($sformatf("class 0 audit: %0d held and %0d free of %0d slots", held, free_slots, CLASS_SLOTS[0]));
     end
-    drain("class 0 audit", 20000 + 40 * pages);
   endtask
 
   // ====================================================================
