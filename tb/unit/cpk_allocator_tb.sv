@@ -149,6 +149,9 @@ module cpk_allocator_tb;
   int retries;
 
   task automatic hand_out(input int class_index, input int slot);
+    if (slot >= ((class_index == 0) ? 16384 : 8192)) begin
+      fail($sformatf("class %0d slot %0d beyond the class", class_index, slot));
+    end
     if (held[class_index].exists(slot)) begin
       fail($sformatf("class %0d slot %0d handed out twice", class_index, slot));
     end
@@ -278,6 +281,15 @@ module cpk_allocator_tb;
   bit           fill_busy;
   int           spills_done;
   int           fills_done;
+  int           deepest_class0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      deepest_class0 <= 0;
+    end else if (int'(dut.g_class[0].u_list.stack_depth) > deepest_class0) begin
+      deepest_class0 <= int'(dut.g_class[0].u_list.stack_depth);
+    end
+  end
 
   assign spill_ready     = spill_allow;
   assign fill_read_ready = fill_allow;
@@ -474,6 +486,47 @@ module cpk_allocator_tb;
       accept_budget = 0;
     end
 
+    // Phase 4: exhaust class 0, return all of its slots so that its list
+    // spills past 512 beats, then take every slot again
+    begin
+      longint stop;
+      stop = cycle + 300000;
+      free_percent = 100;
+      while ((pending != 0 || to_free.size() > 0 || free_valid || count_free_valid) && cycle < stop) begin
+        @(posedge clk);
+      end
+      repeat (200) @(posedge clk);
+      free_percent  = 0;
+      force_len     = 512;
+      accept_budget = 17000;
+      while (held[0].num() < 16384 && cycle < stop) @(posedge clk);
+      repeat (2000) @(posedge clk);
+      if (held[0].num() != 16384) fail($sformatf("class 0 ran out at %0d slots", held[0].num()));
+      if (dut.head_valid[0]) fail("class 0 head valid after exhaustion");
+      if (pending == 0) fail("no page waiting on the exhausted class 0");
+      $display("phase 4: class 0 exhausted with %0d slots held, %0d pages waiting", held[0].num(), pending);
+
+      // Writer held off, so at most two pages take returned slots
+      accept_budget = 0;
+      take_percent  = 0;
+      free_percent  = 100;
+      stop = cycle + 400000;
+      while ((to_free.size() > 0 || free_valid || count_free_valid) && cycle < stop) @(posedge clk);
+      repeat (2000) @(posedge clk);
+      $display("phase 4: class 0 stack %0d beats deep, %0d slots held", deepest_class0, held[0].num());
+      if (deepest_class0 <= 512) fail($sformatf("class 0 stack reached only %0d beats", deepest_class0));
+
+      take_percent  = 100;
+      free_percent  = 0;
+      accept_budget = 17000;
+      stop = cycle + 400000;
+      while (held[0].num() < 16384 && cycle < stop) @(posedge clk);
+      repeat (2000) @(posedge clk);
+      if (held[0].num() != 16384) fail($sformatf("class 0 ran out at %0d slots after the return", held[0].num()));
+      if (dut.g_class[0].u_list.stack_depth != 0) fail("class 0 stack not empty after every slot was taken");
+      accept_budget = 0;
+    end
+
     $display("handed out %0d, returned %0d, spills %0d fills %0d retries %0d", handed, returned, spills_done, fills_done, retries);
     if (errors == 0 && spills_done > 0 && fills_done > 0) begin
       $display("UNIT PASS");
@@ -484,7 +537,7 @@ module cpk_allocator_tb;
   end
 
   initial begin
-    #3000000;
+    #12000000;
     $display("UNIT FAIL (time-out)");
     $finish;
   end

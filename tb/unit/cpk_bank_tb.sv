@@ -735,10 +735,10 @@ module cpk_bank_tb;
     for (int p = read_pointer; p != write_pointer; p = (p + 1) % 512) begin
       int slot;
       case (class_index)
-        0: slot = int'(dut.u_allocator.g_class[0].u_list.u_sram.u_macro.mem[p % 256][12:0]);
-        1: slot = int'(dut.u_allocator.g_class[1].u_list.u_sram.u_macro.mem[p % 256][12:0]);
-        2: slot = int'(dut.u_allocator.g_class[2].u_list.u_sram.u_macro.mem[p % 256][12:0]);
-        default: slot = int'(dut.u_allocator.g_class[3].u_list.u_sram.u_macro.mem[p % 256][12:0]);
+        0: slot = int'(dut.u_allocator.g_class[0].u_list.u_sram.u_macro.mem[p % 256][SLOT_BITS-1:0]);
+        1: slot = int'(dut.u_allocator.g_class[1].u_list.u_sram.u_macro.mem[p % 256][SLOT_BITS-1:0]);
+        2: slot = int'(dut.u_allocator.g_class[2].u_list.u_sram.u_macro.mem[p % 256][SLOT_BITS-1:0]);
+        default: slot = int'(dut.u_allocator.g_class[3].u_list.u_sram.u_macro.mem[p % 256][SLOT_BITS-1:0]);
       endcase
       note_free(class_index, slot);
     end
@@ -747,9 +747,9 @@ module cpk_bank_tb;
     if (head_valid) note_free(class_index, head_slot);
     for (int beat = 0; beat < stack; beat++) begin
       logic [511:0] line;
-      line = read_line(spill_address(BANK, 2'(class_index), 9'(beat)));
+      line = read_line(spill_address(BANK, 2'(class_index), SPILL_BEAT_BITS'(beat)));
       for (int w = 0; w < 16; w++) begin
-        note_free(class_index, int'(line[32*w +: 13]));
+        note_free(class_index, int'(line[32*w +: SLOT_BITS]));
       end
     end
   endtask

@@ -166,9 +166,9 @@ module cpk_read_splicer_tb;
     info.entry.mapped = 1'b1;
     info.entry.len = LEN_BITS'(info.len);
     if (info.classes[0]) info.entry.slot0 = SLOT_BITS'($urandom);
-    if (info.classes[1]) info.entry.slot1 = SLOT_BITS'($urandom);
-    if (info.classes[2]) info.entry.slot2 = SLOT_BITS'($urandom);
-    if (info.classes[3]) info.entry.slot3 = SLOT_BITS'($urandom);
+    if (info.classes[1]) info.entry.slot1 = SLOT_BITS'($urandom_range(0, 8191));
+    if (info.classes[2]) info.entry.slot2 = SLOT_BITS'($urandom_range(0, 8191));
+    if (info.classes[3]) info.entry.slot3 = SLOT_BITS'($urandom_range(0, 8191));
     info.body_beats = 8 * units;
     if (info.tail > 0) begin
       choice = $urandom_range(99);

@@ -304,7 +304,7 @@ module cpk_writer_tb;
 
   function automatic bit image_address(input longint address);
     image_address = (address >= longint'(class_base(0, SPARE_FIRST))) &&
-                    (address < longint'(class_base(0, 0)) + 512 * 8192);
+                    (address < longint'(class_base(0, 0)) + 512 * 16384);
   endfunction
 
   function automatic int image_slot(input longint address);
