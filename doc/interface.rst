@@ -166,12 +166,12 @@ The block uses the DRAM regions below. Addresses are byte addresses.
 ==================  ==================================  ============  ================================
 Region              Base                                Size          Content
 ==================  ==================================  ============  ================================
-Map table           0x0_0000_0000                       256 KB        page ``p`` at ``16p``, low 88
+Map table           0x0_0000_0000                       256 KB        page ``p`` at ``16p``, low 93
                                                                       bits the map entry, rest 0
-Live counts         0x0_0004_0000 + bank x 0x4000       16 KB a bank  16-bit count of tail slot ``s``
+Live counts         0x0_0004_0000 + bank x 0x8000       32 KB a bank  16-bit count of tail slot ``s``
                                                                       at ``2s``
-Free-list spill     0x0_0008_0000 + bank x 0x2_0000     32 KB a       stack of 64-byte beats, 16 slot
-                    + class x 0x8000                    class         numbers of 32 bits each
+Free-list spill     0x0_0008_0000 + bank x 0x4_0000     64 KB a       stack of 64-byte beats, 16 slot
+                    + class x 0x1_0000                  class         numbers of 32 bits each
 Slot pools          0x1_0000_0000 + bank x 0x0400_0000  64 MB a bank  class 3 at +0x000_0000 (4 KB),
                                                                       class 2 at +0x200_0000 (2 KB),
                                                                       class 1 at +0x300_0000 (1 KB),
@@ -183,7 +183,7 @@ Victim entries of one DRAM line that wait in the victim buffer together are
 written back in one beat with a 16-byte strobe lane per page. A live-count
 write-back is one beat with a 2-byte strobe.
 
-The map entry (88 bits) has the fields below. An all-zero entry means that
+The map entry (93 bits) has the fields below. An all-zero entry means that
 the page is not mapped.
 
 =========  =================================================================
@@ -191,12 +191,12 @@ Bits       Field
 =========  =================================================================
 [0]        mapped
 [13:1]     len
-[26:14]    class 0 slot (512 B body part)
-[39:27]    class 1 slot
-[52:40]    class 2 slot
-[65:53]    class 3 slot
-[78:66]    tail slot (a class 0 slot)
-[87:79]    tail offset ``O``
+[27:14]    class 0 slot (512 B body part), 0 to 16,383
+[41:28]    class 1 slot, 0 to 8,191
+[55:42]    class 2 slot, 0 to 8,191
+[69:56]    class 3 slot, 0 to 8,191
+[83:70]    tail slot (a class 0 slot), 0 to 16,383
+[92:84]    tail offset ``O``
 =========  =================================================================
 
 For a page of length ``L``, ``U = L[12:9]`` and ``T = L[8:0]``. A page of 4,096
@@ -417,11 +417,11 @@ rd_user               out    32      as m_axis_rd_tuser
 breq_valid            in     1
 breq_kind             in     2       0 read, 1 commit acknowledge, 2 abort acknowledge
 breq_page             in     14
-breq_entry            in     88      read: the entry; commit: the previous entry; abort: 0
+breq_entry            in     93      read: the entry; commit: the previous entry; abort: 0
 map_valid             out    1       pulse: commit or abort request, one outstanding
 map_kind              out    1       0 commit, 1 abort
 map_page              out    14
-map_entry             out    88      commit: the new entry
+map_entry             out    93      commit: the new entry
 cfg_bank_id           in     2       static, tied at the top
 cfg_flush_cycles      in     16      static between register writes
 cfg_evt_commit        out    1       one-cycle event pulse, counted at the top

@@ -27,7 +27,7 @@ Item                           Value
 =============================  =========================================
 Pages                          16,384 (14-bit page number)
 Compressed length              1 to 4,096 bytes
-Slots per class and bank       8,192
+Slots per bank                 16,384 in class 0, 8,192 in classes 1 to 3
 Write throughput               48 GB/s sustained (0.75 beat a cycle)
 DRAM port                      AXI4, 512-bit data, 800 MHz, 51.2 GB/s
 Map cache                      4 ways x 256 sets, 1,024 entries
@@ -594,6 +594,31 @@ end of the accepted range, which covers 1,536 cycles, 14% above the estimate.
 Each entry costs about 440 cells per bank. The eviction-rate run measures the
 holding time and fails on any cycle in which the stream is held.
 
+Slot counts
+-----------
+
+A slot of an overwritten version is freed only after the new version has
+committed, so a page being written holds two sets of slots. Class 0 serves
+both the 512 B body parts and the tail slots. A page of 513 to 1,023 bytes
+whose tail has a slot of its own therefore holds two class 0 slots, and every
+other class holds at most one slot of a page. The worst case of each class in
+one bank is derived below for 4,096 pages and a write table of 48 entries,
+each of which can hold one set of slots beside the page's committed set.
+
+=======  ====================================================  ======  ========
+Class    Slots held at most                                    Total   Provided
+=======  ====================================================  ======  ========
+0        2 x 4,096 pages + 2 x 48 table entries + open tail    8,290   16,384
+         slot + spare tail slot
+1 to 3   4,096 pages + 48 table entries                        4,144   8,192
+=======  ====================================================  ======  ========
+
+No class can run out, so a page never waits for a slot that only its own
+commit could free. Slot numbers are 14 bits wide in every class, and the bump
+counter of a free list stops at the number of slots its class provides. The
+spill stack of each free list has room for 1,024 beats of 16 slot numbers,
+which holds every slot of class 0.
+
 Floorplan
 =========
 
@@ -881,11 +906,11 @@ wr_page_credit    out  1      pulse, one write-table entry released
 breq_valid        in   1      one map item
 breq_kind         in   2      0 read, 1 commit acknowledge, 2 abort acknowledge
 breq_page         in   14     page of the item
-breq_entry        in   88     read: the page's entry; commit: the entry replaced
+breq_entry        in   93     read: the page's entry; commit: the entry replaced
 map_valid         out  1      pulse, one commit or abort request
 map_kind          out  1      0 commit, 1 abort
 map_page          out  14     page of the request
-map_entry         out  88     commit: the new entry; abort: 0
+map_entry         out  93     commit: the new entry; abort: 0
 ================  ===  =====  ====================================================
 
 The ports of the memory side are listed below. ``mem_r_data`` and
@@ -1536,13 +1561,16 @@ the free list are not modelled. The write table's free job is atomic in the
 message model and absent from the pipeline model, whose free engine issues
 decrements and body frees directly. The pipeline model's cache has 2 entries,
 and counts above 1 are explored only with 2 slots, because eviction ahead of
-need with 3 slots and counts to 2 ran past five minutes. Slot exhaustion is not explored, because a page is accepted only
-when free slots exist for it. Acceptance and entry into the map's in-flight
-list are one step, so the map's two-cycle window in which a just-accepted page
-is not yet seen is not modelled (the order in that window is free, and the
-read-wait rule keeps its slots). Map write-backs are not merged by line, there
-is no prefetch, and live counts are exact in the message model. Liveness is
-checked only as the absence of deadlock.
+need with 3 slots and counts to 2 ran past five minutes. The models accept a
+page only when free slots exist for it, so slot exhaustion is not explored.
+The design needs no such rule, because every class has more slots than its
+worst case (class 0 holds at most 8,290 of its 16,384 slots, see Slot counts).
+Acceptance and entry into the map's in-flight list are one step, so the map's
+two-cycle window in which a just-accepted page is not yet seen is not modelled
+(the order in that window is free, and the read-wait rule keeps its slots).
+Map write-backs are not merged by line, there is no prefetch, and live counts
+are exact in the message model. Liveness is checked only as the absence of
+deadlock.
 
 Verification plan
 =================
@@ -1619,8 +1647,11 @@ column names the review findings each covers.
        live-count evictions, take-backs, fills and their errors (counts), a
        class 1 free list spilled and filled back (spill), March C- cut short
        and whole (mbist), and the bank's share of the sustained workload
-       (workload); release and counts end with a class 0 audit that writes
-       exactly as many slots as must be free
+       (workload); release and counts end with a class 0 audit that gives
+       every page two class 0 slots and counts the free slots against those
+       held. A ninth run outside sign-off (class0, ``make bench-bank-long``)
+       writes all 4,096 pages with two class 0 slots each, then 20
+       overwrites that must each commit within 5,000 cycles
      - bank sign-off, R1, R2, R3, R13
 
 The DRAM model of the testbench answers writes 1,000 ``clk_mem`` cycles after
