@@ -108,6 +108,10 @@ module cpk_bank_memreq
   // next burst's beat k can arrive. An image burst can be shorter than
   // four beats, and its last beat carries strobes only for the bytes
   // below the image's fill (body_bytes, 0 for all 64).
+  //
+  // One more burst is taken while the buffer is busy and waits in the
+  // queue entry, so an image close does not hold the writer until the
+  // first burst's grant. The entry holds the request only, not data.
   logic                         buffer_busy;
   logic                         buffer_sent;
   logic [2:0]                   buffer_count;
@@ -129,12 +133,87 @@ module cpk_bank_memreq
   logic                         capture;
   logic [1:0]                   capture_slot;
   logic                         accept;
+  logic                         load;
   logic                         buffer_full;
   logic                         buffer_release;
   logic [7:0]                   ring_pending;
 
+  // Queue entry
+  logic                         queued_valid;
+  logic [ADDR_BITS-1:0]         queued_addr;
+  logic                         queued_image;
+  logic [RECORD_INDEX_BITS-1:0] queued_index;
+  logic                         queued_final;
+  logic [1:0]                   queued_len;
+  logic [5:0]                   queued_bytes;
+  logic [7:0]                   queued_row;
+  logic                         queued_buffer;
+  logic                         queue_clk;
+
+  // Burst loaded into the buffer, the queued one first
+  logic [ADDR_BITS-1:0]         load_addr;
+  logic                         load_image;
+  logic [RECORD_INDEX_BITS-1:0] load_index;
+  logic                         load_final;
+  logic [1:0]                   load_len;
+  logic [5:0]                   load_bytes;
+  logic [7:0]                   load_row;
+  logic                         load_buffer;
+
   assign accept      = body_valid && body_ready;
-  assign body_ready  = !buffer_busy;
+  assign body_ready  = !queued_valid;
+  assign load        = !buffer_busy && (queued_valid || body_valid);
+
+  always_comb begin
+    if (queued_valid) begin
+      load_addr   = queued_addr;
+      load_image  = queued_image;
+      load_index  = queued_index;
+      load_final  = queued_final;
+      load_len    = queued_len;
+      load_bytes  = queued_bytes;
+      load_row    = queued_row;
+      load_buffer = queued_buffer;
+    end else begin
+      load_addr   = body_addr;
+      load_image  = body_image;
+      load_index  = body_index;
+      load_final  = body_final;
+      load_len    = body_len;
+      load_bytes  = body_bytes;
+      load_row    = body_row;
+      load_buffer = body_buffer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_valid <= 1'b0;
+    end else if (accept && buffer_busy) begin
+      queued_valid <= 1'b1;
+    end else if (load) begin
+      queued_valid <= 1'b0;
+    end
+  end
+
+  cpk_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (accept && buffer_busy),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queued_addr   <= body_addr;
+    queued_image  <= body_image;
+    queued_index  <= body_index;
+    queued_final  <= body_final;
+    queued_len    <= body_len;
+    queued_bytes  <= body_bytes;
+    queued_row    <= body_row;
+    queued_buffer <= body_buffer;
+  end
+
   assign burst_read  = fill_active;
   assign burst_row   = fill_row;
   assign fill_last   = fill_step == buffer_len;
@@ -155,14 +234,14 @@ module cpk_bank_memreq
     end else begin
       capture      <= burst_grant;
       capture_slot <= fill_step;
-      if (accept) begin
+      if (load) begin
         buffer_busy <= 1'b1;
         fill_active <= 1'b1;
-        fill_ring   <= !body_image;
-        fill_row    <= body_row;
+        fill_ring   <= !load_image;
+        fill_row    <= load_row;
         fill_step   <= '0;
-        fill_free   <= body_image && body_final;
-        fill_buffer <= body_buffer;
+        fill_free   <= load_image && load_final;
+        fill_buffer <= load_buffer;
       end else if (burst_grant) begin
         fill_row  <= fill_ring ? ring_add(fill_row, 8'd1) : fill_row + 8'd1;
         fill_step <= fill_step + 2'd1;
@@ -179,22 +258,22 @@ module cpk_bank_memreq
     end
   end
 
-  logic accept_clk;
+  logic load_clk;
 
-  cpk_clock_gate u_accept_gate (
+  cpk_clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (load),
     .test_enable (scan_en),
-    .gated_clk   (accept_clk)
+    .gated_clk   (load_clk)
   );
 
-  always_ff @(posedge accept_clk) begin
-    buffer_addr  <= body_addr;
-    buffer_image <= body_image;
-    buffer_index <= body_index;
-    buffer_final <= body_final;
-    buffer_len   <= body_len;
-    buffer_bytes <= body_bytes;
+  always_ff @(posedge load_clk) begin
+    buffer_addr  <= load_addr;
+    buffer_image <= load_image;
+    buffer_index <= load_index;
+    buffer_final <= load_final;
+    buffer_len   <= load_len;
+    buffer_bytes <= load_bytes;
   end
 
   for (genvar beat = 0; beat < BUFFER_BEATS; beat++) begin : g_beat

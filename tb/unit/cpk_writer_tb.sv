@@ -687,7 +687,7 @@ module cpk_writer_tb;
     begin
       longint stop;
       stop = cycle + 100000;
-      while ((done_count != pages_total || dut.image_open || dut.buffer_busy != 0 || u_memreq.buffer_busy ||
+      while ((done_count != pages_total || dut.image_open || dut.buffer_busy != 0 || u_memreq.buffer_busy || u_memreq.queued_valid ||
               aw_queue.size() != 0 || streaming || b_pending != 0 || row_credits != RING_ROWS) &&
              cycle < stop) begin
         @(posedge clk);
