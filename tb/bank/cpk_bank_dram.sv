@@ -51,6 +51,7 @@ module cpk_bank_dram
   int grant_gap_min   = 0;
   real w_share        = 1.0;
   int grant_gap_max   = 3;
+  int grant_delay     = 0;
   int credit_delay    = 2;
   int r_gap_percent   = 10;
 
@@ -192,8 +193,10 @@ module cpk_bank_dram
         waiting.push_back(b);
       end
 
-      // Grant the oldest burst, spaced by the length of the one before
-      if (waiting.size() > 0 && model.cycle >= next_grant) begin
+      // Grant the oldest burst, spaced by the length of the one before and
+      // at least grant_delay cycles after its AW
+      if (waiting.size() > 0 && model.cycle >= next_grant &&
+          model.cycle >= waiting[0].issue_cycle + longint'(grant_delay)) begin
         burst_t b;
         b = waiting.pop_front();
         streaming.push_back(b);

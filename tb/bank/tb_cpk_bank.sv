@@ -802,6 +802,45 @@ module tb_cpk_bank;
     read_back(0, 4095);
   endtask
 
+  // --------------------------------------------------------------------
+  // rate: overwrites of 256 B pages, two tails to an image
+  // --------------------------------------------------------------------
+
+  // The stream sends without gaps and the B latency is short, so pages
+  // queue at the bank and the commit interval is the bank's own page
+  // time. The first 100 pages are not counted, so the queue has filled.
+  // A grant comes three cycles after its AW at the earliest, for the two
+  // spine stages to the arbiter and the one back.
+  task automatic test_rate();
+    int     pages;
+    longint base;
+    longint window_start;
+    real    page_cycles;
+    if (!$value$plusargs("pages=%d", pages)) pages = 2000;
+    u_spine.gap_percent  = 0;
+    u_dram.w_share       = 0.2;
+    u_dram.grant_gap_max = 0;
+    u_dram.b_latency_min = 20;
+    u_dram.b_latency_max = 20;
+    u_dram.grant_delay   = 3;
+
+    // First lap maps every page, so each later page is an overwrite
+    for (int k = 0; k < 64; k++) send(k, 256);
+    drain("rate set-up");
+
+    base = u_spine.commits;
+    for (int k = 0; k < pages; k++) send(k % 64, 256);
+    while (u_spine.commits < base + 100) cycles(1);
+    window_start = cycle;
+    while (u_spine.commits < base + pages) cycles(1);
+
+    page_cycles = real'(cycle - window_start) / real'(pages - 100);
+    $display("FIGURE page_cycles %0.2f", page_cycles);
+    if (page_cycles > 32.0) begin
+      model.fail($sformatf("%0.2f cycles per 256 B page, more than one overwrite per 32 cycles", page_cycles));
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -830,6 +869,7 @@ module tb_cpk_bank;
       "mbist":    test_mbist();
       "workload": test_workload();
       "class0":   test_class0();
+      "rate":     test_rate();
       default:    model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
