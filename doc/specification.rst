@@ -328,7 +328,10 @@ one burst to the slot's first 256 bytes and the rest as a second burst, so a
 fill of 256 bytes or less takes a single burst. The last beat is strobed only
 for the bytes below the fill, because staging bytes above it were never
 written. The image buffer is reused only after its last burst has been read
-out of staging.
+out of staging. The memory request unit reads a burst into its data buffer
+before the AW, and it takes one more burst request while that buffer is busy,
+so the writer can start the next fold before an image's first burst is
+granted.
 
 When every body burst and the tail slot's image write of the oldest page in
 flight have an OKAY response, the bank sends a commit request with the new map
@@ -1673,7 +1676,11 @@ written, at every commit that the new entry's bytes are in DRAM and answered
 OKAY, and every read-out beat against the version it names. Its workload run
 offers one page per four page times at 0.75 beat a cycle, with a W share of
 0.2 beat a cycle and a write latency of 1,250 cycles, and fails on any cycle
-in which a page waits for credits.
+in which a page waits for credits. Its rate run, outside sign-off (``make
+bench-bank-long``), sends 2,000 overwrites of 256 B pages without gaps with a
+write latency of 20 cycles, a W share of 0.2 beat a cycle and every grant at
+least 3 cycles after its AW. It fails when the mean commit interval after the
+first 100 pages exceeds 32 cycles (30.21 in its first run).
 
 Unit testbenches cover each unit alone (allocator, writer, bank, read
 splicer, map cache, distributor, decoder, read merge, arbiter, spine, MBIST and
