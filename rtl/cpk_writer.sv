@@ -547,6 +547,12 @@ module cpk_writer
   logic [3:0]   rotated_step;
   logic         rotated_has;
   logic [255:0] rotated_data;
+  logic [1:0]   rotated_count;
+  logic         rotated_head;
+  logic         rotated_tail;
+  logic [3:0]   entry_step [2];
+  logic         entry_has  [2];
+  logic [255:0] entry_data [2];
   logic [255:0] rotator_out;
   logic [255:0] carry;
   logic [255:0] merged;
@@ -555,26 +561,27 @@ module cpk_writer
   logic         merge_keep;
   logic         merge_fire;
   logic [3:0]   merge_unit;
-  logic [1:0]   occupancy;
+  logic [2:0]   occupancy;
   logic         rotate_load;
   logic         source_clk;
-  logic         rotated_clk;
   logic         carry_clk;
 
   assign fold_start   = (state == WRITER_APPEND) && count_ready;
   assign issue_source = issue_step < source_units;
 
-  // At most two steps between the read and the merge, so a read issued
-  // now always finds a free register when its data arrives.
-  assign occupancy = 2'(read_valid) + 2'(source_valid) + 2'(rotated_valid && !merge_fire);
-  assign fold_read      = fold_active && (issue_step != dest_units) && issue_source && (occupancy <= 2'd1);
+  // At most three steps between the read and the merge, one for the
+  // source register and two for the rotated entries, so a read issued now
+  // always finds a free register when its data arrives.
+  assign occupancy = 3'(read_valid) + 3'(source_valid) + 3'(rotated_count) - 3'(merge_fire);
+  assign fold_read      = fold_active && (issue_step != dest_units) && issue_source && (occupancy <= 3'd2);
   assign fold_read_pair = issue_step[0];
   assign fold_read_row  = ring_add(tail_row, 8'(issue_step[4:1]));
-  assign issue          = fold_active && (issue_step != dest_units) && (occupancy <= 2'd1) &&
+  assign issue          = fold_active && (issue_step != dest_units) && (occupancy <= 3'd2) &&
                           (!issue_source || fold_read_grant);
 
+  assign rotated_valid = rotated_count != 2'd0;
   assign pipe_empty    = !read_valid && !source_valid && !rotated_valid;
-  assign rotate_load   = source_valid && (!rotated_valid || merge_fire);
+  assign rotate_load   = source_valid && ((rotated_count != 2'd2) || merge_fire);
   assign fold_finished = fold_active && (issue_step == dest_units) && pipe_empty;
 
   always_ff @(posedge clk) begin
@@ -583,7 +590,9 @@ module cpk_writer
       issue_step    <= '0;
       read_valid    <= 1'b0;
       source_valid  <= 1'b0;
-      rotated_valid <= 1'b0;
+      rotated_count <= '0;
+      rotated_head  <= 1'b0;
+      rotated_tail  <= 1'b0;
     end else begin
       if (fold_start) begin
         fold_active <= 1'b1;
@@ -602,10 +611,12 @@ module cpk_writer
         source_valid <= 1'b0;
       end
 
+      rotated_count <= rotated_count + 2'(rotate_load) - 2'(merge_fire);
       if (rotate_load) begin
-        rotated_valid <= 1'b1;
-      end else if (merge_fire) begin
-        rotated_valid <= 1'b0;
+        rotated_tail <= !rotated_tail;
+      end
+      if (merge_fire) begin
+        rotated_head <= !rotated_head;
       end
     end
   end
@@ -631,18 +642,36 @@ module cpk_writer
     source_data <= read_pair ? read_data[511:256] : read_data[255:0];
   end
 
-  cpk_clock_gate u_rotated_gate (
-    .clk         (clk),
-    .enable      (rotate_load),
-    .test_enable (scan_en),
-    .gated_clk   (rotated_clk)
-  );
+  // Rotated entries
+  // The rotator output only fans out to both entries, and the entry is
+  // picked after the registers, to keep the rotator path as it is.
+  for (genvar e = 0; e < 2; e++) begin : g_rotated
+    logic         entry_clk;
+    logic [3:0]   step_q;
+    logic         has_q;
+    logic [255:0] data_q;
 
-  always_ff @(posedge rotated_clk) begin
-    rotated_step <= source_step;
-    rotated_has  <= source_has;
-    rotated_data <= rotator_out;
+    cpk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rotate_load && (rotated_tail == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      step_q <= source_step;
+      has_q  <= source_has;
+      data_q <= rotator_out;
+    end
+
+    assign entry_step[e] = step_q;
+    assign entry_has[e]  = has_q;
+    assign entry_data[e] = data_q;
   end
+
+  assign rotated_step = entry_step[rotated_head];
+  assign rotated_has  = entry_has[rotated_head];
+  assign rotated_data = entry_data[rotated_head];
 
   cpk_byte_rotator u_rotator (
     .data_in  (source_data),
