@@ -318,7 +318,10 @@ The bank writes every incoming beat to its staging ring (240 rows), allocates
 the body slots in one cycle per class, highest class first, and writes the
 body as 4-beat bursts straight from the ring. The tail is read from the ring,
 rotated to its offset by the 256-bit byte rotator and folded into the open
-tail image (rows 240 to 255, images A and B). A slot closes when a tail does
+tail image (rows 240 to 255, images A and B). The fold holds up to three
+32-byte units between a staging read and the merge (the source register and
+two rotated registers), so it reads one unit a cycle while its writes are
+granted. A slot closes when a tail does
 not fit, when it reaches 512 bytes, or when ``FLUSH_CYCLES`` have passed since
 its first tail.
 
@@ -1680,7 +1683,7 @@ in which a page waits for credits. Its rate run, outside sign-off (``make
 bench-bank-long``), sends 2,000 overwrites of 256 B pages without gaps with a
 write latency of 20 cycles, a W share of 0.2 beat a cycle and every grant at
 least 3 cycles after its AW. It fails when the mean commit interval after the
-first 100 pages exceeds 32 cycles (30.21 in its first run).
+first 100 pages exceeds 32 cycles (24.07 cycles in ``r23_writer_rate.rst``).
 
 Unit testbenches cover each unit alone (allocator, writer, bank, read
 splicer, map cache, distributor, decoder, read merge, arbiter, spine, MBIST and
