@@ -239,14 +239,14 @@ module cpk_tb_dram (
   function automatic int region_of(logic [33:0] address);
     if (address < 34'h0_0004_0000) return REGION_MAP;
     if (address < 34'h0_0008_0000) return REGION_COUNT;
-    if (address < 34'h0_0010_0000) return REGION_SPILL;
+    if (address < 34'h0_0018_0000) return REGION_SPILL;
     if (address[33:32] == 2'b01 && address[31:28] == 4'd0) return REGION_POOL;
     return REGION_NONE;
   endfunction
 
   function automatic int bank_of_control(logic [33:0] address);
-    if (region_of(address) == REGION_COUNT) return int'((address - 34'h0_0004_0000) >> 14);
-    if (region_of(address) == REGION_SPILL) return int'((address - 34'h0_0008_0000) >> 17);
+    if (region_of(address) == REGION_COUNT) return int'((address - 34'h0_0004_0000) >> 15);
+    if (region_of(address) == REGION_SPILL) return int'((address - 34'h0_0008_0000) >> 18);
     return -1;
   endfunction
 
