@@ -51,6 +51,9 @@ module cpk_tb_dram (
 
   int unsigned b_latency      = 1000;
   int unsigned r_latency      = 40;
+  // Extra latency drawn from 0 to the jitter for each burst
+  int unsigned b_jitter       = 0;
+  int unsigned r_jitter       = 0;
   // Read latency of the map table alone; negative for r_latency
   int          map_r_latency  = -1;
   int unsigned aw_stall_pct   = 0;
@@ -404,7 +407,7 @@ module cpk_tb_dram (
       if (current_write_beats == head.beats) begin
         void'(aw_queue.pop_front());
         w_by_region[head.region] += head.beats;
-        current_write.due  = cycle + b_latency;
+        current_write.due  = cycle + b_latency + ((b_jitter != 0) ? $urandom_range(b_jitter) : 0);
         current_write.resp = take_poisoned(current_write) ? SLVERR : take_b_error(head.region);
         if (current_write.resp != OKAY) begin
           b_errors[head.region]++;
@@ -533,7 +536,8 @@ module cpk_tb_dram (
         burst.address = araddr;
         burst.beats   = int'(arlen) + 1;
         burst.region  = region_of(araddr);
-        burst.due     = cycle + ((burst.region == REGION_MAP && map_r_latency >= 0) ? map_r_latency : r_latency);
+        burst.due     = cycle + ((burst.region == REGION_MAP && map_r_latency >= 0) ? map_r_latency : r_latency) +
+                        ((r_jitter != 0) ? $urandom_range(r_jitter) : 0);
         for (int index = 0; index < 4; index++) begin
           burst.data[index] = read_line(longint'(araddr >> 6) + index);
         end

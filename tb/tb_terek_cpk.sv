@@ -313,6 +313,26 @@ module tb_terek_cpk;
     end
   end
 
+  // Longest run of cycles in which the stream is held. A run that reaches
+  // hold_limit ends the test, so a block that stops for good fails there
+  // and not at the watchdog.
+  int     hold_limit   = 0;
+  longint hold_run     = 0;
+  longint longest_hold = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && s_axis_cmp_tvalid && !s_axis_cmp_tready) begin
+      hold_run++;
+      if (hold_run > longest_hold) longest_hold = hold_run;
+      if (hold_limit > 0 && hold_run == hold_limit) begin
+        fail($sformatf("compressor stream held %0d cycles in a row, bound %0d", hold_run, hold_limit));
+        finish_run();
+      end
+    end else begin
+      hold_run = 0;
+    end
+  end
+
   initial begin
     wait (clocks_on);
     #(watchdog_ns);
@@ -1974,10 +1994,29 @@ module tb_terek_cpk;
   // evict_rate: one overwrite per 32 cycles per bank
   // ====================================================================
 
+  // Overwrites paced at one page every 8 cycles, so each bank sees one
+  // every 32; the stream must never be held for lack of page credits
+  task automatic paced_overwrites(int count, int page_count);
+    longint start;
+    u_stream.held_cycles = 0;
+    u_stream.count_held  = 1;
+    @(posedge clk_core);
+    start = core_cycle;
+    for (int index = 0; index < count; index++) begin
+      while (core_cycle < start + 8 * index) begin
+        @(posedge clk_core);
+      end
+      void'(write_page(index % page_count, 256));
+    end
+    u_stream.wait_idle();
+    u_stream.count_held = 0;
+    note($sformatf("%0d overwrites in %0d cycles, compressor stream held %0d cycles",
+                   count, core_cycle - start, u_stream.held_cycles));
+  endtask
+
   task automatic test_evict_rate();
     int          evictions;
     int          page_count;
-    longint      start;
     longint      sent_at;
     logic [31:0] committed_before;
     logic [31:0] committed_after;
@@ -2012,22 +2051,7 @@ module tb_terek_cpk;
     quiesce("eviction set-up");
     u_dram.b_latency = B_LATENCY;
 
-    // Overwrites paced at one page every 8 cycles, so each bank sees one
-    // every 32; the stream must never be held for lack of page credits
-    u_stream.held_cycles = 0;
-    u_stream.count_held  = 1;
-    @(posedge clk_core);
-    start = core_cycle;
-    for (int count = 0; count < evictions; count++) begin
-      while (core_cycle < start + 8 * count) begin
-        @(posedge clk_core);
-      end
-      void'(write_page(count % page_count, 256));
-    end
-    u_stream.wait_idle();
-    u_stream.count_held = 0;
-    note($sformatf("%0d overwrites in %0d cycles, compressor stream held %0d cycles",
-                   evictions, core_cycle - start, u_stream.held_cycles));
+    paced_overwrites(evictions, page_count);
     $display("FIGURE evict_held_cycles %0d", u_stream.held_cycles);
     if (u_stream.held_cycles != 0) begin
       fail($sformatf("allocation stall: compressor stream held %0d cycles at one eviction per 32 cycles per bank",
@@ -2037,6 +2061,122 @@ module tb_terek_cpk;
     audit("evictions", 2);
     full_tables();
     tap_after_traffic();
+  endtask
+
+  // ====================================================================
+  // overwrite_rate: overwrites at one per 32 cycles per bank after first
+  // writes whose commits are still counted
+  // ====================================================================
+
+  // Cycles in a row with no write open or requested on the DRAM port
+  task automatic wait_writes_idle(int cycles, string where);
+    longint start;
+    int     quiet;
+    start = core_cycle;
+    quiet = 0;
+    while (quiet < cycles) begin
+      @(posedge clk_core);
+      if (u_dram.writes_open() == 0 && !m_axi_awvalid && !m_axi_wvalid) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      if (core_cycle - start > 50000) begin
+        fail($sformatf("%s: DRAM writes not idle for %0d cycles within %0d cycles", where, cycles,
+                       core_cycle - start));
+        finish_run();
+      end
+    end
+  endtask
+
+  // The first writes go out at the stream's pace with the full write
+  // latency, so their commits meet the map as a burst. The overwrites start
+  // 3,600 cycles after the last write response without waiting for those
+  // commits, because a host cannot see them. Reads of every region take
+  // the same latency, map-table lines included.
+  task automatic test_overwrite_rate();
+    int overwrites;
+    int page_count;
+
+    if (!$value$plusargs("overwrites=%d", overwrites)) overwrites = 1200;
+    page_count = 128;
+    power_up();
+
+    for (int page = 0; page < page_count; page++) begin
+      wait_stream_room(3);
+      void'(write_page(page, 256));
+    end
+    u_stream.wait_idle();
+    wait_writes_idle(3600, "first writes");
+
+    paced_overwrites(overwrites, page_count);
+    $display("FIGURE overwrite_held_cycles %0d", u_stream.held_cycles);
+    if (u_stream.held_cycles != 0) begin
+      fail($sformatf("allocation stall: compressor stream held %0d cycles at one overwrite per 32 cycles per bank",
+                     u_stream.held_cycles));
+    end
+    quiesce("overwrites");
+    audit("overwrites", 2);
+  endtask
+
+  // ====================================================================
+  // slot_exhaustion: every page of one bank holding two class 0 slots,
+  // then an overwrite of one of them
+  // ====================================================================
+
+  // Pages of 513 to 576 bytes hold a class 0 body slot and, with a flush
+  // time of one cycle, a class 0 tail slot of their own
+  localparam int EXHAUSTION_HOLD_LIMIT = 5000;
+
+  task automatic test_slot_exhaustion();
+    int          bank;
+    int          others[$];
+    page_version overwrite;
+
+    power_up();
+    hold_limit           = EXHAUSTION_HOLD_LIMIT;
+    u_dram.b_latency     = 2;
+    u_dram.b_jitter      = 8;
+    u_dram.r_latency     = 2;
+    u_dram.r_jitter      = 8;
+    u_dram.map_r_latency = -1;
+    write_register(REG_FLUSH_CYCLES, 32'd1);
+
+    // Every page of one bank
+    bank = $urandom_range(3);
+    for (int index = 0; index < PAGES / 4; index++) begin
+      wait_stream_room(3);
+      void'(write_page(4 * index + bank, 513 + $urandom_range(63)));
+    end
+    note($sformatf("slot exhaustion: %0d pages of bank %0d sent, longest stream hold %0d cycles",
+                   PAGES / 4, bank, longest_hold));
+
+    // One overwrite, then first writes of the other banks behind it
+    wait_stream_room(3);
+    overwrite = write_page(4 * $urandom_range(PAGES / 4 - 1) + bank, 513 + $urandom_range(187));
+    for (int index = 0; index < 32; index++) begin
+      for (int other = 0; other < 4; other++) begin
+        if (other == bank) continue;
+        wait_stream_room(3);
+        others.push_back(fresh_page(other));
+        void'(write_page(others[$], random_length()));
+      end
+    end
+    u_stream.wait_idle();
+    note($sformatf("slot exhaustion: overwrite of page %0d and %0d pages of the other banks taken, longest stream hold %0d cycles",
+                   overwrite.page, others.size(), longest_hold));
+    $display("FIGURE exhaustion_longest_hold %0d", longest_hold);
+    quiesce("slot exhaustion");
+
+    expect_read(overwrite.page, overwrite, "overwrite of a full bank");
+    foreach (others[index]) begin
+      while (u_scoreboard.outstanding() > 24 || u_request.pending.size() > 2) begin
+        @(posedge clk_core);
+      end
+      u_request.read_page(others[index]);
+    end
+    drain("slot exhaustion");
+    audit("slot exhaustion", 2, 32);
   endtask
 
   // ====================================================================
@@ -2366,13 +2506,17 @@ module tb_terek_cpk;
 
   initial begin
     logic [31:0] value;
+    int          read_latency;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
     if (!$value$plusargs("mem_period_ns=%f", mem_period)) mem_period = core_period * 1.25;
     if (!$value$plusargs("tck_period_ns=%f", tck_period)) tck_period = core_period * 20.0;
-    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) watchdog_ns = 2.0e5 * core_period;
+    // Filling a bank takes 190,000 cycles at one map fill a page
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+      watchdog_ns = ((test_name == "slot_exhaustion") ? 1.0e6 : 2.0e5) * core_period;
+    end
     if ($test$plusargs("keep_going")) failure_limit = 1000000;
     long_run = $test$plusargs("long");
     void'($urandom(seed));
@@ -2383,9 +2527,14 @@ module tb_terek_cpk;
     void'($value$plusargs("r_latency=%d", fast_r_latency));
     void'($value$plusargs("fast_b_latency=%d", fast_b_latency));
     u_dram.r_latency = (test_name == "errors") ? fast_r_latency : R_LATENCY;
-    if (test_name != "workload") begin
+    if (test_name != "workload" && test_name != "overwrite_rate") begin
       u_dram.map_r_latency = (test_name == "basic") ? BASIC_MAP_R_LATENCY : fast_r_latency;
       void'($value$plusargs("map_r_latency=%d", u_dram.map_r_latency));
+    end
+    // +read_latency sets one read latency for every region
+    if ($value$plusargs("read_latency=%d", read_latency)) begin
+      u_dram.r_latency     = read_latency;
+      u_dram.map_r_latency = -1;
     end
     fast_init = (test_name != "workload");
     model = new($urandom);
@@ -2409,15 +2558,17 @@ module tb_terek_cpk;
                    seed, core_period, mem_period, tck_period));
 
     case (test_name)
-      "basic":       test_basic();
-      "workload":    test_workload();
-      "hazards":     test_hazards();
-      "errors":      test_errors();
-      "resets":      test_resets();
-      "evict_rate":  test_evict_rate();
-      "spill":       test_spill();
-      "jtag":        test_jtag();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "basic":           test_basic();
+      "workload":        test_workload();
+      "hazards":         test_hazards();
+      "errors":          test_errors();
+      "resets":          test_resets();
+      "evict_rate":      test_evict_rate();
+      "overwrite_rate":  test_overwrite_rate();
+      "slot_exhaustion": test_slot_exhaustion();
+      "spill":           test_spill();
+      "jtag":            test_jtag();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
     finish_run();
