@@ -2384,6 +2384,14 @@ module tb_terek_cpk;
 
   bit workload_stop;
 
+  function automatic int workload_length();
+    int len;
+    do begin
+      len = 3500 + $urandom_range(595);
+    end while (len % 512 == 0);
+    return len;
+  endfunction
+
   // Banks in turn, each over its own share of the working set
   task automatic workload_writer(int per_bank);
     int order[4][$];
@@ -2397,21 +2405,39 @@ module tb_terek_cpk;
     end
     bank = 0;
     while (!workload_stop) begin
-      int len;
       if (u_stream.queued() < 3) begin
         // New order at the start of each pass only, so every page of the
         // bank is written exactly once per pass
         if (position[bank] == 0) begin
           order[bank].shuffle();
         end
-        do begin
-          len = 3500 + $urandom_range(595);
-        end while (len % 512 == 0);
-        void'(write_page((order[bank][position[bank]] << 2) | bank, len));
+        void'(write_page((order[bank][position[bank]] << 2) | bank, workload_length()));
         position[bank] = (position[bank] + 1) % per_bank;
         bank = (bank + 1) % 4;
       end else begin
         @(posedge clk_core);
+      end
+    end
+  endtask
+
+  // Eight tags of each map set in turn, each on a map-table line of its
+  // own and in bank order. With four ways every page misses the map cache
+  // and evicts a dirty entry. The set order is shuffled every round.
+  task automatic worst_order_writer(int sets);
+    int order[$];
+    for (int index = 0; index < sets; index++) begin
+      order.push_back(index * (MAP_SETS / sets));
+    end
+    while (!workload_stop) begin
+      order.shuffle();
+      foreach (order[index]) begin
+        for (int tag = 0; tag < 8; tag++) begin
+          while (u_stream.queued() >= 3) begin
+            @(posedge clk_core);
+          end
+          if (workload_stop) return;
+          void'(write_page(page_in_set(order[index], tag, tag % 4), workload_length()));
+        end
       end
     end
   endtask
@@ -2458,8 +2484,23 @@ module tb_terek_cpk;
     longint mem_end;
     real    gbps;
     real    w_use;
+    bit     round_window;
+    bit     worst_order;
+    int     round_pages;
+    real    min_gbps;
+    longint pages_start;
+    longint map_fills_start;
+    longint map_writes_start;
 
     if (!$value$plusargs("per_bank=%d", per_bank)) per_bank = 32;
+    // +round_window measures from the end of the first round of the working
+    // set to the end of the fourth, so first writes and their map misses
+    // are counted, and fails below +min_gbps. +page_order=worst takes the
+    // map cache's worst case, per_bank / 2 sets of eight pages.
+    round_window = $test$plusargs("round_window");
+    worst_order  = $test$plusargs("page_order=worst");
+    round_pages  = 4 * per_bank;
+    if (!$value$plusargs("min_gbps=%f", min_gbps)) min_gbps = 48.0;
     // The warm-up fills the staging rings and the page credits, about 60 KB
     // at the 13 GB/s by which the stream outruns the W channel
     if (!$value$plusargs("warm_ns=%f", warm_ns)) warm_ns = 6000.0 * core_period;
@@ -2467,9 +2508,15 @@ module tb_terek_cpk;
     power_up();
     workload_stop = 0;
     // +no_reads leaves the read side idle, to separate its effect on throughput
-    fork
-      workload_writer(per_bank);
-    join_none
+    if (worst_order) begin
+      fork
+        worst_order_writer(per_bank / 2);
+      join_none
+    end else begin
+      fork
+        workload_writer(per_bank);
+      join_none
+    end
     if (!$test$plusargs("no_reads")) begin
       fork
         workload_reader(per_bank);
@@ -2479,14 +2526,31 @@ module tb_terek_cpk;
     // Measured window after the warm-up. Both ends are placed in a cycle
     // where the block holds the stream, so its buffers are full at both
     // ends and the window does not count buffering as throughput.
-    #(warm_ns);
-    wait_stream_held();
-    start_ns    = $realtime;
-    bytes_start = u_stream.accepted_bytes;
-    w_start     = u_dram.w_beats;
-    mem_start   = mem_cycle;
-    #(window_ns);
-    wait_stream_held();
+    // In the round window both ends are the first beat of a round's first
+    // page, so each end counts one beat.
+    if (round_window) begin
+      while (u_stream.accepted_pages <= round_pages) begin
+        @(posedge clk_core);
+      end
+    end else begin
+      #(warm_ns);
+      wait_stream_held();
+    end
+    start_ns         = $realtime;
+    bytes_start      = u_stream.accepted_bytes;
+    w_start          = u_dram.w_beats;
+    mem_start        = mem_cycle;
+    pages_start      = u_stream.accepted_pages;
+    map_fills_start  = u_dram.ar_by_region[u_dram.REGION_MAP];
+    map_writes_start = u_dram.aw_by_region[u_dram.REGION_MAP];
+    if (round_window) begin
+      while (u_stream.accepted_pages <= 4 * round_pages) begin
+        @(posedge clk_core);
+      end
+    end else begin
+      #(window_ns);
+      wait_stream_held();
+    end
     end_ns    = $realtime;
     bytes_end = u_stream.accepted_bytes;
     w_end     = u_dram.w_beats;
@@ -2499,6 +2563,20 @@ module tb_terek_cpk;
                    end_ns - start_ns, bytes_end - bytes_start, w_end - w_start, mem_end - mem_start));
     $display("FIGURE write_gbps %0.2f", gbps);
     $display("FIGURE w_use_pct %0.1f", w_use);
+    if (round_window) begin
+      longint pages;
+      longint map_fills;
+      longint map_writes;
+      pages      = u_stream.accepted_pages - pages_start;
+      map_fills  = u_dram.ar_by_region[u_dram.REGION_MAP] - map_fills_start;
+      map_writes = u_dram.aw_by_region[u_dram.REGION_MAP] - map_writes_start;
+      note($sformatf("rounds 2 to 4: %0d pages, %0d map-table reads, %0d map-table writes", pages, map_fills,
+                     map_writes));
+      if (gbps < min_gbps) begin
+        fail($sformatf("sustained write rate %0.2f GB/s from round 2 to round 4, bound %0.1f GB/s", gbps, min_gbps));
+      end
+
+    end
     core_cycles(2);
     quiesce("workload");
     audit("workload", 2);
