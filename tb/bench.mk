@@ -19,11 +19,17 @@ BENCH_FILES := \
   tb/cpk_tb_scoreboard.sv \
   tb/tb_terek_cpk.sv
 
+# DRAM read latency in clk_mem cycles of the sign-off workload and
+# eviction-rate runs. Empty keeps each run's own latencies.
+BENCH_READ_LATENCY ?=
+
+bench_read_arg = $(if $(BENCH_READ_LATENCY), +read_latency=$(BENCH_READ_LATENCY))
+
 BENCH_RUNS := \
   "+test=basic +seed=1" \
-  "+test=workload +seed=2" \
+  "+test=workload +seed=2$(bench_read_arg)" \
   "+test=errors +seed=3" \
-  "+test=evict_rate +seed=4"
+  "+test=evict_rate +seed=4$(bench_read_arg)"
 
 # Longer runs for regressions outside sign-off, where the run time limit
 # does not apply
@@ -38,15 +44,31 @@ BENCH_LONG_RUNS := \
   "+test=jtag +seed=18" \
   "+test=workload +seed=18"
 
+# Rate and slot-exhaustion runs, each with a wall-clock limit in seconds
+BENCH_RATE_TIMEOUT ?= 900
+
+BENCH_RATE_RUNS := \
+  "+test=slot_exhaustion +seed=21" \
+  "+test=overwrite_rate +seed=22 +read_latency=60" \
+  "+test=workload +seed=23 +round_window +read_latency=60" \
+  "+test=workload +seed=24 +round_window +read_latency=60" \
+  "+test=workload +seed=25 +round_window +read_latency=100" \
+  "+test=workload +seed=26 +round_window +read_latency=100" \
+  "+test=workload +seed=27 +round_window +read_latency=140" \
+  "+test=workload +seed=28 +round_window +read_latency=140" \
+  "+test=workload +seed=29 +round_window +read_latency=300 +no_reads" \
+  "+test=workload +seed=30 +round_window +page_order=worst +read_latency=100 +no_reads"
+
 # ----------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------
 
-.PHONY: bench-build bench-run bench-all bench-long
+.PHONY: bench-build bench-run bench-all bench-long bench-rates
 
 bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL) $(shell grep -v '^//' $(BENCH_RTL) 2>/dev/null) $(wildcard rtl/models/*.sv)
+	@mkdir -p $(BENCH_DIR)/obj
 	verilator --binary --timing -Wno-fatal -j $(BENCH_THREADS) --timescale 1ns/1ps \
 	  --top-module tb_terek_cpk --Mdir $(BENCH_DIR)/obj -o Vtb_terek_cpk \
 	  -f $(BENCH_RTL) tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard rtl/models/*.sv) $(BENCH_FILES)
@@ -79,6 +101,22 @@ bench-long: bench-build
 	  $(BENCH_BIN) $$run +watchdog_ns=2000000 +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/last.log 2>&1; \
 	  grep -E "FIGURE|CHECK FAILED" $(BENCH_DIR)/last.log | head -20; \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/last.log | tail -n 1); \
+	  echo "$${verdict:-BENCH FAIL: no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
+# A run that times out has no verdict and fails
+bench-rates: bench-build
+	@status=0; \
+	for run in $(BENCH_RATE_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  timeout $(BENCH_RATE_TIMEOUT) $(BENCH_BIN) $$run +watchdog_ns=2000000 +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/rate.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/rate.log | tail -n 1); \
+	  printf "== %s  %.1f s\n" "$$run" $$(echo "$$end - $$start" | bc); \
+	  grep -E "FIGURE|CHECK FAILED" $(BENCH_DIR)/rate.log | head -20; \
 	  echo "$${verdict:-BENCH FAIL: no verdict}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; \
