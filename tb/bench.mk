@@ -158,6 +158,7 @@ BANK_BENCH_LONG_RUNS := \
 bench-bank-build: $(BANK_BENCH_BIN)
 
 $(BANK_BENCH_BIN): $(BANK_BENCH_FILES) $(BANK_RTL) $(wildcard rtl/models/*.sv)
+	@mkdir -p $(BANK_BENCH_DIR)/obj
 	verilator --binary --timing -Wno-fatal -j $(BENCH_THREADS) --timescale 1ns/1ps \
 	  --top-module tb_cpk_bank --Mdir $(BANK_BENCH_DIR)/obj -o Vtb_cpk_bank \
 	  $(BANK_RTL) tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard rtl/models/*.sv) $(BANK_BENCH_FILES)
