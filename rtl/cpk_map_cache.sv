@@ -1,12 +1,13 @@
 // ----------------------------------------------------------------------
 // cpk_map_cache.sv
-// Four-way page map cache with fill and write-back
+// Four-way page map cache with non-blocking fills
 // ----------------------------------------------------------------------
 
 module cpk_map_cache
   import cpk_pkg::*;
 #(
-  parameter int PENDING_FREE_ENTRIES = cpk_pkg::PENDING_FREE_ENTRIES
+  parameter int PENDING_FREE_ENTRIES = cpk_pkg::PENDING_FREE_ENTRIES,
+  parameter int MISS_ENTRIES         = 8
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -71,19 +72,20 @@ module cpk_map_cache
   output logic [511:0]               map_rdata
 );
 
-  localparam logic [1:0] OP_READ     = 2'd0;
-  localparam logic [1:0] OP_COMMIT   = 2'd1;
-  localparam logic [1:0] OP_ABORT    = 2'd2;
-  localparam logic [1:0] OP_PREFETCH = 2'd3;
+  localparam int MISS_BITS = $clog2(MISS_ENTRIES);
+  localparam int ROW_BITS  = 8 + ENTRY_BITS;
 
-  typedef enum logic [2:0] {
-    ENGINE_IDLE,
-    ENGINE_EVICT,
-    ENGINE_SEARCH,
-    ENGINE_ADDRESS,
-    ENGINE_DATA,
-    ENGINE_INSTALL
-  } engine_state_t;
+  localparam logic [2:0] OP_READ     = 3'd0;
+  localparam logic [2:0] OP_COMMIT   = 3'd1;
+  localparam logic [2:0] OP_ABORT    = 3'd2;
+  localparam logic [2:0] OP_PREFETCH = 3'd3;
+  localparam logic [2:0] OP_INSTALL  = 3'd4;
+
+  // A row holds the flags {valid, dirty, tag} in bits 127:120 and the
+  // entry from bit 0 up
+  if (ENTRY_BITS > 120) begin : g_row_check
+    $error("map entry of %0d bits does not fit below the row flags", ENTRY_BITS);
+  end
 
   // ----------------------------------------------------------------
   // Initialisation
@@ -265,34 +267,36 @@ module cpk_map_cache
   // Pipeline registers
   // ----------------------------------------------------------------
 
+  // Commits and installs are the writers. A writer in stage 2 owns the
+  // SRAM port in that cycle, hit or not, so that no issue waits for the
+  // tag compare.
   logic                 s0_valid;
-  logic [1:0]           s0_op;
+  logic [2:0]           s0_op;
+  logic                 s0_writer;
   logic [1:0]           s0_source;
   logic [PAGE_BITS-1:0] s0_page;
+  logic [MISS_BITS-1:0] s0_entry;
+  logic                 s0_generation;
 
   logic                 s1_valid;
-  logic [1:0]           s1_op;
+  logic [2:0]           s1_op;
+  logic                 s1_writer;
   logic [1:0]           s1_source;
   logic [PAGE_BITS-1:0] s1_page;
+  logic [MISS_BITS-1:0] s1_entry;
+  logic                 s1_generation;
 
   logic                 s2_valid;
-  logic [1:0]           s2_op;
+  logic [2:0]           s2_op;
+  logic                 s2_writer;
   logic [1:0]           s2_source;
   logic [PAGE_BITS-1:0] s2_page;
+  logic [MISS_BITS-1:0] s2_entry;
+  logic                 s2_generation;
   logic [3:0]           s2_way_valid;
   logic [3:0]           s2_way_dirty;
   logic [5:0]           s2_way_tag   [4];
   map_entry_t           s2_way_entry [4];
-
-  logic                 s3_valid;
-  logic [1:0]           s3_op;
-  logic [1:0]           s3_source;
-  logic [PAGE_BITS-1:0] s3_page;
-  logic [3:0]           s3_way;
-  logic                 s3_way_valid;
-  logic                 s3_way_dirty;
-  logic [5:0]           s3_way_tag;
-  map_entry_t           s3_entry;
 
   // In-flight writes
   logic track_remove;
@@ -329,80 +333,206 @@ module cpk_map_cache
   assign track_hit = tracker_hit | ahead_hit;
 
   // ----------------------------------------------------------------
-  // Issue
+  // Miss queue state
   // ----------------------------------------------------------------
 
-  engine_state_t engine_state;
-  logic          replay_valid;
-  logic [3:0]    read_credits;
+  logic [MISS_ENTRIES-1:0] entry_valid;
+  logic [MISS_ENTRIES-1:0] entry_ready;
+  logic [MISS_ENTRIES-1:0] entry_dirty;
+  logic [PAGE_BITS-1:0]    entry_page  [MISS_ENTRIES];
+  map_entry_t              entry_value [MISS_ENTRIES];
 
-  logic                 s2_go;
-  logic                 pipe_idle;
-  logic                 copies_only;
-  logic                 issue;
-  logic [1:0]           issue_op;
-  logic [1:0]           issue_source;
-  logic [PAGE_BITS-1:0] issue_page;
-  logic [1:0]           cm_first;
+  logic                    miss_full;
+  logic [MISS_BITS-1:0]    free_index;
+
+  assign miss_full = &entry_valid;
 
   always_comb begin
-    cm_first = 2'd0;
-    for (int bank = 3; bank >= 0; bank--) begin
-      if (cm_held[bank]) begin
-        cm_first = 2'(bank);
+    free_index = '0;
+    for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        free_index = MISS_BITS'(entry);
       end
     end
   end
 
-  assign pipe_idle = init_done & (engine_state == ENGINE_IDLE) & ~s0_valid & ~s1_valid & ~s2_valid & ~s3_valid;
+  // ----------------------------------------------------------------
+  // Issue
+  // ----------------------------------------------------------------
 
-  // A read that waits for a write in flight is issued again every cycle,
-  // overlapping its own earlier copies, until one copy passes stage 2.
-  assign copies_only = init_done & (engine_state == ENGINE_IDLE) & ~s3_valid & ~s2_go &
-                       (~s0_valid | (s0_op == OP_READ)) &
-                       (~s1_valid | (s1_op == OP_READ)) &
-                       (~s2_valid | (s2_op == OP_READ));
+  logic                 victims_free;
+  logic [3:0]           read_credits;
+  logic                 read_generation;
+  logic                 read_blocked;
+  logic                 read_wait;
+  logic [3:0]           cm_wait;
 
-  // A waiting read takes turns with prefetches, so that a page accepted
-  // meanwhile is still looked up before its commit comes
-  logic prefetch_turn;
+  logic                 port_busy;
+  logic                 issue;
+  logic [2:0]           issue_op;
+  logic [1:0]           issue_source;
+  logic [PAGE_BITS-1:0] issue_page;
+  logic [MISS_BITS-1:0] issue_entry;
+
+  // Set interlock: an operation reads its set only after every writer
+  // issued before it has written
+  logic       s0_writes;
+  logic       s1_writes;
+  logic [7:0] s0_set;
+  logic [7:0] s1_set;
+
+  assign s0_writes = s0_valid & s0_writer;
+  assign s1_writes = s1_valid & s1_writer;
+  assign s0_set    = s0_page[9:2];
+  assign s1_set    = s1_page[9:2];
+
+  function automatic logic set_blocked(input logic [PAGE_BITS-1:0] page,
+                                       input logic first_writes, input logic [7:0] first_set,
+                                       input logic second_writes, input logic [7:0] second_set);
+    set_blocked = (first_writes & (first_set == page[9:2])) | (second_writes & (second_set == page[9:2]));
+  endfunction
+
+  assign port_busy = ~init_done | (s2_valid & s2_writer);
+
+  // Operations already in the pipeline
+  logic [3:0]              cm_busy;
+  logic [MISS_ENTRIES-1:0] install_busy;
+  logic                    read_busy;
+  logic                    prefetch_busy;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_cm_busy
+    assign cm_busy[bank] =
+      (s0_valid & (s0_op == OP_COMMIT || s0_op == OP_ABORT) & (s0_source == 2'(bank))) |
+      (s1_valid & (s1_op == OP_COMMIT || s1_op == OP_ABORT) & (s1_source == 2'(bank))) |
+      (s2_valid & (s2_op == OP_COMMIT || s2_op == OP_ABORT) & (s2_source == 2'(bank)));
+  end
+
+  for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_install_busy
+    assign install_busy[entry] =
+      (s0_valid & (s0_op == OP_INSTALL) & (s0_entry == MISS_BITS'(entry))) |
+      (s1_valid & (s1_op == OP_INSTALL) & (s1_entry == MISS_BITS'(entry))) |
+      (s2_valid & (s2_op == OP_INSTALL) & (s2_entry == MISS_BITS'(entry)));
+  end
+
+  assign read_busy     = (s0_valid & (s0_op == OP_READ)) | (s1_valid & (s1_op == OP_READ)) |
+                         (s2_valid & (s2_op == OP_READ));
+  assign prefetch_busy = (s0_valid & (s0_op == OP_PREFETCH)) | (s1_valid & (s1_op == OP_PREFETCH)) |
+                         (s2_valid & (s2_op == OP_PREFETCH));
+
+  // Candidates
+  logic [MISS_ENTRIES-1:0] install_ready;
+  logic [MISS_ENTRIES-1:0] install_pick;
+  logic [3:0]              commit_ready;
+  logic [3:0]              commit_pick;
+  logic [PAGE_BITS-1:0]    read_issue_page;
+  logic                    read_ready;
+  logic                    prefetch_ready;
+  logic                    prefetch_turn;
+
+  for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_install_ready
+    assign install_ready[entry] = entry_ready[entry] & ~install_busy[entry] & victims_free &
+                                  ~set_blocked(entry_page[entry], s0_writes, s0_set, s1_writes, s1_set);
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_commit_ready
+    assign commit_ready[bank] = cm_held[bank] & ~cm_wait[bank] & ~cm_busy[bank] &
+                                ~set_blocked(cm_held_page[bank], s0_writes, s0_set, s1_writes, s1_set);
+  end
+
+  // A read that waits for a write in flight, for a credit or for read
+  // order space is issued again in every free cycle, overlapping its own
+  // earlier copies, so that a copy which reads the set after the write
+  // reaches stage 2 at once. Copies left behind when one of them settles
+  // carry the old generation and are ignored.
+  assign read_issue_page = read_held ? read_page : rq_page;
+  assign read_ready      = (read_held | rq_valid) & ~read_wait & (read_blocked | ~read_busy) &
+                           ~set_blocked(read_issue_page, s0_writes, s0_set, s1_writes, s1_set);
+  assign prefetch_ready  = (prefetch_count != 3'd0) & ~prefetch_busy &
+                           ~set_blocked(prefetch_page[prefetch_head], s0_writes, s0_set, s1_writes, s1_set);
+
+  always_comb begin
+    install_pick = '0;
+    for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
+      if (install_ready[entry]) begin
+        install_pick = MISS_ENTRIES'(1) << entry;
+      end
+    end
+    commit_pick = '0;
+    for (int bank = 3; bank >= 0; bank--) begin
+      if (commit_ready[bank]) begin
+        commit_pick = 4'b0001 << bank;
+      end
+    end
+  end
+
+  // Installs, then commits, then the read, then prefetches. A blocked
+  // read takes turns with prefetches, so that a page accepted meanwhile is
+  // still looked up before its commit comes.
+  logic issue_install;
+  logic issue_commit;
+  logic issue_read;
+  logic issue_prefetch;
+
+  assign issue_install  = |install_pick;
+  assign issue_commit   = ~issue_install & (|commit_pick);
+  assign issue_read     = ~issue_install & ~(|commit_pick) & read_ready &
+                          ~(prefetch_turn & read_blocked & prefetch_ready);
+  assign issue_prefetch = ~issue_install & ~(|commit_pick) & ~issue_read & prefetch_ready;
+  assign issue          = ~port_busy & (issue_install | issue_commit | issue_read | issue_prefetch);
+
+  logic [PAGE_BITS-1:0] install_page;
+  logic [MISS_BITS-1:0] install_index;
+  logic [PAGE_BITS-1:0] commit_page;
+  logic                 commit_kind;
+  logic [1:0]           commit_bank;
+
+  always_comb begin
+    install_page  = '0;
+    install_index = '0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      if (install_pick[entry]) begin
+        install_page  = install_page | entry_page[entry];
+        install_index = install_index | MISS_BITS'(entry);
+      end
+    end
+    commit_page = '0;
+    commit_kind = 1'b0;
+    commit_bank = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (commit_pick[bank]) begin
+        commit_page = commit_page | cm_held_page[bank];
+        commit_kind = commit_kind | cm_held_kind[bank];
+        commit_bank = commit_bank | 2'(bank);
+      end
+    end
+
+    issue_entry = install_index;
+    if (issue_install) begin
+      issue_op     = OP_INSTALL;
+      issue_page   = install_page;
+      issue_source = install_page[1:0];
+    end else if (issue_commit) begin
+      issue_op     = commit_kind ? OP_ABORT : OP_COMMIT;
+      issue_page   = commit_page;
+      issue_source = commit_bank;
+    end else if (issue_read) begin
+      issue_op     = OP_READ;
+      issue_page   = read_issue_page;
+      issue_source = read_issue_page[1:0];
+    end else begin
+      issue_op     = OP_PREFETCH;
+      issue_page   = prefetch_page[prefetch_head];
+      issue_source = prefetch_page[prefetch_head][1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_turn <= 1'b0;
-    end else if (issue && issue_op == OP_PREFETCH) begin
+    end else if (issue && issue_prefetch) begin
       prefetch_turn <= 1'b0;
-    end else if (issue && issue_op == OP_READ && read_waited && prefetch_count != 3'd0) begin
+    end else if (issue && issue_read && read_blocked && prefetch_count != 3'd0) begin
       prefetch_turn <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    issue        = 1'b0;
-    issue_op     = OP_READ;
-    issue_source = 2'd0;
-    issue_page   = read_held ? read_page : rq_page;
-    if (replay_valid) begin
-      issue        = pipe_idle;
-      issue_op     = s3_op;
-      issue_source = s3_source;
-      if (s3_op != OP_READ) begin
-        issue_page = cm_held_page[s3_source];
-      end
-    end else if (|cm_held) begin
-      issue        = pipe_idle;
-      issue_op     = cm_held_kind[cm_first] ? OP_ABORT : OP_COMMIT;
-      issue_source = cm_first;
-      issue_page   = cm_held_page[cm_first];
-    end else if ((read_held || rq_valid) && !(prefetch_turn && read_waited && prefetch_count != 3'd0)) begin
-      issue        = pipe_idle | copies_only;
-      issue_op     = OP_READ;
-      issue_source = issue_page[1:0];
-    end else if (prefetch_count != 3'd0) begin
-      issue        = pipe_idle;
-      issue_op     = OP_PREFETCH;
-      issue_page   = prefetch_page[prefetch_head];
-      issue_source = issue_page[1:0];
     end
   end
 
@@ -410,31 +540,25 @@ module cpk_map_cache
   // Map SRAMs
   // ----------------------------------------------------------------
 
-  logic [127:0] way_rdata [4];
-  logic [3:0]   way_ce;
-  logic [3:0]   way_we;
-  logic [7:0]   sram_addr;
-  logic [ENTRY_BITS+7:0] sram_wdata;
-  logic [ENTRY_BITS+7:0] port_wdata;
-  logic         commit_write;
-  logic         install_write;
-
-  logic                 fill_dirty;
-  map_entry_t           fill_entry;
-
-  assign commit_write  = s2_valid & (s2_op == OP_COMMIT) & (|s2_hit_way);
-  assign install_write = (engine_state == ENGINE_INSTALL);
+  logic [127:0]          way_rdata [4];
+  logic [3:0]            way_we;
+  logic [7:0]            sram_addr;
+  logic [ROW_BITS-1:0]   sram_wdata;
+  logic [ROW_BITS-1:0]   port_wdata;
+  logic [127:0]          port_row;
+  logic                  commit_write;
+  logic                  install_write;
+  logic [3:0]            s2_hit_way;
+  logic [3:0]            s2_victim_way;
 
   // Every access is registered before it reaches the macros, so the SRAMs
   // see each read and write one cycle after it is chosen here, in the same
   // order. Address and write data ignore the issue select, which comes late
-  // in the cycle. An issue never meets a write, and without one ce is low.
+  // in the cycle.
   always_comb begin
     if (init_sram_write) begin
       sram_addr = init_sram_addr;
-    end else if (install_write) begin
-      sram_addr = s3_page[9:2];
-    end else if (commit_write) begin
+    end else if (s2_valid && s2_writer) begin
       sram_addr = s2_page[9:2];
     end else begin
       sram_addr = issue_page[9:2];
@@ -444,8 +568,8 @@ module cpk_map_cache
   always_comb begin
     if (init_sram_write) begin
       sram_wdata = '0;
-    end else if (install_write) begin
-      sram_wdata = {1'b1, fill_dirty, s3_page[13:10], s3_page[1:0], fill_entry};
+    end else if (s2_op == OP_INSTALL) begin
+      sram_wdata = {1'b1, entry_dirty[s2_entry], s2_page[13:10], s2_page[1:0], entry_value[s2_entry]};
     end else begin
       sram_wdata = {1'b1, 1'b1, s2_page[13:10], s2_page[1:0], cm_held_entry[s2_source]};
     end
@@ -465,13 +589,18 @@ module cpk_map_cache
     port_wdata <= sram_wdata;
   end
 
+  always_comb begin
+    port_row                   = '0;
+    port_row[127:120]          = port_wdata[ROW_BITS-1 -: 8];
+    port_row[ENTRY_BITS-1:0]   = port_wdata[ENTRY_BITS-1:0];
+  end
+
   for (genvar way = 0; way < 4; way++) begin : g_way
     logic       port_ce;
     logic       port_we;
     logic [7:0] port_addr;
 
-    assign way_we[way] = init_sram_write | (install_write & s3_way[way]) | (commit_write & s2_hit_way[way]);
-    assign way_ce[way] = issue | way_we[way];
+    assign way_we[way] = init_sram_write | (install_write & s2_victim_way[way]) | (commit_write & s2_hit_way[way]);
 
     // Port registers, one set per macro so that each is placed beside it
     always_ff @(posedge clk) begin
@@ -479,7 +608,7 @@ module cpk_map_cache
         port_ce <= 1'b0;
         port_we <= 1'b0;
       end else begin
-        port_ce <= way_ce[way];
+        port_ce <= issue | way_we[way];
         port_we <= way_we[way];
       end
     end
@@ -509,7 +638,7 @@ module cpk_map_cache
       .ce         (port_ce),
       .we         (port_we),
       .addr       (port_addr),
-      .wdata      ({port_wdata[ENTRY_BITS +: 8], {(120 - ENTRY_BITS){1'b0}}, port_wdata[ENTRY_BITS-1:0]}),
+      .wdata      (port_row),
       .rdata      (way_rdata[way]),
       .bist_sel   (way_bist_sel),
       .bist_ce    (bist_ce),
@@ -522,19 +651,21 @@ module cpk_map_cache
   end
 
   // ----------------------------------------------------------------
-  // Stages 0 and 1 and read data register
+  // Stages 0 and 1
   // ----------------------------------------------------------------
 
   // Stage 0 is the cycle in which the port registers drive the macros,
-  // stage 1 the cycle in which their read data is valid. A copy behind a
-  // read that passes stage 2 is dropped.
+  // stage 1 the cycle in which their read data is valid. Nothing stalls
+  // or leaves the pipeline before stage 2.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
       s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
     end else begin
       s0_valid <= issue;
-      s1_valid <= s0_valid & ~s2_go;
+      s1_valid <= s0_valid;
+      s2_valid <= s1_valid;
     end
   end
 
@@ -548,9 +679,12 @@ module cpk_map_cache
   );
 
   always_ff @(posedge s0_clk) begin
-    s0_op     <= issue_op;
-    s0_source <= issue_source;
-    s0_page   <= issue_page;
+    s0_op         <= issue_op;
+    s0_writer     <= (issue_op == OP_COMMIT) | (issue_op == OP_INSTALL);
+    s0_source     <= issue_source;
+    s0_page       <= issue_page;
+    s0_entry      <= issue_entry;
+    s0_generation <= read_generation;
   end
 
   logic s1_clk;
@@ -563,17 +697,12 @@ module cpk_map_cache
   );
 
   always_ff @(posedge s1_clk) begin
-    s1_op     <= s0_op;
-    s1_source <= s0_source;
-    s1_page   <= s0_page;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s2_valid <= 1'b0;
-    end else begin
-      s2_valid <= s1_valid & ~s2_go;
-    end
+    s1_op         <= s0_op;
+    s1_writer     <= s0_writer;
+    s1_source     <= s0_source;
+    s1_page       <= s0_page;
+    s1_entry      <= s0_entry;
+    s1_generation <= s0_generation;
   end
 
   logic s2_clk;
@@ -586,9 +715,12 @@ module cpk_map_cache
   );
 
   always_ff @(posedge s2_clk) begin
-    s2_op     <= s1_op;
-    s2_source <= s1_source;
-    s2_page   <= s1_page;
+    s2_op         <= s1_op;
+    s2_writer     <= s1_writer;
+    s2_source     <= s1_source;
+    s2_page       <= s1_page;
+    s2_entry      <= s1_entry;
+    s2_generation <= s1_generation;
     for (int way = 0; way < 4; way++) begin
       s2_way_valid[way] <= way_rdata[way][127];
       s2_way_dirty[way] <= way_rdata[way][126];
@@ -601,17 +733,19 @@ module cpk_map_cache
   // Stage 2 compare
   // ----------------------------------------------------------------
 
-  logic [3:0]  s2_hit_way;
-  logic [1:0]  replace_next;
-  logic [3:0]  s2_victim_way;
-  logic [3:0]  s2_way;
-  logic        s2_select_valid;
-  logic        s2_select_dirty;
-  logic [5:0]  s2_select_tag;
-  map_entry_t  s2_select_entry;
+  logic        s2_hit;
+  logic        s2_read;
+  logic        s2_commit;
+  logic        s2_abort;
+  logic        s2_prefetch;
+  logic        s2_install;
   logic        s2_read_clear;
-  logic        s2_read_hit;
-  logic        s2_advance;
+  logic [1:0]  replace_next;
+  map_entry_t  s2_hit_entry;
+  logic        victim_valid;
+  logic        victim_dirty;
+  logic [5:0]  victim_tag;
+  map_entry_t  victim_entry;
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
@@ -619,7 +753,18 @@ module cpk_map_cache
     end
   end
 
-  // Invalid way first, else round robin
+  assign s2_hit = |s2_hit_way;
+
+  always_comb begin
+    s2_hit_entry = '0;
+    for (int way = 0; way < 4; way++) begin
+      if (s2_hit_way[way]) begin
+        s2_hit_entry = s2_hit_entry | s2_way_entry[way];
+      end
+    end
+  end
+
+  // Install victim: lowest invalid way, else round robin
   always_comb begin
     s2_victim_way = 4'b0001 << replace_next;
     for (int way = 3; way >= 0; way--) begin
@@ -629,90 +774,100 @@ module cpk_map_cache
     end
   end
 
-  // The hit way on a hit, the victim way on a miss
-  assign s2_way = (|s2_hit_way) ? s2_hit_way : s2_victim_way;
-
   always_comb begin
-    s2_select_valid = 1'b0;
-    s2_select_dirty = 1'b0;
-    s2_select_tag   = '0;
-    s2_select_entry = '0;
+    victim_valid = 1'b0;
+    victim_dirty = 1'b0;
+    victim_tag   = '0;
+    victim_entry = '0;
     for (int way = 0; way < 4; way++) begin
-      if (s2_way[way]) begin
-        s2_select_valid = s2_select_valid | s2_way_valid[way];
-        s2_select_dirty = s2_select_dirty | s2_way_dirty[way];
-        s2_select_tag   = s2_select_tag | s2_way_tag[way];
-        s2_select_entry = s2_select_entry | s2_way_entry[way];
+      if (s2_victim_way[way]) begin
+        victim_valid = victim_valid | s2_way_valid[way];
+        victim_dirty = victim_dirty | s2_way_dirty[way];
+        victim_tag   = victim_tag | s2_way_tag[way];
+        victim_entry = victim_entry | s2_way_entry[way];
       end
     end
   end
 
-  // Credits, read order space and no write in flight for the page. Every
-  // operation that hits, and every abort, finishes here, which keeps four
-  // cycles from the request to breq and one operation every four cycles
-  // with the port registers in front of the macros. Only a miss goes on to
-  // stage 3 and the miss engine, and nothing else is in stage 3 meanwhile.
+  // Operation decode. A read copy of an older generation does nothing.
+  assign s2_read     = s2_valid & (s2_op == OP_READ) & (s2_generation == read_generation);
+  assign s2_commit   = s2_valid & (s2_op == OP_COMMIT);
+  assign s2_abort    = s2_valid & (s2_op == OP_ABORT);
+  assign s2_prefetch = s2_valid & (s2_op == OP_PREFETCH);
+  assign s2_install  = s2_valid & (s2_op == OP_INSTALL);
+
+  // Credits, read order space and no write in flight for the page
   assign s2_read_clear = ~track_hit & (read_credits != 4'd0) & ro_ready & ~ro_valid;
-  assign s2_go         = s2_valid & (s2_op == OP_READ) & s2_read_clear;
-  assign s2_read_hit   = s2_go & (|s2_hit_way);
-  assign s2_advance    = s2_valid & ~(|s2_hit_way) & (s2_op != OP_ABORT) & ((s2_op != OP_READ) | s2_read_clear);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s3_valid <= 1'b0;
-    end else begin
-      s3_valid <= s2_advance;
+  // ----------------------------------------------------------------
+  // Stage 2 miss handling
+  // ----------------------------------------------------------------
+
+  // A miss that finds its page in the victim buffer takes it back into a
+  // queue entry with its data in. Otherwise it allocates an entry for a
+  // fill, unless an entry already holds the page or none is free; the
+  // commit or read then waits for that entry, or for any, to free.
+  logic                    victims_hit;
+  map_entry_t              victims_entry;
+  logic                    lookup_miss;
+  logic [MISS_ENTRIES-1:0] queue_match;
+  logic                    queue_hit;
+  logic [MISS_BITS-1:0]    queue_index;
+  logic                    allocate;
+  logic                    take;
+  logic                    fill_request;
+  logic                    wait_any;
+  logic [MISS_BITS-1:0]    wait_entry;
+  logic                    install_blocked;
+  logic                    evict;
+
+  assign lookup_miss = ~s2_hit & (s2_commit | s2_prefetch | (s2_read & s2_read_clear));
+
+  always_comb begin
+    queue_index = '0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      queue_match[entry] = entry_valid[entry] & (entry_page[entry] == s2_page);
+      if (queue_match[entry]) begin
+        queue_index = queue_index | MISS_BITS'(entry);
+      end
     end
   end
 
-  // Stage 3 keeps a missing operation and its victim until the replay is
-  // issued, because nothing else is issued while the miss engine is busy.
-  // The miss engine and the replay use these registers directly.
-  logic s3_clk;
+  assign queue_hit    = |queue_match;
+  assign allocate     = lookup_miss & ~queue_hit & ~miss_full;
+  assign take         = allocate & victims_hit;
+  assign fill_request = allocate & ~victims_hit;
+  assign wait_any     = ~queue_hit & miss_full;
+  assign wait_entry   = queue_hit ? queue_index : free_index;
 
-  cpk_clock_gate u_s3_gate (
-    .clk         (clk),
-    .enable      (s2_advance),
-    .test_enable (scan_en),
-    .gated_clk   (s3_clk)
-  );
+  // An install whose dirty victim finds the victim buffer full leaves the
+  // pipeline without writing and is issued again
+  assign install_blocked = victim_valid & victim_dirty & ~victims_free;
+  assign install_write   = s2_install & ~install_blocked;
+  assign evict           = install_write & victim_valid & victim_dirty;
+  assign commit_write    = s2_commit & s2_hit;
 
-  always_ff @(posedge s3_clk) begin
-    s3_op        <= s2_op;
-    s3_source    <= s2_source;
-    s3_page      <= s2_page;
-    s3_way       <= s2_way;
-    s3_way_valid <= s2_select_valid;
-    s3_way_dirty <= s2_select_dirty;
-    s3_way_tag   <= s2_select_tag;
-    s3_entry     <= s2_select_entry;
-  end
-
-  // Wait state towards the distributor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_waited <= 1'b0;
-    end else if (read_retire) begin
-      read_waited <= 1'b0;
-    end else if (s2_valid && s2_op == OP_READ && track_hit) begin
-      read_waited <= 1'b1;
+      replace_next <= '0;
+    end else if (install_write && victim_valid) begin
+      replace_next <= replace_next + 1'b1;
     end
   end
-
-  assign stall_valid = read_waited;
-  assign stall_page  = read_page;
 
   // ----------------------------------------------------------------
   // Execute
   // ----------------------------------------------------------------
 
-  logic s3_miss;
+  logic read_park;
   logic dispatch;
 
-  assign s3_miss      = s3_valid;
-  assign read_retire  = s2_read_hit;
-  assign track_remove = s2_valid & ((s2_op == OP_ABORT) | ((s2_op == OP_COMMIT) & (|s2_hit_way)));
+  assign read_retire  = s2_read & s2_read_clear & s2_hit;
+  assign read_park    = s2_read & s2_read_clear & ~s2_hit;
+  assign track_remove = s2_abort | commit_write;
   assign dispatch     = read_retire | track_remove;
+
+  assign prefetch_pop = s2_prefetch & (s2_hit | queue_hit | ~miss_full);
 
   always_comb begin
     cm_retire = '0;
@@ -720,6 +875,82 @@ module cpk_map_cache
       cm_retire[s2_source] = 1'b1;
     end
   end
+
+  // Waits for a queue entry, per bank and for the read
+  logic                 entry_free;
+  logic [3:0]           cm_wait_any;
+  logic [MISS_BITS-1:0] cm_wait_entry [4];
+  logic                 read_wait_any;
+  logic [MISS_BITS-1:0] read_wait_entry;
+
+  assign entry_free = install_write;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_cm_wait
+    logic park;
+    logic wake;
+
+    assign park = s2_commit & ~s2_hit & (s2_source == 2'(bank));
+    assign wake = entry_free & (cm_wait_any[bank] | (cm_wait_entry[bank] == s2_entry));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cm_wait[bank] <= 1'b0;
+      end else if (park) begin
+        cm_wait[bank] <= 1'b1;
+      end else if (wake) begin
+        cm_wait[bank] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (park) begin
+        cm_wait_any[bank]   <= wait_any;
+        cm_wait_entry[bank] <= wait_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_wait <= 1'b0;
+    end else if (read_park) begin
+      read_wait <= 1'b1;
+    end else if (entry_free && (read_wait_any || read_wait_entry == s2_entry)) begin
+      read_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_park) begin
+      read_wait_any   <= wait_any;
+      read_wait_entry <= wait_entry;
+    end
+  end
+
+  // Read state: generation, blocked and the wait state towards the
+  // distributor
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_generation <= 1'b0;
+      read_blocked    <= 1'b0;
+      read_waited     <= 1'b0;
+    end else begin
+      if (read_retire || read_park) begin
+        read_generation <= ~read_generation;
+        read_blocked    <= 1'b0;
+      end else if (s2_read) begin
+        read_blocked    <= 1'b1;
+      end
+      if (read_retire) begin
+        read_waited <= 1'b0;
+      end else if (s2_read && track_hit) begin
+        read_waited <= 1'b1;
+      end
+    end
+  end
+
+  assign stall_valid = read_waited;
+  assign stall_page  = read_page;
 
   // Bank requests
   always_ff @(posedge clk) begin
@@ -744,7 +975,7 @@ module cpk_map_cache
     case (s2_op)
       OP_COMMIT: begin
         breq_kind  <= BREQ_COMMIT_ACK;
-        breq_entry <= s2_select_entry;
+        breq_entry <= s2_hit_entry;
       end
       OP_ABORT: begin
         breq_kind  <= BREQ_ABORT_ACK;
@@ -752,7 +983,7 @@ module cpk_map_cache
       end
       default: begin
         breq_kind  <= BREQ_READ;
-        breq_entry <= s2_select_entry;
+        breq_entry <= s2_hit_entry;
       end
     endcase
   end
@@ -783,100 +1014,157 @@ module cpk_map_cache
   end
 
   // ----------------------------------------------------------------
-  // Miss engine
+  // Miss queue
   // ----------------------------------------------------------------
 
-  logic        victims_free;
-  logic        victims_hit;
-  map_entry_t  victims_entry;
-  logic        evict;
-  logic        take;
-  logic        fill_error;
-  logic        fill_okay;
+  logic                 fill_okay;
+  logic                 fill_error;
+  logic [MISS_BITS-1:0] fill_index;
+  logic [1:0]           fill_lane;
+  map_entry_t           fill_value;
 
-  assign evict      = (engine_state == ENGINE_EVICT) & s3_way_valid & s3_way_dirty & victims_free;
-  assign take       = (engine_state == ENGINE_SEARCH) & victims_hit;
-  assign fill_error = (engine_state == ENGINE_DATA) & mr_r_valid & (mr_r_resp != RESP_OKAY);
-  assign fill_okay  = (engine_state == ENGINE_DATA) & mr_r_valid & (mr_r_resp == RESP_OKAY);
+  assign fill_value = mr_r_data[128*fill_lane +: ENTRY_BITS];
+
+  for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_entry
+    logic allocated;
+    logic filled;
+    logic installed;
+
+    assign allocated = allocate & (free_index == MISS_BITS'(entry));
+    assign filled    = fill_okay & (fill_index == MISS_BITS'(entry));
+    assign installed = install_write & (s2_entry == MISS_BITS'(entry));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[entry] <= 1'b0;
+        entry_ready[entry] <= 1'b0;
+        entry_dirty[entry] <= 1'b0;
+      end else if (allocated) begin
+        entry_valid[entry] <= 1'b1;
+        entry_ready[entry] <= take;
+        entry_dirty[entry] <= take;
+      end else if (installed) begin
+        entry_valid[entry] <= 1'b0;
+        entry_ready[entry] <= 1'b0;
+      end else if (filled) begin
+        entry_ready[entry] <= 1'b1;
+      end
+    end
+
+    logic                 page_clk;
+    logic                 value_clk;
+    logic [PAGE_BITS-1:0] page;
+    map_entry_t           value;
+
+    cpk_clock_gate u_page_gate (
+      .clk         (clk),
+      .enable      (allocated),
+      .test_enable (scan_en),
+      .gated_clk   (page_clk)
+    );
+
+    always_ff @(posedge page_clk) begin
+      page <= s2_page;
+    end
+
+    cpk_clock_gate u_value_gate (
+      .clk         (clk),
+      .enable      ((allocated & take) | filled),
+      .test_enable (scan_en),
+      .gated_clk   (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+      value <= filled ? fill_value : victims_entry;
+    end
+
+    assign entry_page[entry]  = page;
+    assign entry_value[entry] = value;
+  end
+
+  // Map-table reads leave in allocation order. A failed fill joins the
+  // back of that order again, so fills can complete out of order.
+  logic [MISS_BITS-1:0] ar_order [MISS_ENTRIES];
+  logic [MISS_BITS-1:0] ar_head;
+  logic [MISS_BITS-1:0] ar_tail;
+  logic [MISS_BITS:0]   ar_count;
+  logic                 ar_load;
+  logic                 ar_sent;
+  logic [MISS_BITS-1:0] ar_entry;
+  logic [1:0]           ar_lane;
+
+  assign ar_load = (~mr_ar_valid | mr_ar_ready) & (ar_count != '0);
+  assign ar_sent = mr_ar_valid & mr_ar_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engine_state <= ENGINE_IDLE;
-      mr_ar_valid  <= 1'b0;
-      replay_valid <= 1'b0;
-      replace_next <= '0;
+      ar_head  <= '0;
+      ar_tail  <= '0;
+      ar_count <= '0;
     end else begin
-      if (issue) begin
-        replay_valid <= 1'b0;
-      end
-      case (engine_state)
-        ENGINE_IDLE: begin
-          if (s3_miss) begin
-            engine_state <= ENGINE_EVICT;
-          end
-        end
-        ENGINE_EVICT: begin
-          if (!(s3_way_valid && s3_way_dirty) || victims_free) begin
-            engine_state <= ENGINE_SEARCH;
-          end
-        end
-        ENGINE_SEARCH: begin
-          if (victims_hit) begin
-            engine_state <= ENGINE_INSTALL;
-          end else begin
-            engine_state <= ENGINE_ADDRESS;
-            mr_ar_valid  <= 1'b1;
-          end
-        end
-        ENGINE_ADDRESS: begin
-          if (mr_ar_ready) begin
-            engine_state <= ENGINE_DATA;
-            mr_ar_valid  <= 1'b0;
-          end
-        end
-        ENGINE_DATA: begin
-          if (fill_error) begin
-            engine_state <= ENGINE_ADDRESS;
-            mr_ar_valid  <= 1'b1;
-          end else if (fill_okay) begin
-            engine_state <= ENGINE_INSTALL;
-          end
-        end
-        ENGINE_INSTALL: begin
-          engine_state <= ENGINE_IDLE;
-          if (s3_way_valid) begin
-            replace_next <= replace_next + 1'b1;
-          end
-          if (s3_op != OP_PREFETCH) begin
-            replay_valid <= 1'b1;
-          end
-        end
-        default: begin
-          engine_state <= ENGINE_IDLE;
-        end
-      endcase
+      ar_tail  <= ar_tail + MISS_BITS'(fill_error) + MISS_BITS'(fill_request);
+      ar_head  <= ar_head + MISS_BITS'(ar_load);
+      ar_count <= ar_count + (MISS_BITS+1)'(fill_error) + (MISS_BITS+1)'(fill_request) -
+                  (MISS_BITS+1)'(ar_load);
     end
   end
 
-  // Row to install
-  logic fill_clk;
-
-  cpk_clock_gate u_fill_gate (
-    .clk         (clk),
-    .enable      (take | fill_okay),
-    .test_enable (scan_en),
-    .gated_clk   (fill_clk)
-  );
-
-  always_ff @(posedge fill_clk) begin
-    fill_entry <= take ? victims_entry : mr_r_data[128*s3_page[1:0] +: ENTRY_BITS];
-    fill_dirty <= take;
+  always_ff @(posedge clk) begin
+    if (fill_error) begin
+      ar_order[ar_tail] <= fill_index;
+    end
+    if (fill_request) begin
+      ar_order[fill_error ? MISS_BITS'(ar_tail + 1'b1) : ar_tail] <= free_index;
+    end
   end
 
-  assign prefetch_pop = (s2_valid & (s2_op == OP_PREFETCH) & (|s2_hit_way)) |
-                        (install_write & (s3_op == OP_PREFETCH));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mr_ar_valid <= 1'b0;
+    end else if (ar_load) begin
+      mr_ar_valid <= 1'b1;
+    end else if (mr_ar_ready) begin
+      mr_ar_valid <= 1'b0;
+    end
+  end
 
-  assign mr_ar_addr = MAP_TABLE_BASE | {16'd0, s3_page[13:2], 6'd0};
+  always_ff @(posedge clk) begin
+    if (ar_load) begin
+      ar_entry   <= ar_order[ar_head];
+      ar_lane    <= entry_page[ar_order[ar_head]][1:0];
+      mr_ar_addr <= MAP_TABLE_BASE | {16'd0, entry_page[ar_order[ar_head]][13:2], 6'd0};
+    end
+  end
+
+  // Reads sent, in the order their R beats return
+  logic [MISS_BITS+1:0] sent_order [MISS_ENTRIES];
+  logic [MISS_BITS-1:0] sent_head;
+  logic [MISS_BITS-1:0] sent_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_head <= '0;
+      sent_tail <= '0;
+    end else begin
+      if (ar_sent) begin
+        sent_tail <= sent_tail + 1'b1;
+      end
+      if (mr_r_valid) begin
+        sent_head <= sent_head + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_sent) begin
+      sent_order[sent_tail] <= {ar_lane, ar_entry};
+    end
+  end
+
+  assign fill_index = sent_order[sent_head][MISS_BITS-1:0];
+  assign fill_lane  = sent_order[sent_head][MISS_BITS +: 2];
+  assign fill_okay  = mr_r_valid & (mr_r_resp == RESP_OKAY);
+  assign fill_error = mr_r_valid & (mr_r_resp != RESP_OKAY);
 
   // ----------------------------------------------------------------
   // Victim buffer and write-back
@@ -894,10 +1182,10 @@ module cpk_map_cache
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .insert_valid (evict),
-    .insert_page  ({s3_way_tag[5:2], s3_page[9:2], s3_way_tag[1:0]}),
-    .insert_entry (s3_entry),
+    .insert_page  ({victim_tag[5:2], s2_page[9:2], victim_tag[1:0]}),
+    .insert_entry (victim_entry),
     .has_free     (victims_free),
-    .search_page  (s3_page),
+    .search_page  (s2_page),
     .search_hit   (victims_hit),
     .search_entry (victims_entry),
     .take_valid   (take),

@@ -173,7 +173,7 @@ module cpk_map_victims
   assign aw_addr = MAP_TABLE_BASE | {16'd0, beat_line, 6'd0};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign w_data[128*lane +: 128] = {{(128 - ENTRY_BITS){1'b0}}, beat_entry[lane]};
+    assign w_data[128*lane +: 128] = 128'(beat_entry[lane]);
     assign w_strb[16*lane +: 16]   = {16{beat_lanes[lane]}};
   end
 

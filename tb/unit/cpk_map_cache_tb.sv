@@ -139,6 +139,10 @@ module cpk_map_cache_tb;
   int  widest_merge        = 0;
   int  write_errors_next   = 0;
   int  read_errors_next    = 0;
+  int  read_latency_min    = 2;
+  int  read_latency_max    = 15;
+  int  ar_outstanding      = 0;
+  int  most_ar_outstanding = 0;
 
   // A write lands in the table when its response is sent, so a fill that
   // overtakes a write-back sees the old line
@@ -251,8 +255,12 @@ module cpk_map_cache_tb;
     end
 
     if (rst_n && mr_ar_valid && mr_ar_ready) begin
-      r_queue.push_back('{due: cycle + $urandom_range(2, 15), addr: mr_ar_addr});
+      r_queue.push_back('{due: cycle + $urandom_range(read_latency_min, read_latency_max), addr: mr_ar_addr});
       ar_count++;
+      ar_outstanding++;
+      if (ar_outstanding > most_ar_outstanding) begin
+        most_ar_outstanding = ar_outstanding;
+      end
       if (mr_ar_addr[5:0] != 6'd0 || mr_ar_addr >= 34'h4_0000) begin
         fail($sformatf("read address %h outside the map table", mr_ar_addr));
       end
@@ -263,6 +271,7 @@ module cpk_map_cache_tb;
       read_t request;
       bit    error;
       request = r_queue.pop_front();
+      ar_outstanding--;
       error   = ($urandom_range(99) < read_error_percent) || (read_errors_next > 0);
       if (read_errors_next > 0) begin
         read_errors_next--;
@@ -310,12 +319,20 @@ module cpk_map_cache_tb;
   int prefetch_drops   = 0;
   int stall_cycles     = 0;
   int most_outstanding = 0;
+  int queue_full       = 0;
+  int install_waits    = 0;
+  int install_order [$];
 
   always @(posedge clk) begin
     if (rst_n) begin
       victim_hits    += int'(dut.take);
       prefetch_drops += int'(dut.accepted_valid & dut.prefetch_count[2]);
       stall_cycles   += int'(stall_valid);
+      queue_full     += int'(dut.miss_full);
+      install_waits  += int'(dut.entry_ready != '0 && !dut.victims_free);
+      if (dut.install_write) begin
+        install_order.push_back(int'(dut.s2_page));
+      end
       if (outstanding_reads > most_outstanding) begin
         most_outstanding = outstanding_reads;
       end
@@ -456,6 +473,30 @@ module cpk_map_cache_tb;
     cm_valid[bank] = 1'b0;
   endtask
 
+  // Commits of several banks in one cycle, each for its oldest page
+  task automatic send_commits(bit [3:0] banks);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (banks[bank]) begin
+        map_entry_t entry;
+        entry = random_entry();
+        commit_out[bank]   = 1;
+        commit_kind[bank]  = 0;
+        commit_entry[bank] = entry;
+        cm_valid[bank]     = 1'b1;
+        cm_kind[bank]      = 1'b0;
+        cm_page[bank]      = PAGE_BITS'(in_flight[bank][0]);
+        cm_entry[bank]     = entry;
+      end
+    end
+    step();
+    cm_valid = '0;
+  endtask
+
+  task automatic set_read_latency(int latency);
+    read_latency_min = latency;
+    read_latency_max = latency;
+  endtask
+
   task automatic wait_reads();
     int limit;
     limit = 0;
@@ -491,7 +532,7 @@ module cpk_map_cache_tb;
     int limit;
     limit = 0;
     while ((b_queue.size() > 0 || r_queue.size() > 0 || aw_addr_queue.size() > 0 ||
-            dut.u_victims.valid != 4'b0000 || dut.engine_state != 0) && limit < 20000) begin
+            dut.u_victims.valid != 4'b0000 || dut.entry_valid != '0) && limit < 20000) begin
       step();
       limit++;
     end
@@ -613,6 +654,9 @@ module cpk_map_cache_tb;
     int page;
     int retry_before;
     int aw_before;
+    longint start_cycle;
+    int elapsed;
+    int tag_next;
 
     // Init clears the map SRAMs and the table even with errors
     for (int line = 0; line < 4096; line++) begin
@@ -658,7 +702,7 @@ module cpk_map_cache_tb;
       map_entry_t entry;
       entry = random_entry();
       golden[page_index] = entry;
-      dram[page_index / 4][128*(page_index % 4) +: 128] = {40'd0, entry};
+      dram[page_index / 4][128*(page_index % 4) +: 128] = 128'(entry);
     end
 
     // Miss and fill, then a hit with the latency measured
@@ -786,7 +830,7 @@ module cpk_map_cache_tb;
     commit_page(page_of(5, 120, 2));
     quiesce();
     page = page_of(1, 120, 2);
-    if (dram[page / 4][128*2 +: 128] !== {40'd0, golden[page]} || aw_count != aw_before + 2 ||
+    if (dram[page / 4][128*2 +: 128] !== 128'(golden[page]) || aw_count != aw_before + 2 ||
         retry_events != retry_before + 3) begin
       fail("write-back error not repeated");
     end
@@ -850,11 +894,193 @@ module cpk_map_cache_tb;
     end
     for (int bank = 0; bank < 4; bank++) begin
       page = page_of(3, 200, bank);
-      if (dram[page / 4][128*bank +: 128] !== {40'd0, golden[page]}) begin
+      if (dram[page / 4][128*bank +: 128] !== 128'(golden[page])) begin
         fail($sformatf("written-back entry of page %0d wrong", page));
       end
     end
     $display("write-back merge: up to %0d entries in one beat", widest_merge);
+
+    // Misses overlap: four pages accepted, their commits and a read of a
+    // fifth page, with table reads answered after 100 cycles
+    set_read_latency(100);
+    most_ar_outstanding = 0;
+    ar_before = ar_count;
+    for (int bank = 0; bank < 4; bank++) begin
+      accept_page(page_of(9, 10 + bank, bank));
+    end
+    start_cycle = cycle;
+    send_commits(4'b1111);
+    request_read(page_of(9, 20, 1));
+    wait_commits();
+    wait_reads();
+    elapsed = int'(cycle - start_cycle);
+    if (most_ar_outstanding < 5 || ar_count != ar_before + 5) begin
+      fail($sformatf("overlapping misses: %0d table reads, at most %0d outstanding", ar_count - ar_before, most_ar_outstanding));
+    end
+    if (elapsed > 250) begin
+      fail($sformatf("five misses took %0d cycles at a read latency of 100", elapsed));
+    end
+    $display("overlap: five misses in %0d cycles, %0d table reads outstanding at most", elapsed, most_ar_outstanding);
+
+    // Hits of four banks issue back to back
+    for (int bank = 0; bank < 4; bank++) begin
+      accept_page(page_of(9, 10 + bank, bank));
+    end
+    step(10);
+    start_cycle = cycle;
+    send_commits(4'b1111);
+    wait_commits();
+    elapsed = int'(cycle - start_cycle);
+    if (elapsed > 12) begin
+      fail($sformatf("four commit hits took %0d cycles", elapsed));
+    end
+    $display("rate: four commit hits acknowledged within %0d cycles", elapsed);
+
+    // Same set: four pages of one set miss at once and are installed in
+    // four ways, then all commit in the same cycles and read back
+    set_read_latency(40);
+    ar_before = ar_count;
+    for (int bank = 0; bank < 4; bank++) begin
+      accept_page(page_of(bank + 1, 30, bank));
+    end
+    send_commits(4'b1111);
+    wait_commits();
+    for (int bank = 0; bank < 4; bank++) begin
+      accept_page(page_of(bank + 1, 30, bank));
+    end
+    send_commits(4'b1111);
+    wait_commits();
+    for (int bank = 0; bank < 4; bank++) begin
+      request_read(page_of(bank + 1, 30, bank));
+      wait_reads();
+    end
+    if (ar_count != ar_before + 4) begin
+      fail($sformatf("same set: %0d table reads for four pages", ar_count - ar_before));
+    end
+    $display("same set: four pages of set 30 filled, committed twice and read back");
+
+    // Same page: the prefetch allocates, the commit finds the page queued
+    // and waits for that entry, and only one table read is made
+    set_read_latency(80);
+    ar_before = ar_count;
+    page = page_of(11, 40, 3);
+    accept_page(page);
+    step(3);
+    send_commit(3, 0);
+    wait_commits();
+    request_read(page);
+    wait_reads();
+    if (ar_count != ar_before + 1) begin
+      fail($sformatf("same page: %0d table reads", ar_count - ar_before));
+    end
+    $display("same page: prefetch and commit shared one table read");
+
+    // A failed fill is sent again behind a later one, which installs first
+    set_read_latency(30);
+    retry_before = retry_events;
+    ar_before    = ar_count;
+    install_order.delete();
+    read_errors_next = 1;
+    accept_page(page_of(12, 50, 0));
+    accept_page(page_of(12, 51, 1));
+    step(100);
+    send_commits(4'b0011);
+    wait_commits();
+    if (ar_count != ar_before + 3 || retry_events != retry_before + 1) begin
+      fail($sformatf("failed fill: %0d table reads, %0d retries", ar_count - ar_before, retry_events - retry_before));
+    end
+    if (install_order.size() != 2 || install_order[0] != page_of(12, 51, 1)) begin
+      fail("failed fill: the later fill did not install first");
+    end
+    $display("failed fill: repeated once, the later fill installed first");
+
+    // Full queue: eight prefetch misses take every entry, so the read of
+    // a ninth page waits for one to free
+    set_read_latency(150);
+    queue_full = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        accept_page(page_of(13 + round, 60 + bank, bank));
+      end
+      step(25);
+    end
+    request_read(page_of(15, 70, 2));
+    step(20);
+    if (!dut.miss_full || !dut.read_wait) begin
+      fail("full queue: read not waiting with every entry in use");
+    end
+    wait_reads();
+    for (int round = 0; round < 2; round++) begin
+      send_commits(4'b1111);
+      wait_commits();
+    end
+    if (queue_full == 0) begin
+      fail("full queue never seen");
+    end
+    $display("full queue: %0d cycles with every entry in use, the waiting read went on", queue_full);
+
+    // Victim buffer full: with no write-back leaving, the fifth dirty
+    // eviction of one set waits and its commit goes on once AW is free
+    set_read_latency(20);
+    aw_ready_percent = 0;
+    install_waits = 0;
+    for (int tag = 0; tag < 4; tag++) begin
+      commit_page(page_of(tag + 1, 80, 1));
+    end
+    for (int tag = 0; tag < 4; tag++) begin
+      commit_page(page_of(tag + 5, 80, 1));
+    end
+    accept_page(page_of(9, 80, 1));
+    step(3);
+    send_commit(1, 0);
+    step(200);
+    if (!commit_out[1] || install_waits == 0) begin
+      fail("victim buffer full: install did not wait");
+    end
+    aw_ready_percent = 100;
+    wait_commits();
+    quiesce();
+    $display("victim buffer full: install waited %0d cycles", install_waits);
+
+    // A page taken back while its failed write-back is out gets a newer
+    // entry and is evicted again. The old write-back is not repeated over
+    // the newer one, so a later fill returns the newest entry. The other
+    // pages of the set are only read, so they leave without a write-back.
+    hold_b = 1;
+    page = page_of(1, 90, 2);
+    commit_page(page);
+    write_errors_next = 1;
+    tag_next = 2;
+    while (dut.u_victims.valid == 4'b0000 && tag_next < 12) begin
+      request_read(page_of(tag_next, 90, 2));
+      wait_reads();
+      tag_next++;
+    end
+    step(10);
+    if (dut.u_victims.in_flight == 4'b0000) begin
+      fail("superseded: no write-back out");
+    end
+    commit_page(page);
+    if (dut.u_victims.superseded == 4'b0000) begin
+      fail("superseded: taken entry not marked");
+    end
+    while ($countones(dut.u_victims.valid) < 2 && tag_next < 24) begin
+      request_read(page_of(tag_next, 90, 2));
+      wait_reads();
+      tag_next++;
+    end
+    step(10);
+    hold_b = 0;
+    quiesce();
+    ar_before = ar_count;
+    request_read(page);
+    wait_reads();
+    if (ar_count != ar_before + 1) begin
+      fail("superseded: page not read from the table");
+    end
+    $display("superseded: page %0d read back from the table with its newest entry", page);
+    set_read_latency(15);
+    read_latency_min = 2;
 
     // Random traffic with errors on both channels
     for (int set = 0; set < 3; set++) begin
@@ -918,6 +1144,7 @@ module cpk_map_cache_tb;
     cm_valid  = '0;
     b_queue.delete();
     r_queue.delete();
+    ar_outstanding = 0;
     aw_addr_queue.delete();
     aw_len_queue.delete();
     w_data_queue.delete();
@@ -940,8 +1167,8 @@ module cpk_map_cache_tb;
 
   initial begin
     #5000000;
-    $display("time-out state: engine %0d s1 %0b s2 %0b s3 %0b held %0b page %0d track %0b waited %0b cm %b credits %0d victims %b/%b/%b reads %0d in flight %0d %0d %0d %0d out %0b%0b%0b%0b random %0b%0b rq %0b",
-             dut.engine_state, dut.s1_valid, dut.s2_valid, dut.s3_valid, dut.read_held, dut.read_page, dut.track_hit,
+    $display("time-out state: queue %b/%b s0 %0b s1 %0b s2 %0b held %0b page %0d track %0b waited %0b cm %b credits %0d victims %b/%b/%b reads %0d in flight %0d %0d %0d %0d out %0b%0b%0b%0b random %0b%0b rq %0b",
+             dut.entry_valid, dut.entry_ready, dut.s0_valid, dut.s1_valid, dut.s2_valid, dut.read_held, dut.read_page, dut.track_hit,
              dut.read_waited, dut.cm_held, dut.read_credits, dut.u_victims.valid, dut.u_victims.in_flight,
              dut.u_victims.superseded, expected_reads.size(), in_flight[0].size(), in_flight[1].size(),
              in_flight[2].size(), in_flight[3].size(), commit_out[0], commit_out[1], commit_out[2], commit_out[3],
