@@ -371,8 +371,9 @@ Top to bank (wr, breq, mem_r, pulses)      1 stage, equal per bank
 =========================================  ===============================
 
 Every bank has the same latency on every spine path, so the merged write and
-read-out buses stay collision free and in order. The map cache handles one
-operation every 4 cycles, against about 0.1 operation a cycle at 48 GB/s.
+read-out buses stay collision free and in order. The map cache issues up to one
+operation a cycle and keeps up to 8 misses outstanding (section on the map
+pipeline).
 
 Slot lifecycle
 ==============
@@ -475,16 +476,79 @@ Map cache entries
 
 The map cache's set is ``page[9:2]`` and its tag holds ``page[13:10]`` and
 ``page[1:0]``, so the four pages of one map-table line share a set and are
-told apart by the tag. Replacement takes the lowest invalid way, else a
-round-robin counter shared by all sets.
+told apart by the tag. A row of a way holds the flags valid, dirty and the
+6-bit tag in bits 127 to 120 and the map entry from bit 0 up
+(``ENTRY_BITS`` bits, at most 120). Replacement takes the lowest invalid way,
+else a round-robin counter shared by all sets.
 
-A miss evicts a victim. A dirty victim goes to the 4-entry victim buffer, and
-a clean one is dropped. Victim entries of one DRAM line that wait in the victim
-buffer together are written back in one beat with a 16-byte strobe lane per
-page. A miss that finds its page in the victim buffer takes the entry back into
-the cache as dirty. If that entry's write-back is already out, the entry is
-kept, marked superseded, until the response and is then dropped whatever the
-response, because the cache now holds the value. Searches ignore superseded entries.
+An install evicts a victim. A dirty victim goes to the 4-entry victim buffer,
+and a clean one is dropped. Victim entries of one DRAM line that wait in the
+victim buffer together are written back in one beat with a 16-byte strobe lane
+per page. A miss that finds its page in the victim buffer takes the entry back,
+and it is installed as dirty. If that entry's write-back is already out, the
+entry is kept, marked superseded, until the response and is then dropped
+whatever the response, because the cache now holds the value. Searches ignore
+superseded entries.
+
+Map pipeline
+------------
+
+Every operation passes the stages below. Issue registers the SRAM access in
+the port registers beside each macro.
+
+=======  ====================================================================
+Stage    Work
+=======  ====================================================================
+issue    pick one operation, set address, chip enable and write enable
+s0       port registers drive the four macros
+s1       read data of the four ways valid, registered into s2
+s2       tag compare, bank request, miss handling, install or commit write
+=======  ====================================================================
+
+The operations are installs, commits, aborts, the page read and prefetches,
+issued in that order of priority. Commits and installs are writers. A writer
+in s2 owns the SRAM port for its write in that cycle whether it hits or not,
+so no operation issues then. An operation whose set equals that of a writer
+in s0 or s1 waits, so every operation reads its set after the writes of all
+writers issued before it. A bank's commit or abort, the read and the prefetch
+queue head each have at most one operation in the pipeline. Commits and
+aborts of one bank stay in acceptance order, because a bank has one request
+outstanding. Reads are taken one at a time. A read that waits for a write in
+flight, a read credit or read-order space is issued again in every free cycle
+and takes turns with prefetches. Copies left behind when one copy settles
+carry an older generation bit and are ignored at s2.
+
+An operation that misses at s2 searches the victim buffer and the miss queue
+(``MISS_ENTRIES``, 8 entries) for its page. A page in the victim buffer is
+taken back into a free queue entry with its data in. Otherwise a free entry is
+allocated for a fill, unless an entry already holds the page or none is free.
+A commit or read that missed waits for that entry, or for any entry if the
+queue was full, to be freed and is then issued again. A prefetch leaves the
+queue head once its page has an entry, and is issued again if the queue was
+full. Map-table reads are sent in allocation order with their own ARID, and
+their R beats return in that order. A failed fill pulses the retry event and
+is sent again behind the later ones, so installs can complete out of order.
+An entry whose data is in issues an install, which takes the victim from the
+set it reads at s1, sends a dirty victim to the victim buffer and writes the
+row at s2. If the victim is dirty and the victim buffer is full, the install
+leaves without writing and is issued again. The install frees its entry.
+
+A page enters the cache only through its own queue entry, and at most one
+entry holds a page. Fill data is never stale, because an evicted dirty entry
+stays in the victim buffer until its write-back has an OKAY response and a
+miss searches the buffer before it allocates a fill.
+
+Nothing in the map can deadlock. Installs have the highest priority and need
+only a free victim-buffer entry, and the buffer drains on the W and B channels
+without the pipeline. Fills need only the AR and R channels, and the map
+accepts an R beat in every cycle. Every queue entry is therefore installed,
+and each install frees the entry that waiting commits and reads wait for. A
+read that waits for a write in flight waits for a commit, which has priority
+over it. The prefetch queue drops when full and holds nothing up.
+
+At the rate of R13 (a page every 8 cycles over the four banks) each page's
+prefetch and commit take 3 of every 8 port cycles. A hit drives ``breq`` 4
+cycles after its issue.
 
 Error handling
 --------------
@@ -1505,6 +1569,12 @@ prefetch buffer, head register, bump counter, spare tail slot and the shared
 push port), which the allocator pops for bodies and tail slots in the same
 cycles as the cache frees slots into it. It checks that every slot is in
 exactly one place at all times.
+
+The message model's map cache has one line, one fill outstanding and takes
+its victim at the miss. The map's miss queue, the eviction at install, the
+set interlock and fills completing out of order are checked by the map cache
+unit testbench only. The map rules that the model checks (the victim buffer
+searched before a fill, take-back and superseded write-backs) are unchanged.
 
 The pipeline model holds write-backs in the cache entries, as the bank did
 before its write-back buffer was added. The buffer and its take-back rule
