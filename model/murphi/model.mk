@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # model.mk
-# Protocol model checking of the slot lifecycle
+# Protocol model checking of the slot lifecycle and the map
 # ----------------------------------------------------------------------
 
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
@@ -23,7 +23,9 @@ MODEL_ALLOCATOR := FREELIST=true WB_DEPTH=1
 
 MODEL_RUNS ?= lifecycle mapcache pipeline counts allocator \
               bad-r1 bad-r2 bad-r3 bad-r4 bad-r7 bad-order bad-lookup \
-              bad-abort bad-victim bad-drop bad-retry bad-miss bad-dirty bad-spare
+              bad-abort bad-victim bad-drop bad-retry bad-miss bad-dirty bad-spare \
+              queue queue-full bad-entry bad-search bad-evict bad-park bad-take \
+              bad-reread bad-copy bad-refill
 
 model_lifecycle  := cpk_messages      pass $(MODEL_LIFECYCLE)
 model_mapcache   := cpk_messages      pass $(MODEL_MAPCACHE)
@@ -44,6 +46,17 @@ model_bad-retry  := cpk_bank_pipeline "live count seen by the bank"          MUT
 model_bad-miss   := cpk_bank_pipeline "live count seen by the bank"          MUTANT=2
 model_bad-dirty  := cpk_bank_pipeline "live count seen by the bank"          MAX_LIVE=2 SLOTS=2 CR_DEPTH=2 MUTANT=3
 model_bad-spare  := cpk_bank_pipeline "every slot in exactly one place"      $(MODEL_ALLOCATOR) MUTANT=4
+
+model_queue       := cpk_map_queue pass
+model_queue-full  := cpk_map_queue pass ENTRIES=1
+model_bad-entry   := cpk_map_queue "two queue entries hold one page"            MUTANT=1
+model_bad-search  := cpk_map_queue "a page is held in at most one place"        MUTANT=2
+model_bad-evict   := cpk_map_queue "map holds the newest committed"             MUTANT=3
+model_bad-park    := cpk_map_queue "map holds the newest committed"             MUTANT=4
+model_bad-take    := cpk_map_queue "write-back response for an entry not in"    MUTANT=5
+model_bad-reread  := cpk_map_queue "read looked up a version that is not the"   MUTANT=6
+model_bad-copy    := cpk_map_queue "read that the map does not hold"            MUTANT=7
+model_bad-refill  := cpk_map_queue "fill response for an entry that is not"     MUTANT=8
 
 # ----------------------------------------------------------------------
 # Targets
