@@ -1545,11 +1545,11 @@ check simulates the test timing of the ports.
 Model checking
 ==============
 
-The slot lifecycle was model-checked with two Murphi models in
+The slot lifecycle and the map were model-checked with three Murphi models in
 ``model/murphi``. ``make model`` generates, compiles and runs them with two
 threads and a limit of five minutes a run, and prints each run's states and
-time. It also runs fourteen known-bad variants, each of which must stop on its
-own error, to show that every check can fail.
+time. It also runs twenty-two known-bad variants, each of which must stop on
+its own error, to show that the checks can fail.
 
 The message model (``cpk_messages.m``) holds one bank, the map, the
 distributor and the memory port as message exchanges. Any message a state
@@ -1571,33 +1571,51 @@ cycles as the cache frees slots into it. It checks that every slot is in
 exactly one place at all times.
 
 The message model's map cache has one line, one fill outstanding and takes
-its victim at the miss. The map's miss queue, the eviction at install, the
-set interlock and fills completing out of order are checked by the map cache
-unit testbench only. The map rules that the model checks (the victim buffer
-searched before a fill, take-back and superseded write-backs) are unchanged.
+its victim at the miss. It stands for the map as the bank sees it, and the map
+queue model (``cpk_map_queue.m``) checks that the map of the Map pipeline
+section keeps the same contract. That model has 2 pages in the one set of a
+one-way cache, so every install evicts the other page. It holds the
+pipeline of 3 operations with its read copies and generation bit, the miss
+queue, fills returned in send order with a failed fill sent again last, the
+install that takes its victim at stage 2, the 2-entry victim buffer with
+take-back and superseded write-backs, 2 write-back beats outstanding, and a
+commit, a read and a prefetch that may each wait for a queue entry. A commit
+must return the newest committed entry as the previous version, which the
+message model's ownership rules rely on, and a read must find the newest
+committed entry. The map must hold the newest committed entry of every page
+at all times, no two queue entries may hold one page, and a page must be in at
+most one of the row, the queue and the searched victim entries. A response
+that no entry waits for is an error, and so is deadlock. The model runs with 2
+queue entries, so fills complete out of order, and with 1 entry, so a miss
+finds the queue full and waits for any entry.
 
 The pipeline model holds write-backs in the cache entries, as the bank did
 before its write-back buffer was added. The buffer and its take-back rule
 are not modelled. They are checked by the live-count unit testbench only,
 including a write-back that fails after its count was taken back.
 
-The runs and their sizes are listed below. The whole target, with the
-known-bad variants, takes about 10 minutes on two threads.
+The runs and their sizes are listed below, with the figures of one run of
+``make model``. The whole target, with the known-bad variants, took 9 minutes
+50 seconds on two threads.
 
 =========== ============================================== =========== =======
 Run         Configuration                                  States      Time
 =========== ============================================== =========== =======
-lifecycle   2 pages, 4 slots, 2 tail positions, 2 table    1,968,898   79 s
+lifecycle   2 pages, 4 slots, 2 tail positions, 2 table    1,968,898   68 s
             entries, 1 read, exact map, all page shapes,
             drops, errors
-mapcache    as lifecycle with a 1-line map cache, 1 victim 2,248,895   110 s
+mapcache    as lifecycle with a 1-line map cache, 1 victim 2,248,895   93 s
             entry, body-only pages, 2 reads
-pipeline    2 cache entries, 3 class-0 slots, counts to 1, 106,124     32 s
+pipeline    2 cache entries, 3 class-0 slots, counts to 1, 106,124     26 s
             2 write-backs and 1 fill outstanding
-counts      as pipeline with 2 slots, counts to 2 and 2    33,482      5 s
+counts      as pipeline with 2 slots, counts to 2 and 2    33,482      4 s
             fills outstanding
-allocator   as pipeline with the class 0 free list and 1   570,448     183 s
+allocator   as pipeline with the class 0 free list and 1   570,448     162 s
             write-back outstanding
+queue       2 pages in 1 set of 1 way, 2 queue entries, 2  4,941,055   52 s
+            victim entries, 2 write-back beats, 3 pipeline
+            stages, commits, reads, prefetches, errors
+queue-full  as queue with 1 queue entry                    4,897,987   47 s
 =========== ============================================== =========== =======
 
 The known-bad variants and the check that stops each are listed below.
@@ -1619,6 +1637,14 @@ bad-retry          dropped entry's write-back repeated          count differs fr
 bad-miss           decrement miss starts at 0                   count differs from tails
 bad-dirty          entry dirtied during write-back dropped      count differs from tails
 bad-spare          spare register filled in a pick cycle        slot in two places
+bad-entry          miss allocates beside the page's entry       two entries for one page
+bad-search         fill allocated without a victim search       page in two places
+bad-evict          install drops a dirty victim                 map not newest
+bad-park           commit retired when it waits for an entry    map not newest
+bad-take           take-back frees an entry whose beat is out   response not expected
+bad-reread         read retired when it waits for an entry      read not newest
+bad-copy           old read copies not ignored at stage 2       read not held
+bad-refill         failed fill taken as data and sent again     fill not expected
 =================  ===========================================  ============================
 
 The models found two faults while they were built, both resolved in this
@@ -1628,7 +1654,8 @@ A failed write-back of a live-count entry that had been dropped was repeated
 with a stale count and could land after the next owner's write-back, so such a
 write-back is never repeated (the ``bad-retry`` variant is the bank as first
 written). The commit-order rule was confirmed by the ``bad-order`` variant,
-which reproduces the deferred-tail case.
+which reproduces the deferred-tail case. The map queue model found no fault
+in the map as specified.
 
 The models leave the following out. The message model has one bank, so read
 order across banks is left to the testbench. In the message model classes are
@@ -1644,9 +1671,22 @@ worst case (class 0 holds at most 8,290 of its 16,384 slots, see Slot counts).
 Acceptance and entry into the map's in-flight list are one step, so the map's
 two-cycle window in which a just-accepted page is not yet seen is not modelled
 (the order in that window is free, and the read-wait rule keeps its slots).
-Map write-backs are not merged by line, there is no prefetch, and live counts
-are exact in the message model. Liveness is checked only as the absence of
-deadlock.
+In the message model map write-backs are not merged by line, there is no
+prefetch, and live counts are exact.
+
+The map queue model has one set, so a writer in the pipeline holds every
+issue, and the set compare of the interlock between different sets is not
+checked. For the same reason an install never finds the victim buffer full at
+stage 2, and the busy checks of installs and commits are covered by the
+interlock, so these paths are not reached. Each operation acts at stage 2 in
+issue order on the state of that moment, issue picks any ready operation in
+place of the priority order, and a fill reads the table at its response. Aborts,
+read credits, read order and the distributor's hold are not modelled. Entries
+are counted modulo 2, so a copy two commits old is not told from the newest,
+because 3 versions ran past five minutes. The unexpected-message checks for
+an install, a commit and a prefetch at stage 2 were not seen to fail.
+
+Liveness is checked only as the absence of deadlock.
 
 Verification plan
 =================
