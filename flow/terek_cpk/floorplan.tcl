@@ -138,6 +138,12 @@ foreach {name pattern box} $spine_stages {
   }
 }
 
+# Partial blockages where the banks' pin wires meet
+foreach box $junction_boxes {
+  set blockage [add_blockage {*}$box 1]
+  $blockage setMaxDensity $junction_density
+}
+
 check_macros
 finish_checks
 save_stage 2_1_floorplan
