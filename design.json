@@ -94,9 +94,9 @@
     "seconds": 65,
     "plusargs": [
       "+test=basic +seed=1",
-      "+test=workload +seed=2",
+      "+test=workload +seed=2 +read_latency=140",
       "+test=errors +seed=3",
-      "+test=evict_rate +seed=4"
+      "+test=evict_rate +seed=4 +read_latency=140"
     ]
   },
   "spec": "doc/specification.rst",

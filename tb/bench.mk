@@ -21,7 +21,7 @@ BENCH_FILES := \
 
 # DRAM read latency in clk_mem cycles of the sign-off workload and
 # eviction-rate runs. Empty keeps each run's own latencies.
-BENCH_READ_LATENCY ?=
+BENCH_READ_LATENCY ?= 140
 
 bench_read_arg = $(if $(BENCH_READ_LATENCY), +read_latency=$(BENCH_READ_LATENCY))
 
@@ -50,6 +50,7 @@ BENCH_RATE_TIMEOUT ?= 900
 BENCH_RATE_RUNS := \
   "+test=slot_exhaustion +seed=21" \
   "+test=overwrite_rate +seed=22 +read_latency=60" \
+  "+test=overwrite_rate +seed=22 +read_latency=140" \
   "+test=workload +seed=23 +round_window +read_latency=60" \
   "+test=workload +seed=24 +round_window +read_latency=60" \
   "+test=workload +seed=25 +round_window +read_latency=100" \
