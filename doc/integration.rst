@@ -217,6 +217,25 @@ it. A memory reset alone keeps the stored pages, and a core reset discards
 them. The outcome at the ports of each reset during traffic is given in the
 Terek-CPK interface document, section Resets during traffic.
 
+DRAM latency
+============
+
+The block sustains 48 GB/s of writes and one overwrite every 32 cycles in
+each bank with the DRAM response times below. Longer read latencies lower
+the rate of pages whose map entries are not cached.
+
+=================================================  ======================
+DRAM response                                      Latency (clk_mem)
+=================================================  ======================
+Write response after the burst's last W beat       1,000
+Read data after the AR, page reads beside writes   up to 140
+Read data after the AR, writes alone               up to 300
+=================================================  ======================
+
+A page order in which every page misses the map cache and evicts a dirty
+entry is held by the map's four victim-buffer entries to about 19 GB/s at a
+read latency of 100 clk_mem cycles (specification, section Budgets).
+
 Port timing
 ===========
 

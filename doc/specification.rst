@@ -633,6 +633,23 @@ A worst-case page order that evicts one dirty map entry per page adds one beat
 and brings W use to 97.5%. The run prints ``FIGURE write_gbps`` and
 ``FIGURE w_use_pct`` for the measured window.
 
+The sustained rate and the overwrite rate of the next section hold with the
+DRAM latencies below, at which the testbench's workload and eviction-rate runs
+are made.
+
+=================================================  ======================
+DRAM response                                      Latency (clk_mem)
+=================================================  ======================
+Write response after the burst's last W beat       1,000
+Read data after the AR, page reads beside writes   up to 140
+Read data after the AR, writes alone               up to 300
+=================================================  ======================
+
+The worst-case page order does not reach 48 GB/s. Every evicted dirty entry
+holds one of the four victim-buffer entries until its write-back response,
+about 1,300 cycles, so such evictions are limited to about one per 325 cycles
+against one per 79 at 48 GB/s.
+
 Pending-free depth
 ------------------
 
