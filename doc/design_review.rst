@@ -456,3 +456,120 @@ disposition.
      - low
      - None yet.
      - open
+
+Slot count, writer and map pipeline review
+==========================================
+
+Three changes were reviewed against the requirements and the plan alone
+before their layout: class 0 sized for its worst case with 14-bit slot
+numbers, the writer's second rotated register with the memory request
+unit's queue entry, and the map pipeline with one operation a cycle and a
+miss queue. The review checked the class worst cases, the address map, the
+image reuse rule and the map's ordering, staleness and deadlock rules and
+found them sound. Its findings are listed below with their disposition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Every page misses the map cache and evicts a dirty entry. Each victim
+       holds one of the four victim-buffer entries until its write-back
+       response, about 1,300 cycles, so installs and commits run at one per
+       about 325 cycles against one per 79 at 48 GB/s.
+     - high
+     - None laid out. A 24-entry buffer reached 45.39 GB/s in the same run
+       and added 8,800 cells at synthesis, so the limit is stated in the
+       specification (Budgets) and stays open.
+     - worst-order rate run, 18.98 GB/s (open)
+   * - M2
+     - With the buffer nearly full, every install that is ready issues when
+       one entry frees, and all but one meet a full buffer at s2 and spend
+       their cycle of the SRAM port.
+     - medium
+     - None laid out. An issue rule that starts an install only when a
+       victim entry is certain to be free at its s2 was tried with M1's fix.
+     - open
+   * - M3
+     - Random overwrites over all 4,096 pages of a bank at one per 32
+       cycles need about 40 live-count write-back entries (32 exist) and
+       about 72 response records (64 exist) at the bench's write latency.
+     - high
+     - None yet. The rate runs overwrite 128 pages, whose counts stay
+       cached.
+     - open
+   * - M4
+     - The sustained workload needs about 68 response records a bank
+       against 64, by the plan's burst estimate.
+     - medium
+     - None needed at the stated latencies: the workload run measures 48.52
+       GB/s and the rate runs pass.
+     - workload and rate runs
+   * - M5
+     - A read held for a page in flight could be looked up before the
+       commit's write and settle after the page left the in-flight list.
+     - high
+     - None needed: the list is emptied at the commit's s2 and reads are
+       checked at their s2, which the interlock orders after the commit's
+       write. The specification now states this.
+     - map queue model (read finds the newest committed entry), bench
+   * - M6
+     - Reads outstanding at a commit acknowledge lengthen the write-table
+       hold beyond the depth's 1,536 cycles when long reads run beside the
+       overwrites.
+     - medium
+     - None yet. The depth derivation counts no read wait.
+     - open
+   * - M7
+     - Frees that arrive while a spill waits for its response can overrun
+       the free list's 32 entries of headroom when a class is only freed.
+     - medium
+     - None yet.
+     - open
+   * - M8
+     - A parked commit or read has no bound on its wait: a prefetch can take
+       the freed queue entry, or another install can evict the page again.
+     - medium
+     - None yet. Nothing can deadlock, but progress is not bounded.
+     - open
+   * - M9
+     - The read was said to have one operation in the pipeline and also to
+       be issued in every free cycle.
+     - low
+     - Text corrected to what the RTL does.
+     - document
+   * - M10
+     - The own-path table gives 20 cycles for the image bursts, which one
+       data buffer cannot meet.
+     - low
+     - The queue entry removes the wait at the second burst. The table
+       stays an estimate, and the bank's rate run measures 24.07 cycles a
+       page.
+     - bank rate run
+   * - M11
+     - The plan stated no DRAM read latency.
+     - low
+     - The Budgets section and the integration notes state them.
+     - rate runs at 60 to 300 clk_mem cycles
+   * - M12
+     - The repeat of a failed merged write-back was not defined.
+     - low
+     - Text states that only lanes not superseded are sent again.
+     - map unit testbench, map queue model
+   * - M13
+     - A bank burst that has reached the arbiter but has no grant when
+       ``rst_mem_n`` is asserted is not defined.
+     - low
+     - None yet.
+     - open
+   * - M14
+     - The conditions of the 6-cycle latency assertion are not defined for
+       back-to-back reads.
+     - low
+     - None yet.
+     - open

@@ -488,7 +488,9 @@ per page. A miss that finds its page in the victim buffer takes the entry back,
 and it is installed as dirty. If that entry's write-back is already out, the
 entry is kept, marked superseded, until the response and is then dropped
 whatever the response, because the cache now holds the value. Searches ignore
-superseded entries.
+superseded entries. A write-back beat with an error response is sent again
+with the lanes of its entries that are not superseded, and a write-back is
+out from the cycle in which its beat is loaded.
 
 Map pipeline
 ------------
@@ -510,13 +512,22 @@ issued in that order of priority. Commits and installs are writers. A writer
 in s2 owns the SRAM port for its write in that cycle whether it hits or not,
 so no operation issues then. An operation whose set equals that of a writer
 in s0 or s1 waits, so every operation reads its set after the writes of all
-writers issued before it. A bank's commit or abort, the read and the prefetch
-queue head each have at most one operation in the pipeline. Commits and
-aborts of one bank stay in acceptance order, because a bank has one request
-outstanding. Reads are taken one at a time. A read that waits for a write in
-flight, a read credit or read-order space is issued again in every free cycle
-and takes turns with prefetches. Copies left behind when one copy settles
-carry an older generation bit and are ignored at s2.
+writers issued before it. A bank's commit or abort and the prefetch queue
+head each have at most one operation in the pipeline. Commits and aborts of
+one bank stay in acceptance order, because a bank has one request
+outstanding. Reads are taken one at a time. A read is issued once, and if its
+lookup at s2 finds a write in flight for its page, no read credit or no
+read-order space, it is issued again in every free cycle from then on, so
+several copies of it can be in the pipeline, and it takes turns with
+prefetches. The first copy that passes s2 settles the read and flips its
+generation bit, and the copies still in the pipeline are ignored at s2.
+
+A commit or abort takes its page off the bank's in-flight list at its s2, in
+the cycle in which a commit's row write is chosen, and a read is checked
+against the list at its own s2. A read copy that reaches s2 after the commit
+has therefore been issued after the commit's write, because the interlock
+holds it while the commit is in s0 or s1 and no operation issues while the
+commit is in s2.
 
 An operation that misses at s2 searches the victim buffer and the miss queue
 (``MISS_ENTRIES``, 8 entries) for its page. A page in the victim buffer is
