@@ -136,14 +136,15 @@ foreach {bank place} $bank_places {
 }
 
 # The bank rows meet at two junctions in the spine (bank 3 under bank 2
-# on the east, bank 1 under bank 0 on the west), and bank 2's top meets
-# the notch. There the buses of two banks run to their pins on every
-# layer, and cells placed beside them took the remaining tracks, so the
-# placer keeps cell density low there.
+# on the east, bank 1 under bank 0 on the west), where the buses of two
+# banks run to their pins on every layer. The cells that the placer put
+# beside them took the rest of the tracks, so soft blockages hold the
+# cell density there to a tenth. One at bank 2's corner under the notch
+# moved its overflow onto M7 over the bank, which detailed routing could
+# not clear.
 set junction_density 10
 set junction_boxes [list \
   [list 240.0 [expr {$row_pitch - 32}] $spine_east [expr {$row_pitch + 24}]] \
-  [list 255.0 [expr {$notch_south - 24}] $spine_east [expr {$notch_south + 10}]] \
   [list $spine_west [expr {$notch_south - 60}] [expr {$spine_west + 40}] [expr {$notch_south + 10}]]]
 
 # ----------------------------------------------------------------------
