@@ -265,17 +265,25 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 
 route-top-global: $(TOP)/5_1_grt.odb
 
-# The routed database stays when the router leaves violations, so that
-# they can be read; the stage's target is the SPEF written after them.
+# The routed database stays when the router leaves violations, and the
+# route fix stage clears them and extracts the parasitics.
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb $(TOP_ROUTE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_ROUTE_VIEWS) flow/terek_cpk/route.tcl flow/terek_cpk/corners.tcl $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS) $(LAYOUT_HOOKS),)
 
-$(TOP)/5_2_route.spef: $(TOP)/5_2_route.stamp
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 	$(TOP_ENV) FLOW_STEP=detail $(call layout,flow/terek_cpk/route.tcl,$(TOP)/logs/5_2_route.log)
 	@grep -E 'Completing 100%' $(TOP)/logs/5_2_route.log | tail -3
 
-$(TOP)/final.stamp: $(TOP)/5_2_route.spef $(TOP_ROUTE_VIEWS) FORCE
-	$(call stamp,$< $(TOP)/5_2_route.odb $(TOP_ROUTE_VIEWS) flow/terek_cpk/eco.tcl flow/terek_cpk/corners.tcl \
+$(TOP)/5_3_fix.stamp: $(TOP)/5_2_route.odb $(TOP_ROUTE_VIEWS) FORCE
+	$(call stamp,$< $(TOP)/reports/5_2_route.drc.rpt $(TOP_ROUTE_VIEWS) flow/terek_cpk/fix.tcl flow/terek_cpk/corners.tcl \
+	  $(FLOW_LIB) flow/terek_cpk/setup.tcl $(LAYOUT_HOOKS),)
+
+$(TOP)/5_3_fix.spef: $(TOP)/5_3_fix.stamp
+	$(TOP_ENV) $(call layout,flow/terek_cpk/fix.tcl,$(TOP)/logs/5_3_fix.log)
+	@grep -E '^fix:' $(TOP)/logs/5_3_fix.log
+
+$(TOP)/final.stamp: $(TOP)/5_3_fix.spef $(TOP_ROUTE_VIEWS) FORCE
+	$(call stamp,$< $(TOP)/5_3_fix.odb $(TOP_ROUTE_VIEWS) flow/terek_cpk/eco.tcl flow/terek_cpk/corners.tcl \
 	  $(LAYOUT_HOOKS) $(FLOW_LIB) flow/terek_cpk/setup.tcl $(TOP_CONSTRAINTS),)
 
 # The last repair runs on the routed database as an ECO, then fill and

@@ -11,7 +11,7 @@ set clock_tree_built 1
 # the W FIFO's scan inputs, so hold is repaired with a 10 ps margin.
 set hold_margin 10
 
-load_corners 5_2_route
+load_corners 5_3_fix
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -91,7 +91,7 @@ if {[llength $misses] > 0} {
   write_spef $out_dir/6_ports.spef
   set spef $out_dir/6_ports.spef
 } else {
-  set spef $out_dir/5_2_route.spef
+  set spef $out_dir/5_3_fix.spef
 }
 foreach corner [dict keys $route_corners] {
   read_spef -corner $corner $spef
