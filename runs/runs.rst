@@ -107,6 +107,15 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 94   terek_cpk  sign-off      ea9e982   -2.8    n/a      -1.3     n/a       0          155,670  r22_spine_copies.rst
 95   terek_cpk  bench long    15b3414   n/a     n/a      n/a      n/a       n/a        n/a      r22_spine_copies.rst
 96   terek_cpk  power, IR     ea9e982   n/a     n/a      n/a      n/a       n/a        155,670  r22_spine_copies.rst
+97   cpk_bank   routed        b806d03   +34.4   0        +1.2     0         0          68,591   r24_class0_map_rates.rst
+97   terek_cpk  routed        b806d03   +0.1    0        +10.1    52        0          155,670  r24_class0_map_rates.rst
+98   cpk_bank   routed        f5853bb   +13.8   0        +1.0     0         0          70,282   r24_class0_map_rates.rst
+99   cpk_bank   sign-off      f5853bb   +23.7   n/a      +1.3     n/a       0          55,577   r24_class0_map_rates.rst
+100  terek_cpk  route stop    e2570ad   -94.7   -1,184   -170.9   1,191     34         138,589  r24_class0_map_rates.rst
+101  terek_cpk  global route  e2570ad+  -663.2  n/a      n/a      20,000    n/a        159,113  r24_class0_map_rates.rst
+102  terek_cpk  route stop    e2570ad+  -273.3  n/a      n/a      928       5,688      138,542  r24_class0_map_rates.rst
+103  cpk_bank   sign-off      dd73d24   +23.7   n/a      +1.3     n/a       0          55,577   r24_class0_map_rates.rst
+104  terek_cpk  routed        e2570ad+  -64.9   -134.3   -91.9    247       25         138,992  r24_class0_map_rates.rst
 ===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
@@ -118,7 +127,10 @@ record, in runs 69 and 70, where they are bench changes only, in runs
 74, 77, 78 and 79, where they are the layout scripts and constraints of their
 record, and in runs 81 to 84, which changed only the global route of run 73's
 clock-tree database by trial scripts, and in run 89, where it is the flow's
-region script. Runs 90 and 92 were routed and stopped in their ECO stages.
+region script, and in runs 101, 102 and 104, where it is the layout scripts
+of their record. Runs 90 and 92 were routed and stopped in their ECO stages.
+Runs 100 and 102 stopped in detailed routing, with the WNS of their global
+route and the router's last violation count.
 Run 68 repeated run
 38 on the bank of run 37 and was stopped in detailed routing once run 67
 had routed. Run 72 was cut off before its routing check. Run 73 built both

@@ -1,0 +1,138 @@
+=====================================================================
+Run record 24: class 0 slots, the map pipeline and the rate runs
+=====================================================================
+
+1. Scope
+========
+
+This record covers the repairs of three faults and the layout of both
+levels that carries them: class 0 running out of slots, so that an
+overwrite never committed; write and overwrite rates that fell with the
+DRAM read latency, because the map cache handled one miss at a time and
+one operation every four cycles; and the writer's page time (run record
+23). It also covers the rebuild of both levels on a new machine and the
+combined IR drop on the workload's power. Runs 97 to 105 belong to it.
+
+2. Rebuild from an empty build folder
+=====================================
+
+Run 97 rebuilt both levels at b806d03 from an empty build folder on a new
+machine. The bank reached its views in 1.5 minutes and the top its final
+views in 41 minutes. Every recorded figure repeated run 73's bank (+34.4 ps,
+68,591 cells) and run 93's top (-35.0 ps at global route, +0.1 ps and
+155,670 cells after the ECO). The bank's power and drop on that build
+(``--only power,ir``) were 52.2 mW and 0.27%.
+
+3. Faults and their tests
+=========================
+
+Each repair has a test that failed before it and passes after it. The
+bank's tests are in ``make bench-bank-long`` and the top's in
+``make bench-rates``, both outside the sign-off runs, whose run time is
+limited. The top's rate runs answer writes 1,000 clk_mem cycles after the
+last W beat and every read, the map table's included, after the latency
+given.
+
+==============================================  =====================  =====================
+Run                                             b806d03                e2570ad
+==============================================  =====================  =====================
+bank class0 (every page two class 0 slots)      0 of 20 overwrites     20 of 20, slowest 70
+                                                commit, FAIL           cycles
+top slot_exhaustion seed 21                     overwrite never        PASS, longest hold
+                                                commits, FAIL          266 cycles
+top overwrite_rate seed 22, read 60             10,751 held, FAIL      0 held
+top overwrite_rate seed 22, read 140            not run                0 held
+top workload seeds 23 and 24, read 60           48.59, 48.56 GB/s      48.88, 48.77 GB/s
+top workload seeds 25 and 26, read 100          48.44, 42.81 (FAIL)    48.66, 48.63 GB/s
+top workload seeds 27 and 28, read 140          43.94, 42.45 (FAIL)    48.51, 48.10 GB/s
+top workload seed 29, read 300, no reads        25.81 GB/s, FAIL       48.79 GB/s
+top worst map order seed 30, read 100           15.28 GB/s, FAIL       18.98 GB/s, FAIL
+bank rate seed 9 (cycles per 256 B page)        32.71, FAIL            24.07
+top evict_rate seed 16 long                     12 held, FAIL          0 held
+==============================================  =====================  =====================
+
+The workload runs measure from the end of the first round to the end of the
+fourth, so the first writes of the pages and their map misses count.
+
+Class 0 holds 16,384 slots a bank now, with 14-bit slot numbers, the
+93-bit map entry and the DRAM map of the interface. The bank's class 0
+audit no longer counts free slots inside the bank, because the sign-off
+command requires the bench to stay at the ports (run 99 failed its design
+check on it); since the bank's 4,096 pages cannot hold all 16,384 slots, a
+lost class 0 slot is now seen only by the allocator's unit bench.
+
+The map cache issues up to one operation a cycle, with interlocks on the
+sets of writers in flight, and keeps up to eight misses outstanding
+(specification, section Map pipeline). The map queue model checks its
+rules at two pages in one set. The worst map order still fails: each dirty
+victim holds one of the four victim-buffer entries for about 1,300 cycles
+until its write-back response. A 24-entry buffer with an install issue rule
+raised that run to 45.39 GB/s, but added 8,800 cells at synthesis (93,062
+against 84,259), so it was not laid out and the run stays a listed miss.
+
+The sign-off workload and eviction-rate runs now read DRAM after 140
+clk_mem cycles, the latency the specification states, and give 48.52 GB/s
+and 0 held cycles on the laid-out RTL.
+
+4. Bank layout
+==============
+
+Run 98 laid out the bank at f5853bb. It synthesized to 55,585 cells
+(54,364 before), and at the 53% start utilization its outline grew from
+149.148 to 152.388 um wide, 27,978 um2 against the 27,384 of the frozen
+RTL. It routed with 0 violations, +13.8 ps setup and 70,282 cells.
+
+Run 99, its first sign-off, failed design and gatesim on the bank bench's
+reach into the allocator and failed the outline goal. Run 103, on the
+bench that stays at its ports, is listed in section 6.
+
+5. Top layout
+=============
+
+The wider bank took 6.5 um from the spine, and the map cache's new logic
+(about 4,600 cells) settled in the spine west of the east junction. The
+runs below were made on the top of e2570ad.
+
+=====  ==============================================  =============================================
+Run    Change                                          Result
+=====  ==============================================  =============================================
+100    none                                            global route -94.7 ps, 1,191 edges over and
+                                                       1,134 short of tracks; detailed route ended
+                                                       at 34 violations (east junction, notch corner)
+101    map cache held in a region in the hub           placement -244 ps, global route 20,000 edges
+                                                       over; stopped
+102    soft blockages at 10% density at the two        global route -273.3 ps, 928 over, 30 short;
+       junctions and bank 2's corner under the notch   detailed route stalled near 5,700; stopped
+104    soft blockages at the two junctions only        global route -64.9 ps, 247 over, 4 short;
+                                                       detailed route ended at 25 violations, all at
+                                                       bank 2's corner under the notch
+=====  ==============================================  =============================================
+
+The route fix stage (``flow/terek_cpk/fix.tcl``) then moved the 247 cells
+within 3 um of run 104's markers out of that area and rerouted 411 nets,
+which left no violation. A first try of run 102's blockages as hard
+partial blockages stopped at placement, where tap cells lay under them.
+After run 104's detailed route the route script
+was changed only in what follows its database write, and the global route
+was repeated with the same figures, so the detailed route was not repeated.
+
+6. Sign-off
+===========
+
+The figures of the ECO, the bank's sign-off (run 103) and the top's sign-off
+(run 105) are added below when the runs end.
+
+7. Combined IR drop
+===================
+
+``make ir-combined`` now reads each level's instance power from the
+``power/instances.tsv`` of that level's sign-off run, the sustained
+workload's power, and fails where a table is missing.
+
+8. Not checked
+==============
+
+* The review findings M3, M4 and M6 to M8 (``doc/design_review.rst``)
+  have no test.
+* The bank bench no longer detects a lost class 0 slot.
+* Flat timing and the project's own checks were not run on this layout.
