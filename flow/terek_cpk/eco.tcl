@@ -196,7 +196,14 @@ check_placement -verbose
 check_supplies $out_dir/reports
 
 # The database and DEF are written before extraction, which drops the
-# router's patches.
+# router's patches. The junction blockages, soft with a maximum density,
+# are taken out first, because a DEF placement blockage may be soft or
+# partial but not both, and the sign-off DEF reader stops on one that is.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft] && [$blockage getMaxDensity] > 0.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 remove_notch_keepout
 file mkdir $out_dir/final
 write_db      $out_dir/6_final.odb
