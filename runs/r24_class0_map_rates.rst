@@ -116,11 +116,61 @@ After run 104's detailed route the route script
 was changed only in what follows its database write, and the global route
 was repeated with the same figures, so the detailed route was not repeated.
 
+The ECO stage then repaired the routed top from -229.9 ps setup and
+-33.5 ps hold (with the inputs' hold margin) to the figures below, as the
+layout tool reads them. The read merge of banks 2 and 3
+(``g_pair[1].u_rd_merge``) holds the worst setup paths, because the east
+junction's blockage keeps its cells off the junction where its banks'
+pins meet.
+
+=====================  ==========  ==========
+Figure (run 104)       SS          FF
+=====================  ==========  ==========
+Setup, func and mbist  -40.3 ps    +201.2 ps
+Hold, every mode       +11.1 ps    +9.9 ps
+TNS                    -516.1 ps
+Cells                  162,588
+SLVT share             8.8%
+=====================  ==========  ==========
+
+The final DEF first carried the junction blockages as soft and partial at
+once, which DEF does not allow, and the sign-off command's equivalence
+check stopped on it (the first try of run 105). The ECO stage now takes
+them out before it writes the views, and the same step was run on run
+104's final database, which changed only the DEF's blockage section; the
+GDS was streamed again from it.
+
+The build folder of run 104 keeps the route fix, the ECO and the final
+views, but its stages up to the detailed route were overwritten after the
+ECO by a make run in a work tree whose flow scripts had been checked out
+at an earlier commit. That run repeated run 100 and stopped at its 34
+violations. The committed scripts rebuild run 104 from synthesis.
+
 6. Sign-off
 ===========
 
-The figures of the ECO, the bank's sign-off (run 103) and the top's sign-off
-(run 105) are added below when the runs end.
+The bank's whole sign-off (run 103, ``-j 4 --record``, 62 minutes) ended
+open on its mutant bar and its outline goal:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, design, lvs, crossings,
+         macros, equiv, bench, rtl, parasitics, electrical, corners, slack,
+         power, routing, coverage, ir, gatesim, drc, exceptions, clocks,
+         constrained, sdc
+   OPEN  mutants  fail all: 80 % (at least 85), 24 of 30 caught
+   OPEN  goals    fail die_area_um2: 27978 (at most 27384)
+   SIGNOFF OPEN cpk_bank (not signed off): 26 passed; open: mutants, goals
+
+Its figures: +23.7 ps setup, +1.3 ps hold, 55,577 synthesized cells,
+52.66 mW and 0.45% drop. The first run of the bank (run 99) failed design
+and gatesim, because the class 0 audit read registers inside the bank. It
+also failed power and IR, which were not analysed; both pass in run 103 on
+the same layout. The bank's synthesized netlist was written again, with the
+same cells, by another work tree's synthesis while run 99 ran, which may
+have caused them.
+
+The top's sign-off (run 105) is added below when it ends.
 
 7. Combined IR drop
 ===================

@@ -115,7 +115,7 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 101  terek_cpk  global route  e2570ad+  -663.2  n/a      n/a      20,000    n/a        159,113  r24_class0_map_rates.rst
 102  terek_cpk  route stop    e2570ad+  -273.3  n/a      n/a      928       5,688      138,542  r24_class0_map_rates.rst
 103  cpk_bank   sign-off      dd73d24   +23.7   n/a      +1.3     n/a       0          55,577   r24_class0_map_rates.rst
-104  terek_cpk  routed        e2570ad+  -64.9   -134.3   -91.9    247       25         138,992  r24_class0_map_rates.rst
+104  terek_cpk  routed        e2570ad+  -40.3   -516.1   +9.9     247       0          162,588  r24_class0_map_rates.rst
 ===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
