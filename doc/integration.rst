@@ -17,15 +17,11 @@ partitions ``cpk_bank`` and 36 SRAM macros. Its ports, registers and
 packets are given in the Terek-CPK interface document, and its behaviour in
 the Terek-CPK specification.
 
-The block is not signed off. Its top misses setup at SS by 2.8 ps, hold
-at FF by 1.3 ps and its slew limit, and the bank's verification misses its
-mutant bar (`Known limits and open items`_). The figures below come from
-release 1.0: the layout of both levels built from an empty build folder
-(run 73), the bank's sign-off (run 75) and the top's (run 76), as named in
-each table. The top was built again since on the same bank, with the
-spine and hub changes of commit ea9e982 (layout run 93, sign-off run 94);
-the timing, the drop and the open items below are those of that layout. Figures that rest on the SRAMs' typical-only timing
-view or on their stated power are estimates.
+The block is not signed off (`Known limits and open items`_). The figures
+below come from the bank's layout (run 98) and sign-off (run 103) and the
+top's layout (run 104) and sign-off (run 105) at commit 9827aa6, as named in
+each table. Figures that rest on the SRAMs' typical-only timing view or on
+their stated power are estimates.
 
 Placement in the chip
 =====================
@@ -34,30 +30,32 @@ Outline
 -------
 
 The block is an L with the compressor in its northeast notch. Its outline
-is given below in the block's frame (run 73).
+is given below in the block's frame (run 104).
 
 ==========================  ==============================================  ===
 Item                        Value                                           Run
 ==========================  ==============================================  ===
-Shape                       L, vertices (0, 0), (432, 0), (432, 384),       73
-                            (282.852, 384), (282.852, 576), (0, 576) um
-Bounding box                432 x 576 um (248,832 um2)                      73
-Die area                    220,196 um2                                     73
-Notch                       x 282.852 to 432, y 384 to 576 um               73
-                            (149.148 x 192 um)
-Orientation built           R0                                              73
-Signal layers               M1 to M7                                        73
-Supply layers               M8 and M9 over the whole L                      73
+Shape                       L, vertices (0, 0), (432, 0), (432, 384),       104
+                            (279.612, 384), (279.612, 576), (0, 576) um
+Bounding box                432 x 576 um (248,832 um2)                      104
+Die area                    219,574 um2                                     104
+Notch                       x 279.612 to 432, y 384 to 576 um               104
+                            (152.388 x 192 um)
+Orientation built           R0                                              104
+Signal layers               M1 to M7                                        104
+Supply layers               M8 and M9 over the whole L                      104
 ==========================  ==============================================  ===
 
 The power grid covers the block on M8 and M9, so no chip wire can cross
-it. The outline width follows from the bank width (149.148 um, run 73) and
-can change when the bank is synthesized again.
+it. The outline width follows from the bank width (152.388 um, run 98) and
+can change when the bank is synthesized again. The bank grew by 3.24 um
+with the RTL of commit e2570ad, which moved the notch's west edge by as
+much (149.148 um and x = 282.852 um before).
 
 Pin edges and the compressor
 ----------------------------
 
-The signal pins lie on four edges, listed below (run 73). Pins on the hub's
+The signal pins lie on four edges, listed below (run 104). Pins on the hub's
 west edge and the notch's west inner edge use M4 and M6, and pins on the
 south edges use M5 and M7.
 
@@ -65,9 +63,9 @@ south edges use M5 and M7.
 Edge                       Ports                                     Pins    Layers
 =========================  ========================================  ======  ==========
 West, y 0 to 192 um        DRAM port (``m_axi_*``)                   1,214   M4, M6
-South, x 0 to 282.852 um   read stream, request port, clocks,        708     M5, M7
+South, x 0 to 279.612 um   read stream, request port, clocks,        708     M5, M7
                            resets, scan, JTAG
-Notch west, x 282.852 um   ``s_axis_cmp_tdata``, ``tkeep``           576     M4, M6
+Notch west, x 279.612 um   ``s_axis_cmp_tdata``, ``tkeep``           576     M4, M6
 Notch south, y 384 um      ``s_axis_cmp_tvalid``, ``tready``,        35      M5, M7
                            ``tlast``, ``tuser``
 =========================  ========================================  ======  ==========
@@ -94,7 +92,7 @@ block so that these points fall on chip bumps of the same net.
 
 Every bank sees the same bumps in its own frame, at x = 24, 72 and 120 um
 (VDD, VSS, VDD) and y = 24, 72, 120 and 168 um. The banks are placed as
-listed below (run 73). The mirrored banks lie about the bump column at
+listed below (run 104). The mirrored banks lie about the bump column at
 x = 216 um.
 
 ========  =================  ======  ======================  ===============
@@ -102,8 +100,8 @@ Instance  Origin (um)        Orient  Bump columns over it    Bump rows over it
 ========  =================  ======  ======================  ===============
 u_bank0   (0, 384)           R0      x 24, 72, 120           y 408 to 552
 u_bank1   (0, 192)           R0      x 24, 72, 120           y 216 to 360
-u_bank2   (282.852, 192)     MY      x 408, 360, 312         y 216 to 360
-u_bank3   (282.852, 0)       MY      x 408, 360, 312         y 24 to 168
+u_bank2   (279.612, 192)     MY      x 408, 360, 312         y 216 to 360
+u_bank3   (279.612, 0)       MY      x 408, 360, 312         y 24 to 168
 ========  =================  ======  ======================  ===============
 
 Power
