@@ -87,21 +87,21 @@ Planned at first synthesis                 78,000     n/a
 Synthesized, RTL of run 41                 71,053     41
 Routed, buffers and ties aside             70,861     42
 Routed, with buffers and ties              150,470    41
-Synthesized, current RTL                   79,468     93
+Synthesized, current RTL                   84,259     104
 =========================================  =========  ===========
 
-The current RTL is 1,468 cells (1.9%) above the plan, within the
+The current RTL is 6,259 cells (8.0%) above the plan, within the
 ceiling of 1.5 times. The per-bank copies of the spine's broadcast
-stages (section Floorplan) and the hub's registered FIFO
-selects, AW output slice and R head register added 4,187 registers to
-the 34,359 of run 41's RTL.
+stages (section Floorplan), the hub's registered FIFO selects, AW output
+slice and R head register, the map pipeline's miss queue and the 93-bit
+map entry added 5,149 registers to the 34,359 of run 41's RTL.
 
 Cell counts leave out the four banks, the four map SRAMs and the tap
-cells. The bank synthesizes to 54,364 cells with 18,420 registers and
-routes to 68,591 cells (run 37).
+cells. The bank synthesizes to 55,577 cells with 19,140 registers and
+routes to 70,282 cells (run 98).
 
 The register tables below are generated from the synthesized netlists of
-the top of run 93 and the bank of run 37 by ``make register-counts-doc``,
+the top of run 104 and the bank of run 98 by ``make register-counts-doc``,
 which counts every register by the instance prefix of its unit.
 
 .. Register tables, written by scripts/register_counts.py
@@ -113,18 +113,18 @@ The registers of each bank unit are listed below.
 ==========================  =========
 Bank unit                   Registers
 ==========================  =========
-``cpk_writer``                  1,344
+``cpk_writer``                  1,609
 ``cpk_staging``                     0
-``cpk_allocator``                 460
-``cpk_freelist`` (four)           380
-``cpk_livecount``               1,385
-``cpk_pending_free``            5,250
-``cpk_inflight``                  778
-``cpk_bank_memreq``             3,931
-``cpk_read_splicer``            3,625
+``cpk_allocator``                 489
+``cpk_freelist`` (four)           400
+``cpk_livecount``               1,435
+``cpk_pending_free``            5,495
+``cpk_inflight``                  783
+``cpk_bank_memreq``             3,992
+``cpk_read_splicer``            3,670
 ``cpk_bank_mbist``                692
 ``cpk_bank`` own registers        575
-Bank                           18,420
+Bank                           19,140
 ==========================  =========
 
 The registers of each top unit, without the banks, are listed below.
@@ -134,17 +134,17 @@ Top unit                         Registers
 ===============================  =========
 ``cpk_distributor``                  1,185
 ``cpk_cfg_decode``                     354
-``cpk_map_cache``                    4,834
+``cpk_map_cache``                    5,756
 ``cpk_mem_arbiter``                 16,858
 ``cpk_read_merge``                   5,519
-``cpk_spine_*``                      9,160
+``cpk_spine_*``                      9,200
 ``cpk_tap``                             46
 ``cpk_mbist``                          560
 resets and status synchronizers         30
-Top                                 38,546
+Top                                 39,508
 ===============================  =========
 
-The storage below holds 85% of the top's registers.
+The storage below holds 86% of the top's registers.
 
 ============================================  =========
 Storage                                       Registers
@@ -152,9 +152,9 @@ Storage                                       Registers
 W crossing FIFO, 16 x 577                         9,232
 R crossing FIFO, 8 x 518                          4,144
 Read merge queue and output slots, 9 x 609        5,481
-Spine merge trees and stages (512-bit)            9,160
-Map cache pipeline, victims, in-flight lists      4,834
-Storage, total                                   32,851
+Spine merge trees and stages (512-bit)            9,200
+Map cache pipeline, victims, in-flight lists      5,756
+Storage, total                                   33,813
 ============================================  =========
 
 .. End of the register tables
@@ -748,17 +748,22 @@ Item                               Value
 Row pitch of the bank rows         192 um (four bump pitches)
 Height H                           183.600 um (680 rows of 0.27 um)
 Channel between bank rows          192 - 183.6 = 8.4 um (limit 12)
-Standard-cell area A               9,171.0 um2 (16,050.7 um2 synthesized,
+Standard-cell area A               9,486.2 um2 (16,365.9 um2 synthesized,
                                    less 6,879.7 um2 of the eight SRAMs)
 Blocked row area B                 9,835.2 um2
 Start utilization                  53%
-Core width                         (A / 0.53 + B) / H = 147.816 um, rounded
-                                   up to 2,738 sites of 0.054 um: 147.852 um
+Core width                         (A / 0.53 + B) / H = 151.055 um, rounded
+                                   up to 2,798 sites of 0.054 um: 151.092 um
 Margins                            0.216 um west, 1.080 um east
-Width W                            149.148 um
-Free row area                      147.852 x 183.6 - B = 17,310.4 um2,
+Width W                            152.388 um
+Free row area                      151.092 x 183.6 - B = 17,905.3 um2,
                                    of which A fills 53.0%
 =================================  ===========================================
+
+The outline frozen with the RTL was 149.148 um wide. The 14-bit slot
+numbers and the memory request unit's queue entry added 3.4% of cell area,
+and the flow keeps the start utilization, so the bank is 3.24 um wider and
+the spine as much narrower at each side.
 
 The blocked area is counted row by row over the union of five boxes: the
 two SRAM columns widened by their 0.54 um halos and the three access
@@ -766,10 +771,10 @@ channels. Both columns are taken at the free-list column's height,
 y = 6.48 to 174.912 um. The union covers x = 0.216 to 58.310 um in 624 rows,
 and only the halos in the two rows at each end.
 
-The port edge carries the 2,612 pins of the bank's port list. Pins go on M4
+The port edge carries the 2,622 pins of the bank's port list. Pins go on M4
 and M6 at every second track (0.096 um and 0.128 um), which is
 18.2 pins per um, so the ports need at least 143 um of edge. The 183.6 um edge
-offers 3,329 pin slots, of which 78.5% are used. Pins run from the south in
+offers 3,329 pin slots, of which 78.8% are used. Pins run from the south in
 the order ``mem_r_``, ``rd_``, ``mem_w_``, ``mem_b_``, ``mem_aw_``, ``mem_ar_``,
 ``mem_cr_``, reset, ``cfg_``, ``bist_``, ``breq_``, ``map_``, ``wr_``, so the
 hub's buses enter low and the distributor's bus high. The clock pin is at the
@@ -936,9 +941,9 @@ a multiple of 96 um, and with the array set 24 um in from the edges when ``D``
 is 48 modulo 96. The flow takes the least multiple of 48 um that leaves the
 spine at least 124.5 um wide and sets the array accordingly.
 
-With W = 149.148 um, ``2W + 124.5 = 422.8`` um, so ``D = 432`` um (nine
+With W = 152.388 um, ``2W + 124.5 = 429.3`` um, so ``D = 432`` um (nine
 pitches, 48 modulo 96). The bump columns then lie at x = 24 + 48k (k = 0 to 8),
-the axis is column 4 (x = 216), and the spine is 432 - 2 x 149.148 = 133.7 um
+the axis is column 4 (x = 216), and the spine is 432 - 2 x 152.388 = 127.2 um
 wide. The bump rows lie at y = 24 + 48k (k = 0 to 11), so every bank sees the
 same four rows (y = 24, 72, 120 and 168 in its own frame). Each bump has a
 16 um square pad on M9, centred on its column. Bank rows start at y = 0, 192
@@ -949,14 +954,14 @@ Item                        Value
 ==========================  ==========================================
 Die                         432 x 576 um (8,000 sites wide,
                             three bank rows of 192 um)
-Notch                       x 282.852 to 432, y 384 to 576
-                            (149.1 x 192 um)
-Die area                    220,196 um2
+Notch                       x 279.612 to 432, y 384 to 576
+                            (152.4 x 192 um)
+Die area                    219,574 um2
 Bank 0                      (0, 384) R0
 Bank 1                      (0, 192) R0
-Bank 2                      (282.852, 192) MY
-Bank 3                      (282.852, 0) MY
-Hub                         x 0 to 149.148, y 0 to 192
+Bank 2                      (279.612, 192) MY
+Bank 3                      (279.612, 0) MY
+Hub                         x 0 to 152.388, y 0 to 192
 Channels                    8.4 um between bank rows, 8.4 um strip
                             between bank 2 and the notch
 Map SRAMs                   ways 0, 1 at x 45.36 R0, ways 2, 3 at
