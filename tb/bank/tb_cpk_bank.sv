@@ -606,6 +606,46 @@ module tb_cpk_bank;
     drain("class 1 again");
     if (u_dram.list_fills < 3) model.fail($sformatf("%0d fills of the class 1 list", u_dram.list_fills));
     read_back(0, 299);
+    class1_upper(300);
+  endtask
+
+  // --------------------------------------------------------------------
+  // Class 1 slot numbers from 4096 up
+  // --------------------------------------------------------------------
+
+  // Pages from first_index up take a class 1 body, so every page of the
+  // bank holds one and the class 1 list is empty. A full table of
+  // overwrites is then accepted before the first commit frees anything,
+  // so each entry of the write table carries a slot number of 4096 or
+  // more through its commit.
+  task automatic class1_upper(input int first_index);
+    int first_version;
+    int upper;
+    u_spine.gap_percent = 0;
+    for (int k = first_index; k < 4096; k++) begin
+      send(k, 1024);
+      while (u_spine.jobs.size() > 64) cycles(1);
+    end
+    drain("class 1 in every page");
+
+    u_dram.b_latency_min = 3000;
+    u_dram.b_latency_max = 3000;
+    first_version = model.versions.size();
+    for (int k = 0; k < PENDING_FREE_ENTRIES; k++) send(k, 1024);
+    drain("class 1 overwrites");
+    u_dram.b_latency_min = 4;
+    u_dram.b_latency_max = 40;
+
+    upper = 0;
+    for (int id = first_version; id < model.versions.size(); id++) begin
+      if (model.versions[id].state == VERSION_COMMITTED && int'(model.versions[id].entry.slot1) >= 4096) upper++;
+    end
+    model.note($sformatf("class 1 overwrites: %0d of %0d slots from 4096 up", upper, PENDING_FREE_ENTRIES));
+    if (upper != PENDING_FREE_ENTRIES) begin
+      model.fail($sformatf("%0d of %0d class 1 overwrites committed a slot from 4096 up",
+                           upper, PENDING_FREE_ENTRIES));
+    end
+    read_back(0, PENDING_FREE_ENTRIES - 1);
   endtask
 
   // --------------------------------------------------------------------
