@@ -291,6 +291,16 @@ module tb_cpk_bank;
     cycles(4);
   endtask
 
+  // A reset empties the bank, so the reference starts again and keeps
+  // its count of failed checks
+  task automatic restart_model();
+    longint failed;
+    failed          = model.failures;
+    model           = new(cfg_bank_id);
+    model.test_name = test_name;
+    model.failures  = failed;
+  endtask
+
   // ====================================================================
   // Class 0 audit
   // ====================================================================
@@ -587,6 +597,28 @@ module tb_cpk_bank;
     u_dram.cr_error_pct    = 0;
     read_back(0, 31);
     class0_audit(352);
+    four_tail_slots();
+  endtask
+
+  // Slots of four 128-byte tails close full with a live count of four and
+  // stay cached, so new slots take the live-count cache entries in order
+  // up to the one whose use starts the evictions. The bank is reset
+  // first, so the class 0 list is empty and a slot freed too early is
+  // given out again within a few pages, where its new tails overwrite
+  // live ones.
+  task automatic four_tail_slots();
+    longint write_backs;
+    reset_bank();
+    restart_model();
+    cfg_flush_cycles = 16'd2000;
+    write_backs      = u_dram.count_writes;
+    for (int k = 0; k < 128; k++) begin
+      send(k, 128);
+      while (u_spine.jobs.size() > 16) cycles(1);
+    end
+    drain("four-tail slots");
+    if (u_dram.count_writes == write_backs) model.fail("four-tail slots never filled the live-count cache");
+    read_back(0, 127);
   endtask
 
   // --------------------------------------------------------------------
@@ -681,17 +713,9 @@ module tb_cpk_bank;
     cycles(10);
     if (bist_done !== 1'b1) model.fail("BIST done not held");
 
-    // A request held high across reset does not start a run. The reset
-    // empties the bank, so the reference starts again, keeping its count
-    // of failed checks.
+    // A request held high across reset does not start a run
     reset_bank();
-    begin
-      longint failed;
-      failed          = model.failures;
-      model           = new(cfg_bank_id);
-      model.test_name = test_name;
-      model.failures  = failed;
-    end
+    restart_model();
     cycles(200);
     if (bist_done !== 1'b0) model.fail("BIST done after reset");
     bist_run  = 1'b0;
