@@ -130,20 +130,18 @@ of the 36 SRAMs is their stated power (2.0 mW per 256x128 macro and
 =======================================  ===========  =========================  ===
 Figure                                   Limit        Result                     Run
 =======================================  ===========  =========================  ===
-Both levels, 1.25 x peak, per rail       3%           1.60% VDD, 2.15% VSS       93
-Top, bumps to bank pins, peak            1.8%         1.68% VDD, 1.09% VSS       96
-Bank, bank pins to cells, peak           0.6%         passes                     75
-Power at TT, workload run                n/a          263.3 mW                   96
+Both levels, 1.25 x peak, per rail       3%           1.07% VDD, 1.69% VSS       108
+Bank, contact points, 1.25 x peak        share        0.74% VDD, 0.64% VSS       108
+Bank, bank pins to cells, peak           0.6%         0.45%                      107
+Top power, workload run (cells)          n/a          40.0 mW, and 52.66 mW a    105
+                                                      bank
 =======================================  ===========  =========================  ===
 
-The combined figure adds both levels' drop per rail on the timer's power
-(``make ir-combined``). The sign-off drop of each level rests on the power
-of a workload run: the top's bench for the top, and the bank's own bench
-(52.24 mW a bank) for each bank, at the top as well. Both levels pass
-their shares. The top's power and drop come from a run of those checks
-alone on run 93's layout (run 96), because the whole sign-off (run 94)
-found no bank run for a bank GDS written again in its build and left the
-banks' power out.
+The combined figure adds both levels' drop per rail on the power of the
+sustained workload from each level's own sign-off run, with the SRAMs at
+their stated power (``make ir-combined``). The bank's share is its drop from
+the top's contact points to its cells, and the top's own sign-off drop was
+not run on this layout.
 
 Clocks
 ======
@@ -440,35 +438,33 @@ Known limits and open items
 The open items are listed below with their reasons. They are those of the
 sign-off command's pending list and the project status.
 
-=============================  ==========================================  ===
+=============================  ==========================================  =====
 Item                           Status and reason                           Run
-=============================  ==========================================  ===
-Setup, func and mbist, SS      -2.8 ps, 1 endpoint, an AR FIFO entry word  94
-                               from the hub's order queue
-Hold, FF                       -1.3 ps, 2 endpoints, bank 1's              94
-                               ``mem_cr_addr`` into its spine stage
-Slew                           301 pins over at SS, worst 0.571 ns at a    94
-                               repair buffer's input (limit 0.32 ns), 15
-                               at TT and 2 at FF on one gated clock's
-                               tree
-Bank mutants                   25 of 30 against 26; the five survivors     75
-                               need a faulty SRAM or change no output
-                               under any legal input. The top's level
-                               check waits on them.
-Flat timing                    -30.2 ps in func mode (read merge to        93
-                               ``m_axis_rd_*``) and -91.6 ps in mbist
-                               mode (``bist_run`` into bank 0's march);
-                               hold passes
-Eviction rate, long run        the stream is held 12 cycles, because the   95
-                               bank's writer needs about 32.5 cycles per
-                               256 B page against 32
-Bench run time                 45 s against the 40 s that the sign-off     87
+=============================  ==========================================  =====
+Setup, func and mbist, SS      -41.2 ps, 32 endpoints of the R crossing    105
+                               FIFO's head register
+Slew                           503 pins over at SS, worst 0.808 ns at a    105
+                               repair buffer's input (limit 0.32 ns), 83
+                               at TT and 49 at FF
+Top checks not run             routing, DRC, LVS, IR, clocks, the          105
+                               constraint and exception audit and the
+                               level check, after the run ran out of
+                               memory
+Top mutants                    24 of 30 against 26                         CI
+Bank outline                   152.388 x 183.6 um against the 149.148 um   107
+                               of the frozen RTL, so the notch and the
+                               east banks lie 3.24 um further west
+Worst map order                18.98 GB/s against 48 when every page       bench
+                               misses the map cache and evicts a dirty
+                               entry
+Flat timing                    not run on this layout                      n/a
+Bench run time                 46 s against the 40 s that the sign-off     CI
                                command asks for
 SRAM views                     typical-only timing and stated power, so    n/a
                                timing through the SRAMs, power and drop
                                are estimates
-=============================  ==========================================  ===
+=============================  ==========================================  =====
 
-Setup passes at TT and FF and in shift mode, and hold at SS (run 94).
-Until the setup and hold items are closed, the block is not timed for
-1.0 GHz at SS.
+Hold passes at every corner and in every mode, and setup at TT and FF and
+in shift mode (run 105). Until the setup item is closed, the block is not
+timed for 1.0 GHz at SS.

@@ -167,22 +167,88 @@ Its figures: +23.7 ps setup, +1.3 ps hold, 55,577 synthesized cells,
 and gatesim, because the class 0 audit read registers inside the bank. It
 also failed power and IR, which were not analysed; both pass in run 103 on
 the same layout. The bank's synthesized netlist was written again, with the
-same cells, by another work tree's synthesis while run 99 ran, which may
+same cell count, by another work tree's synthesis while run 99 ran, which may
 have caused them.
 
-The top's sign-off (run 105) is added below when it ends.
+The bank's bench then gained two checks (class 1 slots numbered from 4,096
+up in the spill run, and four-tail slots through a full live-count cache in
+the counts run). The mutant check alone (run 106) then caught 26 of 30
+over all modules and 16 of 20 in control logic, and the bank's whole
+sign-off on that bench (run 107, ``-j 3 --record``, 95 minutes) ended open
+on its outline goal alone, with the figures of run 103:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cpk_bank (not signed off): 27 passed; open: goals
+
+The top's sign-off (run 105, ``-j 9``) was killed by the kernel's
+out-of-memory handler after 46 minutes, with 26 GB resident, while the
+bank's sign-off, a mutant run and two bench builds ran beside it. Its
+first 18 checks had ended:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, placement, grid, bench, equiv,
+         crossings, coverage, rtl, gatesim, macros, power, parasitics,
+         corners
+   OPEN  electrical  slew/func/SS: 503 pins over; worst rebuffer11003/A
+                     0.8077 ns (at most 0.32); 83 at TT, 49 at FF
+   OPEN  slack       setup/func/SS: -0.04122 ns,
+                     u_mem_arbiter.u_r_fifo.rd_head_tag[515] to
+                     rd_head_tag[141]; 32 of 84477 endpoints miss
+                     setup/mbist/SS: the same
+
+Hold passed at every corner and in every mode. Routing, DRC, LVS, IR,
+clocks, the constraint and exception audit, mutants, goals and the level
+check were not run on this top.
+
+The CI run at 9827aa6 (from a clean clone, empty HOME, four jobs beside the
+sign-off) passed lock, place, equivalence, both early sign-offs and the
+floorplan check in 67 minutes. Its bench step, with coverage now, passed
+design, bench and coverage and failed mutants: 24 of 30 over all modules,
+with survivors 2, 12, 15, 24, 25 and 29. Of these, 2 is bit 30 of an event
+counter, 25 a splice select that no legal length reaches, 12 bank 0's spill
+address, which no sign-off run spills, and 24 a bit of a class 3 slot
+number that only the 512th class 3 slot of bank 3 sets. A version of 15
+applied by hand (the map's wait flag inverted at its output) fails the
+basic run, so the drawn mutant acts otherwise, and it was not found how.
 
 7. Combined IR drop
 ===================
 
 ``make ir-combined`` now reads each level's instance power from the
 ``power/instances.tsv`` of that level's sign-off run, the sustained
-workload's power, and fails where a table is missing.
+workload's power, and fails where a table is missing. Run 108 read the
+tables of runs 103 (the bank, the same layout as run 107) and 105 (the
+top), with the SRAMs at the power the requirements give, at 1.25 times that
+power:
+
+===============================  ==========  ==========
+Drop at 1.25 x peak (run 108)    VDD         VSS
+===============================  ==========  ==========
+Bank, contact points to cells    0.74%       0.64%
+Top cells                        0.74%       0.63%
+Top and bank, at the worst bank  1.07%       1.69%
+Limit                            3%          3%
+===============================  ==========  ==========
+
+The bank's own sign-off reads 0.45% at peak at its own feed points (run
+107), which are the 912 VDD points of the 149.148 um bank; the list for the
+wider bank (950) was written after it.
 
 8. Not checked
 ==============
 
-* The review findings M3, M4 and M6 to M8 (``doc/design_review.rst``)
-  have no test.
-* The bank bench no longer detects a lost class 0 slot.
-* Flat timing and the project's own checks were not run on this layout.
+* The review findings M3, M4, M6 to M8, M13 and M14
+  (``doc/design_review.rst``) have no test.
+* The bank bench no longer detects a lost class 0 slot, and a count-0
+  live-count entry that is never freed is not checked by any bank run.
+* Flat timing, the scan, unknown-value and MBIST simulations of the
+  netlists, the hand-off views and the layout checks other than the notch
+  pin table were not run on this layout.
+* The top's sign-off did not reach routing, DRC, LVS, IR, clocks, the
+  audit of constraints and exceptions, mutants and the level check.
+* A check of the free-list spill stack's addresses in the bench's DRAM
+  model, with a spill run in bank 0, was built and passed the four sign-off
+  runs, but its mutant run did not end before this record and it was not
+  kept.

@@ -116,6 +116,10 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 102  terek_cpk  route stop    e2570ad+  -273.3  n/a      n/a      928       5,688      138,542  r24_class0_map_rates.rst
 103  cpk_bank   sign-off      dd73d24   +23.7   n/a      +1.3     n/a       0          55,577   r24_class0_map_rates.rst
 104  terek_cpk  routed        e2570ad+  -40.3   -516.1   +9.9     247       0          162,588  r24_class0_map_rates.rst
+105  terek_cpk  sign-off      86bef8d   -41.2   n/a      pass     n/a       n/a        162,588  r24_class0_map_rates.rst
+106  cpk_bank   mutants       ee73463   n/a     n/a      n/a      n/a       n/a        n/a      r24_class0_map_rates.rst
+107  cpk_bank   sign-off      ee73463   +23.7   n/a      +1.3     n/a       0          55,577   r24_class0_map_rates.rst
+108  both       IR combined   86bef8d   n/a     n/a      n/a      n/a       n/a        n/a      r24_class0_map_rates.rst
 ===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
@@ -130,7 +134,8 @@ clock-tree database by trial scripts, and in run 89, where it is the flow's
 region script, and in runs 101, 102 and 104, where it is the layout scripts
 of their record. Runs 90 and 92 were routed and stopped in their ECO stages.
 Runs 100 and 102 stopped in detailed routing, with the WNS of their global
-route and the router's last violation count.
+route and the router's last violation count. Run 105 stopped after 18 of
+its checks, and its hold column says that every hold check passed.
 Run 68 repeated run
 38 on the bank of run 37 and was stopped in detailed routing once run 67
 had routed. Run 72 was cut off before its routing check. Run 73 built both
