@@ -236,6 +236,13 @@ The bank's own sign-off reads 0.45% at peak at its own feed points (run
 107), which are the 912 VDD points of the 149.148 um bank; the list for the
 wider bank (950) was written after it.
 
+Flat timing of the routed top with the banks' netlists and parasitics
+(``make flat-timing``, run 109) fails setup at SS by 106.6 ps in func and
+mbist modes on a path to or from a port. Its register-to-register worst is
+the R FIFO head's -40.3 ps, and every path into, out of and inside the
+banks passes (+32.7 ps at the least). Hold passes by 1.0 ps at FF, and
+shift mode passes at both corners.
+
 8. Not checked
 ==============
 
@@ -243,9 +250,10 @@ wider bank (950) was written after it.
   (``doc/design_review.rst``) have no test.
 * The bank bench no longer detects a lost class 0 slot, and a count-0
   live-count entry that is never freed is not checked by any bank run.
-* Flat timing, the scan, unknown-value and MBIST simulations of the
-  netlists, the hand-off views and the layout checks other than the notch
-  pin table were not run on this layout.
+* The scan, unknown-value and MBIST simulations of the netlists, the
+  hand-off views and the layout checks other than the notch pin table were
+  not run on this layout, and the port path of flat timing's worst slack
+  was not read.
 * The top's sign-off did not reach routing, DRC, LVS, IR, clocks, the
   audit of constraints and exceptions, mutants and the level check.
 * A check of the free-list spill stack's addresses in the bench's DRAM

@@ -120,6 +120,7 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 106  cpk_bank   mutants       ee73463   n/a     n/a      n/a      n/a       n/a        n/a      r24_class0_map_rates.rst
 107  cpk_bank   sign-off      ee73463   +23.7   n/a      +1.3     n/a       0          55,577   r24_class0_map_rates.rst
 108  both       IR combined   86bef8d   n/a     n/a      n/a      n/a       n/a        n/a      r24_class0_map_rates.rst
+109  both       flat timing   86bef8d   -106.6  -680.4   +1.0     n/a       n/a        n/a      r24_class0_map_rates.rst
 ===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
