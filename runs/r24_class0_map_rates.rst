@@ -200,7 +200,8 @@ first 18 checks had ended:
 
 Hold passed at every corner and in every mode. Routing, DRC, LVS, IR,
 clocks, the constraint and exception audit, mutants, goals and the level
-check were not run on this top.
+check were not run on this top, and the run wrote no record, so the top's
+rows of ``runs/signoff.csv`` are still those of run 94.
 
 The CI run at 9827aa6 (from a clean clone, empty HOME, four jobs beside the
 sign-off) passed lock, place, equivalence, both early sign-offs and the
@@ -257,6 +258,8 @@ shift mode passes at both corners.
 * The top's sign-off did not reach routing, DRC, LVS, IR, clocks, the
   audit of constraints and exceptions, mutants and the level check.
 * A check of the free-list spill stack's addresses in the bench's DRAM
-  model, with a spill run in bank 0, was built and passed the four sign-off
-  runs, but its mutant run did not end before this record and it was not
-  kept.
+  model, with the spill run moved to bank 0 and the hazards and resets runs
+  added as an extra bench (run 110, mutants alone), caught mutant 12 but
+  left 2, 15, 24, 25 and 29, so the top stayed below its bar (25 of 30 by
+  the runs' logs, the check's own verdict not awaited). It was not kept,
+  because its three runs would lengthen CI's mutant step by about half.
