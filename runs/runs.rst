@@ -121,6 +121,7 @@ Run  Level      Stage         RTL       WNS ps  TNS ps   Hold ps  Overflow  DRC 
 107  cpk_bank   sign-off      ee73463   +23.7   n/a      +1.3     n/a       0          55,577   r24_class0_map_rates.rst
 108  both       IR combined   86bef8d   n/a     n/a      n/a      n/a       n/a        n/a      r24_class0_map_rates.rst
 109  both       flat timing   86bef8d   -106.6  -680.4   +1.0     n/a       n/a        n/a      r24_class0_map_rates.rst
+110  terek_cpk  mutants       ee73463+  n/a     n/a      n/a      n/a       n/a        n/a      r24_class0_map_rates.rst
 ===  =========  ============  ========  ======  =======  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
@@ -132,8 +133,9 @@ record, in runs 69 and 70, where they are bench changes only, in runs
 74, 77, 78 and 79, where they are the layout scripts and constraints of their
 record, and in runs 81 to 84, which changed only the global route of run 73's
 clock-tree database by trial scripts, and in run 89, where it is the flow's
-region script, and in runs 101, 102 and 104, where it is the layout scripts
-of their record. Runs 90 and 92 were routed and stopped in their ECO stages.
+region script, in runs 101, 102 and 104, where it is the layout scripts
+of their record, and in run 110, where it is an extra bench and a bench
+check that were not kept. Runs 90 and 92 were routed and stopped in their ECO stages.
 Runs 100 and 102 stopped in detailed routing, with the WNS of their global
 route and the router's last violation count. Run 105 stopped after 18 of
 its checks, and its hold column says that every hold check passed.
