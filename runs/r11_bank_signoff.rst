@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Runs 24 to 28: first sign-offs of the bank
-=========================================
+==========================================
 
 The routed bank of run 19 went through the whole sign-off command for the
 first time (run 24). It failed on four items, none of them in function:

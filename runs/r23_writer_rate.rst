@@ -47,13 +47,13 @@ them.
 
 The probe figures on the bank's rate run are listed below.
 
-=======================  ==========  ===========  ==========
-Figure (cycles)          b806d03     9a91b77      38088c2
-=======================  ==========  ===========  ==========
-Fold, per tail           20.0        23.3         17.0
-Wait at close, per image 11.6        0.0          0.1
-Page time                32.7        30.2         24.1
-=======================  ==========  ===========  ==========
+=========================  ==========  ===========  ==========
+Figure (cycles)            b806d03     9a91b77      38088c2
+=========================  ==========  ===========  ==========
+Fold, per tail             20.0        23.3         17.0
+Wait at close, per image   11.6        0.0          0.1
+Page time                  32.7        30.2         24.1
+=========================  ==========  ===========  ==========
 
 With the queue entry alone, the queued burst reads staging during the next
 fold, which takes staging cycles from the fold and adds 3.3 cycles to it.
