@@ -218,7 +218,10 @@ DRAM latency
 
 The block sustains 48 GB/s of writes and one overwrite every 32 cycles in
 each bank with the DRAM response times below. Longer read latencies lower
-the rate of pages whose map entries are not cached.
+the rate of pages whose map entries are not cached. The rates assume that no
+page is written again while a read of it waits at the map for an earlier
+write of it, because such a read holds the page's next version, and with it
+the stream, until that write commits (interface, Compressor stream).
 
 =================================================  ======================
 DRAM response                                      Latency (clk_mem)

@@ -646,7 +646,10 @@ and brings W use to 97.5%. The run prints ``FIGURE write_gbps`` and
 
 The sustained rate and the overwrite rate of the next section hold with the
 DRAM latencies below, at which the testbench's workload and eviction-rate runs
-are made.
+are made. The rates assume that no page is written again while a read of it
+waits at the map for an earlier write of it, because such a read holds the
+page's next version, and with it the stream, until that write commits
+(interface, Compressor stream).
 
 =================================================  ======================
 DRAM response                                      Latency (clk_mem)
