@@ -1995,9 +1995,12 @@ module tb_terek_cpk;
   // ====================================================================
 
   // Overwrites paced at one page every 8 cycles, so each bank sees one
-  // every 32; the stream must never be held for lack of page credits
-  task automatic paced_overwrites(int count, int page_count);
+  // every 32; the stream must never be held for lack of page credits.
+  // Spread overwrites pick a random page of the bank in turn among the
+  // first page_count pages instead of walking them in order.
+  task automatic paced_overwrites(int count, int page_count, bit spread = 0);
     longint start;
+    int     page;
     u_stream.held_cycles = 0;
     u_stream.count_held  = 1;
     @(posedge clk_core);
@@ -2006,7 +2009,12 @@ module tb_terek_cpk;
       while (core_cycle < start + 8 * index) begin
         @(posedge clk_core);
       end
-      void'(write_page(index % page_count, 256));
+      if (spread) begin
+        page = ($urandom_range(page_count / 4 - 1) << 2) | (index % 4);
+      end else begin
+        page = index % page_count;
+      end
+      void'(write_page(page, 256));
     end
     u_stream.wait_idle();
     u_stream.count_held = 0;
@@ -2117,6 +2125,39 @@ module tb_terek_cpk;
     end
     quiesce("overwrites");
     audit("overwrites", 2);
+  endtask
+
+  // ====================================================================
+  // overwrite_spread: overwrites at one per 32 cycles per bank over 256
+  // pages of each bank, so released tails miss the live-count cache
+  // ====================================================================
+
+  // Each release of a tail slot that is not among the cached counts costs
+  // a count fill and a write-back, and every write waits the full write
+  // latency. The first writes are answered before the overwrites start.
+  task automatic test_overwrite_spread();
+    int overwrites;
+    int page_count;
+
+    if (!$value$plusargs("overwrites=%d", overwrites)) overwrites = 1200;
+    page_count = 1024;
+    power_up();
+
+    for (int page = 0; page < page_count; page++) begin
+      wait_stream_room(3);
+      void'(write_page(page, 256));
+    end
+    u_stream.wait_idle();
+    wait_writes_idle(200, "first writes");
+
+    paced_overwrites(overwrites, page_count, 1);
+    $display("FIGURE spread_held_cycles %0d", u_stream.held_cycles);
+    if (u_stream.held_cycles != 0) begin
+      fail($sformatf("allocation stall: compressor stream held %0d cycles at spread overwrites, %s",
+                     u_stream.held_cycles, "one per 32 cycles per bank"));
+    end
+    quiesce("spread overwrites");
+    audit("spread overwrites", 2);
   endtask
 
   // ====================================================================
@@ -2605,7 +2646,7 @@ module tb_terek_cpk;
     void'($value$plusargs("r_latency=%d", fast_r_latency));
     void'($value$plusargs("fast_b_latency=%d", fast_b_latency));
     u_dram.r_latency = (test_name == "errors") ? fast_r_latency : R_LATENCY;
-    if (test_name != "workload" && test_name != "overwrite_rate") begin
+    if (test_name != "workload" && test_name != "overwrite_rate" && test_name != "overwrite_spread") begin
       u_dram.map_r_latency = (test_name == "basic") ? BASIC_MAP_R_LATENCY : fast_r_latency;
       void'($value$plusargs("map_r_latency=%d", u_dram.map_r_latency));
     end
@@ -2636,17 +2677,18 @@ module tb_terek_cpk;
                    seed, core_period, mem_period, tck_period));
 
     case (test_name)
-      "basic":           test_basic();
-      "workload":        test_workload();
-      "hazards":         test_hazards();
-      "errors":          test_errors();
-      "resets":          test_resets();
-      "evict_rate":      test_evict_rate();
-      "overwrite_rate":  test_overwrite_rate();
-      "slot_exhaustion": test_slot_exhaustion();
-      "spill":           test_spill();
-      "jtag":            test_jtag();
-      default:           fail($sformatf("unknown test %s", test_name));
+      "basic":            test_basic();
+      "workload":         test_workload();
+      "hazards":          test_hazards();
+      "errors":           test_errors();
+      "resets":           test_resets();
+      "evict_rate":       test_evict_rate();
+      "overwrite_rate":   test_overwrite_rate();
+      "overwrite_spread": test_overwrite_spread();
+      "slot_exhaustion":  test_slot_exhaustion();
+      "spill":            test_spill();
+      "jtag":             test_jtag();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
     finish_run();
