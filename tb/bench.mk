@@ -153,7 +153,8 @@ BANK_BENCH_RUNS := \
 # Runs past the sign-off run time limit, for regressions
 BANK_BENCH_LONG_RUNS := \
   "+test=class0 +seed=9" \
-  "+test=rate +seed=9"
+  "+test=rate +seed=9" \
+  "+test=spread +seed=10"
 
 .PHONY: bench-bank bench-bank-build bench-bank-long bench-bank-sim
 

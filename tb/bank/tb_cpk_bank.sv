@@ -885,6 +885,55 @@ module tb_cpk_bank;
     end
   endtask
 
+  // --------------------------------------------------------------------
+  // spread: overwrites of 256 B pages over 256 pages at one per 32 cycles
+  // --------------------------------------------------------------------
+
+  // A random page among 256 mostly has its tail's live count out of the
+  // cache, so each release costs a fill and a write-back, and each write
+  // waits the full write latency
+  task automatic test_spread();
+    int     overwrites;
+    longint held;
+    longint next_start;
+    if (!$value$plusargs("overwrites=%d", overwrites)) overwrites = 600;
+    u_spine.gap_percent   = 0;
+    u_dram.w_share        = 0.2;
+    u_dram.grant_gap_max  = 0;
+    u_dram.b_latency_min  = 1250;
+    u_dram.b_latency_max  = 1250;
+    u_dram.r_latency_min  = 75;
+    u_dram.r_latency_max  = 75;
+    u_dram.cr_latency_min = 75;
+    u_dram.cr_latency_max = 75;
+
+    for (int k = 0; k < 256; k++) begin
+      send(k, 256);
+      while (u_spine.jobs.size() > 4) cycles(1);
+    end
+    drain("first writes");
+
+    held       = 0;
+    next_start = cycle;
+    for (int n = 0; n < overwrites; n++) begin
+      longint accepted;
+      while (cycle < next_start) cycles(1);
+      accepted = u_spine.pages_accepted;
+      send($urandom_range(0, 255), 256);
+      cycles(1);
+      while (u_spine.pages_accepted == accepted) begin
+        held++;
+        cycles(1);
+      end
+      next_start += 32;
+    end
+    $display("FIGURE held_cycles %0d", held);
+    $display("FIGURE count_writes %0d", u_dram.count_writes);
+    if (held != 0) model.fail($sformatf("the stream was held for %0d cycles", held));
+    drain("spread overwrites");
+    read_back(0, 255);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -914,6 +963,7 @@ module tb_cpk_bank;
       "workload": test_workload();
       "class0":   test_class0();
       "rate":     test_rate();
+      "spread":   test_spread();
       default:    model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
