@@ -6,7 +6,8 @@
 module cpk_axi_master
   import cpk_pkg::*;
 #(
-  parameter  int ISSUE_LIMIT = 255,
+  parameter  int WRITE_LIMIT = 511,
+  parameter  int READ_LIMIT  = 255,
   localparam int W_POINTER   = 5,
   localparam int Q_POINTER   = 4,
   localparam int W_WIDTH     = DATA_BITS + STRB_BITS + 1,
@@ -220,7 +221,7 @@ module cpk_axi_master
   logic [1:0]           aw_spare_len;
   logic [ADDR_BITS-1:0] aw_spare_addr;
   logic                 w_valid;
-  logic [7:0]           write_outstanding;
+  logic [8:0]           write_outstanding;
   logic [7:0]           read_outstanding;
   logic                 b_fire;
   logic                 r_fire;
@@ -239,7 +240,7 @@ module cpk_axi_master
   assign unreleased_now = unreleased_offset + w_write_pointer;
   assign aw_load = run && ((aw_count | aw_arrived) != '0) &&
                    (unreleased_now > W_POINTER'(aw_head_len)) && !aw_spare_valid &&
-                   (write_outstanding != 8'(ISSUE_LIMIT));
+                   (write_outstanding != 9'(WRITE_LIMIT));
   assign aw_pop  = aw_load;
 
   // AW output slice
@@ -339,7 +340,7 @@ module cpk_axi_master
   logic ar_valid;
 
   assign ar_load = run && ((ar_count | ar_arrived) != '0) && (!ar_valid || m_axi_arready) &&
-                   (read_outstanding != 8'(ISSUE_LIMIT));
+                   (read_outstanding != 8'(READ_LIMIT));
   assign ar_pop  = ar_load;
 
   always_ff @(posedge clk_mem) begin
@@ -404,7 +405,7 @@ module cpk_axi_master
       write_outstanding <= '0;
       read_outstanding  <= '0;
     end else begin
-      write_outstanding <= write_outstanding + 8'(aw_load) - 8'(b_fire);
+      write_outstanding <= write_outstanding + 9'(aw_load) - 9'(b_fire);
       read_outstanding  <= read_outstanding + 8'(ar_load) - 8'(r_fire && m_axi_rlast);
     end
   end

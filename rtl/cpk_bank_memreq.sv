@@ -7,7 +7,7 @@ module cpk_bank_memreq
   import cpk_pkg::*;
   import cpk_bank_pkg::*;
 #(
-  parameter int RECORD_DEPTH = 64
+  parameter int RECORD_DEPTH = 128
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -31,8 +31,12 @@ package cpk_bank_pkg;
   localparam int GEN_BITS          = 7;
   localparam int COUNT_BITS        = 16;
   localparam int COUNT_ENTRIES     = 16;
-  localparam int COUNT_VICTIMS     = 32;
-  localparam int COUNT_INDEX_BITS  = 5;
+
+  // A live-count write-back holds its buffer entry for about 1,350 cycles,
+  // and 256 B overwrites whose counts miss the cache send up to 1.5
+  // write-backs per 32 cycles.
+  localparam int COUNT_VICTIMS     = 64;
+  localparam int COUNT_INDEX_BITS  = 6;
 
   // Body classes used by a page of length len. Lengths above 4096 only
   // reach the bank on a dropped page, which then allocates nothing.

@@ -114,7 +114,8 @@ module cpk_mem_arbiter
   localparam int A_WIDTH      = ADDR_BITS + 6;
   localparam int SOURCES      = NUM_BANKS + 1;
   localparam int MAP_SOURCE   = NUM_BANKS;
-  localparam int COUNT_BITS   = 9;
+  localparam int COUNT_BITS   = 10;
+  localparam int READ_BITS    = 9;
   localparam int RECORD_DEPTH = SOURCES;
 
   // One-hot round-robin pick of the first request above the last
@@ -141,7 +142,9 @@ module cpk_mem_arbiter
     end
   endfunction
 
-  // Counters step by one, selected late by their enables
+  // Counters step by one, selected late by their enables. A write count
+  // covers the port's 511 outstanding writes plus the bursts held in the
+  // AW and B crossing FIFOs, so it needs 10 bits. Read counts keep 9.
   function automatic logic [COUNT_BITS-1:0] step(input logic [COUNT_BITS-1:0] value,
                                                  input logic up, input logic down);
     case ({up, down})
@@ -1037,11 +1040,11 @@ module cpk_mem_arbiter
   logic                                 map_read_answer;
   logic                                 map_read_pass;
   logic                                 route_advance;
-  logic [NUM_BANKS-1:0][COUNT_BITS-1:0] control_pending;
-  logic [NUM_BANKS-1:0][COUNT_BITS-1:0] control_owed;
+  logic [NUM_BANKS-1:0][READ_BITS-1:0]  control_pending;
+  logic [NUM_BANKS-1:0][READ_BITS-1:0]  control_owed;
   logic [NUM_BANKS-1:0]                 control_owed_any;
-  logic [COUNT_BITS-1:0]                map_read_pending;
-  logic [COUNT_BITS-1:0]                map_read_owed;
+  logic [READ_BITS-1:0]                 map_read_pending;
+  logic [READ_BITS-1:0]                 map_read_owed;
 
   cpk_mem_queue #(
     .WIDTH (5),
@@ -1143,15 +1146,18 @@ module cpk_mem_arbiter
       map_read_owed    <= '0;
     end else begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        control_pending[bank] <= step(control_pending[bank], control_issue[bank],
-                                      (control_pass && (r_head_id[1:0] == 2'(bank))) ||
-                                      (control_answer && control_owed_any[bank]));
-        control_owed[bank]    <= step(answer_entry ? control_pending[bank] : control_owed[bank],
-                                      control_issue[bank] && !link_run,
-                                      control_answer && control_owed_any[bank]);
+        control_pending[bank] <= READ_BITS'(step(COUNT_BITS'(control_pending[bank]), control_issue[bank],
+                                                 (control_pass && (r_head_id[1:0] == 2'(bank))) ||
+                                                 (control_answer && control_owed_any[bank])));
+        control_owed[bank]    <= READ_BITS'(step(COUNT_BITS'(answer_entry ? control_pending[bank] :
+                                                                            control_owed[bank]),
+                                                 control_issue[bank] && !link_run,
+                                                 control_answer && control_owed_any[bank]));
       end
-      map_read_pending <= step(map_read_pending, map_issue, map_read_pass || map_read_answer);
-      map_read_owed    <= step(answer_entry ? map_read_pending : map_read_owed, 1'b0, map_read_answer);
+      map_read_pending <= READ_BITS'(step(COUNT_BITS'(map_read_pending), map_issue,
+                                          map_read_pass || map_read_answer));
+      map_read_owed    <= READ_BITS'(step(COUNT_BITS'(answer_entry ? map_read_pending : map_read_owed),
+                                          1'b0, map_read_answer));
     end
   end
 
