@@ -364,10 +364,13 @@ module cpk_bank_memreq
     end
   end
 
+  // Spill and live-count records are final when pushed, so only the
+  // buffered burst can join the newest record. The merge test compares
+  // the buffer's own fields, which keeps the write-back pick off this path.
   assign record_last = record_tail - RECORD_POINTER_BITS'(1);
-  assign issue_merge = (record_count != '0) &&
-                       (record_kind[record_last] == issue_kind) &&
-                       (record_index[record_last] == issue_index) &&
+  assign issue_merge = !spill_valid && !count_valid && (record_count != '0) &&
+                       (record_kind[record_last] == (buffer_image ? RECORD_IMAGE : RECORD_BODY)) &&
+                       (record_index[record_last] == buffer_index) &&
                        !record_final[record_last] &&
                        !((record_count == (RECORD_POINTER_BITS+1)'(1)) && head_pop);
   assign record_room = issue_merge || (record_count != (RECORD_POINTER_BITS+1)'(RECORD_DEPTH));
