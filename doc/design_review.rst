@@ -500,15 +500,15 @@ found them sound. Its findings are listed below with their disposition.
        cycles need about 40 live-count write-back entries (32 exist) and
        about 72 response records (64 exist) at the bench's write latency.
      - high
-     - None yet. The rate runs overwrite 128 pages, whose counts stay
-       cached.
-     - open
+     - The write-back buffer has 64 entries, the bank 128 response records
+       and the port takes 511 writes, as derived in the specification
+       (Writes in flight).
+     - overwrite_spread rate run, bank spread run
    * - M4
      - The sustained workload needs about 68 response records a bank
        against 64, by the plan's burst estimate.
      - medium
-     - None needed at the stated latencies: the workload run measures 48.52
-       GB/s and the rate runs pass.
+     - The bank has 128 records since M3's fix.
      - workload and rate runs
    * - M5
      - A read held for a page in flight could be looked up before the

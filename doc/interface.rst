@@ -156,7 +156,7 @@ an AR and an AW to the same address, because the block never uses read data
 from a location that one of its writes in flight may change. It must be reset by ``rst_mem_n``, so that
 no response to a transaction from before a memory reset arrives after it.
 
-Up to 255 writes and 255 reads may be outstanding on the port.
+Up to 511 writes and 255 reads may be outstanding on the port.
 
 DRAM address map
 ----------------

@@ -439,11 +439,12 @@ tail in an open slot belongs to a page that cannot commit or abort before the
 slot is closed and written.
 
 Counts are held in DRAM (16 bits per tail slot) and cached per bank in a
-16-entry fully associative cache with a 32-entry write-back buffer, like the
-map's victim buffer. At one overwrite per 32 cycles per bank about 30 tail
-slots are live at once, and a write-back waits about 1,250 cycles for its
-response. The buffer keeps those waits out of the cache, which would
-otherwise stall the writer (R13). The cache follows the rules below.
+16-entry fully associative cache with a 64-entry write-back buffer, like the
+map's victim buffer. A write-back waits about 1,350 cycles for its response,
+and overwrites whose counts miss the cache send up to 1.5 write-backs per
+32 cycles per bank (section Writes in flight). The buffer keeps those waits
+out of the cache, which would otherwise stall the writer (R13). The cache
+follows the rules below.
 
 * The open slot's entry is created with count 0, dirty and pinned, without a
   fill, because a slot taken from the free list has no valid DRAM count.
@@ -468,8 +469,9 @@ otherwise stall the writer (R13). The cache follows the rules below.
   class 0 and dropped without a write-back.
 * A failed fill is repeated.
 
-The bank keeps 64 response records for its writes in flight (body bursts,
-tail images, spills and live-count write-backs).
+The bank keeps 128 response records for its writes in flight (body bursts,
+tail images, spills and live-count write-backs), sized in the section Writes
+in flight.
 
 Map cache entries
 -----------------
@@ -690,7 +692,50 @@ and ``N >= 43``. ``PENDING_FREE_ENTRIES`` must therefore be at least 43, and
 a depth of 32 would cover only 1,024 cycles. The depth is set to 48, the upper
 end of the accepted range, which covers 1,536 cycles, 14% above the estimate.
 Each entry costs about 440 cells per bank. The eviction-rate run measures the
-holding time and fails on any cycle in which the stream is held.
+holding time and fails on any cycle in which the stream is held. The estimate
+assumes that no write waits for a write-back entry, a response record or the
+port's limit of outstanding writes. These are sized in the next section.
+
+Writes in flight
+----------------
+
+Overwrites spread over the pages of a bank release tail slots whose live
+counts are mostly not among the 16 cached. Each such release costs a count
+fill and, while the count stays above zero, a write-back. Every write keeps
+its write-back entry, its response record and its place on the port from
+issue to its response, about 1,350 cycles at the write latency of 1,000
+``clk_mem`` cycles (1,250 cycles and about 100 of crossing and issue). With
+256 B pages two tails share a slot. The writes of one overwrite are listed
+below for the worst window, in which every release leaves a count above zero.
+
+============================================  ======  =======  ==========
+Write per overwrite (256 B pages)             Bursts  Records  Write-back
+                                                                entries
+============================================  ======  =======  ==========
+Released slot's count                         1       1        1
+Half the count of a closed slot               0.5     0.5      0.5
+Half a tail image (8 beats in two bursts)     1       0.5      0
+Total                                         2.5     2        1.5
+============================================  ======  =======  ==========
+
+At one overwrite per 32 cycles per bank the sizes follow as below.
+
+==============================  ================================  ====
+Resource                        Need                              Size
+==============================  ================================  ====
+Live-count write-back buffer    1.5 x 1,350 / 32 = 63.3 per bank  64
+Response records                2 x 1,350 / 32 = 84.4 per bank    128
+Writes outstanding on the port  4 x 2.5 x 1,350 / 32 = 422        511
+==============================  ================================  ====
+
+The record pointers wrap, so the record count is rounded up to a power of
+two. The port's write count has 9 bits and stops at 511. The arbiter's write
+counts per source also hold the bursts waiting in the AW and B crossing
+FIFOs, so they have 10 bits. IDs are unchanged, because responses are ordered
+per ID and no count is kept per transaction. The same writes need 0.69 W
+beat a cycle against the channel's 0.8. Reads keep their limit of 255,
+because the count fills add about 0.1 read a cycle for the four banks, so
+about 35 are out at the longest read latency.
 
 Slot counts
 -----------
@@ -1827,6 +1872,15 @@ bench-bank-long``), sends 2,000 overwrites of 256 B pages without gaps with a
 write latency of 20 cycles, a W share of 0.2 beat a cycle and every grant at
 least 3 cycles after its AW. It fails when the mean commit interval after the
 first 100 pages exceeds 32 cycles (24.07 cycles in ``r23_writer_rate.rst``).
+
+The spread runs, also outside sign-off, write a range of pages once with
+256 B each and then overwrite a random page of each bank in turn at one per
+32 cycles per bank, so most released tails miss the live-count cache. The
+top's run (``overwrite_spread``, ``make bench-rates``) sends 1,200 overwrites
+over pages 0 to 1,023 with every read returned after 60 ``clk_mem`` cycles.
+The bank's run (``spread``, ``make bench-bank-long``) sends 600 overwrites
+over 256 pages of its bank with a write latency of 1,250 cycles. Both fail on
+any cycle in which the stream is held.
 
 Unit testbenches cover each unit alone (allocator, writer, bank, read
 splicer, map cache, distributor, decoder, read merge, arbiter, spine, MBIST and
