@@ -894,18 +894,20 @@ module tb_cpk_bank;
   // waits the full write latency
   task automatic test_spread();
     int     overwrites;
+    int     read_latency;
     longint held;
     longint next_start;
     if (!$value$plusargs("overwrites=%d", overwrites)) overwrites = 600;
+    if (!$value$plusargs("read_latency=%d", read_latency)) read_latency = 75;
     u_spine.gap_percent   = 0;
     u_dram.w_share        = 0.2;
     u_dram.grant_gap_max  = 0;
     u_dram.b_latency_min  = 1250;
     u_dram.b_latency_max  = 1250;
-    u_dram.r_latency_min  = 75;
-    u_dram.r_latency_max  = 75;
-    u_dram.cr_latency_min = 75;
-    u_dram.cr_latency_max = 75;
+    u_dram.r_latency_min  = read_latency;
+    u_dram.r_latency_max  = read_latency;
+    u_dram.cr_latency_min = read_latency;
+    u_dram.cr_latency_max = read_latency;
 
     for (int k = 0; k < 256; k++) begin
       send(k, 256);
