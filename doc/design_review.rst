@@ -573,3 +573,13 @@ found them sound. Its findings are listed below with their disposition.
      - low
      - None yet.
      - open
+   * - M15
+     - The spread overwrites of M3 still hold the stream when reads take
+       longer than 60 ``clk_mem`` cycles: 6,868 held cycles at 140 and
+       16,668 at 300 (``overwrite_spread``, seed 31). The bank alone passes
+       up to 250 cycles of read latency and is then limited by its 8
+       control reads outstanding. With 16 the bank passes at 375 cycles,
+       but the top still holds 6,792 cycles at 140.
+     - high
+     - None yet. The top's limit at 140 is not located.
+     - rate run at 140 (open)

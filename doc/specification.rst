@@ -737,6 +737,10 @@ beat a cycle against the channel's 0.8. Reads keep their limit of 255,
 because the count fills add about 0.1 read a cycle for the four banks, so
 about 35 are out at the longest read latency.
 
+These sizes carry spread overwrites at read latencies up to 60 ``clk_mem``
+cycles. At 140 cycles the stream is still held (review item M15), so the
+read latencies of the table above are not yet met for this traffic.
+
 Slot counts
 -----------
 

@@ -52,6 +52,7 @@ BENCH_RATE_RUNS := \
   "+test=overwrite_rate +seed=22 +read_latency=60" \
   "+test=overwrite_rate +seed=22 +read_latency=140" \
   "+test=overwrite_spread +seed=31 +read_latency=60" \
+  "+test=overwrite_spread +seed=31 +read_latency=140" \
   "+test=workload +seed=23 +round_window +read_latency=60" \
   "+test=workload +seed=24 +round_window +read_latency=60" \
   "+test=workload +seed=25 +round_window +read_latency=100" \
