@@ -739,7 +739,7 @@ about 35 are out at the longest read latency.
 
 These sizes carry spread overwrites at read latencies up to 60 ``clk_mem``
 cycles. At 140 cycles the stream is still held (review item M15), so the
-read latencies of the table above are not yet met for this traffic.
+read latencies of the DRAM response table are not yet met for this traffic.
 
 Slot counts
 -----------
