@@ -500,15 +500,15 @@ found them sound. Its findings are listed below with their disposition.
        cycles need about 40 live-count write-back entries (32 exist) and
        about 72 response records (64 exist) at the bench's write latency.
      - high
-     - None yet. The rate runs overwrite 128 pages, whose counts stay
-       cached.
-     - open
+     - The write-back buffer has 64 entries, the bank 128 response records
+       and the port takes 511 writes, as derived in the specification
+       (Writes in flight).
+     - overwrite_spread rate run, bank spread run
    * - M4
      - The sustained workload needs about 68 response records a bank
        against 64, by the plan's burst estimate.
      - medium
-     - None needed at the stated latencies: the workload run measures 48.52
-       GB/s and the rate runs pass.
+     - The bank has 128 records since M3's fix.
      - workload and rate runs
    * - M5
      - A read held for a page in flight could be looked up before the
@@ -573,3 +573,13 @@ found them sound. Its findings are listed below with their disposition.
      - low
      - None yet.
      - open
+   * - M15
+     - The spread overwrites of M3 still hold the stream when reads take
+       longer than 60 ``clk_mem`` cycles: 6,868 held cycles at 140 and
+       16,668 at 300 (``overwrite_spread``, seed 31). The bank alone passes
+       up to 250 cycles of read latency and is then limited by its 8
+       control reads outstanding. With 16 the bank passes at 375 cycles,
+       but the top still holds 6,792 cycles at 140.
+     - high
+     - None yet. The top's limit at 140 is not located.
+     - rate run at 140 (open)

@@ -51,6 +51,8 @@ BENCH_RATE_RUNS := \
   "+test=slot_exhaustion +seed=21" \
   "+test=overwrite_rate +seed=22 +read_latency=60" \
   "+test=overwrite_rate +seed=22 +read_latency=140" \
+  "+test=overwrite_spread +seed=31 +read_latency=60" \
+  "+test=overwrite_spread +seed=31 +read_latency=140" \
   "+test=workload +seed=23 +round_window +read_latency=60" \
   "+test=workload +seed=24 +round_window +read_latency=60" \
   "+test=workload +seed=25 +round_window +read_latency=100" \
@@ -152,7 +154,8 @@ BANK_BENCH_RUNS := \
 # Runs past the sign-off run time limit, for regressions
 BANK_BENCH_LONG_RUNS := \
   "+test=class0 +seed=9" \
-  "+test=rate +seed=9"
+  "+test=rate +seed=9" \
+  "+test=spread +seed=10"
 
 .PHONY: bench-bank bench-bank-build bench-bank-long bench-bank-sim
 
