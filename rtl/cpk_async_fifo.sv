@@ -205,20 +205,28 @@ module cpk_async_fifo #(
 
   // Head tag, the top TAG_BITS of the head word
   if (TAG_REGISTER) begin : g_tag_register
-    logic [TAG_BITS-1:0] tag_now;
-    logic [TAG_BITS-1:0] tag_next;
+    logic [INDEX_BITS-1:0] even_index;
+    logic [INDEX_BITS-1:0] odd_index;
+    logic [TAG_BITS-1:0]   even_tag;
+    logic [TAG_BITS-1:0]   odd_tag;
 
-    // The tag is sampled at the pointer of the next cycle, so it leaves a
-    // flip-flop and not the read multiplexer. A word becomes visible in
-    // rd_count at least two rd_clk edges after it was written, and the tag
-    // samples it again at that edge, so a sample taken while the word was
-    // written is never used.
-    assign tag_now  = words[read_binary[INDEX_BITS-1:0]][WIDTH-1 -: TAG_BITS];
-    assign tag_next = words[read_next[INDEX_BITS-1:0]][WIDTH-1 -: TAG_BITS];
+    // The head entry and the one behind it stand in two registers, one for
+    // even and one for odd positions, each loaded in every cycle from the
+    // entry that the read pointer gives it. A pop then moves only the
+    // pointer, and the tag leaves a flip-flop through a two-way select on
+    // the pointer's low bit. A word becomes visible in rd_count at least
+    // two rd_clk edges after it was written, and its register samples it
+    // again at that edge, so a sample taken while the word was written is
+    // never used.
+    assign even_index = read_binary[0] ? read_next[INDEX_BITS-1:0] : read_binary[INDEX_BITS-1:0];
+    assign odd_index  = read_binary[0] ? read_binary[INDEX_BITS-1:0] : read_next[INDEX_BITS-1:0];
 
     always_ff @(posedge rd_clk) begin
-      rd_head_tag <= rd_pop ? tag_next : tag_now;
+      even_tag <= words[even_index][WIDTH-1 -: TAG_BITS];
+      odd_tag  <= words[odd_index][WIDTH-1 -: TAG_BITS];
     end
+
+    assign rd_head_tag = read_binary[0] ? odd_tag : even_tag;
   end else begin : g_tag_direct
     assign rd_head_tag = rd_data[WIDTH-1 -: TAG_BITS];
   end
