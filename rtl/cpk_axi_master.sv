@@ -381,12 +381,34 @@ module cpk_axi_master
   assign b_fire  = m_axi_bvalid && m_axi_bready;
   assign r_fire  = m_axi_rvalid && m_axi_rready;
   assign b_push  = b_fire && run;
-  assign r_push  = r_fire && run;
   assign b_entry = {m_axi_bid, m_axi_bresp};
-  assign r_entry = {m_axi_rid, m_axi_rresp, m_axi_rdata};
+
+  // R beats are registered at the pins and pushed a cycle later, because
+  // the R FIFO's words stand across the hub from the port, whose budget
+  // leaves no time for that run. A beat taken in the last running cycle
+  // is dropped with the others of the drain.
+  logic r_taken;
+  logic r_held;
+
+  assign r_taken = r_fire && run;
+  assign r_push  = r_held && run;
+
+  always_ff @(posedge clk_mem) begin
+    if (!rst_mem_sync_n) begin
+      r_held <= 1'b0;
+    end else begin
+      r_held <= r_taken;
+    end
+  end
+
+  always_ff @(posedge clk_mem) begin
+    if (r_fire) begin
+      r_entry <= {m_axi_rid, m_axi_rresp, m_axi_rdata};
+    end
+  end
 
   assign b_space_next = b_space + b_released - Q_POINTER'(b_push);
-  assign r_space_next = r_space + r_released - Q_POINTER'(r_push);
+  assign r_space_next = r_space + r_released - Q_POINTER'(r_push) - Q_POINTER'(r_taken);
 
   always_ff @(posedge clk_mem) begin
     if (!rst_mem_sync_n) begin
