@@ -144,7 +144,7 @@ foreach {bank place} $bank_places {
 # not clear.
 set junction_density 10
 set junction_boxes [list \
-  [list 240.0 [expr {$row_pitch - 32}] $spine_east [expr {$row_pitch + 24}]] \
+  [list [expr {$spine_east - 40}] [expr {$row_pitch - 32}] $spine_east [expr {$row_pitch + 24}]] \
   [list $spine_west [expr {$notch_south - 60}] [expr {$spine_west + 40}] [expr {$notch_south + 10}]]]
 
 # ----------------------------------------------------------------------
