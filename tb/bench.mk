@@ -51,6 +51,7 @@ BENCH_RATE_RUNS := \
   "+test=slot_exhaustion +seed=21" \
   "+test=overwrite_rate +seed=22 +read_latency=60" \
   "+test=overwrite_rate +seed=22 +read_latency=140" \
+  "+test=overwrite_rate +seed=31 +read_latency=140 +reads" \
   "+test=workload +seed=23 +round_window +read_latency=60" \
   "+test=workload +seed=24 +round_window +read_latency=60" \
   "+test=workload +seed=25 +round_window +read_latency=100" \

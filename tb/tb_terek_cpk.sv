@@ -2089,16 +2089,37 @@ module tb_terek_cpk;
     end
   endtask
 
+  // Reads of the pages that are written once, beside the overwrites
+  bit     rate_reads_stop;
+  longint rate_reads;
+
+  task automatic rate_reader(int first_page, int page_count);
+    rate_reads = 0;
+    while (!rate_reads_stop) begin
+      if (u_request.pending.size() < 2 && u_scoreboard.outstanding() < 24) begin
+        u_request.read_page(first_page + $urandom_range(page_count - 1));
+        rate_reads++;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
   // The first writes go out at the stream's pace with the full write
   // latency, so their commits meet the map as a burst. The overwrites start
   // 3,600 cycles after the last write response without waiting for those
   // commits, because a host cannot see them. Reads of every region take
   // the same latency, map-table lines included.
+  //
+  // With +reads, pages 128 to 255 are written once with 1 to 4,096 bytes
+  // and read at random during the overwrites, so that every bank has page
+  // reads of other pages outstanding at its commit acknowledges.
   task automatic test_overwrite_rate();
     int overwrites;
     int page_count;
+    bit with_reads;
 
     if (!$value$plusargs("overwrites=%d", overwrites)) overwrites = 1200;
+    with_reads = $test$plusargs("reads");
     page_count = 128;
     power_up();
 
@@ -2106,10 +2127,30 @@ module tb_terek_cpk;
       wait_stream_room(3);
       void'(write_page(page, 256));
     end
+    if (with_reads) begin
+      for (int page = page_count; page < 2 * page_count; page++) begin
+        wait_stream_room(3);
+        void'(write_page(page, 1 + $urandom_range(4095)));
+      end
+    end
     u_stream.wait_idle();
     wait_writes_idle(3600, "first writes");
 
+    rate_reads_stop = 0;
+    if (with_reads) begin
+      fork
+        rate_reader(page_count, page_count);
+      join_none
+    end
     paced_overwrites(overwrites, page_count);
+    rate_reads_stop = 1;
+    if (with_reads) begin
+      note($sformatf("%0d page reads beside the overwrites", rate_reads));
+      $display("FIGURE overwrite_reads %0d", rate_reads);
+      if (rate_reads < overwrites / 16) begin
+        fail($sformatf("only %0d page reads beside %0d overwrites", rate_reads, overwrites));
+      end
+    end
     $display("FIGURE overwrite_held_cycles %0d", u_stream.held_cycles);
     if (u_stream.held_cycles != 0) begin
       fail($sformatf("allocation stall: compressor stream held %0d cycles at one overwrite per 32 cycles per bank",
