@@ -157,7 +157,6 @@ module cpk_bank
   logic       commit_ack;
   logic       abort_ack;
   logic       read_finished;
-  logic [3:0] reads_outstanding;
 
   assign accept       = beat_valid && beat_first;
   assign read_request = breq_valid && (breq_kind == BREQ_READ);
@@ -166,11 +165,9 @@ module cpk_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reads_outstanding <= '0;
-      cfg_evt_commit    <= 1'b0;
+      cfg_evt_commit <= 1'b0;
     end else begin
-      reads_outstanding <= reads_outstanding + 4'(read_request) - 4'(read_finished);
-      cfg_evt_commit    <= commit_ack;
+      cfg_evt_commit <= commit_ack;
     end
   end
 
@@ -518,7 +515,9 @@ module cpk_bank
     .commit_ack        (commit_ack),
     .abort_ack         (abort_ack),
     .previous          (breq_entry),
-    .reads_outstanding (reads_outstanding),
+    .commit_page       (map_page),
+    .read_request      (read_request),
+    .read_page         (breq_page),
     .read_finished     (read_finished),
     .abort_free        (abort_free),
     .abort_tail        (abort_tail),

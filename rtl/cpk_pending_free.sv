@@ -45,7 +45,11 @@ module cpk_pending_free
   input  logic                   commit_ack,
   input  logic                   abort_ack,
   input  map_entry_t             previous,
-  input  logic [3:0]             reads_outstanding,
+  input  logic [PAGE_BITS-1:0]   commit_page,
+
+  // Page reads
+  input  logic                   read_request,
+  input  logic [PAGE_BITS-1:0]   read_page,
   input  logic                   read_finished,
 
   // Frees of an aborted page's new slots
@@ -78,6 +82,7 @@ module cpk_pending_free
   logic [OFFSET_BITS-1:0] offset     [ENTRIES];
   logic                   keep       [ENTRIES];
   logic [3:0]             wait_reads [ENTRIES];
+  logic [3:0]             commit_wait;
 
   logic [INDEX_BITS-1:0]  release_index;
   logic                   release_now;
@@ -167,6 +172,89 @@ module cpk_pending_free
   end
 
   // ----------------------------------------------------------------------
+  // Outstanding reads
+  // ----------------------------------------------------------------------
+
+  // Pages of the bank's outstanding reads in dispatch order. Reads finish
+  // in that order, so a finish always removes the oldest. The pointers
+  // wrap because READ_OUTSTANDING is a power of two.
+  localparam int READS      = READ_OUTSTANDING;
+  localparam int READ_BITS  = $clog2(READS);
+
+  logic [PAGE_BITS-1:0] record_page [READS];
+  logic [READS-1:0]     record_open;
+  logic [READ_BITS-1:0] record_head;
+  logic [READ_BITS-1:0] record_tail;
+  logic [READS-1:0]     record_match;
+  logic [READS-1:0]     match_by_age;
+
+  for (genvar j = 0; j < READS; j++) begin : g_record
+    logic here_push;
+    logic record_clk;
+
+    assign here_push       = read_request && (record_tail == READ_BITS'(j));
+    assign record_match[j] = record_open[j] && (record_page[j] == commit_page);
+    assign match_by_age[j] = record_match[READ_BITS'(record_head + READ_BITS'(j))];
+
+    cpk_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (here_push),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    logic [PAGE_BITS-1:0] page_q;
+
+    always_ff @(posedge record_clk) begin
+      page_q <= read_page;
+    end
+
+    assign record_page[j] = page_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_open[j] <= 1'b0;
+      end else if (here_push) begin
+        record_open[j] <= 1'b1;
+      end else if (read_finished && (record_head == READ_BITS'(j))) begin
+        record_open[j] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_head <= '0;
+      record_tail <= '0;
+    end else begin
+      if (read_request) begin
+        record_tail <= record_tail + READ_BITS'(1);
+      end
+      if (read_finished) begin
+        record_head <= record_head + READ_BITS'(1);
+      end
+    end
+  end
+
+  // Reads to wait for at a commit acknowledge: up to and including the
+  // youngest outstanding read of the committed page. Reads of other pages
+  // cannot be under the previous version's slots. A read and an
+  // acknowledge never share a cycle, because both come over breq. The
+  // committed page is taken from the map request's register, which holds
+  // until the acknowledge because one request is outstanding at a time.
+  always_comb begin
+    commit_wait = '0;
+    for (int k = 0; k < READS; k++) begin
+      if (match_by_age[k]) begin
+        commit_wait = 4'(k + 1);
+      end
+    end
+    if (read_finished && (commit_wait != '0)) begin
+      commit_wait = commit_wait - 4'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Entries
   // ----------------------------------------------------------------------
 
@@ -200,9 +288,9 @@ module cpk_pending_free
           state[i] <= STATE_FREE;
         end
 
-        // Reads dispatched before the acknowledge must finish first
+        // Reads of the page dispatched before the acknowledge finish first
         if (here_commit) begin
-          wait_reads[i] <= reads_outstanding - 4'(read_finished);
+          wait_reads[i] <= commit_wait;
         end else if (here_abort) begin
           wait_reads[i] <= '0;
         end else if (read_finished && (wait_reads[i] != '0)) begin
