@@ -869,7 +869,17 @@ begin
       else
         table[e].prev := breq[0].value;
       endif;
-      table[e].reads_ahead := bank_count;
+      -- Reads up to and including the youngest read of the same page
+      table[e].reads_ahead := 0;
+      for i : 0..READS-1 do
+        if i < bank_count & (bank_reads[i].page = table[e].page) != (MUTANT = 11) then
+          if MUTANT = 12 then
+            table[e].reads_ahead := i;
+          else
+            table[e].reads_ahead := i + 1;
+          endif;
+        endif;
+      endfor;
     else
       if table[e].state != E_ABORT then
         error "abort acknowledge for an entry that did not abort";

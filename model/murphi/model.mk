@@ -22,7 +22,7 @@ MODEL_MAPCACHE  := SHAPES=1 DROPS=false
 MODEL_ALLOCATOR := FREELIST=true WB_DEPTH=1
 
 MODEL_RUNS ?= lifecycle mapcache pipeline counts allocator \
-              bad-r1 bad-r2 bad-r3 bad-r4 bad-r7 bad-order bad-lookup \
+              bad-r1 bad-r2 bad-r3 bad-other bad-short bad-r4 bad-r7 bad-order bad-lookup \
               bad-abort bad-victim bad-drop bad-retry bad-miss bad-dirty bad-spare \
               queue queue-full bad-entry bad-search bad-evict bad-park bad-take \
               bad-reread bad-copy bad-refill
@@ -35,6 +35,8 @@ model_allocator  := cpk_bank_pipeline pass $(MODEL_ALLOCATOR)
 model_bad-r1     := cpk_messages      "free slot still held"                 $(MODEL_LIFECYCLE) MUTANT=9
 model_bad-r2     := cpk_messages      "body slot not held by exactly one"    $(MODEL_LIFECYCLE) MUTANT=2
 model_bad-r3     := cpk_messages      "a read keeps its version"             $(MODEL_LIFECYCLE) MUTANT=8
+model_bad-other  := cpk_messages      "a read keeps its version"             $(MODEL_LIFECYCLE) MUTANT=11
+model_bad-short  := cpk_messages      "a read keeps its version"             $(MODEL_LIFECYCLE) MUTANT=12
 model_bad-r4     := cpk_messages      "map holds the newest committed"       $(MODEL_MAPCACHE) MUTANT=5
 model_bad-r7     := cpk_messages      "read finds its body slot"             $(MODEL_LIFECYCLE) MUTANT=7
 model_bad-order  := cpk_messages      "out of acceptance order"              $(MODEL_LIFECYCLE) MUTANT=1
