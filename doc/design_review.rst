@@ -42,9 +42,10 @@ the top-level testbench, and model runs are those of ``make model``.
        Version 1 commits, version 0's slots are reused, and the read returns
        another page. AXI does not order an AR against a later AW.
      - high
-     - A pending-free entry is released only after every read looked up before
-       its commit has its last DRAM beat.
-     - bench basic (read held during an overwrite); model lifecycle, bad-r3
+     - A pending-free entry is released only after every read of its page
+       looked up before its commit has its last DRAM beat.
+     - bench basic (read held during an overwrite); model lifecycle, bad-r3,
+       bad-other, bad-short
    * - R4
      - A dirty map entry is evicted and its write-back waits for arbitration.
        A miss on the page reads the stale entry from DRAM.
@@ -523,8 +524,10 @@ found them sound. Its findings are listed below with their disposition.
        hold beyond the depth's 1,536 cycles when long reads run beside the
        overwrites.
      - medium
-     - None yet. The depth derivation counts no read wait.
-     - open
+     - A commit acknowledge waits only for the outstanding reads of its own
+       page, so reads of other pages add no hold. A read of the overwritten
+       page itself still adds the rest of its read time.
+     - rate run overwrite_rate +reads (seed 31, 0 held cycles)
    * - M7
      - Frees that arrive while a spill waits for its response can overrun
        the free list's 32 entries of headroom when a class is only freed.

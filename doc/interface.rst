@@ -487,8 +487,9 @@ The cases where requests meet on one page are listed below.
        A version accepted up to two cycles before the lookup may be missed.
    * - Read during an overwrite's release
      - A read looked up before a commit returns the old version whole. The old
-       version's slots are not released until its last DRAM beat has arrived,
-       also under read-stream back-pressure.
+       version's slots are not released until the read's last DRAM beat has
+       arrived, also under read-stream back-pressure. Reads of other pages do
+       not delay the release.
    * - Two reads of one page
      - Both return whole packets, in request order.
    * - Read of a page never written, or after a core reset
@@ -504,10 +505,10 @@ Same slot
 ---------
 
 No slot is ever given to two live versions. A slot of an overwritten version
-is freed only after the new version has committed and every read looked up
-before that commit has its last beat. A shared tail slot is freed only when no
-live version has a tail in it. None of these cases is visible at the ports
-except as the outcomes above.
+is freed only after the new version has committed and every read of the page
+looked up before that commit has its last beat. A shared tail slot is freed
+only when no live version has a tail in it. None of these cases is visible at
+the ports except as the outcomes above.
 
 Shared resources
 ----------------

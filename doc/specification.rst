@@ -406,10 +406,21 @@ every read return the newest version of its page.
    yet forwarded. A read of a page in flight is held at the map and looked up
    again until nothing matches, and while it is held the distributor forwards
    no version of that page that it took after the hold began.
-#. A pending-free entry is released only after every read that was looked up
-   before its commit acknowledge has received its last DRAM beat. The entry
-   stores the number of reads outstanding at the acknowledge and counts it down
-   on each finished read (reads finish in dispatch order).
+#. A pending-free entry is released only after every read of its own page
+   that was looked up before its commit acknowledge has received its last
+   DRAM beat. The bank records the pages of its outstanding reads (at most 8)
+   in dispatch order. At the acknowledge the entry stores the number of reads
+   up to and including the youngest one of its page, and counts it down on
+   each finished read, because reads finish in dispatch order. An aborted
+   entry waits for no read.
+
+   A read of another page is never under the previous version's slots. Body
+   slots belong to one version. A tail slot shared with other pages stays
+   allocated while its live count is above zero, and the version that such a
+   read looked up keeps its tail counted until its own entry's free job, which
+   starts only after that entry's wait for the read. A read held at the map for
+   a version in flight is looked up after that version's commit, so it reads
+   the new version and holds no entry.
 #. A tail slot is freed only when its live count is zero and it is no longer
    the open slot.
 #. An evicted dirty map entry stays in the victim buffer until its write-back
@@ -689,6 +700,9 @@ With a commit latency of 1,000 ``clk_core`` cycles the holding time is about
 and ``N >= 43``. ``PENDING_FREE_ENTRIES`` must therefore be at least 43, and
 a depth of 32 would cover only 1,024 cycles. The depth is set to 48, the upper
 end of the accepted range, which covers 1,536 cycles, 14% above the estimate.
+Page reads of other pages add no holding time. A read of the overwritten page
+that is looked up before the acknowledge adds the rest of its read time, which
+the estimate does not include.
 Each entry costs about 440 cells per bank. The eviction-rate run measures the
 holding time and fails on any cycle in which the stream is held.
 
@@ -1134,8 +1148,8 @@ unmapped page. The map holds a read of a page that has a version in flight,
 from that version's first beat to its commit or abort request, and at most 8
 reads are outstanding from the read to the last beat of its packet. The slots
 of a replaced version are reused only after the acknowledge of its
-replacement's commit and after every read sent before that acknowledge has had
-its last DRAM beat.
+replacement's commit and after every read of the page sent before that
+acknowledge has had its last DRAM beat.
 
 Memory writes
 -------------
@@ -1581,7 +1595,7 @@ Model checking
 The slot lifecycle and the map were model-checked with three Murphi models in
 ``model/murphi``. ``make model`` generates, compiles and runs them with two
 threads and a limit of five minutes a run, and prints each run's states and
-time. It also runs twenty-two known-bad variants, each of which must stop on
+time. It also runs twenty-four known-bad variants, each of which must stop on
 its own error, to show that the checks can fail.
 
 The message model (``cpk_messages.m``) holds one bank, the map, the
@@ -1659,6 +1673,8 @@ Variant            Rule broken                                  Stops on
 bad-r1             tail slot freed with the old slots           free slot still held
 bad-r2             previous version taken at acceptance         body slot held twice
 bad-r3             release before earlier reads finish          read's version released
+bad-other          wait counts reads of other pages only        read's version released
+bad-short          wait stops one read before the page's last   read's version released
 bad-r4             miss ignores the victim buffer               map not newest
 bad-r7             error response commits                       read finds slot unwritten
 bad-order          commit from any finished entry               commit out of order
