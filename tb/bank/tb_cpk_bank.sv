@@ -530,6 +530,9 @@ module tb_cpk_bank;
   // release: releases held by a read, aborts waiting behind them
   // --------------------------------------------------------------------
 
+  // Each round holds a read of page 30, which is not written, and a read of
+  // the round's first overwritten page. Only the second holds a release,
+  // and the later entries wait behind it in table order.
   task automatic test_release();
     u_spine.ack_latency_min = 4;
     u_spine.ack_latency_max = 8;
@@ -539,6 +542,7 @@ module tb_cpk_bank;
       longint target;
       u_dram.r_hold = 1;
       u_spine.read_pages.push_back(page_of(30));
+      u_spine.read_pages.push_back(page_of(round % 16));
       cycles(4);
       target = u_spine.commits + 12;
       for (int k = 0; k < 12; k++) send((k + round) % 16, 520 + $urandom_range(0, 300));
