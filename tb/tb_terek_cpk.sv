@@ -1403,6 +1403,18 @@ module tb_terek_cpk;
       void'(write_page(churn_pages[index], 512 * (1 + $urandom_range(6)) + $urandom_range(511)));
     end
     u_stream.wait_idle();
+
+    // Three more laps at the held page's old length once its overwrite has
+    // committed. Slots released too early would be taken again by them
+    // within the hold, because the free list returns freed slots first.
+    core_cycles(300);
+    repeat (3) begin
+      foreach (churn_pages[index]) begin
+        wait_stream_room(3);
+        void'(write_page(churn_pages[index], 2600));
+      end
+    end
+    u_stream.wait_idle();
     core_cycles(1000);
 
     // The counter read is decoded during the hold and answered after it
@@ -1421,7 +1433,7 @@ module tb_terek_cpk;
     drain("held read");
     slot_watch = 0;
     note($sformatf("held read: %0d of %0d overwrites committed during the hold", committed_held - committed_before,
-                   1 + churn_pages.size()));
+                   1 + 4 * churn_pages.size()));
     if (committed_held == committed_before) begin
       fail("held read: the page's new version did not commit during the hold");
     end
