@@ -1643,15 +1643,17 @@ including a write-back that fails after its count was taken back.
 
 The runs and their sizes are listed below, with the figures of one run of
 ``make model``. The whole target, with the known-bad variants, took 9 minutes
-50 seconds on two threads.
+50 seconds on two threads. The lifecycle and mapcache figures are from a later
+run of those two configurations on two threads, made after the change to
+rule 4.
 
 =========== ============================================== =========== =======
 Run         Configuration                                  States      Time
 =========== ============================================== =========== =======
-lifecycle   2 pages, 4 slots, 2 tail positions, 2 table    1,968,898   68 s
+lifecycle   2 pages, 4 slots, 2 tail positions, 2 table    1,913,098   65 s
             entries, 1 read, exact map, all page shapes,
             drops, errors
-mapcache    as lifecycle with a 1-line map cache, 1 victim 2,248,895   93 s
+mapcache    as lifecycle with a 1-line map cache, 1 victim 2,832,243   120 s
             entry, body-only pages, 2 reads
 pipeline    2 cache entries, 3 class-0 slots, counts to 1, 106,124     26 s
             2 write-backs and 1 fill outstanding
