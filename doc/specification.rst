@@ -93,7 +93,7 @@ Synthesized, current RTL                   84,259     104
 The current RTL is 6,259 cells (8.0%) above the plan, within the
 ceiling of 1.5 times. The per-bank copies of the spine's broadcast
 stages (section Floorplan), the hub's registered FIFO selects, AW output
-slice and R head register, the map pipeline's miss queue and the 93-bit
+slice and R head registers, the map pipeline's miss queue and the 93-bit
 map entry added 5,149 registers to the 34,359 of run 41's RTL.
 
 Cell counts leave out the four banks, the four map SRAMs and the tap
@@ -180,6 +180,10 @@ tck         20 ns                     TAP
 The W FIFO has 16 entries rather than 8 because a burst's AW is sent only when
 all of its beats are in the FIFO. With 8 entries and 4-beat bursts the pointer
 round trip through the synchronizers leaves W idle about a fifth of the time.
+R beats are held for one ``clk_mem`` cycle in the AXI registers at the pins
+before they enter the R FIFO, which stands further into the hub than the
+port's input budget reaches. The ready output reserves a FIFO entry for the
+held beat.
 
 Modes
 -----
@@ -980,8 +984,9 @@ The run from the distributor, the map cache or the R FIFO to a far copy
 is then a segment between two top registers with the whole period less
 clock-to-output, setup, uncertainty and spare (710 ps), and only a stub of
 10 to 40 um is left of the segment into the far bank's input. The R data
-leaves the R FIFO's head register, which samples the next head on a pop,
-so that segment starts at a flop too.
+leaves the R FIFO through a two-way select between an even and an odd head
+register, which are loaded from the read pointer alone, so that segment
+starts at a flop too and a pop drives no wide select.
 
 ===================  ===========================  ==========================
 Stage                Banks 0 and 3                Banks 1 and 2
