@@ -1,0 +1,63 @@
+=====================================================================
+Run record 25: write path sizes, the read wait and the top's hub
+=====================================================================
+
+1. Scope
+========
+
+This record covers three repairs and the layout that carries them: the
+write path sized for overwrites whose live counts are not cached, a
+release that waits only for reads of its own page, and the map's victim
+buffer for page orders in which every page evicts a dirty map entry. It
+also covers the trials at global route that led to the two changes of the
+top's crossing FIFOs. Runs 111 onward belong to it.
+
+2. Faults and their tests
+=========================
+
+Each repair has a test that failed before it and passes after it. The top's
+tests are rate runs of ``make bench-rates``, the bank's are in
+``make bench-bank-long``, outside the sign-off runs. Writes are answered
+1,000 clk_mem cycles after the last W beat.
+
+=============================================  =====================  =====================
+Run                                            Before                 After
+=============================================  =====================  =====================
+top overwrite_spread seed 31, read 60          7,184 held, FAIL       0 held
+bank spread seed 10                            21,316 held, FAIL      0 held
+top overwrite_rate seed 31, read 140, reads    8,575 held, FAIL       0 held
+                                               (149 reads)            (102 reads)
+=============================================  =====================  =====================
+
+Spread overwrites release tail slots whose live counts are not cached, so
+each release costs a count fill and a write-back. At one overwrite per 32
+cycles per bank and about 1,350 cycles per write, a bank needs 63 live-count
+write-back entries, 85 response records, and the port about 422
+outstanding writes. The write-back buffer now has 64 entries, the memory
+request unit 128 records and the port allows 511 outstanding writes, with
+255 reads (specification, section Writes in flight). The same run at a read
+latency of 140 clk_mem cycles still holds the stream 6,868 cycles; it stays
+in the rate runs as a failing run and in the pending list
+(``overwrite_spread_latency``). The bank alone passes up to 250 cycles and
+then runs out of its 8 outstanding control reads; the limit at the top was
+not found.
+
+A write-table entry waited for every read of its bank that was looked up
+before its acknowledge. It now waits only for the bank's outstanding reads
+of the committed page, from an eight-entry record of the pages of the
+bank's outstanding reads, because only such a read can be under the old
+version's slots. The message model checks the new rule with two bad
+variants (a wait on other pages' reads, and a wait one read short), which
+fail as they must. The top's held-read case in the basic run now takes the
+old version's slots again while the read is held, because a release that
+waited for no read had passed it before.
+
+3. Bank layout
+==============
+
+The three write path resources and the read record took the bank from
+55,577 to 61,445 synthesized cells (21,122 registers). At the 53% start
+utilization its outline is 163.404 x 183.6 um, 30,001 um2 against the
+27,979 um2 goal, which stays in the pending list. The top's bank span went
+from nine to ten bump pitches, so the die is 480 um wide and the spine
+153.2 um.
