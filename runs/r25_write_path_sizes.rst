@@ -61,3 +61,34 @@ utilization its outline is 163.404 x 183.6 um, 30,001 um2 against the
 27,979 um2 goal, which stays in the pending list. The top's bank span went
 from nine to ten bump pitches, so the die is 480 um wide and the spine
 153.2 um.
+
+4. Map victim buffer
+====================
+
+Every dirty victim holds a victim-buffer entry for about 1,300 cycles until
+its write-back response. At 48 GB/s of 4 KB pages a page arrives every 79
+cycles, so a page order that evicts one dirty entry per page needs about 17
+entries, and about 33 where both the prefetch and the commit miss. The
+third design, tried on the RTL of this record and not laid out, keeps 64
+entries in one pool. A take frees its entry at once, also while its
+write-back is out, a commit that finds its page in the buffer writes the
+row from there, and an entry stays searchable after its response until a
+dirty victim needs the room. The map queue model carried its rules, and its
+bad variants failed as they must.
+
+=================================================  ==============  ==============  ==============
+Run (read latency 100, writes alone)               4 entries       24 entries      64-entry pool
+=================================================  ==============  ==============  ==============
+worst map order, seed 30                           18.98 GB/s      45.39 GB/s      45.25 GB/s
+new pages, seed 31                                 15.48 GB/s      not run         45.51 GB/s
+thrashing overwrites, read 60 (held cycles)        80,657          not run         1,462
+top synthesis (cells)                              84,259          93,062          101,777
+=================================================  ==============  ==============  ==============
+
+With 64 entries no install waited for room and at most 22 dirty entries
+were held in the new-page run, whose W use stayed at 92%, so the limit then
+lies outside the buffer and was not found. Stream of new pages at the
+overwrite rate would need about 163 entries. None of the three designs met
+the rates, so the top keeps its four entries, the design with 17,518 more
+cells is not laid out, and the rates stay in the pending list
+(``map_worst_order``).
