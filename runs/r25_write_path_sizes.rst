@@ -87,8 +87,56 @@ top synthesis (cells)                              84,259          93,062       
 
 With 64 entries no install waited for room and at most 22 dirty entries
 were held in the new-page run, whose W use stayed at 92%, so the limit then
-lies outside the buffer and was not found. Stream of new pages at the
+lies outside the buffer and was not found. A stream of new pages at the
 overwrite rate would need about 163 entries. None of the three designs met
 the rates, so the top keeps its four entries, the design with 17,518 more
 cells is not laid out, and the rates stay in the pending list
 (``map_worst_order``).
+
+5. The top's hub at global route
+================================
+
+Runs 112 to 122 were global routes of the top on the RTL of 73887fb with
+the bank of run 98, each from synthesis or the floorplan, to find why the
+top had lost 40 ps since the layout before the map repairs. Run 112 gave
+run 104's figures. Its worst paths were bank 3's write data into the merge
+with bank 2 (-64.9 ps, through an INVx1 with 414 ps of slew across the
+east junction's blockage) and the R FIFO's head register, whose pop
+selected the next head in all 518 bits across the hub (-32.2 ps).
+
+======  ====================================================  =======  =========  ========
+Run     Change from run 112                                   WNS ps   TNS ps     Overflow
+======  ====================================================  =======  =========  ========
+112     none                                                  -64.9    -134.3     247
+113     R FIFO in a region east of the map ways               -225.3   -6,905     n/a
+114     merge of banks 2 and 3 in a region north of the       -214.2   -52,490    n/a
+        east junction
+115     FIFO head in even and odd registers (head pair)       -347.7   -11,080    324
+116     head pair, R FIFO words in the strip beside the       -262.3   n/a        11,595
+        AXI registers
+117     head pair, first stages of the end banks' outputs     -463.8   -11,597    42
+        beside their pins
+118     run 117 with R beats registered at the pins           -436.7   -214,319   1,108
+119     first stages of the end banks' outputs alone          -344.2   -5,736     24
+120     run 118 with the W and R FIFOs in regions             -558.9   -126,371   20,000
+121     head pair and R beats registered at the pins          -121.6   -441.0     1,554
+122     run 121 with stages at every bank's write and         -161.1   -6,500     10,152
+        read-out pins
+======  ====================================================  =======  =========  ========
+
+Every change moved the hub's FIFOs as a whole, and a path family that had
+passed then failed: the DRAM port's R inputs into the R FIFO's words
+(runs 115 and 117, -347 and -464 ps), the W FIFO's read into the AXI
+registers (118 to 120), or the AR FIFO's write side. Regions for the
+FIFOs crowded the hub and overflowed (116, 120), and stages at the banks'
+pins overflowed the pin strips (122). Runs 113 to 120 and 122 were not
+kept. Two changes remove a path family whatever the placement and were
+kept: the head pair, which leaves the pop only the read pointer to load,
+and the register for R beats at the pins, which gives the R FIFO's words a
+whole clk_mem cycle from the port. In run 121 no hub path was among the
+misses, only the banks' paths into the junction merges.
+
+With the repaired bank (section 3) the die grew to 480 um and the spine to
+153.2 um, and the global routes of main (runs 123 and 124, before and after
+the read record) gave -20.1 and -50.6 ps, 38 and 117 edges over, with only
+bank 3's paths into the merge with bank 2 among the misses.
