@@ -1521,6 +1521,41 @@ module tb_terek_cpk;
   // pages in flight and map evictions under contention
   // ====================================================================
 
+  // A read held at the map for its page's version in flight, and a newer
+  // version of the page sent once the hold has begun. The distributor
+  // keeps that version back until the read has left, so the read returns
+  // the version it waited for, and the newer one is stored after it.
+  task automatic late_version_beside_held_read();
+    page_version waited;
+    page_version later;
+    int          page;
+    bit          read_open;
+
+    page   = fresh_page($urandom_range(3));
+    waited = write_page(page, 1000 + $urandom_range(2000));
+    wait_accepted(waited);
+
+    // Only versions taken within 12 cycles of the request may be returned
+    u_scoreboard.strict_window = 12;
+    u_request.read_page(page);
+    u_request.wait_idle();
+    u_scoreboard.strict_window = 0;
+    core_cycles(30);
+
+    later = write_page(page, 100 + $urandom_range(400));
+    wait_accepted(later);
+    read_open = u_scoreboard.outstanding() > 0;
+    drain("late version beside a held read");
+    if (!read_open) begin
+      fail($sformatf("held read: page %0d was answered before its version in flight could commit", page));
+    end
+    if (u_scoreboard.last_page != page || u_scoreboard.last_version != waited) begin
+      fail($sformatf("held read: page %0d did not return %s, the version it waited for", page, waited.describe()));
+    end
+    quiesce("late version beside a held read");
+    expect_read(page, later, "version sent beside a held read");
+  endtask
+
   task automatic test_hazards();
     power_up();
     hazards();
@@ -1604,6 +1639,8 @@ module tb_terek_cpk;
         fail($sformatf("read of page %0d accepted after its new version returned another", newer.page));
       end
     end
+
+    late_version_beside_held_read();
 
     // R4: evictions from one map set and re-reads under memory-port contention
     u_dram.aw_stall_pct = 40;
