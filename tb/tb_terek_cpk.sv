@@ -974,6 +974,8 @@ module tb_terek_cpk;
   task automatic held_channels();
     page_version versions[$];
     int          pages[$];
+    int          lines[$];
+    longint      ar_start;
 
     u_dram.b_latency = fast_b_latency;
     for (int bank = 0; bank < 4; bank++) begin
@@ -982,6 +984,7 @@ module tb_terek_cpk;
     end
     quiesce("held channels set-up");
 
+    ar_start       = u_dram.ar_bursts;
     u_dram.ar_hold = 1;
     foreach (pages[index]) begin
       u_request.read_page(pages[index]);
@@ -993,6 +996,26 @@ module tb_terek_cpk;
     repeat (300) @(posedge clk_mem);
     u_dram.r_hold = 0;
     drain("held AR and R");
+
+    // The AR hold again, one 4 KB page at a time, starting once from each
+    // count of AR bursts modulo 4 since the first hold began. How a full
+    // queue behaves may depend on the position its pointers start from. A
+    // first read of an unwritten map line adds its map fill alone.
+    fresh_lines(12, lines);
+    for (int position = 0; position < 4; position++) begin
+      while ((u_dram.ar_bursts - ar_start) % 4 != position && lines.size() > 0) begin
+        idle_read(4 * lines.pop_front(), "AR bursts between holds");
+      end
+      if ((u_dram.ar_bursts - ar_start) % 4 != position) begin
+        fail($sformatf("held AR: %0d AR bursts since the first hold, and no read brought them to %0d modulo 4",
+                       u_dram.ar_bursts - ar_start, position));
+      end
+      u_dram.ar_hold = 1;
+      u_request.read_page(pages[position]);
+      repeat (100) @(posedge clk_mem);
+      u_dram.ar_hold = 0;
+      drain("held AR from each position");
+    end
 
     u_dram.aw_hold = 1;
     foreach (pages[index]) begin
