@@ -253,6 +253,46 @@ module cpk_tb_dram (
     return -1;
   endfunction
 
+  // Spill stacks by bank and class. A stack fills its 64 KB from the base
+  // up, so a spill writes the beat above the highest one written so far or
+  // one below it, and a fill reads a beat written before. A core reset
+  // starts the stacks again from their bases, which stays within this.
+  localparam logic [33:0] SPILL_BASE = 34'h0_0008_0000;
+
+  int     spill_height [16];
+  longint spill_writes_by_bank [4];
+  longint spill_reads_by_bank [4];
+
+  function automatic int spill_stack_of(logic [33:0] address);
+    return int'((address - SPILL_BASE) >> 16);
+  endfunction
+
+  function automatic int spill_beat_of(logic [33:0] address);
+    return int'((address - SPILL_BASE) >> 6) % 1024;
+  endfunction
+
+  function automatic void check_spill(string channel, logic [33:0] address);
+    int stack;
+    int beat;
+    stack = spill_stack_of(address);
+    beat  = spill_beat_of(address);
+    if (channel == "AW") begin
+      spill_writes_by_bank[stack / 4]++;
+      if (beat > spill_height[stack]) begin
+        fail($sformatf("spill to %h, beat %0d of bank %0d class %0d's stack, above its %0d beats", address, beat,
+                       stack / 4, stack % 4, spill_height[stack]));
+      end else if (beat == spill_height[stack]) begin
+        spill_height[stack]++;
+      end
+    end else begin
+      spill_reads_by_bank[stack / 4]++;
+      if (beat >= spill_height[stack]) begin
+        fail($sformatf("fill from %h, beat %0d of bank %0d class %0d's stack, never spilled (%0d beats)", address,
+                       beat, stack / 4, stack % 4, spill_height[stack]));
+      end
+    end
+  endfunction
+
   function automatic void check_burst(string channel, logic [3:0] id, logic [33:0] address,
                                       logic [7:0] len, logic [2:0] size, logic [1:0] burst);
     int region;
@@ -278,6 +318,7 @@ module cpk_tb_dram (
       end else begin
         fail($sformatf("AW id %0d not used by the block", id));
       end
+      if (region == REGION_SPILL) check_spill(channel, address);
     end else begin
       if (id == 4'd0) begin
         if (region != REGION_POOL) fail($sformatf("AR id 0 address %h outside the slot pools", address));
@@ -290,6 +331,7 @@ module cpk_tb_dram (
       end else begin
         fail($sformatf("AR id %0d not used by the block", id));
       end
+      if (region == REGION_SPILL) check_spill(channel, address);
     end
   endfunction
 
@@ -453,7 +495,12 @@ module cpk_tb_dram (
       b_by_region[region] = 0;
     end
     for (int bank = 0; bank < 4; bank++) begin
-      count_reads_by_bank[bank] = 0;
+      count_reads_by_bank[bank]  = 0;
+      spill_writes_by_bank[bank] = 0;
+      spill_reads_by_bank[bank]  = 0;
+    end
+    foreach (spill_height[stack]) begin
+      spill_height[stack] = 0;
     end
     w_beats = 0;
     aw_bursts = 0;

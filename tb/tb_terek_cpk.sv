@@ -2394,6 +2394,62 @@ module tb_terek_cpk;
   // list because of its length
   // ====================================================================
 
+  // A 1,012-byte page holds a class 0 body slot and a tail slot of its own,
+  // because a 500-byte tail leaves no room for another. Tiny tails over
+  // those pages free both slots, so the class 0 list of bank 0 grows past
+  // 224 slots by more than the 16 of a spill beat. Writing the pages as
+  // before then draws the list down again, which takes the spilled slots
+  // back. The DRAM model checks that each stack grows from its base.
+  localparam int SPILL_PAGES = 136;
+
+  task automatic bank_zero_spill();
+    int          pages[$];
+    page_version versions[$];
+    longint      spills;
+    longint      fills;
+
+    u_dram.b_latency = fast_b_latency;
+    spills = u_dram.spill_writes_by_bank[0];
+    fills  = u_dram.spill_reads_by_bank[0];
+    write_register(REG_FLUSH_CYCLES, 32'd2000);
+    repeat (SPILL_PAGES) begin
+      pages.push_back(fresh_page(0));
+      wait_stream_room(3);
+      void'(write_page(pages[$], 1012));
+    end
+    quiesce("bank 0 spill set-up");
+
+    foreach (pages[index]) begin
+      wait_stream_room(3);
+      void'(write_page(pages[index], 1 + $urandom_range(7)));
+    end
+    quiesce("bank 0 spill");
+    spills = u_dram.spill_writes_by_bank[0] - spills;
+
+    write_register(REG_FLUSH_CYCLES, 32'd200);
+    foreach (pages[index]) begin
+      wait_stream_room(3);
+      versions.push_back(write_page(pages[index], 1012));
+    end
+    quiesce("bank 0 fill");
+    fills = u_dram.spill_reads_by_bank[0] - fills;
+    note($sformatf("bank 0 spill: %0d spill writes and %0d fills for %0d freed slots", spills, fills,
+                   2 * SPILL_PAGES));
+    if (spills == 0 || fills == 0) begin
+      fail($sformatf("bank 0 spill: %0d spill writes and %0d fills after %0d class 0 slots were freed", spills,
+                     fills, 2 * SPILL_PAGES));
+    end
+    foreach (versions[index]) begin
+      while (u_scoreboard.outstanding() > 24 || u_request.pending.size() > 2) begin
+        @(posedge clk_core);
+      end
+      u_request.read_page(versions[index].page);
+    end
+    drain("bank 0 fill");
+    write_register(REG_FLUSH_CYCLES, 32'd512);
+    u_dram.b_latency = B_LATENCY;
+  endtask
+
   task automatic test_spill();
     int pages[$];
     power_up();
@@ -2433,7 +2489,7 @@ module tb_terek_cpk;
       fail("250 freed 512 B slots in one bank caused no free-list spill and fill");
     end
     audit("spill and fill", 2, 24);
-
+    bank_zero_spill();
   endtask
 
 
