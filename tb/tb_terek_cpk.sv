@@ -974,6 +974,8 @@ module tb_terek_cpk;
   task automatic held_channels();
     page_version versions[$];
     int          pages[$];
+    int          lines[$];
+    longint      ar_start;
 
     u_dram.b_latency = fast_b_latency;
     for (int bank = 0; bank < 4; bank++) begin
@@ -982,6 +984,7 @@ module tb_terek_cpk;
     end
     quiesce("held channels set-up");
 
+    ar_start       = u_dram.ar_bursts;
     u_dram.ar_hold = 1;
     foreach (pages[index]) begin
       u_request.read_page(pages[index]);
@@ -993,6 +996,26 @@ module tb_terek_cpk;
     repeat (300) @(posedge clk_mem);
     u_dram.r_hold = 0;
     drain("held AR and R");
+
+    // The AR hold again, one 4 KB page at a time, starting once from each
+    // count of AR bursts modulo 4 since the first hold began. How a full
+    // queue behaves may depend on the position its pointers start from. A
+    // first read of an unwritten map line adds its map fill alone.
+    fresh_lines(12, lines);
+    for (int position = 0; position < 4; position++) begin
+      while ((u_dram.ar_bursts - ar_start) % 4 != position && lines.size() > 0) begin
+        idle_read(4 * lines.pop_front(), "AR bursts between holds");
+      end
+      if ((u_dram.ar_bursts - ar_start) % 4 != position) begin
+        fail($sformatf("held AR: %0d AR bursts since the first hold, and no read brought them to %0d modulo 4",
+                       u_dram.ar_bursts - ar_start, position));
+      end
+      u_dram.ar_hold = 1;
+      u_request.read_page(pages[position]);
+      repeat (100) @(posedge clk_mem);
+      u_dram.ar_hold = 0;
+      drain("held AR from each position");
+    end
 
     u_dram.aw_hold = 1;
     foreach (pages[index]) begin
@@ -1533,6 +1556,41 @@ module tb_terek_cpk;
   // pages in flight and map evictions under contention
   // ====================================================================
 
+  // A read held at the map for its page's version in flight, and a newer
+  // version of the page sent once the hold has begun. The distributor
+  // keeps that version back until the read has left, so the read returns
+  // the version it waited for, and the newer one is stored after it.
+  task automatic late_version_beside_held_read();
+    page_version waited;
+    page_version later;
+    int          page;
+    bit          read_open;
+
+    page   = fresh_page($urandom_range(3));
+    waited = write_page(page, 1000 + $urandom_range(2000));
+    wait_accepted(waited);
+
+    // Only versions taken within 12 cycles of the request may be returned
+    u_scoreboard.strict_window = 12;
+    u_request.read_page(page);
+    u_request.wait_idle();
+    u_scoreboard.strict_window = 0;
+    core_cycles(30);
+
+    later = write_page(page, 100 + $urandom_range(400));
+    wait_accepted(later);
+    read_open = u_scoreboard.outstanding() > 0;
+    drain("late version beside a held read");
+    if (!read_open) begin
+      fail($sformatf("held read: page %0d was answered before its version in flight could commit", page));
+    end
+    if (u_scoreboard.last_page != page || u_scoreboard.last_version != waited) begin
+      fail($sformatf("held read: page %0d did not return %s, the version it waited for", page, waited.describe()));
+    end
+    quiesce("late version beside a held read");
+    expect_read(page, later, "version sent beside a held read");
+  endtask
+
   task automatic test_hazards();
     power_up();
     hazards();
@@ -1616,6 +1674,8 @@ module tb_terek_cpk;
         fail($sformatf("read of page %0d accepted after its new version returned another", newer.page));
       end
     end
+
+    late_version_beside_held_read();
 
     // R4: evictions from one map set and re-reads under memory-port contention
     u_dram.aw_stall_pct = 40;
@@ -2428,6 +2488,62 @@ module tb_terek_cpk;
   // list because of its length
   // ====================================================================
 
+  // A 1,012-byte page holds a class 0 body slot and a tail slot of its own,
+  // because a 500-byte tail leaves no room for another. Tiny tails over
+  // those pages free both slots, so the class 0 list of bank 0 grows past
+  // 224 slots by more than the 16 of a spill beat. Writing the pages as
+  // before then draws the list down again, which takes the spilled slots
+  // back. The DRAM model checks that each stack grows from its base.
+  localparam int SPILL_PAGES = 136;
+
+  task automatic bank_zero_spill();
+    int          pages[$];
+    page_version versions[$];
+    longint      spills;
+    longint      fills;
+
+    u_dram.b_latency = fast_b_latency;
+    spills = u_dram.spill_writes_by_bank[0];
+    fills  = u_dram.spill_reads_by_bank[0];
+    write_register(REG_FLUSH_CYCLES, 32'd2000);
+    repeat (SPILL_PAGES) begin
+      pages.push_back(fresh_page(0));
+      wait_stream_room(3);
+      void'(write_page(pages[$], 1012));
+    end
+    quiesce("bank 0 spill set-up");
+
+    foreach (pages[index]) begin
+      wait_stream_room(3);
+      void'(write_page(pages[index], 1 + $urandom_range(7)));
+    end
+    quiesce("bank 0 spill");
+    spills = u_dram.spill_writes_by_bank[0] - spills;
+
+    write_register(REG_FLUSH_CYCLES, 32'd200);
+    foreach (pages[index]) begin
+      wait_stream_room(3);
+      versions.push_back(write_page(pages[index], 1012));
+    end
+    quiesce("bank 0 fill");
+    fills = u_dram.spill_reads_by_bank[0] - fills;
+    note($sformatf("bank 0 spill: %0d spill writes and %0d fills for %0d freed slots", spills, fills,
+                   2 * SPILL_PAGES));
+    if (spills == 0 || fills == 0) begin
+      fail($sformatf("bank 0 spill: %0d spill writes and %0d fills after %0d class 0 slots were freed", spills,
+                     fills, 2 * SPILL_PAGES));
+    end
+    foreach (versions[index]) begin
+      while (u_scoreboard.outstanding() > 24 || u_request.pending.size() > 2) begin
+        @(posedge clk_core);
+      end
+      u_request.read_page(versions[index].page);
+    end
+    drain("bank 0 fill");
+    write_register(REG_FLUSH_CYCLES, 32'd512);
+    u_dram.b_latency = B_LATENCY;
+  endtask
+
   task automatic test_spill();
     int pages[$];
     power_up();
@@ -2467,7 +2583,7 @@ module tb_terek_cpk;
       fail("250 freed 512 B slots in one bank caused no free-list spill and fill");
     end
     audit("spill and fill", 2, 24);
-
+    bank_zero_spill();
   endtask
 
 
