@@ -6,7 +6,9 @@
 """Write the sign-off feed points of the top and of the bank.
 
 The top is fed at its bumps: a 16 um pad on every point of the 48 um array
-(columns and rows 24 um in from the die edges, VDD on the even columns),
+(rows 24 um in from the die edges, columns on the die edges for an even
+number of pitches across and 24 um in from them for an odd one, as the
+flow's grid has them, VDD on the even columns),
 over the M9 straps of its net that lie under the pad. The bank is fed where
 the top's M7 straps of a net cross the bank's M6 pins of that net, taken in
 the frame of an unmirrored bank instance.
@@ -119,7 +121,8 @@ def bump_points(die, stripes):
     ys = [y for _, y in die]
     points = {"VDD": [], "VSS": []}
     column = 0
-    x = min(xs) + BUMP_ORIGIN
+    pitches = round((max(xs) - min(xs)) / BUMP_PITCH)
+    x = min(xs) + (BUMP_ORIGIN if pitches % 2 == 1 else 0.0)
     while x < max(xs):
         net = "VDD" if column % 2 == 0 else "VSS"
         y = min(ys) + BUMP_ORIGIN
