@@ -61,7 +61,10 @@ BENCH_RATE_RUNS := \
   "+test=workload +seed=27 +round_window +read_latency=140" \
   "+test=workload +seed=28 +round_window +read_latency=140" \
   "+test=workload +seed=29 +round_window +read_latency=300 +no_reads" \
-  "+test=workload +seed=30 +round_window +page_order=worst +read_latency=100 +no_reads"
+  "+test=workload +seed=30 +round_window +page_order=worst +read_latency=100 +no_reads" \
+  "+test=dirty_evictions +seed=32 +read_latency=100" \
+  "+test=dirty_evictions +seed=33 +read_latency=100" \
+  "+test=overwrite_rate +seed=34 +page_order=thrash +read_latency=60"
 
 # ----------------------------------------------------------------------
 # Build

@@ -2009,19 +2009,31 @@ module tb_terek_cpk;
   // Overwrites paced at one page every 8 cycles, so each bank sees one
   // every 32; the stream must never be held for lack of page credits.
   // Spread overwrites pick a random page of the bank in turn among the
-  // first page_count pages instead of walking them in order.
-  task automatic paced_overwrites(int count, int page_count, bit spread = 0);
+  // first page_count pages instead of walking them in order. A page list,
+  // when given, is walked in order instead of either.
+  task automatic paced_overwrites(int count, int page_count, bit spread = 0, int pages[$] = {});
     longint start;
+    longint pass_held;
+    int     pass_length;
     int     page;
     u_stream.held_cycles = 0;
     u_stream.count_held  = 1;
+    pass_held   = 0;
+    pass_length = (pages.size() != 0) ? pages.size() : page_count;
     @(posedge clk_core);
     start = core_cycle;
     for (int index = 0; index < count; index++) begin
       while (core_cycle < start + 8 * index) begin
         @(posedge clk_core);
       end
-      if (spread) begin
+      if (index % pass_length == 0 && index > 0) begin
+        note($sformatf("overwrites %0d to %0d: stream held %0d cycles", index - pass_length, index - 1,
+                       u_stream.held_cycles - pass_held));
+        pass_held = u_stream.held_cycles;
+      end
+      if (pages.size() != 0) begin
+        page = pages[index % pages.size()];
+      end else if (spread) begin
         page = ($urandom_range(page_count / 4 - 1) << 2) | (index % 4);
       end else begin
         page = index % page_count;
@@ -2133,19 +2145,40 @@ module tb_terek_cpk;
   // With +reads, pages 128 to 255 are written once with 1 to 4,096 bytes
   // and read at random during the overwrites, so that every bank has page
   // reads of other pages outstanding at its commit acknowledges.
+  //
+  // +page_order=thrash takes the two map-table lines of tags 0 and 1 in
+  // each of sets 1 to 16, eight pages to a four-way set, so every
+  // overwrite and most commits miss the map cache and evict a dirty entry.
   task automatic test_overwrite_rate();
-    int overwrites;
-    int page_count;
-    bit with_reads;
+    int     overwrites;
+    int     page_count;
+    int     pages[$];
+    bit     with_reads;
+    bit     thrash;
+    longint start;
 
-    if (!$value$plusargs("overwrites=%d", overwrites)) overwrites = 1200;
+    thrash = $test$plusargs("page_order=thrash");
+    if (!$value$plusargs("overwrites=%d", overwrites)) overwrites = thrash ? 400 : 1200;
     with_reads = $test$plusargs("reads");
     page_count = 128;
+    if (thrash) begin
+      for (int set = 1; set <= 16; set++) begin
+        for (int tag = 0; tag < 2; tag++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            pages.push_back(page_in_set(set, tag, bank));
+          end
+        end
+      end
+    end else begin
+      for (int page = 0; page < page_count; page++) begin
+        pages.push_back(page);
+      end
+    end
     power_up();
 
-    for (int page = 0; page < page_count; page++) begin
+    foreach (pages[index]) begin
       wait_stream_room(3);
-      void'(write_page(page, 256));
+      void'(write_page(pages[index], 256));
     end
     if (with_reads) begin
       for (int page = page_count; page < 2 * page_count; page++) begin
@@ -2154,7 +2187,7 @@ module tb_terek_cpk;
       end
     end
     u_stream.wait_idle();
-    wait_writes_idle(3600, "first writes");
+    wait_writes_idle(thrash ? 100 : 3600, "first writes");
 
     rate_reads_stop = 0;
     if (with_reads) begin
@@ -2162,7 +2195,8 @@ module tb_terek_cpk;
         rate_reader(page_count, page_count);
       join_none
     end
-    paced_overwrites(overwrites, page_count);
+    start = core_cycle;
+    paced_overwrites(overwrites, page_count, 0, pages);
     rate_reads_stop = 1;
     if (with_reads) begin
       note($sformatf("%0d page reads beside the overwrites", rate_reads));
@@ -2171,6 +2205,7 @@ module tb_terek_cpk;
         fail($sformatf("only %0d page reads beside %0d overwrites", rate_reads, overwrites));
       end
     end
+    $display("FIGURE overwrite_cycles %0d", core_cycle - start);
     $display("FIGURE overwrite_held_cycles %0d", u_stream.held_cycles);
     if (u_stream.held_cycles != 0) begin
       fail($sformatf("allocation stall: compressor stream held %0d cycles at one overwrite per 32 cycles per bank",
@@ -2564,6 +2599,68 @@ module tb_terek_cpk;
     end while (!(s_axis_cmp_tvalid && !s_axis_cmp_tready) && core_cycle - start < 1000);
   endtask
 
+  // ====================================================================
+  // dirty_evictions: new pages over a map cache full of dirty entries
+  // ====================================================================
+
+  // Pages 0 to 1,023 fill every way of every map set with a dirty entry.
+  // Pages drawn once each from the rest of the page space then miss the
+  // map cache, and each install evicts a dirty entry. The rate is measured
+  // over all pages but the first 64, from the first beat of the 65th to the
+  // last beat of the last.
+  task automatic test_dirty_evictions();
+    int          pages;
+    real         min_gbps;
+    bit          used[int];
+    longint      bytes_start;
+    longint      w_start;
+    longint      mem_start;
+    real         start_ns;
+    real         gbps;
+    real         w_use;
+    page_version version;
+
+    if (!$value$plusargs("pages=%d", pages)) pages = 320;
+    if (!$value$plusargs("min_gbps=%f", min_gbps)) min_gbps = 48.0;
+    power_up();
+
+    for (int page = 0; page < MAP_SETS * 4; page++) begin
+      wait_stream_room(2);
+      void'(write_page(page, 64));
+    end
+
+    for (int index = 0; index < pages; index++) begin
+      int page;
+      do begin
+        page = ((MAP_SETS * 4 + $urandom_range(PAGES - MAP_SETS * 4 - 1)) & ~3) | (index % 4);
+      end while (used.exists(page));
+      used[page] = 1;
+      wait_stream_room(2);
+      version = write_page(page, workload_length());
+      if (index == 64) begin
+        wait_accepted(version);
+        start_ns    = $realtime;
+        bytes_start = u_stream.accepted_bytes;
+        w_start     = u_dram.w_beats;
+        mem_start   = mem_cycle;
+      end
+    end
+    u_stream.wait_idle();
+
+    gbps  = (u_stream.accepted_bytes - bytes_start) / ($realtime - start_ns);
+    w_use = 100.0 * (u_dram.w_beats - w_start) / (mem_cycle - mem_start);
+    note($sformatf("last %0d pages: %0d bytes in %0.0f ns, %0d map-table writes in all", pages - 64,
+                   u_stream.accepted_bytes - bytes_start, $realtime - start_ns,
+                   u_dram.aw_by_region[u_dram.REGION_MAP]));
+    $display("FIGURE write_gbps %0.2f", gbps);
+    $display("FIGURE w_use_pct %0.1f", w_use);
+    if (gbps < min_gbps) begin
+      fail($sformatf("write rate %0.2f GB/s with a dirty eviction per page, bound %0.1f GB/s", gbps, min_gbps));
+    end
+    quiesce("dirty evictions");
+    audit("dirty evictions", 2, 400);
+  endtask
+
   task automatic test_workload();
     int     per_bank;
     real    warm_ns;
@@ -2699,7 +2796,8 @@ module tb_terek_cpk;
     void'($value$plusargs("r_latency=%d", fast_r_latency));
     void'($value$plusargs("fast_b_latency=%d", fast_b_latency));
     u_dram.r_latency = (test_name == "errors") ? fast_r_latency : R_LATENCY;
-    if (test_name != "workload" && test_name != "overwrite_rate" && test_name != "overwrite_spread") begin
+    if (test_name != "workload" && test_name != "overwrite_rate" && test_name != "overwrite_spread" &&
+        test_name != "dirty_evictions") begin
       u_dram.map_r_latency = (test_name == "basic") ? BASIC_MAP_R_LATENCY : fast_r_latency;
       void'($value$plusargs("map_r_latency=%d", u_dram.map_r_latency));
     end
@@ -2708,7 +2806,7 @@ module tb_terek_cpk;
       u_dram.r_latency     = read_latency;
       u_dram.map_r_latency = -1;
     end
-    fast_init = (test_name != "workload");
+    fast_init = (test_name != "workload" && test_name != "dirty_evictions");
     model = new($urandom);
     u_stream.model     = model;
     u_request.model    = model;
@@ -2738,6 +2836,7 @@ module tb_terek_cpk;
       "evict_rate":       test_evict_rate();
       "overwrite_rate":   test_overwrite_rate();
       "overwrite_spread": test_overwrite_spread();
+      "dirty_evictions":  test_dirty_evictions();
       "slot_exhaustion":  test_slot_exhaustion();
       "spill":            test_spill();
       "jtag":             test_jtag();
