@@ -76,14 +76,22 @@ row from there, and an entry stays searchable after its response until a
 dirty victim needs the room. The map queue model carried its rules, and its
 bad variants failed as they must.
 
-=================================================  ==============  ==============  ==============
-Run (read latency 100, writes alone)               4 entries       24 entries      64-entry pool
-=================================================  ==============  ==============  ==============
-worst map order, seed 30                           18.98 GB/s      45.39 GB/s      45.25 GB/s
-new pages, seed 31                                 15.48 GB/s      not run         45.51 GB/s
-thrashing overwrites, read 60 (held cycles)        80,657          not run         1,462
-top synthesis (cells)                              84,259          93,062          101,777
-=================================================  ==============  ==============  ==============
+The rate runs below read DRAM after 100 clk_mem cycles with writes alone,
+the thrashing overwrites after 60. The pool's figures come from the same
+tests on its own branch, at seeds 31 and 33.
+
+=============================================  =================  ==============  ==============
+Run                                            4 entries          24 entries      64-entry pool
+=============================================  =================  ==============  ==============
+worst map order, seed 30                       18.98 GB/s         45.39 GB/s      45.25 GB/s
+new pages (dirty_evictions), seeds 32 and 33   17.68, 18.18 GB/s  not run         45.51 GB/s
+thrashing overwrites, seed 34 (held cycles)    89,658             not run         1,462
+top synthesis (cells)                          84,259             93,062          101,777
+=============================================  =================  ==============  ==============
+
+On the four entries the new-page runs also leave 17 and 22 pages
+uncommitted at the end of the bench's 30,000-cycle wait for commits, a
+second failure of those runs.
 
 With 64 entries no install waited for room and at most 22 dirty entries
 were held in the new-page run, whose W use stayed at 92%, so the limit then
