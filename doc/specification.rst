@@ -87,21 +87,22 @@ Planned at first synthesis                 78,000     n/a
 Synthesized, RTL of run 41                 71,053     41
 Routed, buffers and ties aside             70,861     42
 Routed, with buffers and ties              150,470    41
-Synthesized, current RTL                   84,259     104
+Synthesized, current RTL                   86,774     125
 =========================================  =========  ===========
 
-The current RTL is 6,259 cells (8.0%) above the plan, within the
+The current RTL is 8,774 cells (11.2%) above the plan, within the
 ceiling of 1.5 times. The per-bank copies of the spine's broadcast
 stages (section Floorplan), the hub's registered FIFO selects, AW output
-slice and R head registers, the map pipeline's miss queue and the 93-bit
-map entry added 5,149 registers to the 34,359 of run 41's RTL.
+slice, R head registers and R beat register, the map pipeline's miss queue
+and the 93-bit map entry added 6,205 registers to the 34,359 of run 41's
+RTL.
 
 Cell counts leave out the four banks, the four map SRAMs and the tap
-cells. The bank synthesizes to 55,577 cells with 19,140 registers and
-routes to 70,282 cells (run 98).
+cells. The bank synthesizes to 61,445 cells with 21,122 registers and
+routes to 76,888 cells (run 125).
 
 The register tables below are generated from the synthesized netlists of
-the top of run 104 and the bank of run 98 by ``make register-counts-doc``,
+the top and the bank of run 125 by ``make register-counts-doc``,
 which counts every register by the instance prefix of its unit.
 
 .. Register tables, written by scripts/register_counts.py
@@ -117,14 +118,14 @@ Bank unit                   Registers
 ``cpk_staging``                     0
 ``cpk_allocator``                 489
 ``cpk_freelist`` (four)           400
-``cpk_livecount``               1,435
-``cpk_pending_free``            5,495
+``cpk_livecount``               2,332
+``cpk_pending_free``            5,621
 ``cpk_inflight``                  783
-``cpk_bank_memreq``             3,992
+``cpk_bank_memreq``             4,955
 ``cpk_read_splicer``            3,670
 ``cpk_bank_mbist``                692
-``cpk_bank`` own registers        575
-Bank                           19,140
+``cpk_bank`` own registers        571
+Bank                           21,122
 ==========================  =========
 
 The registers of each top unit, without the banks, are listed below.
@@ -135,16 +136,16 @@ Top unit                         Registers
 ``cpk_distributor``                  1,185
 ``cpk_cfg_decode``                     354
 ``cpk_map_cache``                    5,756
-``cpk_mem_arbiter``                 16,858
+``cpk_mem_arbiter``                 17,914
 ``cpk_read_merge``                   5,519
 ``cpk_spine_*``                      9,200
 ``cpk_tap``                             46
 ``cpk_mbist``                          560
 resets and status synchronizers         30
-Top                                 39,508
+Top                                 40,564
 ===============================  =========
 
-The storage below holds 86% of the top's registers.
+The storage below holds 83% of the top's registers.
 
 ============================================  =========
 Storage                                       Registers
