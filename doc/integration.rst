@@ -30,32 +30,34 @@ Outline
 -------
 
 The block is an L with the compressor in its northeast notch. Its outline
-is given below in the block's frame (run 104).
+is given below in the block's frame (run 125).
 
 ==========================  ==============================================  ===
 Item                        Value                                           Run
 ==========================  ==============================================  ===
-Shape                       L, vertices (0, 0), (432, 0), (432, 384),       104
-                            (279.612, 384), (279.612, 576), (0, 576) um
-Bounding box                432 x 576 um (248,832 um2)                      104
-Die area                    219,574 um2                                     104
-Notch                       x 279.612 to 432, y 384 to 576 um               104
-                            (152.388 x 192 um)
-Orientation built           R0                                              104
-Signal layers               M1 to M7                                        104
-Supply layers               M8 and M9 over the whole L                      104
+Shape                       L, vertices (0, 0), (480.006, 0),               125
+                            (480.006, 384), (316.596, 384),
+                            (316.596, 576), (0, 576) um
+Bounding box                480.006 x 576 um (276,483 um2)                  125
+Die area                    245,109 um2                                     125
+Notch                       x 316.596 to 480.006, y 384 to 576 um           125
+                            (163.41 x 192 um)
+Orientation built           R0                                              125
+Signal layers               M1 to M7                                        125
+Supply layers               M8 and M9 over the whole L                      125
 ==========================  ==============================================  ===
 
 The power grid covers the block on M8 and M9, so no chip wire can cross
-it. The outline width follows from the bank width (152.388 um, run 98) and
-can change when the bank is synthesized again. The bank grew by 3.24 um
-with the RTL of commit e2570ad, which moved the notch's west edge by as
-much (149.148 um and x = 282.852 um before).
+it. The outline width follows from the bank width (163.404 um, run 125) and
+can change when the bank is synthesized again. The bank columns take a
+whole number of bump pitches, so the bank's growth from 152.388 um took
+the die from 432 to 480 um wide and the notch's west edge from x = 279.612
+to x = 316.596 um.
 
 Pin edges and the compressor
 ----------------------------
 
-The signal pins lie on four edges, listed below (run 104). Pins on the hub's
+The signal pins lie on four edges, listed below (run 125). Pins on the hub's
 west edge and the notch's west inner edge use M4 and M6, and pins on the
 south edges use M5 and M7.
 
@@ -63,9 +65,9 @@ south edges use M5 and M7.
 Edge                       Ports                                     Pins    Layers
 =========================  ========================================  ======  ==========
 West, y 0 to 192 um        DRAM port (``m_axi_*``)                   1,214   M4, M6
-South, x 0 to 279.612 um   read stream, request port, clocks,        708     M5, M7
+South, x 0 to 316.596 um   read stream, request port, clocks,        708     M5, M7
                            resets, scan, JTAG
-Notch west, x 279.612 um   ``s_axis_cmp_tdata``, ``tkeep``           576     M4, M6
+Notch west, x 316.596 um   ``s_axis_cmp_tdata``, ``tkeep``           576     M4, M6
 Notch south, y 384 um      ``s_axis_cmp_tvalid``, ``tready``,        35      M5, M7
                            ``tlast``, ``tuser``
 =========================  ========================================  ======  ==========
@@ -84,24 +86,25 @@ Bumps and bank alignment
 ------------------------
 
 Supply comes only from package bumps on a 48 um array over the block. In
-the block's frame the bumps lie at x = 24 + 48i (i = 0 to 8) and
+the block's frame the bumps lie at x = 48i (i = 0 to 10) and
 y = 24 + 48j (j = 0 to 11), and VDD and VSS alternate by column with VDD on
-even i. The twelve points over the notch lie outside the block, which
-leaves 96 bumps on it (52 VDD, 44 VSS, run 73). The chip must place the
-block so that these points fall on chip bumps of the same net.
+even i. The sixteen points over the notch lie outside the block, which
+leaves 116 bumps on it (64 VDD, 52 VSS, run 125), those of the two outer
+columns on the die's east and west edges. The chip must place the block so
+that these points fall on chip bumps of the same net.
 
-Every bank sees the same bumps in its own frame, at x = 24, 72 and 120 um
-(VDD, VSS, VDD) and y = 24, 72, 120 and 168 um. The banks are placed as
-listed below (run 104). The mirrored banks lie about the bump column at
-x = 216 um.
+Every bank sees the same bumps in its own frame, at x = 0, 48, 96 and
+144 um (VDD, VSS, VDD, VSS) and y = 24, 72, 120 and 168 um. The banks are
+placed as listed below (run 125). The mirrored banks lie about the bump
+column at x = 240 um.
 
 ========  =================  ======  ======================  ===============
 Instance  Origin (um)        Orient  Bump columns over it    Bump rows over it
 ========  =================  ======  ======================  ===============
-u_bank0   (0, 384)           R0      x 24, 72, 120           y 408 to 552
-u_bank1   (0, 192)           R0      x 24, 72, 120           y 216 to 360
-u_bank2   (279.612, 192)     MY      x 408, 360, 312         y 216 to 360
-u_bank3   (279.612, 0)       MY      x 408, 360, 312         y 24 to 168
+u_bank0   (0, 384)           R0      x 0, 48, 96, 144        y 408 to 552
+u_bank1   (0, 192)           R0      x 0, 48, 96, 144        y 216 to 360
+u_bank2   (316.596, 192)     MY      x 480, 432, 384, 336    y 216 to 360
+u_bank3   (316.596, 0)       MY      x 480, 432, 384, 336    y 24 to 168
 ========  =================  ======  ======================  ===============
 
 Power

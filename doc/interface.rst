@@ -216,7 +216,7 @@ the same order and on the same layers.
    (make notch-pins-doc) from the top's layout. Edit the floorplan, not
    this table.
 
-The notch's west inner edge lies at x = 279.612 um and its south inner
+The notch's west inner edge lies at x = 316.596 um and its south inner
 edge at y = 384.000 um. The compressor's pins on them are listed below,
 along the west edge from south to north and along the south edge from west to
 east. Bits of a run follow each other in the order given. Positions are pin
@@ -227,10 +227,10 @@ Edge   Pins                     Count  First     Last      Layers
 =====  =======================  =====  ========  ========  ==============
 west   s_axis_cmp_tdata[0:511]  512    385.020   553.596   293 M4, 219 M6
 west   s_axis_cmp_tkeep[0:63]   64     553.884   574.620   37 M4, 27 M6
-south  s_axis_cmp_tvalid        1      280.620   280.620   1 M5
-south  s_axis_cmp_tready        1      284.880   284.880   1 M7
-south  s_axis_cmp_tlast         1      289.164   289.164   1 M5
-south  s_axis_cmp_tuser[0:31]   32     293.484   426.704   18 M5, 14 M7
+south  s_axis_cmp_tvalid        1      317.628   317.628   1 M5
+south  s_axis_cmp_tready        1      322.236   322.236   1 M5
+south  s_axis_cmp_tlast         1      326.844   326.844   1 M5
+south  s_axis_cmp_tuser[0:31]   32     331.452   474.396   20 M5, 12 M7
 =====  =======================  =====  ========  ========  ==============
 
 .. End of the notch pin table
