@@ -148,3 +148,32 @@ With the repaired bank (section 3) the die grew to 480 um and the spine to
 153.2 um, and the global routes of main (runs 123 and 124, before and after
 the read record) gave -20.1 and -50.6 ps, 38 and 117 edges over, with only
 bank 3's paths into the merge with bank 2 among the misses.
+
+6. Layout
+=========
+
+Run 125 laid out both levels at ade0998. The bank routed with 0
+violations, +24.0 ps setup and +3.5 ps hold, and 76,888 cells. The top's
+global route was that of run 124. Its detailed route left no violation, so
+the route fix stage changed nothing, and the ECO stage repaired setup and
+hold in 47 rounds on mbist mode and func mode, which also took the pins over
+their slew or load limit from 559 to 155, as the layout tool counts them.
+
+=====================  ==========  ==========
+Figure (run 125)       SS          FF
+=====================  ==========  ==========
+Setup, func and mbist  +1.9 ps     n/a
+Hold, every mode       +10.1 ps    +10.1 ps
+Cells                  173,918
+SLVT share             6.6%
+Top route time         55 minutes at six threads
+=====================  ==========  ==========
+
+The wider spine took the misses off the hub and the junctions: run 125
+meets 1.0 GHz at SS as the layout tool reads it, where run 104 missed by
+40.3 ps. Flat timing of this layout with the banks' netlists and
+parasitics (run 127, ``make flat-timing``) reads -3.9 ps in func mode on
+the DRAM port's ``m_axi_bvalid`` into the outstanding-write count, which
+is now 9 bits wide, and -36.3 ps in mbist mode from the BIST run
+synchronizer into bank 0's march address; register to register it reads
++3.5 ps, and hold +0.7 ps at FF.
