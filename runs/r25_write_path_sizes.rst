@@ -162,8 +162,8 @@ their slew or load limit from 559 to 155, as the layout tool counts them.
 =====================  ==========  ==========
 Figure (run 125)       SS          FF
 =====================  ==========  ==========
-Setup, func and mbist  +1.9 ps     n/a
-Hold, every mode       +10.1 ps    +10.1 ps
+Setup, func and mbist  +1.9 ps     +236.3 ps
+Hold, every mode       +14.5 ps    +10.1 ps
 Cells                  173,918
 SLVT share             6.6%
 Top route time         55 minutes at six threads
