@@ -79,6 +79,8 @@ module cpk_bank_dram
   longint count_errors    = 0;
   longint pool_errors     = 0;
   longint read_errors     = 0;
+  longint count_open      = 0;
+  longint count_open_most = 0;
   bit     r_hold          = 0;
 
   localparam int REGION_POOL  = 0;
@@ -145,6 +147,7 @@ module cpk_bank_dram
       aw_held     = 0;
       next_grant  = 0;
       stream_beat = 0;
+      count_open  = 0;
     end else begin
       // New write burst
       if (mem_aw_valid) begin
@@ -167,6 +170,9 @@ module cpk_bank_dram
             b.okay = !(count_errors_due > 0 || chance(count_error_pct));
             if (count_errors_due > 0) count_errors_due--;
             count_writes++;
+            count_open++;
+            if (count_open > count_open_most) count_open_most = count_open;
+            if (count_open > 64) model.fail($sformatf("%0d live-count write-backs outstanding", count_open));
             if (b.beats != 1) model.fail("live-count write-back longer than one beat");
           end
           REGION_SPILL: begin
@@ -240,6 +246,10 @@ module cpk_bank_dram
               if (mem_w_data[15:0] == 16'd0 || mem_w_data[15:0] > 16'd512) begin
                 model.fail($sformatf("live count %0d written back", mem_w_data[15:0]));
               end
+              if (lane >= 0) begin
+                model.check_count_write(int'((addr - LIVE_COUNT_BASE - {17'd0, model.bank, 15'd0}) >> 1) + lane,
+                                        int'(mem_w_data[15:0]));
+              end
             end
             REGION_SPILL: begin
               if (mem_w_strb != '1) model.fail("spill beat with a partial strobe");
@@ -283,6 +293,7 @@ module cpk_bank_dram
         a = answers.pop_front();
         mem_b_valid = 1'b1;
         mem_b_resp  = a.okay ? RESP_OKAY : ((a.key[0]) ? RESP_SLVERR : 2'b11);
+        if (a.region == REGION_COUNT) count_open--;
         if (!a.okay) begin
           case (a.region)
             REGION_POOL:  pool_errors++;

@@ -217,6 +217,35 @@ package cpk_bank_ref;
     endfunction
 
     // ------------------------------------------------------------------
+    // Live counts at every write-back
+    // ------------------------------------------------------------------
+
+    // A tail stays counted from its append until the release or abort of
+    // its version, and a slot takes no tail once closed, so a written-back
+    // count is never below the tails of newest committed versions in the
+    // slot. A release may come late, so no upper bound is checked.
+    function void check_count_write(int slot, int value);
+      int key;
+      int live;
+      key  = slot_key(0, slot);
+      live = 0;
+      if (slot_users.exists(key)) begin
+        foreach (slot_users[key][i]) begin
+          version_t v;
+          v = versions[slot_users[key][i]];
+          if (v.state == VERSION_COMMITTED && v.replaced_cycle < 0 && tail_of(v.len) > 0 &&
+              int'(v.entry.tail_slot) == slot) begin
+            live++;
+          end
+        end
+      end
+      if (value < live) begin
+        fail($sformatf("live count %0d written back for tail slot %0d, which holds %0d newest tails",
+                       value, slot, live));
+      end
+    endfunction
+
+    // ------------------------------------------------------------------
     // Slot ownership at every pool write
     // ------------------------------------------------------------------
 
