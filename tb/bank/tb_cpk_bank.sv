@@ -602,6 +602,7 @@ module tb_cpk_bank;
     read_back(0, 31);
     class0_audit(352);
     four_tail_slots();
+    full_write_back_buffer();
   endtask
 
   // Slots of four 128-byte tails close full with a live count of four and
@@ -623,6 +624,49 @@ module tb_cpk_bank;
     drain("four-tail slots");
     if (u_dram.count_writes == write_backs) model.fail("four-tail slots never filled the live-count cache");
     read_back(0, 127);
+  endtask
+
+  // Overwrites of 256 B pages spread over 256 pages, as in the spread
+  // run, taken as fast as the bank accepts them. Two tails share a slot,
+  // so a release mostly leaves a count above zero that is written back.
+  // Writes are answered after the 1,300 to 1,400 cycles that size the
+  // write-back buffer, which must then hold all its 64 write-backs at
+  // once. The bank is reset first, so a slot freed too early is given out
+  // again within a few pages.
+  localparam int BUFFER_PAGES      = 256;
+  localparam int BUFFER_OVERWRITES = 400;
+
+  task automatic full_write_back_buffer();
+    reset_bank();
+    restart_model();
+    cfg_flush_cycles    = 16'd512;
+    u_spine.gap_percent = 0;
+
+    // First versions
+    for (int k = 0; k < BUFFER_PAGES; k++) begin
+      send(k, 256);
+      while (u_spine.jobs.size() > 8) cycles(1);
+    end
+    drain("first versions of the spread pages");
+
+    // Overwrites against the full write latency
+    u_dram.b_latency_min   = 1300;
+    u_dram.b_latency_max   = 1400;
+    u_dram.cr_latency_min  = 6;
+    u_dram.cr_latency_max  = 40;
+    u_dram.count_open_most = 0;
+    for (int n = 0; n < BUFFER_OVERWRITES; n++) begin
+      send($urandom_range(0, BUFFER_PAGES - 1), 256);
+      while (u_spine.jobs.size() > 8) cycles(1);
+    end
+    drain("full write-back buffer");
+
+    $display("FIGURE count_writes_outstanding %0d", u_dram.count_open_most);
+    if (u_dram.count_open_most < 64) begin
+      model.fail($sformatf("at most %0d live-count write-backs outstanding, the buffer holds 64",
+                           u_dram.count_open_most));
+    end
+    read_back(0, BUFFER_PAGES - 1);
   endtask
 
   // --------------------------------------------------------------------
