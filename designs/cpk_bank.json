@@ -56,6 +56,7 @@
       "+test=counts +seed=5",
       "+test=spill +seed=6",
       "+test=mbist +seed=7",
+      "+test=bist_fault +seed=9 +sram_stuck_row=37",
       "+test=workload +seed=8"
     ]
   },

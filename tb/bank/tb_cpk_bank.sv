@@ -778,6 +778,39 @@ module tb_cpk_bank;
   endtask
 
   // --------------------------------------------------------------------
+  // bist_fault: March C- over SRAMs with a stuck bit
+  // --------------------------------------------------------------------
+
+  // The run gives every SRAM model a stuck bit with +sram_stuck_row, so
+  // the bank carries no pages and only BIST is checked
+  task automatic test_bist_fault();
+    longint started;
+    int     stuck_row;
+    if (!$value$plusargs("sram_stuck_row=%d", stuck_row)) begin
+      model.fail("the bist_fault run needs +sram_stuck_row");
+      return;
+    end
+
+    scan_mode = 1'b1;
+    cycles(4);
+    bist_run = 1'b1;
+    started  = cycle;
+    while (bist_done !== 1'b1 && cycle < started + 8000) cycles(1);
+    if (bist_done !== 1'b1) model.fail("BIST did not finish on a stuck bit");
+    if (bist_fail !== 1'b1) model.fail($sformatf("BIST passed with bit 0 of row %0d stuck at 0", stuck_row));
+    if (cycle - started < 5100 || cycle - started > 5140) model.fail("BIST length on a stuck bit");
+    cycles(10);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b1) model.fail("BIST done and fail not held");
+
+    // Reset clears the result
+    bist_run  = 1'b0;
+    scan_mode = 1'b0;
+    reset_bank();
+    restart_model();
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) model.fail("BIST done or fail after reset");
+  endtask
+
+  // --------------------------------------------------------------------
   // workload: sustained pages at 48 GB/s against the port's 0.8 beat
   // --------------------------------------------------------------------
 
@@ -1003,18 +1036,19 @@ module tb_cpk_bank;
     reset_bank();
 
     case (test_name)
-      "basic":    test_basic();
-      "random":   test_random();
-      "table":    test_table();
-      "release":  test_release();
-      "counts":   test_counts();
-      "spill":    test_spill();
-      "mbist":    test_mbist();
-      "workload": test_workload();
-      "class0":   test_class0();
-      "rate":     test_rate();
-      "spread":   test_spread();
-      default:    model.fail($sformatf("unknown test %s", test_name));
+      "basic":      test_basic();
+      "random":     test_random();
+      "table":      test_table();
+      "release":    test_release();
+      "counts":     test_counts();
+      "spill":      test_spill();
+      "mbist":      test_mbist();
+      "bist_fault": test_bist_fault();
+      "workload":   test_workload();
+      "class0":     test_class0();
+      "rate":       test_rate();
+      "spread":     test_spread();
+      default:      model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
