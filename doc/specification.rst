@@ -1867,18 +1867,23 @@ column names the review findings each covers.
      - R8, R13, S6, TAP, MBIST
    * - bank
      - the bank's own testbench (``tb_cpk_bank``, section on the bank
-       interface) in eight runs: every length class and tail position, drops
+       interface) in nine runs: every length class and tail position, drops
        and flush times (basic), mixed traffic with errors on every region
        (random), a full write table at every entry and pages one at a time
        (table), releases held by a read with aborts behind them (release),
-       live-count evictions, take-backs, fills and their errors (counts), a
-       class 1 free list spilled and filled back (spill), March C- cut short
-       and whole (mbist), and the bank's share of the sustained workload
-       (workload); release and counts end with a class 0 audit that gives
-       every page two class 0 slots and counts the free slots against those
-       held. A ninth run outside sign-off (class0, ``make bench-bank-long``)
-       writes all 4,096 pages with two class 0 slots each, then 20
-       overwrites that must each commit within 5,000 cycles
+       live-count evictions, take-backs, fills and their errors, then spread
+       256 B overwrites against a write latency of 1,300 to 1,400 cycles that
+       must keep at least 60 of the 64 write-back buffer entries in use, once
+       with every write-back answered OKAY and once with half of them failed
+       (counts), a class 1 free list spilled and filled back (spill), March C-
+       cut short and whole (mbist), March C- over SRAM models with bit 0 of
+       one row stuck at 0, which must end with ``bist_fail`` set (bist_fault),
+       and the bank's share of the sustained workload (workload); release and
+       counts end with a class 0 audit that gives every page two class 0 slots
+       and counts the free slots against those held. A further run outside
+       sign-off (class0, ``make bench-bank-long``) writes all 4,096 pages with
+       two class 0 slots each, then 20 overwrites that must each commit within
+       5,000 cycles
      - bank sign-off, R1, R2, R3, R13
 
 The DRAM model of the testbench answers writes 1,000 ``clk_mem`` cycles after
@@ -1896,15 +1901,17 @@ its first beat, and the scoreboard allows exactly that range.
 
 The bank's testbench plays the distributor, the map and the arbiter at the
 bank's ports and checks at every DRAM write that no slot of a live version is
-written, at every commit that the new entry's bytes are in DRAM and answered
-OKAY, and every read-out beat against the version it names. Its workload run
-offers one page per four page times at 0.75 beat a cycle, with a W share of
-0.2 beat a cycle and a write latency of 1,250 cycles, and fails on any cycle
-in which a page waits for credits. Its rate run, outside sign-off (``make
-bench-bank-long``), sends 2,000 overwrites of 256 B pages without gaps with a
-write latency of 20 cycles, a W share of 0.2 beat a cycle and every grant at
-least 3 cycles after its AW. It fails when the mean commit interval after the
-first 100 pages exceeds 32 cycles (24.07 cycles in ``r23_writer_rate.rst``).
+written, at every live-count write-back that the count is not below the tails
+of the newest committed versions in its slot, at every commit that the new
+entry's bytes are in DRAM and answered OKAY, and every read-out beat against
+the version it names. Its workload run offers one page per four page times at
+0.75 beat a cycle, with a W share of 0.2 beat a cycle and a write latency of
+1,250 cycles, and fails on any cycle in which a page waits for credits. Its
+rate run, outside sign-off (``make bench-bank-long``), sends 2,000 overwrites
+of 256 B pages without gaps with a write latency of 20 cycles, a W share of
+0.2 beat a cycle and every grant at least 3 cycles after its AW. It fails when
+the mean commit interval after the first 100 pages exceeds 32 cycles (24.07
+cycles in ``r23_writer_rate.rst``).
 
 The spread runs, also outside sign-off, write a range of pages once with
 256 B each and then overwrite a random page of each bank in turn at one per
