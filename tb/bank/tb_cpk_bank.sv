@@ -602,6 +602,7 @@ module tb_cpk_bank;
     read_back(0, 31);
     class0_audit(352);
     four_tail_slots();
+    full_write_back_buffer();
   endtask
 
   // Slots of four 128-byte tails close full with a live count of four and
@@ -623,6 +624,65 @@ module tb_cpk_bank;
     drain("four-tail slots");
     if (u_dram.count_writes == write_backs) model.fail("four-tail slots never filled the live-count cache");
     read_back(0, 127);
+  endtask
+
+  // Overwrites of 256 B pages spread over 256 pages, as in the spread
+  // run, taken as fast as the bank accepts them. Two tails share a slot,
+  // so a release mostly leaves a count above zero that is written back.
+  // Writes are answered after the 1,300 to 1,400 cycles that size the
+  // write-back buffer, which must then be nearly full. It reaches all 64
+  // entries on most seeds, so the bar leaves a few for the random spread.
+  // The bank is reset first, so a slot freed too early is given out again
+  // within a few pages.
+  localparam int BUFFER_PAGES      = 256;
+  localparam int BUFFER_OVERWRITES = 400;
+  localparam int BUFFER_LEAST      = 60;
+
+  task automatic full_write_back_buffer();
+    reset_bank();
+    restart_model();
+    cfg_flush_cycles    = 16'd512;
+    u_spine.gap_percent = 0;
+
+    // First versions
+    for (int k = 0; k < BUFFER_PAGES; k++) begin
+      send(k, 256);
+      while (u_spine.jobs.size() > 8) cycles(1);
+    end
+    drain("first versions of the spread pages");
+
+    // Overwrites against the full write latency
+    u_dram.b_latency_min   = 1300;
+    u_dram.b_latency_max   = 1400;
+    u_dram.cr_latency_min  = 6;
+    u_dram.cr_latency_max  = 40;
+    u_dram.count_open_most = 0;
+    for (int n = 0; n < BUFFER_OVERWRITES; n++) begin
+      send($urandom_range(0, BUFFER_PAGES - 1), 256);
+      while (u_spine.jobs.size() > 8) cycles(1);
+    end
+    drain("full write-back buffer");
+
+    $display("FIGURE count_writes_outstanding %0d", u_dram.count_open_most);
+    if (u_dram.count_open_most < BUFFER_LEAST) begin
+      model.fail($sformatf("at most %0d live-count write-backs outstanding, fewer than %0d of the buffer's 64",
+                           u_dram.count_open_most, BUFFER_LEAST));
+    end
+    read_back(0, BUFFER_PAGES - 1);
+
+    // The same with half the write-backs failed and sent again, so
+    // entries stay in the buffer for two or more write latencies and
+    // releases find more of them there
+    u_dram.b_latency_min   = 1300;
+    u_dram.b_latency_max   = 1400;
+    u_dram.count_error_pct = 50;
+    for (int n = 0; n < BUFFER_OVERWRITES; n++) begin
+      send($urandom_range(0, BUFFER_PAGES - 1), 256);
+      while (u_spine.jobs.size() > 8) cycles(1);
+    end
+    drain("full write-back buffer with failed write-backs");
+    u_dram.count_error_pct = 0;
+    read_back(0, BUFFER_PAGES - 1);
   endtask
 
   // --------------------------------------------------------------------
@@ -731,6 +791,39 @@ module tb_cpk_bank;
     for (int k = 0; k < 24; k++) send(k, random_len());
     drain("after BIST");
     read_back(0, 23);
+  endtask
+
+  // --------------------------------------------------------------------
+  // bist_fault: March C- over SRAMs with a stuck bit
+  // --------------------------------------------------------------------
+
+  // The run gives every SRAM model a stuck bit with +sram_stuck_row, so
+  // the bank carries no pages and only BIST is checked
+  task automatic test_bist_fault();
+    longint started;
+    int     stuck_row;
+    if (!$value$plusargs("sram_stuck_row=%d", stuck_row)) begin
+      model.fail("the bist_fault run needs +sram_stuck_row");
+      return;
+    end
+
+    scan_mode = 1'b1;
+    cycles(4);
+    bist_run = 1'b1;
+    started  = cycle;
+    while (bist_done !== 1'b1 && cycle < started + 8000) cycles(1);
+    if (bist_done !== 1'b1) model.fail("BIST did not finish on a stuck bit");
+    if (bist_fail !== 1'b1) model.fail($sformatf("BIST passed with bit 0 of row %0d stuck at 0", stuck_row));
+    if (cycle - started < 5100 || cycle - started > 5140) model.fail("BIST length on a stuck bit");
+    cycles(10);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b1) model.fail("BIST done and fail not held");
+
+    // Reset clears the result
+    bist_run  = 1'b0;
+    scan_mode = 1'b0;
+    reset_bank();
+    restart_model();
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) model.fail("BIST done or fail after reset");
   endtask
 
   // --------------------------------------------------------------------
@@ -959,18 +1052,19 @@ module tb_cpk_bank;
     reset_bank();
 
     case (test_name)
-      "basic":    test_basic();
-      "random":   test_random();
-      "table":    test_table();
-      "release":  test_release();
-      "counts":   test_counts();
-      "spill":    test_spill();
-      "mbist":    test_mbist();
-      "workload": test_workload();
-      "class0":   test_class0();
-      "rate":     test_rate();
-      "spread":   test_spread();
-      default:    model.fail($sformatf("unknown test %s", test_name));
+      "basic":      test_basic();
+      "random":     test_random();
+      "table":      test_table();
+      "release":    test_release();
+      "counts":     test_counts();
+      "spill":      test_spill();
+      "mbist":      test_mbist();
+      "bist_fault": test_bist_fault();
+      "workload":   test_workload();
+      "class0":     test_class0();
+      "rate":       test_rate();
+      "spread":     test_spread();
+      default:      model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
