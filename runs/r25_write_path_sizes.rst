@@ -177,3 +177,39 @@ the DRAM port's ``m_axi_bvalid`` into the outstanding-write count, which
 is now 9 bits wide, and -36.3 ps in mbist mode from the BIST run
 synchronizer into bank 0's march address; register to register it reads
 +3.5 ps, and hold +0.7 ps at FF.
+
+7. Sign-off
+===========
+
+The bank's whole sign-off (run 111, ``-j 4 --record``, 103 minutes, at
+ade0998) ended with 25 checks passed, its outline goal open, and two
+failures:
+
+.. code-block:: text
+
+   FAIL  ir       drop/VDD: 0.70914 % (at most 0.6), 4.96 mV at input8037 (162.027, 3.51)
+                  drop/VSS: 0.87586 % (at most 0.6), 6.13 mV at input7852 (162.027, 14.58)
+   FAIL  mutants  all: 76.667 % (at least 85), 23 of 30 caught
+   OPEN  goals    die_area_um2: 30001 (at most 27979)
+   SIGNOFF FAIL cpk_bank (not signed off): 25 passed; failed: mutants, ir; open: goals
+
+Its figures: +30.4 ps setup, +2.5 ps hold, 61,437 synthesized cells, 53.50
+mW. The drop failed because the feed points of ``signoff/cpk_bank.sources.toml``
+were those of the 152.388 um bank, which left the new 11 um at the bank's
+east edge without a feed point, and the script that writes them took the
+bump columns 24 um in from the die edges, as for nine pitches. With the
+columns on the die edges for ten pitches and the points written again, the
+drop check alone (run 128) passed with 0.419% on VDD and 0.416% on VSS.
+
+The new RTL drew new mutants. The bank bench gained a ninth sign-off run
+(``bist_fault``, an SRAM row with a stuck bit that the BIST must find and
+hold) and a part of the counts run that fills the 64-entry live-count
+write-back buffer, with half the write-backs failing in a repeat, and
+checks every write-back count against the reference. The mutant check
+alone then caught 27 of 30 (90%) and 16 of 20 in control logic. Survivors
+17, 20 and 27 look equivalent at the ports: the free-list SRAM's extra
+writes land only on rows being read, whose words are used up; the fill
+buffer's extra loads are overwritten when the response comes; and the
+staging SRAM's readers take its data exactly one cycle after the read. The
+catches of 25 and 26 rest on the seed of the counts run. The bank's
+design, bench and coverage checks passed on that bench (run 129).
