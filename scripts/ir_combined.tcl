@@ -29,10 +29,11 @@ set macro_power [dict create fakeram_256x128 2.0e-3 fakeram7_256x32 0.7e-3]
 # extraction rules'.
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
-# Bumps stand on the 48 um array at x and y = 24 + 48k. Each feeds the
-# M9 straps under its pad, as a source of the strap's width on every
-# strap at the bump's row. A row beyond a strap's end (in the notch)
-# has no bump.
+# Bumps stand on the 48 um array at y = 24 + 48k, and at x = 48k for an
+# even number of pitches across the die or x = 24 + 48k for an odd one,
+# as the grid has them. Each feeds the M9 straps under its pad, as a
+# source of the strap's width on every strap at the bump's row. A row
+# beyond a strap's end (in the notch) has no bump.
 set bump_pitch  48.0
 set bump_origin 24.0
 
@@ -323,6 +324,8 @@ if {$step eq "top"} {
   puts "IR   top power with banks [format %.2f [expr {$power * 1000.0}]] mW ($source, times $power_scale)"
 
   set block [ord::get_db_block]
+  set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+  set column_origin [expr {round($die_width / $bump_pitch) % 2 == 1 ? $bump_origin : 0.0}]
   set worst_pct 0.0
   foreach rail $rails {
     set bumps  {}
@@ -336,7 +339,7 @@ if {$step eq "top"} {
         set width  [ord::dbu_to_microns [$shape getDX]]
         set bottom [ord::dbu_to_microns [$shape yMin]]
         set top    [ord::dbu_to_microns [$shape yMax]]
-        set column [expr {round(($x - $bump_origin) / $bump_pitch)}]
+        set column [expr {round(($x - $column_origin) / $bump_pitch)}]
         set first  [expr {int(ceil(($bottom - $bump_origin) / $bump_pitch))}]
         for {set row $first} {$bump_origin + $row * $bump_pitch <= $top} {incr row} {
           lappend bumps [format "%.4f, %.4f, %.4f, %.2f" $x \
