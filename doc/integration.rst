@@ -18,10 +18,10 @@ packets are given in the Terek-CPK interface document, and its behaviour in
 the Terek-CPK specification.
 
 The block is not signed off (`Known limits and open items`_). The figures
-below come from the bank's layout (run 98) and sign-off (run 103) and the
-top's layout (run 104) and sign-off (run 105) at commit 9827aa6, as named in
-each table. Figures that rest on the SRAMs' typical-only timing view or on
-their stated power are estimates.
+below come from the layout of both levels (run 125) at commit ade0998, the
+bank's sign-off (run 111) and the top's (run 126), as named in each table.
+Figures that rest on the SRAMs' typical-only timing view or on their stated
+power are estimates.
 
 Placement in the chip
 =====================
@@ -133,18 +133,16 @@ of the 36 SRAMs is their stated power (2.0 mW per 256x128 macro and
 =======================================  ===========  =========================  ===
 Figure                                   Limit        Result                     Run
 =======================================  ===========  =========================  ===
-Both levels, 1.25 x peak, per rail       3%           1.07% VDD, 1.69% VSS       108
-Bank, contact points, 1.25 x peak        share        0.74% VDD, 0.64% VSS       108
-Bank, bank pins to cells, peak           0.6%         0.45%                      107
-Top power, workload run (cells)          n/a          40.0 mW, and 52.66 mW a    105
-                                                      bank
+Both levels, 1.25 x peak, per rail       3%           1.04% VDD, 1.25% VSS       131
+Bank, contact points, 1.25 x peak        share        0.75% VDD, 0.75% VSS       131
+Bank, bank pins to cells, peak           0.6%         0.42%                      128
+Top, bumps to cells and bank pins, peak  1.8%         0.51% VDD, 0.69% VSS       126
 =======================================  ===========  =========================  ===
 
 The combined figure adds both levels' drop per rail on the power of the
 sustained workload from each level's own sign-off run, with the SRAMs at
 their stated power (``make ir-combined``). The bank's share is its drop from
-the top's contact points to its cells, and the top's own sign-off drop was
-not run on this layout.
+the top's contact points to its cells.
 
 Clocks
 ======
@@ -447,23 +445,21 @@ sign-off command's pending list and the project status.
 =============================  ==========================================  =====
 Item                           Status and reason                           Run
 =============================  ==========================================  =====
-Setup, func and mbist, SS      -41.2 ps, 32 endpoints of the R crossing    105
-                               FIFO's head register
-Slew                           503 pins over at SS, worst 0.808 ns at a    105
-                               repair buffer's input (limit 0.32 ns), 83
-                               at TT and 49 at FF
-Top checks not run             routing, DRC, LVS, IR, clocks, the          105
-                               constraint and exception audit and the
-                               level check, after the run ran out of
-                               memory
-Top mutants                    24 of 30 against 26                         CI
-Bank outline                   152.388 x 183.6 um against the 149.148 um   107
-                               of the frozen RTL, so the notch and the
-                               east banks lie 3.24 um further west
-Worst map order                18.98 GB/s against 48 when every page       bench
+Slew                           133 pins over at SS, worst 0.631 ns at a    126
+                               repair buffer's input (limit 0.32 ns), 21
+                               at TT and 1 at FF
+Bank outline                   163.404 x 183.6 um against the 27,979 um2   111
+                               goal, so the die is 480 um wide
+Map evictions                  18.98 GB/s against 48 when every page       bench
                                misses the map cache and evicts a dirty
-                               entry
-Flat timing                    not run on this layout                      n/a
+                               entry, and held stream cycles when
+                               overwrites thrash a map set
+Spread overwrites              held cycles when overwrites of uncached     bench
+                               live counts meet reads after 140 clk_mem
+                               cycles
+Flat timing                    -3.9 ps on the DRAM port's input into the   127
+                               outstanding-write count, -36.3 ps in
+                               mbist mode into bank 0's march address
 Bench run time                 46 s against the 40 s that the sign-off     CI
                                command asks for
 SRAM views                     typical-only timing and stated power, so    n/a
@@ -471,6 +467,6 @@ SRAM views                     typical-only timing and stated power, so    n/a
                                are estimates
 =============================  ==========================================  =====
 
-Hold passes at every corner and in every mode, and setup at TT and FF and
-in shift mode (run 105). Until the setup item is closed, the block is not
-timed for 1.0 GHz at SS.
+Setup and hold pass at every corner and in every mode as the sign-off
+command times the top with the banks' timing views (run 126), +8.6 ps of
+setup at SS and +2.7 ps of hold at FF.
