@@ -137,6 +137,14 @@ Run  Level      Stage         RTL       WNS ps  TNS ps    Hold ps  Overflow  DRC
 124  terek_cpk  global route  9c32429   -50.6   -89.8     -69.4    117       n/a        139,350  r25_write_path_sizes.rst
 125  cpk_bank   routed        ade0998   +24.0   0         +3.5     n/a       0          76,888   r25_write_path_sizes.rst
 125  terek_cpk  routed        ade0998   +1.9    0         +10.1    117       0          173,918  r25_write_path_sizes.rst
+111  cpk_bank   sign-off      ade0998   +30.4   n/a       +2.5     n/a       0          61,437   r25_write_path_sizes.rst
+127  both       flat timing   ade0998   -3.9    -5.3      +0.7     n/a       n/a        n/a      r25_write_path_sizes.rst
+128  cpk_bank   IR drop       ade0998   n/a     n/a       n/a      n/a       n/a        n/a      r25_write_path_sizes.rst
+129  cpk_bank   bench checks  9dd44b5   n/a     n/a       n/a      n/a       n/a        n/a      r25_write_path_sizes.rst
+130  both       scan, DFT     ade0998   n/a     n/a       n/a      n/a       n/a        n/a      r25_write_path_sizes.rst
+131  both       IR combined   ade0998   n/a     n/a       n/a      n/a       n/a        n/a      r25_write_path_sizes.rst
+132  both       floorplan     ade0998   n/a     n/a       n/a      n/a       n/a        n/a      r25_write_path_sizes.rst
+133  both       hand-off      ade0998   n/a     n/a       n/a      n/a       n/a        n/a      r25_write_path_sizes.rst
 ===  =========  ============  ========  ======  ========  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
