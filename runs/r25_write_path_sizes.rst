@@ -213,3 +213,56 @@ buffer's extra loads are overwritten when the response comes; and the
 staging SRAM's readers take its data exactly one cycle after the read. The
 catches of 25 and 26 rest on the seed of the counts run. The bank's
 design, bench and coverage checks passed on that bench (run 129).
+
+8. The project's own checks
+===========================
+
+The own checks ran on the layout of run 125.
+
+======  ==========================  ===========================================
+Run     Command                     Result
+======  ==========================  ===========================================
+127     ``make flat-timing``        fails setup at SS in func (-3.9 ps) and
+                                    mbist mode (-36.3 ps); shift passes, and
+                                    hold passes everywhere (+0.7 ps at FF)
+130     ``make dft``                chains, scan shift of both levels'
+                                    netlists, unknown values after reset and
+                                    MBIST on the final netlists pass (64
+                                    minutes, most of it the top's scan shift)
+131     ``make ir-combined``        1.04% VDD and 1.25% VSS at 1.25 x peak
+                                    against 3%, on the workload power of runs
+                                    111 and 126
+132     ``make checks``             SLVT share, bank density, channels (8.4
+                                    um), pin sides, bump alignment and the
+                                    notch pin order pass
+133     ``make handoff``,           the hand-off views of both levels are
+        ``make handoff-check``      built and agree with each other and the
+                                    netlists
+======  ==========================  ===========================================
+
+The combined drop script and the feed-point script took the bump columns
+24 um in from the die edges, which held for nine pitches only. Both now
+follow the grid's rule. The broken-input runs of these two checks
+(``ir-combined-bad-run`` and the feed points' own failure on a missing
+strap) were not run again after the change.
+
+9. Weaknesses and items not run
+===============================
+
+* The spread-overwrite rate run at a 140-cycle read latency still holds
+  the stream, and its limit at the top was not found.
+* Rates when every page evicts a dirty map entry stay far below 48 GB/s
+  on the four-entry victim buffer. The 64-entry pool of section 4 reached
+  45.5 GB/s, and its remaining limit lies outside the buffer.
+* The record of outstanding read pages relies on the global limit of 8
+  page reads outstanding, which no RTL assertion checks, and a read of
+  the overwritten page itself still lengthens that entry's hold, which
+  the depth of 48 does not count.
+* The peak of outstanding writes was not measured in a bench run, so the
+  10-bit arbiter counts are argued, not tested at their limit.
+* The bank bench's catches of mutants 25 and 26 rest on the seed of the
+  counts run, and the SRAM models carry a stuck-bit switch for the
+  ``bist_fault`` run, which every simulation compiles.
+* The top bench's new held-read check is stricter than the scoreboard
+  range that the verification plan states, and rests on rule 3.
+* CI was not run again at this commit.
