@@ -450,10 +450,12 @@ Slew                           133 pins over at SS, worst 0.631 ns at a    126
                                at TT and 1 at FF
 Bank outline                   163.404 x 183.6 um against the 27,979 um2   111
                                goal, so the die is 480 um wide
-Map evictions                  18.98 GB/s against 48 when every page       bench
+Map evictions                  15.99 GB/s against 48 when every page       bench
                                misses the map cache and evicts a dirty
                                entry, and held stream cycles when
                                overwrites thrash a map set
+Sustained write                47.44 GB/s on one of six workload seeds     bench
+                               at a read latency of 140 clk_mem cycles
 Spread overwrites              held cycles when overwrites of uncached     bench
                                live counts meet reads after 140 clk_mem
                                cycles

@@ -249,6 +249,15 @@ strap) were not run again after the change.
 9. Weaknesses and items not run
 ===============================
 
+The rate runs of ``make bench-rates`` at 8b11df1, the laid-out RTL, pass
+but for five: the spread overwrites at 140 cycles (section 2), the three
+map eviction runs (section 4) and the worst map order, now 15.99 GB/s
+(18.98 before), and one workload seed at a read latency of 140 cycles,
+47.44 GB/s against 48 (48.10 on the RTL before). The other five workload
+seeds give 49.67 to 50.31 GB/s, and the overwrite runs hold no cycle. Which
+of this record's changes took the two figures down was not traced.
+
+
 * The spread-overwrite rate run at a 140-cycle read latency still holds
   the stream, and its limit at the top was not found.
 * Rates when every page evicts a dirty map entry stay far below 48 GB/s
