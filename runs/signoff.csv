@@ -1,20 +1,20 @@
 name,figure,value
-cpk_bank,bench_cycles,42776
+cpk_bank,bench_cycles,43154
 cpk_bank,bench_held_cycles,0
 cpk_bank,bench_w_use_pct,94.3
 cpk_bank,bench_write_gbps,11.76
-cpk_bank,cell_area_um2,12252.3
-cpk_bank,core_area_um2,27740.5
-cpk_bank,die_area_um2,27978.4
+cpk_bank,cell_area_um2,13601.4
+cpk_bank,core_area_um2,29763
+cpk_bank,die_area_um2,30001
 cpk_bank,excepted_endpoints,0
 cpk_bank,exceptions,4
-cpk_bank,hold_slack_ns,0.00131
+cpk_bank,hold_slack_ns,0.002506
 cpk_bank,period_ns,1
-cpk_bank,power_mw,52.6633
-cpk_bank,setup_slack_ns,0.023746
-cpk_bank,synth_cells,55577
-cpk_bank,timed_endpoints,122537
-cpk_bank,wire_length_um,642344
+cpk_bank,power_mw,53.4952
+cpk_bank,setup_slack_ns,0.030421
+cpk_bank,synth_cells,61437
+cpk_bank,timed_endpoints,134933
+cpk_bank,wire_length_um,710276
 terek_cpk,bench_cycles,35160
 terek_cpk,bench_evict_held_cycles,0
 terek_cpk,bench_w_use_pct,96.2
