@@ -159,15 +159,15 @@ the route fix stage changed nothing, and the ECO stage repaired setup and
 hold in 47 rounds on mbist mode and func mode, which also took the pins over
 their slew or load limit from 559 to 155, as the layout tool counts them.
 
-=====================  ==========  ==========
-Figure (run 125)       SS          FF
-=====================  ==========  ==========
-Setup, func and mbist  +1.9 ps     +236.3 ps
-Hold, every mode       +14.5 ps    +10.1 ps
+=====================  ==============  ==========
+Figure (run 125)       SS              FF
+=====================  ==============  ==========
+Setup, func and mbist  +1.9 ps         +236.3 ps
+Hold, every mode       +14.5 ps        +10.1 ps
 Cells                  173,918
 SLVT share             6.6%
-Top route time         55 minutes at six threads
-=====================  ==========  ==========
+Top route time         55 minutes
+=====================  ==============  ==========
 
 The wider spine took the misses off the hub and the junctions: run 125
 meets 1.0 GHz at SS as the layout tool reads it, where run 104 missed by
