@@ -214,6 +214,24 @@ staging SRAM's readers take its data exactly one cycle after the read. The
 catches of 25 and 26 rest on the seed of the counts run. The bank's
 design, bench and coverage checks passed on that bench (run 129).
 
+The top's sign-off (run 126, ``-j 6 --record``, at 5ea93b5 on the layout
+of run 125) ran alone beside the bank's check runs:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, placement, bench, coverage,
+         gatesim, rtl, grid, power, crossings, macros, parasitics, corners,
+         ir, mutants, drc
+   OPEN  electrical  slew/func/SS: 133 pins over; worst load_slew78519/A
+                     0.6307 ns (at most 0.32); 21 at TT, 1 at FF
+   FAIL  slack       nothing fails under the pending row terek_cpk:slack:
+                     remove the row
+
+Setup and hold met in every mode and corner: +8.6 ps of setup at SS and
++2.7 ps of hold at FF. The top's own drop was 0.51% on VDD and 0.69% on
+VSS at peak, and its mutant check caught the bar's share with survivors 2,
+12 and 24 among those listed. The pending row for setup is removed.
+
 8. The project's own checks
 ===========================
 
