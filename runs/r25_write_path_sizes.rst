@@ -229,8 +229,9 @@ of run 125) ran alone beside the bank's check runs:
 
 Setup and hold met in every mode and corner: +8.6 ps of setup at SS and
 +2.7 ps of hold at FF. The top's own drop was 0.51% on VDD and 0.69% on
-VSS at peak, and its mutant check caught the bar's share with survivors 2,
-12 and 24 among those listed. The pending row for setup is removed.
+VSS at peak, and its mutant check caught 26 of 30 over all modules and 17
+of 20 in control logic, with the new draw's survivors 2, 12 and 24 among
+the four. The pending row for setup is removed.
 
 8. The project's own checks
 ===========================
