@@ -449,7 +449,11 @@ Slew                           133 pins over at SS, worst 0.631 ns at a    126
                                repair buffer's input (limit 0.32 ns), 21
                                at TT and 1 at FF
 Bank outline                   163.404 x 183.6 um against the 27,979 um2   111
-                               goal, so the die is 480 um wide
+                               goal, so the die is 480 um wide, and its
+                               bounding box (276,480 um2) over the top's
+                               248,832 um2 goal                            126
+Level check                    the bank GDS merged by the top was written  126
+                               again after the bank's sign-off
 Map evictions                  15.99 GB/s against 48 when every page       bench
                                misses the map cache and evicts a dirty
                                entry, and held stream cycles when

@@ -214,18 +214,28 @@ staging SRAM's readers take its data exactly one cycle after the read. The
 catches of 25 and 26 rest on the seed of the counts run. The bank's
 design, bench and coverage checks passed on that bench (run 129).
 
-The top's sign-off (run 126, ``-j 6 --record``, at 5ea93b5 on the layout
-of run 125) ran alone beside the bank's check runs:
+The top's sign-off (run 126, ``-j 6 --record``, 199 minutes, at 5ea93b5 on
+the layout of run 125) ran alone beside the bank's check runs:
 
 .. code-block:: text
 
    PASS  lock, size, structure, design, equiv, placement, bench, coverage,
          gatesim, rtl, grid, power, crossings, macros, parasitics, corners,
-         ir, mutants, drc
+         ir, mutants, drc, exceptions, clocks, constrained, sdc, routing, lvs
    OPEN  electrical  slew/func/SS: 133 pins over; worst load_slew78519/A
                      0.6307 ns (at most 0.32); 21 at TT, 1 at FF
    FAIL  slack       nothing fails under the pending row terek_cpk:slack:
                      remove the row
+   OPEN  levels      cpk_bank: no run of its own has judged this GDS
+   FAIL  goals       die_area_um2: 2.7648e+05 (at most 2.4883e+05)
+   SIGNOFF FAIL terek_cpk (not signed off): 25 passed; failed: slack, goals;
+         open: electrical, levels
+
+The outline goal counts the die's bounding box, 480 x 576 um, which the
+wider bank set, and stays in the pending list. The level check found no
+bank run that judged the bank GDS in the top's build, because the top's GDS
+step wrote the bank's GDS again after run 111 had judged its own copy; the
+bank's whole run must be made on the GDS that the top merges.
 
 Setup and hold met in every mode and corner: +8.6 ps of setup at SS and
 +2.7 ps of hold at FF. The top's own drop was 0.51% on VDD and 0.69% on

@@ -138,6 +138,7 @@ Run  Level      Stage         RTL       WNS ps  TNS ps    Hold ps  Overflow  DRC
 125  cpk_bank   routed        ade0998   +24.0   0         +3.5     n/a       0          76,888   r25_write_path_sizes.rst
 125  terek_cpk  routed        ade0998   +1.9    0         +10.1    117       0          173,918  r25_write_path_sizes.rst
 111  cpk_bank   sign-off      ade0998   +30.4   n/a       +2.5     n/a       0          61,437   r25_write_path_sizes.rst
+126  terek_cpk  sign-off      5ea93b5   +8.6    n/a       +2.7     n/a       0          86,766   r25_write_path_sizes.rst
 127  both       flat timing   ade0998   -3.9    -5.3      +0.7     n/a       n/a        n/a      r25_write_path_sizes.rst
 128  cpk_bank   IR drop       ade0998   n/a     n/a       n/a      n/a       n/a        n/a      r25_write_path_sizes.rst
 129  cpk_bank   bench checks  9dd44b5   n/a     n/a       n/a      n/a       n/a        n/a      r25_write_path_sizes.rst

@@ -15,20 +15,20 @@ cpk_bank,setup_slack_ns,0.030421
 cpk_bank,synth_cells,61437
 cpk_bank,timed_endpoints,134933
 cpk_bank,wire_length_um,710276
-terek_cpk,bench_cycles,35160
+terek_cpk,bench_cycles,49008
 terek_cpk,bench_evict_held_cycles,0
-terek_cpk,bench_w_use_pct,96.2
-terek_cpk,bench_write_gbps,48.34
-terek_cpk,cell_area_um2,25108.5
-terek_cpk,core_area_um2,248793
-terek_cpk,die_area_um2,248832
-terek_cpk,excepted_endpoints,8012
+terek_cpk,bench_w_use_pct,99.9
+terek_cpk,bench_write_gbps,50.43
+terek_cpk,cell_area_um2,27084.7
+terek_cpk,core_area_um2,276440
+terek_cpk,die_area_um2,276483
+terek_cpk,excepted_endpoints,11168
 terek_cpk,exceptions,16
-terek_cpk,hold_slack_ns,-0.001325
+terek_cpk,hold_slack_ns,0.002698
 terek_cpk,max_delays_ns,1
 terek_cpk,period_ns,1
-terek_cpk,power_mw,54.3349
-terek_cpk,setup_slack_ns,-0.002756
-terek_cpk,synth_cells,79460
-terek_cpk,timed_endpoints,251780
-terek_cpk,wire_length_um,3.52357e+06
+terek_cpk,power_mw,50.8685
+terek_cpk,setup_slack_ns,0.008587
+terek_cpk,synth_cells,86766
+terek_cpk,timed_endpoints,264010
+terek_cpk,wire_length_um,3.67658e+06
