@@ -142,8 +142,13 @@ $(BANK)/final/cpk_bank.def: $(BANK)/final.stamp
 
 route-bank: $(BANK)/final/cpk_bank.def
 
-$(BANK)/final/cpk_bank.gds: $(BANK)/final/cpk_bank.def scripts/def_to_gds.py
-	$(call stream_gds,$<,$@,$(BANK)/logs/gds.log)
+# The bank's sign-off judges this GDS and the top's merges it, so it is
+# written again only when the DEF or the script changes, never for a date.
+$(BANK)/gds.stamp: $(BANK)/final/cpk_bank.def FORCE
+	$(call stamp,$< scripts/def_to_gds.py $(GDS_LEFS) $(GDS_CELLS),)
+
+$(BANK)/final/cpk_bank.gds: $(BANK)/gds.stamp
+	$(call stream_gds,$(BANK)/final/cpk_bank.def,$@,$(BANK)/logs/gds.log)
 	@tail -3 $(BANK)/logs/gds.log
 
 gds-bank: $(BANK)/final/cpk_bank.gds
@@ -294,9 +299,11 @@ $(TOP)/final/terek_cpk.def: $(TOP)/final.stamp
 
 route-top: $(TOP)/final/terek_cpk.def
 
-# The banks come from their own GDS, the map SRAMs from their LEF
-$(TOP)/final/terek_cpk.gds: GDS_LEFS  += $(BANK)/views/cpk_bank.lef
-$(TOP)/final/terek_cpk.gds: GDS_CELLS += $(BANK)/final/cpk_bank.gds
+# The banks come from their own GDS, the map SRAMs from their LEF. The
+# additions are private, so that a bank GDS made on the way keeps the
+# bank's own settings.
+$(TOP)/final/terek_cpk.gds: private GDS_LEFS  += $(BANK)/views/cpk_bank.lef
+$(TOP)/final/terek_cpk.gds: private GDS_CELLS += $(BANK)/final/cpk_bank.gds
 $(TOP)/final/terek_cpk.gds: $(TOP)/final/terek_cpk.def $(BANK)/final/cpk_bank.gds scripts/def_to_gds.py
 	$(call stream_gds,$<,$@,$(TOP)/logs/gds.log)
 	@tail -3 $(TOP)/logs/gds.log

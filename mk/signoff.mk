@@ -3,7 +3,8 @@
 # Release run from RTL to signed-off GDS
 # ----------------------------------------------------------------------
 
-SIGNOFF_OUT   ?= build/signoff-release
+# The top's level check reads the bank's run under build/signoff
+SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 

@@ -47,6 +47,9 @@ abstract = sorted(name for name in placed - cell_names if not name.startswith("V
 print("top cell %s, %d instances" % (top.name, top.child_instances()))
 print("from LEF only: %s" % (", ".join(abstract) if abstract else "none"))
 
-design.write(gds_file)
+# Without timestamps the same DEF always gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+design.write(gds_file, save_options)
 print("wrote %s" % gds_file)
 sys.exit(0)
