@@ -1272,8 +1272,9 @@ Test
 ----
 
 A BIST run starts on a rising ``bist_run`` while ``scan_mode`` is 1, once
-``bist_run`` has been seen low since the reset. ``bist_done`` rises 5,124
-cycles after the start, with ``bist_fail`` set if any read differed. A run stops
+``bist_run`` has been seen low since the reset. The pin is registered, so
+``bist_done`` rises 5,125 cycles after the first edge that sees
+``bist_run`` high at the pin, with ``bist_fail`` set if any read differed. A run stops
 without ``bist_done`` when ``scan_mode`` falls. The SRAMs then hold the BIST
 pattern, so a reset must come before functional use.
 
@@ -1634,9 +1635,9 @@ a broken input, on which it must fail and name the fault (``make dft-bad``).
        a short burst of traffic
      - top RTL with the read merge's slot valids left unreset
    * - bank MBIST
-     - no start with ``scan_mode`` 0, run of exactly 5,124 cycles, ``done``
-       and ``fail`` held after it, 2,560 reads and writes at each of the 8
-       macros
+     - no start with ``scan_mode`` 0, run of exactly 5,125 cycles from the
+       pin, ``done`` and ``fail`` held after it, 2,560 reads and writes at
+       each of the 8 macros
      - one read bit of one free-list macro stuck at 0
    * - top MBIST and TAP
      - IDCODE after reset and through IR 0x1, BYPASS through IR 0xF and 0x5,

@@ -422,17 +422,24 @@ module cpk_axi_master
   end
 
   // Outstanding bursts
+  // A response is counted off a cycle after it is taken, because the port's
+  // input budget leaves no time for the count's adder. The count is then
+  // one too high for a cycle, which only holds an AW back.
+  logic b_taken;
+
   always_ff @(posedge clk_mem) begin
     if (!rst_mem_sync_n) begin
       write_outstanding <= '0;
       read_outstanding  <= '0;
+      b_taken           <= 1'b0;
     end else begin
-      write_outstanding <= write_outstanding + 9'(aw_load) - 9'(b_fire);
+      b_taken           <= b_fire;
+      write_outstanding <= write_outstanding + 9'(aw_load) - 9'(b_taken);
       read_outstanding  <= read_outstanding + 8'(ar_load) - 8'(r_fire && m_axi_rlast);
     end
   end
 
-  assign drained = (write_outstanding == '0) && (read_outstanding == '0) && (released == '0) &&
+  assign drained = (write_outstanding == '0) && !b_taken && (read_outstanding == '0) && (released == '0) &&
                    !aw_valid && !aw_spare_valid && !w_valid && !ar_valid;
 
 endmodule

@@ -20,6 +20,17 @@ module cpk_bank_mbist (
   input  logic [127:0]  freelist_rdata
 );
 
+  // Run request register
+  // The request comes from the top's synchronizer across the die, so it
+  // is registered at the bank's pin and the march starts one cycle later.
+  // The register has no reset and follows the pin through reset, so a
+  // request held high across reset is not seen as a new rising edge.
+  logic run_pin;
+
+  always_ff @(posedge clk) begin
+    run_pin <= bist_run;
+  end
+
   // Four staging SRAMs and four free-list SRAMs
   cpk_march #(
     .WIDE_COUNT   (4),
@@ -28,7 +39,7 @@ module cpk_bank_mbist (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (scan_mode),
-    .run          (bist_run),
+    .run          (run_pin),
     .done         (bist_done),
     .fail         (bist_fail),
     .sel          (bist_sel),

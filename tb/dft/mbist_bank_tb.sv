@@ -14,8 +14,8 @@ module mbist_bank_tb;
   localparam int      MACROS       = 8;
 
   // March C- on 256 words, solid then checkerboard background, plus the
-  // compare pipeline drain
-  localparam int RUN_CYCLES  = 5124;
+  // compare pipeline drain and the register at the bank's run pin
+  localparam int RUN_CYCLES  = 5124 + 1;
   localparam int RUN_LIMIT   = 2 * RUN_CYCLES;
   localparam int OPERATIONS  = 2 * 256 * 5;
   localparam int HOLD_CYCLES = 64;
