@@ -94,7 +94,8 @@ module cpk_bank_memreq
   localparam int RECORD_POINTER_BITS = $clog2(RECORD_DEPTH);
   localparam int DESCRIPTOR_DEPTH    = 4;
   localparam int BUFFER_BEATS        = 4;
-  localparam int CONTROL_DEPTH       = 8;
+  localparam int CONTROL_DEPTH       = 16;
+  localparam int CONTROL_BITS        = $clog2(CONTROL_DEPTH);
 
   // ----------------------------------------------------------------------
   // Burst buffer
@@ -680,16 +681,16 @@ module cpk_bank_memreq
   // Control reads
   // ----------------------------------------------------------------------
 
-  logic       cr_credits;
-  logic [3:0] control_count;
-  logic [2:0] control_head;
-  logic [2:0] control_tail;
-  logic       control_list  [CONTROL_DEPTH];
+  logic                        cr_credits;
+  logic [CONTROL_BITS:0]       control_count;
+  logic [CONTROL_BITS-1:0]     control_head;
+  logic [CONTROL_BITS-1:0]     control_tail;
+  logic                        control_list  [CONTROL_DEPTH];
   logic [COUNT_INDEX_BITS-1:0] control_index [CONTROL_DEPTH];
-  logic       control_issue;
-  logic       control_room;
+  logic                        control_issue;
+  logic                        control_room;
 
-  assign control_room     = cr_credits && (control_count != 4'(CONTROL_DEPTH));
+  assign control_room     = cr_credits && (control_count != (CONTROL_BITS+1)'(CONTROL_DEPTH));
   assign list_read_ready  = control_room;
   assign count_read_ready = control_room && !list_read_valid;
   assign control_issue    = control_room && (list_read_valid || count_read_valid);
@@ -703,13 +704,13 @@ module cpk_bank_memreq
       mem_cr_valid  <= 1'b0;
     end else begin
       cr_credits    <= (cr_credits && !control_issue) || mem_cr_credit;
-      control_count <= control_count + 4'(control_issue) - 4'(mem_r_ctl_valid);
+      control_count <= control_count + (CONTROL_BITS+1)'(control_issue) - (CONTROL_BITS+1)'(mem_r_ctl_valid);
       mem_cr_valid  <= control_issue;
       if (control_issue) begin
-        control_tail <= control_tail + 3'd1;
+        control_tail <= control_tail + CONTROL_BITS'(1);
       end
       if (mem_r_ctl_valid) begin
-        control_head <= control_head + 3'd1;
+        control_head <= control_head + CONTROL_BITS'(1);
       end
     end
   end
