@@ -7,7 +7,9 @@ module cpk_map_cache
   import cpk_pkg::*;
 #(
   parameter int PENDING_FREE_ENTRIES = cpk_pkg::PENDING_FREE_ENTRIES,
-  parameter int MISS_ENTRIES         = 8
+  parameter int MISS_ENTRIES         = 8,
+  parameter int PREFETCH_ENTRIES     = 8,
+  parameter int VICTIM_ENTRIES       = 64
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -72,7 +74,8 @@ module cpk_map_cache
   output logic [511:0]               map_rdata
 );
 
-  localparam int MISS_BITS = $clog2(MISS_ENTRIES);
+  localparam int MISS_BITS     = $clog2(MISS_ENTRIES);
+  localparam int PREFETCH_BITS = $clog2(PREFETCH_ENTRIES);
   localparam int ROW_BITS  = 8 + ENTRY_BITS;
 
   localparam logic [2:0] OP_READ     = 3'd0;
@@ -220,14 +223,16 @@ module cpk_map_cache
   end
 
   // Prefetch queue, full queue drops
-  logic [PAGE_BITS-1:0] prefetch_page [4];
-  logic [1:0]           prefetch_head;
-  logic [1:0]           prefetch_tail;
-  logic [2:0]           prefetch_count;
-  logic                 prefetch_push;
-  logic                 prefetch_pop;
+  logic [PAGE_BITS-1:0]     prefetch_page [PREFETCH_ENTRIES];
+  logic [PREFETCH_BITS-1:0] prefetch_head;
+  logic [PREFETCH_BITS-1:0] prefetch_tail;
+  logic [PREFETCH_BITS:0]   prefetch_count;
+  logic                     prefetch_full;
+  logic                     prefetch_push;
+  logic                     prefetch_pop;
 
-  assign prefetch_push = accepted_valid & ~prefetch_count[2];
+  assign prefetch_full = prefetch_count[PREFETCH_BITS];
+  assign prefetch_push = accepted_valid & ~prefetch_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,17 +246,17 @@ module cpk_map_cache
       if (prefetch_pop) begin
         prefetch_head <= prefetch_head + 1'b1;
       end
-      prefetch_count <= prefetch_count + {2'd0, prefetch_push} - {2'd0, prefetch_pop};
+      prefetch_count <= prefetch_count + (PREFETCH_BITS+1)'(prefetch_push) - (PREFETCH_BITS+1)'(prefetch_pop);
     end
   end
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_prefetch
+  for (genvar slot = 0; slot < PREFETCH_ENTRIES; slot++) begin : g_prefetch
     logic                 slot_clk;
     logic [PAGE_BITS-1:0] slot_page;
 
     cpk_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (prefetch_push && prefetch_tail == 2'(slot)),
+      .enable      (prefetch_push && prefetch_tail == PREFETCH_BITS'(slot)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -360,7 +365,7 @@ module cpk_map_cache
   // Issue
   // ----------------------------------------------------------------
 
-  logic                 victims_free;
+  logic                 victims_room;
   logic [3:0]           read_credits;
   logic                 read_generation;
   logic                 read_blocked;
@@ -430,7 +435,7 @@ module cpk_map_cache
   logic                    prefetch_turn;
 
   for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_install_ready
-    assign install_ready[entry] = entry_ready[entry] & ~install_busy[entry] & victims_free &
+    assign install_ready[entry] = entry_ready[entry] & ~install_busy[entry] & victims_room &
                                   ~set_blocked(entry_page[entry], s0_writes, s0_set, s1_writes, s1_set);
   end
 
@@ -447,7 +452,7 @@ module cpk_map_cache
   assign read_issue_page = read_held ? read_page : rq_page;
   assign read_ready      = (read_held | rq_valid) & ~read_wait & (read_blocked | ~read_busy) &
                            ~set_blocked(read_issue_page, s0_writes, s0_set, s1_writes, s1_set);
-  assign prefetch_ready  = (prefetch_count != 3'd0) & ~prefetch_busy &
+  assign prefetch_ready  = (prefetch_count != '0) & ~prefetch_busy &
                            ~set_blocked(prefetch_page[prefetch_head], s0_writes, s0_set, s1_writes, s1_set);
 
   always_comb begin
@@ -531,7 +536,7 @@ module cpk_map_cache
       prefetch_turn <= 1'b0;
     end else if (issue && issue_prefetch) begin
       prefetch_turn <= 1'b0;
-    end else if (issue && issue_read && read_blocked && prefetch_count != 3'd0) begin
+    end else if (issue && issue_read && read_blocked && prefetch_count != '0) begin
       prefetch_turn <= 1'b1;
     end
   end
@@ -808,6 +813,7 @@ module cpk_map_cache
   // fill, unless an entry already holds the page or none is free; the
   // commit or read then waits for that entry, or for any, to free.
   logic                    victims_hit;
+  logic                    victims_dirty;
   map_entry_t              victims_entry;
   logic                    lookup_miss;
   logic [MISS_ENTRIES-1:0] queue_match;
@@ -840,11 +846,12 @@ module cpk_map_cache
   assign wait_any     = ~queue_hit & miss_full;
   assign wait_entry   = queue_hit ? queue_index : free_index;
 
-  // An install whose dirty victim finds the victim buffer full leaves the
-  // pipeline without writing and is issued again
-  assign install_blocked = victim_valid & victim_dirty & ~victims_free;
+  // An install whose dirty victim finds no free or clean entry in the
+  // victim buffer leaves the pipeline without writing and is issued again.
+  // A clean victim is kept only where there is room.
+  assign install_blocked = victim_valid & victim_dirty & ~victims_room;
   assign install_write   = s2_install & ~install_blocked;
-  assign evict           = install_write & victim_valid & victim_dirty;
+  assign evict           = install_write & victim_valid;
   assign commit_write    = s2_commit & s2_hit;
 
   always_ff @(posedge clk) begin
@@ -1042,7 +1049,7 @@ module cpk_map_cache
       end else if (allocated) begin
         entry_valid[entry] <= 1'b1;
         entry_ready[entry] <= take;
-        entry_dirty[entry] <= take;
+        entry_dirty[entry] <= take & victims_dirty;
       end else if (installed) begin
         entry_valid[entry] <= 1'b0;
         entry_ready[entry] <= 1'b0;
@@ -1177,16 +1184,20 @@ module cpk_map_cache
   logic [STRB_BITS-1:0] victims_w_strb;
   logic                 victims_retry;
 
-  cpk_map_victims u_victims (
+  cpk_map_victims #(
+    .ENTRIES (VICTIM_ENTRIES)
+  ) u_victims (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .insert_valid (evict),
     .insert_page  ({victim_tag[5:2], s2_page[9:2], victim_tag[1:0]}),
+    .insert_dirty (victim_dirty),
     .insert_entry (victim_entry),
-    .has_free     (victims_free),
+    .has_room     (victims_room),
     .search_page  (s2_page),
     .search_hit   (victims_hit),
+    .search_dirty (victims_dirty),
     .search_entry (victims_entry),
     .take_valid   (take),
     .aw_valid     (victims_aw_valid),

@@ -58,7 +58,10 @@ module cpk_map_cache_tb;
   logic                      evt_retry;
   logic [511:0]              map_rdata;
 
-  cpk_map_cache dut (
+  cpk_map_cache #(
+    .PREFETCH_ENTRIES (4),
+    .VICTIM_ENTRIES   (4)
+  ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (1'b0),
@@ -326,10 +329,10 @@ module cpk_map_cache_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       victim_hits    += int'(dut.take);
-      prefetch_drops += int'(dut.accepted_valid & dut.prefetch_count[2]);
+      prefetch_drops += int'(dut.accepted_valid & dut.prefetch_full);
       stall_cycles   += int'(stall_valid);
       queue_full     += int'(dut.miss_full);
-      install_waits  += int'(dut.entry_ready != '0 && !dut.victims_free);
+      install_waits  += int'(dut.entry_ready != '0 && !dut.victims_room);
       if (dut.install_write) begin
         install_order.push_back(int'(dut.s2_page));
       end
@@ -532,7 +535,7 @@ module cpk_map_cache_tb;
     int limit;
     limit = 0;
     while ((b_queue.size() > 0 || r_queue.size() > 0 || aw_addr_queue.size() > 0 ||
-            dut.u_victims.valid != 4'b0000 || dut.entry_valid != '0) && limit < 20000) begin
+            (dut.u_victims.valid & dut.u_victims.dirty) != 4'b0000 || dut.entry_valid != '0) && limit < 20000) begin
       step();
       limit++;
     end
@@ -762,7 +765,7 @@ module cpk_map_cache_tb;
     if (stall_seen < 30) begin
       fail("stall_valid not held while the read waits");
     end
-    if (dut.prefetch_count != 3'd0 || ar_count != ar_before + 1) begin
+    if (dut.prefetch_count != '0 || ar_count != ar_before + 1) begin
       fail($sformatf("prefetch held off by a waiting read (queue %0d, table reads %0d)", dut.prefetch_count, ar_count - ar_before));
     end
     send_commit(1, 0);
@@ -1042,29 +1045,30 @@ module cpk_map_cache_tb;
     quiesce();
     $display("victim buffer full: install waited %0d cycles", install_waits);
 
-    // A page taken back while its failed write-back is out gets a newer
-    // entry and is evicted again. The old write-back is not repeated over
-    // the newer one, so a later fill returns the newest entry. The other
-    // pages of the set are only read, so they leave without a write-back.
+    // A page taken back while its failed write-back is out leaves the
+    // victim buffer at once, gets a newer entry and is evicted again. The
+    // old write-back is not repeated over the newer one, so a later fill
+    // returns the newest entry. The other pages of the set are only read,
+    // so they leave clean, without a write-back.
     hold_b = 1;
     page = page_of(1, 90, 2);
     commit_page(page);
     write_errors_next = 1;
     tag_next = 2;
-    while (dut.u_victims.valid == 4'b0000 && tag_next < 12) begin
+    while ((dut.u_victims.valid & dut.u_victims.dirty) == 4'b0000 && tag_next < 12) begin
       request_read(page_of(tag_next, 90, 2));
       wait_reads();
       tag_next++;
     end
     step(10);
-    if (dut.u_victims.in_flight == 4'b0000) begin
-      fail("superseded: no write-back out");
+    if ((dut.u_victims.valid & dut.u_victims.sent) == 4'b0000) begin
+      fail("taken back: no write-back out");
     end
     commit_page(page);
-    if (dut.u_victims.superseded == 4'b0000) begin
-      fail("superseded: taken entry not marked");
+    if ((dut.u_victims.valid & dut.u_victims.dirty) != 4'b0000 || dut.u_victims.order_count == '0) begin
+      fail("taken back: entry still held, or its write-back no longer out");
     end
-    while ($countones(dut.u_victims.valid) < 2 && tag_next < 24) begin
+    while ((dut.u_victims.valid & dut.u_victims.dirty) == 4'b0000 && tag_next < 24) begin
       request_read(page_of(tag_next, 90, 2));
       wait_reads();
       tag_next++;
@@ -1076,9 +1080,9 @@ module cpk_map_cache_tb;
     request_read(page);
     wait_reads();
     if (ar_count != ar_before + 1) begin
-      fail("superseded: page not read from the table");
+      fail("taken back: page not read from the table");
     end
-    $display("superseded: page %0d read back from the table with its newest entry", page);
+    $display("taken back: page %0d read back from the table with its newest entry", page);
     set_read_latency(15);
     read_latency_min = 2;
 
@@ -1169,8 +1173,8 @@ module cpk_map_cache_tb;
     #5000000;
     $display("time-out state: queue %b/%b s0 %0b s1 %0b s2 %0b held %0b page %0d track %0b waited %0b cm %b credits %0d victims %b/%b/%b reads %0d in flight %0d %0d %0d %0d out %0b%0b%0b%0b random %0b%0b rq %0b",
              dut.entry_valid, dut.entry_ready, dut.s0_valid, dut.s1_valid, dut.s2_valid, dut.read_held, dut.read_page, dut.track_hit,
-             dut.read_waited, dut.cm_held, dut.read_credits, dut.u_victims.valid, dut.u_victims.in_flight,
-             dut.u_victims.superseded, expected_reads.size(), in_flight[0].size(), in_flight[1].size(),
+             dut.read_waited, dut.cm_held, dut.read_credits, dut.u_victims.valid, dut.u_victims.dirty,
+             dut.u_victims.sent, expected_reads.size(), in_flight[0].size(), in_flight[1].size(),
              in_flight[2].size(), in_flight[3].size(), commit_out[0], commit_out[1], commit_out[2], commit_out[3],
              random_on, random_drain, rq_valid);
     $display("UNIT FAIL (time-out)");
