@@ -173,18 +173,230 @@ proc set_input_hold {min_delay} {
 set route_args [list -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
   -droute_end_iter $route_iterations]
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-set_input_hold [expr {-$input_hold_margin}]
-if {[failing [mode_slacks]] > 0} {
-  foreach mode {mbist func} {
-    set_mode $mode
-    repair_routed $hold_margin $route_args $extract_args
+
+proc repair_modes {} {
+  global hold_margin input_hold_margin route_args extract_args
+  set_input_hold [expr {-$input_hold_margin}]
+  if {[failing [mode_slacks]] > 0} {
+    foreach mode {mbist func} {
+      set_mode $mode
+      repair_routed $hold_margin $route_args $extract_args
+    }
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+      flow_fail "the ECO's routing left $violations violations"
+    }
   }
-  set violations [detailed_route_num_drvs]
-  if {$violations > 0} {
-    flow_fail "the ECO's routing left $violations violations"
-  }
+  set_input_hold 0
 }
-set_input_hold 0
+
+repair_modes
+
+# ----------------------------------------------------------------------
+# Limits as sign-off reads them
+# ----------------------------------------------------------------------
+
+# The repair rounds pass over nets that case analysis holds constant, and
+# the scan enable and test mode trees are constant in every mode. Their
+# slews were never repaired, and sign-off, which reads every net, found
+# 133 pins over the slew limit at SS on the layout of run 125, 122 of them
+# on these trees. Limits are therefore read here with the test ports'
+# case analysis lifted. A net over a limit less limit_margin gets the
+# smallest stronger repeater that meets it, or else a buffer before its far
+# loads, or right after a driver that cannot grow (a bank's output).
+set limit_margin   0.03
+set limit_passes   4
+set limit_buffer   BUFx6f
+set test_ports     {test_mode scan_en}
+set repeater_sizes {
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+}
+
+# Pins within the margin of their slew or load limit, as {pin limit value}
+proc limit_pins {margin {net ""}} {
+  global out_dir
+  set report $out_dir/reports/6_limits.rpt
+  set scope [expr {$net eq "" ? {} : [list -net $net]}]
+  report_check_types -max_slew -max_capacitance -max_count 100000 {*}$scope > $report
+  set channel [open $report]
+  set found {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\((VIOLATED|MET)\)} $line -> name limit value]} {
+      continue
+    }
+    if {$value > (1.0 - $margin) * $limit} {
+      lappend found [list $name $limit $value]
+    }
+  }
+  close $channel
+  return $found
+}
+
+proc pin_place {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Tries stronger sizes of a repeater in turn, keeps the first that brings
+# its net within the margin, and returns whether one did.
+proc grow_repeater {cell margin} {
+  global repeater_sizes
+  set master [get_property $cell ref_name]
+  if {![regexp {^(INV|BUF)(x\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size flavour]} {
+    return 0
+  }
+  set sizes [dict get $repeater_sizes $kind]
+  set first [lsearch $sizes $kind$size]
+  if {$first < 0} {
+    return 0
+  }
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set net [get_nets -of_objects $output]
+  foreach size [lrange $sizes [expr {$first + 1}] end] {
+    replace_cell $cell ${size}_ASAP7_75t_$flavour
+    if {[llength [limit_pins $margin [get_full_name $net]]] == 0} {
+      return 1
+    }
+  }
+  replace_cell $cell $master
+  return 0
+}
+
+# One pass over the nets within the margin; returns the nets it changed.
+proc mend_limit_nets {margin} {
+  global limit_buffer
+  set nets {}
+  foreach item [limit_pins $margin] {
+    lassign $item name
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      flow_fail "limit report names $name, which is not found"
+      continue
+    }
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+
+  set touched {}
+  set grown 0
+  set buffered 0
+  foreach name [dict keys $nets] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set cell {}
+    if {[llength $driver] == 1} {
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        set cell {}
+      }
+    }
+    if {$cell ne {} && [grow_repeater $cell $margin]} {
+      foreach cell_net [get_nets -of_objects [get_pins -of_objects $cell]] {
+        lappend touched [get_full_name $cell_net]
+      }
+      incr grown
+      continue
+    }
+
+    # A buffer before the loads over the limit, half way to them; after a
+    # driver that cannot grow, at the driver, for all its loads.
+    set loads {}
+    foreach item [limit_pins $margin $name] {
+      set pin [get_pins -quiet [lindex $item 0]]
+      if {$pin ne "" && [get_property $pin direction] eq "input"} {
+        lappend loads $pin
+      }
+    }
+    if {[llength $driver] != 1} {
+      puts "limits: $name has no cell driver and is left"
+      continue
+    }
+    lassign [pin_place $driver] x0 y0
+    if {$cell eq {} || [llength $loads] == 0} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set x $x0
+      set y $y0
+    } else {
+      set xs {}
+      set ys {}
+      foreach pin $loads {
+        lassign [pin_place $pin] px py
+        lappend xs $px
+        lappend ys $py
+      }
+      set x [expr {($x0 + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+      set y [expr {($y0 + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+    }
+    set flavour R
+    if {$cell ne {}} {
+      regexp {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> flavour
+    }
+    if {[catch {insert_buffer -buffer_cell ${limit_buffer}_ASAP7_75t_$flavour -load_pins $loads \
+      -location [list $x $y] -buffer_name limit_buffer -net_name limit_net} buffer]} {
+      puts "limits: no buffer on $name: $buffer"
+      continue
+    }
+    lappend touched $name
+    foreach buffer_net [get_nets -of_objects [get_pins -of_objects $buffer]] {
+      lappend touched [get_full_name $buffer_net]
+    }
+    incr buffered
+  }
+  puts "limits: [dict size $nets] nets within [expr {100 * $margin}]% of a limit,\
+    $grown stronger drivers, $buffered buffers"
+  return [lsort -unique $touched]
+}
+
+# Passes of mending, each routed and extracted, until no net is left
+# within the margin. The test ports' case analysis is lifted throughout.
+proc mend_limits {route_args extract_args} {
+  global limit_margin limit_passes test_ports route_corners out_dir
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= $limit_passes} {incr pass} {
+    unset_case_analysis [get_ports $test_ports]
+    global_route -start_incremental
+    set touched [mend_limit_nets $limit_margin]
+    if {[llength $touched] == 0} {
+      global_route -end_incremental
+      break
+    }
+    foreach name $touched {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+      flow_fail "routing the limit repairs left $violations violations"
+      break
+    }
+    extract_parasitics {*}$extract_args
+    write_spef $out_dir/6_limits.spef
+    foreach corner [dict keys $route_corners] {
+      read_spef -corner $corner $out_dir/6_limits.spef
+    }
+  }
+  set left [llength [limit_pins 0.0]]
+  set_mode func
+  puts "limits: $left pins over a limit"
+  return $left
+}
+
+# A mode that the mending made fail gets its rounds again, and what they
+# leave over a limit is mended once more.
+mend_limits $route_args $extract_args
+repair_modes
+mend_limits $route_args $extract_args
 
 # ----------------------------------------------------------------------
 # Fill and final views
@@ -216,6 +428,9 @@ foreach corner [dict keys $route_corners] {
 }
 
 report_stage_timing 6_final
+unset_case_analysis [get_ports $test_ports]
+report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/6_final.limits.rpt
+set_mode func
 set channel [open $out_dir/reports/6_final.modes.rpt w]
 foreach {mode corner setup hold} [mode_slacks] {
   puts $channel [format "%-6s %-5s setup %8s ps  hold %8s ps" $mode $corner $setup $hold]
