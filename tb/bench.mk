@@ -53,6 +53,7 @@ BENCH_RATE_RUNS := \
   "+test=overwrite_rate +seed=22 +read_latency=140" \
   "+test=overwrite_spread +seed=31 +read_latency=60" \
   "+test=overwrite_spread +seed=31 +read_latency=140" \
+  "+test=overwrite_spread +seed=31 +read_latency=300" \
   "+test=overwrite_rate +seed=31 +read_latency=140 +reads" \
   "+test=workload +seed=23 +round_window +read_latency=60" \
   "+test=workload +seed=24 +round_window +read_latency=60" \
@@ -160,7 +161,8 @@ BANK_BENCH_RUNS := \
 BANK_BENCH_LONG_RUNS := \
   "+test=class0 +seed=9" \
   "+test=rate +seed=9" \
-  "+test=spread +seed=10"
+  "+test=spread +seed=10" \
+  "+test=spread +seed=10 +read_latency=390"
 
 .PHONY: bench-bank bench-bank-build bench-bank-long bench-bank-sim
 

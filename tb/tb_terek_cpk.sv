@@ -2181,6 +2181,33 @@ module tb_terek_cpk;
     end
   endtask
 
+  // Cycles in a row with every write answered and no AW or AR on the DRAM
+  // port. The map-table lines read during the wait are counted, because
+  // commits that miss the map fetch them one read round trip at a time.
+  task automatic wait_port_idle(int cycles, string where);
+    longint start;
+    longint map_reads;
+    int     quiet;
+    start     = core_cycle;
+    map_reads = u_dram.ar_by_region[u_dram.REGION_MAP];
+    quiet     = 0;
+    while (quiet < cycles) begin
+      @(posedge clk_core);
+      if (u_dram.writes_open() == 0 && !m_axi_awvalid && !m_axi_wvalid && !m_axi_arvalid) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      if (core_cycle - start > 200000) begin
+        fail($sformatf("%s: DRAM port not idle for %0d cycles within %0d cycles", where, cycles,
+                       core_cycle - start));
+        finish_run();
+      end
+    end
+    note($sformatf("%s: port idle after %0d cycles, %0d map-table reads meanwhile", where,
+                   core_cycle - start - cycles, u_dram.ar_by_region[u_dram.REGION_MAP] - map_reads));
+  endtask
+
   // Reads of the pages that are written once, beside the overwrites
   bit     rate_reads_stop;
   longint rate_reads;
@@ -2282,10 +2309,15 @@ module tb_terek_cpk;
 
   // Each release of a tail slot that is not among the cached counts costs
   // a count fill and a write-back, and every write waits the full write
-  // latency. The first writes are answered before the overwrites start.
+  // latency. The overwrites start once every first write is answered and
+  // the port has had no AW and no AR for 3,600 cycles. The commits of the
+  // first writes miss the map and fetch their lines one read round trip at
+  // a time with the port idle in between, so a wait for quiet writes alone
+  // lets that backlog hold the stream at long read latencies.
   task automatic test_overwrite_spread();
-    int overwrites;
-    int page_count;
+    int     overwrites;
+    int     page_count;
+    longint map_reads;
 
     if (!$value$plusargs("overwrites=%d", overwrites)) overwrites = 1200;
     page_count = 1024;
@@ -2296,9 +2328,11 @@ module tb_terek_cpk;
       void'(write_page(page, 256));
     end
     u_stream.wait_idle();
-    wait_writes_idle(200, "first writes");
+    wait_port_idle(3600, "first writes");
 
+    map_reads = u_dram.ar_by_region[u_dram.REGION_MAP];
     paced_overwrites(overwrites, page_count, 1);
+    note($sformatf("%0d map-table reads during the overwrites", u_dram.ar_by_region[u_dram.REGION_MAP] - map_reads));
     $display("FIGURE spread_held_cycles %0d", u_stream.held_cycles);
     if (u_stream.held_cycles != 0) begin
       fail($sformatf("allocation stall: compressor stream held %0d cycles at spread overwrites, %s",
