@@ -2307,6 +2307,11 @@ module tb_terek_cpk;
   // pages of each bank, so released tails miss the live-count cache
   // ====================================================================
 
+  function automatic longint live_count_fills();
+    return u_dram.count_reads_by_bank[0] + u_dram.count_reads_by_bank[1] + u_dram.count_reads_by_bank[2] +
+           u_dram.count_reads_by_bank[3];
+  endfunction
+
   // Each release of a tail slot that is not among the cached counts costs
   // a count fill and a write-back, and every write waits the full write
   // latency. The overwrites start once every first write is answered and
@@ -2318,6 +2323,7 @@ module tb_terek_cpk;
     int     overwrites;
     int     page_count;
     longint map_reads;
+    longint count_reads;
 
     if (!$value$plusargs("overwrites=%d", overwrites)) overwrites = 1200;
     page_count = 1024;
@@ -2330,9 +2336,11 @@ module tb_terek_cpk;
     u_stream.wait_idle();
     wait_port_idle(3600, "first writes");
 
-    map_reads = u_dram.ar_by_region[u_dram.REGION_MAP];
+    map_reads   = u_dram.ar_by_region[u_dram.REGION_MAP];
+    count_reads = live_count_fills();
     paced_overwrites(overwrites, page_count, 1);
-    note($sformatf("%0d map-table reads during the overwrites", u_dram.ar_by_region[u_dram.REGION_MAP] - map_reads));
+    note($sformatf("%0d map-table reads and %0d live-count fills during the overwrites",
+                   u_dram.ar_by_region[u_dram.REGION_MAP] - map_reads, live_count_fills() - count_reads));
     $display("FIGURE spread_held_cycles %0d", u_stream.held_cycles);
     if (u_stream.held_cycles != 0) begin
       fail($sformatf("allocation stall: compressor stream held %0d cycles at spread overwrites, %s",

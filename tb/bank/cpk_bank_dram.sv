@@ -81,6 +81,7 @@ module cpk_bank_dram
   longint read_errors     = 0;
   longint count_open      = 0;
   longint count_open_most = 0;
+  longint control_peak    = 0;
   bit     r_hold          = 0;
 
   localparam int REGION_POOL  = 0;
@@ -401,6 +402,7 @@ module cpk_bank_dram
         if (cr_errors_due > 0) cr_errors_due--;
         if (control_queue.size() > 0 && control_queue[$].due > request.due) request.due = control_queue[$].due;
         control_queue.push_back(request);
+        if (control_queue.size() > control_peak) control_peak = control_queue.size();
         cr_credit_due.push_back(model.cycle + longint'($urandom_range(1, credit_delay + 1)));
       end
 

@@ -1028,6 +1028,7 @@ module tb_cpk_bank;
     end
     $display("FIGURE held_cycles %0d", held);
     $display("FIGURE count_writes %0d", u_dram.count_writes);
+    $display("FIGURE control_reads_outstanding %0d", u_dram.control_peak);
     if (held != 0) model.fail($sformatf("the stream was held for %0d cycles", held));
     drain("spread overwrites");
     read_back(0, 255);
