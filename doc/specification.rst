@@ -660,7 +660,9 @@ W use at 48 GB/s                           95.9%
 
 A worst-case page order that evicts one dirty map entry per page adds one beat
 and brings W use to 97.5%. The run prints ``FIGURE write_gbps`` and
-``FIGURE w_use_pct`` for the measured window.
+``FIGURE w_use_pct`` for the measured window. The rate counts 64 bytes for
+every accepted beat, a page's partial last beat included, because the
+stream's rate above is stated in beats.
 
 The sustained rate and the overwrite rate of the next section hold with the
 DRAM latencies below, at which the testbench's workload and eviction-rate runs
