@@ -232,6 +232,12 @@ Read data after the AR, page reads beside writes   up to 140
 Read data after the AR, writes alone               up to 300
 =================================================  ======================
 
+Overwrites spread over many pages of a bank release tail slots whose live
+counts are not cached, and each release then fills a count line by a
+control read. Each bank keeps up to 16 control reads outstanding, which
+covers these fills at 300 clk_mem cycles (specification, section Writes in
+flight).
+
 A page order in which every page misses the map cache and evicts a dirty
 entry is held by the map's four victim-buffer entries to about 19 GB/s at a
 read latency of 100 clk_mem cycles (specification, section Budgets).
@@ -454,15 +460,15 @@ Bank outline                   163.404 x 183.6 um against the 27,979 um2   111
                                248,832 um2 goal                            126
 Level check                    the bank GDS merged by the top was written  126
                                again after the bank's sign-off
-Map evictions                  15.99 GB/s against 48 when every page       bench
+Map evictions                  16.11 GB/s against 48 when every page       bench
                                misses the map cache and evicts a dirty
                                entry, and held stream cycles when
                                overwrites thrash a map set
-Sustained write                47.44 GB/s on one of six workload seeds     bench
-                               at a read latency of 140 clk_mem cycles
-Spread overwrites              held cycles when overwrites of uncached     bench
-                               live counts meet reads after 140 clk_mem
-                               cycles
+Sustained write                47.81 GB/s on one of six workload seeds     bench
+                               at a read latency of 140 clk_mem cycles,
+                               where two pages are written again while
+                               a read of each waits at the map, a case
+                               that the rates exclude
 Flat timing                    -3.9 ps on the DRAM port's input into the   127
                                outstanding-write count, -36.3 ps in
                                mbist mode into bank 0's march address

@@ -750,6 +750,7 @@ Resource                        Need                              Size
 Live-count write-back buffer    1.5 x 1,350 / 32 = 63.3 per bank  64
 Response records                2 x 1,350 / 32 = 84.4 per bank    128
 Writes outstanding on the port  4 x 2.5 x 1,350 / 32 = 422        511
+Control reads outstanding       390 / 44 = 8.9 per bank           16
 ==============================  ================================  ====
 
 The record pointers wrap, so the record count is rounded up to a power of
@@ -761,9 +762,19 @@ beat a cycle against the channel's 0.8. Reads keep their limit of 255,
 because the count fills add about 0.1 read a cycle for the four banks, so
 about 35 are out at the longest read latency.
 
-These sizes carry spread overwrites at read latencies up to 60 ``clk_mem``
-cycles. At 140 cycles the stream is still held (review item M15), so the
-read latencies of the DRAM response table are not yet met for this traffic.
+The control reads are mostly count fills, and a bank needs one about every
+44 cycles in the spread run. A control read is outstanding from its issue at
+the bank to its beat. At the longest read latency of the DRAM response
+table, 300 ``clk_mem`` cycles (375 ``clk_core`` cycles) with writes alone,
+that is about 390 cycles, because the spine, the arbiter and the crossing
+FIFOs add about 15. Fills come in bursts when several releases miss
+together, and the bank's own spread run at a read latency of 390 cycles
+reaches 14 outstanding. The control-read queue of the memory request unit
+(``CONTROL_DEPTH``) therefore has 16 entries, a power of two because its
+pointers wrap.
+
+With these sizes the spread run (``overwrite_spread``, seed 31) holds no
+cycle at read latencies of 60, 140 and 300 ``clk_mem`` cycles.
 
 Slot counts
 -----------
@@ -1250,8 +1261,8 @@ order, and ``mem_ar_last`` marks the last one of the page.
 
 The top returns this bank's page-read beats on ``mem_r_valid`` in AR order and
 its control-read beats on ``mem_r_ctl_valid`` in control-read order, at most
-one beat a cycle on the shared bus. A control read is one beat, and up to 8 may
-be outstanding.
+one beat a cycle on the shared bus. A control read is one beat, and up to 16
+may be outstanding.
 
 Every ``mem_r_valid`` beat gives exactly one ``rd_valid`` or ``rd_skip`` beat 3
 cycles later, and nothing else drives them. Packets leave in read order, in the
