@@ -44,14 +44,14 @@ type
   end;
 
   victim_rec : record
-    valid      : boolean;
-    in_flight  : boolean;
-    superseded : boolean;
-    page       : page_t;
-    value      : value_t;
+    valid : boolean;
+    dirty : boolean;
+    sent  : boolean;
+    page  : page_t;
+    value : value_t;
   end;
 
-  -- Entries of the beat and the lanes it writes, as registered at issue
+  -- Entries of the beat and the lanes it writes, as they joined it
   beat_rec : record
     mask       : array [victim_t] of boolean;
     lane_valid : array [page_t] of boolean;
@@ -82,6 +82,7 @@ var
   victims       : array [victim_t] of victim_rec;
   beats         : array [0..BEATS-1] of beat_rec;
   beat_count    : 0..BEATS;
+  assembling    : boolean;
 
   -- ----------------------------------------------------------------------
   -- Pipeline, oldest operation first
@@ -147,27 +148,31 @@ end;
 
 function victim_match(p : page_t) : boolean;
 begin
-  return exists v : victim_t do
-    victims[v].valid & !victims[v].superseded & victims[v].page = p
-  endexists;
+  return exists v : victim_t do victims[v].valid & victims[v].page = p endexists;
 end;
 
 function victim_index(p : page_t) : victim_t;
 begin
   for v : victim_t do
-    if victims[v].valid & !victims[v].superseded & victims[v].page = p then return v; endif;
+    if victims[v].valid & victims[v].page = p then return v; endif;
   endfor;
   error "victim index of a page not in the buffer";
 end;
 
+-- Room for a dirty victim: a free entry, or a clean one that is dropped
+function victim_room(v : victim_t) : boolean;
+begin
+  return !victims[v].valid | !victims[v].dirty;
+end;
+
 function victims_free() : boolean;
 begin
-  return exists v : victim_t do !victims[v].valid endexists;
+  return exists v : victim_t do victim_room(v) endexists;
 end;
 
 function victim_live(v : victim_t) : boolean;
 begin
-  return victims[v].valid & !victims[v].in_flight & !victims[v].superseded;
+  return victims[v].valid & victims[v].dirty & !victims[v].sent;
 end;
 
 function in_flight(p : page_t) : boolean;
@@ -229,8 +234,8 @@ procedure clear_victim(v : victim_t);
 begin
   undefine victims[v];
   victims[v].valid := false;
-  victims[v].in_flight := false;
-  victims[v].superseded := false;
+  victims[v].dirty := false;
+  victims[v].sent := false;
 end;
 
 procedure clear_entry(e : entry_t);
@@ -252,21 +257,32 @@ begin
   e := free_index();
   queue[e].valid := true;
   queue[e].page := p;
+  -- A take frees the entry at once and drops it from a beat that is out,
+  -- whose response then finds no entry
   if victim_match(p) & MUTANT != 2 then
     v := victim_index(p);
     queue[e].ready := true;
-    queue[e].dirty := true;
+    queue[e].dirty := victims[v].dirty;
     queue[e].value := victims[v].value;
-    if victims[v].in_flight & MUTANT != 5 then
-      victims[v].superseded := true;
-    else
-      clear_victim(v);
+    if MUTANT != 5 then
+      for b : 0..BEATS-1 do
+        if b < beat_count | (b = beat_count & assembling) then beats[b].mask[v] := false; endif;
+      endfor;
     endif;
+    clear_victim(v);
   else
     queue[e].ready := false;
     queue[e].dirty := false;
     push_fill(e);
   endif;
+end;
+
+procedure join_beat(v : victim_t);
+begin
+  victims[v].sent := true;
+  beats[beat_count].mask[v] := true;
+  beats[beat_count].lane_valid[victims[v].page] := true;
+  beats[beat_count].lane_value[victims[v].page] := victims[v].value;
 end;
 
 -- A commit or read that missed waits for its page's entry, or for any
@@ -305,6 +321,7 @@ begin
   for v : victim_t do clear_victim(v); endfor;
   undefine beats;
   beat_count := 0;
+  assembling := false;
   undefine pipe;
   pipe_count := 0;
   undefine flight;
@@ -442,22 +459,29 @@ begin
 
   switch op.op
   case OP_INSTALL:
-    -- A dirty victim that finds the buffer full leaves the install unwritten
+    -- A dirty victim that finds no free or clean entry leaves the install
+    -- unwritten. A clean victim takes a free entry, else a clean one, else
+    -- it is dropped.
     e := op.entry;
     if !queue[e].valid | !queue[e].ready | queue[e].page != p then
       error "install of an entry whose data is not in";
     endif;
     if row.valid & row.dirty & !victims_free() then return; endif;
 
-    if row.valid & row.dirty & MUTANT != 3 then
+    if row.valid & !(row.dirty & MUTANT = 3) then
       for w : victim_t do
         if !victims[w].valid & isundefined(v) then v := w; endif;
       endfor;
-      victims[v].valid := true;
-      victims[v].in_flight := false;
-      victims[v].superseded := false;
-      victims[v].page := row.page;
-      victims[v].value := row.value;
+      for w : victim_t do
+        if victim_room(w) & isundefined(v) then v := w; endif;
+      endfor;
+      if !isundefined(v) then
+        victims[v].valid := true;
+        victims[v].dirty := row.dirty;
+        victims[v].sent := false;
+        victims[v].page := row.page;
+        victims[v].value := row.value;
+      endif;
     endif;
     row.valid := true;
     row.dirty := queue[e].dirty;
@@ -560,44 +584,64 @@ ruleset okay : boolean do
 endruleset;
 
 -- ----------------------------------------------------------------------
--- Victim buffer: one beat per line, B responses in send order
+-- Victim buffer: beats built one entry at a time, B responses in order
 -- ----------------------------------------------------------------------
 
--- Both pages are in one line, so a beat carries every entry waiting
-rule "write-back issue"
-  beat_count < BEATS & exists v : victim_t do victim_live(v) endexists
+-- Both pages are in one line. The first live entry opens a beat, other
+-- live entries join it, and it is sent when none is left.
+ruleset v : victim_t do
+  rule "write-back open"
+    !assembling & beat_count < BEATS & victim_live(v)
+  ==>
+  begin
+    undefine beats[beat_count];
+    for p : page_t do
+      beats[beat_count].lane_valid[p] := false;
+    endfor;
+    for w : victim_t do
+      beats[beat_count].mask[w] := false;
+    endfor;
+    assembling := true;
+    join_beat(v);
+  end;
+
+  rule "write-back join"
+    assembling & victim_live(v)
+  ==>
+  begin
+    join_beat(v);
+  end;
+endruleset;
+
+rule "write-back send"
+  assembling & !(exists v : victim_t do victim_live(v) endexists)
 ==>
 begin
-  undefine beats[beat_count];
-  for p : page_t do
-    beats[beat_count].lane_valid[p] := false;
-  endfor;
-  for v : victim_t do
-    beats[beat_count].mask[v] := victim_live(v);
-    if victim_live(v) then
-      victims[v].in_flight := true;
-      beats[beat_count].lane_valid[victims[v].page] := true;
-      beats[beat_count].lane_value[victims[v].page] := victims[v].value;
-    endif;
-  endfor;
+  assembling := false;
   beat_count := beat_count + 1;
 end;
 
--- A superseded entry leaves on its response whatever the response
+-- A response whose entry was taken back finds none, and a failed one is
+-- not repeated
 ruleset okay : boolean do
   rule "write-back response"
     beat_count > 0
   ==>
   var beat : beat_rec;
   begin
+    -- A beat being built moves down with the others
     beat := beats[0];
     for i : 0..BEATS-1 do
-      if i+1 < beat_count then beats[i] := beats[i+1]; else undefine beats[i]; endif;
+      if i+1 < beat_count | (i+1 = beat_count & assembling) then
+        beats[i] := beats[i+1];
+      else
+        undefine beats[i];
+      endif;
     endfor;
     beat_count := beat_count - 1;
 
     for v : victim_t do
-      if beat.mask[v] & !(victims[v].valid & victims[v].in_flight) then
+      if beat.mask[v] & !(victims[v].valid & victims[v].sent) then
         error "write-back response for an entry not in flight";
       endif;
     endfor;
@@ -608,10 +652,10 @@ ruleset okay : boolean do
     endif;
     for v : victim_t do
       if beat.mask[v] then
-        if okay | victims[v].superseded then
+        if okay then
           clear_victim(v);
         else
-          victims[v].in_flight := false;
+          victims[v].sent := false;
         endif;
       endif;
     endfor;
@@ -636,7 +680,7 @@ begin
     if queue[e].valid & queue[e].page = p then n := n + 1; endif;
   endfor;
   for v : victim_t do
-    if victims[v].valid & !victims[v].superseded & victims[v].page = p then n := n + 1; endif;
+    if victims[v].valid & victims[v].page = p then n := n + 1; endif;
   endfor;
   return n;
 end;
