@@ -87,15 +87,19 @@ Planned at first synthesis                 78,000     n/a
 Synthesized, RTL of run 41                 71,053     41
 Routed, buffers and ties aside             70,861     42
 Routed, with buffers and ties              150,470    41
-Synthesized, current RTL                   86,774     125
+Synthesized, RTL of run 125                86,774     125
+Synthesized, current RTL                   102,515    synth-top
 =========================================  =========  ===========
 
-The current RTL is 8,774 cells (11.2%) above the plan, within the
+The current RTL is 24,515 cells (31.4%) above the plan, within the
 ceiling of 1.5 times. The per-bank copies of the spine's broadcast
 stages (section Floorplan), the hub's registered FIFO selects, AW output
 slice, R head registers and R beat register, the map pipeline's miss queue
 and the 93-bit map entry added 6,205 registers to the 34,359 of run 41's
-RTL.
+RTL. The 64-entry map victim buffer (section Budgets) added 15,741 cells
+and 7,177 registers to the RTL of run 125. Each of its entries holds 115
+bits (map entry, page, dirty bit and beat number). The current RTL has not
+been laid out.
 
 Cell counts leave out the four banks, the four map SRAMs and the tap
 cells. The bank synthesizes to 61,445 cells with 21,122 registers and
@@ -429,8 +433,8 @@ every read return the newest version of its page.
 #. A tail slot is freed only when its live count is zero and it is no longer
    the open slot.
 #. An evicted dirty map entry stays in the victim buffer until its write-back
-   has an OKAY response, and a miss searches the victim buffer before it reads
-   DRAM.
+   has an OKAY response or a miss takes it back into the cache, where it is
+   dirty again, and a miss searches the victim buffer before it reads DRAM.
 
 Release
 -------
@@ -499,16 +503,29 @@ told apart by the tag. A row of a way holds the flags valid, dirty and the
 (``ENTRY_BITS`` bits, at most 120). Replacement takes the lowest invalid way,
 else a round-robin counter shared by all sets.
 
-An install evicts a victim. A dirty victim goes to the 4-entry victim buffer,
-and a clean one is dropped. Victim entries of one DRAM line that wait in the
-victim buffer together are written back in one beat with a 16-byte strobe lane
-per page. A miss that finds its page in the victim buffer takes the entry back,
-and it is installed as dirty. If that entry's write-back is already out, the
-entry is kept, marked superseded, until the response and is then dropped
-whatever the response, because the cache now holds the value. Searches ignore
-superseded entries. A write-back beat with an error response is sent again
-with the lanes of its entries that are not superseded, and a write-back is
-out from the cycle in which its beat is loaded.
+An install evicts a victim into the victim buffer (``VICTIM_ENTRIES``, 64
+entries, sized in the section Budgets). A dirty victim takes a free entry,
+else a clean one, which is dropped. A clean victim takes a free or clean entry
+if there is one and is dropped otherwise, because DRAM holds its value. Only
+dirty entries are written back. Victim entries of one DRAM line that wait in
+the victim buffer together are written back in one beat with a 16-byte strobe
+lane per page.
+
+The buffer has one read port. A take at s2 reads its entry in the next cycle
+and frees it then, and the queue entry's data is in from that cycle on. In
+every other cycle the write-back reads one entry: the first dirty entry that
+is not out opens a beat, and the waiting entries of its line join the beat one
+a cycle. The beat is sent when none is left. An entry is out from the cycle in
+which it joins a beat, and it stores the beat's 7-bit number, so that up to
+128 beats can be out and each response finds its own entries. An OKAY
+response frees them. After an error response they are sent again in a new
+beat, and the retry event pulses.
+
+A miss that finds its page in the victim buffer takes the entry back, dirty or
+clean as it was, and the entry is freed, also while its write-back is out.
+That write-back's response then finds no entry, and an error on it is not
+repeated, because the cache holds the page as dirty and its newer value is
+written back later.
 
 Map pipeline
 ------------
@@ -549,31 +566,36 @@ commit is in s2.
 
 An operation that misses at s2 searches the victim buffer and the miss queue
 (``MISS_ENTRIES``, 8 entries) for its page. A page in the victim buffer is
-taken back into a free queue entry with its data in. Otherwise a free entry is
-allocated for a fill, unless an entry already holds the page or none is free.
-A commit or read that missed waits for that entry, or for any entry if the
-queue was full, to be freed and is then issued again. A prefetch leaves the
-queue head once its page has an entry, and is issued again if the queue was
-full. Map-table reads are sent in allocation order with their own ARID, and
-their R beats return in that order. A failed fill pulses the retry event and
-is sent again behind the later ones, so installs can complete out of order.
-An entry whose data is in issues an install, which takes the victim from the
-set it reads at s1, sends a dirty victim to the victim buffer and writes the
-row at s2. If the victim is dirty and the victim buffer is full, the install
-leaves without writing and is issued again. The install frees its entry.
+taken back into a free queue entry, whose data is in one cycle later.
+Otherwise a free entry is allocated for a fill, unless an entry already holds
+the page or none is free. A commit or read that missed waits for that entry,
+or for any entry if the queue was full, to be freed and is then issued again.
+A prefetch leaves the queue head once its page has an entry, and is issued
+again if the queue was full. Map-table reads are sent in allocation order with
+their own ARID, and their R beats return in that order. A failed fill pulses
+the retry event and is sent again behind the later ones, so installs can
+complete out of order. An entry whose data is in issues an install, which
+takes the victim from the set it reads at s1, sends it to the victim buffer
+and writes the row at s2. If the victim is dirty and the victim
+buffer has no free or clean entry, the install leaves without writing and is
+issued again. The install frees its entry.
 
 A page enters the cache only through its own queue entry, and at most one
-entry holds a page. Fill data is never stale, because an evicted dirty entry
-stays in the victim buffer until its write-back has an OKAY response and a
-miss searches the buffer before it allocates a fill.
+entry holds a page. Fill data is never stale. An evicted dirty entry stays in
+the victim buffer until its write-back has an OKAY response, and a miss
+searches the buffer before it allocates a fill. An entry taken back while its
+write-back is out is dirty in the cache, so it leaves the cache again only as
+a dirty victim, whose write-back is sent after the earlier one on the same ID
+and is answered after it.
 
 Nothing in the map can deadlock. Installs have the highest priority and need
-only a free victim-buffer entry, and the buffer drains on the W and B channels
-without the pipeline. Fills need only the AR and R channels, and the map
-accepts an R beat in every cycle. Every queue entry is therefore installed,
-and each install frees the entry that waiting commits and reads wait for. A
-read that waits for a write in flight waits for a commit, which has priority
-over it. The prefetch queue drops when full and holds nothing up.
+only a free or clean victim-buffer entry, and the buffer drains on the W and B
+channels, using its read port in every cycle in which no take reads it. Fills
+need only the AR and R channels, and the map accepts an R beat in every cycle.
+Every queue entry is therefore installed, and each install frees the entry
+that waiting commits and reads wait for. A read that waits for a write in
+flight waits for a commit, which has priority over it. The prefetch queue
+drops when full and holds nothing up.
 
 At the rate of R13 (a page every 8 cycles over the four banks) each page's
 prefetch and commit take 3 of every 8 port cycles. A hit drives ``breq`` 4
@@ -679,10 +701,64 @@ Read data after the AR, page reads beside writes   up to 140
 Read data after the AR, writes alone               up to 300
 =================================================  ======================
 
-The worst-case page order does not reach 48 GB/s. Every evicted dirty entry
-holds one of the four victim-buffer entries until its write-back response,
-about 1,300 cycles, so such evictions are limited to about one per 325 cycles
-against one per 79 at 48 GB/s.
+Map victim buffer depth
+-----------------------
+
+A dirty victim holds its victim-buffer entry from its eviction until its
+write-back has an OKAY response, about 1,350 cycles at the write latency of
+1,000 ``clk_mem`` cycles, unless a miss takes it back first. The depth follows
+from the two rates as shown below.
+
+==============================================  ============================  =======
+Case                                            Entries held                  Entries
+==============================================  ============================  =======
+Sustained rate, one dirty eviction per 4 KB     1,350 / 79 = 17, or 34 where  34
+page (a page every 79 cycles)                   a page's prefetch and its
+                                                commit both evict
+Overwrite rate, 16 map sets of eight pages,     the 128 pages exceed their    64
+each written again every 1,024 cycles           64 ways by 64, each needed
+                                                again before its write-back
+                                                could be answered
+==============================================  ============================  =======
+
+``VICTIM_ENTRIES`` is therefore 64. A clean victim is kept only in an entry
+that no dirty victim needs. A commit whose prefetched entry was evicted before
+the commit then takes the entry back in a few cycles instead of reading the
+map table. Such a read would hold the bank's commits for a read round trip,
+about 100 cycles at 60 ``clk_mem``, against one commit every 32 cycles, and
+the write table of 48 entries has about 150 cycles to spare at the overwrite
+rate.
+
+The miss queue holds a fill for the read latency and about 35 cycles of
+crossing and install, up to 410 cycles at 300 ``clk_mem``. At one fill per
+page at 48 GB/s that is 410 / 79 = 5.2 entries, so ``MISS_ENTRIES`` = 8 covers
+the longest read latency of the DRAM response table. Commits that miss in the
+orders above take their entries back from the victim buffer rather than
+reading DRAM. The prefetch queue has 8 entries, because at the overwrite rate
+with every page evicting, installs and commits that miss take most port
+cycles, and a prefetch dropped for a page held only in DRAM costs its commit a
+map-table read.
+
+The buffer does not carry new pages at the overwrite rate in which every
+overwrite evicts a dirty entry that is not needed again within 1,350 cycles.
+That traffic keeps about 1,350 / 8 = 170 write-backs out, and each needs its
+entry for a repeat after an error.
+
+The rate runs of the testbench (``make bench-rates``) that evict a dirty map
+entry per page give the figures below, with writes answered after 1,000
+``clk_mem`` cycles.
+
+==========================================================  ==========  ==============
+Run                                                         Read        Result
+                                                            (clk_mem)
+==========================================================  ==========  ==============
+``+test=workload +seed=30 +page_order=worst +no_reads``     100         49.34 GB/s
+``+test=dirty_evictions +seed=32``                          100         49.24 GB/s
+``+test=dirty_evictions +seed=33``                          100         49.45 GB/s
+``+test=overwrite_rate +seed=34 +page_order=thrash``        60          0 held cycles
+==========================================================  ==========  ==============
+
+W use is 99.9% in the first three, so the W channel is their limit.
 
 Pending-free depth
 ------------------
@@ -1699,8 +1775,9 @@ one-way cache, so every install evicts the other page. It holds the
 pipeline of 3 operations with its read copies and generation bit, the miss
 queue, fills returned in send order with a failed fill sent again last, the
 install that takes its victim at stage 2, the 2-entry victim buffer with
-take-back and superseded write-backs, 2 write-back beats outstanding, and a
-commit, a read and a prefetch that may each wait for a queue entry. A commit
+clean and dirty victims and take-back that frees an entry whose write-back is
+out, beats built one entry at a time, 2 beats outstanding, and a commit, a
+read and a prefetch that may each wait for a queue entry. A commit
 must return the newest committed entry as the previous version, which the
 message model's ownership rules rely on, and a read must find the newest
 committed entry. The map must hold the newest committed entry of every page
@@ -1708,7 +1785,10 @@ at all times, no two queue entries may hold one page, and a page must be in at
 most one of the row, the queue and the searched victim entries. A response
 that no entry waits for is an error, and so is deadlock. The model runs with 2
 queue entries, so fills complete out of order, and with 1 entry, so a miss
-finds the queue full and waits for any entry.
+finds the queue full and waits for any entry. With two pages a dirty victim
+never meets another page's entry in the buffer, so the choice of a free or
+clean entry for a victim is checked by the map cache unit testbench and the
+rate runs only.
 
 The pipeline model holds write-backs in the cache entries, as the bank did
 before its write-back buffer was added. The buffer and its take-back rule
@@ -1716,29 +1796,27 @@ are not modelled. They are checked by the live-count unit testbench only,
 including a write-back that fails after its count was taken back.
 
 The runs and their sizes are listed below, with the figures of one run of
-``make model``. The whole target, with the known-bad variants, took 9 minutes
-50 seconds on two threads. The lifecycle and mapcache figures are from a later
-run of those two configurations on two threads, made after the change to
-rule 4.
+``make model``. The whole target, with the known-bad variants, took 21 minutes
+40 seconds on two threads, and each run is limited to 900 seconds.
 
 =========== ============================================== =========== =======
 Run         Configuration                                  States      Time
 =========== ============================================== =========== =======
-lifecycle   2 pages, 4 slots, 2 tail positions, 2 table    1,913,098   65 s
+lifecycle   2 pages, 4 slots, 2 tail positions, 2 table    1,913,098   70 s
             entries, 1 read, exact map, all page shapes,
             drops, errors
-mapcache    as lifecycle with a 1-line map cache, 1 victim 2,832,243   120 s
+mapcache    as lifecycle with a 1-line map cache, 1 victim 2,832,243   142 s
             entry, body-only pages, 2 reads
-pipeline    2 cache entries, 3 class-0 slots, counts to 1, 106,124     26 s
+pipeline    2 cache entries, 3 class-0 slots, counts to 1, 106,124     28 s
             2 write-backs and 1 fill outstanding
-counts      as pipeline with 2 slots, counts to 2 and 2    33,482      4 s
+counts      as pipeline with 2 slots, counts to 2 and 2    33,482      5 s
             fills outstanding
-allocator   as pipeline with the class 0 free list and 1   570,448     162 s
+allocator   as pipeline with the class 0 free list and 1   570,448     175 s
             write-back outstanding
-queue       2 pages in 1 set of 1 way, 2 queue entries, 2  4,941,055   52 s
+queue       2 pages in 1 set of 1 way, 2 queue entries, 2  35,742,135  408 s
             victim entries, 2 write-back beats, 3 pipeline
             stages, commits, reads, prefetches, errors
-queue-full  as queue with 1 queue entry                    4,897,987   47 s
+queue-full  as queue with 1 queue entry                    35,699,067  358 s
 =========== ============================================== =========== =======
 
 The known-bad variants and the check that stops each are listed below.
@@ -1766,7 +1844,7 @@ bad-entry          miss allocates beside the page's entry       two entries for 
 bad-search         fill allocated without a victim search       page in two places
 bad-evict          install drops a dirty victim                 map not newest
 bad-park           commit retired when it waits for an entry    map not newest
-bad-take           take-back frees an entry whose beat is out   response not expected
+bad-take           take-back leaves its entry in a beat         response not expected
 bad-reread         read retired when it waits for an entry      read not newest
 bad-copy           old read copies not ignored at stage 2       read not held
 bad-refill         failed fill taken as data and sent again     fill not expected
