@@ -88,16 +88,16 @@ Synthesized, RTL of run 41                 71,053     41
 Routed, buffers and ties aside             70,861     42
 Routed, with buffers and ties              150,470    41
 Synthesized, RTL of run 125                86,774     125
-Synthesized, current RTL                   102,515    synth-top
+Synthesized, current RTL                   101,494    synth-top
 =========================================  =========  ===========
 
-The current RTL is 24,515 cells (31.4%) above the plan, within the
+The current RTL is 23,494 cells (30.1%) above the plan, within the
 ceiling of 1.5 times. The per-bank copies of the spine's broadcast
 stages (section Floorplan), the hub's registered FIFO selects, AW output
 slice, R head registers and R beat register, the map pipeline's miss queue
 and the 93-bit map entry added 6,205 registers to the 34,359 of run 41's
-RTL. The 64-entry map victim buffer (section Budgets) added 15,741 cells
-and 7,177 registers to the RTL of run 125. Each of its entries holds 115
+RTL. The 64-entry map victim buffer (section Budgets) added 14,720 cells
+and 7,243 registers to the RTL of run 125. Each of its entries holds 115
 bits (map entry, page, dirty bit and beat number). The current RTL has not
 been laid out.
 
@@ -513,13 +513,14 @@ lane per page.
 
 The buffer has one read port. A take at s2 reads its entry in the next cycle
 and frees it then, and the queue entry's data is in from that cycle on. In
-every other cycle the write-back reads one entry: the first dirty entry that
-is not out opens a beat, and the waiting entries of its line join the beat one
-a cycle. The beat is sent when none is left. An entry is out from the cycle in
-which it joins a beat, and it stores the beat's 7-bit number, so that up to
-128 beats can be out and each response finds its own entries. An OKAY
-response frees them. After an error response they are sent again in a new
-beat, and the retry event pulses.
+other cycles the write-back reads the entry that it picked in the cycle
+before, so that the read select comes from a register, and it moves one entry
+every two cycles. The first dirty entry that is not out opens a beat, the
+waiting entries of its line join it, and the beat is sent when none is left.
+An entry is out from the cycle in which it joins a beat, and it stores the
+beat's 7-bit number, so that up to 128 beats can be out and each response
+finds its own entries. An OKAY response frees them. After an error response
+they are sent again in a new beat, and the retry event pulses.
 
 A miss that finds its page in the victim buffer takes the entry back, dirty or
 clean as it was, and the entry is freed, also while its write-back is out.
@@ -752,9 +753,9 @@ entry per page give the figures below, with writes answered after 1,000
 Run                                                         Read        Result
                                                             (clk_mem)
 ==========================================================  ==========  ==============
-``+test=workload +seed=30 +page_order=worst +no_reads``     100         49.34 GB/s
-``+test=dirty_evictions +seed=32``                          100         49.24 GB/s
-``+test=dirty_evictions +seed=33``                          100         49.45 GB/s
+``+test=workload +seed=30 +page_order=worst +no_reads``     100         49.63 GB/s
+``+test=dirty_evictions +seed=32``                          100         49.49 GB/s
+``+test=dirty_evictions +seed=33``                          100         49.50 GB/s
 ``+test=overwrite_rate +seed=34 +page_order=thrash``        60          0 held cycles
 ==========================================================  ==========  ==============
 

@@ -20,9 +20,9 @@ module cpk_map_victims
 
   input  logic [13:0]          search_page,
   output logic                 search_hit,
-  output logic                 search_dirty,
-  output map_entry_t           search_entry,
   input  logic                 take_valid,
+  output logic                 taken_dirty,
+  output map_entry_t           taken_entry,
 
   output logic                 aw_valid,
   output logic [ADDR_BITS-1:0] aw_addr,
@@ -109,22 +109,51 @@ module cpk_map_victims
     assign search_one_hot[i] = valid[i] & (page[i] == search_page);
   end
 
-  assign search_hit   = |search_one_hot;
-  assign search_dirty = |(search_one_hot & dirty);
+  assign search_hit = |search_one_hot;
+
+  // A take at s2 reads its entry in the next cycle and frees it then. An
+  // insert in that cycle may go to the same clean entry, because it writes
+  // only at the end of the cycle.
+  logic               take_held;
+  logic               take_clk;
+  logic [ENTRIES-1:0] take_held_one_hot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_held <= 1'b0;
+    end else begin
+      take_held <= take_valid;
+    end
+  end
+
+  cpk_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take_valid),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    take_held_one_hot <= search_one_hot;
+    taken_dirty       <= |(search_one_hot & dirty);
+  end
 
   // ----------------------------------------------------------------
   // Read port
   // ----------------------------------------------------------------
 
-  // A take owns the one read port. In other cycles the write-back reads
-  // one entry: the first live entry opens a beat, and live entries of its
-  // line join it one a cycle until none is left.
+  // A held take owns the one read port. Otherwise the write-back reads
+  // the entry that it picked in the cycle before, so that the read select
+  // comes from a register: the first live entry opens a beat, and live
+  // entries of its line join it until none is left.
   logic               assembling;
+  logic               picked;
+  logic [ENTRIES-1:0] pick_one_hot;
   logic [ENTRIES-1:0] read_one_hot;
   map_entry_t         read_entry;
   logic [13:0]        read_page;
 
-  assign read_one_hot = take_valid ? search_one_hot : (assembling ? first_line_live : first_live);
+  assign read_one_hot = take_held ? take_held_one_hot : pick_one_hot;
 
   always_comb begin
     read_entry = '0;
@@ -137,7 +166,7 @@ module cpk_map_victims
     end
   end
 
-  assign search_entry = read_entry;
+  assign taken_entry = read_entry;
 
   // ----------------------------------------------------------------
   // Write-back beat
@@ -145,7 +174,9 @@ module cpk_map_victims
 
   logic                 beat_busy;
   logic                 order_full;
+  logic                 pick;
   logic                 step;
+  logic [ENTRIES-1:0]   pick_live;
   logic                 open_beat;
   logic                 join_beat;
   logic                 issue;
@@ -153,12 +184,31 @@ module cpk_map_victims
   logic [BEAT_BITS-1:0] order_tail;
   logic [BEAT_BITS:0]   order_count;
 
+  // The picked entry is checked again when it is read, because a take may
+  // have freed it or an insert filled it again meanwhile
+  logic pick_stale;
+
   assign beat_busy  = aw_valid | w_valid;
   assign order_full = order_count[BEAT_BITS];
-  assign step       = ~beat_busy & ~order_full & ~take_valid;
-  assign open_beat  = step & ~assembling & (|live);
-  assign join_beat  = step & assembling & (|line_live);
-  assign issue      = step & assembling & ~(|line_live);
+  assign pick       = ~picked & ~beat_busy & ~order_full;
+  assign step       = picked & ~take_held;
+  assign pick_live  = pick_stale ? '0 : (pick_one_hot & live);
+  assign open_beat  = step & ~assembling & (|pick_live);
+  assign join_beat  = step & assembling & (|pick_live);
+  assign issue      = step & assembling & ~(|pick_live);
+
+  logic pick_clk;
+
+  cpk_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (pick),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_one_hot <= assembling ? first_line_live : first_live;
+  end
 
   // Beat register: the line, a strobe per lane and the entry bits of each
   // lane, because the other bits of the beat are constant
@@ -203,11 +253,23 @@ module cpk_map_victims
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      picked     <= 1'b0;
+      pick_stale <= 1'b0;
       assembling <= 1'b0;
       beat_lanes <= '0;
       aw_valid   <= 1'b0;
       w_valid    <= 1'b0;
     end else begin
+      if (pick) begin
+        picked <= 1'b1;
+      end else if (step) begin
+        picked <= 1'b0;
+      end
+      if (pick) begin
+        pick_stale <= 1'b0;
+      end else if (|(insert_one_hot & pick_one_hot)) begin
+        pick_stale <= 1'b1;
+      end
       if (open_beat) begin
         assembling <= 1'b1;
       end else if (issue) begin
@@ -242,15 +304,32 @@ module cpk_map_victims
 
   assign response_okay = (b_resp == RESP_OKAY);
 
+  // Counts are formed ahead, so that the late issue only selects
+  logic [BEAT_BITS-1:0] tail_next;
+  logic [BEAT_BITS:0]   count_up;
+  logic [BEAT_BITS:0]   count_down;
+
+  assign tail_next  = order_tail + 1'b1;
+  assign count_up   = order_count + 1'b1;
+  assign count_down = order_count - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_head  <= '0;
       order_tail  <= '0;
       order_count <= '0;
     end else begin
-      order_tail  <= order_tail + BEAT_BITS'(issue);
-      order_head  <= order_head + BEAT_BITS'(b_valid);
-      order_count <= order_count + (BEAT_BITS+1)'(issue) - (BEAT_BITS+1)'(b_valid);
+      if (issue) begin
+        order_tail <= tail_next;
+      end
+      if (b_valid) begin
+        order_head <= order_head + 1'b1;
+      end
+      case ({issue, b_valid})
+        2'b10:   order_count <= count_up;
+        2'b01:   order_count <= count_down;
+        default: order_count <= order_count;
+      endcase
     end
   end
 
@@ -262,14 +341,17 @@ module cpk_map_victims
   // Entry state
   // ----------------------------------------------------------------
 
-  // A take frees its entry at once, also while its write-back is out. The
-  // cache then holds the page as dirty, so that beat's response finds no
-  // entry and a failed one is not repeated over the newer value.
+  // A take frees its entry in the cycle after s2, in which its data is
+  // read, also while its write-back is out. The cache then holds the page
+  // as dirty, so that beat's response finds no entry and a failed one is
+  // not repeated over the newer value. A search in that cycle still sees
+  // the entry, but it finds the page's queue entry first and takes nothing.
+  // An insert goes only to a free or clean entry, whose sent bit is clear.
   logic [ENTRIES-1:0] issue_one_hot;
-  logic [ENTRIES-1:0] take_one_hot;
+  logic [ENTRIES-1:0] release_one_hot;
 
-  assign issue_one_hot = (open_beat | join_beat) ? read_one_hot : '0;
-  assign take_one_hot  = take_valid ? search_one_hot : '0;
+  assign issue_one_hot   = (open_beat | join_beat) ? pick_live : '0;
+  assign release_one_hot = (take_held ? take_held_one_hot : '0) | (response_okay ? response_one_hot : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,20 +359,8 @@ module cpk_map_victims
       sent  <= '0;
       retry <= 1'b0;
     end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (insert_one_hot[i]) begin
-          valid[i] <= 1'b1;
-          sent[i]  <= 1'b0;
-        end else if (take_one_hot[i]) begin
-          valid[i] <= 1'b0;
-          sent[i]  <= 1'b0;
-        end else if (response_one_hot[i]) begin
-          valid[i] <= ~response_okay;
-          sent[i]  <= 1'b0;
-        end else if (issue_one_hot[i]) begin
-          sent[i]  <= 1'b1;
-        end
-      end
+      valid <= insert_one_hot | (valid & ~release_one_hot);
+      sent  <= (sent | issue_one_hot) & ~release_one_hot & ~response_one_hot;
       retry <= b_valid & ~response_okay;
     end
   end
