@@ -813,8 +813,8 @@ module cpk_map_cache
   // fill, unless an entry already holds the page or none is free; the
   // commit or read then waits for that entry, or for any, to free.
   logic                    victims_hit;
-  logic                    victims_dirty;
-  map_entry_t              victims_entry;
+  logic                    taken_dirty;
+  map_entry_t              taken_entry;
   logic                    lookup_miss;
   logic [MISS_ENTRIES-1:0] queue_match;
   logic                    queue_hit;
@@ -1029,16 +1029,35 @@ module cpk_map_cache
   logic [MISS_BITS-1:0] fill_index;
   logic [1:0]           fill_lane;
   map_entry_t           fill_value;
+  logic                 took;
+  logic [MISS_BITS-1:0] took_index;
 
   assign fill_value = mr_r_data[128*fill_lane +: ENTRY_BITS];
+
+  // A take's data comes from the victim buffer one cycle after s2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      took <= 1'b0;
+    end else begin
+      took <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      took_index <= free_index;
+    end
+  end
 
   for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_entry
     logic allocated;
     logic filled;
+    logic taken;
     logic installed;
 
     assign allocated = allocate & (free_index == MISS_BITS'(entry));
     assign filled    = fill_okay & (fill_index == MISS_BITS'(entry));
+    assign taken     = took & (took_index == MISS_BITS'(entry));
     assign installed = install_write & (s2_entry == MISS_BITS'(entry));
 
     always_ff @(posedge clk) begin
@@ -1048,11 +1067,14 @@ module cpk_map_cache
         entry_dirty[entry] <= 1'b0;
       end else if (allocated) begin
         entry_valid[entry] <= 1'b1;
-        entry_ready[entry] <= take;
-        entry_dirty[entry] <= take & victims_dirty;
+        entry_ready[entry] <= 1'b0;
+        entry_dirty[entry] <= 1'b0;
       end else if (installed) begin
         entry_valid[entry] <= 1'b0;
         entry_ready[entry] <= 1'b0;
+      end else if (taken) begin
+        entry_ready[entry] <= 1'b1;
+        entry_dirty[entry] <= taken_dirty;
       end else if (filled) begin
         entry_ready[entry] <= 1'b1;
       end
@@ -1076,13 +1098,13 @@ module cpk_map_cache
 
     cpk_clock_gate u_value_gate (
       .clk         (clk),
-      .enable      ((allocated & take) | filled),
+      .enable      (taken | filled),
       .test_enable (scan_en),
       .gated_clk   (value_clk)
     );
 
     always_ff @(posedge value_clk) begin
-      value <= filled ? fill_value : victims_entry;
+      value <= filled ? fill_value : taken_entry;
     end
 
     assign entry_page[entry]  = page;
@@ -1197,9 +1219,9 @@ module cpk_map_cache
     .has_room     (victims_room),
     .search_page  (s2_page),
     .search_hit   (victims_hit),
-    .search_dirty (victims_dirty),
-    .search_entry (victims_entry),
     .take_valid   (take),
+    .taken_dirty  (taken_dirty),
+    .taken_entry  (taken_entry),
     .aw_valid     (victims_aw_valid),
     .aw_addr      (victims_aw_addr),
     .aw_ready     (mw_aw_ready & init_done),
