@@ -296,6 +296,7 @@ proc mend_limit_nets {margin} {
       }
     }
     if {$cell ne {} && [grow_repeater $cell $margin]} {
+      puts "limits: $name driven by [get_property $cell ref_name]"
       foreach cell_net [get_nets -of_objects [get_pins -of_objects $cell]] {
         lappend touched [get_full_name $cell_net]
       }
@@ -341,6 +342,7 @@ proc mend_limit_nets {margin} {
       puts "limits: no buffer on $name: $buffer"
       continue
     }
+    puts [format "limits: %s buffered at %.1f %.1f, %d loads" $name $x $y [llength $loads]]
     lappend touched $name
     foreach buffer_net [get_nets -of_objects [get_pins -of_objects $buffer]] {
       lappend touched [get_full_name $buffer_net]
@@ -352,11 +354,25 @@ proc mend_limit_nets {margin} {
   return [lsort -unique $touched]
 }
 
+proc read_extracted {extract_args} {
+  global route_corners out_dir
+  extract_parasitics {*}$extract_args
+  write_spef $out_dir/6_limits.spef
+  foreach corner [dict keys $route_corners] {
+    read_spef -corner $corner $out_dir/6_limits.spef
+  }
+}
+
 # Passes of mending, each routed and extracted, until no net is left
 # within the margin. The test ports' case analysis is lifted throughout.
+# The rounds leave their own quick parasitics behind. On those the first
+# pass of run 134 mended 32 nets and left 2, whose second pass left a
+# short on M6 at the east spine edge, so the first pass reads a full
+# extraction.
 proc mend_limits {route_args extract_args} {
-  global limit_margin limit_passes test_ports route_corners out_dir
+  global limit_margin limit_passes test_ports
   set block [ord::get_db_block]
+  read_extracted $extract_args
   for {set pass 1} {$pass <= $limit_passes} {incr pass} {
     unset_case_analysis [get_ports $test_ports]
     global_route -start_incremental
@@ -380,11 +396,7 @@ proc mend_limits {route_args extract_args} {
       flow_fail "routing the limit repairs left $violations violations"
       break
     }
-    extract_parasitics {*}$extract_args
-    write_spef $out_dir/6_limits.spef
-    foreach corner [dict keys $route_corners] {
-      read_spef -corner $corner $out_dir/6_limits.spef
-    }
+    read_extracted $extract_args
   }
   set left [llength [limit_pins 0.0]]
   set_mode func
