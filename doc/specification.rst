@@ -1777,16 +1777,16 @@ pipeline of 3 operations with its read copies and generation bit, the miss
 queue, fills returned in send order with a failed fill sent again last, the
 install that takes its victim at stage 2, the 2-entry victim buffer with
 clean and dirty victims and take-back that frees an entry whose write-back is
-out, beats built one entry at a time, 2 beats outstanding, and a commit, a
-read and a prefetch that may each wait for a queue entry. A commit
-must return the newest committed entry as the previous version, which the
-message model's ownership rules rely on, and a read must find the newest
-committed entry. The map must hold the newest committed entry of every page
-at all times, no two queue entries may hold one page, and a page must be in at
-most one of the row, the queue and the searched victim entries. A response
-that no entry waits for is an error, and so is deadlock. The model runs with 2
-queue entries, so fills complete out of order, and with 1 entry, so a miss
-finds the queue full and waits for any entry. With two pages a dirty victim
+out, beats built one entry at a time, 2 beats outstanding, one accepted page
+in flight, and a commit, a read and a prefetch that may each wait for a queue
+entry. A commit must return the newest committed entry as the previous
+version, which the message model's ownership rules rely on, and a read must
+find the newest committed entry. The map must hold the newest committed entry
+of every page at all times, no two queue entries may hold one page, and a page
+must be in at most one of the row, the queue and the searched victim entries.
+A response that no entry waits for is an error, and so is deadlock. The model
+runs with 2 queue entries, so fills can complete out of order, and with 1
+entry, so a miss finds the queue full and waits for any entry. With two pages a dirty victim
 never meets another page's entry in the buffer, so the choice of a free or
 clean entry for a victim is checked by the map cache unit testbench and the
 rate runs only.
@@ -1797,27 +1797,28 @@ are not modelled. They are checked by the live-count unit testbench only,
 including a write-back that fails after its count was taken back.
 
 The runs and their sizes are listed below, with the figures of one run of
-``make model``. The whole target, with the known-bad variants, took 21 minutes
-40 seconds on two threads, and each run is limited to 900 seconds.
+``make model``. The whole target, with the known-bad variants, took 13 minutes
+33 seconds on two threads.
 
 =========== ============================================== =========== =======
 Run         Configuration                                  States      Time
 =========== ============================================== =========== =======
-lifecycle   2 pages, 4 slots, 2 tail positions, 2 table    1,913,098   70 s
+lifecycle   2 pages, 4 slots, 2 tail positions, 2 table    1,913,098   66 s
             entries, 1 read, exact map, all page shapes,
             drops, errors
-mapcache    as lifecycle with a 1-line map cache, 1 victim 2,832,243   142 s
+mapcache    as lifecycle with a 1-line map cache, 1 victim 2,832,243   118 s
             entry, body-only pages, 2 reads
-pipeline    2 cache entries, 3 class-0 slots, counts to 1, 106,124     28 s
+pipeline    2 cache entries, 3 class-0 slots, counts to 1, 106,124     25 s
             2 write-backs and 1 fill outstanding
 counts      as pipeline with 2 slots, counts to 2 and 2    33,482      5 s
             fills outstanding
-allocator   as pipeline with the class 0 free list and 1   570,448     175 s
+allocator   as pipeline with the class 0 free list and 1   570,448     161 s
             write-back outstanding
-queue       2 pages in 1 set of 1 way, 2 queue entries, 2  35,742,135  408 s
+queue       2 pages in 1 set of 1 way, 2 queue entries, 2  13,226,959  148 s
             victim entries, 2 write-back beats, 3 pipeline
-            stages, commits, reads, prefetches, errors
-queue-full  as queue with 1 queue entry                    35,699,067  358 s
+            stages, 1 page in flight, commits, reads,
+            prefetches, errors
+queue-full  as queue with 1 queue entry                    13,212,378  128 s
 =========== ============================================== =========== =======
 
 The known-bad variants and the check that stops each are listed below.
@@ -1878,11 +1879,42 @@ two-cycle window in which a just-accepted page is not yet seen is not modelled
 In the message model map write-backs are not merged by line, there is no
 prefetch, and live counts are exact.
 
-The map queue model has one set, so a writer in the pipeline holds every
+The sizes of the map queue model and of the map are listed below, with what
+the smaller sizes leave out. With two accepted pages in flight the two queue
+runs passed at 35.7 million states but took 408 and 358 seconds in an earlier
+run of ``make model``, so the model holds one.
+
+==================  ========  ==================  ================================
+Size                Model     Map                 Left out in the model
+==================  ========  ==================  ================================
+pages, ways of set  2, 1      64, 4               replacement among ways, a victim
+                                                  that meets another page's entry
+                                                  in the buffer
+miss queue entries  2 or 1    8                   two misses outstanding after the
+                                                  first install, because the row
+                                                  then holds one of the two pages
+victim entries      2         64                  a full buffer and two entries
+                                                  waiting for one beat, because
+                                                  at most one entry is valid at
+                                                  a time
+beats out           2         128                 a third beat out
+pipeline stages     3         3                   none
+pages in flight     1         up to 48            a read held by a page other
+                                                  than that of the next commit,
+                                                  two versions of one page in
+                                                  flight
+==================  ========  ==================  ================================
+
+The limits on the queue and the buffer follow from the two pages, because the
+row holds one of them from the first install on and a page is in at most one
+place. A second entry joins a beat only after the beat's first entry was taken
+back and the other page was evicted.
+
+The model has one set, so a writer in the pipeline holds every
 issue, and the set compare of the interlock between different sets is not
-checked. For the same reason an install never finds the victim buffer full at
-stage 2, and the busy checks of installs and commits are covered by the
-interlock, so these paths are not reached. Each operation acts at stage 2 in
+checked. For the same reason the busy checks of installs and commits are
+covered by the interlock, and an install never finds the victim buffer full
+at stage 2, so these paths are not reached. Each operation acts at stage 2 in
 issue order on the state of that moment, issue picks any ready operation in
 place of the priority order, and a fill reads the table at its response. Aborts,
 read credits, read order and the distributor's hold are not modelled. Entries

@@ -10,13 +10,14 @@
 -- Both pages share the one set of one way, so every install evicts the
 -- other page. A map entry is a version number of its page, counted modulo
 -- VERSIONS, and 0 is the unmapped entry that the table starts with.
--- MUTANT 0 is the design, other values are known-bad variants.
+-- One accepted page is in flight at a time, because two ran past five
+-- minutes. MUTANT 0 is the design, other values are known-bad variants.
 const
   PAGES     : 2;
   ENTRIES   : 2;
   VICTIMS   : 2;
   BEATS     : 2;
-  FLIGHT    : 2;
+  FLIGHT    : 1;
   DEPTH     : 3;
   VERSIONS  : 2;
   MUTANT    : 0;

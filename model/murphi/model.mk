@@ -6,7 +6,7 @@
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD   ?= build/model
 MODEL_THREADS ?= 2
-MODEL_LIMIT   ?= 900
+MODEL_LIMIT   ?= 300
 
 export MODEL_THREADS MODEL_LIMIT
 
