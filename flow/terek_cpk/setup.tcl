@@ -54,7 +54,10 @@ set notch_south   [expr {2 * $row_pitch}]
 # target density of 0.55 the placer packed them into one block of the
 # spine between banks 1 and 2, where global routing ran up to three
 # times over capacity while the hub and the spine's ends stayed empty.
-set target_density 0.30
+# At 0.30 the 64-entry map victim buffer took the hub's room beside the
+# map SRAMs and pushed the W FIFO up the spine to the west junction,
+# whose channel then overflowed at global route.
+set target_density 0.36
 
 # Bank origins by instance, with their orientation
 set bank_places [list \
