@@ -88,25 +88,25 @@ Synthesized, RTL of run 41                 71,053     41
 Routed, buffers and ties aside             70,861     42
 Routed, with buffers and ties              150,470    41
 Synthesized, RTL of run 125                86,774     125
-Synthesized, current RTL                   101,494    synth-top
+Synthesized, RTL of run 139                101,627    139
 =========================================  =========  ===========
 
-The current RTL is 23,494 cells (30.1%) above the plan, within the
+The RTL of run 139 is 23,627 cells (30.3%) above the plan, within the
 ceiling of 1.5 times. The per-bank copies of the spine's broadcast
 stages (section Floorplan), the hub's registered FIFO selects, AW output
 slice, R head registers and R beat register, the map pipeline's miss queue
 and the 93-bit map entry added 6,205 registers to the 34,359 of run 41's
-RTL. The 64-entry map victim buffer (section Budgets) added 14,720 cells
-and 7,243 registers to the RTL of run 125. Each of its entries holds 115
-bits (map entry, page, dirty bit and beat number). The current RTL has not
-been laid out.
+RTL. The RTL of run 139 has 14,853 cells and 7,244 registers more than
+that of run 125, nearly all of them in the 64-entry map victim buffer
+(section Budgets). Each of its entries holds 115 bits (map entry, page,
+dirty bit and beat number).
 
 Cell counts leave out the four banks, the four map SRAMs and the tap
-cells. The bank synthesizes to 61,445 cells with 21,122 registers and
-routes to 76,888 cells (run 125).
+cells. The bank synthesizes to 62,045 cells with 21,166 registers and
+routes to 76,512 cells (run 134).
 
 The register tables below are generated from the synthesized netlists of
-the top and the bank of run 125 by ``make register-counts-doc``,
+the top of run 139 and the bank of run 134 by ``make register-counts-doc``,
 which counts every register by the instance prefix of its unit.
 
 .. Register tables, written by scripts/register_counts.py
@@ -125,11 +125,11 @@ Bank unit                   Registers
 ``cpk_livecount``               2,332
 ``cpk_pending_free``            5,621
 ``cpk_inflight``                  783
-``cpk_bank_memreq``             4,955
+``cpk_bank_memreq``             4,998
 ``cpk_read_splicer``            3,670
-``cpk_bank_mbist``                692
+``cpk_bank_mbist``                693
 ``cpk_bank`` own registers        571
-Bank                           21,122
+Bank                           21,166
 ==========================  =========
 
 The registers of each top unit, without the banks, are listed below.
@@ -139,17 +139,17 @@ Top unit                         Registers
 ===============================  =========
 ``cpk_distributor``                  1,185
 ``cpk_cfg_decode``                     354
-``cpk_map_cache``                    5,756
-``cpk_mem_arbiter``                 17,914
+``cpk_map_cache``                   12,999
+``cpk_mem_arbiter``                 17,915
 ``cpk_read_merge``                   5,519
 ``cpk_spine_*``                      9,200
 ``cpk_tap``                             46
 ``cpk_mbist``                          560
 resets and status synchronizers         30
-Top                                 40,564
+Top                                 47,808
 ===============================  =========
 
-The storage below holds 83% of the top's registers.
+The storage below holds 86% of the top's registers.
 
 ============================================  =========
 Storage                                       Registers
@@ -158,8 +158,8 @@ W crossing FIFO, 16 x 577                         9,232
 R crossing FIFO, 8 x 518                          4,144
 Read merge queue and output slots, 9 x 609        5,481
 Spine merge trees and stages (512-bit)            9,200
-Map cache pipeline, victims, in-flight lists      5,756
-Storage, total                                   33,813
+Map cache pipeline, victims, in-flight lists     12,999
+Storage, total                                   41,056
 ============================================  =========
 
 .. End of the register tables
@@ -746,16 +746,16 @@ That traffic keeps about 1,350 / 8 = 170 write-backs out, and each needs its
 entry for a repeat after an error.
 
 The rate runs of the testbench (``make bench-rates``) that evict a dirty map
-entry per page give the figures below, with writes answered after 1,000
-``clk_mem`` cycles.
+entry per page give the figures below on the RTL of run 139, with writes
+answered after 1,000 ``clk_mem`` cycles.
 
 ==========================================================  ==========  ==============
 Run                                                         Read        Result
                                                             (clk_mem)
 ==========================================================  ==========  ==============
-``+test=workload +seed=30 +page_order=worst +no_reads``     100         49.63 GB/s
-``+test=dirty_evictions +seed=32``                          100         49.49 GB/s
-``+test=dirty_evictions +seed=33``                          100         49.50 GB/s
+``+test=workload +seed=30 +page_order=worst +no_reads``     100         50.04 GB/s
+``+test=dirty_evictions +seed=32``                          100         49.90 GB/s
+``+test=dirty_evictions +seed=33``                          100         49.92 GB/s
 ``+test=overwrite_rate +seed=34 +page_order=thrash``        60          0 held cycles
 ==========================================================  ==========  ==============
 

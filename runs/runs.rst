@@ -146,6 +146,17 @@ Run  Level      Stage         RTL       WNS ps  TNS ps    Hold ps  Overflow  DRC
 131  both       IR combined   ade0998   n/a     n/a       n/a      n/a       n/a        n/a      r25_write_path_sizes.rst
 132  both       floorplan     ade0998   n/a     n/a       n/a      n/a       n/a        n/a      r25_write_path_sizes.rst
 133  both       hand-off      ade0998   n/a     n/a       n/a      n/a       n/a        n/a      r25_write_path_sizes.rst
+134  cpk_bank   routed        3613f57   +29.2   0         +2.9     n/a       0          76,512   r27_victims_levels.rst
+134  terek_cpk  global route  3613f57   -208.2  -212.4    -357.2   480       n/a        138,192  r27_victims_levels.rst
+134  terek_cpk  routed        3613f57   -0.9    -0.9      +10.1    480       0          163,904  r27_victims_levels.rst
+135  cpk_bank   sign-off      3613f57   +29.7   n/a       +1.5     n/a       0          62,037   r27_victims_levels.rst
+136  terek_cpk  global route  4ff04ad   -640.3  -4,294.2  -288.9   n/a       n/a        n/a      r27_victims_levels.rst
+137  terek_cpk  global route  0d6d0c8   -195.6  -2,109.5  -106.2   1,277     n/a        162,468  r27_victims_levels.rst
+138  terek_cpk  global route  0d6d0c8+  -301.5  -169,830  -186.3   20,000    n/a        174,990  r27_victims_levels.rst
+139  terek_cpk  global route  680f63a   -59.7   -183.6    -46.0    642       n/a        157,791  r27_victims_levels.rst
+140  terek_cpk  routed        ade0998   n/a     n/a       n/a      n/a       1          n/a      r26_eco_limits.rst
+141  terek_cpk  routed        ade0998   +1.1    0         +10.1    n/a       0          173,925  r26_eco_limits.rst
+142  terek_cpk  sign-off      058db97   +8.5    n/a       +2.7     n/a       n/a        n/a      r26_eco_limits.rst
 ===  =========  ============  ========  ======  ========  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
@@ -160,10 +171,15 @@ clock-tree database by trial scripts, and in run 89, where it is the flow's
 region script, in runs 101, 102 and 104, where it is the layout scripts
 of their record, and in run 110, where it is an extra bench and a bench
 check that were not kept, and in runs 113 to 120 and 122, where they are the
-RTL and layout scripts of the trials that their record lists. Runs 90 and 92 were routed and stopped in their ECO stages.
+RTL and layout scripts of the trials that their record lists, and in run
+138, where it is the trial region of its record. Runs 90 and 92 were routed and stopped in their ECO stages.
 Runs 100 and 102 stopped in detailed routing, with the WNS of their global
 route and the router's last violation count. Run 105 stopped after 18 of
-its checks, and its hold column says that every hold check passed.
+its checks, and its hold column says that every hold check passed. Runs 136 and
+137 were stopped in detailed routing, and run 138 at global route. Run 140
+stopped in its ECO stage on a short that its second limit pass left, and
+run 141 ran that stage on run 125's routed layout without fill. Run 142
+ran the slack and electrical checks alone.
 Run 68 repeated run
 38 on the bank of run 37 and was stopped in detailed routing once run 67
 had routed. Run 72 was cut off before its routing check. Run 73 built both

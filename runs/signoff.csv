@@ -1,20 +1,21 @@
 name,figure,value
+cpk_bank,bench_count_writes_outstanding,64
 cpk_bank,bench_cycles,43154
 cpk_bank,bench_held_cycles,0
 cpk_bank,bench_w_use_pct,94.3
 cpk_bank,bench_write_gbps,11.76
-cpk_bank,cell_area_um2,13601.4
-cpk_bank,core_area_um2,29763
-cpk_bank,die_area_um2,30001
+cpk_bank,cell_area_um2,13593.7
+cpk_bank,core_area_um2,29882
+cpk_bank,die_area_um2,30119.9
 cpk_bank,excepted_endpoints,0
 cpk_bank,exceptions,4
-cpk_bank,hold_slack_ns,0.002506
+cpk_bank,hold_slack_ns,0.001463
 cpk_bank,period_ns,1
-cpk_bank,power_mw,53.4952
-cpk_bank,setup_slack_ns,0.030421
-cpk_bank,synth_cells,61437
-cpk_bank,timed_endpoints,134933
-cpk_bank,wire_length_um,710276
+cpk_bank,power_mw,53.5026
+cpk_bank,setup_slack_ns,0.029725
+cpk_bank,synth_cells,62037
+cpk_bank,timed_endpoints,135197
+cpk_bank,wire_length_um,711400
 terek_cpk,bench_cycles,49008
 terek_cpk,bench_evict_held_cycles,0
 terek_cpk,bench_w_use_pct,99.9
