@@ -441,9 +441,9 @@ disposition.
      - ``bist_run`` still reaches the banks from the TAP's synchronizer
        with no spine stage (review item T8).
      - low
-     - None. Sign-off with the bank's timing view passes it, and flat
-       timing misses it by 91.6 ps into bank 0's march (run 93).
-     - flat timing in mbist mode (open)
+     - The bank registers ``bist_run`` at its pin, so the top's wire has
+       the cycle to the register.
+     - flat timing in mbist mode, +159.4 ps (run 144)
    * - S7
      - The R copies carried ``mem_r_last`` and ``mem_r_null``, which the
        bank does not use.
@@ -484,17 +484,19 @@ found them sound. Its findings are listed below with their disposition.
        response, about 1,300 cycles, so installs and commits run at one per
        about 325 cycles against one per 79 at 48 GB/s.
      - high
-     - None laid out. A 24-entry buffer reached 45.39 GB/s in the same run
-       and added 8,800 cells at synthesis, so the limit is stated in the
-       specification (Budgets) and stays open.
-     - worst-order rate run, 18.98 GB/s (open)
+     - The victim buffer has 64 entries, a take frees its entry at once,
+       and clean victims are kept where no dirty victim needs the room, so
+       a commit whose prefetched entry was evicted takes it back instead of
+       reading the map table (specification, Map victim buffer depth).
+     - worst-order and new-page rate runs (50.04, 49.90, 49.92 GB/s),
+       thrashing overwrites (0 held cycles)
    * - M2
      - With the buffer nearly full, every install that is ready issues when
        one entry frees, and all but one meet a full buffer at s2 and spend
        their cycle of the SRAM port.
      - medium
-     - None laid out. An issue rule that starts an install only when a
-       victim entry is certain to be free at its s2 was tried with M1's fix.
+     - None yet. The case needs a nearly full buffer, which the 64-entry
+       buffer makes rarer.
      - open
    * - M3
      - Random overwrites over all 4,096 pages of a bank at one per 32
@@ -584,5 +586,8 @@ found them sound. Its findings are listed below with their disposition.
        control reads outstanding. With 16 the bank passes at 375 cycles,
        but the top still holds 6,792 cycles at 140.
      - high
-     - None yet. The top's limit at 140 is not located.
-     - rate run at 140 (open)
+     - The bank allows 16 control reads, derived from the longest read
+       latency (specification, Writes in flight). The top's 6,611 cycles
+       at 140 came from the run's start, while the first writes' commits
+       still fetched map lines, and the run now waits for an idle port.
+     - overwrite_spread at 60, 140 and 300, bank spread run at 390

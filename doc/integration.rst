@@ -17,9 +17,10 @@ partitions ``cpk_bank`` and 36 SRAM macros. Its ports, registers and
 packets are given in the Terek-CPK interface document, and its behaviour in
 the Terek-CPK specification.
 
-The block is not signed off (`Known limits and open items`_). The figures
-below come from the layout of both levels (run 125) at commit ade0998, the
-bank's sign-off (run 111) and the top's (run 126), as named in each table.
+The block is not signed off (`Known limits and open items`_). The top's
+figures below come from its last finished layout (run 125, commit ade0998)
+and its sign-off (run 126), and the bank's from its layout of run 134 and
+its sign-off (run 135), as named in each table.
 Figures that rest on the SRAMs' typical-only timing view or on their stated
 power are estimates.
 
@@ -52,7 +53,9 @@ it. The outline width follows from the bank width (163.404 um, run 125) and
 can change when the bank is synthesized again. The bank columns take a
 whole number of bump pitches, so the bank's growth from 152.388 um took
 the die from 432 to 480 um wide and the notch's west edge from x = 279.612
-to x = 316.596 um.
+to x = 316.596 um. The bank of run 134 is 164.052 um wide, so the die
+stays 480.006 um wide and the notch's west edge and the east banks'
+origin move to x = 315.954 um.
 
 Pin edges and the compressor
 ----------------------------
@@ -238,9 +241,11 @@ control read. Each bank keeps up to 16 control reads outstanding, which
 covers these fills at 300 clk_mem cycles (specification, section Writes in
 flight).
 
-A page order in which every page misses the map cache and evicts a dirty
-entry is held by the map's four victim-buffer entries to about 19 GB/s at a
-read latency of 100 clk_mem cycles (specification, section Budgets).
+Page orders in which every page misses the map cache and evicts a dirty
+entry keep the rates too, because the map's victim buffer holds 64 entries
+(specification, section Map victim buffer depth). New pages at the
+overwrite rate in which every overwrite evicts a dirty entry would need
+about 170, and are not carried.
 
 Port timing
 ===========
@@ -451,28 +456,26 @@ sign-off command's pending list and the project status.
 =============================  ==========================================  =====
 Item                           Status and reason                           Run
 =============================  ==========================================  =====
-Slew                           133 pins over at SS, worst 0.631 ns at a    126
-                               repair buffer's input (limit 0.32 ns), 21
-                               at TT and 1 at FF
-Bank outline                   163.404 x 183.6 um against the 27,979 um2   111
-                               goal, so the die is 480 um wide, and its
-                               bounding box (276,480 um2) over the top's
-                               248,832 um2 goal                            126
-Level check                    the bank GDS merged by the top was written  126
-                               again after the bank's sign-off
-Map evictions                  16.11 GB/s against 48 when every page       bench
-                               misses the map cache and evicts a dirty
-                               entry, and held stream cycles when
-                               overwrites thrash a map set
+Top layout                     the top of the present RTL leaves router    139
+                               violations at the junction of banks 0
+                               and 1, so it has no finished layout or
+                               sign-off
+Slew                           133 pins over at SS on the layout of run    126
+                               125, 0 there after the ECO stage's limit    142
+                               passes
+Bank outline                   164.052 x 183.6 um (30,120 um2) against     135
+                               the 30,001 um2 goal
+Level check                    open while the bank's sign-off is open on   143
+                               its outline goal
 Sustained write                47.81 GB/s on one of six workload seeds     bench
                                at a read latency of 140 clk_mem cycles,
                                where two pages are written again while
                                a read of each waits at the map, a case
                                that the rates exclude
-Flat timing                    -3.9 ps on the DRAM port's input into the   127
-                               outstanding-write count, -36.3 ps in
-                               mbist mode into bank 0's march address
-Bench run time                 46 s against the 40 s that the sign-off     CI
+Flat timing                    -29.6 ps at SS into the outputs req_ready   144
+                               and m_axis_rd_tdata on the layout of run
+                               134
+Bench run time                 70 s against the 40 s that the sign-off     CI
                                command asks for
 SRAM views                     typical-only timing and stated power, so    n/a
                                timing through the SRAMs, power and drop
@@ -480,5 +483,6 @@ SRAM views                     typical-only timing and stated power, so    n/a
 =============================  ==========================================  =====
 
 Setup and hold pass at every corner and in every mode as the sign-off
-command times the top with the banks' timing views (run 126), +8.6 ps of
-setup at SS and +2.7 ps of hold at FF.
+command times the top of run 125 with the banks' timing views (run 126),
++8.6 ps of setup at SS and +2.7 ps of hold at FF, and the bank's own
+(run 135) +29.7 ps and +1.5 ps.

@@ -160,3 +160,90 @@ outline goal open:
 
 Setup is +29.7 ps at SS and hold +1.5 ps at FF, and the workload's power
 is 53.50 mW (an estimate, from the SRAMs' stated power).
+
+7. The top's route
+==================
+
+Run 139 routed the top of the present RTL at the placement density of
+0.36 (680f63a). Detailed routing came down from 63,135 violations to 16,
+and its two reroutes of the marked nets left 27, all end-of-line
+keep-outs on M5 and M6 within 0.3 um of bank 1's and bank 0's inner edge
+at the junction of the two banks (x = 164.2 um, y = 373 to 387 um):
+
+.. code-block:: text
+
+   violation type: Lef58EolKeepOut
+           srcs: net:net45153 net:net61282
+           bbox = (164.1950, 383.6800) - (164.2130, 383.6800) on Layer M6
+
+The route fix stage moved the 192 cells of that 10 x 14 um area out and
+rerouted their 434 nets, which left 1,827 violations, so the stage failed
+and the run gave no final layout. The W FIFO stands at y = 161 to 412 um
+(median 359), up the spine to the junction, as in run 134, where the same
+junction routed clean on the smaller hub. The junction's soft blockage
+and the W FIFO's place are the causes to work on. Neither the ECO stage
+with its limit passes nor any sign-off check has run on a top of the
+present RTL.
+
+8. Level check
+==============
+
+Run 143 is the top's level check with its goals, run alone on the bank
+of run 135 (``signoff run signoff/terek_cpk.toml --only levels,goals``).
+The check now finds the bank's run on the GDS that the top merges, and
+reads its verdict:
+
+.. code-block:: text
+
+   OPEN  levels       0 of 1 items passed, 23 s
+           fail cpk_bank: build/signoff/cpk_bank/report.json says OPEN
+
+Run 126 had read "no run of its own has judged this GDS". The goals of
+that run had no figures to judge, because the checks that measure them
+were left out.
+
+9. Flat timing
+==============
+
+Run 144 is ``make flat-timing`` on the routed top of run 134, which holds
+the BIST pin register and the registered write count, with the bank of
+run 134. The BIST run synchronizer now reaches bank 0's pin register
+with +159.4 ps at SS in mbist mode (-36.3 ps into the march before), and
+``m_axi_bvalid`` is no longer among the failing paths. Setup fails at SS
+in func and mbist mode on two output ports of the top:
+
+.. code-block:: text
+
+   u_core_reset_sync.stage2$_DFF_P_ -> req_ready                  -29.6 ps
+   u_read_merge.read_select[2]$_DFFE_PP_ -> m_axis_rd_tdata[65]   -21.6 ps
+   register to register setup: +1.1 ps
+   register to register hold:  +10.3 ps (SS), +2.9 ps (FF)
+
+Shift mode and the fast corner pass. The layout tool had read -0.9 ps on
+this layout, and no sign-off check has judged it.
+
+10. Not run and weaknesses
+==========================
+
+* The top of the present RTL has no finished layout, so its sign-off and
+  the project's scan, unknown-value, TAP, MBIST, combined IR drop and
+  hand-off checks were not run on it. The top's figures in the README come
+  from run 125's layout and run 126's sign-off.
+* The ECO stage's limit passes have been judged by sign-off only on run
+  125's routed layout without fill (runs 141 and 142). Run 140, the
+  stage from run 125's route fix stage, stopped on a short, and a further
+  run of it with the passes' full extraction read -35.6 ps of hold at FF
+  after its first pass and went back to its repair rounds, which had not
+  ended when this record was written.
+* The victim buffer does not carry new pages at the overwrite rate in
+  which every overwrite evicts a dirty entry that is not needed again
+  within 1,350 cycles, which would keep about 170 write-backs out.
+* The map queue model holds one page in flight, two pages and a
+  two-entry victim buffer, so the full buffer and the choice of a clean
+  entry for a dirty victim are covered by the testbenches alone.
+* The bank's timing views are written in func mode, where the march's
+  start is constant, so mbist-mode arcs through other pins than
+  ``bist_run`` are seen only by flat timing.
+* The bank's hold is +1.5 ps at FF in its own sign-off, and +2.9 ps
+  inside bank 3 at FF in flat timing (run 144).
+* The top bench's four sign-off runs took 70 s in the CI run at 68be690.

@@ -154,9 +154,12 @@ Run  Level      Stage         RTL       WNS ps  TNS ps    Hold ps  Overflow  DRC
 137  terek_cpk  global route  0d6d0c8   -195.6  -2,109.5  -106.2   1,277     n/a        162,468  r27_victims_levels.rst
 138  terek_cpk  global route  0d6d0c8+  -301.5  -169,830  -186.3   20,000    n/a        174,990  r27_victims_levels.rst
 139  terek_cpk  global route  680f63a   -59.7   -183.6    -46.0    642       n/a        157,791  r27_victims_levels.rst
+139  terek_cpk  routed        680f63a   n/a     n/a       n/a      642       1,827      n/a      r27_victims_levels.rst
 140  terek_cpk  routed        ade0998   n/a     n/a       n/a      n/a       1          n/a      r26_eco_limits.rst
 141  terek_cpk  routed        ade0998   +1.1    0         +10.1    n/a       0          173,925  r26_eco_limits.rst
 142  terek_cpk  sign-off      058db97   +8.5    n/a       +2.7     n/a       n/a        n/a      r26_eco_limits.rst
+143  terek_cpk  level check   68be690   n/a     n/a       n/a      n/a       n/a        n/a      r27_victims_levels.rst
+144  both       flat timing   3613f57   -29.6   -75.2     +2.9     n/a       n/a        n/a      r27_victims_levels.rst
 ===  =========  ============  ========  ======  ========  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
@@ -176,7 +179,8 @@ RTL and layout scripts of the trials that their record lists, and in run
 Runs 100 and 102 stopped in detailed routing, with the WNS of their global
 route and the router's last violation count. Run 105 stopped after 18 of
 its checks, and its hold column says that every hold check passed. Runs 136 and
-137 were stopped in detailed routing, and run 138 at global route. Run 140
+137 were stopped in detailed routing, and run 138 at global route. Run 139
+stopped in its route fix stage with the violation count in its DRC column. Run 140
 stopped in its ECO stage on a short that its second limit pass left, and
 run 141 ran that stage on run 125's routed layout without fill. Run 142
 ran the slack and electrical checks alone.
