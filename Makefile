@@ -62,14 +62,22 @@ $(BUILD)/rtl_files.f: tb/rtl_files.f FORCE
 	@grep -E '^ *rtl/[A-Za-z0-9_]+\.sv *$$' tb/rtl_files.f | tr -d ' ' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The bank's own sources, from its design file, so that a change of the
+# top's RTL never synthesizes the bank again after its sign-off
+$(BUILD)/bank_files.f: designs/cpk_bank.json FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' \
+	  $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # ----------------------------------------------------------------------
 # Bank synthesis
 # ----------------------------------------------------------------------
 
-$(BANK)/synth.stamp: $(BUILD)/rtl_files.f FORCE
+$(BANK)/synth.stamp: $(BUILD)/bank_files.f FORCE
 	$(call stamp,$< $$(cat $<) tools/synth.tcl $(BANK_CONSTRAINTS) $(SDC_BANK),$(BANK_SYNTHESIS))
 
-BANK_SYNTHESIS = $(call synthesize,cpk_bank,$(BUILD)/rtl_files.f,$(SDC_BANK),$(BANK)/synth,\
+BANK_SYNTHESIS = $(call synthesize,cpk_bank,$(BUILD)/bank_files.f,$(SDC_BANK),$(BANK)/synth,\
   $(if $(BANK_PARAMS),"params=$(BANK_PARAMS)"))
 
 $(BANK)/synth/synth.v: $(BANK)/synth.stamp
