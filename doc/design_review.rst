@@ -591,3 +591,87 @@ found them sound. Its findings are listed below with their disposition.
        at 140 came from the run's start, while the first writes' commits
        still fetched map lines, and the run now waits for an idle port.
      - overwrite_spread at 60, 140 and 300, bank spread run at 390
+
+Map victim buffer review
+========================
+
+The 64-entry victim buffer and its rules (specification, Map cache
+entries, Map pipeline, Map victim buffer depth) were reviewed against the
+requirements and the specification alone, after the RTL and before the
+top's layout. The review worked takes, clean victims, merged beats,
+responses, memory resets and the sizes through the rules and found the
+faults below. Their disposition is listed with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Beat numbers have 7 bits, and a take frees its entry while its beat
+       stays out, so nothing in the text stops a 129th beat from reusing
+       the number of one still out, whose response would then free the
+       wrong entry.
+     - high
+     - The RTL opens no beat while 128 are out (its count of beats out),
+       so a number is never reused while out. The specification does not
+       yet say so.
+     - open (text), thrashing overwrites run
+   * - V2
+     - A take reads and frees its entry one cycle after s2. An install at
+       s2 in that cycle with a dirty victim and no free entry may pick the
+       same clean entry, and a write-back pick of the entry may read a new
+       victim written into it.
+     - high
+     - None yet. The take's reservation of its entry from s2 and the
+       cancelled pick are not checked against these two cases.
+     - open
+   * - V3
+     - The map queue model holds at most one valid victim entry, so a full
+       buffer, a dirty victim replacing a clean entry, two entries of one
+       line in one beat and beat number reuse are never reached.
+     - medium
+     - None yet. A model of three pages (two in one line) and two entries
+       is needed, within the five-minute limit.
+     - open
+   * - V4
+     - The depth is sized from a page every 79 cycles, the workload's mean
+       page. Pages from 1,920 B at 48 GB/s arrive every 40 cycles, which
+       needs 34 entries, or 68 where prefetch and commit both evict, and
+       about 10 miss-queue entries at 300 ``clk_mem``.
+     - medium
+     - None yet.
+     - open
+   * - V5
+     - Overwrites at the R13 rate over more pages than the map cache holds
+       need about 51 fills outstanding at 300 ``clk_mem`` against 8, about
+       169 dirty entries against 64, and 0.81 W beats a cycle against 0.8.
+     - medium
+     - None yet. The specification states that new pages at the overwrite
+       rate are not carried, but not the working set and latency limit of
+       R13.
+     - open
+   * - V6
+     - When both the prefetch and the commit miss, a page costs about 9
+       map port cycles in 8 at the overwrite rate, against the 3 that the
+       text prices for hits.
+     - medium
+     - None yet.
+     - open
+   * - V7
+     - The error table says that a map write-back error is repeated, while
+       a taken-back entry's error is not.
+     - low
+     - Text states the exception, and that such an error still counts in
+       ``META_RETRIES``, as the RTL does.
+     - document
+   * - V8
+     - 115 bits per entry leave no room for the entry's valid, clean and
+       out states.
+     - low
+     - Text gives the entry's state bits beside its 115 data bits.
+     - document

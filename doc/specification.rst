@@ -98,8 +98,8 @@ slice, R head registers and R beat register, the map pipeline's miss queue
 and the 93-bit map entry added 6,205 registers to the 34,359 of run 41's
 RTL. The RTL of run 139 has 14,853 cells and 7,244 registers more than
 that of run 125, nearly all of them in the 64-entry map victim buffer
-(section Budgets). Each of its entries holds 115 bits (map entry, page,
-dirty bit and beat number).
+(section Budgets). Each of its entries holds 115 bits of data (map entry,
+page, dirty bit and beat number) beside its valid and out state bits.
 
 Cell counts leave out the four banks, the four map SRAMs and the tap
 cells. The bank synthesizes to 62,045 cells with 21,166 registers and
@@ -617,7 +617,10 @@ Abort                                new body slots freed, tail count -1,
                                      map unchanged, ``WRITE_ABORTS`` + 1
 Dropped page                         aborted without a DRAM write, not counted
                                      in ``WRITE_ABORTS``
-Map fill or write-back error         repeated
+Map fill or write-back error         repeated; a write-back whose entries
+                                     were all taken back is not repeated,
+                                     and its error still counts in
+                                     ``META_RETRIES``
 Live-count fill or write-back error  repeated (not for a superseded one)
 Free-list spill or fill error        repeated; a spill leaves the SRAM only
                                      after OKAY, a fill is used only after OKAY
