@@ -247,3 +247,7 @@ this layout, and no sign-off check has judged it.
 * The bank's hold is +1.5 ps at FF in its own sign-off, and +2.9 ps
   inside bank 3 at FF in flat timing (run 144).
 * The top bench's four sign-off runs took 70 s in the CI run at 68be690.
+* The review of the victim buffer (``doc/design_review.rst``, V1 to V8)
+  found two high cases from the specification alone. The RTL's count of
+  beats out prevents V1, and V2, a take and an install or a write-back
+  pick meeting on one entry, has not been checked against the RTL.
