@@ -185,6 +185,13 @@ and the W FIFO's place are the causes to work on. Neither the ECO stage
 with its limit passes nor any sign-off check has run on a top of the
 present RTL.
 
+Run 146 tried a hard placement blockage of 1.08 um beside each bank's pin
+edge and stopped in detailed placement, because the row-end cells beside
+the banks lie under it (``DPL-0033``). The markers lie within 0.25 um of
+the bank's edge, inside the 0.54 um that the row-end cells already keep
+free, so they are wire ends and not cells, and a placement strip would
+not reach them.
+
 8. Level check
 ==============
 
@@ -222,7 +229,25 @@ in func and mbist mode on two output ports of the top:
 Shift mode and the fast corner pass. The layout tool had read -0.9 ps on
 this layout, and no sign-off check has judged it.
 
-10. Not run and weaknesses
+10. Bank scan and MBIST
+=======================
+
+Run 145 is the project's scan shift, unknown-value and MBIST checks of
+the bank's final netlist of run 134 (``make dft-scan-bank
+dft-xcheck-bank dft-mbist-bank``). They passed:
+
+.. code-block:: text
+
+   chain 0  length  10583  inverting 1  compared  21359  mismatches      0
+   chain 1  length  10583  inverting 1  compared  21359  mismatches      0
+   15 outputs checked, 0 with unknown values
+   run cycles 5125 (specification 5125), bist_done 1 bist_fail 0
+   macros 8, each expected 2560 reads and 2560 writes, 0 differ
+
+The MBIST count now includes the run pin's register, and the broken case
+(``make dft-mbist-bad-bank``, a stuck bit) still fails as it must.
+
+11. Not run and weaknesses
 ==========================
 
 * The top of the present RTL has no finished layout, so its sign-off and

@@ -160,6 +160,8 @@ Run  Level      Stage         RTL       WNS ps  TNS ps    Hold ps  Overflow  DRC
 142  terek_cpk  sign-off      058db97   +8.5    n/a       +2.7     n/a       n/a        n/a      r26_eco_limits.rst
 143  terek_cpk  level check   68be690   n/a     n/a       n/a      n/a       n/a        n/a      r27_victims_levels.rst
 144  both       flat timing   3613f57   -29.6   -75.2     +2.9     n/a       n/a        n/a      r27_victims_levels.rst
+145  cpk_bank   scan, DFT     3613f57   n/a     n/a       n/a      n/a       n/a        n/a      r27_victims_levels.rst
+146  terek_cpk  placed        d8fd586+  n/a     n/a       n/a      n/a       n/a        n/a      r27_victims_levels.rst
 ===  =========  ============  ========  ======  ========  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
@@ -174,13 +176,14 @@ clock-tree database by trial scripts, and in run 89, where it is the flow's
 region script, in runs 101, 102 and 104, where it is the layout scripts
 of their record, and in run 110, where it is an extra bench and a bench
 check that were not kept, and in runs 113 to 120 and 122, where they are the
-RTL and layout scripts of the trials that their record lists, and in run
-138, where it is the trial region of its record. Runs 90 and 92 were routed and stopped in their ECO stages.
+RTL and layout scripts of the trials that their record lists, and in runs
+138 and 146, where it is the trial region or blockage of their record. Runs 90 and 92 were routed and stopped in their ECO stages.
 Runs 100 and 102 stopped in detailed routing, with the WNS of their global
 route and the router's last violation count. Run 105 stopped after 18 of
 its checks, and its hold column says that every hold check passed. Runs 136 and
 137 were stopped in detailed routing, and run 138 at global route. Run 139
-stopped in its route fix stage with the violation count in its DRC column. Run 140
+stopped in its route fix stage with the violation count in its DRC column,
+and run 146 in detailed placement. Run 140
 stopped in its ECO stage on a short that its second limit pass left, and
 run 141 ran that stage on run 125's routed layout without fill. Run 142
 ran the slack and electrical checks alone.
