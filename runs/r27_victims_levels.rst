@@ -190,7 +190,9 @@ edge and stopped in detailed placement, because the row-end cells beside
 the banks lie under it (``DPL-0033``). The markers lie within 0.25 um of
 the bank's edge, inside the 0.54 um that the row-end cells already keep
 free, so they are wire ends and not cells, and a placement strip would
-not reach them.
+not reach them. Run 147 held the W FIFO in a region of the spine below
+the junction (x = 170 to 270 um, y = 200 to 314 um), and its global route
+overflowed 20,000 gcell edges, as the FIFO regions of record 25 did.
 
 8. Level check
 ==============
