@@ -912,24 +912,25 @@ Item                               Value
 Row pitch of the bank rows         192 um (four bump pitches)
 Height H                           183.600 um (680 rows of 0.27 um)
 Channel between bank rows          192 - 183.6 = 8.4 um (limit 12)
-Standard-cell area A               10,559.3 um2 (17,439.0 um2 synthesized,
+Standard-cell area A               10,619.8 um2 (17,499.5 um2 synthesized,
                                    less 6,879.7 um2 of the eight SRAMs)
 Blocked row area B                 9,835.2 um2
 Start utilization                  53%
-Core width                         (A / 0.53 + B) / H = 162.083 um, rounded
-                                   up to 3,002 sites of 0.054 um: 162.108 um
+Core width                         (A / 0.53 + B) / H = 162.704 um, rounded
+                                   up to 3,014 sites of 0.054 um: 162.756 um
 Margins                            0.216 um west, 1.080 um east
-Width W                            163.404 um
-Free row area                      162.108 x 183.6 - B = 19,927.8 um2,
+Width W                            164.052 um
+Free row area                      162.756 x 183.6 - B = 20,046.8 um2,
                                    of which A fills 53.0%
 =================================  ===========================================
 
 The outline frozen with the RTL was 149.148 um wide. The 14-bit slot
 numbers, the memory request unit's queue entry, the write path sized for
 spread overwrites (section Writes in flight) and the record of outstanding
-read pages added cell area, and the flow keeps the start utilization, so
-the bank is 14.256 um wider. The bank columns then take ten bump pitches
-instead of nine, and the spine is 153.2 um wide instead of 127.2 um.
+read pages and the 16 control reads added cell area, and the flow keeps
+the start utilization, so the bank is 14.904 um wider. The bank columns
+then take ten bump pitches instead of nine, and the spine is 151.9 um wide
+instead of 127.2 um.
 
 The blocked area is counted row by row over the union of five boxes: the
 two SRAM columns widened by their 0.54 um halos and the three access
@@ -1108,10 +1109,10 @@ a multiple of 96 um, and with the array set 24 um in from the edges when ``D``
 is 48 modulo 96. The flow takes the least multiple of 48 um that leaves the
 spine at least 124.5 um wide and sets the array accordingly.
 
-With W = 163.404 um, ``2W + 124.5 = 451.3`` um, so ``D = 480`` um (ten
+With W = 164.052 um, ``2W + 124.5 = 452.6`` um, so ``D = 480`` um (ten
 pitches, a multiple of 96). The bump columns then lie on x = 48k (k = 0 to
-10), the axis is column 5 (x = 240), and the spine is 480 - 2 x 163.404 =
-153.2 um wide. The bump rows lie at y = 24 + 48k (k = 0 to 11), so every bank sees the
+10), the axis is column 5 (x = 240), and the spine is 480 - 2 x 164.052 =
+151.9 um wide. The bump rows lie at y = 24 + 48k (k = 0 to 11), so every bank sees the
 same four rows (y = 24, 72, 120 and 168 in its own frame). Each bump has a
 16 um square pad on M9, centred on its column. Bank rows start at y = 0, 192
 and 384, whole multiples of the bump pitch.
@@ -1121,14 +1122,14 @@ Item                        Value
 ==========================  ==========================================
 Die                         480.006 x 576 um (8,889 sites wide,
                             three bank rows of 192 um)
-Notch                       x 316.596 to 480.006, y 384 to 576
-                            (163.4 x 192 um)
-Die area                    245,109 um2
+Notch                       x 315.954 to 480.006, y 384 to 576
+                            (164.1 x 192 um)
+Die area                    244,985 um2
 Bank 0                      (0, 384) R0
 Bank 1                      (0, 192) R0
-Bank 2                      (316.596, 192) MY
-Bank 3                      (316.596, 0) MY
-Hub                         x 0 to 163.404, y 0 to 192
+Bank 2                      (315.954, 192) MY
+Bank 3                      (315.954, 0) MY
+Hub                         x 0 to 164.052, y 0 to 192
 Channels                    8.4 um between bank rows, 8.4 um strip
                             between bank 2 and the notch
 Map SRAMs                   ways 0, 1 at x 45.36 R0, ways 2, 3 at
