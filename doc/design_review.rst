@@ -627,9 +627,12 @@ faults below. Their disposition is listed with them.
        same clean entry, and a write-back pick of the entry may read a new
        victim written into it.
      - high
-     - None yet. The take's reservation of its entry from s2 and the
-       cancelled pick are not checked against these two cases.
-     - open
+     - The RTL prevents both. An insert's write of an entry wins over a
+       take's release of it in the same cycle, so the dirty victim stays
+       valid in the entry that the take reads and frees. A picked entry
+       is read only after a held take, only while still live, and not at
+       all once an insert has written it since the pick (``pick_stale``).
+     - victim buffer unit bench (4 entries), outside CI
    * - V3
      - The map queue model holds at most one valid victim entry, so a full
        buffer, a dirty victim replacing a clean entry, two entries of one

@@ -276,5 +276,10 @@ The MBIST count now includes the run pin's register, and the broken case
 * The top bench's four sign-off runs took 70 s in the CI run at 68be690.
 * The review of the victim buffer (``doc/design_review.rst``, V1 to V8)
   found two high cases from the specification alone. The RTL's count of
-  beats out prevents V1, and V2, a take and an install or a write-back
-  pick meeting on one entry, has not been checked against the RTL.
+  beats out prevents V1. The RTL also prevents V2, a take and an install
+  or a write-back pick meeting on one entry, and the victim buffer's unit
+  bench (``tb/unit/cpk_map_victims_tb.sv``) drives both cases. That bench
+  runs the buffer at 4 entries, reaches the cases through the buffer's
+  internal state, and is not part of the CI command. The map cache's
+  unit bench, probed on seeds 1 to 3, met the install case in seeds 1
+  and 3 and never an insert into a picked entry.
