@@ -193,6 +193,10 @@ free, so they are wire ends and not cells, and a placement strip would
 not reach them. Run 147 held the W FIFO in a region of the spine below
 the junction (x = 170 to 270 um, y = 200 to 314 um), and its global route
 overflowed 20,000 gcell edges, as the FIFO regions of record 25 did.
+Run 148 ran the route fix stage of run 139 again with the area's cells
+left in place and only their 434 nets and the marked ones rerouted. Its
+violations swung between 19 and 1,477 for 11 minutes without reaching
+zero, and it was stopped.
 
 8. Level check
 ==============

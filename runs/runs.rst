@@ -163,6 +163,7 @@ Run  Level      Stage         RTL       WNS ps  TNS ps    Hold ps  Overflow  DRC
 145  cpk_bank   scan, DFT     3613f57   n/a     n/a       n/a      n/a       n/a        n/a      r27_victims_levels.rst
 146  terek_cpk  placed        d8fd586+  n/a     n/a       n/a      n/a       n/a        n/a      r27_victims_levels.rst
 147  terek_cpk  global route  d8fd586+  -270.0  -46,387   -194.4   20,000    n/a        173,711  r27_victims_levels.rst
+148  terek_cpk  routed        ddebd36+  n/a     n/a       n/a      642       19         n/a      r27_victims_levels.rst
 ===  =========  ============  ========  ======  ========  =======  ========  =========  =======  =========================
 
 The RTL column gives the commit, or the time of day for runs on RTL that
@@ -178,13 +179,15 @@ region script, in runs 101, 102 and 104, where it is the layout scripts
 of their record, and in run 110, where it is an extra bench and a bench
 check that were not kept, and in runs 113 to 120 and 122, where they are the
 RTL and layout scripts of the trials that their record lists, and in runs
-138, 146 and 147, where it is the trial region or blockage of their record. Runs 90 and 92 were routed and stopped in their ECO stages.
+138, 146 and 147, where it is the trial region or blockage of their record,
+and in run 148, where it is the trial route fix of its record. Runs 90 and 92 were routed and stopped in their ECO stages.
 Runs 100 and 102 stopped in detailed routing, with the WNS of their global
 route and the router's last violation count. Run 105 stopped after 18 of
 its checks, and its hold column says that every hold check passed. Runs 136 and
 137 were stopped in detailed routing, and run 138 at global route. Run 139
 stopped in its route fix stage with the violation count in its DRC column,
-and run 146 in detailed placement. Run 140
+run 146 in detailed placement, and run 148 in its route fix stage, whose
+DRC column gives its lowest count. Run 140
 stopped in its ECO stage on a short that its second limit pass left, and
 run 141 ran that stage on run 125's routed layout without fill. Run 142
 ran the slack and electrical checks alone.
