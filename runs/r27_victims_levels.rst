@@ -37,7 +37,8 @@ stays under five minutes, and its bad variants fail as before.
 
 The rate runs of ``make bench-rates`` read DRAM after the latencies named,
 with writes answered 1,000 clk_mem cycles after the last W beat. The
-figures after the change come from the RTL of 680f63a, which was laid out.
+figures after the change come from 0d6d0c8, whose RTL is that of the
+layout runs 134 (bank) and 139 (top).
 
 ===============================================  =============  =============
 Run                                              4 entries      64 entries
