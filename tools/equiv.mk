@@ -43,7 +43,7 @@ define equiv_job
 	mkdir -p $(1)/in
 	gatesyn ref --top $(EQUIV_TOP) $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVED)) --findings $(1)/in/findings.txt \
-	  -o $(1)/in/ref.v $$(cat $(BUILD)/rtl_files.f) > $(1)/ref.log 2>&1 \
+	  -o $(1)/in/ref.v $$(cat $(BUILD)/bank_files.f) > $(1)/ref.log 2>&1 \
 	  || { grep -v SV-003 $(1)/ref.log | tail -20; exit 1; }
 	cp -r $(EQUIV_STAGES) $(1)/in/stages
 	tclsh tools/equiv_job.tcl dir=$(1) top=$(EQUIV_TOP) netlist=$(2) \
