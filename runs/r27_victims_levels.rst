@@ -108,6 +108,17 @@ check looks for the bank's run. Touching the bank's DEF after its GDS
 left the GDS as it was. The bank's timing views were already written one
 corner a session, with only that corner's cell views loaded.
 
+A second view was written again after the bank's sign-off: the bank's
+synthesis hashed the whole design's file list, so every change of the
+top's RTL synthesized the bank anew (at 08:33, during run 135, with the
+same netlist). The bank is now synthesized from its own sources, named in
+its design file, and a synthesis of those gave a netlist with the same
+hash as the one that run 135 judged. The equivalence reference is built
+from the same list. CI at ddebd36 failed its equivalence step, because a
+clean build no longer made the whole-design list before the proof, and
+passed that step with the bank's list (ea61ca5); the planted fault is
+still found.
+
 5. Layout
 =========
 
