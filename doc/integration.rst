@@ -475,8 +475,8 @@ Sustained write                47.81 GB/s on one of six workload seeds     bench
 Flat timing                    -29.6 ps at SS into the outputs req_ready   144
                                and m_axis_rd_tdata on the layout of run
                                134
-Bench run time                 70 s against the 40 s that the sign-off     CI
-                               command asks for
+Bench run time                 58 to 74 s against the 40 s that the        CI
+                               sign-off command asks for
 SRAM views                     typical-only timing and stated power, so    n/a
                                timing through the SRAMs, power and drop
                                are estimates

@@ -289,7 +289,8 @@ The MBIST count now includes the run pin's register, and the broken case
   ``bist_run`` are seen only by flat timing.
 * The bank's hold is +1.5 ps at FF in its own sign-off, and +2.9 ps
   inside bank 3 at FF in flat timing (run 144).
-* The top bench's four sign-off runs took 70 s in the CI run at 68be690.
+* The top bench's four sign-off runs took 58 to 74 s in the three CI runs
+  of this RTL (the last at ea61ca5).
 * The review of the victim buffer (``doc/design_review.rst``, V1 to V8)
   found two high cases from the specification alone. The RTL's count of
   beats out prevents V1. The RTL also prevents V2, a take and an install
